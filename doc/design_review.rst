@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below is a fault that the review showed with a failing case,
+the fix that the specification now carries, and the run that covers it. Rows
+12 to 15 are further faults of the plan, found after the first eleven were
+fixed. The status of a row becomes passed or failed when its runs have been
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Two chips at positions 100 and 103 start with trims 0. Adding the
+       applied trim to latest minus own gives (3, 0), then (6, 0), then
+       (9, 0) until the 12-bit trim wraps, since the history already sees the
+       applied trim, and adding the window start to a peak counted from bin 0
+       counts it twice.
+     - high
+     - Position is lag base + peak bin + fraction, and trim is the latest
+       position minus the own one, with no applied-trim term. A set needing
+       4,096 samples or more is rejected on every chip with a status bit.
+     - +test=solver (five windows with a fixed 3-sample skew and a nonzero
+       starting trim, trims stay (3, 0), and a set needing 4,200)
+     - planned
+   * - 2
+     - At LAGS 48 and length 64, with the pass control moving one tile a cycle
+       and the reference one tile every two, tile 5 spends the first 5 cycles
+       of each pass on the previous pass's reference, so 7.8% of its terms
+       come from lags 48 lower.
+     - high
+     - The start and end of a pass travel with the observation word, and the
+       reference is switched LAGS/8 cycles before the pass's first word, so
+       every tile holds the new reference before the pass reaches it. The
+       first fix, control travelling with the reference, fails on gaps
+       (row 14).
+     - correlator unit bench at LAGS 16 and 64, and +test=window at LAGS 48
+       (bin-exact against the direct sum, peak in the last tile)
+     - planned
+   * - 3
+     - Trims of 4,088 to 4,095 read the buffer word 512 cycles back at the
+       edge where the newest word is written to the same pair and address,
+       and the 1R1W macro's read during that write is undefined.
+     - high
+     - Each cycle-word is written one cycle late from a second write
+       register, and the two newest words are served from the write
+       registers.
+     - +test=trims (trims 4,088 to 4,095 with fraction 128, with a macro
+       model that returns X on a same-address read and write, and the
+       wrapper's assertion)
+     - planned
+   * - 4
+     - Delays of 500 and 2,500 samples need lag bases 0 and 2,000, so both
+       peaks fall at bin 500. Each chip adds its own lag base to both peaks
+       and both compute trims (0, 0).
+     - medium
+     - The header carries the sender's full position.
+     - +test=solver (two chips with different lag bases give the same set)
+     - planned
+   * - 5
+     - The host reads bin 5 of the bank being filled in the cycle in which the
+       bin writer writes bins 4 to 7, and the single-port macro gets a read
+       and a write together.
+     - medium
+     - An indirect read is served only in a cycle in which no engine uses the
+       macro, and waits otherwise. The value returned is stated in the
+       interface.
+     - +test=registers (table and peer-window reads that meet the engine,
+       each value checked)
+     - planned
+   * - 6
+     - In a ring of chips 0, 1 and 2 with chip 1's core held in reset,
+       chip 0 waits to transmit for ever and chip 2 receives nothing. Both
+       time out, solve alone and drop their live trims to zero, and their
+       window numbers never match again after the release.
+     - high
+     - A timed-out window applies no trim and sets a status bit. A frame
+       waiting past TIMEOUT is discarded at the transmitter. A chip leaving
+       reset takes its window number from the first complete header.
+     - +test=ring3 (chip 1 in core reset for three windows from mid-frame,
+       live trims unchanged, all chips agree within two windows of the
+       release), +test=frames (missing peer), ring message model
+     - planned
+   * - 7
+     - At 8 chips, LAGS 48 and length 64 a window takes 1,408 cycles while
+       each link needs 1,806 cycles for its frames, so the next frame from
+       chip i - 1 overwrites its slot at chip i before chip i has solved, and
+       every chip mixes windows.
+     - high
+     - A slot is free only once forwarded and read by the local solver, and
+       the receiver waits otherwise. The transmitter sends the oldest
+       window's frames first, and its own next frame only after forwarding
+       every frame of the current window.
+     - ring message model, ring receive pipeline model, +test=ring8 (length
+       64, windows aligned and offset by 0.9 window)
+     - planned
+   * - 8
+     - ``out_data`` is zero for about 520 cycles after reset while the
+       history covers the deepest lag by about cycle 140, so the first window
+       correlates its early passes against zeros and misses a true position
+       of 100.
+     - medium
+     - History counts as valid from the first cycle of real output, and a
+       window starts only once valid history covers its deepest lag.
+     - +test=window (first window from reset, true position 100)
+     - planned
+   * - 9
+     - With scan_en held at 1 in the flow, the timer passes no edge through
+       the clock gates, so chain links between gated branches are never
+       repaired. One arrives at about 42 ps at the fast corner against a 48 ps
+       hold requirement.
+     - high
+     - The flow's constraints leave scan_en and scan_mode free, and only the
+       sign-off modes hold them.
+     - shift-mode hold at the fast corner in the sign-off timing check,
+       compared with the flow's own report
+     - planned
+   * - 10
+     - A 17-bit subtract, an 8-row product and a 25-bit add in one stage take
+       about 850 ps at the slow corner with SLVT cells, against a 714 ps
+       period.
+     - medium
+     - Both products form one carry-save tree in stage 6, and the add and
+       rounding follow in stage 7. The latency stays 9.
+     - placed slow-corner timing (trim path)
+     - planned
+   * - 11
+     - The 256 bins fill the 8,192-bit peer window macro, so a stored frame
+       has no room for its header, and at three chips the second hop leaves
+       without one and is dropped.
+     - medium
+     - Every chip's header is kept in a register array of eight entries, read
+       by the forwarder and the solver.
+     - +test=ring3 and +test=ring8 (header and length of every forwarded
+       frame), ring message model (header in the message)
+     - planned
+   * - 12
+     - In a ring of three chips, chip 2 times out on window 5 while chips 0
+       and 1 solve it, and a common strobe applies new trims on chips 0 and 1
+       only, so the chips stay misaligned until a later window.
+     - high
+     - A solved set is tagged with its window number and held until the host
+       arms that number in ARM. The armed set is applied at the strobe, and
+       the host strobes all chips once all show the same solved window, so a
+       chip without that set changes nothing.
+     - +test=solver (armed window numbers), +test=ring3 (trims unchanged
+       while a chip is in reset)
+     - planned
+   * - 13
+     - A chip released from reset sends a frame of a window that the others
+       have already timed out. Held for a solver that never reads it, the
+       frame keeps its slot, and the ring stalls. The chip, numbering from 0,
+       also never matches the ring's window count.
+     - high
+     - Frames of a closed window (solved or timed out) are freed once
+       forwarded. After a reset the first own window is numbered one after
+       the first complete header received, or 0 if none arrives within the
+       timeout.
+     - +test=frames (restarted peer sending a window already closed),
+       +test=ring3, ring message model
+     - planned
+   * - 14
+     - At LAGS 48 with ``obs_valid`` high for words 0 to 63 and low after,
+       pass boundaries travelling with the reference start tile 5's pass 5
+       words after tile 0's, so tile 5 sums only 59 valid words.
+     - high
+     - The start and end of each pass travel with the observation through
+       the array, and the reference is switched LAGS/8 cycles before each
+       pass. The words in between are summed by no lag, so gaps in
+       ``obs_valid`` change no bin.
+     - +test=window (obs_valid gaps), correlator unit bench at LAGS 16 and 64
+     - planned
+   * - 15
+     - A core-domain reset while ``reg_ack`` is high and ``reg_req`` still
+       held drops the core acknowledge. A bridge that follows it lowers
+       ``reg_ack`` under a held request and performs the access a second time
+       after the reset.
+     - high
+     - Once ``reg_ack`` is high, a core-domain reset leaves ``reg_ack`` and
+       ``reg_rdata`` unchanged until ``reg_req`` falls, and the access is not
+       repeated. A request not yet acknowledged waits through the reset and is
+       served after it.
+     - +test=core_reset (reset while reg_ack is high and reg_req held, and an
+       access in the first cycle after the reset), +test=reg_reset
+     - planned

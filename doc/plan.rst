@@ -1,0 +1,732 @@
+=========================
+Ventnor-ILA specification
+=========================
+
+Ventnor-ILA brings the sample streams of up to eight waveform generator chips
+into phase. Each chip carries one block. The trim path delays the chip's
+output, 8 samples of 16 bits per core cycle, by an integer and a fractional
+trim. The correlator measures where the chip's own output appears in an
+observation that all chips share, and the statistics engine exchanges that
+measurement with the other chips over a ring of peer links and computes the
+trim that aligns every chip with the latest one.
+
+The block is one level, ``ventnor_ila``, hardened flat on ASAP7 at 1.4 GHz.
+It is estimated at 65,000 synthesized cells and 80,000 placed instances with
+32 SRAM macros. A partition boundary would cost insertion delay and port
+budget on a 714 ps clock, so none is planned. What the ports and registers
+show is specified in *Ventnor-ILA interface*, and the slot and ordering rules
+of the ring in *Peer ring protocol*.
+
+Figures marked *estimate* rest on the typical-only macro models, on the
+macro power figures of the requirements or on trial numbers that synthesis
+and placement will replace.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 714 ps (1.4 GHz)
+     - trim path, history, correlator, statistics engine, register file and
+       the core half of the bridge
+   * - reg_clk
+     - 5.0 ns (200 MHz)
+     - register port and the reg_clk half of the bridge
+
+The clocks are asynchronous to each other. No clock is divided or generated
+inside the block. The core clock is the DAC rate over eight, so one core cycle
+carries one cycle-word of 8 samples and the trim path moves 11.2 GS/s.
+
+Each domain has an active-low reset pin (``core_rst_n``, ``reg_rst_n``),
+synchronized by two flops of its own clock in ``ila_reset_sync``. ASAP7 scan
+flops have no asynchronous reset, so every flop in a domain takes a
+synchronous, active-high reset from that synchronizer. In scan mode the pin
+drives the reset directly, so that the tester controls it. A reset of one
+domain leaves the other running. The outcome at each port is given in
+*Ventnor-ILA interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 30
+
+   * - Mode
+     - Name
+     - Clocks
+     - Held in the sign-off modes
+   * - functional
+     - func
+     - 714 ps and 5.0 ns
+     - scan_en = 0, scan_mode = 0
+   * - scan shift
+     - shift
+     - 10 ns on both
+     - scan_en = 1, scan_mode = 1
+
+The flow's own constraints leave scan_en and scan_mode free. A clock gate
+whose test enable is held at 1 passes no clock edge in the timer, so with the
+pins held, chain links between gated branches would never be timed or
+repaired. Only the sign-off modes hold them by case analysis.
+
+
+Crossings
+---------
+
+The only functional crossings are inside the register bridge and at the two
+reset synchronizers. The request and acknowledge levels cross through
+two-flop synchronizers (``ila_sync``). Address, write data and read data
+cross as held buses qualified by the synchronized level. The sending half
+holds them from before it raises its level until the level has been seen to
+fall, which gives at least two cycles of the receiving clock of settling. The
+paths into the first synchronizer stage and the held buses are bounded by a
+maximum delay of one core period (714 ps) and are not timed as single-cycle
+paths. No other path between the clocks exists, and no path is declared false.
+
+
+Trim path
+=========
+
+The trim path (``ila_trim_path``) delays the output by an integer trim D of
+0 to 4,095 samples and a fraction f of 0 to 255, in units of 1/256 sample.
+Each output sample is the 2-tap interpolation of the input samples
+72 + D and 73 + D samples earlier, where 72 samples are the 9 cycles of
+latency at zero trim. The exact arithmetic and the update rule are in
+*Ventnor-ILA interface*, sections Trim path and Trim update.
+
+Alignment buffer
+----------------
+
+The buffer holds 512 cycle-words of 128 bits (4,096 samples) in eight 128x64
+1R1W macros used as four pairs. A pair stores one cycle-word per address, and
+cycle-word w goes to pair w mod 4 at address (w div 4) mod 128. An output
+cycle needs 9 consecutive samples (8 plus the earlier tap), which always lie
+in two consecutive cycle-words held by different pairs, so each macro does at
+most one read and one write per cycle.
+
+**Reach.** For the output word of cycle t and sample k, the newer tap is
+input sample 8t + k - 72 - D. At D = 0 and k = 7 this lies in input word
+t - 9. At D = 4,095 and k = 0 the earlier tap is sample 8(t - 9) - 4,096, the
+first sample of word t - 9 - 512. One output cycle can therefore reach 513
+cycle-words, one more than the macros hold. Written in the usual way, word n
+would replace word n - 512 at the edge where trims of 4,088 to 4,095 read it,
+and a 1R1W macro returns undefined data for a read of the address written at
+the same edge.
+
+Each cycle-word is therefore written one cycle late, from a second write
+register. At the edge where the words of an output cycle are read, the macros
+write the word before the newest one, into the slot of the word 513 back,
+which no trim reaches. The two newest words are taken from the two write
+registers and the other 511 from the macros. The macro wrapper asserts that
+no read meets a write of the same address.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60
+
+   * - Stage
+     - Work
+   * - 1
+     - input register at the west edge, strobe register
+   * - 2
+     - first write register and bypass, read addresses registered
+   * - 3
+     - macro read (218 ps typical, 240 ps with the 10% derating, estimate),
+       second write register writes the macros
+   * - 4
+     - read data register, bypass select
+   * - 5
+     - rotate, selecting 9 of the 16 samples read by D mod 8
+   * - 6
+     - interpolator products (256 - f) x and f x_prev as one carry-save tree
+   * - 7
+     - carry-propagate add and rounding, history tap
+   * - 8
+     - transport register
+   * - 9
+     - output register at the east edge
+
+The zero-trim latency is 9 cycles against the limit of 11, a margin of 2
+cycles. It depends on no parameter and no register, so it is the same in
+every build. The interpolator was split over stages 6 and 7 because a
+subtract, an 8-row product and a 25-bit add in one stage take about 850 ps at
+the slow corner, against 694 ps of period left after the setup uncertainty.
+The weights (256 - f) and f sum to 256, so an interpolated sample lies
+between its two input samples and fits 16 bits without saturation.
+
+A trim taken at a strobe travels with the cycle-word that came with the
+strobe, so that word and every later one use the new integer and fraction
+together. Until the buffer has been written once in full after reset,
+``out_data`` is zero, because the macros power up with unknown contents.
+
+
+Reference history
+=================
+
+The history (``ila_history``) quantizes each trimmed output sample at stage 7
+to ternary (+1 above the threshold T, -1 below -T, 0 otherwise), so a cycle
+gives 16 bits. Four cycles form one 64-bit word, and eight 128x64 macros hold
+4,096 cycles (32,768 samples) as a circular buffer. The history taps the
+trimmed output, so a measured position does not depend on the trim in force.
+History counts as valid only from the first cycle in which ``out_data``
+carries samples, so that no window correlates against the zeros that precede
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60
+
+   * - Stage
+     - Work
+   * - H1
+     - ternary quantizer on the stage 7 word
+   * - H2
+     - packing register, four cycles to a word
+   * - H3
+     - write register, macro write
+   * - R1
+     - read address from ref_lag and the port cycle
+   * - R2
+     - macro read
+   * - R3
+     - read data register, bypass of the write registers
+   * - R4
+     - rotate to sample alignment, ref_window register
+
+The reference reader turns a lag into a 15-sample window in REF_LATENCY = 4
+cycles (R1 to R4).
+
+**Reach.** The deepest lag of any window is 31,680 + 1,064 - 1 = 32,743
+samples (the largest lag base and the largest span of passes, at LAGS 56),
+and the reference window reaches 7 samples beyond it, into the own-output
+cycle t - 4,094 for the observation word of port cycle t. That window is read
+around cycle t + 5, when the history has already quantized the output of
+cycle t + 5, so about 4,100 cycles of history are live against the 4,096 that
+the macros hold. The history therefore writes a group of four cycles into the
+macros only once the group it replaces lies beyond the deepest lag of any
+window, and the reader takes the newer cycles from the write registers. The
+macros themselves have no spare capacity.
+
+
+Correlator
+==========
+
+The correlator (``ila_correlator``) sums the observation, 8 samples of 12 bits
+per cycle, against the history at LAGS parallel lags. LAGS is the sizing
+parameter, 48 as planned, and 16 to 64 in steps of 8 are accepted once trial
+synthesis gives the area. A lag's term for one observation word is the sum
+over its 8 samples of obs times ref, a select and a conditional inversion for
+a ternary reference, with the carry-in of the negation folded into the adder
+tree.
+
+Systolic array
+--------------
+
+The array is LAGS/8 tiles of 8 lags, stacked so that no wire spans it. The
+observation is registered at the pins and reaches tile 0 in OBS_DELAY = 8
+cycles. It then advances one tile a cycle, and the reference window advances
+one tile every two cycles. Tile g in cycle c thus holds observation word
+c - g and the reference that tile 0 held in cycle c - 2g, which is the
+reference of that word at a lag 8g larger. Tile g holds the lags
+pass base + 8g to pass base + 8g + 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60
+
+   * - Stage
+     - Work
+   * - O1
+     - observation register at the south pins
+   * - O2 to O8
+     - transport to tile 0, with the pass flags
+   * - T1
+     - 8 ternary products per lag, carry-save compression, registered in
+       carry-save form
+   * - T2
+     - 40-bit add into the accumulator, or load at a pass start, and at a
+       pass end the sum moves to the dump register
+   * - W1
+     - head of the four dump chains
+   * - W2
+     - arithmetic shift by SCALE (0 to 8)
+   * - W3
+     - saturation to 32 bits, four bins written to the bank
+
+Passes and their boundaries
+---------------------------
+
+A window is 1,024 bins, bin b being lag B + b for the lag base B. A pass
+covers LAGS consecutive bins, so a window takes P = ceil(1024 / LAGS)
+passes. The surplus lags of the last pass are computed and dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 14
+
+   * - LAGS
+     - P
+     - P x LAGS
+     - dropped lags
+   * - 16
+     - 64
+     - 1,024
+     - 0
+   * - 24
+     - 43
+     - 1,032
+     - 8
+   * - 32
+     - 32
+     - 1,024
+     - 0
+   * - 40
+     - 26
+     - 1,040
+     - 16
+   * - 48
+     - 22
+     - 1,056
+     - 32
+   * - 56
+     - 19
+     - 1,064
+     - 40
+   * - 64
+     - 16
+     - 1,024
+     - 0
+
+Every lag of a pass sums the same observation words, the next INT_LENGTH
+words with ``obs_valid`` high. The start and end of each pass are flags on the
+observation word, and they travel with it through the array, so a tile starts
+and ends its pass on the same words as tile 0, g cycles later. The reference
+is switched to the next pass's lag base LAGS/8 cycles before the first word
+of that pass reaches tile 0. Tile g sees the new reference 2g cycles after
+tile 0 and the first word g cycles after it, and g is at most LAGS/8 - 1, so
+every tile has the new reference before the first word arrives. The words that
+reach tile 0 in those LAGS/8 cycles are summed by no lag. A word with
+``obs_valid`` low adds nothing and does not count, while the reference keeps
+advancing with the port cycle, so gaps in ``obs_valid`` change no bin.
+
+The switch costs LAGS/8 cycles a pass. At LAGS 48 a window with
+``obs_valid`` always high takes 22 x (INT_LENGTH + 6) cycles, 22,660 at the
+reset length of 1,024 (16.2 us) and 1,540 at the minimum of 64.
+
+Accumulator width
+-----------------
+
+An observation sample is at most 2,048 in magnitude and a reference sample is
+-1, 0 or +1, so one lag's term for a word is at most 8 x 2,048 = 2^14 in
+magnitude. INT_LENGTH is 24 bits, so a pass sums fewer than 2^24 words and
+a sum stays below 2^14 x 2^24 = 2^38 in magnitude. That needs 39 bits with
+the sign. The accumulator has 40 bits, one more than needed, so it cannot
+wrap at any length. A bin is the sum shifted right by SCALE and saturated to
+32 bits. At SCALE 8 a bin cannot saturate
+(2^38 / 2^8 = 2^30), and at smaller scales long integrations can.
+
+Dump and minimum integration length
+-----------------------------------
+
+At a pass end each lag moves its sum into a dump register. Four dump chains,
+each taking two lags of every tile, carry the sums to the bin writer, which
+writes four bins a cycle, one into each macro of the bank. A chain holds
+LAGS/4 sums. It starts when the pass end has reached the last tile,
+LAGS/8 - 1 cycles after tile 0, and W1 to W3 add 3 cycles, so the dump of a
+pass is finished at most 3 x LAGS/8 + 2 cycles after tile 0's pass end
+(26 at LAGS 64, 20 at 48).
+
+The next pass end reaches tile 0 no sooner than LAGS/8 + INT_LENGTH cycles
+later. INT_LENGTH has a floor of 64 (a smaller write stores 64), so the dump
+registers are free at least 72 - 26 = 46 cycles before they are needed at
+LAGS 64, and more at smaller LAGS. The floor also keeps a window of 64 short
+passes well above the time the statistics engine needs for a bank (below).
+
+Bin tables and window start
+---------------------------
+
+The bin tables are two banks of 1,024 bins in eight 256x32 macros. Bank k is
+macros 4k to 4k + 3, and bin i lies in macro 4k + (i mod 4) at word i div 4.
+Windows use the banks in turn from reset (0, 1, 0, 1, ...). A window starts
+when CONTROL.corr_enable is high, the next bank is released, and valid
+history covers the deepest lag of the window:
+
+    8 x hist_cycles >= B + P x LAGS + 16
+
+hist_cycles counts the cycles written with valid history, saturating at
+4,096. At saturation the condition allows B + P x LAGS up to 32,752, so at
+the largest span of 1,064 (LAGS 56) the lag base may reach 31,688. LAG_BASE
+stores at most 31,680, the next multiple of 64 below, so that every build
+takes the same limit.
+
+The enable, the lag base, INT_LENGTH and SCALE are sampled at the window start
+and hold for the whole window. A window in progress completes. A window
+whose bank is not yet released waits, so windows are paced by the statistics
+engine and the ring, never overrun.
+
+
+Statistics engine and ring
+==========================
+
+The statistics engine (``ila_stats``) works on a full bank. It finds the
+peak, refines it, sends its window to the other chips, and computes the trims
+once it holds every chip's window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40
+
+   * - Step
+     - Cycles
+     - Work
+   * - peak search
+     - 256 + 4
+     - four bins a cycle through the table read port (2 cycles of latency),
+       largest signed bin, lowest index on a tie
+   * - refinement
+     - about 14
+     - reads of the bins beside the peak, n and d in 34 bits, sequential
+       divider of 8 iterations
+   * - window extraction
+     - 256
+     - 256 bins from clamp(peak - 128, 0, 768) copied into the own slot of the
+       peer windows, one bin a cycle, then the bank is released
+   * - transmit and forward
+     - 258 a frame
+     - one 64-bit word every two cycles
+   * - solver
+     - about 10
+     - largest position of the set, the own trim, the range check
+
+The position is (B + peak) x 256 + delta in units of 1/256 sample, where
+delta is the parabolic offset of at most 128 in magnitude. A peak of 0 gives
+delta 0, and a peak of 1 or more makes (B + peak) x 256 at least 256, so a
+position is never negative. The largest is (31,680 + 1,023) x 256 + 128,
+below 2^23, which the 24-bit field holds with a bit to spare. The exact peak,
+refinement and position rules are in *Ventnor-ILA interface*, section
+Correlation results.
+
+Each chip keeps every chip's window, its own included, in the peer window
+macro of that chip number, and every chip's header in a register array of
+eight entries, because 256 bins fill the 8,192 bits of a macro.
+
+Links and exchange time
+-----------------------
+
+The chips form a ring, chip i transmitting to chip (i + 1) mod count. A
+256x32 macro takes one bin a cycle and a link word carries two, so a link
+carries one word every two cycles, 64 bits at 700 MHz or 44.8 Gb/s. A frame of
+129 words takes 258 cycles (184 ns).
+
+For every window each link carries the frame of every chip but the one it
+leads to, count - 1 frames. At 8 chips that is 7 x 258 = 1,806 cycles
+(1.29 us) a window, plus a few cycles of pipeline at each of the seven hops.
+At the reset length (22,660 cycles a window at LAGS 48) the ring is busy 8% of
+the time. At the minimum length a window takes 1,540 cycles, shorter than the
+exchange, so at 8 chips the ring sets the pace. A slot is free only once its
+frame has been forwarded and read by the solver, so the receiver waits for
+it, the bank stays full, and the correlator waits for the bank. At LAGS 48
+an INT_LENGTH of about 80 or more (22 x (80 + 6) = 1,892 cycles) keeps the
+correlator ahead of an 8-chip ring.
+
+The slot ownership, the order of transmission and the recovery after a
+reset are specified in *Peer ring protocol*.
+
+Trims and their arming
+----------------------
+
+Every chip computes the same set from the positions in the headers. A chip's
+trim is the largest position of the set minus its own position, so the
+latest chip gets zero. The trim in force does not enter the sum, because
+the history taps the trimmed output and an applied trim already shows in the
+own position. A set that needs 4,096 samples or more is rejected on every chip
+alike and sets a status bit. A chip count of 1 gives a trim of zero once the
+own window is complete.
+
+A solved set carries the number of its window. It is held, and it becomes the
+pending trim only when the host arms that window number in the ARM register
+(with CONTROL.trim_source = 1). The armed set is applied at the next
+``in_update`` strobe. The host arms and strobes all chips together once every
+chip shows the same solved window, so all chips change in the same output
+cycle. A chip whose window timed out holds no set of that number and never
+shows it as solved, so the host does not strobe for that window and no chip
+changes alone.
+
+Timeouts, closed windows and window numbers
+-------------------------------------------
+
+A window whose set is not complete TIMEOUT cycles after its own frame was
+ready applies no trim and sets a status bit. A frame that has waited at the
+transmitter for longer than TIMEOUT is discarded. A chip held in reset can
+then stall neither the ring nor the live trims of the others.
+
+A window is closed once it is solved or timed out. A frame of a closed window
+that arrives later, for example from a chip that was in reset, is still
+forwarded while its hop count allows, and its slot is freed as soon as it has
+been forwarded (at once if its hop count ends there), without waiting for
+the solver.
+
+Own windows are numbered from 0. After a reset, a chip numbers its first own
+window one after the window number of the first complete header that it
+receives (the header of a frame that passes every check), so it joins the
+window count of the ring. If no header arrives within TIMEOUT cycles of its
+first own frame being ready, it numbers that window 0. With a chip count of 1
+it numbers from 0 at once.
+
+Ring models
+-----------
+
+The ring's ordering and slot ownership are a main job of the block, so they
+are model-checked in Murphi before the engine's RTL, at three chips and two
+windows, the smallest size at which frames of two windows meet in one slot.
+The ring message model has one rule per message step, treats a message that a
+state does not expect as an error, carries the header in the message, and
+includes a chip held in reset and the solver's read as a step of its own. The
+ring receive pipeline model follows the receiver cycle by cycle with its
+slot table and only the stalls and bypasses stated here. Both check
+ownership, data, order and deadlock, and ``make model`` runs them outside CI.
+The protocol that they check is written out in *Peer ring protocol*. What the
+models find, the decisions that writing them forced, each counterexample with
+the test made from it, and what a model leaves out are listed in this section
+as the models are run. None has been run yet.
+
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge on reg_clk
+(``ila_reg_bridge``), serving the register file in the core domain
+(``ila_regs``). The reg_clk half raises a request level, the core half
+performs the access once and raises an acknowledge level, and the reg_clk half
+then raises ``reg_ack``, holds ``reg_rdata`` and drops its request level at
+once. ``reg_ack`` falls only after ``reg_req`` has fallen and the core
+acknowledge is low again.
+
+Each half is reset by its own domain only. Once ``reg_ack`` is high, a
+core-domain reset leaves ``reg_ack`` and ``reg_rdata`` as they are until
+``reg_req`` falls, and the access is not repeated. A request that is not yet
+acknowledged waits through a core-domain reset and is served after it. A
+register-domain reset clears the reg_clk half, and the core half sees the
+request level fall and completes on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - Stage
+     - Work
+   * - reg_clk 1
+     - pin registers for reg_req, reg_we, reg_addr, reg_wdata
+   * - reg_clk 2
+     - request level raised, address and data held
+   * - core 1, 2
+     - request level synchronizer
+   * - core 3
+     - access performed, read data held, acknowledge level raised
+   * - reg_clk 3, 4
+     - acknowledge level synchronizer
+   * - reg_clk 5
+     - reg_ack and reg_rdata registers, request level dropped
+
+Reads of the bin tables and peer windows are indirect, through TABLE_ADDR and
+TABLE_DATA. A single-port macro serves such a read only in a cycle in which
+no engine uses it (the bin writer, the peak search and extraction, the
+receiver, the transmitter), and the read waits until then.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 20 12 36
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Organization
+   * - alignment buffer
+     - 8
+     - fakeregfile_128x64 (1R1W)
+     - 8.36 x 33.6
+     - 4 pairs, one 128-bit cycle-word per pair and address, 512 words
+   * - reference history
+     - 8
+     - fakeregfile_128x64 (1R1W)
+     - 8.36 x 33.6
+     - 4 cycles of 16 ternary bits per word, 4,096 cycles
+   * - bin tables
+     - 8
+     - fakeram7_256x32 (1RW)
+     - 8.36 x 42.0
+     - 2 banks of 1,024 bins, 4 bins a cycle
+   * - peer windows
+     - 8
+     - fakeram7_256x32 (1RW)
+     - 8.36 x 42.0
+     - one 256-bin window per chip number
+
+The 1R1W macros tie both clocks to core_clk and their write mask high. The kit
+ships no usable simulation model of fakeregfile_128x64, so the project writes
+its own. All macros have only a typical timing view (218 ps clock to output),
+which is derated by 10%, so every macro path margin is an estimate. Their pins
+lie on the left edge in M4, and they obstruct M1 to M4 only, so signals cross
+them on M5 to M7. The macros are the only cells named in the RTL apart from
+the clock gate, each behind its wrapper.
+
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20
+
+   * - Item
+     - Area (um2)
+   * - 16 macros 128x64, 280.9 each
+     - 4,494
+   * - 16 macros 256x32, 351.1 each
+     - 5,618
+   * - standard cells (estimate)
+     - about 10,000
+   * - core at 56% starting utilization (estimate)
+     - 36,000 to 42,000
+
+The cell area is an estimate of about 12,000 flops, most of them scan flops
+of about 0.38 um2 (4,600 um2), and 53,000 other cells of about 0.1 um2. The
+correlator holds about two thirds of the flops at LAGS 48, 114 a lag for the
+carry-save sum, the accumulator and the dump register. One site of padding on
+each side of every cell with five or more signal pins adds about 0.03 um2 a
+padded cell to the placement density. Utilization is the cell, tap and macro
+area over the core area after global placement. The low end of the range is
+the 56% target, and the high end leaves room for the macro channels.
+
+The core is about 200 um square (estimate). The outline is fixed at RTL
+freeze from the trial synthesis, as a rectangle of at most 1.2:1. A row of 16
+macros takes 134 um of width plus its channels, which sets the lower bound on
+the width.
+
+Regions
+-------
+
+The data flow sets the regions. The trim path runs along the south of the
+die from west to east, with the buffer macros near the west inputs and the
+history macros near the east end, where the output is quantized. The
+observation enters on the south edge, is registered at the pins and feeds
+tile 0 just north of the trim band. The correlator tiles are stacked from
+south to north across the middle, so that the systolic links are short and
+the dump chains of the last tile end at the bin tables. The bin tables and
+the peer window macros lie along the north, with the statistics engine
+between them and the north edge, the link registers at the peer pins and the
+bridge at the register pins.
+
+Macros are placed upright (R0 or MY) in pairs whose pin edges face a shared
+channel, or face the logic they serve. Channels are sized from the pin counts
+(about 210 pins on a 128x64 macro, 75 on a 256x32) with room for the hold
+buffers that the macro inputs need. Pins on the west and east edges use M4,
+and those on the north and south edges M5. Every macro and pin position is
+computed by a script that finds the objects by query.
+
+
+Clock tree
+==========
+
+The core clock enters at the middle of the south edge and drives an H-tree
+from the centre of the die on M6 and M7, with the tree builder clustering the
+leaves at its taps. The macro clock pins hang on the same tree as the flops.
+The targets at the slow corner are an insertion delay of at most 380 ps and a
+skew of at most 60 ps, which balance the block with the datapath and
+serializer trees beside it. Port budgets count from the mean clock arrival at
+the port registers, so the registers at the pins are kept within the
+sign-off window of that mean.
+
+Clock gates (``ila_clock_gate``, test enable on scan_en) sit one to a
+correlator tile and one each for the statistics engine and the register file,
+at the H-tree taps. reg_clk drives a small tree near the north pins for the
+reg_clk half of the bridge.
+
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails, M5 straps, and narrow M6 and M7 straps placed
+between the reserved tracks. Its pins are the M7 straps, on which the chip's
+grid lands. The macros are fed by the M5 straps that cross them.
+
+The static drop may be at most 3% on each rail. It is judged at the typical
+corner (0.70 V) with the activity of the sustained workload run, so each of
+VDD and VSS may drop 21 mV. The block is one level with no partition below
+it, so the whole budget is its own and no share goes to a lower level. For the
+same reason flat timing across a hierarchy does not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14
+
+   * - Load (estimate)
+     - Power (mW)
+   * - 16 macros 128x64 at 2.0 mW
+     - 32
+   * - 16 macros 256x32 at 1.5 mW
+     - 24
+   * - standard cells and clock tree
+     - 45 to 85
+   * - total
+     - 101 to 141
+
+The cell figure assumes 3 to 6 uW a flop with its share of the clock tree at
+1.4 GHz, and about 10 mW for the correlator's adder trees, which switch with
+the observation every cycle. At 141 mW the block draws about 200 mA. The
+grid is sized to spend 5 mV of the 21 mV per rail in the M7 and M6 straps and
+their vias, 6 mV in the M5 straps, and 10 mV in the rails and the vias down to
+them. The macros, about half of the power in narrow columns, are the hot
+spots, so the M5 straps are densest over the two macro
+rows.
+
+
+Product rules
+=============
+
+The product's yield rules are applied by a script to a run-time copy of the
+kit under ``build/``, and they only tighten it:
+
+* Every fourth M6 and M7 track is removed and blocked across the block, for
+  the chip's routing over it.
+* Every cell with five or more signal pins, found from the Liberty and scan
+  flops included, gets one site of padding on each side.
+* Clock nets, from the root down to the buffers that drive flops and macros,
+  route on M6 and M7 only, apart from pin access.
+
+Signals use M1 to M7. A rules report on each routed database counts wires on
+reserved tracks, clock trunk segments below M6 and padding violations, and
+all three counts must be zero.
+
+
+Test
+====
+
+The block has full scan with 16 chains, 15 on core_clk (scan_in and scan_out
+bits 0 to 14) and 1 on reg_clk (bit 15). Chains are stitched by location
+after the first global placement. No chain crosses a clock domain or ends on
+the first stage of a synchronizer. The scan ports stand in the RTL with
+``scan_out`` tied low, and the netlist lists them as inserted. With about
+12,000 core flops (estimate) a core chain is about 800 flops long, 8 us of
+shift at 100 MHz.
+
+Shift runs both clocks at 10 ns with 3.0 ns of external budget on every port.
+Hold in shift mode is checked at the fast corner. It depends on the flow
+leaving scan_en and scan_mode free (section Clocks, resets and modes), since
+links between gated branches are otherwise never repaired.
