@@ -1,0 +1,28 @@
+module ila_ram_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk(clk),
+    .wclk(clk),
+    .ren_in(rd_en),
+    .raddr_in(rd_addr),
+    .rdata_out(rd_data),
+    .wen_in(wr_en),
+    .waddr_in(wr_addr),
+    .wdata_in(wr_data),
+    .wmask_in({64{1'b1}})
+  );
+
+  // a read of the address written in the same cycle returns undefined data
+  always_ff @(posedge clk) begin
+    assert (!(rd_en && wr_en && rd_addr == wr_addr));
+  end
+
+endmodule
