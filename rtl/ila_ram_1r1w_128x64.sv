@@ -20,9 +20,10 @@ module ila_ram_1r1w_128x64 (
     .wmask_in({64{1'b1}})
   );
 
-  // a read of the address written in the same cycle returns undefined data
+  // a read of the address written in the same cycle returns undefined data;
+  // case equality keeps the check quiet while the enables are still unknown before reset
   always_ff @(posedge clk) begin
-    assert (!(rd_en && wr_en && rd_addr == wr_addr));
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr));
   end
 
 endmodule
