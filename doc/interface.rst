@@ -319,7 +319,8 @@ Trim sets
 A window's set is complete when the frames of every configured chip, the own
 one included, are held. Each chip's trim is trim = (largest position of the
 set) - (own position), integer = trim >> 8 and fraction = trim & 255. A set
-with trim >= 4,096 x 256 is rejected. It is shown in SOLVED_TRIM with the
+whose spread (largest position - smallest position) is 4,096 x 256 or more is
+rejected on every chip alike, the latest chip included. It is shown in SOLVED_TRIM with the
 rejected bit and sets STATUS.rejected, but it is never armed. A chip count of
 1 gives trim 0 as soon as the own window is complete.
 
