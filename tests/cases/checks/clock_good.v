@@ -1,0 +1,28 @@
+module ventnor_ila (core_clk, d_in, q_out);
+  input core_clk;
+  input d_in;
+  output q_out;
+  wire flop_a0_q;
+  wire flop_a1_q;
+  wire flop_a2_q;
+  wire flop_a3_q;
+  wire flop_b0_q;
+  wire flop_b1_q;
+  wire flop_b2_q;
+  wire flop_b3_q;
+  wire leaf_a_clock;
+  wire leaf_b_clock;
+  wire trunk;
+  BUFx4_ASAP7_75t_R root (.A(core_clk), .Y(trunk));
+  BUFx4_ASAP7_75t_R leaf_a (.A(trunk), .Y(leaf_a_clock));
+  BUFx4_ASAP7_75t_R leaf_b (.A(trunk), .Y(leaf_b_clock));
+  DFFHQNx1_ASAP7_75t_R flop_a0 (.CLK(leaf_a_clock), .D(d_in), .QN(flop_a0_q));
+  DFFHQNx1_ASAP7_75t_R flop_a1 (.CLK(leaf_a_clock), .D(flop_a0_q), .QN(flop_a1_q));
+  DFFHQNx1_ASAP7_75t_R flop_a2 (.CLK(leaf_a_clock), .D(flop_a1_q), .QN(flop_a2_q));
+  DFFHQNx1_ASAP7_75t_R flop_a3 (.CLK(leaf_a_clock), .D(flop_a2_q), .QN(flop_a3_q));
+  DFFHQNx1_ASAP7_75t_R flop_b0 (.CLK(leaf_b_clock), .D(flop_a3_q), .QN(flop_b0_q));
+  DFFHQNx1_ASAP7_75t_R flop_b1 (.CLK(leaf_b_clock), .D(flop_b0_q), .QN(flop_b1_q));
+  DFFHQNx1_ASAP7_75t_R flop_b2 (.CLK(leaf_b_clock), .D(flop_b1_q), .QN(flop_b2_q));
+  DFFHQNx1_ASAP7_75t_R flop_b3 (.CLK(leaf_b_clock), .D(flop_b2_q), .QN(flop_b3_q));
+  BUFx2_ASAP7_75t_R out_buffer (.A(flop_b3_q), .Y(q_out));
+endmodule
