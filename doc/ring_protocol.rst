@@ -1,0 +1,442 @@
+Peer ring protocol
+==================
+
+The statistics engines of up to eight chips exchange their window frames over a
+ring. Chip i transmits to chip (i + 1) mod count on a 64-bit valid/ready link.
+A frame is a header word and 128 words of bins (129 words, ``last`` on the final
+word), and the link carries one word every two cycles, so a frame takes 258
+cycles per hop. The originating chip sends its frame with hop count 1. A
+receiver stores the frame and forwards it with hop count + 1 while the hop count
+is below count - 1, so every frame reaches every other chip exactly once.
+
+Each chip keeps one slot per chip number, its own included. A slot is the peer
+window macro of that chip number for the bins and an entry of the header
+register array for the header. The rules below were model-checked in Murphi
+before the link RTL was written. The models and what they found are described
+after the rules.
+
+Slots
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - values
+     - written by
+   * - state
+     - free, receiving, held
+     - receiver (claim, end of frame, drop), own window writer, reset
+   * - forward
+     - pending, sending, done
+     - receiver at the claim (done when the hop count needs no forwarding),
+       transmitter
+   * - header
+     - window number, hop count, position, window start
+     - receiver at the claim, own window writer
+   * - bins
+     - 256 bins in the peer window macro
+     - receiver, one bin a cycle, own window writer
+
+A slot is free when its state is free, or when it is held, its forward field is
+done and its window number is older than the solver's current window. The last
+condition is evaluated every cycle by comparing window numbers (16-bit serial
+comparison), not kept as a flag. A held slot of a closed window is therefore
+released as soon as it has been forwarded, whether the window was solved, timed
+out or closed before the frame arrived. After a core reset every slot is free.
+
+The own window is written into the own slot only when that slot is free, and it
+takes the solver's current window number. The own slot frees only after the own
+frame of the previous window has been forwarded and that window has closed.
+
+Receiving
+---------
+
+The receiver decides on a frame from its header before taking it. The header
+stays on the link with ``peer_rx_ready`` low while the receiver looks at the
+source field. A header that fails the checks is taken and the frame is drained
+without a slot. A good header is taken once the slot of its source is free.
+Taking the header claims the slot (state receiving) and writes the header
+registers. Each bin is written into the macro as it arrives, and the last word
+makes the slot held. A frame with the wrong length is dropped at its last word
+and its slot returns to free.
+
+The receive pipeline works on the word in the pin register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - receiver
+   * - t
+     - word on the link, taken if ``peer_rx_ready`` is high
+   * - t + 1
+     - word in the pin register: header checks and slot table read decide
+       ``peer_rx_ready`` for cycle t + 2; a taken header claims its slot and
+       writes the header registers, a taken bin word is written into the macro
+   * - t + 2
+     - the next presentation of the transmitter
+
+The slot table is read in cycle t + 1 when the header is seen and written two
+cycles later when the header is taken. This is safe because only the receiver
+turns a free peer slot into a used one, so no other writer can take the slot in
+between.
+
+Link handshake
+--------------
+
+Both ends register their link pins, so neither end knows in the same cycle
+whether a word was taken. The following rules keep a header from being taken
+under a decision made for another header:
+
+* The transmitter presents a word for one cycle and holds ``peer_tx_valid`` low
+  in the next. In that second cycle its registered ``peer_tx_ready`` tells
+  whether the word was taken.
+* A word that was not taken is presented again in the next presentation. The
+  only other choice is to discard the frame when its timeout has expired, and
+  then the link stays idle for that presentation. A header that was not taken
+  is never replaced by another header in the next presentation.
+* The receiver raises ``peer_rx_ready`` for one cycle at a time: for the
+  presentation after a taken word of an unfinished frame, or for the
+  presentation after it has seen a word that was presented but not taken and
+  that it can take. Between frames ``peer_rx_ready`` is low until a header has
+  been seen and accepted.
+
+Forwarding and order
+--------------------
+
+The transmitter sends the pending slot with the oldest window number, the
+lowest chip number first among equal windows. The header is sent from the
+header registers with hop count + 1 (hop count 1 for the own frame) and the
+bins from the macro. The forward field is set to sending when the header is
+presented and to done when the last word is known to be taken, or when the
+frame is discarded.
+
+Because the own frame of the next window is always the newest frame held, the
+transmitter sends it only after every frame of the current window that the chip
+holds has been forwarded.
+
+Closing a window
+----------------
+
+A window is complete when the own slot and the slot of every configured chip are
+held with the solver's current window number. The solver then reads the headers
+one per cycle, and only after the last read does it close the window by
+advancing its current window number. Closing frees every held slot of that
+window once it has been forwarded.
+
+A window whose set is not complete ``TIMEOUT`` cycles after the own frame was
+ready is closed without a read and applies no trim. Frames of that window that
+arrive later are forwarded and then freed.
+
+Drops and discards
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+     - counted in ``frame_dropped``
+   * - header with source equal to the own chip number or at least the count,
+       or hop count 0 or at least the count
+     - taken and drained without a slot
+     - yes
+   * - ``last`` before word 128, or missing on word 128
+     - dropped at its last word, slot returned to free
+     - yes
+   * - frame cut by the sender's reset
+     - joins the sender's next frame, which is dropped with it at its last
+       word
+     - yes, once
+   * - frame under way with no word for ``TIMEOUT`` cycles
+     - abandoned by the receiver, slot returned to free
+     - yes
+   * - frame of a closed window
+     - stored, forwarded, then freed
+     - no
+   * - word waiting at the transmitter for ``TIMEOUT`` cycles
+     - frame discarded, forward field done
+     - no
+
+A word waits at the transmitter in the middle of a frame only when the receiving
+chip is in reset, which has already lost the frame.
+
+Reset and window numbers
+------------------------
+
+Own windows count up from 0 after a reset of every chip. A chip that leaves a
+core reset alone has no window number. It takes the window number of the first
+frame that it receives completely and that passes the checks, and numbers its
+first own window one after it. That frame counts as a frame of a closed window.
+If no such frame arrives within ``TIMEOUT`` cycles of its first own frame
+being ready, the chip starts at 0. A chip that starts at 0 can send window
+numbers that its peers have already closed. Receivers treat such frames like
+any frame of a closed window, or, where the window is still open and the
+earlier frame of that chip was lost, as the frame of that window.
+
+While the core domain is in reset, ``peer_rx_ready`` and ``peer_tx_valid`` are
+low.
+
+Timeout setting
+---------------
+
+``TIMEOUT`` must be longer than the time from the own frame being ready to the
+arrival of the last frame of its window at a live ring. That time is at most
+the spread of the chips' own frames (one window period when the correlators are
+started together) plus (count - 1)\ :sup:`2` x 258 cycles, since each of the
+count - 1 links carries count - 1 frames of a window. At eight chips, length 64
+and 48 lags this is 1,408 + 12,642 = 14,050 cycles, far below the reset value
+of 1,048,576. With a shorter setting a chip can receive a frame two windows
+ahead of its own (Finding 4 below), which the RTL holds until its solver reaches
+that window.
+
+Model checking
+--------------
+
+Two models in ``model/ring`` are checked with rumur. ``make -C model/ring``
+builds and runs both, each in two configurations, with a limit of 300 seconds a
+run. ``make -C model/ring broken`` runs three deliberately broken variants and
+passes only if each fails with its own error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+   * - ``ring_frames.m``
+     - three chips and two windows; one message per frame; slots with their
+       header fields; links as one-frame channels (header offered, frame under
+       way, cut by the sender's reset, rest of a frame arriving at a receiver
+       that was reset); oldest-first transmitter; the solver's read; window
+       timeout, transmitter timeout, receiver abandon and the wait for a first
+       header after a reset as events; one core reset of any chip, held for any
+       time
+   * - ``ring_receive.m``
+     - chip 1 of three, one rule firing per core cycle; pin registers and
+       registered ready on both links; slot table, header registers and bin
+       tags per slot; receiver, transmitter, solver reading one header per
+       cycle, timeout and own window writer; frames of a header and two bin
+       words; chip 0 transmitter and chip 2 receiver as free environments; one
+       core reset of chip 1 and one bad frame
+
+The checks are:
+
+* ownership: a slot is claimed only when free, and a frame is not overwritten
+  before it has been forwarded and read by the solver or its window has closed;
+* data: the solver reads only headers of its current window from held slots,
+  every held slot's bins carry its header's source and window, and a forwarded
+  frame carries the bins of its header;
+* order: the solver reads each chip's windows in increasing order, and the
+  transmitter forwards each source in increasing window order (restarting after
+  the chip's own reset);
+* a message that a state does not expect is an error: a frame back at its
+  source, a hop count out of range, a frame of a window that the receiver
+  cannot have reached, and a transfer that ends on a slot that was not sending;
+* deadlock (stuttering) and the liveness property that every window of every
+  chip can still close;
+* without faults, every chip solves both windows.
+
+Each model also runs without faults (no reset, no timeout, no bad frame), where
+any lost frame or circular wait shows as a deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - ``ring_frames``
+     - 3,156,080
+     - 17,216,429
+     - 88 s
+   * - ``ring_frames_nofault``
+     - 1,154
+     - 2,770
+     - below 1 s
+   * - ``ring_receive``
+     - 242,207
+     - 1,290,601
+     - 31 s
+   * - ``ring_receive_nofault``
+     - 3,241
+     - 6,595
+     - below 1 s
+
+Times are for 4 verifier threads. ``ring_frames`` needs about 250 MB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken variant
+     - error found
+   * - ``ring_frames_free_before_read`` (a peer slot is freed once forwarded)
+     - slot written before the solver read it
+   * - ``ring_receive_early_close`` (the solver closes the window when it
+       starts reading)
+     - solver read a header of another window
+   * - ``ring_receive_level_ready`` (ready held high from an acceptance until
+       a word is taken)
+     - slot written while not free
+
+Each fails within about 20 steps. The trace length varies from run to run,
+because the verifier's threads reach the error along different paths.
+
+Findings
+--------
+
+**1. Own frame ahead of forwarded frames.** In a first transmitter that sent its
+own frame before frames held for forwarding, the run without faults deadlocked.
+Chip i had solved window 0 and presented its own window 1 frame to chip i + 1,
+while it still held chip i - 1's window 0 frame for chip i + 1. Chip i + 1
+could not take the offered frame, because its slot i held chip i's window 0
+frame, unread until chip i - 1's window 0 frame arrived, and that frame waited
+in chip i behind the offered one. The next chip round the ring waited in the
+same way. Sending in order of arrival deadlocked alike. Fixed by the oldest
+window first rule, which also holds the own next frame back.
+
+**2. Frame of a closed window never freed.** With a slot freed only by the
+solver's read, chip 1 timed out window 0 while chip 0's window 0 frame was
+under way to it. The frame was stored, nothing was left to read it, and its slot
+would have blocked chip 0's frames for good. Fixed by freeing frames of a closed
+window once forwarded.
+
+**3. Receiver left inside a cut frame.** Chip 1 entered reset while chip 2 was
+taking its frame. Chip 2 stayed inside the frame, waiting for words that a chip
+in reset does not send. In the model the restarted chip had nothing left to
+send, so the ring deadlocked. In the hardware the restarted chip's first frame
+would complete the cut one and both would be dropped. Fixed by the receiver
+abandoning a frame after ``TIMEOUT`` cycles without a word.
+
+**4. Frame two windows ahead.** A run with three windows (``WINDOWS`` set to 3
+in ``ring_frames.m``, not part of ``make``) fails at once. Chip 0 timed out
+windows 0 and 1 and discarded both frames at its transmitter before chip 1 took
+them, then sent window 2 to chip 1, which was still at window 0. This needs a
+timeout shorter than one exchange, since the frames were discarded while chip 1
+was live with free slots. Fixed by the constraint in section Timeout setting.
+Both models keep a frame more than one window ahead as an error.
+
+**5. Timeout in the cycle a frame ends.** The first receive pipeline kept a read
+flag per slot. The solver and the timeout set it on the held slots of their
+window, and the receiver set it at the last word when the window was already
+closed. Chip 1 held its own window 0 frame, and chip 2's window 0 frame ended in
+the cycle in which window 0 timed out. The timeout skipped the slot because it
+was still receiving, the receiver compared with the old window number, and the
+slot stayed held and unread with window 0 closed. Fixed by dropping the flag and
+comparing the slot's window with the solver's window every cycle (section
+Slots).
+
+**6. Window numbers repeated after a restart.** Chip 1 was forwarding its own
+window 0 frame when it was reset, no header arrived, and it started again at 0,
+so chip 2 received window 0 from chip 1 twice. This follows from the start at
+0 and is harmless under the closed-window rule, so the order check restarts
+with the chip's reset (section Reset and window numbers).
+
+**7. Header replaced after acceptance.** With a transmitter that presented a
+different header in the presentation after one was not taken, chip 1 raised
+``peer_rx_ready`` for chip 2's window 1 header, and chip 0 replaced it by its
+own window 1 header. That header was taken while slot 0 still held window 0.
+Fixed by the rule that a header not taken is presented again or the link is
+left idle. The broken variant ``ring_receive_level_ready`` shows the same
+failure on the receiver side, with ready held high after a withdrawn header.
+
+**8. Window closed before the solver's read.** The broken variant
+``ring_receive_early_close`` closes the window when the solver starts reading.
+A slot of the window being read was then freed after forwarding and cleared
+before the solver reached it. The rule is that the window closes after the last
+header read.
+
+Decisions
+---------
+
+The rules in the specification left the following open, and the models fix
+them as stated above:
+
+* the receiver looks at a header before taking it, and claims the slot when it
+  takes it;
+* a slot's closed state comes from comparing window numbers, not from a flag;
+* the first frame after a reset must be complete and pass the checks before the
+  chip takes its window number from it;
+* frames of windows numbered again after a restart at 0 are not errors;
+* ties in the transmitter's order go to the lowest chip number;
+* the one-cycle ready and the present-again-or-idle rule of the link;
+* the transmitter's timeout also ends a frame whose receiver is in reset, and
+  the receiver abandons a frame that stops;
+* a frame more than one window ahead is excluded by the timeout setting, not
+  handled by a rule.
+
+Both models take the window numbered one after the received one, as decided.
+They pass as well when it takes the received number itself, since they have no
+notion of time. The choice rests on the first own window after a reset taking
+about one window period to integrate.
+
+What the models leave out
+-------------------------
+
+* Chip counts other than three, and windows beyond two per chip (window numbers
+  do not wrap, so the 16-bit serial comparison is not covered).
+* One reset per run, and in ``ring_receive`` only of the modelled chip and at
+  most one bad frame.
+* Time. Timeouts are events that may fire whenever their condition holds, so the
+  models cover every timeout setting at once and say nothing about recovery
+  time, such as the chips agreeing within two windows of a release.
+* Frame length. ``ring_frames`` moves a frame as one message. ``ring_receive``
+  uses two bin words, and a bin word read as a header decodes to a fixed source
+  for each word.
+* Chips 0 and 2 in ``ring_receive``, which follow only the link rules and the
+  oldest-first order.
+* Positions, trims and rejection, ``link_enable``, and the indirect read of the
+  peer window macros.
+
+Testbench cases
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - from
+   * - ``+test=ring8``
+     - Length 64, 48 lags, windows offset by 0.9 window, ``TIMEOUT`` 32,768.
+       A chip whose own frame of window w + 1 is ready while it holds peer
+       frames of window w sends those first. Every chip solves every window,
+       with no timeout and no dropped frame.
+     - Finding 1, timeout setting
+   * - ``+test=ring8``
+     - Length 64, every bench peer presents its next frame as soon as the slot
+       can be free. Each solved set is compared with the reference positions of
+       its window.
+     - Finding 8
+   * - ``+test=ring3``
+     - Chip 1 enters core reset while it sends a frame to chip 2 and stays in
+       reset for three windows. Chip 2 counts the cut frame once, no slot stays
+       claimed, and chip 1's frames are solved again from the second window
+       after the release.
+     - Finding 3
+   * - ``+test=frames``
+     - ``TIMEOUT`` is set so that window w closes at the DUT before a bench
+       peer's frame of w arrives. The frame is forwarded with its header and
+       length intact, not counted as dropped, and the peer's frame of w + 1 is
+       taken and solved.
+     - Finding 2
+   * - ``+test=frames``
+     - A peer frame of window w is sent so that its last word reaches the pin
+       register in the cycle in which w times out, repeated with ``TIMEOUT``
+       over eight consecutive values around that cycle. In every run the slot
+       frees after forwarding and window w + 1 solves.
+     - Finding 5
+   * - ``+test=frames``
+     - A bench peer restarts, receives no header and numbers from 0 while the
+       DUT is at a higher window. Its frames are forwarded and freed, not
+       solved and not counted.
+     - Finding 6
+   * - ``+test=frames``
+     - The bench peer withdraws a header in the presentation in which
+       ``peer_rx_ready`` is high, and presents in its next presentation a header
+       whose slot is held. That header is not taken until its slot is free. A
+       monitor on the DUT's transmit port checks that a header not taken is
+       followed in the next presentation by the same header or by
+       ``peer_tx_valid`` low.
+     - Finding 7

@@ -1,0 +1,84 @@
+RUMUR ?= rumur
+CC ?= cc
+THREADS ?= 4
+LIMIT ?= 300
+BUILD ?= $(abspath ../../build/model/ring)
+
+MODEL_CFLAGS = -std=c11 -O2 -mcx16 -pthread
+
+CHECKS = ring_frames ring_frames_nofault ring_receive ring_receive_nofault
+BROKEN = ring_frames_free_before_read ring_receive_early_close ring_receive_level_ready
+
+.PHONY: all check broken clean
+.SECONDARY:
+
+all: check
+
+check: $(CHECKS:%=$(BUILD)/%.pass)
+
+broken: $(BROKEN:%=$(BUILD)/%.fails)
+
+$(BUILD):
+	mkdir -p $@
+
+# model variants, each differing from its source in one constant
+$(BUILD)/ring_frames.m: ring_frames.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/ring_frames_nofault.m: ring_frames.m | $(BUILD)
+	sed 's/^  FAULTS : true;/  FAULTS : false;/' $< > $@
+	grep -q '^  FAULTS : false;' $@
+
+$(BUILD)/ring_frames_free_before_read.m: ring_frames.m | $(BUILD)
+	sed 's/^  FREE_BEFORE_READ : false;/  FREE_BEFORE_READ : true;/' $< > $@
+	grep -q '^  FREE_BEFORE_READ : true;' $@
+
+$(BUILD)/ring_receive.m: ring_receive.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/ring_receive_nofault.m: ring_receive.m | $(BUILD)
+	sed 's/^  FAULTS : true;/  FAULTS : false;/' $< > $@
+	grep -q '^  FAULTS : false;' $@
+
+$(BUILD)/ring_receive_early_close.m: ring_receive.m | $(BUILD)
+	sed 's/^  EARLY_CLOSE : false;/  EARLY_CLOSE : true;/' $< > $@
+	grep -q '^  EARLY_CLOSE : true;' $@
+
+$(BUILD)/ring_receive_level_ready.m: ring_receive.m | $(BUILD)
+	sed 's/^  LEVEL_READY : false;/  LEVEL_READY : true;/' $< > $@
+	grep -q '^  LEVEL_READY : true;' $@
+
+# verifier
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $<
+
+# a check passes only if the verifier ends in time and finds no error
+$(BUILD)/%.pass: $(BUILD)/%.verifier
+	@rm -f $@
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	summary=$$(grep 'rules fired in' $(BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+	if [ $$status -eq 124 ]; then echo "$*: FAIL, over $(LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \
+	  echo "$*: FAIL, see $(BUILD)/$*.log"; grep -A 2 'error trace for' $(BUILD)/$*.log; exit 1; fi; \
+	echo "$*: pass, $$summary ($$seconds s)"; touch $@
+
+# a broken variant must fail with its own message
+$(BUILD)/ring_frames_free_before_read.fails: EXPECTED = slot written before the solver read it
+$(BUILD)/ring_receive_early_close.fails: EXPECTED = solver read a header of another window
+$(BUILD)/ring_receive_level_ready.fails: EXPECTED = slot written while not free
+
+$(BUILD)/%.fails: $(BUILD)/%.verifier
+	@rm -f $@
+	@timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "$*: FAIL, the error was not found"; exit 1; fi; \
+	if ! grep -q '$(EXPECTED)' $(BUILD)/$*.log; then \
+	  echo "$*: FAIL, another error was found"; grep -A 2 'error trace for' $(BUILD)/$*.log; exit 1; fi; \
+	echo "$*: fails as expected ($(EXPECTED), trace of $$(grep -c 'fired\.$$' $(BUILD)/$*.log) steps)"; touch $@
+
+clean:
+	rm -rf $(BUILD)
