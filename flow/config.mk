@@ -1,0 +1,68 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+
+export DESIGN_NAME = ventnor_ila
+export DESIGN_NICKNAME = ventnor_ila
+export PLATFORM = asap7
+
+# run-time copy of the kit with the product rules (flow/kit_rules.py)
+export PLATFORM_DIR = $(FLOW_BUILD)/platform/asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/ventnor_ila_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform sets this list after the design's settings, hence
+# the override; SDF* stays usable so that repair can size the scan flops.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+export DONT_USE_CELLS
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 56
+export PLACE_GROWTH = 4
+export CORE_ASPECT_RATIO = 1.1
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/write_gp_def.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cells.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cells.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAINS_REG_CLK = 1
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cells.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
