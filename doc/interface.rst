@@ -350,7 +350,10 @@ The register port is a four-phase handshake on reg_clk.
 
 While the core domain is out of reset, and for every address except TABLE_DATA,
 ``reg_ack`` rises at most 6 reg_clk cycles after the first rising edge that
-samples ``reg_req`` high. A TABLE_DATA read adds the wait of its indirect read
+samples ``reg_req`` high. The first access after a core-domain reset can take
+up to 5 reg_clk cycles more, because the core half takes no request for 32 core
+cycles after its reset ends, to avoid changing read data that the reg_clk half
+may still be sampling. A TABLE_DATA read adds the wait of its indirect read
 (section Requests that meet). ``reg_ack`` falls at most 4 reg_clk cycles after
 the first rising edge that samples ``reg_req`` low. ``reg_rdata`` holds its
 value until the next acknowledge and carries no defined value for a write. The
@@ -498,13 +501,16 @@ Signalling
 ----------
 
 Each link is 64 bits with valid, ready and last. A word is transferred in a
-cycle in which valid and ready are both high. The transmitter holds
-``peer_tx_data`` and ``peer_tx_last`` with ``peer_tx_valid`` until the word is
-taken, and lowers valid without a transfer only in a core-domain reset or
-when it discards a frame whose wait has passed TIMEOUT. The transmitter sends
-at most one word every two cycles, and the receiver takes at most one word
-every two cycles, lowering ``peer_rx_ready`` as it needs to. ``peer_tx_last``
-is high on word 128 of a frame only.
+cycle in which valid and ready are both high at the pins. Both ends register
+their link pins, so a word is presented for one cycle (``peer_tx_valid`` high
+with ``peer_tx_data`` and ``peer_tx_last``) and valid is low in the next cycle,
+in which the transmitter learns from its registered ready whether the word was
+taken. A word that was not taken is presented again two cycles later, unless
+its frame is discarded because its wait has passed TIMEOUT. The receiver raises
+``peer_rx_ready`` for one cycle at a time, for a presentation that it can take.
+A link therefore carries at most one word every two cycles. ``peer_tx_last`` is
+high on word 128 of a frame only. The full rules are in *Peer ring protocol*,
+section Link handshake.
 
 Frame format
 ------------
@@ -619,7 +625,11 @@ register access whose ``reg_ack`` is already high is complete. ``reg_ack`` and
 ``reg_rdata`` stay as they are until ``reg_req`` falls, then ``reg_ack`` falls
 as usual, and the access is not performed again. A request whose ``reg_ack``
 has not risen waits through the reset and is performed once after it, with
-the effect of one access made after the reset. A frame cut off by the reset
+the effect of one access made after the reset. The exception is an access that
+the core half had already performed when the reset pin fell: its ``reg_ack``
+can still rise up to 3 reg_clk cycles after the pin falls, and a write so
+acknowledged is cleared by the reset. A host that resets the core should
+therefore repeat the writes of the last 3 reg_clk cycles before the reset. A frame cut off by the reset
 reaches the next chip short or joined to the next frame sent, and is dropped
 there. If the upstream chip was in the middle of a frame, the rest of that
 frame is taken after the reset and dropped as a short frame.
