@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Writes design.json from the sources under rtl/ and tb/; run it after adding or removing a source file."""
+import json
+import pathlib
+import sys
+
+root = pathlib.Path(__file__).resolve().parent.parent
+
+# package first, then every module file in name order
+rtl = ["rtl/ila_pkg.sv"] + sorted(
+    str(p.relative_to(root)) for p in (root / "rtl").glob("*.sv") if p.name != "ila_pkg.sv"
+)
+
+models = sorted(str(p.relative_to(root)) for p in (root / "tb/models").glob("*.sv"))
+helpers = sorted(str(p.relative_to(root)) for p in (root / "tb").glob("ila_tb_*.sv"))
+packages = [name for name in helpers if name.endswith("_pkg.sv")]
+bench_files = models + packages + [name for name in helpers if name not in packages] + ["tb/ventnor_ila_tb.sv"]
+
+runs = [
+    "+test=workload",
+    "+test=trims",
+    "+test=window",
+    "+test=solver",
+    "+test=ring1",
+    "+test=ring3",
+    "+test=ring8",
+    "+test=frames",
+    "+test=registers",
+    "+test=core_reset",
+    "+test=reg_reset",
+]
+
+design = {
+    "top": "ventnor_ila",
+    "files": rtl,
+    "inc": [],
+    "clocks": [
+        {"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714},
+        {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0},
+    ],
+    "reset": {"port": "core_rst_n", "active": "low", "sync": False},
+    "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": False}],
+    "bench": {
+        "top": "ventnor_ila_tb",
+        "files": bench_files,
+        "inc": [],
+        "data": ["tests/cases"],
+        "seconds": 40,
+        "plusargs": runs,
+        "timescale": "1ns/1ps",
+    },
+    "spec": "doc/plan.rst",
+    "model": "model/ila_model.py",
+    "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+    "platform": "asap7",
+    "flow": {"config": "flow/config.mk", "sdc": ["constraints/ventnor_ila_func.sdc"]},
+    "goal": {"figure": "throughput_gsps", "claimed": None},
+    "lineage": {"kind": "own", "documents": []},
+}
+
+text = json.dumps(design, indent=2) + "\n"
+if "--check" in sys.argv:
+    current = (root / "design.json").read_text()
+    if current != text:
+        sys.exit("design.json is out of date: run scripts/design_json.py")
+else:
+    (root / "design.json").write_text(text)
