@@ -493,10 +493,34 @@ includes a chip held in reset and the solver's read as a step of its own. The
 ring receive pipeline model follows the receiver cycle by cycle with its
 slot table and only the stalls and bypasses stated here. Both check
 ownership, data, order and deadlock, and ``make model`` runs them outside CI.
-The protocol that they check is written out in *Peer ring protocol*. What the
-models find, the decisions that writing them forced, each counterexample with
-the test made from it, and what a model leaves out are listed in this section
-as the models are run. None has been run yet.
+The protocol that they check is written out in *Peer ring protocol*, which
+also lists each counterexample with its trace and the testbench case made
+from it, and what the models leave out.
+
+Both models pass (ring message model: 3,156,080 states in about 90 s; ring
+receive pipeline model: 242,207 states in 30 s, 4 threads). Their
+counterexamples fixed these rules of the specification:
+
+* The transmitter sends the oldest window first, and its own next frame only
+  after every frame of the current window that it holds, or the ring
+  deadlocks without any fault.
+* A frame of a window that is already closed is freed once forwarded, or its
+  slot is never freed.
+* A receiver abandons a frame after TIMEOUT cycles with no word, or a frame
+  cut by the sender's reset holds it forever.
+* A held and forwarded slot is free once its window is older than the
+  solver's current window, with no separate read flag, because a timeout in
+  the cycle of a frame's last word left a flagged slot held forever.
+* The receiver raises ready for one cycle at a time, and a header that was not
+  taken is presented again or the link stays idle, so that no header is taken
+  under a decision made for another.
+* TIMEOUT must exceed one window period plus (count - 1)^2 x 258 cycles, or a
+  frame can arrive two windows ahead of its receiver.
+
+The models leave out chip counts other than three, more than two windows,
+window-number wrap, more than one reset in a run, and time: a timeout fires
+whenever its condition holds, so recovery time is a matter for the testbench.
+The receive model uses frames of a header and two bin words.
 
 
 Register port
