@@ -1,0 +1,109 @@
+set out $::env(VIEWS_DIR)
+set database $::env(VIEWS_DATABASE)
+regexp {^(\d)_} [file tail $database] -> stage
+
+read_db $database
+foreach library $::env(VIEWS_LIBERTY) {
+  read_liberty $library
+}
+
+# constraints as handed off
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(VIEWS_SDC)
+write_sdc -digits 3 $out/ventnor_ila.sdc
+
+# netlist without fill, taps and decaps
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/ventnor_ila.v
+
+# parasitics
+# the kit has one set of extraction rules, so one SPEF serves every corner. Before routing the file
+# holds the placement estimate.
+if {$stage >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
+  write_spef $out/ventnor_ila.spef
+} else {
+  source $::env(VIEWS_PLATFORM)/setRC.tcl
+  estimate_parasitics -placement -spef_file $out/ventnor_ila.spef
+}
+
+# abstract
+# every fourth M6 and M7 track carries an obstruction that kept the block's router off it; the chip routes
+# there, so those obstructions are taken out and the abstract blocks M6 and M7 only between the reserved
+# tracks, each kept free by the layer's spacing on both sides
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set open [dict create M6 {} M7 {}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  set name [$layer getName]
+  if {$name ni {M6 M7}} continue
+  set spacing [$layer getSpacing]
+  if {$name eq "M6" && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+    dict lappend open M6 [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+  } elseif {$name eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    dict lappend open M7 [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+  } else {
+    continue
+  }
+  odb::dbObstruction_destroy $obstruction
+}
+puts "views: [llength [dict get $open M6]] M6 and [llength [dict get $open M7]] M7 reserved tracks left open"
+
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_WORK)/ventnor_ila_occupied.lef
+set file [open $::env(VIEWS_WORK)/ventnor_ila_occupied.lef]
+set lef [read $file]
+close $file
+
+proc strip {name low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  if {$name eq "M6"} {
+    format "     RECT  0 %.3f %.3f %.3f ;\n" [expr {double($low) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
+      [expr {double($high) / $dbu}]
+  } else {
+    format "     RECT  %.3f 0 %.3f %.3f ;\n" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] \
+      [expr {double([$die yMax]) / $dbu}]
+  }
+}
+
+foreach name {M6 M7} {
+  set across [expr {$name eq "M6" ? [$die yMax] : [$die xMax]}]
+  set from 0
+  set rects "    LAYER $name ;\n"
+  foreach band [lsort -integer -index 0 [dict get $open $name]] {
+    lassign $band low high
+    if {$low > $from} {
+      append rects [strip $name $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < $across} {
+    append rects [strip $name $from $across]
+  }
+  if {[regsub "    LAYER $name ;\n     RECT  \[^\n\]*\n" $lef $rects lef] != 1} {
+    error "views: no single $name obstruction in the abstract"
+  }
+}
+
+set file [open $out/ventnor_ila.lef w]
+puts -nonewline $file $lef
+close $file
