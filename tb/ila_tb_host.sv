@@ -175,10 +175,11 @@ module ila_tb_host (
     access(1'b0, addr, '0, rdata);
   endtask
 
-  // host side of a reg-domain reset: the request is withdrawn
+  // host side of a reg-domain reset: the request is withdrawn, and with it the hold on the write data
   task automatic abandon();
     @(negedge reg_clk);
     reg_req = 1'b0;
+    reg_wdata = ~reg_wdata;
   endtask
 
 endmodule

@@ -29,6 +29,7 @@ module ila_tb_peer (
   ila_tb_frame tx_frame;
   int tx_index = 0;
   bit tx_repeat = 1'b0;
+  longint tx_resume = 0;
 
   // a header shown once and withdrawn in the presentation for which the receiver raised ready
   ila_tb_frame withdrawn;
@@ -158,6 +159,7 @@ module ila_tb_peer (
       tx_last <= 1'b0;
     end else if (tx_valid) begin
       if (tx_ready) begin
+        if (tx_frame.pause_after.exists(tx_index)) tx_resume = cycle + tx_frame.pause_after[tx_index];
         tx_index++;
         if (tx_index == tx_frame.words.size()) begin
           tx_frame = null;
@@ -187,10 +189,10 @@ module ila_tb_peer (
         end
       end
 
-      if (tx_frame != null && (tx_repeat || $urandom_range(99) >= stall_percent)) begin
+      if (tx_frame != null && cycle >= tx_resume && (tx_repeat || $urandom_range(99) >= stall_percent)) begin
         tx_valid <= 1'b1;
         tx_data <= tx_frame.words[tx_index];
-        tx_last <= (tx_index == tx_frame.words.size() - 1);
+        tx_last <= (tx_index == tx_frame.words.size() - 1) && !tx_frame.cut;
       end else begin
         tx_data <= {$urandom, $urandom};
         tx_last <= 1'($urandom);

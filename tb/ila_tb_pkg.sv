@@ -39,6 +39,10 @@ package ila_tb_pkg;
     bit forwardable;
     bit forwarded;
 
+    // sent without last on its final word, and with the sender silent after given words
+    bit cut;
+    int pause_after[int];
+
     function int source();
       return int'(words[0][63:61]);
     endfunction

@@ -328,10 +328,14 @@ module ventnor_ila_tb;
   int latency_run = 0;
   int latency_cycles = -1;
 
-  // ports show their reset values from 3 cycles after the pin is seen low until 2 cycles after it is seen high
+  // ports show their reset values from 3 cycles after the pin is seen low until 2 cycles after it is seen high.
+  // In scan mode the pin bypasses the synchronizer, so both delays are 2 cycles shorter.
+  int reset_enter = 3;
+  int reset_leave = 2;
+
   function automatic bit core_in_reset(input longint t);
-    if (t < core_fall + 3) return 1'b0;
-    return core_low || t <= core_rise + 2;
+    if (t < core_fall + reset_enter) return 1'b0;
+    return core_low || t <= core_rise + reset_leave;
   endfunction
 
   function automatic int sample_of(input logic [127:0] word, input int k);
@@ -386,8 +390,9 @@ module ventnor_ila_tb;
         filled = 1'b1;
         fill_delay = t - core_rise;
         $display("out_data carries samples from cycle %0d, %0d cycles after core_rst_n rose", t, fill_delay);
-        check(fill_delay == 523, $sformatf("out_data carries samples from cycle %0d after the reset, expected 521",
-                                           fill_delay - 2));
+        check(fill_delay == 521 + reset_leave,
+              $sformatf("out_data carries samples from cycle %0d after the reset, expected 521",
+                        fill_delay - reset_leave));
       end
     end
 
@@ -1418,12 +1423,13 @@ module ventnor_ila_tb;
   // its first own window, which is then numbered one after it
   int first_window = 0;
   bit announce_start = 1'b1;
+  int announce_window = 0;
 
   task automatic begin_windows();
     if (ring_count > 1 && !adopt_window && announce_start) begin
       adopt_window = 1'b1;
       first_rx_window = -1;
-      timer_window = 0;
+      timer_window = announce_window;
       timer_period = 1000000;
       timer_next = cycle + 100;
       timer_on = 1'b1;
@@ -1764,7 +1770,64 @@ module ventnor_ila_tb;
                "rejected set on the latest chip is flagged and not armed");
   endtask
 
+  // TABLE_DATA reads of the bank that a window fills, many of them meeting the bin writer. A read gives the bin of
+  // the earlier window until the pass is written, then the new one, so the scale changes between them.
+  task automatic read_filling_bank();
+    int window;
+    int bin;
+    int best;
+    int reads;
+    int after;
+    int old_bins [1024];
+    bit seen_new;
+    logic [31:0] data;
+    quiesce(window);
+    old_bins = ref_bins;
+    scale = 3;
+    reg_write(ADDR_SCALE, 32'(scale));
+    compute_reference();
+
+    // a bin of a middle pass, far from zero in both windows
+    bin = -1;
+    best = 0;
+    for (int b = 400; b < 700; b++) begin
+      int size;
+      size = (ref_bins[b] < 0) ? -ref_bins[b] : ref_bins[b];
+      if (old_bins[b] != ref_bins[b] && size > best) begin
+        best = size;
+        bin = b;
+      end
+    end
+    check(best > 8, "no bin of the middle passes is far from zero");
+
+    for (int w = window + 1; w <= window + 2; w++) begin
+      reg_write(ADDR_TABLE_ADDR, {19'h0, 1'(w % 2), 2'h0, 10'(bin)});
+      if (w == window + 1) set_correlation(1'b1);
+      seen_new = 1'b0;
+      reads = 0;
+      after = 0;
+      while (after < 16 && reads < 200) begin
+        reg_read(ADDR_TABLE_DATA, data);
+        reads++;
+        if (seen_new) begin
+          after++;
+          check(data === ref_bins[bin], $sformatf("window %0d: bank %0d bin %0d reads %0d after the new bin %0d",
+                                                  w, w % 2, bin, $signed(data), ref_bins[bin]));
+        end else begin
+          check(data === old_bins[bin] || data === ref_bins[bin],
+                $sformatf("window %0d: bank %0d bin %0d reads %0d while filled, expected %0d or %0d", w, w % 2, bin,
+                          $signed(data), old_bins[bin], ref_bins[bin]));
+        end
+        if (data === ref_bins[bin]) seen_new = 1'b1;
+      end
+      check(seen_new, $sformatf("window %0d: bank %0d bin %0d never shows the new window", w, w % 2, bin));
+      $display("window %0d: %0d TABLE_DATA reads of bank %0d bin %0d while it was filled", w, reads, w % 2, bin);
+    end
+    pause_correlation();
+  endtask
+
   task automatic run_ring1();
+    logic [31:0] data;
     obs_lag = 200;
     obs_phase = 0;
     start_ring_test(0, 1, 0, 64, 0, 20000, 1'b1);
@@ -1773,13 +1836,21 @@ module ventnor_ila_tb;
       expect_solved(window, 14000);
     end
     reg_expect(ADDR_POSITION, 32'(ref_position), 32'h00ff_ffff, "position of a lone chip");
+    read_filling_bank();
     check(tx_word_count == 0, $sformatf("a lone chip sent %0d link words", tx_word_count));
 
-    // two chips
+    // two chips, the first own window numbered after a header with bit 12 of its window number set
     restart_system();
     peer_offset[0] = 17 * 256;
     start_ring_test(1, 2, 0, 64, 0, 20000, 1'b1);
+    announce_window = 16'h5a3c;
     begin_windows();
+    announce_window = 0;
+    check(first_window == 16'h5a3d, $sformatf("first own window is numbered %h after a header of window 5a3c",
+                                              first_window));
+    reg_read(ADDR_WINDOW, data);
+    check(data[15:0] == 16'(first_window) || data[15:0] == 16'(first_window + 1),
+          $sformatf("WINDOW %h after the first own frame of window %h", data, first_window));
     reg_write(ADDR_ARM, 32'(first_window));
     expect_solved(first_window, 14000);
     wait_status(STATUS_PENDING, 1'b1, 2000, "armed set of the first window");
@@ -1827,6 +1898,7 @@ module ventnor_ila_tb;
 
     // the dut is held in core reset for three windows from mid-frame
     while (words_in(tx_building) < 20) @(posedge core_clk);
+    do @(negedge core_clk); while (peer_tx_valid !== 1'b1);
     reset_in_ring(3 * int'(peer_window_period()));
     released = own_frame_count;
     start_ring_test(1, 3, 0, 64, 0, 6000, 1'b1);
@@ -1900,6 +1972,48 @@ module ventnor_ila_tb;
     reg_expect(ADDR_COUNTERS, 32'h0, 32'hffff_ffff, "no frame dropped and no window timed out");
     pause_correlation();
     drain_ring(30000);
+    check_peer_windows();
+  endtask
+
+  // every slot holds the last frame of its chip, read back with bins that show each data bit as 0 and as 1
+  task automatic check_peer_windows();
+    logic [31:0] expected [256];
+    logic [31:0] data;
+    logic [31:0] need_one;
+    logic [31:0] need_zero;
+    int latest;
+    int reads;
+    for (int chip = 0; chip < ring_count; chip++) begin
+      if (chip == dut_chip) begin
+        for (int i = 0; i < 256; i++) expected[i] = window_bin(i);
+      end else begin
+        latest = -1;
+        foreach (rx_frames[i]) begin
+          if (rx_frames[i].good && rx_frames[i].source() == chip) latest = i;
+        end
+        check(latest >= 0, $sformatf("no frame of chip %0d was received", chip));
+        if (latest < 0) continue;
+        for (int j = 1; j < FRAME_WORDS; j++) begin
+          expected[2 * j - 2] = rx_frames[latest].words[j][31:0];
+          expected[2 * j - 1] = rx_frames[latest].words[j][63:32];
+        end
+      end
+
+      need_one = '1;
+      need_zero = '1;
+      reads = 0;
+      for (int i = 0; i < 256 && (need_one | need_zero) != 0; i++) begin
+        if (((expected[i] & need_one) | (~expected[i] & need_zero)) == 0) continue;
+        need_one &= ~expected[i];
+        need_zero &= expected[i];
+        table_read(1'b1, chip, 0, i, data);
+        reads++;
+        check(data === expected[i], $sformatf("peer window of chip %0d bin %0d reads %h, expected %h", chip, i, data,
+                                              expected[i]));
+      end
+      $display("peer window of chip %0d: %0d reads, bits never 1: %h, never 0: %h", chip, reads, need_one,
+               need_zero);
+    end
   endtask
 
   function automatic ila_tb_frame bad_frame(input int source, input int hop, input int window, input int length);
@@ -1910,10 +2024,10 @@ module ventnor_ila_tb;
     return frame;
   endfunction
 
-  task automatic inject_bad(input ila_tb_frame frame, inout int dropped, input string what);
+  task automatic inject_bad(input ila_tb_frame frame, inout int dropped, input string what, input int cycles = 400);
     peer_emit_raw(ring_count - 2, frame);
     dropped++;
-    wait_cycles(400);
+    wait_cycles(cycles);
     reg_expect(ADDR_COUNTERS, 32'(dropped), 32'h0000_ffff, what);
     reg_expect(ADDR_STATUS, 32'(1 << STATUS_DROPPED), 32'(1 << STATUS_DROPPED), what);
     reg_write(ADDR_STATUS, 32'(1 << STATUS_DROPPED));
@@ -1921,6 +2035,7 @@ module ventnor_ila_tb;
   endtask
 
   task automatic run_frames();
+    int count_steps [3] = '{65534, 65535, 65537};
     int dropped;
     int window;
     logic [31:0] data;
@@ -1943,6 +2058,26 @@ module ventnor_ila_tb;
     inject_bad(bad_frame(5, 1, 60, FRAME_WORDS), dropped, "frame from a chip outside the ring");
     inject_bad(bad_frame(2, 0, 60, FRAME_WORDS), dropped, "frame with hop count 0");
     inject_bad(bad_frame(1, 3, 60, FRAME_WORDS), dropped, "frame with hop count equal to the chip count");
+
+    // a frame that stops is abandoned after TIMEOUT cycles without a word, and the next one is taken whole
+    late = peer_frame(2, 1, first_window, ref_position);
+    late.words = late.words[0:39];
+    late.cut = 1'b1;
+    inject_bad(late, dropped, "frame stopped for TIMEOUT cycles", int'(dut_timeout) + 400);
+    peer_emit_raw(1, peer_frame(2, 1, first_window, ref_position + 1));
+    wait_cycles(4 * FRAME_WORDS + 200);
+    check(unforwarded() == 0, "frame after an abandoned one is not forwarded");
+    reg_expect(ADDR_COUNTERS, 32'(dropped), 32'h0000_ffff, "frame after an abandoned one");
+
+    // words that each come within TIMEOUT of the last, over three times TIMEOUT in all
+    late = peer_frame(2, 1, first_window, ref_position + 2);
+    late.pause_after[0] = int'(dut_timeout) - 200;
+    late.pause_after[64] = int'(dut_timeout) - 200;
+    late.pause_after[127] = int'(dut_timeout) - 200;
+    peer_emit_raw(1, late);
+    wait_cycles(3 * int'(dut_timeout) + 4 * FRAME_WORDS + 200);
+    check(unforwarded() == 0, "slow frame is not forwarded");
+    reg_expect(ADDR_COUNTERS, 32'(dropped), 32'h0000_ffff, "slow frame");
     set_correlation(1'b1);
     expect_solved(last_own_window + 1, 14000);
 
@@ -2024,6 +2159,23 @@ module ventnor_ila_tb;
           $sformatf("header for a held slot taken in cycle %0d, before window %0d could close", header_taken_cycle,
                     window));
     expect_solved(window + 1, 14000);
+
+    // the dropped-frame count stops at 65,535, with frames of a lone header word
+    pause_correlation();
+    while (emit_at.size() > 0 || peer_queued(0) > 0 || peer_queued(1) > 0) wait_cycles(100);
+    wait_cycles(4 * FRAME_WORDS);
+    reg_read(ADDR_COUNTERS, data);
+    dropped = int'(data[15:0]);
+    foreach (count_steps[i]) begin
+      while (dropped < count_steps[i]) begin
+        peer_emit_raw(1, bad_frame(5, 1, 60, 1));
+        dropped++;
+      end
+      while (peer_queued(1) > 0) wait_cycles(100);
+      wait_cycles(40);
+      reg_expect(ADDR_COUNTERS, 32'((dropped > 65535) ? 65535 : dropped), 32'h0000_ffff,
+                 $sformatf("dropped-frame count after %0d dropped frames", dropped));
+    end
   endtask
 
   task automatic run_registers();
@@ -2190,8 +2342,10 @@ module ventnor_ila_tb;
     begin_windows();
     expect_solved(first_window, 14000);
 
-    // reset in mid-frame, with a request raised during the reset
+    // reset in mid-frame, with a request raised during the reset. The pin falls one cycle after a word is shown,
+    // so the first cycle in reset is one in which the transmitter would show the next word.
     while (words_in(tx_building) < 30) @(posedge core_clk);
+    do @(negedge core_clk); while (peer_tx_valid !== 1'b1);
     start_peer_timer();
     core_reset_begin();
     wait_cycles(10);
@@ -2257,10 +2411,55 @@ module ventnor_ila_tb;
     begin_windows();
     expect_rejoin(own_frame_count - 1, 4, -1);
     expect_solved(last_own_window + 1, 10000);
+    pause_correlation();
+    drain_ring(20000);
+    scan_mode_resets();
+  endtask
+
+  // in scan mode the reset pins act on the domains at once, with scan_en low the block works as usual
+  task automatic scan_mode_resets();
+    logic [31:0] data;
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    reset_enter = 1;
+    reset_leave = 0;
+    wait_cycles(40);
+    reg_expect(ADDR_THRESHOLD, 32'(threshold), 32'hffff_ffff, "THRESHOLD in scan mode");
+
+    // core pulse: out_data is zero from the first edge that sees the pin low, and fills 521 cycles after the rise
+    core_reset_begin();
+    wait_cycles(4);
+    core_reset_end();
+    check(!filled, "out_data still carries samples after a core reset in scan mode");
+    wait_filled();
+    reg_expect(ADDR_THRESHOLD, 32'(THRESHOLD_RESET), 32'hffff_ffff, "THRESHOLD after a core reset in scan mode");
+
+    // register pulse while reg_ack is high: cleared at the first edge that sees the pin low
+    u_host.start(1'b0, ADDR_ID, 32'h0);
+    u_host.wait_ack(data);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    u_host.abandon();
+    check(reg_ack === 1'b0 && reg_rdata === 32'h0,
+          $sformatf("register reset in scan mode leaves reg_ack %b and reg_rdata %h after its first edge", reg_ack,
+                    reg_rdata));
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a register reset in scan mode");
+
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    reset_enter = 3;
+    reset_leave = 2;
+    wait_cycles(40);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after scan mode");
   endtask
 
   task automatic run_reg_reset();
     logic [31:0] data;
+    int chip;
+    longint restored;
+    ila_tb_frame frame;
     int solved_before;
     obs_lag = 150;
     obs_phase = 0;
@@ -2308,12 +2507,79 @@ module ventnor_ila_tb;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     @(posedge reg_clk);
+    own_expect_valid = 1'b0;
     u_host.timing_checks = 1'b0;
     u_host.write(ADDR_THRESHOLD, 32'd999);
     u_host.timing_checks = 1'b1;
     reg_expect(ADDR_THRESHOLD, 32'd999, 32'hffff_ffff, "write after a register-domain reset");
     reg_write(ADDR_THRESHOLD, 32'(threshold));
+    restored = cycle;
     expect_solved(last_own_window + 1, 10000);
+
+    // own frames are compared again from the first window that started after THRESHOLD was restored
+    while (last_own_cycle < restored + 2500) @(posedge core_clk);
+    own_expect_valid = 1'b1;
+
+    // a reset while a TABLE_DATA read waits for the frame that arrives into its slot
+    while (words_in(rx_building) < 4) @(posedge core_clk);
+    frame = rx_building;
+    chip = frame.source();
+    reg_write(ADDR_TABLE_ADDR, {7'h0, 1'b1, 5'h0, 3'(chip), 16'h0005});
+    check(words_in(rx_building) > 0 && words_in(rx_building) < 100, "frame ends before the TABLE_DATA read");
+    u_host.start(1'b0, ADDR_TABLE_DATA, 32'h0);
+    repeat (4) @(posedge reg_clk);
+    check(reg_ack === 1'b0, "TABLE_DATA read of a slot that is being received does not wait");
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    u_host.abandon();
+    repeat (6) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    u_host.timing_checks = 1'b0;
+    u_host.write(ADDR_ARM, 32'h0000_beef);
+    u_host.timing_checks = 1'b1;
+    reg_expect(ADDR_ARM, 32'h0000_beef, 32'hffff_ffff, "write after a reset that met a waiting TABLE_DATA read");
+    while (rx_building == frame) @(posedge core_clk);
+    table_read(1'b1, chip, 0, 5, data);
+    check(data === frame.words[3][63:32], $sformatf("peer window of chip %0d bin 5 reads %h after the reset, expected %h",
+                                                    chip, data, frame.words[3][63:32]));
+
+    // A register reset as the core half ends its quiet time after a core reset. The write in flight is performed
+    // once with its own data or not at all, and the host drives other data once the request is withdrawn. The
+    // reset is moved against the quiet time in steps of a core cycle.
+    pause_correlation();
+    drain_ring(20000);
+    for (int step = 0; step < 8; step++) begin
+      core_reset_begin();
+      wait_cycles(10);
+      @(posedge reg_clk);
+      fork
+        begin
+          repeat (step) @(negedge core_clk);
+          fork
+            core_reset_end();
+            u_host.start(1'b1, ADDR_THRESHOLD, 32'(100 + step));
+          join
+        end
+        begin
+          repeat (3) @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          u_host.abandon();
+        end
+      join
+      repeat (6) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      wait_cycles(60);
+      u_host.timing_checks = 1'b0;
+      reg_read(ADDR_THRESHOLD, data);
+      u_host.timing_checks = 1'b1;
+      check(data == 32'(100 + step) || data == 32'(THRESHOLD_RESET),
+            $sformatf("THRESHOLD reads %0d after a write of %0d met a register reset", data, 100 + step));
+      $display("register reset %0d core cycles later: the write was %0s", step,
+               (data == 32'(THRESHOLD_RESET)) ? "dropped" : "performed");
+    end
   endtask
 
   initial begin
