@@ -804,7 +804,8 @@ module ventnor_ila_tb;
       $display("%0d rx %b%b%b %h  tx %b%b%b %h", t, peer_rx_valid, peer_rx_ready, peer_rx_last, peer_rx_data,
                peer_tx_valid, peer_tx_ready, peer_tx_last, peer_tx_data);
     end
-    if (core_in_reset(t)) begin
+    // from a random power-on state the links carry nothing defined until the first reset has acted
+    if (core_in_reset(t) || t < reset_enter) begin
       rx_building = null;
       tx_building = null;
     end else begin
