@@ -32,7 +32,7 @@ set_design_rules -same_polarity
 read_rtl -top ventnor_ila -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $reports/stages
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
 report_estimate > $reports/synth_estimate.txt

@@ -21,12 +21,14 @@ PINNED = taskset -c $(FLOW_CPUS)
 
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_ROOT) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_layers.tcl)
 
 # the synthesized netlist stands in for the flow's own synthesis, which must not run again
 ORFS_AFTER_SYNTH = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: kit synth floorplan place cts route finish flow-images check-floorplan flow-clean
+.PHONY: kit synth floorplan place cts grt route finish final-def flow-images layout-image check-floorplan route-check flow-ci
+.PHONY: flow-clean
 
 kit: $(FLOW_PLATFORM)/padded_cells.txt
 
@@ -55,16 +57,61 @@ place: floorplan
 cts: place
 	$(ORFS_AFTER_SYNTH) cts
 
+# global routing alone, to judge overflow and timing before detailed routing
+grt: cts
+	$(ORFS_AFTER_SYNTH) grt
+
 route: cts
 	$(ORFS_AFTER_SYNTH) route
 
 finish: route
 	$(ORFS_AFTER_SYNTH) finish
 
+# sign-off reads the layout as DEF, written by laypnr from its own database
+final-def:
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_FINAL=1 \
+	  $(PINNED) $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_ROOT)/final_def.log 2>&1 \
+	  || (tail -20 $(FLOW_ROOT)/final_def.log; exit 1)
+
+# checks of the routed block in each mode, held against signoff/pending
+CHECK_DIR := $(FLOW_ROOT)/check
+CHECK_MODES := flow func shift
+
+define route_check_mode
+	CHECK_MODE=$(1) CHECK_SDC=constraints/ventnor_ila_$(1).sdc CHECK_DB=$(FLOW_RESULTS)/5_route.odb \
+	  CHECK_OUT=$(CHECK_DIR)/$(1).txt CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  CONSTRAINTS_DIR=$(abspath constraints) $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_check.tcl \
+	  > $(CHECK_DIR)/$(1).log 2>&1 || (tail -20 $(CHECK_DIR)/$(1).log; exit 1)
+
+endef
+
+route-check:
+	mkdir -p $(CHECK_DIR)
+	$(foreach mode,$(CHECK_MODES),$(call route_check_mode,$(mode)))
+	LAYOUT_DB=$(FLOW_RESULTS)/5_route.odb LAYOUT_DEF=$(FLOW_RESULTS)/5_route.def \
+	  $(PINNED) $(LAYPNR) -exit flow/write_def.tcl > $(CHECK_DIR)/route_def.log 2>&1
+	$(PYTHON) scripts/rules_report.py $(FLOW_RESULTS)/5_route.def --platform $(FLOW_PLATFORM) > $(CHECK_DIR)/rules.log; \
+	  status=$$?; cat $(CHECK_DIR)/rules.log; test $$status -le 1
+	awk '/^RULE/ { print "rules_" $$2, $$3 }' $(CHECK_DIR)/rules.log > $(CHECK_DIR)/rules.txt
+	$(PYTHON) flow/route_verdict.py signoff/pending $(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/$(mode).txt) \
+	  $(CHECK_DIR)/rules.txt
+
+# CI: the flow at full size through detailed routing, then the checks
+flow-ci:
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory route-check
+
 # pictures come from openroad, which reads the layout as DEF
 flow-images:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) IMAGE_LAYOUT=$(FLOW_RESULTS)/3_place.def \
 	  IMAGE_DIR=$(FLOW_REPORTS) $(PINNED) $(OPENROAD) -no_init -exit flow/images.tcl
+
+# the routed layout with its clock wiring, shrunk for the README
+layout-image:
+	mkdir -p $(FLOW_ROOT)/image
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) IMAGE_LAYOUT=$(FLOW_RESULTS)/6_final.def \
+	  IMAGE_DIR=$(FLOW_ROOT)/image IMAGE_NAME=layout IMAGE_CLOCKS=1 $(PINNED) $(OPENROAD) -no_init -exit flow/images.tcl
+	magick $(FLOW_ROOT)/image/layout.png -filter Box -resize 70% -dither None -colors 32 doc/layout.png
 
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --platform $(FLOW_PLATFORM) \
@@ -72,3 +119,6 @@ check-floorplan:
 
 flow-clean:
 	rm -rf $(FLOW_ROOT)/results $(FLOW_ROOT)/logs $(FLOW_ROOT)/reports $(FLOW_ROOT)/objects $(FLOW_ROOT)/synth
+
+# four-state simulator for the reset check
+export SIM4 ?= poppy sim
