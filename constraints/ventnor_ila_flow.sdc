@@ -20,3 +20,11 @@ set_false_path -hold -from [get_ports scan_mode]
 # scan_en reaches both domains, and its arrival counted from one clock is no path into the other's flops
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# resets in shift mode
+# The shift mode times hold from the reset pins to their synchronizers' first stages against the
+# tester's input delay, which the interface constraints cut for the functional mode. The flow keeps
+# that check, so that hold repair covers it too (sign-off read -0.7 ps there without it).
+unset_path_exceptions -hold -from [get_ports {core_rst_n reg_rst_n}]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]

@@ -55,14 +55,30 @@ export SCAN_CHAINS = 16
 export SCAN_CHAINS_REG_CLK = 1
 
 # clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/cells.tcl
+# The 22 cells of the H-tree are SLVT and the trees below it LVT, to keep the insertion delay down. An
+# early branch gets delay cells while it is more than CLOCK_BALANCE_STEP early; BUFx2 in its three
+# threshold voltages gives stages of about 25 to 40 ps at the slow corner.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# detailed routing takes 5 to 10 ps of hold from the worst paths repaired on estimates
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_reports.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_repair.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
+
+# finishing: the macros have no layout, so they stay black boxes in the GDS
+export GDS_ALLOW_EMPTY = fake.*
 
 export SKIP_REPORT_METRICS = 1

@@ -1,11 +1,161 @@
+source $::env(FLOW_DIR)/cells.tcl
+
+set block [ord::get_db_block]
+
+# register clock pins below a tap buffer or a clock gate
+proc branch_loads {inst} {
+  set queue [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  set pins {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDF* [$master getName]]} {
+        lappend pins [$iterm getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_tap_* $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    set pins [branch_loads $inst]
+    if {![llength $pins]} continue
+    dict set branches $name $pins
+  }
+}
+
+# Each macro gets a buffer of its own beside its clock pins, fed from the branch net of the nearest tap,
+# and is balanced below like a tap. On the tap's own tree a macro buffer came out up to 40 ps late.
+set macros [dict create]
+foreach iterm $::clock_macro_pins {
+  dict lappend macros [$iterm getInst] $iterm
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend taps [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set index 0
+dict for {macro iterms} $macros {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap inst tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)] clock_macro_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $parent setDoNotTouch 0
+  [$buffer findITerm A] connect $parent
+  $parent setDoNotTouch 1
+  set net [odb::dbNet_create $block clock_macro_out_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setDoNotTouch 1
+  dict set branches clock_macro_$index [lmap iterm $iterms { $iterm getName }]
+  incr index
+}
+detailed_placement
+puts "clock tree: [dict size $macros] macros on buffers of their own"
+
+# The tree builder balances each tap and gate on its own. Branches that arrive early get a chain of
+# delay cells ahead of their tap or gate, up to the latest branch. Each new stage takes whichever delay
+# cell lands nearest the target, and is taken out again if it lands further off than the branch was.
+estimate_parasitics -placement
+set latest 0.0
+dict for {name pins} $branches {
+  set latest [expr {max($latest, [mean_arrival $pins])}]
+}
+set delay_cells [lmap cell $::env(CLOCK_DELAY_CELLS) { [ord::get_db] findMaster $cell }]
+set inserted 0
+dict for {name pins} $branches {
+  set inst [$block findInst $name]
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set held [$inst isDoNotTouch]
+  set base [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _]
+  set stage 0
+  while {[set before [mean_arrival $pins]] < $latest - $::env(CLOCK_BALANCE_STEP)} {
+    set net [[$inst findITerm $input] getNet]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell [[lindex $delay_cells 0] getName] -load_pins [get_pins $name/$input] \
+      -location $location -buffer_name ${base}_delay_$stage -net_name ${base}_delayed_$stage
+    set chain [[$inst findITerm $input] getNet]
+    set buffer [[$chain getFirstOutput] getInst]
+    estimate_parasitics -placement
+    set best ""
+    foreach cell $delay_cells {
+      $buffer swapMaster $cell
+      set miss [expr {abs($latest - [mean_arrival $pins])}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $cell
+        set best_miss $miss
+      }
+    }
+    $buffer swapMaster $best
+    if {$best_miss >= $latest - $before} {
+      [$inst findITerm $input] disconnect
+      [$inst findITerm $input] connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $chain
+      $net setDoNotTouch 1
+      $inst setDoNotTouch $held
+      estimate_parasitics -placement
+      break
+    }
+    $net setDoNotTouch 1
+    $inst setDoNotTouch $held
+    $chain setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    puts [format "clock tree: %s delayed from %.1f ps by %s, now %.1f ps early" $name $before [$best getName] $best_miss]
+    incr stage
+    incr inserted
+  }
+}
+detailed_placement
+puts [format "clock tree: %d delay buffers, branches balanced to %.1f ps" $inserted $latest]
+
+# the new tree cells take their supplies
+global_connect
+
 # port budgets follow the tree: the constraints are read again with the tree built, so that at_mean_arrival
 # names a reference register, before timing is repaired
-source $::env(FLOW_DIR)/cells.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/timing_reports.tcl
+report_clock_tree 4_cts_tree
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/timing_reports.tcl
 write_timing_reports 4_cts

@@ -30,14 +30,16 @@ lassign [strap_offset M7 [$core xMin]] m7_offset group
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.032 -spacing [expr {4 * $group - 0.032}] -pitch [expr {8 * $group}] -offset $m6_offset -snap_to_grid
 add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing [expr {4 * $group - 0.032}] -pitch [expr {8 * $group}] -offset $m7_offset -snap_to_grid
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# macros: their M4 pins meet the M5 straps
+# macros: M5 straps of their own, placed from the macro's edge, so that none lands half on the end of
+# an M4 supply pin, where pdngen leaves the crossing without a via
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -58,3 +58,33 @@ proc block_reserved_tracks {} {
   }
   puts "product rules: $count reserved M6 and M7 tracks blocked"
 }
+
+# clock nets from the root down to the buffers that drive registers and macros: every net of a clock
+# network that drives a buffer, an inverter or a clock gate's clock pin
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach port {core_clk reg_clk} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+      if {[llength $next]} {
+        lappend trunk $net
+        lappend queue {*}$next
+      }
+    }
+  }
+  return $trunk
+}

@@ -1,0 +1,20 @@
+run,commit_or_state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
+route-01,452a30a + first H-tree,cts,6.7,0,9.9,,,,,"insertion 212-379 ps, skew 166.5 ps, 469 of 488 port registers outside 35.7 ps"
+route-01,452a30a + balanced H-tree,cts,4.3,0,10.0,,,,80254,"insertion 305-355 ps, skew 50.2 ps, 3605 hold buffers"
+route-02,452a30a + balanced H-tree,grt,,,,,,,,"stopped by DRT-0073: 2880 macro pins without access point"
+route-03,452a30a + macros on M4 tracks,drt,,,,0,1885,,,"1885 violations left after 5 rounds, at the R0 register file pin columns"
+route-03,452a30a + pin columns between M5 tracks,drt,8.6,0,10.1,0,43,21614,,"7 M4 spacings between back-to-back macros, 36 Rect Only on M5"
+route-03,452a30a + macro gaps and cut landings,drt,,,,0,0,,,"no uncounted markers left"
+route-04,452a30a + power grid rework,pdn,,,,,,,,"estimated drop 2.70/2.62 % before, 1.75/1.61 % after; 110 failed macro vias before, 0 after"
+route-05,452a30a + trunk layers,drt,,,,0,0,,,"clock trunk wires below M6: 31 before, 5 after"
+route-06,452a30a + gates on branch nets,grt,14.3,0,10.1,0,,,,"insertion 325-391 ps at global route"
+route-06,452a30a + macros balanced as branches,cts,12.9,0,10.0,,,21443,79786,"insertion 267.3-296.1 ps, skew 28.8 ps"
+route-07,452a30a + trunk repair,cts,13.2,0,10.0,,,21442,79783,"insertion 267.3-296.1 ps, skew 28.8 ps, 3252 hold buffers"
+route-07,452a30a + trunk repair,grt,11.5,0,10.0,0,,21659,81414,"insertion 267.6-301.3 ps, skew 33.7 ps, 1631 more hold buffers"
+route-07,452a30a + trunk repair,drt,16.5,0,9.2,0,0,21659,81414,"extracted; func and shift met; rules report 0/0/0; 2 unconstrained endpoints"
+route-08,452a30a + hold margin 15 ps,cts,13.2,0,15.0,,,21512,80659,"insertion 267.3-296.1 ps, skew 28.8 ps, 4128 hold buffers"
+route-08,452a30a + hold margin 15 ps,grt,13.6,0,15.0,0,,21708,82274,"insertion 267.8-301.0 ps, skew 33.2 ps, 1621 more hold buffers"
+route-08,452a30a + hold margin 15 ps,drt,14.0,0,9.7,0,0,21708,82274,"extracted; shift hold 2.7 ps (FF); sign-off hold 5.0 ps func, 4.2 ps shift; rules 0/0/0"
+route-09,452a30a + reset hold in the flow constraints,cts,13.0,0,15.0,,,21595,81365,"insertion 275.4-300.2 ps, skew 24.8 ps, 4614 hold buffers, 156 delay cells"
+route-09,452a30a + reset hold in the flow constraints,grt,11.1,0,15.0,0,,21759,83052,"insertion 277.9-302.5 ps, skew 24.6 ps, 1684 more hold buffers"
+route-09,452a30a + reset hold in the flow constraints,drt,12.8,0,11.3,0,0,21759,83052,"extracted: insertion 247.9-275.0 ps, skew 27.1 ps; shift hold 11.3 ps; rules 0/0/0; SLVT 10.64 %; sign-off IR 1.27/1.29 %"
