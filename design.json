@@ -67,6 +67,7 @@
   "bench": {
     "top": "ventnor_ila_tb",
     "files": [
+      "tb/models/AO22x1_ASAP7_75t_R.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeregfile_128x64.sv",
