@@ -34,6 +34,9 @@ export CORE_UTILIZATION_TARGET = 56
 export PLACE_GROWTH = 4
 export CORE_ASPECT_RATIO = 1.1
 export CORE_MARGIN = 2.16
+# outline frozen at RTL freeze: the value that floorplan_outline.tcl computed from the frozen netlist
+export DIE_AREA = 0 0 209.844 187.380
+export CORE_AREA = 2.160 2.160 207.684 185.220
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
