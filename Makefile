@@ -9,7 +9,8 @@ include tools/tools.mk
 include tools/eqcheck.mk
 include tools/views.mk
 
-.PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early clean
+.PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
+.PHONY: signoff-rtl own-checks clean
 
 all: bench unit-bench model-test
 
@@ -33,7 +34,36 @@ checks-selftest:
 	scripts/selftest_checks.sh
 
 signoff-early:
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
+
+# sources alone: lock, design.json, the bench, coverage and mutants
+signoff-rtl:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rtl
+
+# targets that the sign-off command does not measure
+own-checks:
+	$(PYTHON) scripts/rules_report.py $(FLOW_RESULTS)/6_final.def --platform $(FLOW_PLATFORM)
+	$(PYTHON) scripts/slvt_share.py $(FLOW_RESULTS)/6_final.def
+	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(FLOW_RESULTS)/6_final.spef sta -no_init -exit scripts/clock_report.tcl
+	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.v build/checks/scan
+	scripts/reset_x.sh
+
+# the landing check, about 30 minutes
+ci: design-check model-test unit-bench checks-selftest signoff-rtl
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory eq-final
+
+# every result from a clean checkout, then the whole sign-off
+signoff:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory final-def
+	$(MAKE) --no-print-directory eq-final
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory own-checks
+	$(SIGNOFF) run $(CONFIG)
 
 clean:
 	rm -rf build/*

@@ -37,7 +37,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement; the ports stand in the RTL with scan_out tied low"
 
-# resets: each pin enters its own two-stage synchronizer
+# resets: each pin enters its own two-stage synchronizer; shift mode only shifts the chains and is not searched
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -51,12 +51,6 @@ from = ["reg_rst_n"]
 to = ["u_reg_reset.u_sync.stage"]
 modes = ["func"]
 reason = "reg_rst_n is asynchronous to reg_clk and enters only the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "with scan_mode at 1 the reset pins drive the resets directly, so that the tester controls them"
 
 # register bridge
 [[crossing]]
