@@ -639,7 +639,14 @@ area over the core area after global placement. The low end of the range is
 the 56% target, and the high end leaves room for the macro channels.
 
 The core is about 200 um square (estimate). The outline is fixed at RTL
-freeze from the trial synthesis, as a rectangle of at most 1.2:1. A row of 16
+freeze from the trial synthesis, as a rectangle of at most 1.2:1.
+
+The RTL is frozen at LAGS 48. The frozen netlist has 62,232 synthesized cells
+(13,763 registers), and its outline is fixed at a die of 209.844 x 187.380 um
+(39,321 um2, 1.12:1) with a core of 205.524 x 183.060 um inside a 2.16 um
+margin, which gives 56% utilization after global placement. After the freeze
+an RTL change needs a reason from a report, a review or a failing test,
+given with the change. A row of 16
 macros takes 134 um of width plus its channels, which sets the lower bound on
 the width.
 

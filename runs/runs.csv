@@ -18,3 +18,4 @@ route-08,452a30a + hold margin 15 ps,drt,14.0,0,9.7,0,0,21708,82274,"extracted; 
 route-09,452a30a + reset hold in the flow constraints,cts,13.0,0,15.0,,,21595,81365,"insertion 275.4-300.2 ps, skew 24.8 ps, 4614 hold buffers, 156 delay cells"
 route-09,452a30a + reset hold in the flow constraints,grt,11.1,0,15.0,0,,21759,83052,"insertion 277.9-302.5 ps, skew 24.6 ps, 1684 more hold buffers"
 route-09,452a30a + reset hold in the flow constraints,drt,12.8,0,11.3,0,0,21759,83052,"extracted: insertion 247.9-275.0 ps, skew 27.1 ps; shift hold 11.3 ps; rules 0/0/0; SLVT 10.64 %; sign-off IR 1.27/1.29 %"
+signoff-02,21a762d + outline as frozen,signoff,41.6,0,13.4,0,0,21563,83164,"whole sign-off: 27 checks passed, crossings failed on a shift-mode entry only; IR 1.29%; rules report 0/0/0; SLVT 16.1%"

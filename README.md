@@ -1,0 +1,88 @@
+# Ventnor-ILA
+
+Ventnor-ILA is the interleave aligner of a phase-coherent multi-chip waveform generator. Up to eight
+chips interleave their DAC outputs through an external combiner, and each carries one aligner. The
+trim path delays the chip's 8-sample output by an integer and a fractional trim at 11.2 GS/s. The
+correlator measures, at 48 lags a pass, where the chip's own output appears in an observation that all
+chips share, and the statistics engine exchanges that measurement with the other chips over a ring of
+64-bit links and computes the trim that aligns every chip with the latest one. A 200 MHz
+request-and-acknowledge port reaches the registers.
+
+The block is one level, `ventnor_ila`, hardened flat on ASAP7 at 1.4 GHz (714 ps) under the product's
+yield rules: 62,232 synthesized cells, 83,000 placed instances with taps, and 32 SRAM macros.
+
+![Routed layout: the bin-table and peer-window macros along the north, the alignment buffer (west)
+and history (east) macros along the south, the correlator between them, clock wiring on M6 and
+M7](doc/layout.png)
+
+## Status
+
+The RTL is frozen, with the outline fixed at 209.844 x 187.380 um. The last whole run of the sign-off
+command, on the routed block of commit 21a762d (RTL) with the flow of commit bde6ee3, passed 27 checks
+and failed one, crossings, on a configuration entry for shift mode, which the command does not search.
+With that entry removed (commit bcd8de9) the crossings check passes on the same layout. A whole run from
+a clean build (`make signoff`) is the next record; until it gives SIGNOFF PASS the block is not signed
+off. signoff/pending lists nothing.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +41.6 ps (func, SS), hold +13.4 ps (FF) | sign-off `slack`, 36 of 36 |
+| scan shift | 10 ns | setup +409 ps, hold +13.4 ps (FF) | sign-off `slack` |
+| throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
+| zero-trim latency | at most 11 cycles | 9 | `+test=workload` |
+| insertion delay | at most 380 ps | 279 ps over registers; 296 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| skew | at most 60 ps | 28.0 ps over registers; 37.3 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| port budgets, drivers and loads | limits file | met in both modes | sign-off `sdc`, `slack`, `clocks` (port skew 15.8 ps) |
+| SLVT share | at most 35% | 16.1% | scripts/slvt_share.py on the final DEF |
+| starting utilization | 56% | 56% after global placement (outline sized for it); 58.0% final | flow outline step; sign-off `placement` |
+| outline | rectangle, at most 1.2:1 | 209.844 x 187.380 um, 1.120:1 | sign-off `goals` |
+| static IR drop | at most 3% per rail | 1.29% (9.0 mV), estimate: typical-only macro models | sign-off `ir` |
+| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
+| router and deck DRC, LVS | none beyond a stock block's classes | 0 router markers, 0 judged DRC markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
+| bench, gate-level runs | all pass | 11 of 11 runs, 22 of 22 netlist runs | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
+| equivalence | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
+| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
+| reset | no unknown control output after reset | none, four-state | scripts/reset_x.sh |
+
+Power on the workload is 309 mW, 241 mW of it in the macros' Liberty models; it is an estimate because
+the macros have typical-only views. The figures come from `build/so_full2` (the sign-off command with
+`--record`, kept in runs/signoff.csv) and the own scripts on the same layout. runs/ has the table of
+layout runs and a record of each run that decided something.
+
+Known weaknesses that no check above fails are listed in doc/design_review.rst and in runs/: a 32-bit
+saturated bin is never reached by the bench, three mutants survive (an extra read whose data is masked,
+a wait that only lengthens, and tile 0 clocked on the falling edge, which zero-delay simulation cannot
+tell), and the ring models leave out recovery time, chip counts other than three and window-number wrap.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check (about 30 minutes) |
+| `make signoff` | rebuilds to GDS, proves the final netlist, writes the views, runs the own checks and the whole sign-off |
+| `make views` | hand-off views in build/views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
+| `make model` | the Murphi models of the peer ring (outside CI; needs the rumur package) |
+| `make bench` | the top-level testbench alone |
+
+The project needs the installed sign-off command `signoff`, which judges every check in
+signoff/ventnor_ila.toml against the specification's limits in signoff/ventnor_ila.limits.toml. The
+synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
+given in tools/README.rst. `build/` is a scratch folder and starts empty.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification (plan.rst), interface, peer ring protocol, design review, integration notes |
+| rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top |
+| tb/ | top-level testbench, correlator unit bench, scan and reset benches, macro and cell models |
+| model/ | reference model in Python and the Murphi models of the ring |
+| tests/ | model tests, generated bench cases (tests/cases, with their generator model/gen_cases.py) |
+| constraints/ | SDC for the func and shift modes, and the flow's own |
+| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and check scripts |
+| scripts/ | the own checks, bench runners, design.json generator |
+| signoff/ | sign-off configuration and the locked limits |
+| runs/ | run table, run records and the recorded sign-off figures |
+| tools/ | make includes, synthesis script and notes for the tools |
