@@ -19,3 +19,4 @@ route-09,452a30a + reset hold in the flow constraints,cts,13.0,0,15.0,,,21595,81
 route-09,452a30a + reset hold in the flow constraints,grt,11.1,0,15.0,0,,21759,83052,"insertion 277.9-302.5 ps, skew 24.6 ps, 1684 more hold buffers"
 route-09,452a30a + reset hold in the flow constraints,drt,12.8,0,11.3,0,0,21759,83052,"extracted: insertion 247.9-275.0 ps, skew 27.1 ps; shift hold 11.3 ps; rules 0/0/0; SLVT 10.64 %; sign-off IR 1.27/1.29 %"
 signoff-02,21a762d + outline as frozen,signoff,41.6,0,13.4,0,0,21563,83164,"whole sign-off: 27 checks passed, crossings failed on a shift-mode entry only; IR 1.29%; rules report 0/0/0; SLVT 16.1%"
+signoff-03,8936e73 clean rebuild,signoff,41.6,0,13.4,0,0,21563,83164,"make signoff from an empty build: SIGNOFF PASS, 29 checks; own checks pass"

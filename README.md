@@ -17,12 +17,12 @@ M7](doc/layout.png)
 
 ## Status
 
-The RTL is frozen, with the outline fixed at 209.844 x 187.380 um. The last whole run of the sign-off
-command, on the routed block of commit 21a762d (RTL) with the flow of commit bde6ee3, passed 27 checks
-and failed one, crossings, on a configuration entry for shift mode, which the command does not search.
-With that entry removed (commit bcd8de9) the crossings check passes on the same layout. A whole run from
-a clean build (`make signoff`) is the next record; until it gives SIGNOFF PASS the block is not signed
-off. signoff/pending lists nothing.
+Signed off. `make signoff` from an empty build folder at commit 8936e73 gave SIGNOFF PASS (29 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable), and the own checks passed on the
+same layout. The RTL is frozen at LAGS 48, with the outline fixed at 209.844 x 187.380 um.
+signoff/pending lists nothing. The figures below come from that run (build/signoff/ventnor_ila,
+recorded in runs/signoff.csv; excerpts in runs/signoff-02-clean-rebuild.rst) and from the own scripts
+on its layout. `.ci/run` (`make ci`) passed in a fresh clone of commit 136cf7b with an empty HOME, in about 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -47,9 +47,8 @@ off. signoff/pending lists nothing.
 | reset | no unknown control output after reset | none, four-state | scripts/reset_x.sh |
 
 Power on the workload is 309 mW, 241 mW of it in the macros' Liberty models; it is an estimate because
-the macros have typical-only views. The figures come from `build/so_full2` (the sign-off command with
-`--record`, kept in runs/signoff.csv) and the own scripts on the same layout. runs/ has the table of
-layout runs and a record of each run that decided something.
+the macros have typical-only views. runs/ has the table of layout runs and a record of each run that
+decided something.
 
 Known weaknesses that no check above fails are listed in doc/design_review.rst and in runs/: a 32-bit
 saturated bin is never reached by the bench, three mutants survive (an extra read whose data is masked,
