@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ventnor_ila.toml
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early

@@ -15,7 +15,7 @@ pins of one net on two macros and those of the other net on a third::
   [WARNING PDN-0195] Removing 2 via(s) between M4 and M5 at (89.0440 um, 174.2040 um) for VDD
 
 There the core's M5 strap lay half on the end of the macro's M4 pins. The static drop was estimated
-with laypnr's own analysis on the placed block: slow corner, activity 0.1, 2.0 mW for each
+with the layout tool's own drop analysis on the placed block: slow corner, activity 0.1, 2.0 mW for each
 fakeregfile_128x64 and 1.5 mW for each fakeram7_256x32, fed at points 4 um apart on every M7 strap.
 It was 2.70% on VDD and 2.62% on VSS, under the 3% limit with little to spare. The worst drop was in
 the dense trim path logic between the two south macro blocks (81.5, 53.7 um), where the current

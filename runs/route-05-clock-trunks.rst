@@ -19,8 +19,8 @@ Fix
 ---
 
 A hook before global routing gives every trunk net (traced from the clock ports through buffers,
-inverters and clock gates, as the rules report traces them) laypnr's ``set_net_routing -layers
-M6-M7``, which both routers keep to.
+inverters and clock gates, as the rules report traces them) a per-net layer range of M6 to M7
+(the layout tool's own command, in tools/route_layers.tcl), which both routers keep to.
 
 =========================  ======  ==========  ======
 figure                     before  after (1)   final

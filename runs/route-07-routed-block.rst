@@ -17,7 +17,7 @@ second round found none::
 Figures
 -------
 
-Slack is in ps, from laypnr's own timer with the flow constraints: placement estimates after the tree,
+Slack is in ps, from the layout tool's own timer with the flow constraints: placement estimates after the tree,
 global routes after global routing, and the extraction of the routed block after detailed routing.
 TNS was 0 for setup and hold at every stage from the tree on.
 
@@ -43,7 +43,7 @@ SLVT share                      6.3%          11.7%         13.05%
 102% of what detailed routing can fill, at (161.9, 25.1) um beside a history macro.
 
 The rules report on ``6_final.def`` counted 0 wires on reserved tracks, 0 trunk wires below M6 and 0
-padding violations. laypnr's drop analysis in the final report (its own sources and the Liberty
+padding violations. The layout tool's drop analysis in the final report (its own sources and the Liberty
 power of the macros) read 1.78% on VDD and 2.59% on VSS. With the specification's macro power and
 sources on the M7 straps the same layout read 1.59% and 1.50% in the record on the power grid.
 

@@ -31,7 +31,7 @@ The own checks on the same layout::
   FIGURE clock_skew_ps 37.3
   scan_flush: PASS (16 chains)
   reset_x: PASS
-  eqcheck_run: exit 0 after 26 s
+  equivalence of the routed netlist: proved, exit 0 after 26 s
 
 =============================  =================  ====================
 figure                         limit              measured
