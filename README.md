@@ -82,6 +82,6 @@ given in tools/README.rst. `build/` is a scratch folder and starts empty.
 | constraints/ | SDC for the func and shift modes, and the flow's own |
 | flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and check scripts |
 | scripts/ | the own checks, bench runners, design.json generator |
-| signoff/ | sign-off configuration and the locked limits |
-| runs/ | run table, run records and the recorded sign-off figures |
+| signoff/ | sign-off configuration and the locked limits; design.json at the top is generated from the sources by scripts/design_json.py |
+| runs/ | run table (runs.csv), run records, and signoff.csv, written by the sign-off command's `--record` |
 | tools/ | make includes, synthesis script and notes for the tools |
