@@ -50,10 +50,28 @@ Power on the workload is 309 mW, 241 mW of it in the macros' Liberty models; it 
 the macros have typical-only views. runs/ has the table of layout runs and a record of each run that
 decided something.
 
-Known weaknesses that no check above fails are listed in doc/design_review.rst and in runs/: a 32-bit
-saturated bin is never reached by the bench, three mutants survive (an extra read whose data is masked,
-a wait that only lengthens, and tile 0 clocked on the falling edge, which zero-delay simulation cannot
-tell), and the ring models leave out recovery time, chip counts other than three and window-number wrap.
+Known weaknesses that no check above fails:
+
+- The bench never reaches a 32-bit saturated bin, because a window would take about 2.9 million
+  cycles at scale 0.
+- Three mutants survive, judged unobservable at the ports: an extra alignment-buffer read whose data
+  is masked, an indirect read that waits longer during the peak search, and tile 0's clock gate
+  clocked on the falling edge, which only timing could see.
+- The ring models leave out chip counts other than three, more than two windows, window-number wrap,
+  repeated resets and recovery time. After a reset of the chip itself that lasts several TIMEOUTs, the
+  chips agree again only after about four windows (`+test=core_reset` allows four; a peer held in
+  reset for three windows, `+test=ring3`, holds two).
+- A ring that powers up together waits TIMEOUT (0.75 ms at its reset value) before window 0.
+- An access that the core half had already performed when the core reset pin fell can still be
+  acknowledged up to 3 reg_clk cycles later, and such a write is lost to the reset.
+- The clock gates sit at the four first-level branch points of the H-tree, not at the 16 taps, with
+  one gate per correlator tile; skew rests on a balancing script with about 156 delay cells.
+- Synthesis dropped 20 register bits (low bits of the interpolator's partial sums and of the history
+  reader's bypass select); the equivalence and RTL checks pass with them unread.
+- The layout tool warns that 16 macro supply pins have metal without a via; the sign-off grid and
+  macro checks pass.
+- The hand-off SDC names an internal clock pin as the reference of the port budgets.
+- The deck check judged 80 of the die's 399 windows, the command's default draw.
 
 ## Using the repository
 
