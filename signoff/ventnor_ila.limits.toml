@@ -119,3 +119,19 @@ max = 1.2
 figure = "die_aspect_height_width"
 value = "die_height_um / die_width_um"
 max = 1.2
+
+# outline fixed at RTL freeze (LAGS 48): 209.844 x 187.380 um, sized for 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 39320.0
+max = 39321.0
+
+[[goal]]
+figure = "die_width_um"
+min = 209.84
+max = 209.85
+
+[[goal]]
+figure = "die_height_um"
+min = 187.37
+max = 187.39
