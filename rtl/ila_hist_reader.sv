@@ -34,12 +34,13 @@ module ila_hist_reader (
   logic [2:0][1:0]  slot_pick_read;
   logic [2:0][2:0]  recent_pick_read;
   logic [2:0]       shift_read;
-  logic [2:0][15:0] bypass_next;
+  logic [47:0]      bypass_next;
 
   logic [2:0]       from_macro_select;
   logic [2:0][2:0]  macro_pick_select;
   logic [2:0][1:0]  slot_pick_select;
-  logic [2:0][15:0] bypass_select;
+  logic [47:4]      bypass_select;
+  logic [2:0][15:0] bypass_value;
   logic [2:0]       shift_select;
   logic [2:0][15:0] cycle_value;
   logic [47:0]      joined;
@@ -102,9 +103,9 @@ module ila_hist_reader (
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      bypass_next[i] = '0;
+      bypass_next[16 * i +: 16] = '0;
       for (int j = 0; j < 6; j++) begin
-        bypass_next[i] = bypass_next[i] | (recent[j] & {16{recent_pick_read[i] == 3'(j)}});
+        bypass_next[16 * i +: 16] = bypass_next[16 * i +: 16] | (recent[j] & {16{recent_pick_read[i] == 3'(j)}});
       end
     end
   end
@@ -114,13 +115,16 @@ module ila_hist_reader (
     from_macro_select <= from_macro_read;
     macro_pick_select <= macro_pick_read;
     slot_pick_select <= slot_pick_read;
-    bypass_select <= bypass_next;
+    bypass_select <= bypass_next[47:4];
     shift_select <= shift_read;
   end
 
+  // the window starts at bit 4 or above, so bits 3 to 0 of the oldest cycle are never read
+  assign bypass_value = {bypass_select, 4'b0000};
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      cycle_value[i] = from_macro_select[i] ? read_data[macro_pick_select[i]][16 * slot_pick_select[i] +: 16] : bypass_select[i];
+      cycle_value[i] = from_macro_select[i] ? read_data[macro_pick_select[i]][16 * slot_pick_select[i] +: 16] : bypass_value[i];
     end
   end
 

@@ -11,7 +11,7 @@ module ila_trim_interpolator (
   logic [7:0][7:0]  tree_fraction;
   logic [7:0][23:0] tree_sum;
   logic [7:0][23:2] tree_carry;
-  logic [7:0][23:0] partial_sum;
+  logic [7:0][23:2] partial_sum;
   logic [7:0][23:2] partial_carry;
   logic             partial_live;
   logic [7:0][15:0] rounded;
@@ -34,8 +34,11 @@ module ila_trim_interpolator (
     );
   end
 
+  // the carry word has no bits 1 and 0, so the sum's bits 1 and 0 never reach bit 8
   always_ff @(posedge clk) begin
-    partial_sum <= tree_sum;
+    for (int k = 0; k < 8; k++) begin
+      partial_sum[k] <= tree_sum[k][23:2];
+    end
     partial_carry <= tree_carry;
   end
 
@@ -50,7 +53,7 @@ module ila_trim_interpolator (
   // stage 7: carry-propagate add, keep bits 23 to 8
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      rounded[k] = 16'((partial_sum[k] + {partial_carry[k], 2'b00}) >> 8);
+      rounded[k] = 16'((partial_sum[k] + partial_carry[k]) >> 6);
     end
   end
 
