@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ventnor_ila.toml
 
 include tools/tools.mk
+include tools/simulation.mk
 include tools/equivalence.mk
 include tools/views.mk
 
@@ -21,10 +22,10 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	scripts/run_bench.sh build/tb
+	$(SIM_PINNED) scripts/run_bench.sh build/tb
 
 unit-bench:
-	scripts/run_unit_bench.sh build/unit
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit
 
 # the ring models run outside CI
 model:

@@ -1,11 +1,28 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [build folder] [plusargs entry ...]
+# usage: scripts/run_bench.sh [--executable] [build folder] [plusargs entry ...]
+# Each entry runs in the four-state simulator (SIM4_RUN, with its error lines in SIM4_ERRORS). With --executable
+# the bench is built once by SIM_BUILD, the simulator that sign-off uses, and every entry runs that executable.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+executable=0
+if [ "${1:-}" = --executable ]; then
+  executable=1
+  shift
+fi
 build=${1:-build/tb}
 shift || true
+run_timeout=${BENCH_TIMEOUT:-600}
 mkdir -p "$build"
+
+if [ $executable -eq 1 ] && [ -z "${SIM_BUILD:-}" ]; then
+  echo "run_bench: error: SIM_BUILD is not set to the simulator's build command" >&2
+  exit 2
+fi
+if [ $executable -eq 0 ] && { [ -z "${SIM4_RUN:-}" ] || [ -z "${SIM4_ERRORS:-}" ]; }; then
+  echo "run_bench: error: SIM4_RUN and SIM4_ERRORS must name the four-state simulator" >&2
+  exit 2
+fi
 
 # sources, bench top and runs from design.json, else from the layout of the repository
 if [ -f design.json ]; then
@@ -21,13 +38,7 @@ else
   for f in rtl/*.sv tb/models/*.sv; do
     [ "$f" = rtl/ila_pkg.sv ] || files+=("$f")
   done
-  files+=(tb/ila_tb_pkg.sv)
-  for f in tb/*.sv; do
-    case "$f" in
-      tb/ila_tb_pkg.sv | tb/ila_correlator_tb.sv) ;;
-      *) files+=("$f") ;;
-    esac
-  done
+  files+=(tb/ila_tb_pkg.sv tb/ila_tb_host.sv tb/ila_tb_peer.sv tb/ventnor_ila_tb.sv)
   top=ventnor_ila_tb
   runs=(+test=workload +test=trims +test=window +test=solver +test=ring1 +test=ring3 +test=ring8
         +test=frames +test=registers +test=core_reset +test=reg_reset)
@@ -36,13 +47,22 @@ fi
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
+for f in "${files[@]}"; do
+  [ -f "$f" ] || { echo "run_bench: error: $f is missing" >&2; exit 2; }
+done
 
-verilator --binary --timing -j 4 -Wno-fatal --top-module "$top" \
-  -Mdir "$build/obj" -o "$top" "${files[@]}" > "$build/build.log" 2>&1 || {
-  tail -n 40 "$build/build.log"
-  echo "bench build failed, see $build/build.log"
-  exit 1
-}
+if [ $executable -eq 1 ]; then
+  start=$(date +%s%N)
+  # shellcheck disable=SC2086
+  timeout 1800 $SIM_BUILD --top-module "$top" -Mdir "$build/obj" -o "$top" "${files[@]}" > "$build/build.log" 2>&1 || {
+    tail -n 40 "$build/build.log"
+    echo "bench build failed, see $build/build.log"
+    exit 1
+  }
+  printf "build %d ms\n" $(( ($(date +%s%N) - start) / 1000000 ))
+else
+  printf '%s\n' "${files[@]}" > "$build/files.f"
+fi
 
 failed=0
 all_start=$(date +%s%N)
@@ -50,16 +70,27 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[^A-Za-z0-9_.,=-]/_}.log"
   start=$(date +%s%N)
-  # shellcheck disable=SC2086
-  "$build/obj/$top" $run "+period_ns=$period" > "$log" 2>&1 || true
+  status=0
+  if [ $executable -eq 1 ]; then
+    # shellcheck disable=SC2086
+    timeout "$run_timeout" "$build/obj/$top" $run "+period_ns=$period" > "$log" 2>&1 || status=$?
+    errors="%Error"
+  else
+    # shellcheck disable=SC2086
+    timeout "$run_timeout" $SIM4_RUN -f "$build/files.f" --top "$top" $run "+period_ns=$period" > "$log" 2>&1 \
+      || status=$?
+    errors=$SIM4_ERRORS
+  fi
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
 
-  # the simulator's closing report lines start with "- "
+  # the executable's closing report lines start with "- "
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E -e "BENCH FAIL" -e "$errors" "$log"; then
     printf "%-24s pass  %6d ms\n" "$name" "$ms"
   else
-    printf "%-24s FAIL  %6d ms  %s\n" "$name" "$ms" "$(grep -m 1 "BENCH FAIL" "$log" || echo "$last")"
+    reason=$(grep -m 1 -E -e "BENCH FAIL" -e "$errors" "$log" || echo "$last")
+    [ $status -eq 124 ] && reason="timed out after $run_timeout s"
+    printf "%-24s FAIL  %6d ms  exit %d  %s\n" "$name" "$ms" "$status" "$reason"
     failed=1
   fi
 done

@@ -1,21 +1,28 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_flush.sh NETLIST [WORK_DIR]
+# The netlist runs in the four-state simulator for netlists (SIM4_GATES, with its error lines in SIM4_ERRORS).
 set -uo pipefail
 
 netlist=${1:-}
 work=${2:-build/checks/scan_flush}
-jobs=${SCAN_FLUSH_JOBS:-4}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit_libs=$flow_home/platforms/asap7/lib/NLDM
+kit_models=$flow_home/platforms/asap7/verilog/stdcell
 root=$(cd "$(dirname "$0")/.." && pwd)
+run_timeout=${SCAN_FLUSH_TIMEOUT:-1200}
 
 if [[ -z $netlist || ! -f $netlist ]]; then
   echo "scan_flush: error: netlist '${netlist}' is missing" >&2
   exit 2
 fi
-mkdir -p "$work/liberty"
+if [[ -z ${SIM4_GATES:-} || -z ${SIM4_ERRORS:-} ]]; then
+  echo "scan_flush: error: SIM4_GATES and SIM4_ERRORS must name the four-state simulator" >&2
+  exit 2
+fi
+mkdir -p "$work/liberty" "$work/cells"
+work=$(cd "$work" && pwd)
 
-# cell models from the slow-corner Liberty functions, in a run-time copy outside the repository
+# slow-corner Liberty for the chain trace, in a run-time copy outside the repository
 libs=()
 for path in "$kit_libs"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_SS_nldm_2*.lib*; do
   [[ -f $path ]] || { echo "scan_flush: error: no Liberty file matches $path" >&2; exit 2; }
@@ -25,14 +32,19 @@ for path in "$kit_libs"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_SS_nldm
   fi
   libs+=("$copy")
 done
-if [[ ! -s $work/cells.v ]]; then
-  script=""
-  for path in "${libs[@]}"; do script+="read_liberty -ignore_miss_func $path; "; done
-  yosys -q -p "${script} write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 || {
-    echo "scan_flush: error: cell models could not be written, see $work/cells.log" >&2
-    exit 2
-  }
-fi
+
+# The kit models only the RVT cells. The LVT and SLVT cells have the same function, so their models are
+# copies with the cell names changed; the shared primitives are guarded against a second definition.
+models=()
+for path in "$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v; do
+  [[ -f $path ]] || { echo "scan_flush: error: no cell model matches $path" >&2; exit 2; }
+  models+=("$path")
+  for vt in L SL; do
+    copy=$work/cells/$(basename "${path/_RVT_/_${vt}VT_}")
+    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_${vt}/g" "$path" > "$copy" || exit 2
+    models+=("$copy")
+  done
+done
 
 # chains as the netlist wires them
 chain_args=()
@@ -43,37 +55,40 @@ if [[ $trace_status -eq 2 || ! -s $work/plusargs.txt ]]; then
   exit 2
 fi
 
-# The Liberty gives no model of a clock gate, so every gate variant maps onto the project's own model.
-# Fill, decap and tap cells have no ports and get empty modules.
-python3 - "$netlist" "$work/cells.v" "$root/tb/models" > "$work/extra_cells.v" <<'EOF' || exit 2
+# every cell of the netlist needs a model; the project's own models stand in for the macros alone
+python3 - "$netlist" "$root/tb/models" "${models[@]}" > "$work/files.f" <<'EOF' || exit 2
 import re, sys
 from pathlib import Path
-netlist, cells, models = sys.argv[1:4]
-defined = set(re.findall(r"^module\s+(\w+)", Path(cells).read_text(), re.M))
-defined |= {path.stem for path in Path(models).glob("*.sv")}
-used = set(re.findall(r"^\s*([A-Za-z_]\w*_ASAP7_75t_\w+)\s", Path(netlist).read_text(), re.M))
-for master in sorted(used - defined):
-    if master.startswith("ICG"):
-        print(f"module {master} (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\n"
-              f"  ICGx1_ASAP7_75t_R u_model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n")
-    elif re.match(r"(FILLER|DECAP|TAPCELL)", master):
-        print(f"module {master};\nendmodule\n")
-    else:
-        sys.exit(f"scan_flush: error: no model for {master}")
+netlist, project_models, kit_models = sys.argv[1], Path(sys.argv[2]), sys.argv[3:]
+defined = set()
+for path in kit_models:
+    defined |= set(re.findall(r"^module\s+(\w+)", Path(path).read_text(), re.M))
+macros = [path for path in sorted(project_models.glob("*.sv")) if "_ASAP7_75t_" not in path.stem]
+defined |= {path.stem for path in macros}
+text = Path(netlist).read_text(errors="replace")
+defined |= set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+used = set(re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M))
+used -= {"module", "input", "output", "inout", "wire", "assign"}
+missing = sorted(used - defined)
+if missing:
+    sys.exit(f"scan_flush: error: no model for {', '.join(missing[:10])}")
+print("\n".join([str(Path(netlist).resolve())] + kit_models + [str(path) for path in macros]))
 EOF
+echo "$root/tb/ila_scan_flush_tb.sv" >> "$work/files.f"
 
-verilator --binary --timing -j "$jobs" --top-module ila_scan_flush_tb --Mdir "$work/obj" -o flush \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-  "$root/tb/ila_scan_flush_tb.sv" "$netlist" "$work/cells.v" "$work/extra_cells.v" "$root"/tb/models/*.sv \
-  > "$work/build.log" 2>&1 || {
-  tail -20 "$work/build.log"
-  echo "scan_flush: error: the bench did not build, see $work/build.log" >&2
+# shellcheck disable=SC2046,SC2086
+timeout "$run_timeout" $SIM4_GATES -f "$work/files.f" --top ila_scan_flush_tb $(cat "$work/plusargs.txt") \
+  > "$work/sim.log" 2>&1
+sim_status=$?
+grep -E "^(chain|SCAN FLUSH)" "$work/sim.log"
+if ! grep -q -E "^SCAN FLUSH (PASS|FAIL)" "$work/sim.log"; then
+  tail -20 "$work/sim.log"
+  echo "scan_flush: error: the bench ended without a verdict (exit $sim_status), see $work/sim.log" >&2
   exit 2
-}
-
-# shellcheck disable=SC2046
-"$work/obj/flush" $(cat "$work/plusargs.txt") | tee "$work/sim.log"
-if [[ $trace_status -ne 0 ]] || ! grep -q "^SCAN FLUSH PASS" "$work/sim.log"; then
+fi
+if [[ $sim_status -ne 0 || $trace_status -ne 0 ]] || grep -q -E "$SIM4_ERRORS" "$work/sim.log" \
+  || ! grep -q "^SCAN FLUSH PASS" "$work/sim.log"; then
+  grep -m 5 -E "$SIM4_ERRORS" "$work/sim.log"
   echo "scan_flush: FAIL"
   exit 1
 fi

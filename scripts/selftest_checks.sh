@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# usage: SIM4="<four-state simulator command>" scripts/selftest_checks.sh [WORK_DIR]
-# Each check must pass its good case and fail its bad ones. The cases come from tests/cases/checks/make_cases.py.
+# usage: scripts/selftest_checks.sh [WORK_DIR], with SIM4, SIM4_RUN, SIM4_GATES and SIM4_ERRORS set as make sets them
+# Each check must pass its good case and fail its bad ones. The cases come from tests/cases/checks/make_cases.py,
+# except the bin writer's, which is a copy of the RTL changed at run time.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -68,6 +69,19 @@ for case in good unreset; do
   [[ $case == good ]] && wanted=pass
   expect "reset_x_$case" $wanted scripts/reset_x.sh "$cases/reset_x_$case.sv" -- "$work/reset_x_$case"
 done
+
+# bin writer bench, on the RTL and on a copy without the 32-bit saturation
+expect writer_good pass scripts/run_unit_bench.sh "$work/writer_good" writer
+mutant=$work/writer_unsaturated/ila_corr_writer.sv
+mkdir -p "$(dirname "$mutant")"
+sed "s/<= saturate(\(.*\));/<= 32'(\1);/" rtl/ila_corr_writer.sv > "$mutant"
+if cmp -s rtl/ila_corr_writer.sv "$mutant"; then
+  failed=$((failed + 1))
+  echo "WRONG   writer_unsaturated: the saturation was not found in rtl/ila_corr_writer.sv"
+else
+  expect writer_unsaturated fail scripts/run_unit_bench.sh --writer-rtl "$mutant" "$work/writer_unsaturated" writer
+  grep -m 4 "^ERROR" "$work/writer_unsaturated.log" | sed 's/^/          /'
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

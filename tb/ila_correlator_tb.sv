@@ -120,7 +120,7 @@ module ila_correlator_tb #(
       obs_data <= {cycle * 32'h9E37_79B1, cycle * 32'h85EB_CA77, cycle * 32'hC2B2_AE3D};
       obs_valid <= 1'b0;
     end else begin
-      obs_data <= obs_period[8'(cycle % PERIOD)];
+      obs_data <= obs_period[cycle % PERIOD];
       obs_valid <= 1'b1;
     end
   end
@@ -143,7 +143,7 @@ module ila_correlator_tb #(
     port_cycle = s >>> 3;
     k = s & 7;
     if (port_cycle < HIST_START) return stale_code(s);
-    return ref_period[8'(port_cycle % PERIOD)][2 * k +: 2];
+    return ref_period[port_cycle % PERIOD][2 * k +: 2];
   endfunction
 
   logic [14:0] lag_seen [16];
@@ -151,8 +151,8 @@ module ila_correlator_tb #(
   always @(posedge clk) begin
     int first;
     logic [29:0] window;
-    lag_seen[4'(cycle + 15)] = ref_lag;
-    first = 8 * (cycle - OBS_DELAY) - int'(lag_seen[4'(cycle + 16 - REF_LATENCY)]) - 7;
+    lag_seen[(cycle + 15) % 16] = ref_lag;
+    first = 8 * (cycle - OBS_DELAY) - int'(lag_seen[(cycle + 16 - REF_LATENCY) % 16]) - 7;
     for (int i = 0; i < 15; i++) window[2 * i +: 2] = own_code(first + i);
     ref_window <= window;
     if (cycle > HIST_START + 4096) hist_cycles <= 13'd4096;

@@ -12,6 +12,7 @@ module ila_tb_host (
 );
 
   int checks = 0;
+  int failures = 0;
   int accesses = 0;
   int ack_limit = 2000;
 
@@ -41,6 +42,7 @@ module ila_tb_host (
   end
 
   function automatic void fail(input string what);
+    failures++;
     $display("BENCH FAIL register port: reg cycle %0d (%0t): %s", reg_cycle, $realtime, what);
     $error("register port check failed");
   endfunction

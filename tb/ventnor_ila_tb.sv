@@ -18,6 +18,7 @@ module ventnor_ila_tb;
   real period_ns = 0.714;
   longint watchdog_ns = 1000000;
   int checks = 0;
+  int failures = 0;
   longint cycle = 0;
 
   // clocks and resets
@@ -106,6 +107,7 @@ module ventnor_ila_tb;
 
   // failures and checks
   function automatic void fail(input string what);
+    failures++;
     $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, what);
     $error("%s", what);
   endfunction
@@ -2619,7 +2621,13 @@ module ventnor_ila_tb;
     if (total == 0) begin
       fail("the run made no checks");
     end
-    $display("BENCH PASS");
+
+    // a simulator that goes on after $error must not end the log on a pass
+    if (failures + u_host.failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failed checks", test_name, failures + u_host.failures);
+    end
     $finish;
   endtask
 
