@@ -25,8 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform sets this list after the design's settings, hence
-# the override; SDF* stays usable so that repair can size the scan flops.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+# the override; SDF* stays usable so that repair can size the scan flops. Of the weak xp cells only the
+# HB delay cells are free, for hold repair: one HB4xp67 takes the place of three or four BUFx2.
+override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* HAxp5_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 export DONT_USE_CELLS
 
 # floorplan
@@ -69,10 +71,15 @@ export CTS_MAX_SKEW = 40
 export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 5
+# The macros are clocked this much ahead of the registers. Their inputs need 50 ps of hold, and the
+# launching registers then need fewer delay cells; the read data leaves earlier by as much.
+export CLOCK_MACRO_ADVANCE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# detailed routing takes 5 to 10 ps of hold from the worst paths repaired on estimates
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to this margin on estimates after the tree and at global routing, and again on the
+# routed block's extracted parasitics (hold_eco.tcl), which mends what routing took.
+export HOLD_SLACK_MARGIN = 5
+export HOLD_ECO_MARGIN = 5
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl

@@ -103,8 +103,12 @@ dict for {name pins} $branches {
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set held [$inst isDoNotTouch]
   set base [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _]
+  set target $latest
+  if {[string match clock_macro_* $name]} {
+    set target [expr {$latest - $::env(CLOCK_MACRO_ADVANCE)}]
+  }
   set stage 0
-  while {[set before [mean_arrival $pins]] < $latest - $::env(CLOCK_BALANCE_STEP)} {
+  while {[set before [mean_arrival $pins]] < $target - $::env(CLOCK_BALANCE_STEP)} {
     set net [[$inst findITerm $input] getNet]
     $net setDoNotTouch 0
     $inst setDoNotTouch 0
@@ -116,14 +120,14 @@ dict for {name pins} $branches {
     set best ""
     foreach cell $delay_cells {
       $buffer swapMaster $cell
-      set miss [expr {abs($latest - [mean_arrival $pins])}]
+      set miss [expr {abs($target - [mean_arrival $pins])}]
       if {$best eq "" || $miss < $best_miss} {
         set best $cell
         set best_miss $miss
       }
     }
     $buffer swapMaster $best
-    if {$best_miss >= $latest - $before} {
+    if {$best_miss >= $target - $before} {
       [$inst findITerm $input] disconnect
       [$inst findITerm $input] connect $net
       odb::dbInst_destroy $buffer
@@ -154,8 +158,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/timing_reports.tcl
+source $::env(FLOW_DIR)/hold_classes.tcl
 report_clock_tree 4_cts_tree
+write_hold_classes $::env(REPORTS_DIR)/4_cts_hold_before.txt fast $::env(HOLD_SLACK_MARGIN)
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 write_timing_reports 4_cts
+write_hold_classes $::env(REPORTS_DIR)/4_cts_hold_after.txt fast $::env(HOLD_SLACK_MARGIN)

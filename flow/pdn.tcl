@@ -37,9 +37,11 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# macros: M5 straps of their own, placed from the macro's edge, so that none lands half on the end of
-# an M4 supply pin, where pdngen leaves the crossing without a via
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+# Macros: M5 straps of their own, placed from the macro's edge, so that none lands half on the end of
+# an M4 supply pin, where pdngen leaves the crossing without a via. The halo reaches sideways only. The
+# register files stand in pairs 0.192 um apart, and a halo above and below cut each one's straps 0.9 um
+# short of the other, which left the pins along the gap without a via.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 0.0 1.0 0.0} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -37,13 +37,50 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# up one half of a strip and down the other, so that a chain starts and ends at the south
+# The clock branch that a register will hang from: its clock gate, or else the tap of the H-tree whose
+# sixteenth of the core holds it (clock_tree.tcl takes the nearest tap, the centre of that sixteenth).
+proc clock_branch {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [centre $inst] x y
+  set column [expr {min(3, max(0, 4 * ($x - [$core xMin]) / ([$core xMax] - [$core xMin])))}]
+  set row [expr {min(3, max(0, 4 * ($y - [$core yMin]) / ([$core yMax] - [$core yMin])))}]
+  return "tap_${column}_$row"
+}
+
+# Up one half of a strip and down the other, so that a chain starts and ends at the south. Each half
+# visits one clock branch after the other, in the order of their mean height, so that a link crosses
+# from one branch's tree to another's only once a branch. Links inside a branch see the skew of its
+# leaves only, and need far less hold repair.
+proc half_order {entries direction} {
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [clock_branch [lindex $entry 0]] $entry
+  }
+  set keyed {}
+  dict for {branch members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 2]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set order {}
+  foreach group [lsort -real -$direction -index 0 $keyed] {
+    foreach member [lsort -integer -$direction -index 2 [lindex $group 1]] {
+      lappend order [lindex $member 0]
+    }
+  }
+  return $order
+}
+
 proc strip_order {flops} {
   set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
   set half [expr {[llength $by_x] / 2}]
-  set up [lsort -integer -increasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  lmap entry [concat $up $down] { lindex $entry 0 }
+  concat [half_order [lrange $by_x 0 [expr {$half - 1}]] increasing] [half_order [lrange $by_x $half end] decreasing]
 }
 
 # nearest neighbour from a point
