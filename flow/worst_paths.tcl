@@ -24,47 +24,44 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(PATHS_OUT).spef
 read_spef $::env(PATHS_OUT).spef
 
-# per path: cell stages, cell and wire delay, and the launch delay of a macro
+# per path: the arrival at its start (clock insertion and clock-to-output, a macro's included), then its cell
+# stages, cell delay and wire delay
 proc path_parts {path_end} {
   set stages 0
   set cell 0.0
   set wire 0.0
-  set macro 0.0
+  set launch ""
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne ""} {
-      lassign $previous previous_pin previous_arrival
-      set step [expr {$arrival - $previous_arrival}]
+    if {$previous eq ""} {
+      set launch $arrival
+    } else {
+      set step [expr {$arrival - $previous}]
       if {[get_property $pin direction] eq "output"} {
         set cell [expr {$cell + $step}]
-        set master [get_property [get_property $pin instance] ref_name]
-        if {[string match fake* $master]} {
-          set macro $step
-        } else {
-          incr stages
-        }
+        incr stages
       } else {
         set wire [expr {$wire + $step}]
       }
     }
-    set previous [list $pin $arrival]
+    set previous $arrival
   }
-  list $stages $cell $wire $macro
+  list $launch $stages $cell $wire
 }
 
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set report [open $::env(PATHS_OUT) w]
-puts $report [format "%-8s %-6s %8s %6s %8s %8s %8s  %s" mode corner slack_ps stages cell_ps wire_ps macro_ps "start -> end"]
+puts $report [format "%-6s %-5s %8s %9s %6s %8s %8s  %s" mode corner slack_ps launch_ps stages cell_ps wire_ps "start -> end"]
 # ten worst over every path group
 set ends [lmap path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 10 \
   -endpoint_path_count 1 -sort_by_slack] { list [get_property $path_end slack] $path_end }]
 foreach entry [lrange [lsort -real -index 0 $ends] 0 9] {
   set path_end [lindex $entry 1]
-  lassign [path_parts $path_end] stages cell wire macro
-  puts $report [format "%-8s %-6s %8.1f %6d %8.1f %8.1f %8.1f  %s -> %s" $mode $corner [get_property $path_end slack] \
-    $stages $cell $wire $macro [get_full_name [get_property $path_end startpoint]] \
+  lassign [path_parts $path_end] launch stages cell wire
+  puts $report [format "%-6s %-5s %8.1f %9.1f %6d %8.1f %8.1f  %s -> %s" $mode $corner [get_property $path_end slack] \
+    $launch $stages $cell $wire [get_full_name [get_property $path_end startpoint]] \
     [get_full_name [get_property $path_end endpoint]]]
 }
 close $report
