@@ -22,13 +22,13 @@ PINNED = taskset -c $(FLOW_CPUS)
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_ROOT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
-  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_layers.tcl)
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_layers.tcl) PLATFORM_TCL=$(abspath tools/repair_hooks.tcl)
 
 # the synthesized netlist stands in for the flow's own synthesis, which must not run again
 ORFS_AFTER_SYNTH = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: kit synth floorplan place cts grt route finish final-def flow-images layout-image check-floorplan route-check flow-ci
-.PHONY: flow-clean
+.PHONY: flow-clean hold-classes worst-paths
 
 kit: $(FLOW_PLATFORM)/padded_cells.txt
 
@@ -63,6 +63,15 @@ grt: cts
 
 route: cts
 	$(ORFS_AFTER_SYNTH) route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_hold_eco.done
+
+# hold repair on the routed database (flow/hold_eco.tcl), run by laypnr in the flow's setting. It reads
+# 5_3_fillcell.odb and writes 5_route.odb over the flow's copy of it; the finishing stages start from there.
+$(FLOW_RESULTS)/5_4_hold_eco.done: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_eco.tcl flow/hold_classes.tcl
+	rm -f $@
+	$(ORFS_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_hold_eco \
+	  ROUTE_LAYERS_TCL=$(abspath tools/route_layers.tcl) HOLD_ECO_ARGS=-hold_missed_only > /dev/null
+	test -f $@ || (tail -20 $(FLOW_ROOT)/logs/asap7/ventnor_ila/base/5_4_hold_eco.log; exit 1)
 
 finish: route
 	$(ORFS_AFTER_SYNTH) finish
@@ -95,6 +104,31 @@ route-check:
 	awk '/^RULE/ { print "rules_" $$2, $$3 }' $(CHECK_DIR)/rules.log > $(CHECK_DIR)/rules.txt
 	$(PYTHON) flow/route_verdict.py signoff/pending $(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/$(mode).txt) \
 	  $(CHECK_DIR)/rules.txt
+
+# hold endpoints and buffers by class in each mode (flow/hold_check.tcl); HOLD_PARASITICS is extract for a
+# routed database, placement before routing
+HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_PARASITICS ?= extract
+HOLD_OUT ?= $(FLOW_ROOT)/hold
+hold-classes:
+	mkdir -p $(HOLD_OUT)
+	$(foreach mode,func shift,FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_PLATFORM) CONSTRAINTS_DIR=$(abspath constraints) \
+	  HOLD_DB=$(abspath $(HOLD_DB)) HOLD_SDC=constraints/ventnor_ila_$(mode).sdc HOLD_PARASITICS=$(HOLD_PARASITICS) \
+	  HOLD_MARGIN=5 HOLD_OUT=$(HOLD_OUT)/$(mode).txt $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/hold_check.tcl \
+	  > $(HOLD_OUT)/$(mode).log 2>&1 || (tail -20 $(HOLD_OUT)/$(mode).log; exit 1);)
+	cat $(HOLD_OUT)/func.txt $(HOLD_OUT)/shift.txt
+
+# the ten worst setup paths at the slow corner in func mode and hold paths at the fast corner in both modes,
+# one corner a session (flow/worst_paths.tcl)
+PATHS_OUT := $(FLOW_ROOT)/paths
+worst-paths:
+	mkdir -p $(PATHS_OUT)
+	$(foreach run,func:setup func:hold shift:hold,PLATFORM_DIR=$(FLOW_PLATFORM) CONSTRAINTS_DIR=$(abspath constraints) \
+	  PATHS_DB=$(FLOW_RESULTS)/6_final.odb PATHS_SDC=constraints/ventnor_ila_$(word 1,$(subst :, ,$(run))).sdc \
+	  PATHS_MODE=$(word 1,$(subst :, ,$(run))) PATHS_CHECK=$(word 2,$(subst :, ,$(run))) \
+	  PATHS_OUT=$(PATHS_OUT)/$(subst :,_,$(run)).txt $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/worst_paths.tcl \
+	  > $(PATHS_OUT)/$(subst :,_,$(run)).log 2>&1 || (tail -20 $(PATHS_OUT)/$(subst :,_,$(run)).log; exit 1);)
+	cat $(PATHS_OUT)/func_setup.txt $(PATHS_OUT)/func_hold.txt $(PATHS_OUT)/shift_hold.txt
 
 # CI: the flow at full size through detailed routing, then the checks
 flow-ci:
