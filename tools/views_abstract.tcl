@@ -1,18 +1,6 @@
 set out $::env(VIEWS_DIR)
-set database $::env(VIEWS_DATABASE)
-regexp {^(\d)_} [file tail $database] -> stage
 
-read_db $database
-foreach library $::env(VIEWS_LIBERTY) {
-  read_liberty $library
-}
-
-# constraints as handed off
-if {$stage >= 4} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(VIEWS_SDC)
-write_sdc -digits 3 $out/ventnor_ila.sdc
+read_db $::env(VIEWS_DATABASE)
 
 # netlist without fill, taps and decaps
 set physical {}
@@ -30,18 +18,6 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $out/ventnor_ila.v
-
-# parasitics
-# the kit has one set of extraction rules, so one SPEF serves every corner. Before routing the file
-# holds the placement estimate.
-if {$stage >= 5} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
-  write_spef $out/ventnor_ila.spef
-} else {
-  source $::env(VIEWS_PLATFORM)/setRC.tcl
-  estimate_parasitics -placement -spef_file $out/ventnor_ila.spef
-}
 
 # abstract
 # every fourth M6 and M7 track carries an obstruction that kept the block's router off it; the chip routes
@@ -72,23 +48,26 @@ set file [open $::env(VIEWS_WORK)/ventnor_ila_occupied.lef]
 set lef [read $file]
 close $file
 
-proc strip {name low high} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  if {$name eq "M6"} {
-    format "     RECT  0 %.3f %.3f %.3f ;\n" [expr {double($low) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
-      [expr {double($high) / $dbu}]
-  } else {
-    format "     RECT  %.3f 0 %.3f %.3f ;\n" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] \
-      [expr {double([$die yMax]) / $dbu}]
-  }
+proc microns {value} {
+  format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc strip {name low high} {
+  set die [[ord::get_db_block] getDieArea]
+  if {$name eq "M6"} {
+    return "     RECT  0 [microns $low] [microns [$die xMax]] [microns $high] ;\n"
+  }
+  return "     RECT  [microns $low] 0 [microns $high] [microns [$die yMax]] ;\n"
+}
+
+# The strips between the reserved tracks are wider than the layer's wide-metal threshold, so a router would
+# keep the wide spacing from them and lose the reserved tracks. Every wire of the block on M6 and M7 has
+# the minimum width, which DESIGNRULEWIDTH states.
 foreach name {M6 M7} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
   set across [expr {$name eq "M6" ? [$die yMax] : [$die xMax]}]
   set from 0
-  set rects "    LAYER $name ;\n"
+  set rects "    LAYER $name DESIGNRULEWIDTH [microns [$layer getWidth]] ;\n"
   foreach band [lsort -integer -index 0 [dict get $open $name]] {
     lassign $band low high
     if {$low > $from} {
