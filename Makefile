@@ -63,6 +63,7 @@ signoff:
 	$(MAKE) --no-print-directory final-def
 	$(MAKE) --no-print-directory eq-final
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory own-checks
 	$(SIGNOFF) run $(CONFIG)
 

@@ -2,254 +2,564 @@
 Ventnor-ILA integration notes
 =============================
 
-Ventnor-ILA is hardened flat on ASAP7 as one block with 32 SRAM macros, for a
-core clock of 1.4 GHz (714 ps) and a register clock of 200 MHz. The chip
-places it as a hard macro, joins its power grid on M7, drives its clocks and
-resets, and routes over it on the tracks that the block leaves free. What the
-block does at its ports is specified in *Ventnor-ILA interface*, and how it is
-built in *Ventnor-ILA specification*. This document covers what chip
-integration needs beyond them.
+Ventnor-ILA is hardened flat on ASAP7 as one block with 32 SRAM macros, for a core clock of 1.4 GHz
+(714 ps) and a register clock of 200 MHz. The chip places it as a hard macro, joins its power grid on
+M7, drives its clocks and resets, and routes over it on the M6 and M7 tracks that the block leaves
+free. What the block does at its ports is specified in *Ventnor-ILA interface*, and how it is built in
+*Ventnor-ILA specification*. This document gives what chip integration needs beyond them.
+
+Every figure names the run that made it. The runs are ``make views`` and ``make model-check`` on the
+snapshot of the routed block at commit 8936e73, and the sign-off run on the same layout.
 
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views/`` from the final database
-of the flow. Every view comes from the same routed database, and the Liberty
-models are written in one session per corner.
+``make views`` writes the views into ``build/views/`` from the final routed database. The parasitics,
+the timing model and the constraints of each corner come from separate sessions, so that no
+corner's libraries reach another corner's views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 50
+   :widths: 30 60
 
    * - File
      - Content
    * - ventnor_ila.gds
-     - layout of the block with the standard cells merged in; the SRAM
-       macros are abstract cells without layout
+     - layout with the standard cells merged in; the SRAM macros are empty cells
    * - ventnor_ila.lef
-     - abstract: outline, signal pins, VDD and VSS pins on the M7 straps,
-       M1 to M5 and the threshold-voltage layers obstructed over the whole
-       block, and M6 and M7 obstructed between the reserved tracks
-   * - ventnor_ila_slow.lib
-     - timing model at SS, 0.63 V, 100 C
-   * - ventnor_ila_fast.lib
-     - timing model at FF
-   * - ventnor_ila_typical.lib
-     - timing model at TT
+     - abstract with the outline, pins and obstructions described below
    * - ventnor_ila.v
-     - final netlist, without fill, tap and decap cells
-   * - ventnor_ila.spef
-     - extracted parasitics of the routed block
-   * - ventnor_ila.sdc
-     - functional constraints as the block was closed, without port drivers
+     - routed netlist without fill, tap and decap cells
+   * - ventnor_ila_slow.lib, _typical.lib, _fast.lib
+     - timing models in functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ventnor_ila_slow.spef, _typical.spef, _fast.spef
+     - parasitics of the routed block, extracted for the corner of the model of the same name
+   * - ventnor_ila_func_CORNER.sdc, ventnor_ila_shift_CORNER.sdc
+     - constraints of the functional and the scan shift mode at each corner
+   * - ventnor_ila_rules.txt
+     - the layout's product-rule counts and, for a nonzero count, every place
 
-The kit has a single set of extraction rules, so the one SPEF serves the slow
-and the fast corner alike. The timing models carry the clock tree's insertion
-delay in their arcs, measured with zero source latency, so the chip balances
-its own tree against the latency that the models give. The models describe
-functional mode, with scan_en and scan_mode held low. Scan shift is timed in
-the block alone, with the budgets of *Ventnor-ILA interface*, section Ports.
-The bounds on the crossings inside the register bridge do not appear in the
-models, which does not matter because those paths start and end inside the
-block.
-
-The constraints behind the models contain no ``set_driving_cell``. A driving
-cell taken from the slow library would add its delay to every arc of every
-corner, and the fast model would then hide hold misses at the chip. The chip's
-own drivers take its place. Outputs were closed with a load of 5 fF.
+The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, with via
+resistance. They are written per corner so that each model and its parasitics are read as a pair.
+Each constraints file is read back on ``ventnor_ila.v`` with the corner's libraries, and ``make views``
+fails on any warning while it is read or on any internal pin, cell or net name in it. The LEF is
+checked for the reserved tracks (section Routing over the block).
 
 
 Outline and pins
 ================
 
-The die is 209.844 um wide and 186.840 um high (an aspect ratio of 1.12),
-with the core 2.16 um inside it on every side. The outline is fixed at RTL
-freeze, and the figures in this document are read from the routed layout.
-
-Every signal pin is a rectangle of 0.024 um by 0.192 um that touches the die
-edge, on the 0.48 um pin pitch (10 tracks of M4 or M5). Buses run from bit 0
-upward, west to east on the north and south edges and south to north on the
-west and east edges. Coordinates below are pin centres along the edge,
-measured from the lower left corner of the die.
+The die is 209.844 um wide and 187.380 um high, with its origin at the lower left corner and the core
+2.160 um inside the die edges. Each signal pin is a rectangle of 0.024 um by 0.192 um that touches the
+die edge, at a pitch of 0.480 um along it. Buses run from bit 0 upward, south to north on the west and
+east edges and west to east on the north and south edges. Each port lies on the edge that *Ventnor-ILA
+interface*, section Ports, gives it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 46 20
+   :widths: 8 7 50 22
 
    * - Edge
      - Layer
      - Ports, in order
-     - Span (um)
+     - Pin centres (um)
    * - west
      - M4
-     - in_data, in_update
+     - in_data[0] to in_data[127], in_update
      - y 5.196 to 66.636
    * - east
      - M4
-     - out_data
+     - out_data[0] to out_data[127]
      - y 5.436 to 66.396
    * - south
      - M5
-     - scan_en, scan_mode, scan_in, obs_data[0] to obs_data[47], core_clk,
-       core_rst_n, obs_data[48] to obs_data[95], obs_valid, scan_out
-     - x 73.26 to 136.62
+     - scan_en, scan_mode, scan_in[0] to scan_in[15], obs_data[0] to obs_data[47]
+     - x 73.260 to 104.460
+   * - south
+     - M5
+     - core_clk, core_rst_n
+     - x 104.940, 105.420
+   * - south
+     - M5
+     - obs_data[48] to obs_data[95], obs_valid, scan_out[0] to scan_out[15]
+     - x 105.900 to 136.620
    * - north
      - M5
-     - peer_rx_data, peer_rx_valid, peer_rx_last, peer_rx_ready
+     - peer_rx_data[0] to peer_rx_data[63], peer_rx_valid, peer_rx_last, peer_rx_ready
      - x 19.116 to 50.796
    * - north
      - M5
-     - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr, reg_wdata, reg_ack,
-       reg_rdata
-     - x 84.78 to 125.10
+     - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[0] to reg_addr[15], reg_wdata[0] to
+       reg_wdata[31], reg_ack, reg_rdata[0] to reg_rdata[31]
+     - x 84.780 to 125.100
    * - north
      - M5
-     - peer_tx_data, peer_tx_valid, peer_tx_last, peer_tx_ready
+     - peer_tx_data[0] to peer_tx_data[63], peer_tx_valid, peer_tx_last, peer_tx_ready
      - x 159.036 to 190.716
 
-The exact position of every pin is in the LEF. The core clock enters at the
-middle of the south edge, between the two halves of the observation bus, and
-the register clock at the west end of the register port.
+Run: ``make views`` on the snapshot of the routed block at commit 8936e73, read from ``ventnor_ila.lef``.
 
-
-Power
-=====
-
-The block has one supply pair, VDD and VSS. Their pins are the block's M7
-straps, 0.032 um wide and running north to south over the whole core height
-(y 2.151 um to 184.689 um). VSS straps are centred at x = 2.384 + 2.048 k um
-(101 straps) and VDD straps at x = 3.408 + 2.048 k um (100 straps), so the two
-nets alternate every 1.024 um. Each strap lies on the middle one of three M7
-tracks between two reserved tracks. The chip's grid lands on these straps
-from M8.
-
-Inside the block the straps feed M6 straps of the same width, M5 straps and the
-M1 and M2 rails. Each macro is fed by M5 straps over its M4 supply pins. The
-block's static drop is judged against the limit of 3% per rail with the supply
-applied at its M7 straps. The drop in the chip's grid adds to the block's, so
-at the chip the limit must be shared out between the two levels.
+The block must be placed unmirrored (R0) with its origin on a multiple of 0.192 um in x and y. The
+pins then lie on the kit's M4 and M5 tracks (0.012 + 0.048 k um) and the reserved tracks on its M6 and
+M7 tracks (0.016 + 0.064 k um). A mirrored placement moves the reserved tracks off the grid.
 
 
 Routing over the block
 ======================
 
-The block routes its signals on M1 to M7 and its clock trunks on M6 and M7. M8
-and above belong to the chip.
+The block routes its signals on M1 to M7 and its clock trunks on M6 and M7. M8 and above belong to
+the chip, and the abstract has nothing on them. M1 to M5 and the threshold-voltage layers are
+obstructed over the whole block.
 
-Every fourth track of M6 and M7 is reserved for the chip across the whole
-block. The reserved M6 tracks run east to west at y = 0.208 + 0.256 k um (729
-tracks), and the reserved M7 tracks run north to south at x = 0.208 + 0.256 k
-um (819 tracks), on the 0.064 um pitch of both layers. The block has no wire
-or via on them, which the rules report checks on every routed database.
-
-In the LEF abstract each reserved track is left open over a band of 0.096 um,
-the track's 0.032 um width plus the layer's minimum spacing of 0.032 um on
-each side, and the rest of M6 and M7 is obstructed. A wire of minimum width
-on a reserved track therefore keeps its spacing to the block's wires on the
-neighbouring tracks, and a wider wire does not fit.
-
-
-Clocks and budgets
-==================
+Every fourth track of M6 and M7 is reserved for the chip across the whole block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 14 40
+   :widths: 10 14 34 12
 
-   * - Clock
-     - Edge
-     - Period
-     - Registers
-   * - core_clk
-     - south
-     - 714 ps
-     - everything but the reg_clk half of the register bridge
-   * - reg_clk
-     - north
-     - 5.0 ns
-     - the reg_clk half of the register bridge
+   * - Layer
+     - Direction
+     - Reserved tracks (um)
+     - Count
+   * - M6
+     - east to west
+     - y = 0.208 + 0.256 k, k = 0 to 731
+     - 732
+   * - M7
+     - north to south
+     - x = 0.208 + 0.256 k, k = 0 to 818
+     - 819
 
-The clocks are asynchronous to each other, and the only crossings are inside
-the register bridge and at the reset synchronizers. Port budgets, counted from
-the mean clock arrival at the port registers, are given in *Ventnor-ILA
-interface*, section Ports. Every input and output is registered next to its
-pin, so a budget is the whole external delay that the chip may spend. The
-timing models place these registers at the clock latency that the routed tree
-gives, so the chip times its paths to the block from the models alone.
+Run: ``make views`` on the snapshot of the routed block at commit 8936e73 (``work/reserved_tracks.txt``
+and ``ventnor_ila_rules.txt``: no wire, via, strap or pin on a reserved track).
+
+In the abstract each reserved track is left open over 0.096 um, the track's 0.032 um width plus the
+layer's minimum spacing of 0.032 um on each side, and the rest of M6 and M7 is obstructed in strips.
+The strips carry ``DESIGNRULEWIDTH 0.032`` because all shapes of the block on M6 and M7 have the
+minimum width. Without it a router takes a strip as wide metal, keeps 0.072 um from it, and finds no
+reserved track usable. A chip wire on a reserved track must therefore be of minimum width.
+``scripts/reserved_tracks.py`` shows from the LEF alone that no pin or obstruction comes within that
+spacing of a reserved track, and ``make views`` fails otherwise.
 
 
-Resets and scan
-===============
+Power
+=====
 
-core_rst_n and reg_rst_n are active low and asynchronous to both clocks. Each
-is synchronized inside the block by two flops of its own clock, so the chip
-needs no synchronizer of its own. A reset pulse must last at least two cycles
-of the domain's clock, and what each port does while one domain is in reset is
-given in *Ventnor-ILA interface*, section Resets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 18 16 36
-
-   * - Mode
-     - scan_en, scan_mode
-     - Clocks
-     - Resets
-   * - functional
-     - 0, 0
-     - 714 ps and 5.0 ns
-     - synchronized inside the block
-   * - scan shift
-     - 1, 1
-     - 10 ns on both
-     - the reset pins drive the resets directly
-
-The chip must hold scan_en and scan_mode low in functional operation. The
-equivalence check proves the final netlist equal to the RTL with scan_en held
-low, so that is the only state in which the netlist is known to behave as
-specified.
-
-Every flop is a scan flop. The sixteen chains start at scan_in[n] and end at
-scan_out[n] on the south edge.
+The block has one supply pair, VDD and VSS. Its pins are the M7 straps, on which the chip's M8 grid
+lands with V7 vias at each crossing. Each M6 and M7 strap lies on the middle one of the three free
+tracks between two reserved tracks, so the two nets alternate every 1.024 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16
+   :widths: 12 12 10 40
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Position (um)
+   * - M7, pins
+     - vertical
+     - 0.032
+     - VSS at x = 2.384 + 2.048 k (101 straps), VDD at x = 3.408 + 2.048 k (100 straps), y 2.151 to
+       185.229
+   * - M6
+     - horizontal
+     - 0.032
+     - VSS at y = 2.384 + 2.048 k (90 straps), VDD at y = 3.408 + 2.048 k (89 straps), x 3.381 to
+       206.187
+   * - M5
+     - vertical
+     - 0.120
+     - one VDD and VSS pair every 2.160 um over the core, and over each macro from its edge
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails along the cell rows, VDD and VSS alternating every 0.270 um
+
+Run: ``make views`` on the snapshot of the routed block at commit 8936e73 (``ventnor_ila.lef``), and the
+routed DEF of the same snapshot for M6.
+
+The static drop may be at most 3% on each rail at the typical corner (0.70 V), 21 mV, counted from the
+chip's supply to the cells. The chip's drop and the block's add, so the chip may spend only what the
+block leaves. The block's share is its drop with ideal supplies on its M7 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 40 18
+
+   * - Rail
+     - Block's drop
+     - Worst place
+     - Drop the chip may add at the M7 pins
+   * - VDD
+     - 1.27% (8.88 mV)
+     - macro u_trim.u_buffer.g_macro[6] at (44.252, 52.896)
+     - 1.73% (12.1 mV)
+   * - VSS
+     - 1.29% (9.04 mV)
+     - macro u_history.u_memory.g_macro[6] at (174.236, 52.512)
+     - 1.71% (12.0 mV)
+
+Run: sign-off ``ir`` on the snapshot of the routed block at commit 8936e73, with the workload's activity
+(309 mW). The figure is an estimate (section Estimates).
+
+
+Clocks
+======
+
+core_clk enters at the middle of the south edge and reg_clk at the west end of the register port on
+the north edge. The clocks are asynchronous to each other, and the only paths between them are inside
+the register bridge and at the reset synchronizers.
+
+The insertion delay below runs from the clock port, driven by an ideal edge and no driving cell, to
+the sinks, with nominal delays (no OCV derate) and the views' parasitics. Skew is the latest minus the
+earliest arrival of the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 12 12 12 10
+
+   * - Sinks
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - core_clk, 13,624 registers
+     - slow
+     - 256.2
+     - 274.1
+     - 286.6
+     - 30.5
+   * - 
+     - typical
+     - 200.3
+     - 211.8
+     - 221.3
+     - 21.0
+   * - 
+     - fast
+     - 169.4
+     - 177.5
+     - 189.9
+     - 20.5
+   * - core_clk, 48 macro clock pins
+     - slow
+     - 271.7
+     - 280.5
+     - 293.6
+     - 21.8
+   * - 
+     - typical
+     - 207.5
+     - 213.5
+     - 222.5
+     - 15.0
+   * - 
+     - fast
+     - 170.2
+     - 176.1
+     - 183.9
+     - 13.7
+   * - core_clk, all sinks
+     - slow
+     - 256.2
+     - 
+     - 293.6
+     - 37.4
+   * - 
+     - typical
+     - 200.3
+     - 
+     - 222.5
+     - 22.2
+   * - 
+     - fast
+     - 169.4
+     - 
+     - 189.9
+     - 20.5
+   * - reg_clk, 139 registers
+     - slow
+     - 53.3
+     - 53.9
+     - 54.6
+     - 1.4
+   * - 
+     - typical
+     - 40.8
+     - 41.4
+     - 42.2
+     - 1.4
+   * - 
+     - fast
+     - 33.8
+     - 34.5
+     - 35.3
+     - 1.5
+
+Run: ``make views`` on the snapshot of the routed block at commit 8936e73 (``work/clocks_CORNER.txt``).
+
+Port budgets count from the mean clock arrival at the block's registers. The chip balances the
+datapath and serializer trees beside the block so that its registers on those ports see the edge at
+the block's mean register arrival. The timing models give the insertion delay as the clock pins'
+earliest and latest clock tree paths, for a tree builder that balances macro clock pins, and the
+hand-off constraints give the mean as the latency of the virtual clocks that stand for those chip
+registers.
+
+
+Timing models
+=============
+
+The models describe the functional mode, with scan_en and scan_mode held low. They are written from
+the sign-off functional constraints without the port drivers, and carry the 5% OCV derates of
+sign-off (10% on the macros). Their setup and hold arcs already contain the derates. Their
+clock-to-output and clock tree path arcs are nominal, so the chip must put the block's derates (0.95
+early, 1.05 late) on the delay arcs of the block's instance, as a global ``set_timing_derate`` does,
+and no check derate on it. The model does not hold the crossings inside the register bridge, which
+start and end inside the block. scan_en and scan_mode have no arcs, and the setup arcs on core_rst_n
+and reg_rst_n, which sign-off bounds by a maximum delay alone, are left out of the model check.
+
+``make model-check`` compares each model at the slow and the fast corner with the block's own timing
+of its routed netlist and parasitics at the same corner, read with that corner's functional
+constraints. Both are taken at a 40 ps transition on all inputs and a 5 fF load on all outputs, with
+no clock uncertainty. For an input, setup is how long before the capturing clock edge at the clock
+port a port edge must arrive, and hold how long after the edge it must not arrive. For an output, the
+late and early clock-to-output are the arrivals at the port after the launching edge. The model's delay arcs take the constraints' derates, and its output arcs the
+pin capacitance on top of the load, as a timer counts them. ``scripts/model_check.py`` fails on a
+difference over 5 ps, and on a missing file, an unparsed line, an arc on one side only or a port group
+with nothing compared.
+
+The tolerance follows from what the two sides share. They are timed by one timer on one netlist and
+its parasitics, so they agree to the tables' rounding, except that the model keeps only part of the
+RC delay of a long wire between a port and its first cell. That costs up to 3.5 ps of setup here. The
+faults the check is for are far larger: a model of another corner (8 ps to 240 ps when the slow model
+is offered as the fast one), delay arcs read without their derates (27 ps on out_data at the slow
+corner), or a model of an older layout. 5 ps also stays under the 8 ps of hold uncertainty at the
+block's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 12 14
+
+   * - Port group
+     - Quantity
+     - Slow (ps)
+     - Fast (ps)
+     - Worst at
+   * - samples in
+     - setup, hold
+     - 0.10, 0.01
+     - 0.11, 0.01
+     - in_data[110]
+   * - strobe
+     - setup, hold
+     - 0.20, 0.00
+     - 0.20, 0.00
+     - in_update
+   * - observation
+     - setup, hold
+     - 2.07, 0.01
+     - 2.10, 0.01
+     - obs_valid
+   * - samples out
+     - late, early clock-to-output
+     - 0.77, 0.83
+     - 0.31, 0.35
+     - out_data
+   * - peer links
+     - setup, hold
+     - 2.06, 0.01
+     - 2.08, 0.01
+     - peer_tx_ready
+   * - peer links
+     - late, early clock-to-output
+     - 0.56, 0.56
+     - 0.30, 0.29
+     - peer_tx_data
+   * - register port
+     - setup, hold
+     - 0.38, 0.01
+     - 0.40, 0.01
+     - reg_wdata[28]
+   * - register port
+     - late, early clock-to-output
+     - 0.27, 0.20
+     - 0.15, 0.12
+     - reg_rdata
+   * - scan
+     - setup, hold
+     - 3.48, 0.00
+     - 3.50, 0.01
+     - scan_in[14]
+   * - scan
+     - late, early clock-to-output
+     - 0.57, 0.47
+     - 0.24, 0.34
+     - scan_out
+
+Run: ``make model-check`` on the snapshot of the routed block at commit 8936e73. The table gives the
+largest difference between model and block in each group.
+
+
+Hand-off constraints
+====================
+
+The hand-off constraints keep the clocks, uncertainties, case analysis, derates, loads and exceptions
+of the sign-off constraints, and differ from them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - Item
+     - Sign-off constraints
+     - Hand-off constraints
+     - Reason
+   * - reference of the port budgets
+     - the clock pin of the register nearest the mean arrival, chosen while the file is read
+       (``-reference_pin``)
+     - virtual clocks core_clk_io and reg_clk_io, of their clock's period and uncertainty, whose
+       early and late source latency is the mean early and late arrival at the block's registers
+     - A chip cannot name the block's internal pins. The virtual clocks stand for the chip's
+       registers beside the block, balanced to the block's.
+   * - corners
+     - one file for each mode; the reference is measured again at each corner
+     - one file for each mode and corner
+     - The mean arrival moves by 85 to 100 ps between the slow and the fast corner, so one number
+       would misstate hold at the fast corner by that much.
+   * - port drivers
+     - BUFx4_ASAP7_75t_R on all inputs
+     - none
+     - The chip's cells drive the ports. The latency that the file states counts from the clock
+       port, like the models' arcs.
+   * - form
+     - sources the sign-off command's budget script and the interface constraints
+     - one flat file, written by the layout tool with the ports named one by one
+     - A chip session has neither that script nor the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20
+
+   * - Corner
+     - core_clk_io early, late (ps)
+     - reg_clk_io early, late (ps)
+   * - slow
+     - 245.35, 287.75
+     - 47.73, 56.55
+   * - typical
+     - 190.54, 222.36
+     - 36.86, 43.47
+   * - fast
+     - 160.46, 186.38
+     - 30.90, 36.19
+
+Run: ``make views`` on the snapshot of the routed block at commit 8936e73. The latencies carry the 5%
+derates, so the early value lies below and the late value above the nominal mean in section Clocks.
+
+Both sets were read on the routed netlist and parasitics, without port drivers, at the slow and the
+fast corner. The hand-off constraints give the core_clk inputs 0.6 to 1.3 ps less setup and hold slack
+than the sign-off constraints, which is the offset of sign-off's reference register from the mean, and
+the register port's inputs the same slack. Outputs get 2.2 to 11.3 ps less, because sign-off's
+reference register shares the block's clock tree with the launching registers and earns common-path
+credit that no register of the chip can have. The worst port hold slack at the fast corner is 7.42 ps
+(peer_tx_ready) with the hand-off constraints, against 8.02 ps with the sign-off ones.
+
+Run: timing sessions of the layout tool on ``ventnor_ila.v`` and the SPEF of the snapshot of the routed
+block at commit 8936e73, one for each set of constraints and corner.
+
+In a chip session the chip's arrival at the block's clock port is the source latency of core_clk, and
+is added to that of core_clk_io (reg_clk and reg_clk_io alike).
+
+
+Resets
+======
+
+core_rst_n and reg_rst_n are active low and asynchronous to both clocks. Each is synchronized inside
+the block by two flops of its own clock, and is timed to the first of them by a bound of one core
+period (714 ps) with no hold check, so the chip needs no synchronizer for them. A domain is in reset
+from the second rising edge of its clock that samples the pin low until the second that samples it
+high, so a pulse must last at least two cycles of that clock. In scan mode the pins drive the resets
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 40
+
+   * - After
+     - Ports
+     - First access
+   * - core_rst_n
+     - out_data is zero during the reset and until cycle 520, and carries samples from cycle 521
+       (STATUS.filled). peer_rx_ready and peer_tx_valid stay low during the reset, and a frame cut
+       off is dropped by the next chip.
+     - The first in_data word is taken at the third rising edge of core_clk that samples the pin
+       high (cycle 0). The first register access can take up to 5 reg_clk cycles more than the usual
+       6, because the core half takes no request for 32 core cycles. A write acknowledged up to 3
+       reg_clk cycles after the pin falls is lost, so the host repeats the writes of the last 3
+       reg_clk cycles before the reset.
+   * - reg_rst_n
+     - reg_ack is low and reg_rdata is 0 during the reset. The core keeps running with its
+       registers unchanged.
+     - A request raised in the first cycle after the reset is served, possibly a few cycles later,
+       once the core half has finished an access that was in flight.
+
+After a core reset the first own window is numbered one after the first good frame received, or 0 if
+none arrives within TIMEOUT (0.75 ms at its reset value). The full rules are in *Ventnor-ILA
+interface*, section Resets.
+
+
+Scan
+====
+
+All flops are scan flops, on 16 chains from scan_in[n] to scan_out[n] on the south edge. Shift runs
+both clocks at 10 ns (100 MHz) with scan_en and scan_mode high, and the tester has 3.0 ns of budget on
+each port in both directions. The chip must hold scan_en and scan_mode low in functional operation.
+The equivalence check proves the final netlist equal to the RTL with scan_en low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 20
 
    * - Chains
      - Clock
      - Flops per chain
+     - Data out of scan_out
    * - 0 to 13
      - core_clk
      - 909
+     - inverted
    * - 14
      - core_clk
      - 898
+     - not inverted
    * - 15
      - reg_clk
      - 139
+     - inverted
 
-The scan flops of ASAP7 have an inverting output only, so every flop inverts
-the data that it passes on along a chain. A pattern must take the number of
-flops between scan_in and each flop into account. The chains are stitched by
-location after placement, so their order changes with every layout, and the
-test patterns must be generated from the final netlist. Clock gates open while
-scan_en is high, and no chain ends on the first stage of a synchronizer.
+Run: ``scripts/scan_flush_chains.py`` on ``ventnor_ila.v`` of the snapshot of the routed block at
+commit 8936e73.
+
+The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between
+scan_in and each flop. A load of the longest chain takes 9.09 us. The chains are stitched by location,
+so their order changes with each layout, and patterns must be generated from the final netlist.
+Clock gates are open while scan_en is high, and no chain ends on the first stage of a synchronizer.
 
 
 Estimates
 =========
 
-The following figures in the views rest on models that are not of sign-off
-quality, and they must be treated as estimates:
+These figures rest on models that are not of sign-off quality:
 
-* The SRAM macros have a typical timing view only. Every path into or out of a
-  macro is timed with that view, derated by 10% either way, at all three
-  corners.
-* The SPEF and every arc in the timing models use the kit's single set of
-  extraction rules, with no separate worst or best RC corner.
-* The static IR drop rests on the requirements' macro power figures of 2.0 mW
-  per 128x64 macro and 1.5 mW per 256x32 macro.
-* The GDS holds no layout for the SRAM macros, so the block's own DRC and LVS
-  judge only the standard cells and the wiring to the macro pins.
+* The static drop and the power behind it use the macros' typical-only Liberty views and the
+  requirements' macro power of 2.0 mW for each 128x64 macro and 1.5 mW for each 256x32 macro.
+* Paths into or out of a macro are timed with its typical view, derated by 10% either way at all
+  corners. No port path of the models passes through a macro, so the models' arcs, the insertion
+  delays and the hand-off latencies do not depend on it.
+* The kit has one set of extraction rules, so all corners are timed with the same parasitics and no
+  worst or best RC corner exists.
+* The GDS holds no layout for the macros, so the block's DRC and LVS judge the standard cells and
+  the wiring to the macro pins only.

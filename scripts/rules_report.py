@@ -812,6 +812,7 @@ def main():
     parser.add_argument("--tracks", default=f"{flow_home}/platforms/asap7/openRoad/make_tracks.tcl",
                         help="the installed kit's make_tracks.tcl, whose grid defines the reserved tracks")
     parser.add_argument("--clock", action="append", help="clock port (default core_clk and reg_clk)")
+    parser.add_argument("--all", action="store_true", help="every place of a nonzero count, not the first five")
     args = parser.parse_args()
 
     try:
@@ -875,6 +876,7 @@ def main():
         return 2
 
     scale = design.units
+    shown = None if args.all else EXAMPLES
 
     def um(rect):
         return "(" + " ".join(f"{v / scale:.3f}" for v in rect) + ")"
@@ -883,13 +885,13 @@ def main():
         print(note)
     print(f"design {Path(args.def_file).name}: {len(design.components)} components, {len(design.nets)} nets, "
           f"{trunk_count} clock tree nets, {padded_count} padded cells")
-    for name, kind, layer, rect, track in on_tracks[:EXAMPLES]:
+    for name, kind, layer, rect, track in on_tracks[:shown]:
         print(f"  reserved track: net {name} {kind} on {layer} {um(rect)} track {track}")
-    for name, layer, rect in trunk_low[:EXAMPLES]:
+    for name, layer, rect in trunk_low[:shown]:
         print(f"  clock trunk: net {name} wire on {layer} {um(rect)}")
-    for name, neighbour in sorted(broken.items())[:EXAMPLES]:
+    for name, neighbour in sorted(broken.items())[:shown]:
         print(f"  padding: {name} ({design.components[name][0]}) next to {neighbour}")
-    for name, layer, rect, track in straps[:EXAMPLES]:
+    for name, layer, rect, track in straps[:shown]:
         print(f"  strap on reserved track: net {name} on {layer} {um(rect)} track {track}")
     print(f"RULE reserved_track_wires {len(on_tracks)}")
     print(f"RULE clock_trunk_below_m6 {len(trunk_low)}")
