@@ -189,7 +189,10 @@ Ports
 
 A budget is the external delay, counted from the mean clock arrival at the
 port registers, and the minimum external delay is zero. Every input and output
-is registered next to its pin. Every port is driven by a BUFx4_ASAP7_75t_R and
+is registered, with no logic between the pin and its register other than a
+buffer. The register is not always next to its pin: the placement puts some
+of them up to 160 um inside the die, nearer their logic, and the wire between
+counts in the block's timing models. Every port is driven by a BUFx4_ASAP7_75t_R and
 loaded with 5 fF. In shift mode both clocks run at 10 ns and every port has
 3.0 ns each way. The scan ports are held at scan_en = 0 and scan_mode = 0 in
 functional operation.

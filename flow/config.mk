@@ -76,10 +76,12 @@ export CLOCK_BALANCE_STEP = 5
 export CLOCK_MACRO_ADVANCE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# Hold is repaired to this margin on estimates after the tree and at global routing, and again on the
-# routed block's extracted parasitics (hold_eco.tcl), which mends what routing took.
+# Hold is repaired to 5 ps on estimates after the tree and at global routing. Routing then took up to 12 ps
+# from some ends, but left only 31 under 5 ps, which the repair on the routed block's extracted
+# parasitics (hold_eco.tcl) mends. That repair keeps 8 ps, because sign-off's extraction read the worst
+# register port input 2 ps lower than the flow's own (3.0 against 5.1 ps with 5 ps kept).
 export HOLD_SLACK_MARGIN = 5
-export HOLD_ECO_MARGIN = 5
+export HOLD_ECO_MARGIN = 8
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl
