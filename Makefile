@@ -57,7 +57,8 @@ ci: design-check model-test unit-bench checks-selftest signoff-rtl
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eq-final
 
-# every result from a clean checkout, then the whole sign-off
+# every result from a clean checkout, then the whole sign-off; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory final-def
@@ -65,7 +66,9 @@ signoff:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory own-checks
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory hold-classes worst-paths
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
+	$(PYTHON) scripts/macro_drop.py build/signoff/ventnor_ila/ir
 
 clean:
 	rm -rf build/*
