@@ -123,7 +123,7 @@ timing rows come from the whole sign-off run recorded in runs/signoff.csv.
        sign-off modes hold them.
      - shift-mode hold at the fast corner in the sign-off timing check,
        compared with the flow's own report
-     - passed: shift hold +13.4 ps at FF in sign-off, after the flow constraints also timed the reset pins
+     - passed: shift hold +5.8 ps at FF in sign-off at 828d24b, +6.4 ps in the flow's routed check, with hold repaired again on the routed block
    * - 10
      - A 17-bit subtract, an 8-row product and a 25-bit add in one stage take
        about 850 ps at the slow corner with SLVT cells, against a 714 ps
@@ -192,3 +192,33 @@ timing rows come from the whole sign-off run recorded in runs/signoff.csv.
      - +test=core_reset (reset while reg_ack is high and reg_req held, and an
        access in the first cycle after the reset), +test=reg_reset
      - passed (+test=core_reset, +test=reg_reset)
+   * - 16
+     - The plan gave the block the whole 3% drop limit (21 mV a rail) and then
+       said that its 8.9 mV left 1.73% to the chip. The chip's drop adds to
+       the block's, so a block that later drops 18 mV still passes its own
+       check and leaves the chip 3 mV.
+     - medium
+     - The limit is shared: the block takes 1.5% (10.5 mV) a rail and the
+       chip 1.5%. Sign-off still checks the whole 3%, since the locked limit
+       cannot be tightened in the configuration, and each run record reads
+       the block's drop against its share.
+     - sign-off ``ir``, read against 1.5% in the run record
+     - open: checked by reading, not by a check that fails
+   * - 17
+     - The plan said that the macros are fed by the core's M5 straps that
+       cross them, and also that each macro has M5 straps of its own, placed
+       from its edge. A macro whose edge is not on the core's strap pitch
+       would then carry two sets of straps within spacing of each other.
+     - low
+     - The core's M5 straps stop at each macro's grid, so the macro's own
+       straps are the only M5 over it; the plan says so.
+     - sign-off ``drc`` and ``grid``
+     - passed (0 judged DRC markers)
+   * - 18
+     - The plan put the register files' larger drop down to narrower
+       columns, but both macro kinds are 8.36 um wide.
+     - low
+     - The reason is power density: 2.0 mW on 8.36 x 33.6 um (7.1 uW/um2)
+       against 1.5 mW on 8.36 x 42.0 um (4.3 uW/um2), in abutted pairs.
+     - sign-off ``ir`` by macro row (scripts/macro_drop.py)
+     - passed

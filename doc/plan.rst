@@ -677,17 +677,31 @@ Clock tree
 
 The core clock enters at the middle of the south edge and drives an H-tree
 from the centre of the die on M6 and M7, with the tree builder clustering the
-leaves at its taps. The macro clock pins hang on the same tree as the flops.
-The targets at the slow corner are an insertion delay of at most 380 ps and a
-skew of at most 60 ps, which balance the block with the datapath and
-serializer trees beside it. Port budgets count from the mean clock arrival at
-the port registers, so the registers at the pins are kept within the
-sign-off window of that mean.
+leaves at its 16 taps. Each macro has a clock buffer of its own beside its
+clock pin, fed from the branch net of the nearest tap. The targets at the slow
+corner are an insertion delay of at most 380 ps and a skew of at most 60 ps
+over every register and macro clock pin, which balance the block with the
+datapath and serializer trees beside it. Port budgets count from the mean
+clock arrival at the port registers, so the registers at the pins are kept
+within the sign-off window of that mean.
 
 Clock gates (``ila_clock_gate``, test enable on scan_en) sit one to a
 correlator tile and one each for the statistics engine and the register file,
-at the H-tree taps. reg_clk drives a small tree near the north pins for the
-reg_clk half of the bridge.
+beside the four first-level branch points of the H-tree. Every branch, the
+taps, the gates and the macro buffers, is balanced after the tree is built by
+delay cells ahead of the branches that arrive early.
+
+The macros are balanced to 20 ps before the registers. A macro input needs
+50 ps of hold in the memory model, against about 20 ps of clock-to-output and
+wire from its launching register at the fast corner, so without the offset
+each input took two or more hold buffers. The offset costs the inputs 20 ps
+of setup and gives it to the read paths. On the routed block the worst macro
+input keeps 125 ps of setup at the slow corner (an address of a peer window)
+and the worst read path 75 ps. Skew over every clock pin, macros included,
+stays under 40 ps.
+
+reg_clk drives a small tree near the north pins for the reg_clk half of the
+bridge.
 
 
 Power grid and IR drop
@@ -695,13 +709,17 @@ Power grid and IR drop
 
 The grid has M1 and M2 rails, M5 straps, and narrow M6 and M7 straps placed
 between the reserved tracks. Its pins are the M7 straps, on which the chip's
-grid lands. The macros are fed by the M5 straps that cross them.
+grid lands. The core's M5 straps stop at each macro's grid, and the macros are
+fed by M5 straps of their own.
 
 The static drop may be at most 3% on each rail. It is judged at the typical
-corner (0.70 V) with the activity of the sustained workload run, so each of
-VDD and VSS may drop 21 mV. The block is one level with no partition below
-it, so the whole budget is its own and no share goes to a lower level. For the
-same reason flat timing across a hierarchy does not apply.
+corner (0.70 V) with the activity of the sustained workload run, so VDD and
+VSS may each drop 21 mV in all. The chip's grid feeds the block's M7 straps,
+so its drop adds to the block's, and the limit is shared between the two: the
+block takes 1.5% (10.5 mV) per rail and the chip 1.5%. Sign-off checks the
+block against the whole 3%; the block's share is read from its drop in each
+run record. The block has no partition below it, so flat timing across a
+hierarchy does not apply.
 
 .. list-table::
    :header-rows: 1
@@ -721,11 +739,48 @@ same reason flat timing across a hierarchy does not apply.
 The cell figure assumes 3 to 6 uW a flop with its share of the clock tree at
 1.4 GHz, and about 10 mW for the correlator's adder trees, which switch with
 the observation every cycle. At 141 mW the block draws about 200 mA. The
-grid is sized to spend 5 mV of the 21 mV per rail in the M7 and M6 straps and
-their vias, 6 mV in the M5 straps, and 10 mV in the rails and the vias down to
-them. The macros, about half of the power in narrow columns, are the hot
+grid was first sized to spend 5 mV of the 21 mV per rail in the M7 and M6
+straps and their vias, 6 mV in the M5 straps, and 10 mV in the rails and the
+vias down to them, before the limit was shared with the chip. The routed
+block's worst drop of 8.9 mV lies within its 10.5 mV share. The macros, about half of the power in narrow columns, are the hot
 spots, so the M5 straps are densest over the two macro
 rows.
+
+Each macro has M5 straps of its own, 2.16 um apart and placed from its edge,
+with a via at every crossing of a strap and one of the macro's M4 supply pins.
+The macro grid reaches 1 um beyond the macro on its west and east sides and
+not at all above and below it. The register files stand in pairs 0.192 um
+apart, one above the other, and a grid that reached above and below each
+macro cut the straps of both 0.9 um short of the gap, which left the pins
+along it without a via. Every supply pin shape of every macro now has a via.
+
+The sign-off drop at the workload's activity, by macro row (estimates, since
+the macros' power is their stated figure):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14
+
+   * - Macro row
+     - VDD (mV)
+     - VSS (mV)
+   * - alignment buffer
+     - 8.9
+     - 8.0
+   * - reference history
+     - 7.7
+     - 8.5
+   * - correlation tables
+     - 4.0
+     - 3.9
+   * - peer windows
+     - 4.0
+     - 3.5
+
+The register file rows drop most: each register file draws 2.0 mW from
+8.36 x 33.6 um (7.1 uW/um2), against 1.5 mW from 8.36 x 42.0 um (4.3 uW/um2)
+for a 256x32 macro, and they stand in abutted pairs. The worst, 8.9 mV
+(1.27%), is within the block's share of 1.5%.
 
 
 Product rules
@@ -751,8 +806,12 @@ Test
 
 The block has full scan with 16 chains, 15 on core_clk (scan_in and scan_out
 bits 0 to 14) and 1 on reg_clk (bit 15). Chains are stitched by location
-after the first global placement. No chain crosses a clock domain or ends on
-the first stage of a synchronizer. The scan ports stand in the RTL with
+after the first global placement, each core chain up one half of a vertical
+strip of the die and down the other. Inside a half strip a chain visits one
+clock branch (a tap's sixteenth of the core, or a clock gate) after another,
+so that a scan link crosses from one branch's tree to another's once a
+branch. A link inside a branch sees only the skew between its leaves. No chain
+crosses a clock domain or ends on the first stage of a synchronizer. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the netlist lists them as inserted. With about
 12,000 core flops (estimate) a core chain is about 800 flops long, 8 us of
 shift at 100 MHz.

@@ -20,3 +20,8 @@ route-09,452a30a + reset hold in the flow constraints,grt,11.1,0,15.0,0,,21759,8
 route-09,452a30a + reset hold in the flow constraints,drt,12.8,0,11.3,0,0,21759,83052,"extracted: insertion 247.9-275.0 ps, skew 27.1 ps; shift hold 11.3 ps; rules 0/0/0; SLVT 10.64 %; sign-off IR 1.27/1.29 %"
 signoff-02,21a762d + outline as frozen,signoff,41.6,0,13.4,0,0,21563,83164,"whole sign-off: 27 checks passed, crossings failed on a shift-mode entry only; IR 1.29%; rules report 0/0/0; SLVT 16.1%"
 signoff-03,8936e73 clean rebuild,signoff,41.6,0,13.4,0,0,21563,83164,"make signoff from an empty build: SIGNOFF PASS, 29 checks; own checks pass"
+route-10,828d24b,cts,14.5,0,5.1,,,21125,75670,"hold classes and fixes; 10 hold buffers at placement, 532 after the tree for 507 ends; before repair 19 scan links across branches and 13 macro inputs under 0 ps"
+route-10,828d24b,grt,14.5,0,5.3,0,,21159,75760,"90 more hold buffers for 83 ends; 152 gcell edges over the adjusted capacity, all with free tracks; insertion 261.9-303.2 ps, skew 41.3 ps with macros"
+route-10,828d24b,drt,26.2,0,6.4,0,0,,,"routed hold repair: 242 ends under 8 ps, 252 buffers, worst -7.2 before and +6.4 ps after; routed checks pass in all modes; rules 0/0/0"
+route-11,828d24b,pdn,,,,,,,,"macro supply pin shapes without a via: 40 on 16 register files before, 0 after"
+signoff-04,828d24b clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff from a fresh clone: SIGNOFF PASS, 28 checks; own checks and model check pass; 884 hold buffers against 6,144; IR 1.27%"
