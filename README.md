@@ -9,7 +9,7 @@ chips share, and the statistics engine exchanges that measurement with the other
 request-and-acknowledge port reaches the registers.
 
 The block is one level, `ventnor_ila`, hardened flat on ASAP7 at 1.4 GHz (714 ps) under the product's
-yield rules: 62,232 synthesized cells, 83,000 placed instances with taps, and 32 SRAM macros.
+yield rules: 60,597 synthesized cells, 67,345 placed cells plus taps and fill, and 32 SRAM macros.
 
 ![Routed layout: the bin-table and peer-window macros along the north, the alignment buffer (west)
 and history (east) macros along the south, the correlator between them, clock wiring on M6 and
@@ -17,43 +17,45 @@ M7](doc/layout.png)
 
 ## Status
 
-Signed off. `make signoff` from an empty build folder at commit 8936e73 gave SIGNOFF PASS (29 checks
-passed; frozen, antenna, rebuilt, levels and faults not applicable), and the own checks passed on the
-same layout. The RTL is frozen at LAGS 48, with the outline fixed at 209.844 x 187.380 um.
-signoff/pending lists nothing. The figures below come from that run (build/signoff/ventnor_ila,
-recorded in runs/signoff.csv; excerpts in runs/signoff-02-clean-rebuild.rst) and from the own scripts
-on its layout. `.ci/run` (`make ci`) passed in a fresh clone of commit 136cf7b with an empty HOME, in about 20 minutes.
+Signed off. `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 828d24b with an empty
+build folder gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable, and record written anew), and the own checks, the model check and the equivalence check
+passed on the same layout. The RTL is frozen at LAGS 48, with the outline fixed at 209.844 x 187.380 um.
+signoff/pending lists nothing. The figures below come from that run (runs/signoff-04-hold-closure.rst,
+runs/signoff.csv) and from the own scripts on its layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +41.6 ps (func, SS), hold +13.4 ps (FF) | sign-off `slack`, 36 of 36 |
-| scan shift | 10 ns | setup +409 ps, hold +13.4 ps (FF) | sign-off `slack` |
+| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +33.0 ps (func, SS), hold +5.8 ps (FF) | sign-off `slack`, 36 of 36 |
+| scan shift | 10 ns | setup +306 ps, hold +5.8 ps (FF) | sign-off `slack` |
 | throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
 | zero-trim latency | at most 11 cycles | 9 | `+test=workload` |
-| insertion delay | at most 380 ps | 279 ps over registers; 296 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
-| skew | at most 60 ps | 28.0 ps over registers; 37.3 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
-| port budgets, drivers and loads | limits file | met in both modes | sign-off `sdc`, `slack`, `clocks` (port skew 15.8 ps) |
-| SLVT share | at most 35% | 16.1% | scripts/slvt_share.py on the final DEF |
-| starting utilization | 56% | 56% after global placement (outline sized for it); 58.0% final | flow outline step; sign-off `placement` |
-| outline | rectangle, at most 1.2:1 | 209.844 x 187.380 um, 1.120:1 | sign-off `goals` |
-| static IR drop | at most 3% per rail | 1.29% (9.0 mV), estimate: typical-only macro models | sign-off `ir` |
+| insertion delay | at most 380 ps | 270 ps over registers; 278 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| skew | at most 60 ps | 23.2 ps over registers; 34.9 ps with macro clock pins (macros clocked 20 ps ahead) | sign-off `clocks`; scripts/clock_report.tcl |
+| port budgets, drivers and loads | limits file | met in both modes | sign-off `sdc`, `slack`, `clocks` (port skew 11.4 ps) |
+| SLVT share | at most 35% | 10.4% | scripts/slvt_share.py on the final DEF |
+| starting utilization | 56% | 56% after global placement (outline sized for it) | flow outline step; sign-off `placement` |
+| outline | rectangle, at most 1.2:1, fixed at RTL freeze | 209.844 x 187.380 um (39,320.6 um2), 1.120:1 | sign-off `goals` |
+| static IR drop | at most 3% per rail, 1.5% of it the block's share | 1.27% (8.9 mV), estimate: typical-only macro models | sign-off `ir` |
 | reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
 | router and deck DRC, LVS | none beyond a stock block's classes | 0 router markers, 0 judged DRC markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
 | bench, gate-level runs | all pass | 11 of 11 runs, 22 of 22 netlist runs | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | equivalence | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
+| timing models | within 5 ps of the block | 2.9 ps at worst, slow and fast | scripts/model_check.py (`make model-check`) |
 | scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
 | reset | no unknown control output after reset | none, four-state | scripts/reset_x.sh |
 
-Power on the workload is 309 mW, 241 mW of it in the macros' Liberty models; it is an estimate because
-the macros have typical-only views. runs/ has the table of layout runs and a record of each run that
-decided something.
+Power on the workload is 304 mW, 241 mW of it in the macros' Liberty models; it is an estimate because
+the macros have typical-only views. Hold is repaired again on the routed block, and the block carries
+884 hold buffers (6,144 before the closure recorded in runs/route-10-hold-classes.rst). runs/ has the
+table of layout runs and a record of each run that decided something.
 
 Known weaknesses that no check above fails:
 
-- The bench never reaches a 32-bit saturated bin, because a window would take about 2.9 million
-  cycles at scale 0.
+- The top-level bench never reaches a 32-bit saturated bin, because a window would take about 2.9
+  million cycles at scale 0; the bin writer's own bench covers saturation at scale 0 and 8.
 - Three mutants survive, judged unobservable at the ports: an extra alignment-buffer read whose data
   is masked, an indirect read that waits longer during the peak search, and tile 0's clock gate
   clocked on the falling edge, which only timing could see.
@@ -65,23 +67,25 @@ Known weaknesses that no check above fails:
 - An access that the core half had already performed when the core reset pin fell can still be
   acknowledged up to 3 reg_clk cycles later, and such a write is lost to the reset.
 - The clock gates sit at the four first-level branch points of the H-tree, not at the 16 taps, with
-  one gate per correlator tile; skew rests on a balancing script with about 156 delay cells.
-- Synthesis dropped 20 register bits (low bits of the interpolator's partial sums and of the history
-  reader's bypass select); the equivalence and RTL checks pass with them unread.
-- The layout tool warns that 16 macro supply pins have metal without a via; the sign-off grid and
-  macro checks pass.
-- The hand-off SDC names an internal clock pin as the reference of the port budgets.
+  one gate per correlator tile; skew rests on a balancing script with 126 delay cells.
+- Some port registers stand up to 160 um inside the die, not next to their pins; the wire counts in
+  the timing models, and every budget is met.
+- The block's 1.5% share of the drop limit is read from the sign-off figure in each record: sign-off
+  checks the whole 3%, and the locked limit cannot be tightened in the configuration.
+- Input ports keep 400 hold delay cells, one to three a pin, because the specification's minimum
+  input delay is zero against the registers' mean clock arrival.
 - The deck check judged 80 of the die's 399 windows, the command's default draw.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check (about 30 minutes) |
-| `make signoff` | rebuilds to GDS, proves the final netlist, writes the views, runs the own checks and the whole sign-off |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
+| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64 and bin writer bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check (about 30 minutes) |
+| `make signoff` | rebuilds to GDS, proves the final netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make views` | hand-off views in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
+| `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
 | `make model` | the Murphi models of the peer ring (outside CI; needs the rumur package) |
-| `make bench` | the top-level testbench alone |
+| `make bench` | the top-level testbench alone, in the simulator; `make bench-verilator` builds it as sign-off does |
 
 The project needs the installed sign-off command `signoff`, which judges every check in
 signoff/ventnor_ila.toml against the specification's limits in signoff/ventnor_ila.limits.toml. The
@@ -94,7 +98,7 @@ given in tools/README.rst. `build/` is a scratch folder and starts empty.
 |---|---|
 | doc/ | specification (plan.rst), interface, peer ring protocol, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top |
-| tb/ | top-level testbench, correlator unit bench, scan and reset benches, macro and cell models |
+| tb/ | top-level testbench, correlator and bin writer unit benches, scan and reset benches, macro and cell models |
 | model/ | reference model in Python and the Murphi models of the ring |
 | tests/ | model tests, generated bench cases (tests/cases, with their generator model/gen_cases.py) |
 | constraints/ | SDC for the func and shift modes, and the flow's own |
