@@ -8,8 +8,9 @@ M7, drives its clocks and resets, and routes over it on the M6 and M7 tracks tha
 free. What the block does at its ports is specified in *Ventnor-ILA interface*, and how it is built in
 *Ventnor-ILA specification*. This document gives what chip integration needs beyond them.
 
-Every figure names the run that made it. The runs are ``make views`` and ``make model-check`` on the
-snapshot of the routed block at commit 8936e73, and the sign-off run on the same layout.
+Every figure names the run that made it. The runs are ``make views``, ``make model-check`` and the
+sign-off run inside ``make signoff`` at commit 62209e1, from an empty build folder. Its layout inputs
+are those of commit 828d24b, and the figures equal those of the sign-off recorded there.
 
 
 Hand-off views
@@ -98,7 +99,7 @@ interface*, section Ports, gives it.
      - peer_tx_data[0] to peer_tx_data[63], peer_tx_valid, peer_tx_last, peer_tx_ready
      - x 159.036 to 190.716
 
-Run: ``make views`` on the snapshot of the routed block at commit 8936e73, read from ``ventnor_ila.lef``.
+Run: ``make views`` on the routed block at commit 62209e1, read from ``ventnor_ila.lef``.
 
 The block must be placed unmirrored (R0) with its origin on a multiple of 0.192 um in x and y. The
 pins then lie on the kit's M4 and M5 tracks (0.012 + 0.048 k um) and the reserved tracks on its M6 and
@@ -131,7 +132,7 @@ Every fourth track of M6 and M7 is reserved for the chip across the whole block.
      - x = 0.208 + 0.256 k, k = 0 to 818
      - 819
 
-Run: ``make views`` on the snapshot of the routed block at commit 8936e73 (``work/reserved_tracks.txt``
+Run: ``make views`` on the routed block at commit 62209e1 (``work/reserved_tracks.txt``
 and ``ventnor_ila_rules.txt``: no wire, via, strap or pin on a reserved track).
 
 In the abstract each reserved track is left open over 0.096 um, the track's 0.032 um width plus the
@@ -177,12 +178,14 @@ tracks between two reserved tracks, so the two nets alternate every 1.024 um.
      - 0.018
      - rails along the cell rows, VDD and VSS alternating every 0.270 um
 
-Run: ``make views`` on the snapshot of the routed block at commit 8936e73 (``ventnor_ila.lef``), and the
-routed DEF of the same snapshot for M6.
+Run: ``make views`` on the routed block at commit 62209e1 (``ventnor_ila.lef``), and the
+routed DEF of the same build for M6.
 
 The static drop may be at most 3% on each rail at the typical corner (0.70 V), 21 mV, counted from the
-chip's supply to the cells. The chip's drop and the block's add, so the chip may spend only what the
-block leaves. The block's share is its drop with ideal supplies on its M7 pins.
+chip's supply to the cells. The chip's drop and the block's add, so the limit is shared out: the block
+takes 1.5% (10.5 mV) a rail, measured with ideal supplies on its M7 pins, and the chip may add 1.5%
+(10.5 mV) between its supply and those pins. Sign-off checks the block against the whole 3%, so the
+block's share is read from its figure, not enforced.
 
 .. list-table::
    :header-rows: 1
@@ -193,16 +196,16 @@ block leaves. The block's share is its drop with ideal supplies on its M7 pins.
      - Worst place
      - Drop the chip may add at the M7 pins
    * - VDD
-     - 1.27% (8.88 mV)
+     - 1.27% (8.86 mV)
      - macro u_trim.u_buffer.g_macro[6] at (44.252, 52.896)
-     - 1.73% (12.1 mV)
+     - 1.5% (10.5 mV)
    * - VSS
-     - 1.29% (9.04 mV)
+     - 1.21% (8.50 mV)
      - macro u_history.u_memory.g_macro[6] at (174.236, 52.512)
-     - 1.71% (12.0 mV)
+     - 1.5% (10.5 mV)
 
-Run: sign-off ``ir`` on the snapshot of the routed block at commit 8936e73, with the workload's activity
-(309 mW). The figure is an estimate (section Estimates).
+Run: sign-off ``ir`` on the routed block at commit 62209e1, with the workload's activity (304 mW).
+The figure is an estimate (section Estimates).
 
 
 Clocks
@@ -228,78 +231,82 @@ earliest arrival of the rising edge.
      - Skew (ps)
    * - core_clk, 13,624 registers
      - slow
-     - 256.2
-     - 274.1
-     - 286.6
-     - 30.5
-   * - 
+     - 250.4
+     - 264.4
+     - 275.9
+     - 25.5
+   * -
      - typical
-     - 200.3
-     - 211.8
-     - 221.3
-     - 21.0
-   * - 
+     - 197.4
+     - 206.4
+     - 213.5
+     - 16.1
+   * -
      - fast
-     - 169.4
-     - 177.5
-     - 189.9
-     - 20.5
+     - 165.6
+     - 174.9
+     - 185.0
+     - 19.4
    * - core_clk, 48 macro clock pins
      - slow
-     - 271.7
-     - 280.5
-     - 293.6
-     - 21.8
-   * - 
+     - 241.0
+     - 250.2
+     - 259.7
+     - 18.7
+   * -
      - typical
-     - 207.5
-     - 213.5
-     - 222.5
-     - 15.0
-   * - 
+     - 188.1
+     - 195.1
+     - 205.0
+     - 16.9
+   * -
      - fast
-     - 170.2
-     - 176.1
-     - 183.9
-     - 13.7
+     - 158.1
+     - 164.5
+     - 174.5
+     - 16.4
    * - core_clk, all sinks
      - slow
-     - 256.2
-     - 
-     - 293.6
-     - 37.4
-   * - 
+     - 241.0
+     -
+     - 275.9
+     - 34.9
+   * -
      - typical
-     - 200.3
-     - 
-     - 222.5
-     - 22.2
-   * - 
+     - 188.1
+     -
+     - 213.5
+     - 25.4
+   * -
      - fast
-     - 169.4
-     - 
-     - 189.9
-     - 20.5
+     - 158.1
+     -
+     - 185.0
+     - 26.9
    * - reg_clk, 139 registers
      - slow
-     - 53.3
-     - 53.9
      - 54.6
-     - 1.4
-   * - 
+     - 56.3
+     - 57.2
+     - 2.6
+   * -
      - typical
-     - 40.8
      - 41.4
-     - 42.2
-     - 1.4
-   * - 
+     - 42.7
+     - 43.6
+     - 2.2
+   * -
      - fast
-     - 33.8
-     - 34.5
-     - 35.3
-     - 1.5
+     - 34.0
+     - 35.2
+     - 36.1
+     - 2.1
 
-Run: ``make views`` on the snapshot of the routed block at commit 8936e73 (``work/clocks_CORNER.txt``).
+Run: ``make views`` on the routed block at commit 62209e1 (``work/clocks_CORNER.txt``).
+
+The macro clock pins are clocked about 10 to 15 ps ahead of the registers on purpose. The tree gives
+the macros 20 ps of advance, so that the registers that launch into the macro inputs meet hold
+without delay buffers.
 
 Port budgets count from the mean clock arrival at the block's registers. The chip balances the
 datapath and serializer trees beside the block so that its registers on those ports see the edge at
@@ -333,7 +340,7 @@ with nothing compared.
 
 The tolerance follows from what the two sides share. They are timed by one timer on one netlist and
 its parasitics, so they agree to the tables' rounding, except that the model keeps only part of the
-RC delay of a long wire between a port and its first cell. That costs up to 3.5 ps of setup here. The
+RC delay of a long wire between a port and its first cell. That costs up to 2.9 ps of setup here. The
 faults the check is for are far larger: a model of another corner (8 ps to 240 ps when the slow model
 is offered as the fast one), delay arcs read without their derates (27 ps on out_data at the slow
 corner), or a model of an older layout. 5 ps also stays under the 8 ps of hold uncertainty at the
@@ -350,56 +357,56 @@ block's ports.
      - Worst at
    * - samples in
      - setup, hold
-     - 0.10, 0.01
-     - 0.11, 0.01
-     - in_data[110]
+     - 0.30, 0.01
+     - 0.31, 0.01
+     - in_data[96]
    * - strobe
      - setup, hold
-     - 0.20, 0.00
-     - 0.20, 0.00
+     - 0.54, 0.00
+     - 0.55, 0.00
      - in_update
    * - observation
      - setup, hold
-     - 2.07, 0.01
-     - 2.10, 0.01
+     - 2.57, 0.01
+     - 2.59, 0.01
      - obs_valid
    * - samples out
      - late, early clock-to-output
-     - 0.77, 0.83
-     - 0.31, 0.35
+     - 0.94, 1.02
+     - 0.36, 0.44
      - out_data
    * - peer links
      - setup, hold
-     - 2.06, 0.01
-     - 2.08, 0.01
+     - 2.82, 0.01
+     - 2.83, 0.01
      - peer_tx_ready
    * - peer links
      - late, early clock-to-output
-     - 0.56, 0.56
-     - 0.30, 0.29
+     - 0.53, 0.69
+     - 0.30, 0.30
      - peer_tx_data
    * - register port
      - setup, hold
-     - 0.38, 0.01
-     - 0.40, 0.01
-     - reg_wdata[28]
+     - 0.20, 0.01
+     - 0.20, 0.01
+     - reg_wdata[29]
    * - register port
      - late, early clock-to-output
-     - 0.27, 0.20
-     - 0.15, 0.12
+     - 0.23, 0.26
+     - 0.12, 0.13
      - reg_rdata
    * - scan
      - setup, hold
-     - 3.48, 0.00
-     - 3.50, 0.01
-     - scan_in[14]
+     - 2.85, 0.01
+     - 2.86, 0.01
+     - scan_in[15]
    * - scan
      - late, early clock-to-output
-     - 0.57, 0.47
-     - 0.24, 0.34
+     - 0.77, 0.55
+     - 0.31, 0.33
      - scan_out
 
-Run: ``make model-check`` on the snapshot of the routed block at commit 8936e73. The table gives the
+Run: ``make model-check`` on the routed block at commit 62209e1. The table gives the
 largest difference between model and block in each group.
 
 
@@ -447,28 +454,29 @@ of the sign-off constraints, and differ from them as follows.
      - core_clk_io early, late (ps)
      - reg_clk_io early, late (ps)
    * - slow
-     - 245.35, 287.75
-     - 47.73, 56.55
+     - 236.78, 277.61
+     - 49.68, 59.13
    * - typical
-     - 190.54, 222.36
-     - 36.86, 43.47
+     - 185.64, 216.67
+     - 37.92, 44.83
    * - fast
-     - 160.46, 186.38
-     - 30.90, 36.19
+     - 158.01, 183.61
+     - 31.38, 36.95
 
-Run: ``make views`` on the snapshot of the routed block at commit 8936e73. The latencies carry the 5%
+Run: ``make views`` on the routed block at commit 62209e1. The latencies carry the 5%
 derates, so the early value lies below and the late value above the nominal mean in section Clocks.
 
-Both sets were read on the routed netlist and parasitics, without port drivers, at the slow and the
-fast corner. The hand-off constraints give the core_clk inputs 0.6 to 1.3 ps less setup and hold slack
+Both sets were compared on the routed netlist and parasitics of the layout at commit 8936e73, without
+port drivers, at the slow and the fast corner. The comparison was not repeated on the layout at commit
+62209e1. The hand-off constraints give the core_clk inputs 0.6 to 1.3 ps less setup and hold slack
 than the sign-off constraints, which is the offset of sign-off's reference register from the mean, and
 the register port's inputs the same slack. Outputs get 2.2 to 11.3 ps less, because sign-off's
 reference register shares the block's clock tree with the launching registers and earns common-path
 credit that no register of the chip can have. The worst port hold slack at the fast corner is 7.42 ps
 (peer_tx_ready) with the hand-off constraints, against 8.02 ps with the sign-off ones.
 
-Run: timing sessions of the layout tool on ``ventnor_ila.v`` and the SPEF of the snapshot of the routed
-block at commit 8936e73, one for each set of constraints and corner.
+Run: timing sessions of the layout tool on ``ventnor_ila.v`` and the SPEF of the routed block at
+commit 8936e73, one for each set of constraints and corner.
 
 In a chip session the chip's arrival at the block's clock port is the source latency of core_clk, and
 is added to that of core_clk_io (reg_clk and reg_clk_io alike).
@@ -540,8 +548,8 @@ The equivalence check proves the final netlist equal to the RTL with scan_en low
      - 139
      - inverted
 
-Run: ``scripts/scan_flush_chains.py`` on ``ventnor_ila.v`` of the snapshot of the routed block at
-commit 8936e73.
+Run: ``scripts/scan_flush_chains.py`` on ``ventnor_ila.v`` of the routed block at
+commit 62209e1.
 
 The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between
 scan_in and each flop. A load of the longest chain takes 9.09 us. The chains are stitched by location,
