@@ -25,3 +25,4 @@ route-10,828d24b,grt,14.5,0,5.3,0,,21159,75760,"90 more hold buffers for 83 ends
 route-10,828d24b,drt,26.2,0,6.4,0,0,,,"routed hold repair: 242 ends under 8 ps, 252 buffers, worst -7.2 before and +6.4 ps after; routed checks pass in all modes; rules 0/0/0"
 route-11,828d24b,pdn,,,,,,,,"macro supply pin shapes without a via: 40 on 16 register files before, 0 after"
 signoff-04,828d24b clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff from a fresh clone: SIGNOFF PASS, 28 checks; own checks and model check pass; 884 hold buffers against 6,144; IR 1.27%"
+signoff-05,62209e1 clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff on a replaced machine from an empty build folder: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks and model check pass"
