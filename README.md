@@ -17,12 +17,24 @@ M7](doc/layout.png)
 
 ## Status
 
-Signed off. `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 828d24b with an empty
-build folder gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable, and record written anew), and the own checks, the model check and the equivalence check
-passed on the same layout. The RTL is frozen at LAGS 48, with the outline fixed at 209.844 x 187.380 um.
-signoff/pending lists nothing. The figures below come from that run (runs/signoff-04-hold-closure.rst,
-runs/signoff.csv) and from the own scripts on its layout.
+Signed off and released as 1.0 (tag v1.0). `make signoff` at commit 62209e1 in a new checkout with an
+empty build folder gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable; every recorded figure equal to runs/signoff.csv), and the own checks, the model check and
+the equivalence check passed on the same layout. Its layout inputs are those of commit 828d24b, whose
+sign-off wrote runs/signoff.csv. The RTL is frozen at LAGS 48, with the outline fixed at
+209.844 x 187.380 um. signoff/pending lists nothing. The figures below come from that run
+(runs/signoff-05-new-machine.rst) and from the own scripts on its layout.
+
+## Release 1.0
+
+Release 1.0 is the block of commit 62209e1, built from the layout inputs of commit 828d24b. The
+sign-off command's release run on that build gave SIGNOFF PASS with no check left unrun
+(runs/release-1.0.rst). Closed: timing in both modes at all corners, hold repaired at its cause and
+on the routed database (884 hold buffers), every macro supply pin joined to the grid, the locked
+outline, the hand-off views with per-corner Liberty, SPEF and func and shift SDC, and the timing models
+within 2.9 ps of the block (doc/integration.rst). Not done for the release: `make signoff` from a fresh
+clone of the tagged commit itself, whose build inputs equal those of 62209e1. The weaknesses below
+stand for the release.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
