@@ -46,6 +46,5 @@ The command's verdict::
 The figures equal those of signoff-05 and signoff-04 (setup +33.0 ps at SS, hold +5.8 ps at FF,
 304.48 mW, 527,860 um of wire). No release bar failed, and signoff/pending stays empty.
 
-Not run for the release: ``make signoff`` from a fresh clone of the tagged release commit itself. The
-tag differs from commit 62209e1 in documents and run records alone, and signoff-05 rebuilt 62209e1 in
-a new checkout from an empty build folder.
+``make signoff`` from a fresh clone of the tagged release commit, run after this record was written,
+is in signoff-06.

@@ -27,3 +27,4 @@ route-11,828d24b,pdn,,,,,,,,"macro supply pin shapes without a via: 40 on 16 reg
 signoff-04,828d24b clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff from a fresh clone: SIGNOFF PASS, 28 checks; own checks and model check pass; 884 hold buffers against 6,144; IR 1.27%"
 signoff-05,62209e1 clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff on a replaced machine from an empty build folder: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks and model check pass"
 release-1.0,62209e1 build,signoff --release,33.0,0,5.8,0,0,,67345,"release run on the build of signoff-05: SIGNOFF PASS, 29 checks, no check left unrun"
+signoff-06,v1.0 (77c46d1) fresh clone,signoff,33.0,0,5.8,0,0,,67345,"make signoff from a fresh clone of the release tag, empty build: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks pass"

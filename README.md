@@ -32,9 +32,9 @@ sign-off command's release run on that build gave SIGNOFF PASS with no check lef
 (runs/release-1.0.rst). Closed: timing in both modes at all corners, hold repaired at its cause and
 on the routed database (884 hold buffers), every macro supply pin joined to the grid, the locked
 outline, the hand-off views with per-corner Liberty, SPEF and func and shift SDC, and the timing models
-within 2.9 ps of the block (doc/integration.rst). Not done for the release: `make signoff` from a fresh
-clone of the tagged commit itself, whose build inputs equal those of 62209e1. The weaknesses below
-stand for the release.
+within 2.9 ps of the block (doc/integration.rst). `make signoff` from a fresh clone of the tag with an
+empty build folder gave SIGNOFF PASS with every recorded figure equal (runs/signoff-06-release-clone.rst).
+The weaknesses below stand for the release.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
