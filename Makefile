@@ -11,7 +11,7 @@ include tools/equivalence.mk
 include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
-.PHONY: signoff-rtl own-checks clean
+.PHONY: signoff-rtl own-checks power-groups clean
 
 all: bench unit-bench model-test
 
@@ -69,6 +69,13 @@ signoff:
 	$(MAKE) --no-print-directory hold-classes worst-paths
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/ventnor_ila/ir
+	$(MAKE) --no-print-directory power-groups power-report
+
+# workload power by group, from sign-off's power check
+power-groups:
+	$(PYTHON) scripts/power_groups.py build/signoff/ventnor_ila/power build/signoff/ventnor_ila/activity/activity.tcl \
+	  --liberty $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib --liberty $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib \
+	  --csv build/power_groups.csv
 
 clean:
 	rm -rf build/*
