@@ -28,7 +28,7 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_AFTER_SYNTH = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: kit synth floorplan place cts grt route finish final-def flow-images layout-image check-floorplan route-check flow-ci
-.PHONY: flow-clean hold-classes worst-paths
+.PHONY: flow-clean hold-classes worst-paths power-report
 
 kit: $(FLOW_PLATFORM)/padded_cells.txt
 
@@ -156,3 +156,13 @@ flow-clean:
 
 # four-state simulator for the reset check
 export SIM4 ?= poppy sim
+
+# the flow's own power report of the routed block, at the activity of sign-off's workload run
+POWER_SIGNOFF ?= build/signoff/ventnor_ila
+power-report:
+	mkdir -p $(FLOW_ROOT)/power
+	PLATFORM_DIR=$(FLOW_PLATFORM) POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl POWER_OUT=$(FLOW_ROOT)/power/report.txt \
+	  $(PINNED) $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/power_report.tcl \
+	  > $(FLOW_ROOT)/power/report.log 2>&1 || (tail -20 $(FLOW_ROOT)/power/report.log; exit 1)
+	cat $(FLOW_ROOT)/power/report.txt
