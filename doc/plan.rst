@@ -607,6 +607,18 @@ lie on the left edge in M4, and they obstruct M1 to M4 only, so signals cross
 them on M5 to M7. The macros are the only cells named in the RTL apart from
 the clock gate, each behind its wrapper.
 
+Every macro clock pin has a clock gate of its own in the wrapper: the read
+and write clocks of a 128x64 register file, and the clock of a 256x32 macro.
+Its enable is the port enable that the macro samples at the same edge (read
+enable, write enable, or chip enable), and its test enable is scan_en. The
+gate's latch holds the enable through the high phase, so a gated clock has a
+rising edge exactly at the edges where the macro would see its enable high,
+and the macro's own enable pins stay connected. No access moves, is lost or is
+added: the bin writer's read-modify-write, the alignment buffer's late write,
+the history's group write and the statistics engine's indirect reads keep
+their cycles. Read data is held between enabled reads as before, since the
+macro sees no edge at all in place of an edge with its enable low.
+
 
 Floorplan
 =========
@@ -690,6 +702,53 @@ correlator tile and one each for the statistics engine and the register file,
 beside the four first-level branch points of the H-tree. Every branch, the
 taps, the gates and the macro buffers, is balanced after the tree is built by
 delay cells ahead of the branches that arrive early.
+
+Memory clock gates
+------------------
+
+The 48 memory clock gates stand beside their macros' clock pins, one for each
+pin. The two gates of a register file share one buffer, and a 256x32 macro's
+gate has a buffer of its own, fed from the branch net of the nearest tap like
+a tap. A gate drives nothing but its 25 fF macro pin, which the wrapper's
+ICGx1 did in 186 ps with a slew of 286 ps at the slow corner, so the flow
+sizes the memory gates to ICGx4 (SLVT), which takes about 40 ps. A gate's
+enable comes from the register that drove the macro's enable pin before, and
+it is set up to the gate's clock pin, which the gate's own delay puts ahead of
+the macro pin.
+
+The macros keep their 20 ps advance over the registers. A macro then sits two
+stages below its branch net (buffer and gate) where a register sits three
+(tap and two levels of tree), and arrives about 40 ps early before balancing,
+so each macro branch takes one delay cell.
+
+Release 1.0 had 126 balancing delay cells: 90 on the 32 macro buffers, 29 on
+taps and 7 on clock gates. The macro buffers then hung straight on the branch
+net with the macro pins below them, one stage against the registers' three,
+and each needed about three delay cells. Inside the gates the macros sit one
+stage deeper and need one each. Feeding the macro buffers from the taps'
+outputs instead was tried, with LVT gates, and put them 20 to 60 ps after
+the latest register branch, because a tap's own delay cells then delay its
+macros too. The delay cells on
+taps and register-group gates have their cause in the gated branches, whose
+registers sit two levels below a gate at a first-level branch point, and they
+are not changed here.
+
+Register-group gates
+--------------------
+
+The workload's activity (below) shows which register groups would pay for a
+gate of their own. The trim path, the history, the correlator tiles, the pass
+control and the link receiver change in 97% to 100% of cycles, so a gate would
+save nothing. The tiles, the statistics bank and the register file's
+configuration are gated already. The groups left with a low change rate are
+the bin writer (520 bits, 4.5% of cycles), the frame sender (488 bits, 8.1%)
+and the slot registers (677 bits, 12.4%). At about 2.6 uW a register clocked
+every cycle, with its share of the leaf buffers, each such gate would save
+1.2 to 1.5 mW, about 1% of the gated block. Each group's enable would first
+have to be written as the exact set of cycles in which any of its registers
+loads, which the units' RTL does not have today (the writer's capture register
+loads every cycle, for instance), and each gate adds a branch two levels deep
+that the balancing must match. Those three gates are not part of this change.
 
 The macros are balanced to 20 ps before the registers. A macro input needs
 50 ps of hold in the memory model, against about 20 ps of clock-to-output and
@@ -781,6 +840,75 @@ The register file rows drop most: each register file draws 2.0 mW from
 8.36 x 33.6 um (7.1 uW/um2), against 1.5 mW from 8.36 x 42.0 um (4.3 uW/um2)
 for a 256x32 macro, and they stand in abutted pairs. The worst, 8.9 mV
 (1.27%), is within the block's share of 1.5%.
+
+
+Workload power
+--------------
+
+Power is judged on the sustained workload run, at the typical corner with
+extracted parasitics, and includes the stated macro power of the IR-drop
+estimate (2.0 mW a register file and 1.5 mW a 256x32 macro, 56 mW in all).
+The memory models charge 1.345 pJ on each rising and each falling edge of
+every clock pin, whether or not the port is enabled, which is 3.77 mW a pin
+at 1.4 GHz. In release 1.0 every memory clock ran every cycle, so the 48
+clock pins drew 181 mW of the block's 304 mW.
+
+With the memory clock gates a pin draws 3.77 mW times its port's enable rate
+on the workload. The rates come from the workload's activity at the register
+files' and macros' enable pins, over the whole run that the power check
+simulates (44,502 core cycles). The standard cells are taken at release 1.0's
+63.4 mW, less 0.8 mW on the macro buffers' nets, which no longer carry the
+macro pins every cycle, plus 0.3 mW for the 48 gates, and with 5% added for
+the changed netlist, whose synthesis gave 3.4% more cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 13 13 13
+
+   * - Group
+     - Enable rate, each pin
+     - Release 1.0 (mW)
+     - Expected (mW)
+     - Of which clock pins
+   * - alignment buffer
+     - read 0, write 0.250
+     - 77.4
+     - 24.6
+     - 7.5
+   * - reference history
+     - read 0.176, write 0.031
+     - 77.4
+     - 23.3
+     - 6.2
+   * - bin tables
+     - 0.037
+     - 43.2
+     - 14.1
+     - 1.1
+   * - peer windows
+     - 0.020
+     - 43.2
+     - 13.6
+     - 0.6
+   * - standard cells and clock tree
+     -
+     - 63.4
+     - 66.1
+     -
+   * - block
+     -
+     - 304.5
+     - 141.9
+     -
+
+The expected block figure is therefore 142 mW, and the workload power goal is
+set to it (at most 142 mW), below the 240 mW that release 1.0's margins would
+allow. It is an estimate twice over. The macros have only typical views, and
+their clock energy does not depend on the enable, so the whole saving rests
+on the model. A real memory that gates its own clock inside would already draw
+less with its enable low, and would save less from these gates. The
+alignment buffer is never read on the workload, because its trims stay below
+two cycle-words and the write registers serve every read.
 
 
 Product rules

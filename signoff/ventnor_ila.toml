@@ -69,3 +69,9 @@ scheme = "qualified"
 from = ["u_bridge.u_core_half.done_rdata"]
 to = ["u_bridge.u_reg_half.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
+
+# workload power with the memory clocks gated: the specification's expected figure, set before the first
+# layout of the change; the memory part rests on typical-only models, so it is an estimate
+[[goal]]
+figure = "power_mw"
+max = 142.0
