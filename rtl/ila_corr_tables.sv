@@ -1,6 +1,7 @@
 module ila_corr_tables (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic              write_valid,
   input  logic              write_bank,
   input  logic [7:0]        write_word,
@@ -33,6 +34,7 @@ module ila_corr_tables (
 
     ila_ram_1rw_256x32 u_ram (
       .clk(clk),
+      .test_en(test_en),
       .en(writing || reading),
       .wr_en(writing),
       .addr(writing ? write_word : tbl_rd_addr),

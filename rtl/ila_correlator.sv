@@ -130,6 +130,7 @@ module ila_correlator #(
   ila_corr_tables u_tables (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_word(write_word),

@@ -1,6 +1,7 @@
 module ila_hist_memory (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
   input  logic [11:0]      head,
   input  logic [63:0]      write_data,
   input  logic [7:0]       read_enable,
@@ -37,6 +38,7 @@ module ila_hist_memory (
   for (genvar m = 0; m < 8; m++) begin : g_macro
     ila_ram_1r1w_128x64 u_ram (
       .clk(clk),
+      .test_en(test_en),
       .rd_en(read_enable[m]),
       .rd_addr(read_address[m]),
       .rd_data(read_data[m]),

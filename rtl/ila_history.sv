@@ -1,6 +1,7 @@
 module ila_history (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
   input  logic [127:0] hist_data,
   input  logic         hist_valid,
   input  logic [14:0]  threshold,
@@ -75,6 +76,7 @@ module ila_history (
   ila_hist_memory u_memory (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .head(head),
     .write_data({recent[OBS_DELAY], recent[OBS_DELAY+1], recent[OBS_DELAY+2], recent[OBS_DELAY+3]}),
     .read_enable(read_enable),

@@ -333,6 +333,7 @@ module ila_stats #(
   for (genvar m = 0; m < 8; m++) begin : g_window
     ila_ram_1rw_256x32 u_window (
       .clk(clk),
+      .test_en(test_en),
       .en(macro_en[m]),
       .wr_en(macro_we[m]),
       .addr(macro_addr[m]),

@@ -1,5 +1,6 @@
 module ila_trim_buffer (
   input  logic            clk,
+  input  logic            test_en,
   input  logic [127:0]    input_word,
   input  logic [3:0]      read_enable,
   input  logic [3:0][6:0] read_address,
@@ -37,6 +38,7 @@ module ila_trim_buffer (
   for (genvar m = 0; m < 8; m++) begin : g_macro
     ila_ram_1r1w_128x64 u_ram (
       .clk(clk),
+      .test_en(test_en),
       .rd_en(read_enable[m / 2]),
       .rd_addr(read_address[m / 2]),
       .rd_data(pair_data[m / 2][64 * (m % 2) +: 64]),

@@ -1,6 +1,7 @@
 module ila_trim_path (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
   input  logic [127:0] in_data,
   input  logic         in_update,
   input  logic [11:0]  pend_int,
@@ -81,6 +82,7 @@ module ila_trim_path (
   // stages 2 to 4: alignment buffer
   ila_trim_buffer u_buffer (
     .clk(clk),
+    .test_en(test_en),
     .input_word(input_word),
     .read_enable(read_enable),
     .read_address(read_address),

@@ -125,6 +125,7 @@ module ventnor_ila #(
   ila_trim_path u_trim (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .in_data(in_data),
     .in_update(in_update),
     .pend_int(pend_int),
@@ -142,6 +143,7 @@ module ventnor_ila #(
   ila_history u_history (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .hist_data(hist_data),
     .hist_valid(hist_valid),
     .threshold(threshold),

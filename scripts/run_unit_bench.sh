@@ -1,28 +1,49 @@
 #!/usr/bin/env bash
-# usage: scripts/run_unit_bench.sh [--writer-rtl FILE] [build folder] [bench ...]
-# Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64) and writer (the bin writer at LAGS 48);
-# all three without names. --writer-rtl runs the writer bench against another copy of the bin writer.
+# usage: scripts/run_unit_bench.sh [--writer-rtl FILE] [--memory-rtl DIR] [build folder] [bench ...]
+# Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48)
+# and memories (both memory wrappers with their clock gates); all four without names. --writer-rtl runs the
+# writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the
+# wrappers and the clock gate in DIR, each file missing there taken from rtl/. BENCH_SEED (1) seeds the
+# memories bench's traffic.
 # The simulator comes from SIM4_RUN and SIM4_ERRORS. Exit 1 when a bench fails, 2 when one cannot be judged.
 set -u
 
 writer_rtl=rtl/ila_corr_writer.sv
-if [[ ${1:-} == --writer-rtl ]]; then
-  [[ $# -ge 2 ]] || { echo "run_unit_bench: error: --writer-rtl needs a file" >&2; exit 2; }
-  writer_rtl=$(realpath -m "$2")
+memory_rtl=
+while [[ ${1:-} == --* ]]; do
+  [[ $# -ge 2 ]] || { echo "run_unit_bench: error: $1 needs an argument" >&2; exit 2; }
+  case $1 in
+    --writer-rtl) writer_rtl=$(realpath -m "$2") ;;
+    --memory-rtl) memory_rtl=$(realpath -m "$2") ;;
+    *) echo "run_unit_bench: error: no option $1" >&2; exit 2 ;;
+  esac
   shift 2
-fi
+done
 cd "$(dirname "$0")/.." || exit 2
 build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
-[[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer)
+[[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories)
 run_timeout=${BENCH_TIMEOUT:-600}
 
 if [[ -z ${SIM4_RUN:-} || -z ${SIM4_ERRORS:-} ]]; then
   echo "run_unit_bench: error: SIM4_RUN and SIM4_ERRORS must name the four-state simulator" >&2
   exit 2
 fi
-for path in rtl/ila_pkg.sv tb/ila_correlator_tb.sv tb/ila_corr_writer_tb.sv "$writer_rtl"; do
+
+memory_files=()
+for name in ila_clock_gate ila_ram_1r1w_128x64 ila_ram_1rw_256x32; do
+  if [[ -n $memory_rtl && -f $memory_rtl/$name.sv ]]; then
+    memory_files+=("$memory_rtl/$name.sv")
+  else
+    memory_files+=("rtl/$name.sv")
+  fi
+done
+memory_files+=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram7_256x32.sv)
+
+[[ -z $memory_rtl || -d $memory_rtl ]] || { echo "run_unit_bench: error: $memory_rtl is no folder" >&2; exit 2; }
+for path in rtl/ila_pkg.sv tb/ila_correlator_tb.sv tb/ila_corr_writer_tb.sv tb/ila_ram_gate_tb.sv "$writer_rtl" \
+    "${memory_files[@]}"; do
   [[ -f $path ]] || { echo "run_unit_bench: error: $path is missing" >&2; exit 2; }
 done
 
@@ -39,6 +60,10 @@ for bench in "${benches[@]}"; do
     writer)
       args=(--top ila_corr_writer_tb rtl/ila_pkg.sv "$writer_rtl" tb/ila_corr_writer_tb.sv)
       shown="ERROR|BENCH|LAGS|window"
+      ;;
+    memories)
+      args=(--top ila_ram_gate_tb "${memory_files[@]}" tb/ila_ram_gate_tb.sv "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks|skipped"
       ;;
     *)
       echo "run_unit_bench: error: no bench $bench" >&2
