@@ -68,15 +68,26 @@ set centre_y [expr {$y0 + $height / 2}]
 set root_net [[$block findBTerm core_clk] getNet]
 set sinks [$root_net getITerms]
 
-# The macros come off the clock until the tree is built (cts_post.tcl puts them back), because the tree
-# builder gives them a tree of their own that arrives well before the registers.
-set ::clock_macro_pins {}
+# The macros' clock gates come off the clock until the tree is built (cts_post.tcl puts them back),
+# because the tree builder gives them a tree of their own that arrives well before the registers.
+proc drives_macro {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::clock_macro_gates {}
 foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::clock_macro_pins $iterm
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [drives_macro $inst]} {
+    lappend ::clock_macro_gates $iterm
     $iterm disconnect
   }
 }
+set sinks [$root_net getITerms]
 
 # entry at the south pin, root at the centre
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -158,8 +169,8 @@ foreach inst $tree_cells {
 foreach object [concat $tree_cells $root_net $spine $level_one $branch_nets] {
   $object setDoNotTouch 1
 }
-puts [format "clock tree: H-tree of %d cells, %d registers on %d taps, %d gates, %d macro clock pins held back" \
-  [llength $tree_cells] $moved [llength $taps] [llength $gated_nets] [llength $::clock_macro_pins]]
+puts [format "clock tree: H-tree of %d cells, %d registers on %d taps, %d gates, %d macro clock gates held back" \
+  [llength $tree_cells] $moved [llength $taps] [llength $gated_nets] [llength $::clock_macro_gates]]
 
 # the tree builder works below the taps and the gates only
 set clock_nets [concat $tap_nets $gated_nets [[$block findBTerm reg_clk] getNet]]

@@ -69,6 +69,7 @@ export CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_MACRO_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 5
 # The macros are clocked this much ahead of the registers. Their inputs need 50 ps of hold, and the

@@ -40,11 +40,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the branch net of the nearest tap,
-# and is balanced below like a tap. On the tap's own tree a macro buffer came out up to 40 ps late.
+# Each macro's clock gates stand beside its clock pins behind a buffer of their own, fed from the branch
+# net of the nearest tap, and the macro is balanced below like a tap. With the gate's delay the macro sits
+# about as deep as the registers.
 set macros [dict create]
-foreach iterm $::clock_macro_pins {
-  dict lappend macros [$iterm getInst] $iterm
+foreach gate_pin $::clock_macro_gates {
+  set gate [$gate_pin getInst]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend macros [$iterm getInst] [list $gate $iterm]
+    }
+  }
 }
 set taps {}
 foreach inst [$block getInsts] {
@@ -53,9 +59,12 @@ foreach inst [$block getInsts] {
     lappend taps [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+# The gate drives the macro's clock pin (25 fF) on its own: the wrapper's ICGx1 took 186 ps to do so at
+# the slow corner, with a slew of 286 ps.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_GATE_CELL)]
 set index 0
-dict for {macro iterms} $macros {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+dict for {macro gates} $macros {
+  lassign [[lindex $gates 0 1] getAvgXY] found x y
   set best ""
   foreach tap $taps {
     lassign $tap inst tap_x tap_y
@@ -75,15 +84,22 @@ dict for {macro iterms} $macros {
   set net [odb::dbNet_create $block clock_macro_out_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+  set pins {}
+  foreach pair $gates {
+    lassign $pair gate pin
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $gate swapMaster $gate_master
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $net
+    lappend pins [$pin getName]
   }
   $buffer setDoNotTouch 1
-  dict set branches clock_macro_$index [lmap iterm $iterms { $iterm getName }]
+  dict set branches clock_macro_$index $pins
   incr index
 }
 detailed_placement
-puts "clock tree: [dict size $macros] macros on buffers of their own"
+puts "clock tree: [dict size $macros] macros, [llength $::clock_macro_gates] gates, on buffers of their own"
 
 # The tree builder balances each tap and gate on its own. Branches that arrive early get a chain of
 # delay cells ahead of their tap or gate, up to the latest branch. Each new stage takes whichever delay
