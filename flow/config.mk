@@ -82,6 +82,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # parasitics (hold_eco.tcl) mends. That repair keeps 8 ps, because sign-off's extraction read the worst
 # register port input 2 ps lower than the flow's own (3.0 against 5.1 ps with 5 ps kept).
 export HOLD_SLACK_MARGIN = 5
+# Setup is repaired to 35 ps on the flow's estimates, which read about 7 ps below sign-off's extraction,
+# so that the routed block keeps release 1.0's 33 ps.
+export SETUP_SLACK_MARGIN = 35
 export HOLD_ECO_MARGIN = 8
 
 # routing

@@ -32,6 +32,33 @@ proc report_slacks {stage} {
   puts [exec cat $::env(REPORTS_DIR)/${stage}_slack.txt]
 }
 
+# Nets that the detailed router left with markers are routed again first, because the extraction refuses
+# metal that touches another net. The markers seen so far lay at register file pins beside the macro's own
+# supply pins, where the router's last rounds gave up.
+set marked [dict create]
+set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set marked $name $net
+  }
+}
+close $drc
+puts "router markers: [dict size $marked] signal nets routed again"
+if {[dict size $marked]} {
+  remove_fillers
+  global_route -start_incremental
+  dict for {name net} $marked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_marker_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
 extract_routed 5_4_hold_before
 report_slacks 5_4_hold_before
 write_hold_classes $::env(REPORTS_DIR)/5_4_hold_before.txt fast $margin
