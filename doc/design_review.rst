@@ -8,6 +8,14 @@ the fix that the specification now carries, and the run that covers it. Rows
 12 to 15 are further faults of the plan, found after the first eleven were
 fixed. A status gives the result of the runs at the time of the RTL freeze; the
 timing rows come from the whole sign-off run recorded in runs/signoff.csv.
+Rows 19 to 26 come from the review of the memory clock gates of release 1.1,
+which worked cases through the specification and the change alone; their
+status is that of the sign-off run recorded in runs/power-02-memory-gates.rst.
+That review also worked accesses at every gate (back-to-back, the first cycle
+after reset, the alignment buffer's late write, the history's group write,
+the table and indirect reads), the enable's setup and hold at the gate's
+latch, scan shift and capture, and a core reset in mid-traffic, and found no
+fault in them.
 
 .. list-table::
    :header-rows: 1
@@ -221,4 +229,88 @@ timing rows come from the whole sign-off run recorded in runs/signoff.csv.
      - The reason is power density: 2.0 mW on 8.36 x 33.6 um (7.1 uW/um2)
        against 1.5 mW on 8.36 x 42.0 um (4.3 uW/um2), in abutted pairs.
      - sign-off ``ir`` by macro row (scripts/macro_drop.py)
+     - passed
+   * - 19
+     - The expected workload power adds up to 141.8 to 142.0 mW, and the goal
+       is at most 142 mW, so any error above 0.2 mW fails it. The estimate
+       holds a 5% allowance (about 3 mW) on the standard cells, and the
+       table's rounded rows add up to 141.7 mW against the 141.9 mW given.
+     - medium
+     - None for the goal, which was set from the specification's figure
+       before the changed layout was read and is not moved. The text now gives
+       the cell figures to two decimals and says that the block figure is the
+       sum of unrounded rows.
+     - sign-off ``goals`` (power_mw)
+     - passed (141.0 mW)
+   * - 20
+     - The specification put the alignment buffer's unused reads down to
+       trims below two cycle-words. At a trim of 8 to 15 samples one pair is
+       read every cycle, which adds 7.5 mW, and at 16 or more two pairs are
+       read, which adds 15.1 mW.
+     - medium
+     - The reads stop only below one cycle-word (the workload's trim is 2
+       samples). The specification gives the power at larger trims, and the
+       goal holds for the workload alone.
+     - reading of ``ila_trim_address``; sign-off ``power`` on the workload
+     - fixed in the text
+   * - 21
+     - The power table called the peer windows' 0.020 a rate of each pin, but
+       the workload's chip is one of a ring of three, and five of the eight
+       windows are never enabled.
+     - low
+     - The column gives the mean over a group's pins, and the text says that
+       windows 0 to 2 run at 0.035 to 0.069.
+     - ``make workload-activity``
+     - fixed in the text
+   * - 22
+     - The specification named a read-modify-write of the bin writer, which
+       has none: it only writes four bins a cycle.
+     - low
+     - The text names the accesses that exist: the writer's four-bin writes,
+       and the peak search's, extraction's and indirect reads through the
+       table port.
+     - memories unit bench; top-level bench
+     - fixed in the text
+   * - 23
+     - The specification said that every gate's enable comes from a register,
+       but the 256x32 macros' enables are combinational (bank write or
+       acknowledged read, frame access or granted indirect read). These paths
+       lose 33 to 43 ps of setup against the old check at the macro pin.
+     - low
+     - The text says which enables are combinational. Their setup to the
+       gate's clock pin is timed in every mode.
+     - sign-off ``slack``
+     - passed (setup +57.5 ps at SS)
+   * - 24
+     - The specification expected one delay cell on each macro branch and
+       about 40 ps in the gate. From release 1.0's 90 cells on 32 branches and
+       the gate's 43 to 48 ps at 25 fF, one to three cells are to be expected.
+     - low
+     - The text gives 43 to 48 ps and the counts of the run: 37 delay cells
+       on 32 macro branches (27 with one, 5 with two), and says what "early"
+       is measured against.
+     - flow clock tree log (``4_1_cts.log``)
+     - fixed in the text
+   * - 25
+     - The clock tree text still gave each macro a buffer beside its clock
+       pin and counted every clock gate at the branch points, and did not say
+       whether skew counts the gates' clock pins, which lie 60 to 70 ps ahead
+       of the latest register branch by design. The interface's unit
+       interfaces did not name the test enable of the wrappers.
+     - low
+     - The text places the macro buffers beside the gates, counts 8 register
+       gates and 48 memory gates, and counts insertion and skew at the
+       registers' and macros' clock pins only. The interface has a rule for
+       the memory wrappers.
+     - sign-off ``clocks``; scripts/clock_report.tcl
+     - fixed in the text
+   * - 26
+     - A power check that gave every clock-network pin two transitions a
+       period, whatever the activity file says, would still charge the gated
+       macro pins 181 mW, and the goal would fail.
+     - low
+     - None needed: the power check annotated 100% of the pins from the
+       workload, and its macro clock part fell from 180.8 to 15.5 mW, equal to
+       the enable rates' prediction.
+     - sign-off ``power``; scripts/power_groups.py
      - passed

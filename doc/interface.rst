@@ -729,6 +729,13 @@ cycle numbers in them are core cycles.
   bin 4a in [31:0]. A read of the bank being written waits while the bin
   writer uses its macros. One clock gate serves each tile, with its test
   enable on scan_en.
+* **Memory wrappers.** Each memory clock pin has its own clock gate, whose
+  enable is the port enable that the macro samples at that edge (read and
+  write enable of a 128x64 register file, chip enable of a 256x32 macro) and
+  whose test enable is scan_en. The gated clock rises exactly at the core
+  edges where that enable is high, or at every edge while scan_en is high, and
+  every access keeps its cycle. The trim path, the history, the correlator and
+  the statistics engine each take scan_en as ``test_en`` for their wrappers.
 * **Statistics engine.** ``solved_valid`` pulses once a set with
   ``solved_window``, ``solved_int`` and ``solved_frac``, and
   ``solved_rejected`` is high with it for a rejected set.

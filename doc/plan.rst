@@ -614,9 +614,10 @@ enable, write enable, or chip enable), and its test enable is scan_en. The
 gate's latch holds the enable through the high phase, so a gated clock has a
 rising edge exactly at the edges where the macro would see its enable high,
 and the macro's own enable pins stay connected. No access moves, is lost or is
-added: the bin writer's read-modify-write, the alignment buffer's late write,
-the history's group write and the statistics engine's indirect reads keep
-their cycles. Read data is held between enabled reads as before, since the
+added: the bin writer's four-bin writes, the peak search's, window
+extraction's and indirect reads through the table port, the alignment
+buffer's late write, the history's group write and the peer windows' frame
+and indirect accesses keep their cycles. Read data is held between enabled reads as before, since the
 macro sees no edge at all in place of an edge with its enable low.
 
 
@@ -690,16 +691,17 @@ Clock tree
 The core clock enters at the middle of the south edge and drives an H-tree
 from the centre of the die on M6 and M7, with the tree builder clustering the
 leaves at its 16 taps. Each macro has a clock buffer of its own beside its
-clock pin, fed from the branch net of the nearest tap. The targets at the slow
+clock gates, fed from the branch net of the nearest tap. The targets at the slow
 corner are an insertion delay of at most 380 ps and a skew of at most 60 ps
 over every register and macro clock pin, which balance the block with the
 datapath and serializer trees beside it. Port budgets count from the mean
 clock arrival at the port registers, so the registers at the pins are kept
 within the sign-off window of that mean.
 
-Clock gates (``ila_clock_gate``, test enable on scan_en) sit one to a
-correlator tile and one each for the statistics engine and the register file,
-beside the four first-level branch points of the H-tree. Every branch, the
+Eight register-group clock gates (``ila_clock_gate``, test enable on
+scan_en) sit one to a correlator tile and one each for the statistics engine
+and the register file, beside the four first-level branch points of the
+H-tree. The other 48 gates are the memory clock gates below. Every branch, the
 taps, the gates and the macro buffers, is balanced after the tree is built by
 delay cells ahead of the branches that arrive early.
 
@@ -711,15 +713,21 @@ pin. The two gates of a register file share one buffer, and a 256x32 macro's
 gate has a buffer of its own, fed from the branch net of the nearest tap like
 a tap. A gate drives nothing but its 25 fF macro pin, which the wrapper's
 ICGx1 did in 186 ps with a slew of 286 ps at the slow corner, so the flow
-sizes the memory gates to ICGx4 (SLVT), which takes about 40 ps. A gate's
-enable comes from the register that drove the macro's enable pin before, and
-it is set up to the gate's clock pin, which the gate's own delay puts ahead of
-the macro pin.
+sizes the memory gates to ICGx4 (SLVT), which takes 43 to 48 ps. The register
+files' enables come straight from registers (the trim control's pair selects,
+the history's write select and its reader's read selects). The 256x32 macros'
+enables are combinational: a bin table's is its bank's write or an
+acknowledged table read, and a peer window's is a frame access or a granted
+indirect read. Every enable is set up to the gate's clock pin, which the
+gate's own delay puts 33 to 43 ps ahead of the old check at the macro pin.
 
 The macros keep their 20 ps advance over the registers. A macro then sits two
 stages below its branch net (buffer and gate) where a register sits three
-(tap and two levels of tree), and arrives about 40 ps early before balancing,
-so each macro branch takes one delay cell.
+(tap and two levels of tree). Before balancing a macro pin arrives about 40 ps
+before its target (the latest register branch less the advance), so most
+macro branches take one delay cell and a few take two. Insertion delay and
+skew count the registers' and the macros' clock pins, not the gates' clock
+pins, which lie 60 to 70 ps ahead of the latest register branch by design.
 
 Release 1.0 had 126 balancing delay cells: 90 on the 32 macro buffers, 29 on
 taps and 7 on clock gates. The macro buffers then hung straight on the branch
@@ -728,10 +736,9 @@ and each needed about three delay cells. Inside the gates the macros sit one
 stage deeper and need one each. Feeding the macro buffers from the taps'
 outputs instead was tried, with LVT gates, and put them 20 to 60 ps after
 the latest register branch, because a tap's own delay cells then delay its
-macros too. The delay cells on
-taps and register-group gates have their cause in the gated branches, whose
-registers sit two levels below a gate at a first-level branch point, and they
-are not changed here.
+macros too. The delay cells on taps and register-group gates have their cause
+in the gated branches, whose registers sit two levels below a gate at a
+first-level branch point, and they are not changed here.
 
 Register-group gates
 --------------------
@@ -856,17 +863,20 @@ clock pins drew 181 mW of the block's 304 mW.
 With the memory clock gates a pin draws 3.77 mW times its port's enable rate
 on the workload. The rates come from the workload's activity at the register
 files' and macros' enable pins, over the whole run that the power check
-simulates (44,502 core cycles). The standard cells are taken at release 1.0's
-63.4 mW, less 0.8 mW on the macro buffers' nets, which no longer carry the
-macro pins every cycle, plus 0.3 mW for the 48 gates, and with 5% added for
-the changed netlist, whose synthesis gave 3.4% more cells.
+simulates (44,502 core cycles). The workload runs chip 1 of a ring of three,
+so only peer windows 0 to 2 are used, at 0.035 to 0.069 each. The standard
+cells are taken at release 1.0's 63.39 mW, less 0.75 mW on the macro buffers'
+nets, which no longer carry the macro pins every cycle, plus 0.34 mW for the 48
+gates, and with 5% added for the changed netlist, whose synthesis gave 3.4%
+more cells. The table's rows are rounded, and the block figure is their
+unrounded sum.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 22 13 13 13
 
    * - Group
-     - Enable rate, each pin
+     - Enable rate, mean over the group's pins
      - Release 1.0 (mW)
      - Expected (mW)
      - Of which clock pins
@@ -906,9 +916,10 @@ set to it (at most 142 mW), below the 240 mW that release 1.0's margins would
 allow. It is an estimate twice over. The macros have only typical views, and
 their clock energy does not depend on the enable, so the whole saving rests
 on the model. A real memory that gates its own clock inside would already draw
-less with its enable low, and would save less from these gates. The
-alignment buffer is never read on the workload, because its trims stay below
-two cycle-words and the write registers serve every read.
+less with its enable low, and would save less from these gates. The alignment buffer is never read on the workload,
+because its integer trim there is 2 samples, below one cycle-word, and the
+write registers serve every read. At a trim of 8 to 15 samples one pair is
+read every cycle (7.5 mW more), and at 16 or more two pairs are (15.1 mW more).
 
 
 Product rules
