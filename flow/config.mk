@@ -79,13 +79,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Hold is repaired to 5 ps on estimates after the tree and at global routing. Routing then took up to 12 ps
 # from some ends, but left only 31 under 5 ps, which the repair on the routed block's extracted
-# parasitics (hold_eco.tcl) mends. That repair keeps 8 ps, because sign-off's extraction read the worst
-# register port input 2 ps lower than the flow's own (3.0 against 5.1 ps with 5 ps kept).
+# parasitics (hold_eco.tcl) mends. That repair keeps 10 ps, because sign-off's extraction reads the worst
+# ends 2 to 3 ps lower than the flow's own (4.6 against 7.1 ps with 8 ps kept, on a tile's dump chain into
+# the bin writer).
 export HOLD_SLACK_MARGIN = 5
 # Setup is repaired to 35 ps on the flow's estimates, which read about 7 ps below sign-off's extraction,
 # so that the routed block keeps release 1.0's 33 ps.
 export SETUP_SLACK_MARGIN = 35
-export HOLD_ECO_MARGIN = 8
+export HOLD_ECO_MARGIN = 10
+export HOLD_ECO_ROUNDS = 3
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl

@@ -63,58 +63,73 @@ extract_routed 5_4_hold_before
 report_slacks 5_4_hold_before
 write_hold_classes $::env(REPORTS_DIR)/5_4_hold_before.txt fast $margin
 
-# cells as they stand before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# A round repairs, legalizes only what it changed, routes the touched nets again and extracts. The new
+# buffers' own wires can take an end back under the margin (an input port fell from 10.0 to 5.2 ps in one
+# round), so rounds repeat while an end is under the margin, up to HOLD_ECO_ROUNDS.
+proc hold_round {round margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
 
-remove_fillers
-set extra_args [expr {[info exists ::env(HOLD_ECO_ARGS)] ? $::env(HOLD_ECO_ARGS) : ""}]
-repair_timing -hold -hold_margin $margin {*}$extra_args -verbose
+  remove_fillers
+  set extra_args [expr {[info exists ::env(HOLD_ECO_ARGS)] ? $::env(HOLD_ECO_ARGS) : ""}]
+  repair_timing -hold -hold_margin $margin {*}$extra_args -verbose
 
-# new, resized and moved cells, and the nets on their pins
-set changed [dict create]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  dict set changed $name $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # new, resized and moved cells, and the nets on their pins
+  set changed [dict create]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    dict set changed $name $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-puts "hold repair: [dict size $changed] new, resized or moved cells on [dict size $touched] nets"
+  puts "hold repair round $round: [dict size $changed] new, resized or moved cells on [dict size $touched] nets"
 
-# only those cells are legalized
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  # only those cells are legalized
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-global_route -start_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_placement
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+  global_route -start_incremental
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  return [dict size $changed]
+}
+
+set rounds $::env(HOLD_ECO_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![hold_round $round $margin]} break
+  extract_routed 5_4_hold_round_$round
+  set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_corner fast] min]}]
+  puts [format "hold repair round %d: worst hold %.1f ps at the fast corner" $round $worst]
+  if {$worst >= $margin} break
+}
 
 extract_routed 5_4_hold_after
 report_slacks 5_4_hold_after
