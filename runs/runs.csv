@@ -28,3 +28,12 @@ signoff-04,828d24b clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff fro
 signoff-05,62209e1 clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff on a replaced machine from an empty build folder: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks and model check pass"
 release-1.0,62209e1 build,signoff --release,33.0,0,5.8,0,0,,67345,"release run on the build of signoff-05: SIGNOFF PASS, 29 checks, no check left unrun"
 signoff-06,v1.0 (77c46d1) fresh clone,signoff,33.0,0,5.8,0,0,,67345,"make signoff from a fresh clone of the release tag, empty build: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks pass"
+power-01,77c46d1 rebuilt,signoff --only power,ir,,,,,,,,"release 1.0 on the workload: 304.48 mW, 180.84 mW of it in 48 memory clock pins; the flow's own report reads the instances within 0.3%"
+power-02,f3fd621 + ICGx1 gates on the tree builder's taps,cts,,,,,,,,"ICGx1 drove the macro pins in 186 ps (slew 286 ps); tree balanced to 421.1 ps with 169 delay cells"
+power-02,f3fd621 + ICGx4 LVT gates fed from tap outputs,cts,13.7,0,5.1,,,,,"macros 20 to 60 ps after the latest register branch; 44 delay cells"
+power-02,b55841c ICGx4 SLVT gates on branch nets,drt,5.3,0,5.8,0,0,,,"62 delay cells, balanced to 286.9 ps; routed checks pass"
+power-02,b55841c,signoff,18.1,0,3.3,0,0,10943,,"27 checks passed; crossings failed: the reset bypass AO22 remapped by repair (1,799 crossings); power 138.76 mW"
+power-02,b55841c + setup repaired to 35 ps,drt,,,,0,15,,,"15 router markers at alignment buffer pins; extraction refused (RCX-0577); the marked nets routed again in the hold repair stage: 0"
+power-02,3cfc5b6,signoff,57.5,0,4.6,0,0,11035,,"28 checks passed, record failed only on the changed figures; power 140.99 mW; hold 4.6 ps under release 1.0's 5.8"
+power-02,cfe6e88 hold kept to 10 ps in rounds,signoff,57.5,0,8.0,0,0,11046,69698,"second round of 3 buffers; power 141.01 mW; skew with macros 43.6 ps"
+power-02,c4866ce macro trim at global route,signoff,57.1,0,7.7,0,0,11048,69726,"28 checks passed, record failed only on the changed figures; skew with macros 33.5 ps, insertion 270.8 ps; 1,079 hold buffers; 64 delay cells"
