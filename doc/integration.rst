@@ -9,8 +9,8 @@ free. What the block does at its ports is specified in *Ventnor-ILA interface*, 
 *Ventnor-ILA specification*. This document gives what chip integration needs beyond them.
 
 Every figure names the run that made it. The runs are ``make views``, ``make model-check`` and the
-sign-off run inside ``make signoff`` at commit 62209e1, from an empty build folder. Its layout inputs
-are those of commit 828d24b, and the figures equal those of the sign-off recorded there.
+sign-off run inside ``make signoff`` at commit c4866ce (release 1.1), from an empty build folder, the
+run recorded in runs/signoff.csv.
 
 
 Hand-off views
@@ -99,7 +99,7 @@ interface*, section Ports, gives it.
      - peer_tx_data[0] to peer_tx_data[63], peer_tx_valid, peer_tx_last, peer_tx_ready
      - x 159.036 to 190.716
 
-Run: ``make views`` on the routed block at commit 62209e1, read from ``ventnor_ila.lef``.
+Run: ``make views`` on the routed block at commit c4866ce, read from ``ventnor_ila.lef``.
 
 The block must be placed unmirrored (R0) with its origin on a multiple of 0.192 um in x and y. The
 pins then lie on the kit's M4 and M5 tracks (0.012 + 0.048 k um) and the reserved tracks on its M6 and
@@ -132,7 +132,7 @@ Every fourth track of M6 and M7 is reserved for the chip across the whole block.
      - x = 0.208 + 0.256 k, k = 0 to 818
      - 819
 
-Run: ``make views`` on the routed block at commit 62209e1 (``work/reserved_tracks.txt``
+Run: ``make views`` on the routed block at commit c4866ce (``work/reserved_tracks.txt``
 and ``ventnor_ila_rules.txt``: no wire, via, strap or pin on a reserved track).
 
 In the abstract each reserved track is left open over 0.096 um, the track's 0.032 um width plus the
@@ -178,7 +178,7 @@ tracks between two reserved tracks, so the two nets alternate every 1.024 um.
      - 0.018
      - rails along the cell rows, VDD and VSS alternating every 0.270 um
 
-Run: ``make views`` on the routed block at commit 62209e1 (``ventnor_ila.lef``), and the
+Run: ``make views`` on the routed block at commit c4866ce (``ventnor_ila.lef``), and the
 routed DEF of the same build for M6.
 
 The static drop may be at most 3% on each rail at the typical corner (0.70 V), 21 mV, counted from the
@@ -196,15 +196,23 @@ block's share is read from its figure, not enforced.
      - Worst place
      - Drop the chip may add at the M7 pins
    * - VDD
-     - 1.27% (8.86 mV)
-     - macro u_trim.u_buffer.g_macro[6] at (44.252, 52.896)
+     - 0.65% (4.57 mV)
+     - clock_branch_3 at (163.728, 139.590)
      - 1.5% (10.5 mV)
    * - VSS
-     - 1.21% (8.50 mV)
-     - macro u_history.u_memory.g_macro[6] at (174.236, 52.512)
+     - 0.50% (3.48 mV)
+     - clock_branch_3 at (163.728, 139.320)
      - 1.5% (10.5 mV)
 
-Run: sign-off ``ir`` on the routed block at commit 62209e1, with the workload's activity (304 mW).
+Run: sign-off ``ir`` on the routed block at commit c4866ce, with the workload's activity (141 mW).
+With the memory clocks gated the macros no longer dominate the drop, and the worst place is the
+buffer of the H-tree's north-east branch.
+
+The block draws 141.0 mW on the workload at the typical corner (sign-off ``power`` on the same build),
+75.7 mW of it in the 32 macros with their stated power of 56 mW, against 304.5 mW in release 1.0. Each
+memory clock pin is gated by its port's enable, so the macros' power follows their activity: with an
+integer trim of 8 to 15 samples the alignment buffer reads one pair every cycle (about 7.5 mW more),
+and from 16 samples on two pairs (about 15.1 mW more). The figure is an estimate (section Estimates).
 The figure is an estimate (section Estimates).
 
 
@@ -231,82 +239,83 @@ earliest arrival of the rising edge.
      - Skew (ps)
    * - core_clk, 13,624 registers
      - slow
-     - 250.4
-     - 264.4
-     - 275.9
-     - 25.5
+     - 241.5
+     - 253.3
+     - 268.3
+     - 26.9
    * -
      - typical
-     - 197.4
-     - 206.4
-     - 213.5
-     - 16.1
+     - 191.2
+     - 198.4
+     - 210.3
+     - 19.1
    * -
      - fast
-     - 165.6
-     - 174.9
-     - 185.0
-     - 19.4
+     - 161.5
+     - 168.6
+     - 185.4
+     - 23.8
    * - core_clk, 48 macro clock pins
      - slow
-     - 241.0
-     - 250.2
-     - 259.7
-     - 18.7
+     - 234.3
+     - 244.9
+     - 252.2
+     - 17.9
    * -
      - typical
-     - 188.1
-     - 195.1
-     - 205.0
-     - 16.9
+     - 180.1
+     - 190.7
+     - 200.4
+     - 20.3
    * -
      - fast
-     - 158.1
-     - 164.5
-     - 174.5
-     - 16.4
+     - 150.5
+     - 161.1
+     - 172.1
+     - 21.6
    * - core_clk, all sinks
      - slow
-     - 241.0
+     - 234.3
      -
-     - 275.9
-     - 34.9
+     - 268.3
+     - 34.0
    * -
      - typical
-     - 188.1
+     - 180.1
      -
-     - 213.5
-     - 25.4
+     - 210.3
+     - 30.1
    * -
      - fast
-     - 158.1
+     - 150.5
      -
-     - 185.0
-     - 26.9
+     - 185.4
+     - 34.9
    * - reg_clk, 139 registers
      - slow
-     - 54.6
-     - 56.3
-     - 57.2
-     - 2.6
+     - 52.5
+     - 53.2
+     - 53.7
+     - 1.2
    * -
      - typical
+     - 40.3
+     - 40.8
      - 41.4
-     - 42.7
-     - 43.6
-     - 2.2
+     - 1.1
    * -
      - fast
-     - 34.0
-     - 35.2
-     - 36.1
-     - 2.1
+     - 33.4
+     - 33.9
+     - 34.5
+     - 1.1
 
-Run: ``make views`` on the routed block at commit 62209e1 (``work/clocks_CORNER.txt``).
+Run: ``make views`` on the routed block at commit c4866ce (``work/clocks_CORNER.txt``).
 
-The macro clock pins are clocked about 10 to 15 ps ahead of the registers on purpose. The tree gives
-the macros 20 ps of advance, so that the registers that launch into the macro inputs meet hold
-without delay buffers.
+The macro clock pins are clocked about 8 ps ahead of the registers' mean on purpose. The tree gives
+the macros 20 ps of advance on the latest register branch, so that the registers that launch into the
+macro inputs meet hold without delay buffers. Each macro clock pin is behind its own clock gate, which
+passes an edge only when the memory's port is enabled; the table counts the pins' ungated arrival.
 
 Port budgets count from the mean clock arrival at the block's registers. The chip balances the
 datapath and serializer trees beside the block so that its registers on those ports see the edge at
@@ -340,7 +349,7 @@ with nothing compared.
 
 The tolerance follows from what the two sides share. They are timed by one timer on one netlist and
 its parasitics, so they agree to the tables' rounding, except that the model keeps only part of the
-RC delay of a long wire between a port and its first cell. That costs up to 2.9 ps of setup here. The
+RC delay of a long wire between a port and its first cell. That costs up to 3.4 ps of setup here. The
 faults the check is for are far larger: a model of another corner (8 ps to 240 ps when the slow model
 is offered as the fast one), delay arcs read without their derates (27 ps on out_data at the slow
 corner), or a model of an older layout. 5 ps also stays under the 8 ps of hold uncertainty at the
@@ -357,56 +366,56 @@ block's ports.
      - Worst at
    * - samples in
      - setup, hold
-     - 0.30, 0.01
-     - 0.31, 0.01
-     - in_data[96]
+     - 0.29, 0.01
+     - 0.29, 0.01
+     - in_data[99]
    * - strobe
      - setup, hold
-     - 0.54, 0.00
-     - 0.55, 0.00
+     - 0.22, 0.00
+     - 0.22, 0.00
      - in_update
    * - observation
      - setup, hold
-     - 2.57, 0.01
-     - 2.59, 0.01
+     - 0.89, 0.01
+     - 0.90, 0.01
      - obs_valid
    * - samples out
      - late, early clock-to-output
-     - 0.94, 1.02
-     - 0.36, 0.44
+     - 0.79, 0.85
+     - 0.26, 0.29
      - out_data
    * - peer links
      - setup, hold
-     - 2.82, 0.01
-     - 2.83, 0.01
+     - 3.34, 0.01
+     - 3.36, 0.01
      - peer_tx_ready
    * - peer links
      - late, early clock-to-output
-     - 0.53, 0.69
-     - 0.30, 0.30
+     - 0.54, 0.41
+     - 0.29, 0.24
      - peer_tx_data
    * - register port
      - setup, hold
      - 0.20, 0.01
      - 0.20, 0.01
-     - reg_wdata[29]
+     - reg_wdata[30]
    * - register port
      - late, early clock-to-output
-     - 0.23, 0.26
-     - 0.12, 0.13
+     - 0.30, 0.38
+     - 0.18, 0.18
      - reg_rdata
    * - scan
      - setup, hold
-     - 2.85, 0.01
-     - 2.86, 0.01
-     - scan_in[15]
+     - 2.79, 0.01
+     - 2.80, 0.01
+     - scan_in[13]
    * - scan
      - late, early clock-to-output
-     - 0.77, 0.55
-     - 0.31, 0.33
+     - 0.60, 0.68
+     - 0.32, 0.31
      - scan_out
 
-Run: ``make model-check`` on the routed block at commit 62209e1. The table gives the
+Run: ``make model-check`` on the routed block at commit c4866ce. The table gives the
 largest difference between model and block in each group.
 
 
@@ -434,7 +443,7 @@ of the sign-off constraints, and differ from them as follows.
    * - corners
      - one file for each mode; the reference is measured again at each corner
      - one file for each mode and corner
-     - The mean arrival moves by 85 to 100 ps between the slow and the fast corner, so one number
+     - The mean arrival moves by 75 to 90 ps between the slow and the fast corner, so one number
        would misstate hold at the fast corner by that much.
    * - port drivers
      - BUFx4_ASAP7_75t_R on all inputs
@@ -454,21 +463,21 @@ of the sign-off constraints, and differ from them as follows.
      - core_clk_io early, late (ps)
      - reg_clk_io early, late (ps)
    * - slow
-     - 236.78, 277.61
-     - 49.68, 59.13
+     - 226.05, 265.92
+     - 47.19, 55.87
    * - typical
-     - 185.64, 216.67
-     - 37.92, 44.83
+     - 177.77, 208.28
+     - 36.35, 42.88
    * - fast
-     - 158.01, 183.61
-     - 31.38, 36.95
+     - 151.63, 177.03
+     - 30.47, 35.64
 
-Run: ``make views`` on the routed block at commit 62209e1. The latencies carry the 5%
+Run: ``make views`` on the routed block at commit c4866ce. The latencies carry the 5%
 derates, so the early value lies below and the late value above the nominal mean in section Clocks.
 
 Both sets were compared on the routed netlist and parasitics of the layout at commit 8936e73, without
 port drivers, at the slow and the fast corner. The comparison was not repeated on the layout at commit
-62209e1. The hand-off constraints give the core_clk inputs 0.6 to 1.3 ps less setup and hold slack
+c4866ce. The hand-off constraints give the core_clk inputs 0.6 to 1.3 ps less setup and hold slack
 than the sign-off constraints, which is the offset of sign-off's reference register from the mean, and
 the register port's inputs the same slack. Outputs get 2.2 to 11.3 ps less, because sign-off's
 reference register shares the block's clock tree with the launching registers and earns common-path
@@ -549,7 +558,7 @@ The equivalence check proves the final netlist equal to the RTL with scan_en low
      - inverted
 
 Run: ``scripts/scan_flush_chains.py`` on ``ventnor_ila.v`` of the routed block at
-commit 62209e1.
+commit c4866ce.
 
 The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between
 scan_in and each flop. A load of the longest chain takes 9.09 us. The chains are stitched by location,
@@ -564,6 +573,8 @@ These figures rest on models that are not of sign-off quality:
 
 * The static drop and the power behind it use the macros' typical-only Liberty views and the
   requirements' macro power of 2.0 mW for each 128x64 macro and 1.5 mW for each 256x32 macro.
+  The macros' clock energy in those views does not depend on the enable, so the saving of the memory
+  clock gates rests on the model; a memory that gates its own clock inside would save less.
 * Paths into or out of a macro are timed with its typical view, derated by 10% either way at all
   corners. No port path of the models passes through a macro, so the models' arcs, the insertion
   delays and the hand-off latencies do not depend on it.

@@ -1,19 +1,19 @@
 name,figure,value
 ventnor_ila,bench_latency_cycles,9
 ventnor_ila,bench_samples_per_cycle,8
-ventnor_ila,cell_area_um2,10808.8
+ventnor_ila,cell_area_um2,11048
 ventnor_ila,core_area_um2,37623.2
 ventnor_ila,die_area_um2,39320.6
 ventnor_ila,die_aspect_height_width,0.892949
 ventnor_ila,die_aspect_width_height,1.11988
 ventnor_ila,excepted_endpoints,340
 ventnor_ila,exceptions,14
-ventnor_ila,hold_slack_ns,0.005777
+ventnor_ila,hold_slack_ns,0.007732
 ventnor_ila,max_delays_ns,0.714
 ventnor_ila,period_ns,0.714
-ventnor_ila,power_mw,304.478
-ventnor_ila,setup_slack_ns,0.033042
-ventnor_ila,synth_cells,60597
+ventnor_ila,power_mw,141.007
+ventnor_ila,setup_slack_ns,0.057143
+ventnor_ila,synth_cells,62682
 ventnor_ila,throughput_gsps,11.2045
-ventnor_ila,timed_endpoints,59158
-ventnor_ila,wire_length_um,527857
+ventnor_ila,timed_endpoints,59254
+ventnor_ila,wire_length_um,528016
