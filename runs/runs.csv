@@ -38,3 +38,4 @@ power-02,3cfc5b6,signoff,57.5,0,4.6,0,0,11035,,"28 checks passed, record failed 
 power-02,cfe6e88 hold kept to 10 ps in rounds,signoff,57.5,0,8.0,0,0,11046,69698,"second round of 3 buffers; power 141.01 mW; skew with macros 43.6 ps"
 power-02,c4866ce macro trim at global route,signoff,57.1,0,7.7,0,0,11048,69726,"28 checks passed, record failed only on the changed figures; skew with macros 33.5 ps, insertion 270.8 ps; 1,079 hold buffers; 64 delay cells"
 signoff-07,c4866ce new clone,signoff,57.1,0,7.7,0,0,11048,69726,"make signoff from an empty build with --record: SIGNOFF PASS, 28 checks; power 141.01 mW; own checks and model check pass; SLVT 19.04%"
+release-1.1,c4866ce build,signoff --release,57.1,0,7.7,0,0,11048,69726,"release run on the build of signoff-07: SIGNOFF PASS, 29 checks, record 20 of 20 equal, no check left unrun"

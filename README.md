@@ -9,7 +9,8 @@ chips share, and the statistics engine exchanges that measurement with the other
 request-and-acknowledge port reaches the registers.
 
 The block is one level, `ventnor_ila`, hardened flat on ASAP7 at 1.4 GHz (714 ps) under the product's
-yield rules: 60,597 synthesized cells, 67,345 placed cells plus taps and fill, and 32 SRAM macros.
+yield rules: 62,682 synthesized cells, 69,726 placed cells plus taps and fill, and 32 SRAM macros. Every
+memory clock pin has a clock gate of its own, enabled by the port enable that the memory samples.
 
 ![Routed layout: the bin-table and peer-window macros along the north, the alignment buffer (west)
 and history (east) macros along the south, the correlator between them, clock wiring on M6 and
@@ -17,60 +18,82 @@ M7](doc/layout.png)
 
 ## Status
 
-Signed off and released as 1.0 (tag v1.0). `make signoff` at commit 62209e1 in a new checkout with an
-empty build folder gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable; every recorded figure equal to runs/signoff.csv), and the own checks, the model check and
-the equivalence check passed on the same layout. Its layout inputs are those of commit 828d24b, whose
-sign-off wrote runs/signoff.csv. The RTL is frozen at LAGS 48, with the outline fixed at
-209.844 x 187.380 um. signoff/pending lists nothing. The figures below come from that run
-(runs/signoff-05-new-machine.rst) and from the own scripts on its layout.
+Signed off and released as 1.1 (tag v1.1). `make signoff SIGNOFF_ARGS=--record` at commit c4866ce in a
+new checkout with an empty build folder gave SIGNOFF PASS (28 checks passed; record wrote the figures;
+frozen, antenna, rebuilt, levels and faults not applicable) and wrote runs/signoff.csv, and the own
+checks, the equivalence check and the timing model check passed on the same layout
+(runs/signoff-07-release-1.1.rst). The RTL is at LAGS 48, with the outline fixed at 209.844 x 187.380
+um. signoff/pending lists nothing, and tb/pending is the locked copy, whose one row would let a bench
+item stand open while no bench item fails. The figures below come from that run and from the own scripts on
+its layout.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the block of commit 62209e1, built from the layout inputs of commit 828d24b. The
-sign-off command's release run on that build gave SIGNOFF PASS with no check left unrun
-(runs/release-1.0.rst). Closed: timing in both modes at all corners, hold repaired at its cause and
-on the routed database (884 hold buffers), every macro supply pin joined to the grid, the locked
-outline, the hand-off views with per-corner Liberty, SPEF and func and shift SDC, and the timing models
-within 2.9 ps of the block (doc/integration.rst). `make signoff` from a fresh clone of the tag with an
-empty build folder gave SIGNOFF PASS with every recorded figure equal (runs/signoff-06-release-clone.rst).
-The weaknesses below stand for the release.
+Release 1.1 is the block of commit c4866ce. It cuts the workload power from 304.5 to 141.0 mW by
+gating every memory clock pin: the 48 memory clock pins drew 180.8 mW toggling every cycle, and now
+draw 15.5 mW at their ports' enable rates. The workload power goal of 142 mW is the specification's
+expected figure, set before the first layout of the change. The memories have typical-only models
+whose clock energy does not depend on the enable, so the saving is an estimate, and a real memory
+that gates its own clock inside would save less. What changed:
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +33.0 ps (func, SS), hold +5.8 ps (FF) | sign-off `slack`, 36 of 36 |
-| scan shift | 10 ns | setup +306 ps, hold +5.8 ps (FF) | sign-off `slack` |
-| throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
-| zero-trim latency | at most 11 cycles | 9 | `+test=workload` |
-| insertion delay | at most 380 ps | 270 ps over registers; 278 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
-| skew | at most 60 ps | 23.2 ps over registers; 34.9 ps with macro clock pins (macros clocked 20 ps ahead) | sign-off `clocks`; scripts/clock_report.tcl |
-| port budgets, drivers and loads | limits file | met in both modes | sign-off `sdc`, `slack`, `clocks` (port skew 11.4 ps) |
-| SLVT share | at most 35% | 10.4% | scripts/slvt_share.py on the final DEF |
-| starting utilization | 56% | 56% after global placement (outline sized for it) | flow outline step; sign-off `placement` |
-| outline | rectangle, at most 1.2:1, fixed at RTL freeze | 209.844 x 187.380 um (39,320.6 um2), 1.120:1 | sign-off `goals` |
-| static IR drop | at most 3% per rail, 1.5% of it the block's share | 1.27% (8.9 mV), estimate: typical-only macro models | sign-off `ir` |
-| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
-| router and deck DRC, LVS | none beyond a stock block's classes | 0 router markers, 0 judged DRC markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs | all pass | 11 of 11 runs, 22 of 22 netlist runs | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| equivalence | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 2.9 ps at worst, slow and fast | scripts/model_check.py (`make model-check`) |
-| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
-| reset | no unknown control output after reset | none, four-state | scripts/reset_x.sh |
+- each memory wrapper has a clock gate on each clock pin, with scan_en as its test enable, and a unit
+  bench that checks every access and every gated edge;
+- the gates stand beside their macros' clock pins, sized to ICGx4, behind a buffer fed from a branch
+  net, and the macro branches are trimmed by threshold voltage at global route; the tree has 64
+  balancing delay cells against 126;
+- setup is repaired to 35 ps, hold on the routed block to 10 ps in rounds, the reset bypass cells are
+  kept through repair, and marked nets are routed again before the hold repair.
 
-Power on the workload is 304 mW, 241 mW of it in the macros' Liberty models; it is an estimate because
-the macros have typical-only views. Hold is repaired again on the routed block, and the block carries
-884 hold buffers (6,144 before the closure recorded in runs/route-10-hold-classes.rst). runs/ has the
-table of layout runs and a record of each run that decided something.
+The sign-off command's release run on that build gave SIGNOFF PASS, 29 checks with the record equal
+and no check left unrun (runs/release-1.1.rst). Release 1.0 (tag v1.0, commit 77c46d1) stays buildable from its own commit.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +33.0 ps (func, SS), hold +5.8 ps (FF) | setup +57.1 ps, hold +7.7 ps | sign-off `slack`, 36 of 36 |
+| scan shift | 10 ns | setup +306 ps, hold +5.8 ps | setup +388 ps, hold +7.7 ps | sign-off `slack` |
+| workload power | at most 142 mW (goal) | 304.5 mW | 141.0 mW, estimate: typical-only macro models | sign-off `power`, `goals` |
+| throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
+| zero-trim latency | at most 11 cycles | 9 | 9 | `+test=workload` |
+| insertion delay | at most 380 ps | 270 ps over registers; 278 ps with macro clock pins | 257 ps; 271 ps | sign-off `clocks`; scripts/clock_report.tcl |
+| skew | at most 60 ps | 23.2 ps over registers; 34.9 ps with macro clock pins | 25.3 ps; 33.5 ps | sign-off `clocks`; scripts/clock_report.tcl |
+| port budgets, drivers and loads | limits file | met, port skew 11.4 ps | met, port skew 16.2 ps | sign-off `sdc`, `slack`, `clocks` |
+| SLVT share | at most 35% | 10.4% | 19.0% | scripts/slvt_share.py on the final DEF |
+| starting utilization | 56% | 56% | 56% after global placement | flow outline step; sign-off `placement` |
+| outline | rectangle, at most 1.2:1, fixed at RTL freeze | 209.844 x 187.380 um | 209.844 x 187.380 um (39,320.6 um2), 1.120:1 | sign-off `goals` |
+| static IR drop | at most 3% per rail, 1.5% of it the block's share | 1.27% | 0.65% (4.6 mV), estimate: typical-only macro models | sign-off `ir` |
+| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
+| router and deck DRC, LVS | none beyond a stock block's classes | clean | 0 router markers, 0 judged DRC markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
+| bench, gate-level runs | all pass | 11 of 11, 22 of 22 | 11 of 11 runs, 22 of 22 netlist runs | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 99.0%, 98.4% | 99.0% lines, 98.4% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
+| equivalence | proved | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
+| timing models | within 5 ps of the block | 2.9 ps | 3.4 ps at worst, slow and fast | scripts/model_check.py (`make model-check`) |
+| scan | 16 chains, none across a domain | flushed | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
+| reset | no unknown control output after reset | none | none, four-state | scripts/reset_x.sh |
+
+Power by group, before and after, is in runs/power-02-memory-gates.rst, and where release 1.0's power
+went in runs/power-01-release-1.0.rst. The block carries 1,079 hold buffers (884 in release 1.0).
+runs/ has the table of layout runs and a record of each run that decided something.
 
 Known weaknesses that no check above fails:
 
+- One mutant in the new enable logic survives the sign-off draw: a history read gate's enable stuck
+  at 1, which changes power and no port. The memories unit bench catches it; sign-off's mutant check
+  runs only the locked top-level bench.
+- The workload power goal lies 1.0 mW above the measured figure. It holds for the workload's trim of
+  2 samples, where the alignment buffer is never read; at 8 to 15 samples one pair is read every
+  cycle (about 7.5 mW more), and at 16 or more two pairs (about 15.1 mW more).
+- The bin writer (520 bits, 4.5% of cycles changing), the frame sender (488 bits, 8.1%) and the slot
+  registers (677 bits, 12.4%) are still clocked every cycle; a gate each would save 1.2 to 1.5 mW,
+  but their enables are not yet written as the exact cycles in which the group loads.
+- The SLVT share rose from 10.4% to 19.0% (limit 35%), because setup is now repaired to 35 ps to keep
+  release 1.0's setup margin.
+- The registers' own skew rose from 23.2 to 25.3 ps and the port registers' offset from the mean from
+  11.4 to 16.2 ps with the new placement; both are within their limits.
 - The top-level bench never reaches a 32-bit saturated bin, because a window would take about 2.9
   million cycles at scale 0; the bin writer's own bench covers saturation at scale 0 and 8.
-- Three mutants survive, judged unobservable at the ports: an extra alignment-buffer read whose data
-  is masked, an indirect read that waits longer during the peak search, and tile 0's clock gate
-  clocked on the falling edge, which only timing could see.
+- Two other mutants survive, judged unobservable at the ports: an indirect read that waits longer
+  during the peak search, and an extra alignment-buffer read whose data is masked.
 - The ring models leave out chip counts other than three, more than two windows, window-number wrap,
   repeated resets and recovery time. After a reset of the chip itself that lasts several TIMEOUTs, the
   chips agree again only after about four windows (`+test=core_reset` allows four; a peer held in
@@ -78,13 +101,14 @@ Known weaknesses that no check above fails:
 - A ring that powers up together waits TIMEOUT (0.75 ms at its reset value) before window 0.
 - An access that the core half had already performed when the core reset pin fell can still be
   acknowledged up to 3 reg_clk cycles later, and such a write is lost to the reset.
-- The clock gates sit at the four first-level branch points of the H-tree, not at the 16 taps, with
-  one gate per correlator tile; skew rests on a balancing script with 126 delay cells.
+- The register-group clock gates sit at the four first-level branch points of the H-tree, not at the
+  16 taps, with one gate per correlator tile; 27 of the 64 delay cells balance those branches and the
+  taps.
 - Some port registers stand up to 160 um inside the die, not next to their pins; the wire counts in
   the timing models, and every budget is met.
 - The block's 1.5% share of the drop limit is read from the sign-off figure in each record: sign-off
   checks the whole 3%, and the locked limit cannot be tightened in the configuration.
-- Input ports keep 400 hold delay cells, one to three a pin, because the specification's minimum
+- Input ports keep 380 hold delay cells, one to three a pin, because the specification's minimum
   input delay is zero against the registers' mean clock arrival.
 - The deck check judged 80 of the die's 399 windows, the command's default draw.
 
@@ -92,11 +116,13 @@ Known weaknesses that no check above fails:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64 and bin writer bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check (about 30 minutes) |
+| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, bin writer bench and memory wrapper bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check (about 30 minutes) |
 | `make signoff` | rebuilds to GDS, proves the final netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
 | `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
 | `make model` | the Murphi models of the peer ring (outside CI; needs the rumur package) |
+| `make workload-activity` | the memory enable and register change rates of the workload run |
+| `make power-groups`, `make power-report` | workload power by group from the last sign-off run, and the flow's own report at its activity |
 | `make bench` | the top-level testbench alone, in the simulator; `make bench-verilator` builds it as sign-off does |
 
 The project needs the installed sign-off command `signoff`, which judges every check in
@@ -110,7 +136,7 @@ given in tools/README.rst. `build/` is a scratch folder and starts empty.
 |---|---|
 | doc/ | specification (plan.rst), interface, peer ring protocol, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top |
-| tb/ | top-level testbench, correlator and bin writer unit benches, scan and reset benches, macro and cell models |
+| tb/ | top-level testbench, correlator, bin writer and memory wrapper unit benches, scan and reset benches, macro and cell models |
 | model/ | reference model in Python and the Murphi models of the ring |
 | tests/ | model tests, generated bench cases (tests/cases, with their generator model/gen_cases.py) |
 | constraints/ | SDC for the func and shift modes, and the flow's own |
