@@ -39,3 +39,4 @@ power-02,cfe6e88 hold kept to 10 ps in rounds,signoff,57.5,0,8.0,0,0,11046,69698
 power-02,c4866ce macro trim at global route,signoff,57.1,0,7.7,0,0,11048,69726,"28 checks passed, record failed only on the changed figures; skew with macros 33.5 ps, insertion 270.8 ps; 1,079 hold buffers; 64 delay cells"
 signoff-07,c4866ce new clone,signoff,57.1,0,7.7,0,0,11048,69726,"make signoff from an empty build with --record: SIGNOFF PASS, 28 checks; power 141.01 mW; own checks and model check pass; SLVT 19.04%"
 release-1.1,c4866ce build,signoff --release,57.1,0,7.7,0,0,11048,69726,"release run on the build of signoff-07: SIGNOFF PASS, 29 checks, record 20 of 20 equal, no check left unrun"
+ci-01,399c89d new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME: exit 0 after 724 s; model tests, unit benches, self-test, sign-off lock/design/bench/coverage/mutants, flow through routing, floorplan check, early run and equivalence pass"

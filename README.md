@@ -18,7 +18,7 @@ M7](doc/layout.png)
 
 ## Status
 
-Signed off and released as 1.1 (tag v1.1). `make signoff SIGNOFF_ARGS=--record` at commit c4866ce in a
+Signed off and released as 1.1 (tag v1.1, on commit 457d619). `make signoff SIGNOFF_ARGS=--record` at commit c4866ce in a
 new checkout with an empty build folder gave SIGNOFF PASS (28 checks passed; record wrote the figures;
 frozen, antenna, rebuilt, levels and faults not applicable) and wrote runs/signoff.csv, and the own
 checks, the equivalence check and the timing model check passed on the same layout
@@ -45,7 +45,8 @@ that gates its own clock inside would save less. What changed:
   kept through repair, and marked nets are routed again before the hold repair.
 
 The sign-off command's release run on that build gave SIGNOFF PASS, 29 checks with the record equal
-and no check left unrun (runs/release-1.1.rst). Release 1.0 (tag v1.0, commit 77c46d1) stays buildable from its own commit.
+and no check left unrun (runs/release-1.1.rst). The CI entry point, run once from a new clone with an empty HOME, passed
+in 724 s (runs/ci-01-empty-home.rst). Release 1.0 (tag v1.0, commit 77c46d1) stays buildable from its own commit.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
