@@ -32,6 +32,18 @@ proc report_slacks {stage} {
   puts [exec cat $::env(REPORTS_DIR)/${stage}_slack.txt]
 }
 
+# the given nets lose their wires and are routed again, globally and in detail
+proc route_again {nets report} {
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/$report -droute_end_iter 64 -verbose 1
+}
+
 # Nets that the detailed router left with markers are routed again first, because the extraction refuses
 # metal that touches another net. The markers seen so far lay at register file pins beside the macro's own
 # supply pins, where the router's last rounds gave up.
@@ -47,14 +59,7 @@ close $drc
 puts "router markers: [dict size $marked] signal nets routed again"
 if {[dict size $marked]} {
   remove_fillers
-  global_route -start_incremental
-  dict for {name net} $marked {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_marker_drc.rpt -droute_end_iter 64 -verbose 1
+  route_again $marked 5_4_marker_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
@@ -107,14 +112,7 @@ proc hold_round {round margin} {
   }
   check_placement
 
-  global_route -start_incremental
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  route_again $touched 5_route_drc.rpt
 
   filler_placement $::env(FILL_CELLS)
   check_placement

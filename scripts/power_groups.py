@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Workload power of the block by group, from the sign-off power check's instance table and activity."""
-
 import argparse
 import csv
 import gzip
