@@ -383,8 +383,8 @@ writes. Writes to RO registers are ignored.
    * - 0x00
      - ID
      - RO
-     - identification, 0x1A11_0001
-     - 0x1A11_0001
+     - identification, 0x1A11_0002
+     - 0x1A11_0002
    * - 0x04
      - CONTROL
      - RW
@@ -464,9 +464,10 @@ writes. Writes to RO registers are ignored.
      - 0
    * - 0x3C
      - COUNTERS
-     - RO
+     - RO, clear by write
      - [15:0] dropped frames, [31:16] timed-out windows, both saturating at
-       65,535
+       65,535. A write clears [15:0] if its bit 0 is 1 and [31:16] if its
+       bit 16 is 1 (section Counters).
      - 0
    * - 0x40
      - TABLE_ADDR
@@ -490,6 +491,26 @@ ignored. For a peer-window read, [18:16] selects the chip, [7:0] is the bin of
 that chip's 256-bin window (window bin i is table bin start + i of that chip),
 and [12] and [9:8] are ignored. A bin that was never written since power-up
 reads an undefined value, because no reset clears the macros.
+
+Counters
+--------
+
+COUNTERS[15:0] counts the pulses of ``frame_dropped`` and COUNTERS[31:16] the
+windows that time out, one each a core cycle at most. Each field stops at
+65,535. A write to COUNTERS clears [15:0] when ``reg_wdata[0]`` is 1 and
+[31:16] when ``reg_wdata[16]`` is 1. The other bits of the written value are
+ignored, a write with both bits at 0 changes nothing, and a write never sets a
+count. Reads return the counts as before.
+
+A clear takes effect at the end of the core cycle in which the register file
+performs the write, the same cycle in which a write to any other register
+takes effect. The core half raises its acknowledge level two core cycles
+later, and ``reg_ack`` follows through the acknowledge synchronizer, so a read
+of COUNTERS that the host starts after it has seen ``reg_ack`` high for the
+clear returns no event counted before the clear. An event in the core cycle
+in which its field is cleared is counted after the clear, and the field then
+reads 1. An event in the next cycle counts as usual. No event is lost or
+counted twice, and a clear of one field leaves the other field as it is.
 
 CHIP must be written only while CONTROL.link_enable is 0, and chip_number must
 be below the chip count. With link_enable 0 the block sends and accepts no
@@ -645,6 +666,19 @@ served once the core half has finished the access that was in flight, so a
 request raised in the first cycle after the reset is served, possibly a few
 cycles later.
 
+**Counter clears and resets.** A core-domain reset clears both COUNTERS
+fields. A clear write whose access is performed before the reset pin falls is
+overtaken by the reset, with the same result. A clear write that waits
+through a core-domain reset, including one raised in the first reg_clk cycle
+after the reset ends, is performed once after the core half's 32-cycle wait,
+and clears the events counted since the reset up to its own cycle. A clear
+write in flight when the register domain is reset is performed at most once,
+and whether it is performed is free, so each field it names reads either the
+count without the clear or the events since the clear. Events are counted
+through a register-domain reset as usual. A clear write raised in the first
+reg_clk cycle after a register-domain reset is performed once, after the
+access that was in flight, and clears as above.
+
 **Both.** Each half behaves as above. An access in flight is lost or
 performed once, and the registers hold their reset values after both resets
 have ended.
@@ -694,6 +728,14 @@ Requests that meet
      - The set wins and the bit stays 1.
    * - A counter at 65,535 when another event arrives
      - It stays at 65,535.
+   * - COUNTERS write that clears a field in the core cycle of an event of
+       that field
+     - The clear comes first and the event is counted after it, so the field
+       reads 1. This holds at 65,535 too.
+   * - COUNTERS write that clears one field while the other field counts an
+       event
+     - The cleared field reads 0, or 1 if it also had an event in that cycle,
+       and the other field counts its event as usual.
    * - LAG_BASE, INT_LENGTH or SCALE written during a window
      - The window in progress keeps the values it started with. The next
        window takes the new ones.
@@ -744,4 +786,9 @@ cycle numbers in them are core cycles.
   (the TABLE_ADDR layout) until the one-cycle ``ind_ack``, which carries the
   bin in ``ind_data``. Bin-table reads go through the table read port.
 * **Register file.** ``pend_valid``, ``pend_int`` and ``pend_frac`` come
-  straight from registers.
+  straight from registers. The core half holds ``req`` with ``we``, ``addr``
+  and ``wdata`` until ``ack``. The access is performed in the first cycle in
+  which ``req`` is high and ``ack`` is low (a TABLE_DATA read then waits for
+  ``ind_ack``), and ``ack`` is high for the one cycle after it. A COUNTERS
+  field cleared in cycle c reads in cycle c + 1 the number of its events
+  (``frame_dropped`` or ``solved_timed_out`` high) in cycle c, 0 or 1.

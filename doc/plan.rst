@@ -565,6 +565,16 @@ TABLE_DATA. A single-port macro serves such a read only in a cycle in which
 no engine uses it (the bin writer, the peak search and extraction, the
 receiver, the transmitter), and the read waits until then.
 
+The register file counts dropped frames and timed-out windows in two 16-bit
+saturating counters (COUNTERS). From release 1.2 a write to COUNTERS clears
+either field, selected by data bits 0 and 16. The clear is decoded from the
+same ``write`` strobe as every other register write, and the counter's next
+state is, in order of priority, the reset, the clear, the increment and the
+held value. A cleared field loads its own event of that cycle (0 or 1), so an
+event that meets the clear is counted after it. The clear needs no new
+register, and the read multiplexer is unchanged apart from the ID constant,
+0x1A11_0002.
+
 
 Memories
 ========
@@ -959,3 +969,115 @@ Shift runs both clocks at 10 ns with 3.0 ns of external budget on every port.
 Hold in shift mode is checked at the fast corner. It depends on the flow
 leaving scan_en and scan_mode free (section Clocks, resets and modes), since
 links between gated branches are otherwise never repaired.
+
+
+Functional ECO of release 1.2
+=============================
+
+Release 1.1 is signed off, so the COUNTERS clear is made as a functional ECO
+on its routed database. The RTL, constraints and layout scripts of release 1.1
+stay as they are, and make still rebuilds its routed database from them. The
+RTL change and the test change are kept as patches that make applies to a copy
+of the sources, and the ECO is a flow stage on the routed database.
+
+What changes
+------------
+
+The patch changes the register file and the package alone:
+
+* the next state of ``dropped_count`` and ``timeout_count`` takes the clear
+  ahead of the increment;
+* the write decode gains the COUNTERS address with data bits 0 and 16;
+* the ID constant of the read multiplexer changes in bits 1 and 0.
+
+In the netlist this changes the fan-in of 34 registers: the 32 counter bits
+and ``rdata`` bits 0 and 1 of the register file. No register, port, macro or
+clock gate is added or removed, so the clock tree and the scan chains stay as
+they are.
+
+Synthesis of the patched RTL with the release's script and settings is not
+stable against the release's netlist. The two netlists differ in about 2,100
+cells across the die, because synthesis is timing-driven and the change moves
+its slowest path. The changed cones are therefore found by function, not by
+structure. The netlist change keeps every cell of the routed database whose
+signal it proves equal in the new netlist, copies into the database the gates
+of the new netlist that the changed registers need, and removes the gates that
+then drive nothing. Register, port and clock gate names pair the two netlists,
+while gate and net names do not. Before the netlist is taken in, every
+register is given the scan master and scan input of its copy in the database,
+and each scan output its chain's last register, or the change would turn the
+scan flops back into plain flops and cut the chains.
+
+Estimate
+--------
+
+The estimate comes from taking the patched netlist into the routed database of
+release 1.1 without placing or routing anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Item
+     - Estimate
+     - Source
+   * - logic cells added
+     - 72
+     - 63 gates of the new cones and 9 tie cells for their constant inputs
+   * - logic cells removed
+     - 23
+     - old cone gates of the counters and of ``rdata`` that drive nothing
+   * - hold and setup repair cells
+     - 10
+     - the new paths from ``core_wdata`` and the address to the counters are
+       short, and a few may need a hold buffer at the fast corner
+   * - filler cells removed and added
+     - 150 and 60
+     - the new cells take free sites, which are all filled; about two fillers
+       give way for each new cell, and a new filler fills each site left over
+   * - nets with other pins
+     - 141
+     - the new gates' nets and the nets that they join or leave
+   * - nets routed again in all
+     - 220
+     - those nets, the repair cells' nets, and about 40 neighbours that the
+       detailed router moves
+
+The totals are 82 logic cells and 60 fillers added (142), 23 logic cells and
+150 fillers removed (173), and 220 nets rerouted. The ECO's own goals allow
+twice each total: 284 cells added, 346 removed and 440 nets rerouted.
+
+Place and route
+---------------
+
+The changed cones lie in the register file, whose counter and read data
+registers stand at about x = 49 to 65 um, y = 114 to 127 um in the routed
+layout, between the correlator and the statistics engine. The new cells go
+into free sites beside their loads. Only the fillers within 2 um of a new cell
+are removed, every unchanged cell is locked during legalization, and only the
+nets whose pins changed lose their wires and are routed again. Setup and hold
+are then repaired to the release's own routed margins (35 ps of setup on the
+flow's estimate and 10 ps of hold at the fast corner). The release's routed
+block has at least 49.9 ps of setup and 10.1 ps of hold on the flow's own
+extraction, so only paths through the changed cones can fall under these
+margins. Fillers are placed again in the sites left free, the supplies are
+connected again, and the finishing stages write the database, the DEF, the
+netlist, the parasitics and the GDS.
+
+The new paths start at registers that already feed the register file
+(``core_we``, ``core_addr``, ``core_wdata`` of the bridge and the register
+file's own state) and end at the counters, so they are one to three gates
+long and meet setup by a wide margin. Hold on them is set by the skew between
+the bridge's registers and the counters, which share the register file's
+clock branch.
+
+What stays frozen
+-----------------
+
+The ports, the pin shapes and their order, the outline, the macros, the power
+grid, the clock tree (its cells, places and sinks), the scan chains and every
+register stay as they are. Every cell that the ECO neither adds nor removes
+keeps its place. The ECO's sign-off configuration checks these against the
+routed database of release 1.1, and lists by name each removed cell that its
+placement check would otherwise count.
+

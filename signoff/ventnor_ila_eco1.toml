@@ -1,0 +1,98 @@
+include = "signoff/ventnor_ila_eco1.limits.toml"
+design = "build/eco1/src/design.json"
+patience = 3
+
+# the patched sources, their synthesized netlist and the ECO's layout are all built by make eco
+[vars]
+results = "build/flow/results/asap7/ventnor_ila/eco1"
+synth = "build/eco1/synth/ventnor_ila.v"
+start = "build/flow/results/asap7/ventnor_ila/base/6_final.def"
+
+[files]
+synth = "$synth"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# The start is the routed block of release 1.1 that make rebuilds. netlist and logic are left out because the
+# ECO changes the function of the counters and of the ID read, and base_layers because its new cells take
+# free sites on the base layers.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO: netlist and logic change in the register file's counter and read cones, and the new cells are placed in free sites"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ventnor_ila_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ventnor_ila_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement; the ports stand in the RTL with scan_out tied low"
+
+# resets: each pin enters its own two-stage synchronizer; shift mode only shifts the chains and is not searched
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous to core_clk and enters only the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_sync.stage"]
+modes = ["func"]
+reason = "reg_rst_n is asynchronous to reg_clk and enters only the two-stage reset synchronizer"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_reg_half.request", "u_bridge.u_core_half.done"]
+reason = "the request and acknowledge levels of the four-phase bridge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_reg_half.hold_we", "u_bridge.u_reg_half.hold_addr", "u_bridge.u_reg_half.hold_wdata"]
+to = ["u_bridge.u_core_half.core_we", "u_bridge.u_core_half.core_addr", "u_bridge.u_core_half.core_wdata"]
+reason = "held from the rise of the request level until the access ends, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_core_half.done_rdata"]
+to = ["u_bridge.u_reg_half.reg_rdata"]
+reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
+
+# workload power: at most release 1.1's goal, with the same typical-only macro models
+[[goal]]
+figure = "power_mw"
+max = 142.0
+
+# twice the estimate of the specification, section Functional ECO of release 1.2, set before the ECO first ran
+[[goal]]
+figure = "cells_added"
+max = 284
+
+[[goal]]
+figure = "cells_removed"
+max = 346
+
+[[goal]]
+figure = "nets_rerouted"
+max = 440
