@@ -16,6 +16,14 @@ after reset, the alignment buffer's late write, the history's group write,
 the table and indirect reads), the enable's setup and hold at the gate's
 latch, scan shift and capture, and a core reset in mid-traffic, and found no
 fault in them.
+Rows 27 to 35 come from the review of the COUNTERS clear of release 1.2, made
+on the specification, the RTL patch and the ECO's sign-off configuration
+before the patch was committed. That review also worked events in the cycles
+before, of and after a clear, a clear at 65,535, each bit alone and both
+together, a clear across either reset and in the first cycle after each,
+scan capture through the new cone, and the ID change, in the register file
+alone and with the bridge and both reset synchronizers, and found no fault in
+them.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +322,85 @@ fault in them.
        the enable rates' prediction.
      - sign-off ``power``; scripts/power_groups.py
      - passed
+   * - 27
+     - The ECO's placement check counts every removed start cell, and the
+       ECO removes the 23 gates of the old counter and ``rdata`` cones by
+       design, but the configuration listed none of them.
+     - high
+     - ``[frozen]`` lists the 23 gates under ``except`` with their reason.
+     - sign-off ``frozen`` of the ECO
+     - open
+   * - 28
+     - Fillers within 2 um of a new cell were to give way: about 1,150 fill
+       cells around the changed registers, far over the estimate of 150
+       removed and 60 placed, and so over the cell goals.
+     - high
+     - Each new cell takes the nearest run of fillers wide enough for it and
+       its padding, and only the fillers under it give way. The estimate was
+       derived again. Sign-off's figures count no fillers, so the cell goals
+       were tightened to twice the estimate without them (164 added, 46
+       removed).
+     - ECO stage log; sign-off ``frozen`` and ``goals`` of the ECO
+     - open
+   * - 29
+     - The ECO stage took fill to be the FILLER cells alone, but half the fill
+       cells of the block are DECAP cells, which were then locked like logic.
+     - medium
+     - Fill is every master of the kit's fill list.
+     - ECO stage log
+     - fixed in the stage
+   * - 30
+     - A host that reads COUNTERS and then clears it loses the events counted
+       between the two accesses, although the interface said that no event is
+       lost (read 3, one event, clear, read 0).
+     - medium
+     - No change to the RTL, which keeps the port otherwise as it was. The
+       interface says that there is no read-and-clear, that the events between
+       the last read and the clear are cleared unread, and how a host that
+       needs every event counts by differences.
+     - ``+test=counters`` (read, event, clear, read)
+     - open
+   * - 31
+     - No check of the ECO covered the scan chains, which the netlist change
+       rebuilds on all 13,763 registers: equivalence holds scan_en at 0 and
+       leaves scan_out out.
+     - medium
+     - The ECO stage compares every register's scan flop and scan source and
+       every scan output's source with the release's and stops on a
+       difference, and the scan flush runs on the ECO's netlist.
+     - ECO stage log; ``scripts/scan_flush.sh`` on the ECO's netlist
+     - open
+   * - 32
+     - No test of the clear existed, and the ECO's configuration named a
+       bench run that was not yet written.
+     - medium
+     - The test patch adds ``+test=counters`` to the top-level testbench and
+       a unit bench of the register file.
+     - ``+test=counters``; ``make eco-unit-bench``
+     - open
+   * - 33
+     - The interface put the core half's acknowledge two core cycles after
+       the clear. It rises at the edge after the one that loads the clear.
+     - low
+     - The text gives the edges.
+     - unit bench of the register file
+     - fixed in the text
+   * - 34
+     - The plan had the bridge registers and the counters on one clock
+       branch and the new paths short. They are on taps 8, 9 and 11, which
+       part at the second-level branch, and run up to 76 um.
+     - low
+     - The text gives the taps, the lengths and the registers' area, and hold
+       on the new paths is repaired like any other.
+     - sign-off ``slack`` of the ECO at the fast corner
+     - open
+   * - 35
+     - The plan said that only paths through the changed cones could fall
+       under the repair margins, but a rerouted net keeps its other loads, and
+       the release's worst hold was 10.1 ps against the 10 ps margin.
+     - low
+     - The text says that repair works on the whole block, as the stage does,
+       and the estimate allows for repair on rerouted nets.
+     - ECO stage log (slack before and after); sign-off ``slack``
+     - open
+

@@ -504,13 +504,21 @@ count. Reads return the counts as before.
 
 A clear takes effect at the end of the core cycle in which the register file
 performs the write, the same cycle in which a write to any other register
-takes effect. The core half raises its acknowledge level two core cycles
-later, and ``reg_ack`` follows through the acknowledge synchronizer, so a read
-of COUNTERS that the host starts after it has seen ``reg_ack`` high for the
-clear returns no event counted before the clear. An event in the core cycle
-in which its field is cleared is counted after the clear, and the field then
-reads 1. An event in the next cycle counts as usual. No event is lost or
-counted twice, and a clear of one field leaves the other field as it is.
+takes effect. The clear is loaded at the clock edge that ends that cycle, the
+core half raises its acknowledge level at the next edge, and ``reg_ack``
+follows through the acknowledge synchronizer. A read of COUNTERS that the host
+starts after it has seen ``reg_ack`` high for the clear therefore returns no
+event counted before the clear. An event in the core cycle in which its field
+is cleared is counted after the clear, and the field then reads 1. An event in
+the next cycle counts as usual. At the clear no event is lost or counted
+twice, and a clear of one field leaves the other field as it is.
+
+There is no read-and-clear in one access, because a write returns no read
+data. Events counted between the access of the host's last read and the
+access of the clear are cleared without being read. A host that must see
+every event reads COUNTERS without clearing and takes the difference of two
+reads, and uses the clear to restart a field that has saturated or whose
+history no longer matters.
 
 CHIP must be written only while CONTROL.link_enable is 0, and chip_number must
 be below the chip count. With link_enable 0 the block sends and accepts no
@@ -668,7 +676,10 @@ cycles later.
 
 **Counter clears and resets.** A core-domain reset clears both COUNTERS
 fields. A clear write whose access is performed before the reset pin falls is
-overtaken by the reset, with the same result. A clear write that waits
+overtaken by the reset, with the same result. If its acknowledge is lost to
+the reset, the write is performed once more after the reset, which changes
+nothing, because no frame is taken and no window runs before CONTROL is
+written again. A clear write that waits
 through a core-domain reset, including one raised in the first reg_clk cycle
 after the reset ends, is performed once after the core half's 32-cycle wait,
 and clears the events counted since the reset up to its own cycle. A clear

@@ -1012,7 +1012,9 @@ Estimate
 --------
 
 The estimate comes from taking the patched netlist into the routed database of
-release 1.1 without placing or routing anything.
+release 1.1 without placing or routing anything. The ECO's sign-off counts
+logic cells and nets. Fillers are not counted there, because every new cell
+takes sites that fillers held, and the stage reports them apart.
 
 .. list-table::
    :header-rows: 1
@@ -1021,55 +1023,50 @@ release 1.1 without placing or routing anything.
    * - Item
      - Estimate
      - Source
-   * - logic cells added
-     - 72
-     - 63 gates of the new cones and 9 tie cells for their constant inputs
-   * - logic cells removed
+   * - cells added
+     - 82
+     - 63 gates of the new cones, 9 tie cells for their constant inputs, and
+       about 10 hold or setup repair cells on the new paths and on the
+       unchanged paths whose nets are routed again
+   * - cells removed
      - 23
      - old cone gates of the counters and of ``rdata`` that drive nothing
-   * - hold and setup repair cells
-     - 10
-     - the new paths from ``core_wdata`` and the address to the counters are
-       short, and a few may need a hold buffer at the fast corner
-   * - filler cells removed and added
-     - 150 and 60
-     - the new cells take free sites, which are all filled; about two fillers
-       give way for each new cell, and a new filler fills each site left over
-   * - nets with other pins
-     - 141
-     - the new gates' nets and the nets that they join or leave
-   * - nets routed again in all
+   * - nets rerouted
      - 220
-     - those nets, the repair cells' nets, and about 40 neighbours that the
-       detailed router moves
+     - the 141 nets whose pins change, the repair cells' nets, and about 40
+       neighbours that the detailed router moves
+   * - fillers removed and placed
+     - 150 and 200
+     - for each new cell the fillers under its sites and padding (about
+       two), and new fillers in the sites left free by removed gates and by
+       partly covered fillers
 
-The totals are 82 logic cells and 60 fillers added (142), 23 logic cells and
-150 fillers removed (173), and 220 nets rerouted. The ECO's own goals allow
-twice each total: 284 cells added, 346 removed and 440 nets rerouted.
+The ECO's own goals allow twice each counted estimate: 164 cells added, 46
+removed and 440 nets rerouted.
 
 Place and route
 ---------------
 
-The changed cones lie in the register file, whose counter and read data
-registers stand at about x = 49 to 65 um, y = 114 to 127 um in the routed
-layout, between the correlator and the statistics engine. The new cells go
-into free sites beside their loads. Only the fillers within 2 um of a new cell
-are removed, every unchanged cell is locked during legalization, and only the
-nets whose pins changed lose their wires and are routed again. Setup and hold
-are then repaired to the release's own routed margins (35 ps of setup on the
-flow's estimate and 10 ps of hold at the fast corner). The release's routed
-block has at least 49.9 ps of setup and 10.1 ps of hold on the flow's own
-extraction, so only paths through the changed cones can fall under these
-margins. Fillers are placed again in the sites left free, the supplies are
-connected again, and the finishing stages write the database, the DEF, the
-netlist, the parasitics and the GDS.
+The changed cones lie in the register file. Its counter registers stand at
+about x = 47 to 78 um and y = 113 to 126 um in the routed layout, on clock
+taps 8 and 9, and the bridge registers that feed them (``core_we``,
+``core_addr``, ``core_wdata``) on taps 9 and 11, so the launch and capture
+clocks part at the second-level branch above the taps. The new paths run up
+to about 76 um, from ``core_addr`` to ``dropped_count``, with one to three
+gates, and have hundreds of picoseconds of setup in hand. Their hold is set by
+the skew below that branch and is repaired like any other.
 
-The new paths start at registers that already feed the register file
-(``core_we``, ``core_addr``, ``core_wdata`` of the bridge and the register
-file's own state) and end at the counters, so they are one to three gates
-long and meet setup by a wide margin. Hold on them is set by the skew between
-the bridge's registers and the counters, which share the register file's
-clock branch.
+Each new cell goes to the nearest run of fillers in its own or a nearby row
+that is wide enough for it and its padding, and only the fillers under it are
+removed. Every unchanged cell is locked while the placement is legalized, and
+only the nets whose pins changed lose their wires and are routed again. A
+rerouted net keeps its other loads, so unchanged endpoints on those nets are
+timed again too. Setup and hold are then repaired on the whole block to the
+release's own routed margins (35 ps of setup and 10 ps of hold at the fast
+corner, on the flow's extraction), which the release's routed block met with
+49.9 ps and 10.1 ps. Fillers are placed again in the sites left free, the
+supplies are connected again, and the finishing stages write the database,
+the DEF, the netlist, the parasitics and the GDS.
 
 What stays frozen
 -----------------
@@ -1077,7 +1074,12 @@ What stays frozen
 The ports, the pin shapes and their order, the outline, the macros, the power
 grid, the clock tree (its cells, places and sinks), the scan chains and every
 register stay as they are. Every cell that the ECO neither adds nor removes
-keeps its place. The ECO's sign-off configuration checks these against the
-routed database of release 1.1, and lists by name each removed cell that its
-placement check would otherwise count.
+keeps its place. The ECO's sign-off configuration checks the ports, pins, pin
+order, outline, clock tree and placement against the routed database of
+release 1.1, and lists by name each removed gate that its placement check
+would otherwise count. The ECO stage compares the scan flop and scan input of
+every register, and the source of every scan output, with the release's and
+stops on a difference, and the scan flush shifts through every chain of the
+ECO's netlist. The grid is judged on the ECO's layout by sign-off's grid and
+drop checks.
 

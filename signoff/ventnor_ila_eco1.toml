@@ -16,10 +16,15 @@ gds = "$results/6_final.gds"
 # The start is the routed block of release 1.1 that make rebuilds. netlist and logic are left out because the
 # ECO changes the function of the counters and of the ID read, and base_layers because its new cells take
 # free sites on the base layers.
+# The cells under except are the 23 gates of the counters' and rdata's old cones that drive nothing once the
+# new cones are in, and that the netlist change removes; placement counts each removed cell as a change.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO: netlist and logic change in the register file's counter and read cones, and the new cells are placed in free sites"
+except = ["_087446_", "_091586_", "_091588_", "_091590_", "_091592_", "_091600_", "_107262_", "_107263_",
+  "_107266_", "_107267_", "_107269_", "_107270_", "_107271_", "_107273_", "_107275_", "_107277_", "_107281_",
+  "_107282_", "_107284_", "_112589_", "_112591_", "_112600_", "_116581_"]
+reason = "a functional ECO: netlist and logic change in the register file's counter and read cones, the new cells take free sites on the base layers, and the old cones' gates that drive nothing are removed"
 
 [[mode]]
 name = "func"
@@ -84,14 +89,16 @@ reason = "held while the acknowledge level is high, and taken only once the sync
 figure = "power_mw"
 max = 142.0
 
-# twice the estimate of the specification, section Functional ECO of release 1.2, set before the ECO first ran
+# twice the estimate of the specification, section Functional ECO of release 1.2. Set at 284, 346 and 440 before
+# the ECO first ran, with fillers counted in; sign-off counts no fillers, so the cell goals were tightened to
+# twice the estimate without them.
 [[goal]]
 figure = "cells_added"
-max = 284
+max = 164
 
 [[goal]]
 figure = "cells_removed"
-max = 346
+max = 46
 
 [[goal]]
 figure = "nets_rerouted"
