@@ -1,20 +1,34 @@
 #!/usr/bin/env python3
-"""Writes design.json from the sources under rtl/ and tb/; run it after adding or removing a source file."""
+"""Writes design.json from the sources under rtl/ and tb/; run it after adding or removing a source file.
+
+With --sources DIR it writes DIR/design.json for a patched copy of rtl/ and tb/ in DIR, with the paths
+given from the repository root, and --run adds a bench run.
+"""
+import argparse
 import json
+import os
 import pathlib
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
+parser = argparse.ArgumentParser()
+parser.add_argument("--check", action="store_true")
+parser.add_argument("--sources", type=pathlib.Path)
+parser.add_argument("--run", action="append", default=[])
+args = parser.parse_args()
+sources = pathlib.Path(os.path.abspath(args.sources)) if args.sources else root
+prefix = sources.relative_to(root)
+
 # package first, then every module file in name order
-rtl = ["rtl/ila_pkg.sv"] + sorted(
-    str(p.relative_to(root)) for p in (root / "rtl").glob("*.sv") if p.name != "ila_pkg.sv"
+rtl = [str(prefix / "rtl/ila_pkg.sv")] + sorted(
+    str(p.relative_to(root)) for p in (sources / "rtl").glob("*.sv") if p.name != "ila_pkg.sv"
 )
 
-models = sorted(str(p.relative_to(root)) for p in (root / "tb/models").glob("*.sv"))
-helpers = sorted(str(p.relative_to(root)) for p in (root / "tb").glob("ila_tb_*.sv"))
+models = sorted(str(p.relative_to(root)) for p in (sources / "tb/models").glob("*.sv"))
+helpers = sorted(str(p.relative_to(root)) for p in (sources / "tb").glob("ila_tb_*.sv"))
 packages = [name for name in helpers if name.endswith("_pkg.sv")]
-bench_files = models + packages + [name for name in helpers if name not in packages] + ["tb/ventnor_ila_tb.sv"]
+bench_files = models + packages + [name for name in helpers if name not in packages] + [str(prefix / "tb/ventnor_ila_tb.sv")]
 
 runs = [
     "+test=workload",
@@ -28,7 +42,7 @@ runs = [
     "+test=registers",
     "+test=core_reset",
     "+test=reg_reset",
-]
+] + args.run
 
 design = {
     "top": "ventnor_ila",
@@ -59,9 +73,9 @@ design = {
 }
 
 text = json.dumps(design, indent=2) + "\n"
-if "--check" in sys.argv:
-    current = (root / "design.json").read_text()
+if args.check:
+    current = (sources / "design.json").read_text()
     if current != text:
         sys.exit("design.json is out of date: run scripts/design_json.py")
 else:
-    (root / "design.json").write_text(text)
+    (sources / "design.json").write_text(text)

@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [--executable] [build folder] [plusargs entry ...]
+# usage: scripts/run_bench.sh [--executable] [--design FILE] [build folder] [plusargs entry ...]
 # Each entry runs in the four-state simulator (SIM4_RUN, with its error lines in SIM4_ERRORS). With --executable
 # the bench is built once by SIM_BUILD, the simulator that sign-off uses, and every entry runs that executable.
+# --design takes the sources and runs from another design.json, such as that of the patched copy.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 executable=0
+design=design.json
 if [ "${1:-}" = --executable ]; then
   executable=1
   shift
+fi
+if [ "${1:-}" = --design ]; then
+  design=$2
+  shift 2
 fi
 build=${1:-build/tb}
 shift || true
@@ -25,9 +31,9 @@ if [ $executable -eq 0 ] && { [ -z "${SIM4_RUN:-}" ] || [ -z "${SIM4_ERRORS:-}" 
 fi
 
 # sources, bench top and runs from design.json, else from the layout of the repository
-if [ -f design.json ]; then
+if [ -f "$design" ]; then
   read_design() {
-    python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(map(str, $1)))"
+    python3 -c "import json; d = json.load(open('$design')); print('\n'.join(map(str, $1)))"
   }
   mapfile -t files < <(read_design 'd["files"] + d["bench"]["files"]')
   mapfile -t runs < <(read_design 'd["bench"]["plusargs"]')

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/run_unit_bench.sh [--writer-rtl FILE] [--memory-rtl DIR] [build folder] [bench ...]
+# usage: scripts/run_unit_bench.sh [--writer-rtl FILE] [--memory-rtl DIR] [--sources DIR] [build folder] [bench ...]
 # Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48)
 # and memories (both memory wrappers with their clock gates); all four without names. --writer-rtl runs the
 # writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the
@@ -10,11 +10,13 @@ set -u
 
 writer_rtl=rtl/ila_corr_writer.sv
 memory_rtl=
+sources=build/eco1/src
 while [[ ${1:-} == --* ]]; do
   [[ $# -ge 2 ]] || { echo "run_unit_bench: error: $1 needs an argument" >&2; exit 2; }
   case $1 in
     --writer-rtl) writer_rtl=$(realpath -m "$2") ;;
     --memory-rtl) memory_rtl=$(realpath -m "$2") ;;
+    --sources) sources=$2 ;;
     *) echo "run_unit_bench: error: no option $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -64,6 +66,14 @@ for bench in "${benches[@]}"; do
     memories)
       args=(--top ila_ram_gate_tb "${memory_files[@]}" tb/ila_ram_gate_tb.sv "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks|skipped"
+      ;;
+    registers)
+      for path in rtl/ila_pkg.sv rtl/ila_clock_gate.sv rtl/ila_regs.sv tb/ila_regs_tb.sv; do
+        [[ -f $sources/$path ]] || { echo "run_unit_bench: error: $sources/$path is missing" >&2; exit 2; }
+      done
+      args=(--top ila_regs_tb "$sources/rtl/ila_pkg.sv" "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_regs.sv"
+            tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_regs_tb.sv" "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks"
       ;;
     *)
       echo "run_unit_bench: error: no bench $bench" >&2
