@@ -18,7 +18,7 @@ include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
 .PHONY: signoff-rtl own-checks power-groups clean eco eco-src eco-bench eco-unit-bench eco-signoff-rtl eco-route-check
-.PHONY: own-checks-eco eco-signoff-early
+.PHONY: own-checks-eco eco-signoff-early eco-unit-bench-as-built
 
 all: bench unit-bench model-test
 
@@ -130,6 +130,10 @@ eco-bench: $(ECO_SRC)/design.json
 	$(SIM_PINNED) scripts/run_bench.sh --design $(ECO_SRC)/design.json build/eco1/tb
 
 eco-unit-bench: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory eco-unit-bench-as-built
+
+# the register file bench on the patched copy as it stands, which the ECO's planted faults change
+eco-unit-bench-as-built:
 	$(SIM_PINNED) scripts/run_unit_bench.sh --sources $(ECO_SRC) build/eco1/unit registers
 
 eco-signoff-rtl: $(ECO_SRC)/design.json

@@ -103,3 +103,38 @@ max = 46
 [[goal]]
 figure = "nets_rerouted"
 max = 440
+
+# Faults in the new logic, planted in the patched copy. The top-level testbench cannot place an event in the
+# core cycle of a clear, so the faults at that cycle are caught by the register file bench.
+[[fault]]
+name = "clear_bits_swapped"
+build = "sed -i 's/wdata\\[COUNTERS_CLEAR_DROPPED\\]/wdata[COUNTERS_CLEAR_TIMEOUT]/' build/eco1/src/rtl/ila_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clear_ignored_at_saturation"
+build = "sed -i 's/if (dropped_clear) begin/if (dropped_clear \\&\\& dropped_count != 16'\\''hFFFF) begin/' build/eco1/src/rtl/ila_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clear_on_low_address_bits"
+build = "sed -i 's/(addr == ADDR_COUNTERS)/(addr[7:0] == ADDR_COUNTERS[7:0])/' build/eco1/src/rtl/ila_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_1_1_id"
+build = "sed -i 's/32'\\''h1A11_0002/32'\\''h1A11_0001/' build/eco1/src/rtl/ila_pkg.sv"
+fails = "bench"
+
+[[fault]]
+name = "dropped_event_lost_at_clear"
+build = "sed -i 's/dropped_count <= {15'\\''d0, frame_dropped};/dropped_count <= 16'\\''d0;/' build/eco1/src/rtl/ila_regs.sv"
+command = "make --no-print-directory eco-unit-bench-as-built"
+says = "registers: FAIL"
+
+[[fault]]
+name = "timeout_event_lost_at_clear"
+build = "sed -i 's/timeout_count <= {15'\\''d0, solved_timed_out};/timeout_count <= 16'\\''d0;/' build/eco1/src/rtl/ila_regs.sv"
+command = "make --no-print-directory eco-unit-bench-as-built"
+says = "registers: FAIL"
+
