@@ -88,17 +88,17 @@ signoff:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory own-checks-eco
-	$(MAKE) --no-print-directory hold-classes worst-paths HOLD_DB=$(ECO_RESULTS)/6_final.odb PATHS_DB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory hold-classes worst-paths FLOW_RESULTS=$(ECO_RESULTS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/ventnor_ila/ir
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/ventnor_ila_eco1/ir
 	$(MAKE) --no-print-directory power-groups power-report POWER_SIGNOFF=build/signoff/ventnor_ila_eco1 \
-	  POWER_DB=$(ECO_RESULTS)/6_final.odb POWER_SPEF=$(ECO_RESULTS)/6_final.spef
+	  FLOW_RESULTS=$(ECO_RESULTS)
 
-# workload power by group, from sign-off's power check
+# workload power by group, from sign-off's power check (POWER_SIGNOFF, in tools.mk)
 power-groups:
-	$(PYTHON) scripts/power_groups.py build/signoff/ventnor_ila/power build/signoff/ventnor_ila/activity/activity.tcl \
+	$(PYTHON) scripts/power_groups.py $(POWER_SIGNOFF)/power $(POWER_SIGNOFF)/activity/activity.tcl \
 	  --liberty $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib --liberty $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib \
 	  --csv build/power_groups.csv
 
