@@ -23,7 +23,8 @@ before, of and after a clear, a clear at 65,535, each bit alone and both
 together, a clear across either reset and in the first cycle after each,
 scan capture through the new cone, and the ID change, in the register file
 alone and with the bridge and both reset synchronizers, and found no fault in
-them.
+them. Their status is that of the ECO's sign-off in
+runs/signoff-08-release-1.2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,7 @@ them.
      - high
      - ``[frozen]`` lists the 23 gates under ``except`` with their reason.
      - sign-off ``frozen`` of the ECO
-     - open
+     - passed (``frozen``: 23 changes, all listed)
    * - 28
      - Fillers within 2 um of a new cell were to give way: about 1,150 fill
        cells around the changed registers, far over the estimate of 150
@@ -341,7 +342,7 @@ them.
        were tightened to twice the estimate without them (164 added, 46
        removed).
      - ECO stage log; sign-off ``frozen`` and ``goals`` of the ECO
-     - open
+     - passed (95 fill cells freed, 195 placed; 72 added, 23 removed)
    * - 29
      - The ECO stage took fill to be the FILLER cells alone, but half the fill
        cells of the block are DECAP cells, which were then locked like logic.
@@ -359,7 +360,7 @@ them.
        the last read and the clear are cleared unread, and how a host that
        needs every event counts by differences.
      - ``+test=counters`` (read, event, clear, read)
-     - open
+     - passed
    * - 31
      - No check of the ECO covered the scan chains, which the netlist change
        rebuilds on all 13,763 registers: equivalence holds scan_en at 0 and
@@ -369,7 +370,7 @@ them.
        every scan output's source with the release's and stops on a
        difference, and the scan flush runs on the ECO's netlist.
      - ECO stage log; ``scripts/scan_flush.sh`` on the ECO's netlist
-     - open
+     - passed (13,779 chain entries equal; 16 chains flushed)
    * - 32
      - No test of the clear existed, and the ECO's configuration named a
        bench run that was not yet written.
@@ -377,7 +378,7 @@ them.
      - The test patch adds ``+test=counters`` to the top-level testbench and
        a unit bench of the register file.
      - ``+test=counters``; ``make eco-unit-bench``
-     - open
+     - passed (12 of 12 runs; register file bench)
    * - 33
      - The interface put the core half's acknowledge two core cycles after
        the clear. It rises at the edge after the one that loads the clear.
@@ -393,7 +394,7 @@ them.
      - The text gives the taps, the lengths and the registers' area, and hold
        on the new paths is repaired like any other.
      - sign-off ``slack`` of the ECO at the fast corner
-     - open
+     - passed (hold +7.6 ps at FF, no repair needed)
    * - 35
      - The plan said that only paths through the changed cones could fall
        under the repair margins, but a rerouted net keeps its other loads, and
@@ -402,5 +403,4 @@ them.
      - The text says that repair works on the whole block, as the stage does,
        and the estimate allows for repair on rerouted nets.
      - ECO stage log (slack before and after); sign-off ``slack``
-     - open
-
+     - passed (no repair round; setup +50.0, hold +10.1 ps on the flow's extraction)

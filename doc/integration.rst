@@ -8,9 +8,68 @@ M7, drives its clocks and resets, and routes over it on the M6 and M7 tracks tha
 free. What the block does at its ports is specified in *Ventnor-ILA interface*, and how it is built in
 *Ventnor-ILA specification*. This document gives what chip integration needs beyond them.
 
-Every figure names the run that made it. The runs are ``make views``, ``make model-check`` and the
-sign-off run inside ``make signoff`` at commit c4866ce (release 1.1), from an empty build folder, the
-run recorded in runs/signoff.csv.
+From release 1.2 the hand-off views are written from the routed database of the COUNTERS ECO (section
+Release 1.2), which keeps the ports, pin shapes, pin order, outline and clock tree of release 1.1. Every
+figure names the run that made it. The runs are ``make views``, ``make model-check`` and the sign-off run
+inside ``make signoff`` at commit c4866ce (release 1.1), from an empty build folder, the run recorded in
+runs/signoff.csv, and for release 1.2 the runs named in its section.
+
+
+Release 1.2
+===========
+
+Release 1.2 lets the host clear the counters, and reads a new ID. Nothing else changes at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56
+
+   * - Register
+     - Address
+     - Release 1.2
+   * - ID
+     - 0x00
+     - reads 0x1A11_0002 (0x1A11_0001 in release 1.1)
+   * - COUNTERS
+     - 0x3C
+     - [15:0] dropped frames and [31:16] timed-out windows, each saturating at 65,535. A write clears
+       [15:0] when its bit 0 is 1 and [31:16] when its bit 16 is 1, and ignores every other bit.
+
+A clear takes effect in the core cycle in which the write is performed, before the write's reg_ack. An
+event in that cycle is counted after the clear, so the field reads 1. A write returns no read data, so
+the events counted between the host's last read and the clear are cleared unread. A host that needs every
+event takes differences of reads, and clears a field to restart it once it has saturated. A clear that
+meets a reset of either domain behaves as any register write under the bridge's reset rules. The full
+rules are in *Ventnor-ILA interface*, sections Counters and Resets.
+
+The change was made as a functional ECO on the routed database of release 1.1. It added 72 cells beside
+the register file's counters, removed 23, and routed 156 nets again. Clock tree, scan chains, pins and
+outline are unchanged, so the LEF, the pins, the reserved tracks and the scan chains of the sections below
+hold for both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup, func, SS; hold, func, FF
+     - +57.1 ps; +7.7 ps
+     - +57.3 ps; +7.6 ps
+   * - workload power, static drop (estimates)
+     - 141.01 mW; 0.65%
+     - 141.01 mW; 0.65%
+   * - insertion delay, skew with macro clock pins (slow corner)
+     - 270.8 ps; 33.5 ps
+     - 270.8 ps; 33.5 ps
+   * - largest difference of model and block (model check)
+     - 3.4 ps
+     - 3.35 ps (peer_tx_ready setup)
+
+Runs: for release 1.1 those named in the sections below; for release 1.2 the ECO's sign-off run,
+``scripts/clock_report.tcl`` and ``make model-check`` on the ECO's database (runs/eco-01-counters-clear.rst).
+The other figures of this document were read on release 1.1's layout and not read again.
 
 
 Hand-off views

@@ -1068,6 +1068,23 @@ corner, on the flow's extraction), which the release's routed block met with
 supplies are connected again, and the finishing stages write the database,
 the DEF, the netlist, the parasitics and the GDS.
 
+Procedure
+---------
+
+``make eco`` runs the procedure, each step on the results of the one before:
+
+#. The patches are applied to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``, and the copy gets
+   its own ``design.json``.
+#. The patched RTL is synthesized with the release's script, constraints, libraries and thread count.
+#. The ECO stage (``flow/eco.tcl``) reads a copy of the release's routed and hold-repaired database,
+   gives the new netlist the database's scan flops and chains, and takes it in.
+#. The new cells are placed in free sites beside their loads with every other cell locked, and the
+   nets whose pins changed are routed again.
+#. Setup and hold are repaired to the release's routed margins, fillers are placed in the sites left
+   free, the supplies are connected, and the stage checks that every scan chain is the release's.
+#. The release's finishing stages write the database, the DEF, the netlist, the parasitics and the
+   GDS, and the hand-off views are written from them.
+
 What stays frozen
 -----------------
 

@@ -40,3 +40,8 @@ power-02,c4866ce macro trim at global route,signoff,57.1,0,7.7,0,0,11048,69726,"
 signoff-07,c4866ce new clone,signoff,57.1,0,7.7,0,0,11048,69726,"make signoff from an empty build with --record: SIGNOFF PASS, 28 checks; power 141.01 mW; own checks and model check pass; SLVT 19.04%"
 release-1.1,c4866ce build,signoff --release,57.1,0,7.7,0,0,11048,69726,"release run on the build of signoff-07: SIGNOFF PASS, 29 checks, record 20 of 20 equal, no check left unrun"
 ci-01,399c89d new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME: exit 0 after 724 s; model tests, unit benches, self-test, sign-off lock/design/bench/coverage/mutants, flow through routing, floorplan check, early run and equivalence pass"
+eco-01,ca79d12 + ECO stage freeing fill within 2 um,eco,,,,,,,,"netlist change: 72 cells in, 23 out, 141 nets; fill cells other than FILLER held as logic; 17 new cells without a legal site (DPL-0036)"
+eco-01,e95bb4d,eco,50.0,0,10.1,0,0,11051,69775,"flow's extraction; 95 fill cells freed, 195 placed; no repair round; chains equal to the release's"
+eco-01,e95bb4d,signoff --only logic layout timing decks,57.3,0,7.6,0,0,11051,69775,"22 checks passed; frozen: 72 added, 23 removed (excepted), 0 moved, 156 nets rerouted; power 141.01 mW"
+signoff-08,f00fe2e new clone,signoff,57.3,0,7.6,0,0,11051,69775,"make signoff from an empty build with --record: SIGNOFF PASS for release 1.1 (27 checks) and the ECO (29 checks, 6 faults caught, goals 15 of 15); 44 min 46 s"
+release-1.2,f00fe2e build,signoff --release,57.3,0,7.6,0,0,11051,69775,"ECO configuration's release run on the build of signoff-08: SIGNOFF PASS, 31 checks, lock passed, record 20 of 20 equal, 6 faults caught"

@@ -17,3 +17,21 @@ ventnor_ila,synth_cells,62682
 ventnor_ila,throughput_gsps,11.2045
 ventnor_ila,timed_endpoints,59254
 ventnor_ila,wire_length_um,528016
+ventnor_ila_eco1,bench_latency_cycles,9
+ventnor_ila_eco1,bench_samples_per_cycle,8
+ventnor_ila_eco1,cell_area_um2,11051
+ventnor_ila_eco1,core_area_um2,37623.2
+ventnor_ila_eco1,die_area_um2,39320.6
+ventnor_ila_eco1,die_aspect_height_width,0.892949
+ventnor_ila_eco1,die_aspect_width_height,1.11988
+ventnor_ila_eco1,excepted_endpoints,340
+ventnor_ila_eco1,exceptions,14
+ventnor_ila_eco1,hold_slack_ns,0.007623
+ventnor_ila_eco1,max_delays_ns,0.714
+ventnor_ila_eco1,period_ns,0.714
+ventnor_ila_eco1,power_mw,141.007
+ventnor_ila_eco1,setup_slack_ns,0.057302
+ventnor_ila_eco1,synth_cells,60597
+ventnor_ila_eco1,throughput_gsps,11.2045
+ventnor_ila_eco1,timed_endpoints,59254
+ventnor_ila_eco1,wire_length_um,528247

@@ -9,23 +9,74 @@ chips share, and the statistics engine exchanges that measurement with the other
 request-and-acknowledge port reaches the registers.
 
 The block is one level, `ventnor_ila`, hardened flat on ASAP7 at 1.4 GHz (714 ps) under the product's
-yield rules: 62,682 synthesized cells, 69,726 placed cells plus taps and fill, and 32 SRAM macros. Every
-memory clock pin has a clock gate of its own, enabled by the port enable that the memory samples.
+yield rules: 62,682 synthesized cells, 69,775 placed cells plus taps and fill, and 32 SRAM macros. Every
+memory clock pin has a clock gate of its own, enabled by the port enable that the memory samples. From
+release 1.2 the host can clear the link-health counters by a write, a change made as a functional ECO on
+the routed block of release 1.1.
 
-![Routed layout: the bin-table and peer-window macros along the north, the alignment buffer (west)
-and history (east) macros along the south, the correlator between them, clock wiring on M6 and
-M7](doc/layout.png)
+![Routed layout of release 1.2: the bin-table and peer-window macros along the north, the alignment
+buffer (west) and history (east) macros along the south, the correlator between them, clock wiring on
+M6 and M7](doc/layout.png)
 
 ## Status
 
-Signed off and released as 1.1 (tag v1.1, on commit 457d619). `make signoff SIGNOFF_ARGS=--record` at commit c4866ce in a
-new checkout with an empty build folder gave SIGNOFF PASS (28 checks passed; record wrote the figures;
-frozen, antenna, rebuilt, levels and faults not applicable) and wrote runs/signoff.csv, and the own
-checks, the equivalence check and the timing model check passed on the same layout
-(runs/signoff-07-release-1.1.rst). The RTL is at LAGS 48, with the outline fixed at 209.844 x 187.380
-um. signoff/pending lists nothing, and tb/pending is the locked copy, whose one row would let a bench
-item stand open while no bench item fails. The figures below come from that run and from the own scripts on
-its layout.
+Release 1.2 is the block of commit f00fe2e: the ECO on the routed block of release 1.1, whose routed
+database is now the hand-off. `make signoff SIGNOFF_ARGS=--record` at commit f00fe2e in a new
+checkout with an empty build folder rebuilt release 1.1 byte for byte from its frozen RTL, constraints and
+layout scripts, ran the ECO on it and gave SIGNOFF PASS for both configurations, signoff/ventnor_ila.toml
+(release 1.1) and signoff/ventnor_ila_eco1.toml (the ECO), with the own checks, the equivalence checks
+and the timing model check passing on the ECO's layout (runs/signoff-08-release-1.2.rst). The ECO's
+release run on that build passed too. signoff/pending and tb/pending list nothing. The figures below come
+from that run and from the own scripts on its layouts.
+
+## Release 1.2
+
+COUNTERS (0x3C) holds the dropped-frame and timed-out-window counts. A write now clears [15:0] when its
+bit 0 is 1 and [31:16] when its bit 16 is 1; an event in the clear's own core cycle is counted after it,
+and ID reads 0x1A11_0002. Nothing else changes at the ports. Because release 1.1 was signed off, the
+change was taken as a production block takes a late functional change:
+
+- the RTL of release 1.1, its constraints and its layout scripts are frozen (the lock holds them), and
+  make still rebuilds its routed database, byte for byte;
+- the RTL change and the test change are patches in eco/ that make applies to a copy in
+  build/eco1/src: the patched top-level testbench keeps every check of the locked one and adds
+  `+test=counters`, and a register file bench places events in the clear's own cycle;
+- the ECO stage (flow/eco.tcl, `make eco`) takes the resynthesized netlist into the routed database,
+  keeps every cell that still serves, puts the 72 new cells in free sites beside the counters with every
+  other cell locked, routes only the changed nets, and refills; it needed no timing repair;
+- the ECO has its own sign-off configuration with the same limits, a `[frozen]` table (ports, pins, pin
+  order, outline, clock tree and placement kept, 23 removed gates excepted) and its own goals.
+
+The hand-off views (`make views`) are now the ECO's. The change was specified and reviewed before the
+patch (doc/design_review.rst, rows 27 to 35), and runs/eco-01-counters-clear.rst records the ECO with
+its cells, nets, frozen items, and timing and power before and after. Release 1.1 (tag v1.1, commit
+457d619) and release 1.0 (tag v1.0, commit 77c46d1) stay buildable from their own commits.
+
+| Target | Limit | Release 1.1 | Release 1.2 (ECO) | Source |
+|---|---|---|---|---|
+| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.1 ps (func, SS), hold +7.7 ps (FF) | setup +57.3 ps, hold +7.6 ps | sign-off `slack`, 36 of 36 |
+| scan shift | 10 ns | setup +388 ps, hold +7.7 ps | setup +388 ps, hold +7.6 ps | sign-off `slack` |
+| workload power | at most 142 mW (goal) | 141.0 mW | 141.0 mW, estimate: typical-only macro models | sign-off `power`, `goals` |
+| ECO cells added, removed; nets rerouted | at most 164, 46, 440 (goals, twice the estimate) | | 72, 23; 156 | sign-off `frozen`, `goals` |
+| frozen ports, pins, pin order, outline, clock tree, placement | no change but those listed | | none; 23 removed gates, all listed | sign-off `frozen` |
+| throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
+| zero-trim latency | at most 11 cycles | 9 | 9 | `+test=workload` |
+| insertion delay | at most 380 ps | 257 ps over registers; 271 ps with macro clock pins | 257 ps; 271 ps | sign-off `clocks`; scripts/clock_report.tcl |
+| skew | at most 60 ps | 25.3 ps over registers; 33.5 ps with macro clock pins | 25.3 ps; 33.5 ps | sign-off `clocks`; scripts/clock_report.tcl |
+| port budgets, drivers and loads | limits file | met, port skew 16.2 ps | met, port skew 16.2 ps | sign-off `sdc`, `slack`, `clocks` |
+| SLVT share | at most 35% | 19.0% | 19.0% | scripts/slvt_share.py on the final DEF |
+| starting utilization | 56% | 56% after global placement | unchanged (ECO on the routed block) | flow outline step; sign-off `placement` |
+| outline | rectangle, at most 1.2:1, fixed at RTL freeze | 209.844 x 187.380 um (39,320.6 um2), 1.120:1 | unchanged | sign-off `goals`, `frozen` |
+| static IR drop | at most 3% per rail, 1.5% of it the block's share | 0.65% (4.6 mV) | 0.65% (4.6 mV), estimate | sign-off `ir` |
+| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
+| router and deck DRC, LVS | none beyond a stock block's classes | 0 router markers, 0 judged DRC markers, LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
+| bench, gate-level runs | all pass | 11 of 11 runs, 22 of 22 netlist runs | 12 of 12 runs, 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20; 6 of 6 planted faults in the new logic caught | sign-off `mutants`, `faults` |
+| equivalence | proved | synthesized and routed netlists equal to the RTL | the ECO's netlist equal to the patched netlist and RTL | sign-off `equiv`, `rtl`; `make eq-final`, `make eco-eq` |
+| timing models | within 5 ps of the block | 3.4 ps at worst, slow and fast | 3.35 ps at worst | scripts/model_check.py (`make model-check`) |
+| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, each flushed | the release's chains, each flushed | scripts/scan_flush.sh; the ECO stage's chain comparison |
+| reset | no unknown control output after reset | none, four-state | none, four-state, patched RTL | scripts/reset_x.sh |
 
 ## Release 1.1
 
@@ -48,35 +99,32 @@ The sign-off command's release run on that build gave SIGNOFF PASS, 29 checks wi
 and no check left unrun (runs/release-1.1.rst). The CI entry point, run once from a new clone with an empty HOME, passed
 in 724 s (runs/ci-01-empty-home.rst). Release 1.0 (tag v1.0, commit 77c46d1) stays buildable from its own commit.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source |
-|---|---|---|---|---|
-| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +33.0 ps (func, SS), hold +5.8 ps (FF) | setup +57.1 ps, hold +7.7 ps | sign-off `slack`, 36 of 36 |
-| scan shift | 10 ns | setup +306 ps, hold +5.8 ps | setup +388 ps, hold +7.7 ps | sign-off `slack` |
-| workload power | at most 142 mW (goal) | 304.5 mW | 141.0 mW, estimate: typical-only macro models | sign-off `power`, `goals` |
-| throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
-| zero-trim latency | at most 11 cycles | 9 | 9 | `+test=workload` |
-| insertion delay | at most 380 ps | 270 ps over registers; 278 ps with macro clock pins | 257 ps; 271 ps | sign-off `clocks`; scripts/clock_report.tcl |
-| skew | at most 60 ps | 23.2 ps over registers; 34.9 ps with macro clock pins | 25.3 ps; 33.5 ps | sign-off `clocks`; scripts/clock_report.tcl |
-| port budgets, drivers and loads | limits file | met, port skew 11.4 ps | met, port skew 16.2 ps | sign-off `sdc`, `slack`, `clocks` |
-| SLVT share | at most 35% | 10.4% | 19.0% | scripts/slvt_share.py on the final DEF |
-| starting utilization | 56% | 56% | 56% after global placement | flow outline step; sign-off `placement` |
-| outline | rectangle, at most 1.2:1, fixed at RTL freeze | 209.844 x 187.380 um | 209.844 x 187.380 um (39,320.6 um2), 1.120:1 | sign-off `goals` |
-| static IR drop | at most 3% per rail, 1.5% of it the block's share | 1.27% | 0.65% (4.6 mV), estimate: typical-only macro models | sign-off `ir` |
-| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
-| router and deck DRC, LVS | none beyond a stock block's classes | clean | 0 router markers, 0 judged DRC markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs | all pass | 11 of 11, 22 of 22 | 11 of 11 runs, 22 of 22 netlist runs | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 99.0%, 98.4% | 99.0% lines, 98.4% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
-| equivalence | proved | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 2.9 ps | 3.4 ps at worst, slow and fast | scripts/model_check.py (`make model-check`) |
-| scan | 16 chains, none across a domain | flushed | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
-| reset | no unknown control output after reset | none | none, four-state | scripts/reset_x.sh |
+Release 1.0's figures are in runs/release-1.0.rst and the README of commit 77c46d1.
 
 Power by group, before and after, is in runs/power-02-memory-gates.rst, and where release 1.0's power
 went in runs/power-01-release-1.0.rst. The block carries 1,079 hold buffers (884 in release 1.0).
 runs/ has the table of layout runs and a record of each run that decided something.
 
 Known weaknesses that no check above fails:
+
+- The top-level testbench cannot place an event in the core cycle of a COUNTERS clear, so an event
+  lost or doubled at a clear is caught by the register file bench alone, which sign-off's mutant check
+  does not run; the ECO's planted faults of that kind use that bench as their command.
+- The default mutant draw of the patched design has no mutant in the new clear logic. Two further
+  draws (seeds 2 and 3) had none there either and met the bars, but left survivors in release 1.1's
+  logic that the default draw does not hold (an indirect read grant, chip_number bit 1 in the own
+  window select, a read enable of the trim control, a divider quotient bit, ARM's load and write
+  decode, a tile reset held low, a bank engine state compare); they have no better test yet.
+- A core reset leaves the link and the windows off until CONTROL is written, so a clear that meets a
+  core reset always finds both fields at 0, and `+test=counters` can only check that they read 0 and
+  that counting resumes. Saturation of the timed-out-window field is tested in the register file
+  bench alone, since 65,535 windows do not fit a run.
+- There is no read-and-clear: events between the host's last read and its clear are cleared unread,
+  as the interface states.
+- The ECO's netlist change brought 9 tie cells for constant inputs of the new gates, which a
+  hand-written patch would have folded.
+- Worst hold at the fast corner went from +7.7 to +7.6 ps on a path that the ECO did not route
+  (a correlator tile into the bin writer).
 
 - One mutant in the new enable logic survives the sign-off draw: a history read gate's enable stuck
   at 1, which changes power and no port. The memories unit bench catches it; sign-off's mutant check
@@ -117,17 +165,22 @@ Known weaknesses that no check above fails:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, bin writer bench and memory wrapper bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check (about 30 minutes) |
-| `make signoff` | rebuilds to GDS, proves the final netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make views` | hand-off views in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
+| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, bin writer bench, memory wrapper bench and register file bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants` of both configurations, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early`, the equivalence check, and the ECO stage with its routed checks and equivalence check (about 30 minutes) |
+| `make signoff` | rebuilds release 1.1 to GDS and proves its netlist, runs the ECO on it and proves the ECO's netlist, writes the views from the ECO, checks the timing models, runs the own checks on both layouts, the hold and path reports and the whole sign-off of both configurations (`SIGNOFF_ARGS=--record` renews both in runs/signoff.csv) |
+| `make views` | hand-off views of the ECO's layout in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
 | `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
 | `make model` | the Murphi models of the peer ring (outside CI; needs the rumur package) |
 | `make workload-activity` | the memory enable and register change rates of the workload run |
 | `make power-groups`, `make power-report` | workload power by group from the last sign-off run, and the flow's own report at its activity |
 | `make bench` | the top-level testbench alone, in the simulator; `make bench-verilator` builds it as sign-off does |
+| `make eco` | release 1.2: the patched copy, its synthesis, the ECO stage on the routed block of release 1.1 and the finishing stages, in build/flow/results/asap7/ventnor_ila/eco1 |
+| `make eco-bench`, `make eco-unit-bench` | the patched top-level testbench on the patched RTL, and the register file bench |
+| `make eco-eq`, `make eco-route-check`, `make own-checks-eco` | equivalence of the ECO's netlist with the patched RTL, the routed checks and the own checks on the ECO's layout |
 
 The project needs the installed sign-off command `signoff`, which judges every check in
-signoff/ventnor_ila.toml against the specification's limits in signoff/ventnor_ila.limits.toml. The
+signoff/ventnor_ila.toml (release 1.1) and signoff/ventnor_ila_eco1.toml (the ECO of release 1.2)
+against the specification's limits in signoff/ventnor_ila.limits.toml, which the ECO's locked limits
+include. It also needs `patch`, which .ci/run installs where it is missing. The
 synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
 given in tools/README.rst. `build/` is a scratch folder and starts empty.
 
@@ -136,13 +189,14 @@ given in tools/README.rst. `build/` is a scratch folder and starts empty.
 | Folder | Contents |
 |---|---|
 | doc/ | specification (plan.rst), interface, peer ring protocol, design review, integration notes |
-| rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top |
+| rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top (release 1.1, frozen) |
+| eco/ | the patches of release 1.2 on the RTL (rtl.patch) and on the tests (tests.patch), applied by make to a copy in build/eco1/src |
 | tb/ | top-level testbench, correlator, bin writer and memory wrapper unit benches, scan and reset benches, macro and cell models |
 | model/ | reference model in Python and the Murphi models of the ring |
 | tests/ | model tests, generated bench cases (tests/cases, with their generator model/gen_cases.py) |
 | constraints/ | SDC for the func and shift modes, and the flow's own |
-| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and check scripts |
+| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and check scripts, and the ECO stage (eco.tcl, eco_netlist.py, eco1_config.mk) |
 | scripts/ | the own checks, bench runners, design.json generator |
-| signoff/ | sign-off configuration and the locked limits; design.json at the top is generated from the sources by scripts/design_json.py |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, and the locked limits; design.json at the top is generated from the sources by scripts/design_json.py, and the ECO's in build/eco1/src by the same script |
 | runs/ | run table (runs.csv), run records, and signoff.csv, written by the sign-off command's `--record` |
 | tools/ | make includes, synthesis script and notes for the tools |
