@@ -52,7 +52,11 @@ eco-final-def:
 	  $(PINNED) $(LAYPNR) -exit flow/write_def.tcl > $(ECO_LOGS)/final_def.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/final_def.log; exit 1)
 
-# eqcheck of the ECO's netlist against the patched RTL, with scan held off as for the release's netlist
+# eqcheck of the ECO's newest database (CI's ends at the ECO stage, make signoff's after finishing) against
+# the patched RTL, with scan held off as for the release's netlist
+ECO_EQ_DATABASE = $(firstword $(shell ls -t $(wildcard $(addprefix $(ECO_RESULTS)/,6_final.odb 5_route.odb)) 2>/dev/null))
+
 eco-eq:
+	test -n "$(ECO_EQ_DATABASE)" || (echo "no routed database in $(ECO_RESULTS)"; exit 1)
 	$(MAKE) --no-print-directory eq-final EQ_BUILD=build/eco1/eq RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQ_DATABASE=$(ECO_RESULTS)/6_final.odb EQ_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) EQ_STAGES=$(ECO_ROOT)/synth/stages
+	  EQ_DATABASE=$(ECO_EQ_DATABASE) EQ_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) EQ_STAGES=$(ECO_ROOT)/synth/stages
