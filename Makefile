@@ -18,7 +18,7 @@ include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
 .PHONY: signoff-rtl own-checks power-groups clean eco eco-src eco-bench eco-unit-bench eco-signoff-rtl eco-route-check
-.PHONY: own-checks-eco eco-signoff-early eco-unit-bench-as-built
+.PHONY: own-checks-eco eco-unit-bench-as-built
 
 all: bench unit-bench model-test
 
@@ -138,9 +138,6 @@ eco-unit-bench-as-built:
 
 eco-signoff-rtl: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco-rtl
-
-eco-signoff-early: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_RESULTS)/6_final.def --out build/signoff-eco-early
 
 # the routed checks of the ECO's database, held against signoff/pending as the release's are
 eco-route-check:

@@ -45,3 +45,4 @@ eco-01,e95bb4d,eco,50.0,0,10.1,0,0,11051,69775,"flow's extraction; 95 fill cells
 eco-01,e95bb4d,signoff --only logic layout timing decks,57.3,0,7.6,0,0,11051,69775,"22 checks passed; frozen: 72 added, 23 removed (excepted), 0 moved, 156 nets rerouted; power 141.01 mW"
 signoff-08,f00fe2e new clone,signoff,57.3,0,7.6,0,0,11051,69775,"make signoff from an empty build with --record: SIGNOFF PASS for release 1.1 (27 checks) and the ECO (29 checks, 6 faults caught, goals 15 of 15); 44 min 46 s"
 release-1.2,f00fe2e build,signoff --release,57.3,0,7.6,0,0,11051,69775,"ECO configuration's release run on the build of signoff-08: SIGNOFF PASS, 31 checks, lock passed, record 20 of 20 equal, 6 faults caught"
+ci-02,d0578a5 new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME: exit 0 after 784 s; both configurations' lock/design/bench/coverage/mutants, register file bench, flow through routing, ECO stage and its routed checks, both equivalence checks pass; the attempt at a626607 failed at the ECO's equivalence target"

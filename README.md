@@ -20,14 +20,15 @@ M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 1.2 is the block of commit f00fe2e: the ECO on the routed block of release 1.1, whose routed
-database is now the hand-off. `make signoff SIGNOFF_ARGS=--record` at commit f00fe2e in a new
-checkout with an empty build folder rebuilt release 1.1 byte for byte from its frozen RTL, constraints and
-layout scripts, ran the ECO on it and gave SIGNOFF PASS for both configurations, signoff/ventnor_ila.toml
-(release 1.1) and signoff/ventnor_ila_eco1.toml (the ECO), with the own checks, the equivalence checks
-and the timing model check passing on the ECO's layout (runs/signoff-08-release-1.2.rst). The ECO's
-release run on that build passed too. signoff/pending and tb/pending list nothing. The figures below come
-from that run and from the own scripts on its layouts.
+Signed off and released as 1.2 (tag v1.2, on commit a626607). Release 1.2 is the block of commit
+f00fe2e: the ECO on the routed block of release 1.1, whose routed database is now the hand-off.
+`make signoff SIGNOFF_ARGS=--record` at commit f00fe2e in a new checkout with an empty build folder
+rebuilt release 1.1 byte for byte from its frozen RTL, constraints and layout scripts, ran the ECO on it
+and gave SIGNOFF PASS for both configurations, signoff/ventnor_ila.toml (release 1.1) and
+signoff/ventnor_ila_eco1.toml (the ECO), with the own checks, the equivalence checks and the timing model
+check passing on the ECO's layout (runs/signoff-08-release-1.2.rst). The ECO's release run on that build
+passed too (runs/release-1.2.rst). signoff/pending and tb/pending list nothing. The figures below come
+from those runs and from the own scripts on their layouts.
 
 ## Release 1.2
 
@@ -50,7 +51,9 @@ change was taken as a production block takes a late functional change:
 The hand-off views (`make views`) are now the ECO's. The change was specified and reviewed before the
 patch (doc/design_review.rst, rows 27 to 35), and runs/eco-01-counters-clear.rst records the ECO with
 its cells, nets, frozen items, and timing and power before and after. Release 1.1 (tag v1.1, commit
-457d619) and release 1.0 (tag v1.0, commit 77c46d1) stay buildable from their own commits.
+457d619) and release 1.0 (tag v1.0, commit 77c46d1) stay buildable from their own commits. The CI
+entry point, run from a new clone with an empty HOME, passed in 13 min 4 s, with the ECO stage and its
+routed checks in it (runs/ci-02-release-1.2.rst).
 
 | Target | Limit | Release 1.1 | Release 1.2 (ECO) | Source |
 |---|---|---|---|---|
