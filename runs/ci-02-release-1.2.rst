@@ -3,23 +3,28 @@ CI entry point of release 1.2 with an empty HOME
 
 ``bash .ci/run`` ran in a new clone of commit d0578a5 beside the locked files, with ``CI=true``, no
 standard input, HOME set to a new, empty folder and no other variable of the session's environment than
-PATH. It took 13 min 4 s and exited 0. Its main lines::
+PATH. It took 13 min 4 s and exited 0. Its main lines, in order: the model tests, the memory wrapper
+bench, the own checks' self-test, release 1.1's source checks, the register file bench of the patched copy,
+the ECO's source checks, release 1.1's flow through detailed routing with its routed checks, the floorplan
+check, the early run, release 1.1's equivalence check, the ECO stage's routed checks and the ECO's
+equivalence check::
 
   47 passed in 0.81s
   memories: pass in 46 ms
   19 passed, 0 failed
-  PASS  lock         3 of 3 items passed, 0 s        (release 1.1: lock, design, coverage, bench, mutants)
   PASS  bench        15 of 15 items passed, 40 s
   PASS  mutants      2 of 2 items passed, 169 s
-  registers: pass in 234 ms                         (register file bench of the patched copy)
-  PASS  bench        16 of 16 items passed, 41 s     (the ECO: lock, design, coverage, bench, mutants)
+  registers: pass in 234 ms
+  PASS  bench        16 of 16 items passed, 41 s
   PASS  mutants      2 of 2 items passed, 167 s
-  route_verdict: PASS                               (release 1.1's flow through detailed routing)
+  route_verdict: PASS
   floorplan check: PASS
-  SIGNOFF PARTIAL ventnor_ila (not signed off): 5 passed; ...    (signoff run --early)
-  eqcheck_run: exit 0 after 13 s in .../build/eq/final
-  route_verdict: PASS                               (the ECO stage's database)
-  eqcheck_run: exit 0 after 14 s in .../build/eco1/eq/final
+  SIGNOFF PARTIAL ventnor_ila (not signed off): 5 passed; ...
+  eqcheck_run: exit 0 after 13 s in /work/ci-1.2/build/eq/final
+  route_verdict: PASS
+  eqcheck_run: exit 0 after 14 s in /work/ci-1.2/build/eco1/eq/final
+
+Both source checks also passed lock, design and coverage.
 
 The first attempt, at a626607, failed at its last step: the ECO's equivalence target named the ECO's
 ``6_final.odb``, which only ``make signoff`` writes, and CI's flow ends at the ECO stage's ``5_route.odb``.
