@@ -20,11 +20,10 @@ equivalence check::
   route_verdict: PASS
   floorplan check: PASS
   SIGNOFF PARTIAL ventnor_ila (not signed off): 5 passed; ...
-  eqcheck_run: exit 0 after 13 s in /work/ci-1.2/build/eq/final
   route_verdict: PASS
-  eqcheck_run: exit 0 after 14 s in /work/ci-1.2/build/eco1/eq/final
 
-Both source checks also passed lock, design and coverage.
+Both source checks also passed lock, design and coverage, and the two equivalence checks, of release
+1.1's routed netlist and of the ECO's, ended equivalent with exit 0 after 13 s and 14 s.
 
 The first attempt, at a626607, failed at its last step: the ECO's equivalence target named the ECO's
 ``6_final.odb``, which only ``make signoff`` writes, and CI's flow ends at the ECO stage's ``5_route.odb``.
