@@ -20,7 +20,7 @@ M6 and M7](doc/layout.png)
 
 ## Status
 
-Signed off and released as 1.2 (tag v1.2, on commit a626607). Release 1.2 is the block of commit
+Signed off and released as 1.2 (tag v1.2, on commit df5792a). Release 1.2 is the block of commit
 f00fe2e: the ECO on the routed block of release 1.1, whose routed database is now the hand-off.
 `make signoff SIGNOFF_ARGS=--record` at commit f00fe2e in a new checkout with an empty build folder
 rebuilt release 1.1 byte for byte from its frozen RTL, constraints and layout scripts, ran the ECO on it
