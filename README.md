@@ -168,7 +168,7 @@ Known weaknesses that no check above fails:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, bin writer bench, memory wrapper bench and register file bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants` of both configurations, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early`, the equivalence check, and the ECO stage with its routed checks and equivalence check (about 30 minutes) |
+| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, bin writer bench, memory wrapper bench and register file bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants` of both configurations, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early`, the equivalence check, and the ECO stage with its routed checks and equivalence check (about 15 minutes) |
 | `make signoff` | rebuilds release 1.1 to GDS and proves its netlist, runs the ECO on it and proves the ECO's netlist, writes the views from the ECO, checks the timing models, runs the own checks on both layouts, the hold and path reports and the whole sign-off of both configurations (`SIGNOFF_ARGS=--record` renews both in runs/signoff.csv) |
 | `make views` | hand-off views of the ECO's layout in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
 | `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
