@@ -21,8 +21,9 @@ Runs
    plain flops, removed 1,183 cells of the chains and their hold buffers and tied the scan inputs. The
    stage now first gives every register of the new netlist its scan master and scan input from the
    database (flow/eco_netlist.py). With that, the change paired every register, clock gate and port by
-   name, gave 17 register inputs another signal and 32 inputs of kept gates another net (between them
-   the 34 registers whose function changes), and proved 7,411 nets of the database equal. Of
+   name, gave 17 register inputs another signal and 32 inputs of kept gates another net, and proved
+   7,411 nets of the database equal. That all 34 changed registers got their new function rests on the
+   equivalence checks of the result (below). Of
    the database's 203,014 cells 23 went and 72 came, 35 pins of cells that stay changed nets, and 141
    nets got other pins. The synthesis tool's and the router's own messages for these steps are quoted in
    tools/README.rst.
