@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "reg_clk",
@@ -92,7 +92,8 @@
       "+test=frames",
       "+test=registers",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,7 +14,7 @@ set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 # test mode
 # scan_mode is held in both modes and changes only while the tester sets up, so like the resets it gets a
 # bound of one core period and no hold check
-set_max_delay 714 -ignore_clock_latency -from [get_ports scan_mode]
+set_max_delay 625 -ignore_clock_latency -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
 
 # scan_en reaches both domains, and its arrival counted from one clock is no path into the other's flops

@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # core_clk
-create_clock -name core_clk -period 714 [get_ports core_clk]
+create_clock -name core_clk -period 625 [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -60,26 +60,26 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # chain 15 runs on reg_clk, the other fifteen on core_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 357 $core_scan_in
+set_input_delay {*}$core_outside -max 312.5 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_input_delay {*}$reg_outside -max 357 [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_outside -max 312.5 [get_ports {scan_in[15]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core_outside -max 357 $core_scan_out
+set_output_delay {*}$core_outside -max 312.5 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$reg_outside -max 357 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -max 312.5 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # core_rst_n and reg_rst_n are asynchronous to both clocks and enter two-stage synchronizers, so they get a
 # bound of one core period and no hold check
-set_max_delay 714 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 625 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # register bridge crossings
 # the request and acknowledge levels pass through two-stage synchronizers, and the address, data and read
 # data are held stable until the synchronized level qualifies them, so one core period bounds every path
 # between the clocks and hold is not checked
-set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

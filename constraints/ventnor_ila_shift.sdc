@@ -62,7 +62,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 # register bridge crossings
 # in shift the flops load SI, so the functional crossings carry nothing; they keep the functional bound of
 # one core period without a hold check, because the tester may run the two clocks apart
-set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

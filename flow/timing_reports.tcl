@@ -78,7 +78,7 @@ proc report_clock_tree {stage} {
   }
   set worst 0.0
   set outside 0
-  set window [expr {max(0.05 * 714, 30.0)}]
+  set window [expr {max(0.05 * 625, 30.0)}]
   set checked 0
   foreach name [lsort -unique $port_pins] {
     if {![dict exists $arrivals $name]} continue

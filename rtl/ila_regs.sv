@@ -83,6 +83,9 @@ module ila_regs (
   logic        sticky_dropped;
   logic [15:0] dropped_count;
   logic [15:0] timeout_count;
+  logic        counters_write;
+  logic        dropped_clear;
+  logic        timeout_clear;
 
   // access decode
   assign start = req & ~ack & ~busy;
@@ -230,15 +233,24 @@ module ila_regs (
     end
   end
 
+  // an event in the cycle of its field's clear is counted after the clear
+  assign counters_write = write & (addr == ADDR_COUNTERS);
+  assign dropped_clear = counters_write & wdata[COUNTERS_CLEAR_DROPPED];
+  assign timeout_clear = counters_write & wdata[COUNTERS_CLEAR_TIMEOUT];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dropped_count <= 16'd0;
       timeout_count <= 16'd0;
     end else begin
-      if (frame_dropped && dropped_count != 16'hFFFF) begin
+      if (dropped_clear) begin
+        dropped_count <= {15'd0, frame_dropped};
+      end else if (frame_dropped && dropped_count != 16'hFFFF) begin
         dropped_count <= dropped_count + 16'd1;
       end
-      if (solved_timed_out && timeout_count != 16'hFFFF) begin
+      if (timeout_clear) begin
+        timeout_count <= {15'd0, solved_timed_out};
+      end else if (solved_timed_out && timeout_count != 16'hFFFF) begin
         timeout_count <= timeout_count + 16'd1;
       end
     end

@@ -1,7 +1,7 @@
 # usage: NETLIST=... SPEF=... [LIBERTY="..."] [TOP=ventnor_ila] [CLOCK=core_clk] sta -no_init -exit scripts/clock_report.tcl
 # LIBERTY defaults to the slow corner of every flavor in the installed kit, with the two macros.
 
-set period_ps 714
+set period_ps 625
 set insertion_limit_ps 380
 set skew_limit_ps 60
 

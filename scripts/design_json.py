@@ -42,6 +42,7 @@ runs = [
     "+test=registers",
     "+test=core_reset",
     "+test=reg_reset",
+    "+test=counters",
 ] + args.run
 
 design = {
@@ -49,7 +50,7 @@ design = {
     "files": rtl,
     "inc": [],
     "clocks": [
-        {"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714},
+        {"port": "core_clk", "period_ns": 0.625, "target_ns": 0.625},
         {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0},
     ],
     "reset": {"port": "core_rst_n", "active": "low", "sync": False},

@@ -47,8 +47,8 @@ else
   files+=(tb/ila_tb_pkg.sv tb/ila_tb_host.sv tb/ila_tb_peer.sv tb/ventnor_ila_tb.sv)
   top=ventnor_ila_tb
   runs=(+test=workload +test=trims +test=window +test=solver +test=ring1 +test=ring3 +test=ring8
-        +test=frames +test=registers +test=core_reset +test=reg_reset)
-  period=0.714
+        +test=frames +test=registers +test=core_reset +test=reg_reset +test=counters)
+  period=0.625
 fi
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
 # usage: scripts/run_unit_bench.sh [--writer-rtl FILE] [--memory-rtl DIR] [--sources DIR] [build folder] [bench ...]
-# Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48)
-# and memories (both memory wrappers with their clock gates); all four without names. --writer-rtl runs the
-# writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the
-# wrappers and the clock gate in DIR, each file missing there taken from rtl/. BENCH_SEED (1) seeds the
-# memories bench's traffic.
+# Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48),
+# memories (both memory wrappers with their clock gates) and registers (the register file); all five without
+# names. --writer-rtl runs the writer bench against another copy of the bin writer, --memory-rtl the memories
+# bench against copies of the wrappers and the clock gate in DIR, each file missing there taken from rtl/, and
+# --sources the register file bench against a copy of rtl/ and tb/ in DIR. BENCH_SEED (1) seeds the memories
+# and register file benches' traffic.
 # The simulator comes from SIM4_RUN and SIM4_ERRORS. Exit 1 when a bench fails, 2 when one cannot be judged.
 set -u
 
 writer_rtl=rtl/ila_corr_writer.sv
 memory_rtl=
-sources=build/eco1/src
+sources=.
 while [[ ${1:-} == --* ]]; do
   [[ $# -ge 2 ]] || { echo "run_unit_bench: error: $1 needs an argument" >&2; exit 2; }
   case $1 in
@@ -25,7 +26,7 @@ cd "$(dirname "$0")/.." || exit 2
 build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
-[[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories)
+[[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories registers)
 run_timeout=${BENCH_TIMEOUT:-600}
 
 if [[ -z ${SIM4_RUN:-} || -z ${SIM4_ERRORS:-} ]]; then

@@ -13,6 +13,7 @@ module ventnor_ila_tb;
   localparam int HISTORY = 4096;
   localparam int REJECT_LIMIT = 4096 * 256;
   localparam int PEERS = 7;
+  localparam logic [31:0] EXPECTED_ID = 32'h1A11_0002;
 
   string test_name = "workload";
   real period_ns = 0.714;
@@ -2191,7 +2192,7 @@ module ventnor_ila_tb;
     rw_mask = '{32'h0000_0007, 32'h0000_0077, 32'h0000_7fff, 32'h0000_7fff, 32'h00ff_ffff, 32'h0000_000f,
                 32'hffff_ffff, 32'h00ff_0fff, 32'h0000_ffff, 32'h0107_13ff, 32'h0};
     rw_reset = '{32'h0, 32'h0, 32'(THRESHOLD_RESET), 32'h0, 32'(INT_LENGTH_RESET), 32'h0, TIMEOUT_RESET, 32'h0, 32'h0,
-                 32'h0, ID_VALUE};
+                 32'h0, EXPECTED_ID};
 
     // reset values
     reg_expect(ADDR_STATUS, 32'h0, 32'hffff_ffff, "reset value before the buffer is filled");
@@ -2210,7 +2211,7 @@ module ventnor_ila_tb;
             rw_addr[i] == ADDR_SCALE) continue;
         value = (pass == 0) ? 32'hffff_ffff : (pass == 1) ? 32'h5555_5555 : 32'haaaa_aaaa;
         reg_write(rw_addr[i], value);
-        reg_expect(rw_addr[i], (rw_addr[i] == ADDR_ID) ? ID_VALUE : value & rw_mask[i], 32'hffff_ffff,
+        reg_expect(rw_addr[i], (rw_addr[i] == ADDR_ID) ? EXPECTED_ID : value & rw_mask[i], 32'hffff_ffff,
                    "write and read back");
       end
     end
@@ -2259,7 +2260,7 @@ module ventnor_ila_tb;
     reg_write(ADDR_POSITION, 32'hffff_ffff);
     reg_write(ADDR_COUNTERS, 32'hffff_ffff);
     reg_write(ADDR_STATUS, 32'hffff_ffff);
-    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    reg_expect(ADDR_ID, EXPECTED_ID, 32'hffff_ffff, "ID after a write");
     reg_expect(ADDR_ACTIVE_TRIM, 32'h0, 32'hffff_ffff, "ACTIVE_TRIM after a write");
     reg_expect(ADDR_WINDOW, 32'h0, 32'hffff_ffff, "WINDOW after a write");
     reg_expect(ADDR_SOLVED_TRIM, 32'h0, 32'hffff_ffff, "SOLVED_TRIM after a write");
@@ -2384,12 +2385,12 @@ module ventnor_ila_tb;
 
     u_host.start(1'b0, ADDR_ID, 32'h0);
     u_host.wait_ack(held);
-    check(held === ID_VALUE, $sformatf("ID reads %h", held));
+    check(held === EXPECTED_ID, $sformatf("ID reads %h", held));
     core_reset_begin();
     wait_cycles(50);
     core_reset_end();
     wait_cycles(50);
-    check(reg_ack === 1'b1 && reg_rdata === ID_VALUE, "read held through a core reset changed");
+    check(reg_ack === 1'b1 && reg_rdata === EXPECTED_ID, "read held through a core reset changed");
     u_host.finish();
 
     // an access in the first register cycle after the reset ends
@@ -2448,14 +2449,14 @@ module ventnor_ila_tb;
                     reg_rdata));
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a register reset in scan mode");
+    reg_expect(ADDR_ID, EXPECTED_ID, 32'hffff_ffff, "ID after a register reset in scan mode");
 
     @(negedge core_clk);
     scan_mode = 1'b0;
     reset_enter = 3;
     reset_leave = 2;
     wait_cycles(40);
-    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after scan mode");
+    reg_expect(ADDR_ID, EXPECTED_ID, 32'hffff_ffff, "ID after scan mode");
   endtask
 
   task automatic run_reg_reset();
@@ -2492,7 +2493,7 @@ module ventnor_ila_tb;
     u_host.wait_ack(data);
     u_host.timing_checks = 1'b1;
     u_host.finish();
-    check(data === ID_VALUE, $sformatf("read in the first cycle after the reset gives %h", data));
+    check(data === EXPECTED_ID, $sformatf("read in the first cycle after the reset gives %h", data));
 
     // the core domain kept its state and went on
     expect_active_trim(11, 22, "trim after a register-domain reset");
@@ -2585,6 +2586,233 @@ module ventnor_ila_tb;
     end
   endtask
 
+  // COUNTERS as the dut must show it: bad frames taken since the last clear of the field or core reset, and
+  // timed-out windows
+  int bad_base = 0;
+  int timed_out = 0;
+
+  function automatic logic [31:0] expected_counters();
+    int dropped;
+    dropped = rx_bad - bad_base;
+    if (dropped > 65535) dropped = 65535;
+    return {16'(timed_out), 16'(dropped)};
+  endfunction
+
+  // a read with every write data bit at 1, which a read must ignore
+  task automatic expect_counters(input string what);
+    logic [31:0] data;
+    u_host.access(1'b0, ADDR_COUNTERS, 32'hffff_ffff, data);
+    check(data === expected_counters(), $sformatf("%s: COUNTERS reads %h, expected %h", what, data,
+                                                 expected_counters()));
+  endtask
+
+  // lone header words from a chip outside the ring, each dropped as soon as it is taken
+  task automatic drop_frames(input int count);
+    int target;
+    longint deadline;
+    target = rx_bad + count;
+    for (int i = 0; i < count; i++) peer_emit_raw(ring_count - 2, bad_frame(5, 1, 60, 1));
+    deadline = cycle + 4000 + 8 * count;
+    while (rx_bad < target && cycle < deadline) @(posedge core_clk);
+    check(rx_bad >= target, $sformatf("%0d of %0d bad frames not taken", target - rx_bad, count));
+    wait_cycles(40);
+  endtask
+
+  // Clears are written only while no event is near, so that each field's result is exact. Dropped frames are
+  // all taken 40 cycles before, and a timeout is due at least a window later.
+  task automatic clear_counters(input logic [31:0] data);
+    int taken;
+    taken = rx_bad;
+    reg_write(ADDR_COUNTERS, data);
+    check(rx_bad == taken, "bench took a bad frame while a clear was written");
+    if (data[0]) bad_base = rx_bad;
+    if (data[16]) timed_out = 0;
+  endtask
+
+  // the set of the window after next will lack the frame of chip 1
+  function automatic int skip_window();
+    int window;
+    window = last_own_window + 2;
+    peer_skip[key(window, 1)] = 1'b1;
+    return window;
+  endfunction
+
+  task automatic wait_timeout(input int window);
+    longint deadline;
+    deadline = cycle + 20000;
+    while (!own_frame_cycle.exists(window) && cycle < deadline) @(posedge core_clk);
+    check(own_frame_cycle.exists(window), $sformatf("no own frame of window %0d", window));
+    if (!own_frame_cycle.exists(window)) return;
+    while (cycle < own_frame_cycle[window] + dut_timeout + 400) @(posedge core_clk);
+    timed_out++;
+  endtask
+
+  task automatic enable_link();
+    reg_write(ADDR_CHIP, chip_word(dut_chip, ring_count));
+    control = control_word(1'b0, 1'b1, 1'b0);
+    link_quiet = 1'b0;
+    reg_write(ADDR_CONTROL, control);
+  endtask
+
+  task automatic run_counters();
+    logic [31:0] data;
+    logic [31:0] clear;
+    logic [31:0] kept;
+    logic [31:0] cleared;
+    int window;
+    int taken;
+    int performed;
+    obs_lag = 180;
+    obs_phase = 10;
+    peer_offset[1] = 4 * 256;
+    peer_offset[2] = -2 * 256;
+    start_ring_test(0, 3, 0, 64, 0, 2500, 1'b0);
+    begin_windows();
+    expect_solved(first_window, 14000);
+
+    // One field alone, in traffic, with the other field's bit at 0 and every other bit at 1. The frame dropped
+    // between the read and the clear is cleared without being read.
+    window = skip_window();
+    drop_frames(3);
+    expect_counters("three dropped frames");
+    drop_frames(1);
+    clear_counters(32'hfffe_ffff);
+    expect_counters("dropped frames cleared while a window times out");
+    drop_frames(2);
+    wait_timeout(window);
+    expect_counters("timed-out window after a clear of the dropped frames");
+    clear_counters(32'hffff_fffe);
+    expect_counters("timed-out windows cleared");
+
+    // neither bit, ones at addresses that share bits with COUNTERS, then both bits
+    window = skip_window();
+    drop_frames(1);
+    wait_timeout(window);
+    expect_counters("second timed-out window");
+    clear_counters(32'hfffe_fffe);
+    clear_counters(32'h0000_0000);
+    reg_write(16'h013c, 32'hffff_ffff);
+    reg_write(16'h003e, 32'hffff_ffff);
+    expect_counters("writes that clear nothing");
+    clear_counters(32'h0001_0001);
+    expect_counters("both fields cleared");
+    drop_frames(2);
+    expect_counters("dropped frames after both fields were cleared");
+
+    // the dropped-frame field at 65,535 is cleared alone, with a timed-out window held in the other field
+    window = skip_window();
+    wait_timeout(window);
+    quiesce(window);
+    while (emit_at.size() > 0 || peer_queued(0) > 0 || peer_queued(1) > 0) wait_cycles(100);
+    wait_cycles(4 * FRAME_WORDS);
+    drop_frames(65535 + 2 - (rx_bad - bad_base));
+    expect_counters("dropped frames past 65,535");
+    clear_counters(32'h8000_0001);
+    expect_counters("dropped-frame field cleared at 65,535");
+    drop_frames(1);
+    expect_counters("dropped frame after a clear at 65,535");
+
+    // Register-port resets with a clear in flight, the pin falling with reg_req or up to 7 reg_clk cycles
+    // later. The clear is performed or not, for both of its fields alike, and a frame dropped during the reset
+    // counts in either case. On odd steps the first access after the reset is a clear, which must be performed.
+    set_correlation(1'b1);
+    expect_solved(last_own_window + 1, 14000);
+    performed = 0;
+    for (int step = 0; step < 8; step++) begin
+      drop_frames(2);
+      taken = rx_bad;
+      clear = (step == 0 || step >= 6) ? 32'h0001_0001 : (mix(32'(step)) | 32'h0000_0001) & 32'hfffe_ffff;
+      u_host.start(1'b1, ADDR_COUNTERS, clear);
+      if (step > 0) begin
+        repeat (step - 1) @(posedge reg_clk);
+        @(negedge reg_clk);
+      end
+      reg_rst_n = 1'b0;
+      u_host.abandon();
+      repeat (8) @(posedge reg_clk);
+      drop_frames(1);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      repeat (2) @(posedge reg_clk);
+
+      kept = expected_counters();
+      cleared = {clear[16] ? 16'h0 : 16'(timed_out), 16'(rx_bad - taken)};
+      u_host.timing_checks = 1'b0;
+      if (step % 2 == 1) begin
+        u_host.write(ADDR_COUNTERS, {15'h0, clear[16], 15'h0, 1'b1});
+        u_host.timing_checks = 1'b1;
+        bad_base = rx_bad;
+        if (clear[16]) timed_out = 0;
+        expect_counters($sformatf("clear written in the first cycle after a register reset, step %0d", step));
+      end else begin
+        u_host.access(1'b0, ADDR_COUNTERS, 32'hffff_ffff, data);
+        u_host.timing_checks = 1'b1;
+        check(data === kept || data === cleared,
+              $sformatf("COUNTERS reads %h after a clear of %h met a register reset, expected %h or %h", data,
+                        clear, kept, cleared));
+        if (data === cleared) begin
+          performed++;
+          bad_base = taken;
+          if (clear[16]) timed_out = 0;
+        end
+        $display("register reset %0d reg_clk cycles into a clear: the clear was %0s", step,
+                 (data === cleared) ? "performed" : "dropped");
+      end
+      drop_frames(1);
+      expect_counters($sformatf("dropped frame after a register reset, step %0d", step));
+    end
+    $display("%0d of the 4 clears read back after a register reset were performed", performed);
+
+    // Core resets with a clear in flight, the first in the middle of windows and frames. The reset clears both
+    // fields whether the clear was performed before it or waits through it, and the link stays off until it
+    // is written, so the remainder of a frame cut by the reset is counted only after that.
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0) enable_link();
+      drop_frames(2);
+      expect_counters($sformatf("dropped frames before core reset %0d", step));
+      for (int i = 0; i < 3; i++) peer_emit_raw(ring_count - 2, bad_frame(5, 1, 60, 1));
+      clear = (step % 2 == 0) ? 32'h0000_0001 : 32'h0001_0001;
+      u_host.start(1'b1, ADDR_COUNTERS, clear);
+      repeat (2 * step) @(posedge reg_clk);
+      core_reset_begin();
+      wait_cycles(60);
+      core_reset_end();
+      bad_base = rx_bad;
+      timed_out = 0;
+      wait_cycles(40);
+      u_host.timing_checks = 1'b0;
+      u_host.wait_ack(data);
+      u_host.timing_checks = 1'b1;
+      u_host.finish();
+      expect_counters($sformatf("core reset %0d reg_clk cycles into a clear", 2 * step));
+      enable_link();
+      while (peer_queued(ring_count - 2) > 0) wait_cycles(100);
+      wait_cycles(4 * FRAME_WORDS);
+      expect_counters($sformatf("frames taken after core reset %0d", step));
+    end
+
+    // a clear raised in the first reg_clk cycle after a core reset
+    drop_frames(2);
+    core_reset_begin();
+    wait_cycles(60);
+    fork
+      core_reset_end();
+      begin
+        // the domain leaves reset at the second edge that samples the pin high
+        repeat (2) @(posedge core_clk);
+        u_host.start(1'b1, ADDR_COUNTERS, 32'h0001_0001);
+      end
+    join
+    bad_base = rx_bad;
+    timed_out = 0;
+    u_host.wait_ack(data);
+    u_host.finish();
+    expect_counters("clear written in the first cycle after a core reset");
+    enable_link();
+    drop_frames(2);
+    expect_counters("dropped frames after a clear that followed a core reset");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
@@ -2604,6 +2832,7 @@ module ventnor_ila_tb;
       "registers": run_registers();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
+      "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,4 +1,4 @@
-include = "signoff/ventnor_ila.limits.toml"
+include = "signoff/ventnor_ila_1600.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -70,8 +70,44 @@ from = ["u_bridge.u_core_half.done_rdata"]
 to = ["u_bridge.u_reg_half.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
 
-# workload power with the memory clocks gated: the specification's expected figure, set before the first
-# layout of the change; the memory part rests on typical-only models, so it is an estimate
+# Workload power of the grade, set before its first layout: release 1.2's 141.0 mW scaled by 714/625 gives
+# 161.1 mW, and the registers that the grade may add (at most 1,000, at 5 uW each with their clock and
+# logic) bring it to 166.0 mW. The memory part rests on typical-only models, so it is an estimate.
 [[goal]]
 figure = "power_mw"
-max = 142.0
+max = 166.0
+
+# Faults in the counter clear logic of release 1.2, which the default mutant draw does not reach. The
+# top-level testbench cannot place an event in the core cycle of a clear, so the faults at that cycle are
+# caught by the register file bench.
+[[fault]]
+name = "clear_bits_swapped"
+build = "sed -i 's/wdata\\[COUNTERS_CLEAR_DROPPED\\]/wdata[COUNTERS_CLEAR_TIMEOUT]/' rtl/ila_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clear_ignored_at_saturation"
+build = "sed -i 's/if (dropped_clear) begin/if (dropped_clear \\&\\& dropped_count != 16'\\''hFFFF) begin/' rtl/ila_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clear_on_low_address_bits"
+build = "sed -i 's/(addr == ADDR_COUNTERS)/(addr[7:0] == ADDR_COUNTERS[7:0])/' rtl/ila_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_1_1_id"
+build = "sed -i 's/32'\\''h1A11_0002/32'\\''h1A11_0001/' rtl/ila_pkg.sv"
+fails = "bench"
+
+[[fault]]
+name = "dropped_event_lost_at_clear"
+build = "sed -i 's/dropped_count <= {15'\\''d0, frame_dropped};/dropped_count <= 16'\\''d0;/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-registers"
+says = "registers: FAIL"
+
+[[fault]]
+name = "timeout_event_lost_at_clear"
+build = "sed -i 's/timeout_count <= {15'\\''d0, solved_timed_out};/timeout_count <= 16'\\''d0;/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-registers"
+says = "registers: FAIL"

@@ -1,5 +1,7 @@
-# Ventnor-ILA sign-off limits, from the specification. Locked: the implementation's
-# settings (files, modes, macros' models, crossings, pending rows) go in signoff/ventnor_ila.toml.
+# Ventnor-ILA 1.6 GHz speed grade: sign-off limits, from the specification. The same limits as the
+# 1.4 GHz grade of releases 1.0 to 1.2, with the core clock at 625 ps and the bounds that follow from it.
+# Locked: the implementation's settings (files, modes, macros' models, crossings, pending rows, the
+# workload power goal) go in signoff/ventnor_ila_1600.toml.
 kind = "block"
 kit = "asap7"
 
@@ -19,13 +21,13 @@ macro_mw.fakeram7_256x32 = 1.5
 
 [timing]
 # longest bound on a clock-domain crossing or an asynchronous input: one core period
-max_delay_ns = 0.714
+max_delay_ns = 0.625
 
 # functional mode clocks
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.714
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -78,8 +80,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.357]
-output_ns = [0.0, 0.357]
+input_ns = [0.0, 0.3125]
+output_ns = [0.0, 0.3125]
 
 # scan shift: tester budgets of 30% of the 10 ns period
 [[timing.port]]
@@ -94,7 +96,7 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# trim path throughput: 8 samples every core cycle, 11.2 GS/s
+# trim path throughput: 8 samples every core cycle, 12.8 GS/s
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
@@ -102,7 +104,7 @@ min = 8.0
 [[goal]]
 figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_core_clk_ns"
-min = 11.2
+min = 12.8
 
 # trim path latency at zero trim
 [[goal]]
@@ -120,7 +122,8 @@ figure = "die_aspect_height_width"
 value = "die_height_um / die_width_um"
 max = 1.2
 
-# outline fixed at RTL freeze (LAGS 48): 209.844 x 187.380 um, sized for 56% starting utilization
+# outline of the 1.4 GHz grade, kept so that the speed grade drops into the same place on the chip:
+# 209.844 x 187.380 um
 [[goal]]
 figure = "die_area_um2"
 min = 39320.0

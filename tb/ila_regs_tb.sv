@@ -1,0 +1,494 @@
+`timescale 1ns / 1ps
+
+module ila_regs_tb;
+
+  import ila_pkg::*;
+
+  // Inputs change 50 ps after the rising edge, while the clock gate's latch is shut, and outputs are read
+  // then too.
+  localparam realtime HALF_PERIOD = 0.357;
+  localparam realtime DRIVE_DELAY = 0.05;
+  localparam logic [31:0] EXPECTED_ID = 32'h1A11_0002;
+  localparam int COUNT_MAX = 65535;
+  localparam logic [31:0] CLEAR_DROPPED = 32'h0000_0001;
+  localparam logic [31:0] CLEAR_TIMEOUT = 32'h0001_0000;
+  localparam logic [31:0] CLEAR_BOTH = 32'h0001_0001;
+  localparam logic [31:0] OTHER_BITS = 32'hfffe_fffe;
+  localparam int ACK_LIMIT = 8;
+  localparam int RANDOM_ACCESSES = 12000;
+  localparam int CYCLE_LIMIT = 600000;
+  localparam int MAX_REPORTS = 20;
+  localparam int MIN_CLEAR_EVENTS = 200;
+  localparam int MIN_READS = 2000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  logic        req = 1'b0;
+  logic        we = 1'b0;
+  logic [15:0] addr = '0;
+  logic [31:0] wdata = '0;
+  logic        ack;
+  logic [31:0] rdata;
+
+  logic        corr_enable;
+  logic        link_enable;
+  logic [2:0]  chip_number;
+  logic [2:0]  chip_count_m1;
+  logic [14:0] threshold;
+  logic [14:0] lag_base;
+  logic [23:0] int_length;
+  logic [3:0]  scale;
+  logic [31:0] timeout;
+  logic [11:0] pend_int;
+  logic [7:0]  pend_frac;
+  logic        pend_valid;
+  logic        frame_dropped = 1'b0;
+  logic        solved_timed_out = 1'b0;
+  logic        ind_req;
+  logic [31:0] ind_addr;
+
+  ila_regs dut (
+    .clk(clk),
+    .rst(rst),
+    .test_en(1'b0),
+    .req(req),
+    .we(we),
+    .addr(addr),
+    .wdata(wdata),
+    .ack(ack),
+    .rdata(rdata),
+    .corr_enable(corr_enable),
+    .link_enable(link_enable),
+    .chip_number(chip_number),
+    .chip_count_m1(chip_count_m1),
+    .threshold(threshold),
+    .lag_base(lag_base),
+    .int_length(int_length),
+    .scale(scale),
+    .timeout(timeout),
+    .pend_int(pend_int),
+    .pend_frac(pend_frac),
+    .pend_valid(pend_valid),
+    .trim_taken(1'b0),
+    .active_int(12'd0),
+    .active_frac(8'd0),
+    .filled(1'b0),
+    .window_busy(1'b0),
+    .solved_valid(1'b0),
+    .solved_window(16'd0),
+    .solved_int(12'd0),
+    .solved_frac(8'd0),
+    .solved_rejected(1'b0),
+    .solved_timed_out(solved_timed_out),
+    .window_number(16'd0),
+    .own_position(24'd0),
+    .frame_dropped(frame_dropped),
+    .ind_req(ind_req),
+    .ind_addr(ind_addr),
+    .ind_ack(1'b0),
+    .ind_data(32'd0)
+  );
+
+  always #HALF_PERIOD clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+  int checks = 0;
+  int reads_checked = 0;
+  int clears = 0;
+  int clear_events = 0;
+  int saturated_clears = 0;
+
+  string stage = "reset";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_REPORTS) $display("ERROR cycle %0d, %s: %s", cycle, stage, message);
+  endfunction
+
+  function automatic void check(input bit ok, input string message);
+    checks++;
+    if (!ok) fail(message);
+  endfunction
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > CYCLE_LIMIT) begin
+      $display("ERROR cycle %0d: watchdog", cycle);
+      $display("BENCH FAIL watchdog: %0d failed checks", errors + 1);
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // stimulus, the same in every simulator
+  logic [63:0] random_state;
+
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(next_random() % 64'(limit));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return below(100) < percent;
+  endfunction
+
+  // reference model, by cycle
+  int dropped_count = 0;
+  int timeout_count = 0;
+  bit ack_expected = 1'b0;
+  bit read_done = 1'b0;
+  logic [31:0] read_expected = '0;
+
+  // events by cycle, as scheduled by a test, and random ones in traffic
+  bit dropped_at [int];
+  bit timed_out_at [int];
+  int dropped_percent = 0;
+  int timed_out_percent = 0;
+
+  function automatic logic [31:0] counters();
+    return {16'(timeout_count), 16'(dropped_count)};
+  endfunction
+
+  function automatic logic [31:0] read_value(input logic [15:0] address);
+    if (address == ADDR_ID) return EXPECTED_ID;
+    if (address == ADDR_COUNTERS) return counters();
+    return 32'h0;
+  endfunction
+
+  // one cycle: events are driven, the edge ends the cycle, and the outputs of the next cycle are compared
+  task automatic tick();
+    bit performed;
+    bit clear_dropped;
+    bit clear_timeout;
+    bit random_dropped;
+    bit random_timed_out;
+
+    // drawn every cycle, so that both simulators draw the same sequence
+    random_dropped = chance(dropped_percent);
+    random_timed_out = chance(timed_out_percent);
+    frame_dropped = dropped_at.exists(cycle) || random_dropped;
+    solved_timed_out = timed_out_at.exists(cycle) || random_timed_out;
+    dropped_at.delete(cycle);
+    timed_out_at.delete(cycle);
+
+    performed = !rst && req && !ack_expected;
+    clear_dropped = performed && we && addr == ADDR_COUNTERS && wdata[0];
+    clear_timeout = performed && we && addr == ADDR_COUNTERS && wdata[16];
+    if (performed && !we) read_expected = read_value(addr);
+    if (clear_dropped || clear_timeout) begin
+      clears++;
+      if ((clear_dropped && frame_dropped) || (clear_timeout && solved_timed_out)) clear_events++;
+      if ((clear_dropped && dropped_count == COUNT_MAX) || (clear_timeout && timeout_count == COUNT_MAX)) begin
+        saturated_clears++;
+      end
+    end
+
+    @(posedge clk);
+    if (rst) begin
+      dropped_count = 0;
+      timeout_count = 0;
+      ack_expected = 1'b0;
+      read_done = 1'b0;
+    end else begin
+      // a clear comes first, and an event of its cycle is counted after it
+      if (clear_dropped) dropped_count = 0;
+      if (clear_timeout) timeout_count = 0;
+      if (frame_dropped && dropped_count < COUNT_MAX) dropped_count++;
+      if (solved_timed_out && timeout_count < COUNT_MAX) timeout_count++;
+      ack_expected = performed;
+      read_done = performed && !we;
+    end
+    cycle++;
+
+    #DRIVE_DELAY;
+    frame_dropped = 1'b0;
+    solved_timed_out = 1'b0;
+    checks++;
+    if (ack !== ack_expected) fail($sformatf("ack is %b, expected %b", ack, ack_expected));
+    if (read_done) begin
+      reads_checked++;
+      checks++;
+      if (rdata !== read_expected) begin
+        fail($sformatf("read of %h gives %h, expected %h", addr, rdata, read_expected));
+      end
+    end
+  endtask
+
+  // An access as the core half makes it: the request is held with its bus until ack, dropped in the cycle
+  // after ack, and raised again no earlier than the cycle after that. The access is performed in the cycle
+  // in which this task is called.
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] value);
+    int waited;
+    req = 1'b1;
+    we = write;
+    addr = address;
+    wdata = data;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (ack !== 1'b1 && waited < ACK_LIMIT);
+    check(ack === 1'b1, $sformatf("no ack within %0d cycles for address %h", ACK_LIMIT, address));
+    value = rdata;
+    tick();
+    req = 1'b0;
+    we = 1'(next_random());
+    addr = 16'(next_random());
+    wdata = 32'(next_random());
+    tick();
+  endtask
+
+  task automatic write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, address, data, unused);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] value);
+    access(1'b0, address, 32'(next_random()), value);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  // the read is compared with the model in tick, and here with the value that the test works out itself
+  task automatic expect_counters(input int dropped, input int timed_out, input string what);
+    logic [31:0] value;
+    read(ADDR_COUNTERS, value);
+    check(value === {16'(timed_out), 16'(dropped)},
+          $sformatf("%s: COUNTERS reads %h, expected %h", what, value, {16'(timed_out), 16'(dropped)}));
+  endtask
+
+  task automatic count_events(input int dropped, input int timed_out);
+    int cycles;
+    cycles = (dropped > timed_out) ? dropped : timed_out;
+    for (int i = 0; i < cycles; i++) begin
+      if (i < dropped) dropped_at[cycle] = 1'b1;
+      if (i < timed_out) timed_out_at[cycle] = 1'b1;
+      tick();
+    end
+  endtask
+
+  // A clear written in cycle c, with events of each field in the cycles given by bits [2:0] = c - 1, c and
+  // c + 1. The write request is raised in cycle c, so the task starts one idle cycle earlier.
+  task automatic clear_at(input logic [31:0] data, input bit [2:0] dropped, input bit [2:0] timed_out);
+    if (dropped[0]) dropped_at[cycle] = 1'b1;
+    if (timed_out[0]) timed_out_at[cycle] = 1'b1;
+    if (dropped[1]) dropped_at[cycle + 1] = 1'b1;
+    if (timed_out[1]) timed_out_at[cycle + 1] = 1'b1;
+    if (dropped[2]) dropped_at[cycle + 2] = 1'b1;
+    if (timed_out[2]) timed_out_at[cycle + 2] = 1'b1;
+    tick();
+    write(ADDR_COUNTERS, data);
+  endtask
+
+  // both fields to 65,535 and past it
+  task automatic saturate();
+    for (int i = 0; i < COUNT_MAX + 20; i++) begin
+      dropped_at[cycle] = 1'b1;
+      timed_out_at[cycle] = 1'b1;
+      tick();
+    end
+    expect_counters(COUNT_MAX, COUNT_MAX, "both fields after 65,555 events");
+  endtask
+
+  // random accesses and events against the model
+  task automatic traffic(input int accesses);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [15:0] others [6] = '{16'h013c, 16'h003d, 16'h003e, 16'h803c, ADDR_ID, ADDR_STATUS};
+    for (int i = 0; i < accesses; i++) begin
+      if (below(16) == 0) begin
+        case (below(4))
+          0: begin dropped_percent = 0; timed_out_percent = 0; end
+          1: begin dropped_percent = 5; timed_out_percent = 3; end
+          2: begin dropped_percent = 50; timed_out_percent = 50; end
+          default: begin dropped_percent = 100; timed_out_percent = 90; end
+        endcase
+      end
+      idle(below(3));
+      data = 32'(next_random());
+      case (below(8))
+        0, 1, 2: read(ADDR_COUNTERS, value);
+        3: read(others[below(5)], value);
+        4: write(others[below(6)], data | CLEAR_BOTH);
+        default: begin
+          // events in the cycle of the clear more often than by chance
+          if (chance(40)) dropped_at[cycle] = 1'b1;
+          if (chance(40)) timed_out_at[cycle] = 1'b1;
+          write(ADDR_COUNTERS, data);
+        end
+      endcase
+    end
+    dropped_percent = 0;
+    timed_out_percent = 0;
+  endtask
+
+  // sequence
+  initial begin
+    int seed;
+    logic [31:0] value;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(unsigned'(seed)) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == 0) random_state = 64'h1;
+    $display("seed %0d", seed);
+
+    rst = 1'b1;
+    idle(4);
+    rst = 1'b0;
+    idle(2);
+
+    // identification and reset values
+    stage = "identification";
+    read(ADDR_ID, value);
+    check(value === EXPECTED_ID, $sformatf("ID reads %h, expected %h", value, EXPECTED_ID));
+    write(ADDR_ID, 32'h0);
+    read(ADDR_ID, value);
+    check(value === EXPECTED_ID, $sformatf("ID reads %h after a write", value));
+    expect_counters(0, 0, "reset value");
+
+    // counting, and writes that name neither field
+    stage = "writes that name neither field";
+    count_events(5, 3);
+    expect_counters(5, 3, "events counted");
+    write(ADDR_COUNTERS, OTHER_BITS);
+    expect_counters(5, 3, "write of the other bits");
+    write(ADDR_COUNTERS, 32'h0);
+    expect_counters(5, 3, "write of zero");
+    clear_at(OTHER_BITS, 3'b010, 3'b010);
+    expect_counters(6, 4, "write of the other bits with events in its cycle");
+
+    // a read never clears
+    expect_counters(6, 4, "second read");
+
+    // an event in the clear cycle of its field is counted after the clear
+    stage = "event in the clear cycle";
+    clear_at(CLEAR_DROPPED, 3'b010, 3'b000);
+    expect_counters(1, 4, "dropped-frame event in the cycle of its clear");
+    count_events(2, 0);
+    clear_at(CLEAR_TIMEOUT, 3'b000, 3'b010);
+    expect_counters(3, 1, "timeout event in the cycle of its clear");
+
+    // events in the cycles around a clear
+    stage = "events around a clear";
+    count_events(4, 4);
+    clear_at(CLEAR_DROPPED, 3'b001, 3'b000);
+    expect_counters(0, 5, "dropped-frame event in the cycle before its clear");
+    clear_at(CLEAR_DROPPED, 3'b100, 3'b000);
+    expect_counters(1, 5, "dropped-frame event in the cycle after its clear");
+    clear_at(CLEAR_DROPPED, 3'b111, 3'b000);
+    expect_counters(2, 5, "dropped-frame events before, in and after the cycle of its clear");
+    clear_at(CLEAR_TIMEOUT, 3'b000, 3'b001);
+    expect_counters(2, 0, "timeout event in the cycle before its clear");
+    clear_at(CLEAR_TIMEOUT, 3'b000, 3'b100);
+    expect_counters(2, 1, "timeout event in the cycle after its clear");
+    clear_at(CLEAR_TIMEOUT, 3'b000, 3'b111);
+    expect_counters(2, 2, "timeout events before, in and after the cycle of its clear");
+
+    // both fields together
+    stage = "both fields cleared";
+    count_events(7, 9);
+    clear_at(CLEAR_BOTH, 3'b000, 3'b000);
+    expect_counters(0, 0, "both fields cleared");
+    count_events(3, 2);
+    clear_at(CLEAR_BOTH, 3'b010, 3'b010);
+    expect_counters(1, 1, "both fields cleared with an event of each in the clear cycle");
+    clear_at(32'hffff_ffff, 3'b011, 3'b110);
+    expect_counters(1, 2, "both fields cleared by a write of all ones");
+    clear_at(CLEAR_BOTH, 3'b010, 3'b000);
+    expect_counters(1, 0, "both fields cleared with a dropped-frame event in the clear cycle");
+
+    // one field cleared while the other counts, and the other field's bit ignored
+    stage = "one field cleared";
+    count_events(6, 6);
+    clear_at(32'hfffe_ffff, 3'b000, 3'b010);
+    expect_counters(0, 7, "dropped-frame clear while a timeout is counted");
+    count_events(3, 0);
+    clear_at(32'hffff_fffe, 3'b111, 3'b000);
+    expect_counters(6, 0, "timeout clear while dropped frames are counted");
+    clear_at(32'h0001_8002, 3'b010, 3'b010);
+    expect_counters(7, 1, "timeout clear with a timeout and a dropped frame in its cycle");
+
+    // only COUNTERS itself is cleared by a write
+    stage = "writes elsewhere";
+    write(16'h013c, 32'hffff_ffff);
+    write(16'h003d, 32'hffff_ffff);
+    write(16'h003e, 32'hffff_ffff);
+    write(16'h803c, 32'hffff_ffff);
+    write(ADDR_STATUS, 32'hffff_ffff);
+    write(ADDR_ID, 32'hffff_ffff);
+    write(ADDR_POSITION, 32'hffff_ffff);
+    expect_counters(7, 1, "writes of ones elsewhere");
+    read(16'h013c, value);
+    expect_counters(7, 1, "read of another address");
+
+    // saturation, and clears at 65,535
+    stage = "saturation";
+    saturate();
+    count_events(10, 10);
+    expect_counters(COUNT_MAX, COUNT_MAX, "events at 65,535");
+    clear_at(CLEAR_DROPPED, 3'b000, 3'b010);
+    expect_counters(0, COUNT_MAX, "dropped-frame clear at 65,535 with a timeout at 65,535 in its cycle");
+    clear_at(CLEAR_TIMEOUT, 3'b010, 3'b010);
+    expect_counters(1, 1, "timeout clear at 65,535 with an event of each field in its cycle");
+    saturate();
+    clear_at(CLEAR_BOTH, 3'b011, 3'b011);
+    expect_counters(1, 1, "both fields cleared at 65,535 with events before and in the clear cycle");
+    saturate();
+    clear_at(CLEAR_BOTH, 3'b000, 3'b000);
+    expect_counters(0, 0, "both fields cleared at 65,535");
+    saturate();
+    clear_at(OTHER_BITS, 3'b010, 3'b010);
+    expect_counters(COUNT_MAX, COUNT_MAX, "write of the other bits at 65,535");
+    clear_at(CLEAR_DROPPED, 3'b110, 3'b000);
+    expect_counters(2, COUNT_MAX, "dropped-frame clear at 65,535 with events in and after its cycle");
+
+    // a reset clears both fields, and events in it are not counted
+    stage = "reset";
+    count_events(3, 0);
+    rst = 1'b1;
+    count_events(2, 2);
+    rst = 1'b0;
+    expect_counters(0, 0, "after a reset");
+    clear_at(CLEAR_BOTH, 3'b110, 3'b000);
+    expect_counters(2, 0, "clear after a reset");
+
+    // random traffic, the second half from 65,535 in both fields
+    stage = "random traffic";
+    traffic(RANDOM_ACCESSES / 2);
+    saturate();
+    traffic(RANDOM_ACCESSES / 2);
+
+    // nothing else was written, so the configuration keeps its reset values
+    stage = "configuration";
+    idle(4);
+    check(corr_enable === 1'b0 && link_enable === 1'b0 && chip_number === 3'd0 &&
+          chip_count_m1 === CHIP_COUNT_M1_RESET && threshold === THRESHOLD_RESET && lag_base === 15'd0 &&
+          int_length === INT_LENGTH_RESET && scale === 4'd0 && timeout === TIMEOUT_RESET && pend_valid === 1'b0 &&
+          ind_req === 1'b0, "configuration changed by COUNTERS writes");
+
+    $display("checks: %0d, %0d reads compared, %0d clears, %0d of them with an event of a cleared field in their cycle",
+             checks, reads_checked, clears, clear_events);
+    $display("%0d clears of a field at 65,535, %0d cycles, %0d errors", saturated_clears, cycle, errors);
+    if (reads_checked < MIN_READS) fail("too few reads compared");
+    if (clear_events < MIN_CLEAR_EVENTS) fail("too few clears with an event in their cycle");
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks", errors);
+      $error("%0d failed checks", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -20,15 +20,24 @@ M6 and M7](doc/layout.png)
 
 ## Status
 
-Signed off and released as 1.2 (tag v1.2, on commit df5792a). Release 1.2 is the block of commit
-f00fe2e: the ECO on the routed block of release 1.1, whose routed database is now the hand-off.
-`make signoff SIGNOFF_ARGS=--record` at commit f00fe2e in a new checkout with an empty build folder
-rebuilt release 1.1 byte for byte from its frozen RTL, constraints and layout scripts, ran the ECO on it
-and gave SIGNOFF PASS for both configurations, signoff/ventnor_ila.toml (release 1.1) and
-signoff/ventnor_ila_eco1.toml (the ECO), with the own checks, the equivalence checks and the timing model
-check passing on the ECO's layout (runs/signoff-08-release-1.2.rst). The ECO's release run on that build
-passed too (runs/release-1.2.rst). signoff/pending and tb/pending list nothing. The figures below come
-from those runs and from the own scripts on their layouts.
+The main branch carries the 1.6 GHz speed grade (625 ps, level `ventnor_ila_1600`), which is not yet
+signed off. Release 1.2's function is now the source: its RTL and test patches are folded into rtl/ and tb/,
+and signoff/ventnor_ila_1600.toml judges the grade against the specification's limits of the grade. The
+figures below are release 1.2's until the grade's own runs replace them. Release 1.2 stays the 1.4 GHz
+part.
+
+## Releases
+
+| Release | Clock | Commit | Rebuilt and signed off by |
+|---|---|---|---|
+| 1.0 | 714 ps | 77c46d1 (tag v1.0) | `make signoff` in a checkout of 77c46d1 |
+| 1.1 | 714 ps | 457d619 (tag v1.1), block of c4866ce | `make signoff` in a checkout of 457d619 |
+| 1.2 | 714 ps | df5792a (tag v1.2), block of f00fe2e | `make signoff` in a checkout of df5792a: release 1.1's block, then the ECO on it |
+
+Each release is rebuilt from its own commit with an empty build folder. The sign-off command's lock check
+compares a checkout with the locked files in force, which now hold the grade's limits, so an older
+release's run fails that one check unless it is given the lock of its own time. All other checks judge the
+release's own files.
 
 ## Release 1.2
 
@@ -168,38 +177,35 @@ Known weaknesses that no check above fails:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, correlator unit bench at LAGS 16 and 64, bin writer bench, memory wrapper bench and register file bench, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants` of both configurations, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early`, the equivalence check, and the ECO stage with its routed checks and equivalence check (about 15 minutes) |
-| `make signoff` | rebuilds release 1.1 to GDS and proves its netlist, runs the ECO on it and proves the ECO's netlist, writes the views from the ECO, checks the timing models, runs the own checks on both layouts, the hold and path reports and the whole sign-off of both configurations (`SIGNOFF_ARGS=--record` renews both in runs/signoff.csv) |
-| `make views` | hand-off views of the ECO's layout in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
+| `make ci` | the test command: model tests, the unit benches (correlator at LAGS 16 and 64, bin writer, memory wrappers, register file), the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check |
+| `make signoff` | rebuilds the block to GDS, proves its netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make views` | hand-off views of the routed block in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
 | `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
 | `make model` | the Murphi models of the peer ring (outside CI; needs the rumur package) |
 | `make workload-activity` | the memory enable and register change rates of the workload run |
 | `make power-groups`, `make power-report` | workload power by group from the last sign-off run, and the flow's own report at its activity |
 | `make bench` | the top-level testbench alone, in the simulator; `make bench-verilator` builds it as sign-off does |
-| `make eco` | release 1.2: the patched copy, its synthesis, the ECO stage on the routed block of release 1.1 and the finishing stages, in build/flow/results/asap7/ventnor_ila/eco1 |
-| `make eco-bench`, `make eco-unit-bench` | the patched top-level testbench on the patched RTL, and the register file bench |
-| `make eco-eq`, `make eco-route-check`, `make own-checks-eco` | equivalence of the ECO's netlist with the patched RTL, the routed checks and the own checks on the ECO's layout |
+| `make timing-classes` | setup endpoints by unit and path class at one stage of the flow |
+| `make eco` | a later functional change as an ECO: the patches in eco/ applied to a copy, its synthesis, the ECO stage on the routed block and the finishing stages, in build/flow/results/asap7/ventnor_ila/eco1 |
 
 The project needs the installed sign-off command `signoff`, which judges every check in
-signoff/ventnor_ila.toml (release 1.1) and signoff/ventnor_ila_eco1.toml (the ECO of release 1.2)
-against the specification's limits in signoff/ventnor_ila.limits.toml, which the ECO's locked limits
-include. It also needs `patch`, which .ci/run installs where it is missing. The
-synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
-given in tools/README.rst. `build/` is a scratch folder and starts empty.
+signoff/ventnor_ila_1600.toml against the specification's limits of the grade in
+signoff/ventnor_ila_1600.limits.toml. It also needs `patch` for the ECO stage, which .ci/run installs
+where it is missing. The synthesis, layout, simulation and equivalence tools, their versions and which one
+runs each step are given in tools/README.rst. `build/` is a scratch folder and starts empty.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | doc/ | specification (plan.rst), interface, peer ring protocol, design review, integration notes |
-| rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top (release 1.1, frozen) |
-| eco/ | the patches of release 1.2 on the RTL (rtl.patch) and on the tests (tests.patch), applied by make to a copy in build/eco1/src |
-| tb/ | top-level testbench, correlator, bin writer and memory wrapper unit benches, scan and reset benches, macro and cell models |
+| rtl/ | SystemVerilog, one module per file; ventnor_ila.sv is the top |
+| tb/ | top-level testbench, unit benches, scan and reset benches, macro and cell models |
 | model/ | reference model in Python and the Murphi models of the ring |
 | tests/ | model tests, generated bench cases (tests/cases, with their generator model/gen_cases.py) |
 | constraints/ | SDC for the func and shift modes, and the flow's own |
 | flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and check scripts, and the ECO stage (eco.tcl, eco_netlist.py, eco1_config.mk) |
 | scripts/ | the own checks, bench runners, design.json generator |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, and the locked limits; design.json at the top is generated from the sources by scripts/design_json.py, and the ECO's in build/eco1/src by the same script |
+| signoff/ | the grade's sign-off configuration and its locked limits; design.json at the top is generated from the sources by scripts/design_json.py |
 | runs/ | run table (runs.csv), run records, and signoff.csv, written by the sign-off command's `--record` |
 | tools/ | make includes, synthesis script and notes for the tools |
