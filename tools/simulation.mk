@@ -35,11 +35,11 @@ workload-activity:
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
 	  > $(ACTIVITY_DIR)/files.f
 	rm -f $(ACTIVITY_DIR)/hierarchy.vcd $(ACTIVITY_DIR)/workload.vcd
-	$(ACTIVITY_RUN) -vcd $(ACTIVITY_DIR)/hierarchy.vcd -timeout 1 +test=workload +period_ns=0.714 \
+	$(ACTIVITY_RUN) -vcd $(ACTIVITY_DIR)/hierarchy.vcd -timeout 1 +test=workload +period_ns=0.625 \
 	  > $(ACTIVITY_DIR)/hierarchy.log 2>&1 || grep -q enddefinitions $(ACTIVITY_DIR)/hierarchy.vcd
 	python3 scripts/workload_activity.py probe $(ACTIVITY_DIR)/hierarchy.vcd $(ACTIVITY_DIR)/probe.sv \
 	  --dump $(ACTIVITY_DIR)/workload.vcd
-	$(ACTIVITY_RUN) $(ACTIVITY_DIR)/probe.sv --top workload_activity_probe +test=workload +period_ns=0.714 \
+	$(ACTIVITY_RUN) $(ACTIVITY_DIR)/probe.sv --top workload_activity_probe +test=workload +period_ns=0.625 \
 	  > $(ACTIVITY_DIR)/workload.log 2>&1 || (tail -20 $(ACTIVITY_DIR)/workload.log; exit 1)
 	grep -qx "BENCH PASS" $(ACTIVITY_DIR)/workload.log || (tail -20 $(ACTIVITY_DIR)/workload.log; exit 1)
 	ls -l $(ACTIVITY_DIR)/workload.vcd

@@ -28,7 +28,7 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_AFTER_SYNTH = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: kit synth floorplan place cts grt route finish final-def flow-images layout-image check-floorplan route-check flow-ci
-.PHONY: flow-clean hold-classes worst-paths power-report
+.PHONY: flow-clean hold-classes worst-paths power-report timing-classes
 
 kit: $(FLOW_PLATFORM)/padded_cells.txt
 
@@ -158,7 +158,7 @@ flow-clean:
 export SIM4 ?= poppy sim
 
 # the flow's own power report of the routed block, at the activity of sign-off's workload run
-POWER_SIGNOFF ?= build/signoff/ventnor_ila
+POWER_SIGNOFF ?= build/signoff/ventnor_ila_1600
 power-report:
 	mkdir -p $(FLOW_ROOT)/power
 	PLATFORM_DIR=$(FLOW_PLATFORM) POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_SPEF=$(FLOW_RESULTS)/6_final.spef \
@@ -166,3 +166,17 @@ power-report:
 	  $(PINNED) $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/power_report.tcl \
 	  > $(FLOW_ROOT)/power/report.log 2>&1 || (tail -20 $(FLOW_ROOT)/power/report.log; exit 1)
 	cat $(FLOW_ROOT)/power/report.txt
+
+# setup endpoints by unit and path class (flow/timing_classes.tcl) at one stage: CLASSES_STAGE is place, grt or
+# route, CLASSES_DB the database of that stage
+CLASSES_STAGE ?= place
+CLASSES_DB ?= $(FLOW_RESULTS)/3_place.odb
+CLASSES_WINDOW ?= 60
+CLASSES_OUT ?= $(FLOW_ROOT)/classes/$(notdir $(basename $(CLASSES_DB))).txt
+timing-classes:
+	mkdir -p $(dir $(CLASSES_OUT))
+	PLATFORM_DIR=$(FLOW_PLATFORM) CONSTRAINTS_DIR=$(abspath constraints) CLASSES_STAGE=$(CLASSES_STAGE) \
+	  CLASSES_DB=$(abspath $(CLASSES_DB)) CLASSES_SDC=constraints/ventnor_ila_func.sdc CLASSES_WINDOW=$(CLASSES_WINDOW) \
+	  CLASSES_OUT=$(CLASSES_OUT) $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/timing_classes.tcl \
+	  > $(CLASSES_OUT:.txt=.log) 2>&1 || (tail -20 $(CLASSES_OUT:.txt=.log); exit 1)
+	cat $(CLASSES_OUT)
