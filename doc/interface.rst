@@ -29,13 +29,13 @@ Ports
      - 1
      - south
      - 
-     - clock, 714 ps period
+     - clock, 625 ps period
    * - core_rst_n
      - in
      - 1
      - south
      - asynchronous
-     - at most 714 ps to the synchronizer
+     - at most 625 ps to the synchronizer
    * - reg_clk
      - in
      - 1
@@ -47,7 +47,7 @@ Ports
      - 1
      - north
      - asynchronous
-     - at most 714 ps to the synchronizer
+     - at most 625 ps to the synchronizer
    * - in_data
      - in
      - 128
@@ -167,25 +167,25 @@ Ports
      - 1
      - south
      - both
-     - input 357 ps
+     - input 312.5 ps
    * - scan_mode
      - in
      - 1
      - south
      - both
-     - input 357 ps
+     - input 312.5 ps
    * - scan_in
      - in
      - 16
      - south
      - core_clk, bit 15 reg_clk
-     - input 357 ps
+     - input 312.5 ps
    * - scan_out
      - out
      - 16
      - south
      - core_clk, bit 15 reg_clk
-     - output 357 ps
+     - output 312.5 ps
 
 A budget is the external delay, counted from the mean clock arrival at the
 port registers, and the minimum external delay is zero. Every input and output
@@ -196,6 +196,11 @@ counts in the block's timing models. Every port is driven by a BUFx4_ASAP7_75t_R
 loaded with 5 fF. In shift mode both clocks run at 10 ns and every port has
 3.0 ns each way. The scan ports are held at scan_en = 0 and scan_mode = 0 in
 functional operation.
+
+These are the ports of the 1.6 GHz grade. Release 1.2, the 1.4 GHz part, has
+the same ports, pins and budgets with a core clock of 714 ps, so its reset
+bound is 714 ps and its scan ports take 357 ps in func. Everything else in
+this document holds for both, counted in core cycles.
 
 
 Cycles and samples
@@ -227,7 +232,7 @@ input sample unchanged. After reset the trim in force is 0 with fraction 0.
 ``out_data`` is zero during a core-domain reset and in cycles 0 to 520 after
 it, while the alignment buffer is written for the first time. It carries
 samples from cycle 521 on, and STATUS.filled is 1 from then until the next
-core-domain reset. The sustained rate is 8 samples every cycle, 11.2 GS/s,
+core-domain reset. The sustained rate is 8 samples every cycle, 12.8 GS/s at 625 ps,
 whatever the correlator and the ring do.
 
 Trim update

@@ -10,10 +10,13 @@ observation that all chips share, and the statistics engine exchanges that
 measurement with the other chips over a ring of peer links and computes the
 trim that aligns every chip with the latest one.
 
-The block is one level, ``ventnor_ila``, hardened flat on ASAP7 at 1.4 GHz.
-It is estimated at 65,000 synthesized cells and 80,000 placed instances with
-32 SRAM macros. A partition boundary would cost insertion delay and port
-budget on a 714 ps clock, so none is planned. What the ports and registers
+The block is one level, ``ventnor_ila``, hardened flat on ASAP7. Releases 1.0
+to 1.2 run the core clock at 1.4 GHz (714 ps). The 1.6 GHz grade (625 ps,
+level ``ventnor_ila_1600``) is the same RTL, closed again at the faster clock
+(section Speed grade of 1.6 GHz). The block is estimated at 65,000 synthesized
+cells and 80,000 placed instances with 32 SRAM macros. A partition boundary
+would cost insertion delay and port budget on a clock of 625 to 714 ps, so
+none is planned. What the ports and registers
 show is specified in *Ventnor-ILA interface*, and the slot and ordering rules
 of the ring in *Peer ring protocol*.
 
@@ -33,7 +36,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - core_clk
-     - 714 ps (1.4 GHz)
+     - 625 ps (1.6 GHz); 714 ps (1.4 GHz) in release 1.2
      - trim path, history, correlator, statistics engine, register file and
        the core half of the bridge
    * - reg_clk
@@ -42,7 +45,8 @@ Clocks, resets and modes
 
 The clocks are asynchronous to each other. No clock is divided or generated
 inside the block. The core clock is the DAC rate over eight, so one core cycle
-carries one cycle-word of 8 samples and the trim path moves 11.2 GS/s.
+carries one cycle-word of 8 samples and the trim path moves 12.8 GS/s
+(11.2 GS/s in release 1.2).
 
 Each domain has an active-low reset pin (``core_rst_n``, ``reg_rst_n``),
 synchronized by two flops of its own clock in ``ila_reset_sync``. ASAP7 scan
@@ -62,7 +66,7 @@ domain leaves the other running. The outcome at each port is given in
      - Held in the sign-off modes
    * - functional
      - func
-     - 714 ps and 5.0 ns
+     - 625 ps and 5.0 ns
      - scan_en = 0, scan_mode = 0
    * - scan shift
      - shift
@@ -85,7 +89,7 @@ cross as held buses qualified by the synchronized level. The sending half
 holds them from before it raises its level until the level has been seen to
 fall, which gives at least two cycles of the receiving clock of settling. The
 paths into the first synchronizer stage and the held buses are bounded by a
-maximum delay of one core period (714 ps) and are not timed as single-cycle
+maximum delay of one core period (625 ps) and are not timed as single-cycle
 paths. No other path between the clocks exists, and no path is declared false.
 
 
@@ -971,11 +975,140 @@ leaving scan_en and scan_mode free (section Clocks, resets and modes), since
 links between gated branches are otherwise never repaired.
 
 
+Speed grade of 1.6 GHz
+======================
+
+The 1.6 GHz grade serves DACs at 12.8 GS/s, so its core clock is 625 ps, the
+DAC rate over eight. At its ports it is release 1.2 cycle for cycle: the
+function, the ports, the register map and ID (0x1A11_0002), 8 samples a
+cycle, the zero-trim latency of 9 cycles, the cycle in which a new trim takes
+effect after the strobe, and the outline, pin sides and pin order. The port
+budgets stay the same in picoseconds, reg_clk and scan shift keep their
+clocks, the scan ports take half a core period in func (312.5 ps), and every
+crossing and asynchronous input is bounded by one core period. Release 1.2
+stays the 1.4 GHz part.
+
+Budgets
+-------
+
+A path between two core registers has 625 ps less 20 ps of setup uncertainty
+and the capture flop's setup time, about 26 ps for SDFHx1 at the slow corner,
+which leaves 579 ps. The 5% late derate then takes its share of the path and
+of the clock branches that the launch and capture registers do not share. The
+macros are clocked 20 ps ahead of the registers (section Memory clock gates).
+The routed figures are sign-off's where it reports the class and the flow's
+extraction of the same layout elsewhere (*Release 1.2 at 625 ps, before any
+change*, a run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 18 22
+
+   * - Class
+     - What bounds it
+     - Budget
+     - Routed slack
+   * - macro reads
+     - clock to output 218 ps, 240 ps with the 10% derate (estimate), then
+       the read multiplexing
+     - 579 - 240 + 20 = 359 ps
+     - +42.6 ps (history reader)
+   * - macro writes
+     - setup 50 ps, 55 ps derated (estimate), against a clock 20 ps early
+     - 625 - 20 - 55 - 20 = 530 ps
+     - more than +60 ps
+   * - accumulators
+     - the 40-bit add-and-clear: a 20-bit carry-propagate add of the sum and
+       the carry-save pair, the select of the incremented upper half and the
+       clear, about 17 cells
+     - 579 ps
+     - +43.6 ps
+   * - observation broadcast
+     - a tile's product registers drive 8 lags (86 pins), then the ternary
+       select and four levels of 3:2 compression
+     - 579 ps
+     - +48.9 ps
+   * - interpolator
+     - the carry-save product tree of stage 6
+     - 579 ps
+     - +48.2 ps
+   * - control
+     - ring slot timers and compares, counters, pass control
+     - 579 ps
+     - +44.2 ps (ring slots)
+   * - input ports
+     - 625 ps less the input delay, 20 ps, the setup time and about 25 ps of
+       clock derate, and delay cells for hold at the fast corner against a
+       minimum input delay of 0
+     - samples 304 ps, strobe 234 ps, observation 194 ps, peer links 164 ps
+     - +0.2 ps (peer links), +9.8 ps (observation)
+   * - output ports
+     - 625 ps less the output delay, the clock to output and the derate
+     - samples 355 ps, peer links 235 ps, before the clock to output
+     - +54.1 ps (peer links)
+   * - crossings
+     - one core period to the first synchronizer stage and the held buses
+     - 625 ps
+     - +303 ps
+
+Before any repair, at global placement, the release's RTL missed 625 ps in
+five classes: the COUNTERS counters (-49.3 ps), the ring slots' base and
+window timer (-41.6 ps), the interpolator's partial sums (-32.0 ps), the pass
+length counter (-21.3 ps) and the history's threshold compare (-1.6 ps).
+Sizing and threshold voltage close each of them with more than 40 ps in hand
+after routing, at an SLVT share of 15.2%, so no internal path calls for a
+change of the RTL.
+
+The input ports bind. Each is registered in one flop with nothing but buffers
+before it, so no retiming can help them. The hold repair must add delay
+cells at the fast corner, which are 2 to 2.5 times slower at the slow one, and
+the peer link inputs keep only about 20 to 30 ps of the setup and hold window
+to share between the two checks. Hold at the fast corner therefore comes
+before setup at the slow one on these ports, and they are the class to watch
+in each layout.
+
+Changes from release 1.2
+------------------------
+
+* RTL: none. No register, pipeline stage or compare is added or moved, so
+  every port cycle is release 1.2's, and the equivalence checks prove the
+  grade's netlists equal to its RTL.
+* Constraints: the core clock, the crossing bounds and the scan ports' func
+  budgets follow the period.
+* Flow: the release's floorplan, macro places, pin order, clock tree scripts
+  and repair margins (35 ps of setup at placement and after the tree, 10 ps
+  of hold on the routed block).
+* Registers and cells added: none. Synthesis gives 62,251 cells, 13,763 of
+  them registers. The floorplan does not move.
+
+Pass, window and frame lengths are unchanged in cycles and take 12.5% less
+time. A window at the reset length (22,660 cycles at LAGS 48) takes 14.2 us
+against 16.2 us, a frame of 258 cycles 161 ns, and a link word every two
+cycles gives 51.2 Gb/s. TIMEOUT counts core cycles, so its reset value of
+1,048,576 cycles is 0.655 ms against 0.749 ms.
+
+Power and clock tree
+--------------------
+
+The workload power goal of the grade was set before its first layout from
+release 1.2's 141.0 mW scaled by 714 / 625 (161.1 mW), with an allowance of
+5 mW for up to 1,000 added registers at 5 uW each with their clock and logic:
+166.0 mW. The grade adds none. The memory part rests on typical-only models,
+so the figure is an estimate.
+
+The clock tree is the release's. Its insertion delay does not depend on the
+period, and the window for the registers on port paths shrinks to 5% of the
+period, 31.2 ps.
+
+
 Functional ECO of release 1.2
 =============================
 
-Release 1.1 is signed off, so the COUNTERS clear is made as a functional ECO
-on its routed database. The RTL, constraints and layout scripts of release 1.1
+Release 1.1 was signed off, so the COUNTERS clear was made as a functional ECO
+on its routed database. From the 1.6 GHz grade on, the change is part of the
+RTL. The procedure below is kept for a later functional change on a routed
+block: it finds the changed cones by function and depends on no name of release
+1.1's netlist, but it has not yet been run on the grade's routed block. The RTL, constraints and layout scripts of release 1.1
 stay as they are, and make still rebuilds its routed database from them. The
 RTL change and the test change are kept as patches that make applies to a copy
 of the sources, and the ECO is a flow stage on the routed database.
