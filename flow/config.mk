@@ -88,6 +88,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 35
 export HOLD_ECO_MARGIN = 10
 export HOLD_ECO_ROUNDS = 3
+# At 625 ps the input ports have 15 to 30 ps of window to share between setup at the slow corner and hold at
+# the fast one, and the routed hold repair took all of it for hold on the peer link inputs (setup +0.2 ps
+# at sign-off against +6.6 to +15.9 ps of hold). The repair now keeps 8 ps of setup, about half the
+# narrowest window on the flow's extraction, and the hold of those ends stops short of its margin.
+export HOLD_ECO_SETUP_MARGIN = 8
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl

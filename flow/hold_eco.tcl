@@ -47,8 +47,14 @@ proc route_again {nets report} {
 # Nets that the detailed router left with markers are routed again first, because the extraction refuses
 # metal that touches another net. The markers seen so far lay at register file pins beside the macro's own
 # supply pins, where the router's last rounds gave up.
+# The rounds below write 5_route_drc.rpt again, so the router's own report is kept aside for a later run
+# of this stage on the same routed block.
+set routed_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt
+if {![file exists $routed_drc] || [file mtime $routed_drc] < [file mtime $::env(RESULTS_DIR)/5_3_fillcell.odb]} {
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $routed_drc
+}
 set marked [dict create]
-set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set drc [open $routed_drc]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -80,7 +86,7 @@ proc hold_round {round margin} {
 
   remove_fillers
   set extra_args [expr {[info exists ::env(HOLD_ECO_ARGS)] ? $::env(HOLD_ECO_ARGS) : ""}]
-  repair_timing -hold -hold_margin $margin {*}$extra_args -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) {*}$extra_args -verbose
 
   # new, resized and moved cells, and the nets on their pins
   set changed [dict create]
