@@ -46,3 +46,8 @@ eco-01,e95bb4d,signoff --only logic layout timing decks,57.3,0,7.6,0,0,11051,697
 signoff-08,f00fe2e new clone,signoff,57.3,0,7.6,0,0,11051,69775,"make signoff from an empty build with --record: SIGNOFF PASS for release 1.1 (27 checks) and the ECO (29 checks, 6 faults caught, goals 15 of 15); 44 min 46 s"
 release-1.2,f00fe2e build,signoff --release,57.3,0,7.6,0,0,11051,69775,"ECO configuration's release run on the build of signoff-08: SIGNOFF PASS, 31 checks, lock passed, record 20 of 20 equal, 6 faults caught"
 ci-02,d0578a5 new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME: exit 0 after 784 s; both configurations' lock/design/bench/coverage/mutants, register file bench, flow through routing, ECO stage and its routed checks, both equivalence checks pass; the attempt at a626607 failed at the ECO's equivalence target"
+timing-01,9f7ca6f,place gp,-49.3,,,,,,,"release 1.2's RTL at 625 ps before the placer's repair: 5 classes fail (COUNTERS counters, ring slots, interpolator, pass counter, history compare)"
+timing-01,9f7ca6f,place,12.5,0,-7.2,,,,,"ideal clocks after repair; SLVT 12.4%"
+timing-01,9f7ca6f,grt,36.1,0,-10.9,129,,,77946,"release's flow unchanged; classes within 6 ps of one another; SLVT 15.7%"
+route-12,9f7ca6f,signoff --only slack clocks electrical,0.2,0,6.6,0,0,,70082,"setup bound by peer link inputs; hold repair took the port window (766 buffers, 554 on inputs); 1,468 hold buffers; SLVT 15.22%, insertion 267.6 ps, skew 22.7 ps with macros"
+route-12,9f7ca6f + 8 ps of setup kept in hold repair,signoff --only slack clocks electrical,1.9,0,3.9,0,0,,70082,"worst end ready_pin from peer_tx_ready, register 124 um from its pin"
