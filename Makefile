@@ -37,6 +37,28 @@ unit-bench:
 unit-bench-registers:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit registers
 
+# the other unit benches one by one, on the sources as they stand, which the planted faults change
+.PHONY: unit-bench-trim-control unit-bench-corr-pass unit-bench-stats unit-bench-bank unit-bench-slots
+.PHONY: unit-bench-indirect
+
+unit-bench-trim-control:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit trim-control
+
+unit-bench-corr-pass:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit corr-pass
+
+unit-bench-stats:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit stats
+
+unit-bench-bank:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit bank
+
+unit-bench-slots:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit slots
+
+unit-bench-indirect:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit indirect
+
 # the ring models run outside CI
 model:
 	$(MAKE) -C model/ring

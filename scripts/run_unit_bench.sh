@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # usage: scripts/run_unit_bench.sh [--writer-rtl FILE] [--memory-rtl DIR] [--sources DIR] [build folder] [bench ...]
 # Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48),
-# memories (both memory wrappers with their clock gates) and registers (the register file); all five without
-# names. --writer-rtl runs the writer bench against another copy of the bin writer, --memory-rtl the memories
-# bench against copies of the wrappers and the clock gate in DIR, each file missing there taken from rtl/, and
-# --sources the register file bench against a copy of rtl/ and tb/ in DIR. BENCH_SEED (1) seeds the memories
-# and register file benches' traffic.
+# memories (both memory wrappers with their clock gates), registers (the register file), trim-control (the trim
+# control of the trim path), corr-pass (the correlator's pass control), stats (the statistics engine), bank (its
+# bank engine), slots (its slot table) and indirect (its indirect reads); all eleven without names. --writer-rtl
+# runs the writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of
+# the wrappers and the clock gate in DIR, each file missing there taken from rtl/, and --sources the register file
+# bench against a copy of rtl/ and tb/ in DIR. BENCH_SEED (1) seeds the traffic of every bench but the correlator
+# and writer benches.
 # The simulator comes from SIM4_RUN and SIM4_ERRORS. Exit 1 when a bench fails, 2 when one cannot be judged.
 set -u
 
@@ -26,7 +28,8 @@ cd "$(dirname "$0")/.." || exit 2
 build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
-[[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories registers)
+[[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories registers trim-control corr-pass stats
+                                        bank slots indirect)
 run_timeout=${BENCH_TIMEOUT:-600}
 
 if [[ -z ${SIM4_RUN:-} || -z ${SIM4_ERRORS:-} ]]; then
@@ -74,6 +77,32 @@ for bench in "${benches[@]}"; do
       done
       args=(--top ila_regs_tb "$sources/rtl/ila_pkg.sv" "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_regs.sv"
             tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_regs_tb.sv" "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks"
+      ;;
+    trim-control)
+      args=(--top ila_trim_control_tb rtl/ila_trim_address.sv rtl/ila_trim_control.sv tb/ila_trim_control_tb.sv
+            "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks"
+      ;;
+    corr-pass)
+      args=(--top ila_corr_pass_tb rtl/ila_pkg.sv rtl/ila_corr_pass.sv tb/ila_corr_pass_tb.sv "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks|LAGS"
+      ;;
+    stats)
+      args=(--top ila_stats_tb -y rtl -y tb/models rtl/ila_pkg.sv tb/ila_stats_tb.sv "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks|chip"
+      ;;
+    bank)
+      args=(--top ila_stats_bank_tb rtl/ila_clock_gate.sv rtl/ila_stats_bank.sv rtl/ila_stats_divider.sv
+            tb/models/ICGx1_ASAP7_75t_R.sv tb/ila_stats_bank_tb.sv "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks"
+      ;;
+    slots)
+      args=(--top ila_stats_slots_tb rtl/ila_stats_slots.sv tb/ila_stats_slots_tb.sv "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks"
+      ;;
+    indirect)
+      args=(--top ila_stats_indirect_tb rtl/ila_stats_indirect.sv tb/ila_stats_indirect_tb.sv "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks"
       ;;
     *)

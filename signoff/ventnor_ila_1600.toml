@@ -111,3 +111,70 @@ name = "timeout_event_lost_at_clear"
 build = "sed -i 's/timeout_count <= {15'\\''d0, solved_timed_out};/timeout_count <= 16'\\''d0;/' rtl/ila_regs.sv"
 command = "make --no-print-directory unit-bench-registers"
 says = "registers: FAIL"
+
+# Planted faults for the survivors of the mutant draws with seeds 2 and 3, each caught by a unit bench. The
+# solver's lost position_valid reset has none: no output depends on it.
+
+# an indirect peer-window read leaves its request up after the grant, so the macro is read in every idle cycle
+[[fault]]
+name = "indirect_peer_request_inverted"
+build = "sed -i '/if (peer_grant) begin/{n;s/peer_req <= 1'\\''b0;/peer_req <= 1'\\''b1;/}' rtl/ila_stats_indirect.sv"
+command = "make --no-print-directory unit-bench-indirect"
+says = "indirect: FAIL"
+
+# the own window goes into the peer window of chip_number with bit 1 at 0
+[[fault]]
+name = "own_select_chip_bit1_stuck_0"
+build = "sed -i 's/own_select\\[m\\] <= (chip_number == 3'\\''(m));/own_select[m] <= ({chip_number[2], 1'\\''b0, chip_number[0]} == 3'\\''(m));/' rtl/ila_stats.sv"
+command = "make --no-print-directory unit-bench-stats"
+says = "stats: FAIL"
+
+# pair 1 of the alignment buffer is read in every cycle
+[[fault]]
+name = "trim_read_enable_1_stuck_1"
+build = "sed -i 's/read_enable <= trim_taken ? pend_enable : active_enable;/read_enable <= (trim_taken ? pend_enable : active_enable) | 4'\\''b0010;/' rtl/ila_trim_control.sv"
+command = "make --no-print-directory unit-bench-trim-control"
+says = "trim-control: FAIL"
+
+# the 128 place of the parabolic offset is lost, so a peak that ties with its right neighbour gets delta 0
+[[fault]]
+name = "divider_quotient_bit7_stuck_0"
+build = "sed -i 's/quotient <= {quotient\\[6:0\\], fits};/quotient <= {1'\\''b0, quotient[5:0], fits};/' rtl/ila_stats_divider.sv"
+command = "make --no-print-directory unit-bench-bank"
+says = "bank: FAIL"
+
+# the armed fraction follows the last solved set in every cycle without an arriving armed set: pend_frac, its
+# only reader, takes a register with that next state
+[[fault]]
+name = "armed_frac_follows_last_set"
+build = "sed -i 's/assign pend_frac = trim_source ? armed_frac : trim_frac;/logic [7:0] armed_frac_stuck; always_ff @(posedge clk) begin if (rst) armed_frac_stuck <= 8'\\''d0; else if (solved_load) armed_frac_stuck <= solved_frac; else armed_frac_stuck <= last_frac; end assign pend_frac = trim_source ? armed_frac_stuck : trim_frac;/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-registers"
+says = "registers: FAIL"
+
+# an ARM write arms nothing in its own cycle, and an idle cycle with ARM on the held address bus arms again
+[[fault]]
+name = "arm_write_inverted"
+build = "sed -i 's/assign arm_write = write & (addr == ADDR_ARM);/assign arm_write = ~write \\& (addr == ADDR_ARM);/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-registers"
+says = "registers: FAIL"
+
+# the slot states keep their values through a reset, leaving only their closing
+[[fault]]
+name = "slot_state_reset_lost"
+build = "sed -i '/if (rst) begin/,/end else begin/s/state\\[s\\] <= FREE;/state[s] <= closed[s] ? FREE : state[s];/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"
+
+# the peak search asks for its next word only a cycle after an acknowledge, two cycles a word
+[[fault]]
+name = "search_request_after_ack_idle"
+build = "sed -i 's/engine_after_ack = ((state == SEARCH)/engine_after_ack = ((state == IDLE)/' rtl/ila_stats_bank.sv"
+command = "make --no-print-directory unit-bench-bank"
+says = "bank: FAIL"
+
+# the pass flags of tile 0 keep shifting through a reset, so a lost window's tile_active reaches tile 0 after it
+[[fault]]
+name = "trail_active_reset_lost"
+build = "sed -i 's/trail_active\\[s\\] <= 1'\\''b0;/trail_active[s] <= (s == 0) ? 1'\\''b0 : trail_active[(s == 0) ? 0 : s - 1];/' rtl/ila_corr_pass.sv"
+command = "make --no-print-directory unit-bench-corr-pass"
+says = "corr-pass: FAIL"

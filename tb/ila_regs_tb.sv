@@ -45,6 +45,12 @@ module ila_regs_tb;
   logic        pend_valid;
   logic        frame_dropped = 1'b0;
   logic        solved_timed_out = 1'b0;
+  logic        trim_taken = 1'b0;
+  logic        solved_valid = 1'b0;
+  logic [15:0] solved_window = '0;
+  logic [11:0] solved_int = '0;
+  logic [7:0]  solved_frac = '0;
+  logic        solved_rejected = 1'b0;
   logic        ind_req;
   logic [31:0] ind_addr;
 
@@ -70,16 +76,16 @@ module ila_regs_tb;
     .pend_int(pend_int),
     .pend_frac(pend_frac),
     .pend_valid(pend_valid),
-    .trim_taken(1'b0),
+    .trim_taken(trim_taken),
     .active_int(12'd0),
     .active_frac(8'd0),
     .filled(1'b0),
     .window_busy(1'b0),
-    .solved_valid(1'b0),
-    .solved_window(16'd0),
-    .solved_int(12'd0),
-    .solved_frac(8'd0),
-    .solved_rejected(1'b0),
+    .solved_valid(solved_valid),
+    .solved_window(solved_window),
+    .solved_int(solved_int),
+    .solved_frac(solved_frac),
+    .solved_rejected(solved_rejected),
     .solved_timed_out(solved_timed_out),
     .window_number(16'd0),
     .own_position(24'd0),
@@ -163,6 +169,123 @@ module ila_regs_tb;
     return 32'h0;
   endfunction
 
+  // Pending trims and arming (Ventnor-ILA interface, Trim update and Requests that meet), cycle by cycle:
+  // pend_valid, pend_int and pend_frac against a model of the host trim, the armed set and the last solved set.
+  // Solved sets and strobes come at random in any cycle, an access's own cycles included, or where a test places
+  // them; trim_taken is the trim path's, high in a strobe's cycle while pend_valid is high.
+  bit arming = 1'b0;
+  int solved_percent = 0;
+  int strobe_percent = 0;
+  int window_span = 4;
+  bit solve_next = 1'b0;
+  logic [15:0] solve_next_window = '0;
+  bit solve_next_rejected = 1'b0;
+  bit strobe_next = 1'b0;
+  int arms_by_write = 0;
+  int arms_by_set = 0;
+  int arms_replaced = 0;
+  int strobes_taken = 0;
+  int pending_checks = 0;
+
+  typedef struct {
+    bit source;
+    bit host_pending;
+    logic [11:0] trim_int;
+    logic [7:0] trim_frac;
+    bit armed;
+    logic [11:0] armed_int;
+    logic [7:0] armed_frac;
+    bit last_valid;
+    bit last_rejected;
+    logic [15:0] last_window;
+    logic [11:0] last_int;
+    logic [7:0] last_frac;
+    logic [15:0] arm_window;
+  } trims_t;
+
+  trims_t trims = '{default: 0};
+  trims_t trims_next = '{default: 0};
+
+  // the inputs of this cycle and the state they lead to, worked out before the edge that ends the cycle
+  function automatic void arm_inputs(input bit write_now, input logic [15:0] address, input logic [31:0] data);
+    bit arm_write;
+    logic [15:0] arm_value;
+    if (solve_next || chance(solved_percent)) begin
+      solved_valid = 1'b1;
+      solved_window = solve_next ? solve_next_window : 16'(below(window_span));
+      solved_int = 12'(next_random());
+      solved_frac = 8'(next_random());
+      solved_rejected = solve_next ? solve_next_rejected : chance(20);
+    end
+    trim_taken = (strobe_next || chance(strobe_percent)) && pend_valid === 1'b1;
+    solve_next = 1'b0;
+    strobe_next = 1'b0;
+
+    trims_next = trims;
+    arm_write = write_now && address == ADDR_ARM;
+    arm_value = arm_write ? data[15:0] : trims.arm_window;
+    if (arm_write) trims_next.arm_window = data[15:0];
+    if (write_now && address == ADDR_CONTROL) trims_next.source = data[2];
+    // the strobe takes from the source selected before a write of the cycle
+    if (write_now && address == ADDR_TRIM) begin
+      trims_next.host_pending = 1'b1;
+      trims_next.trim_int = data[11:0];
+      trims_next.trim_frac = data[23:16];
+    end else if (trim_taken && !trims.source) begin
+      trims_next.host_pending = 1'b0;
+    end
+    // a set arriving with an ARM write is the last solved set, compared with the written value
+    if (solved_valid && !solved_rejected && solved_window == arm_value) begin
+      trims_next.armed = 1'b1;
+      trims_next.armed_int = solved_int;
+      trims_next.armed_frac = solved_frac;
+      arms_by_set++;
+      if (trims.armed) arms_replaced++;
+    end else if (arm_write && !solved_valid && trims.last_valid && !trims.last_rejected
+                 && data[15:0] == trims.last_window) begin
+      trims_next.armed = 1'b1;
+      trims_next.armed_int = trims.last_int;
+      trims_next.armed_frac = trims.last_frac;
+      arms_by_write++;
+    end else if (trim_taken && trims.source) begin
+      trims_next.armed = 1'b0;
+    end
+    if (trim_taken) strobes_taken++;
+    if (solved_valid) begin
+      trims_next.last_valid = 1'b1;
+      trims_next.last_rejected = solved_rejected;
+      trims_next.last_window = solved_window;
+      trims_next.last_int = solved_int;
+      trims_next.last_frac = solved_frac;
+    end
+  endfunction
+
+  function automatic void arm_edge();
+    if (rst) trims = '{default: 0};
+    else trims = trims_next;
+  endfunction
+
+  function automatic void arm_compare();
+    bit valid;
+    logic [11:0] value_int;
+    logic [7:0] value_frac;
+    valid = trims.source ? trims.armed : trims.host_pending;
+    value_int = trims.source ? trims.armed_int : trims.trim_int;
+    value_frac = trims.source ? trims.armed_frac : trims.trim_frac;
+    checks++;
+    if (pend_valid !== valid) begin
+      fail($sformatf("pend_valid is %b, expected %b (source %0d, armed %b, host pending %b)", pend_valid, valid,
+                     trims.source, trims.armed, trims.host_pending));
+    end else if (valid) begin
+      pending_checks++;
+      checks++;
+      if (pend_int !== value_int || pend_frac !== value_frac) begin
+        fail($sformatf("pending trim %0d/%0d, expected %0d/%0d from the %s", pend_int, pend_frac, value_int,
+                       value_frac, trims.source ? "armed set" : "host"));
+      end
+    end
+  endfunction
+
   // one cycle: events are driven, the edge ends the cycle, and the outputs of the next cycle are compared
   task automatic tick();
     bit performed;
@@ -180,6 +303,7 @@ module ila_regs_tb;
     timed_out_at.delete(cycle);
 
     performed = !rst && req && !ack_expected;
+    if (arming) arm_inputs(performed && we, addr, wdata);
     clear_dropped = performed && we && addr == ADDR_COUNTERS && wdata[0];
     clear_timeout = performed && we && addr == ADDR_COUNTERS && wdata[16];
     if (performed && !we) read_expected = read_value(addr);
@@ -206,11 +330,15 @@ module ila_regs_tb;
       ack_expected = performed;
       read_done = performed && !we;
     end
+    if (arming) arm_edge();
     cycle++;
 
     #DRIVE_DELAY;
     frame_dropped = 1'b0;
     solved_timed_out = 1'b0;
+    solved_valid = 1'b0;
+    trim_taken = 1'b0;
+    if (arming) arm_compare();
     checks++;
     if (ack !== ack_expected) fail($sformatf("ack is %b, expected %b", ack, ack_expected));
     if (read_done) begin
@@ -331,6 +459,44 @@ module ila_regs_tb;
     end
     dropped_percent = 0;
     timed_out_percent = 0;
+  endtask
+
+  // a set solved, or a strobe, in the cycle of the next tick, which may be an access's own cycle
+  task automatic solve_in_next(input logic [15:0] window, input bit rejected);
+    solve_next = 1'b1;
+    solve_next_window = window;
+    solve_next_rejected = rejected;
+  endtask
+
+  task automatic solve_now(input logic [15:0] window, input bit rejected);
+    solve_in_next(window, rejected);
+    tick();
+  endtask
+
+  task automatic strobe();
+    strobe_next = 1'b1;
+    tick();
+  endtask
+
+  // random writes of ARM, TRIM and CONTROL among solved sets and strobes
+  task automatic arm_traffic(input int accesses);
+    logic [31:0] data;
+    for (int i = 0; i < accesses; i++) begin
+      idle(below(6));
+      data = 32'(next_random());
+      case (below(8))
+        0, 1, 2: begin
+          // the last solved window, one near it, or any
+          if (chance(50)) data[15:0] = trims.last_window;
+          else if (chance(80)) data[15:0] = 16'(below(window_span));
+          if (chance(15)) solve_in_next(16'(below(window_span)), chance(20));
+          write(ADDR_ARM, data);
+        end
+        3, 4: write(ADDR_TRIM, data);
+        5: write(ADDR_CONTROL, data);
+        default: idle(below(20));
+      endcase
+    end
   endtask
 
   // sequence
@@ -475,6 +641,77 @@ module ila_regs_tb;
           chip_count_m1 === CHIP_COUNT_M1_RESET && threshold === THRESHOLD_RESET && lag_base === 15'd0 &&
           int_length === INT_LENGTH_RESET && scale === 4'd0 && timeout === TIMEOUT_RESET && pend_valid === 1'b0 &&
           ind_req === 1'b0, "configuration changed by COUNTERS writes");
+
+    // pending trims and arming, from a reset
+    stage = "arming";
+    rst = 1'b1;
+    idle(2);
+    rst = 1'b0;
+    arming = 1'b1;
+    idle(2);
+    write(ADDR_CONTROL, 32'h0000_0004);
+    stage = "a set armed on arrival";
+    solve_now(16'd0, 1'b0);
+    idle(3);
+    stage = "a set of another window arrives while one is armed";
+    solve_now(16'd1, 1'b0);
+    idle(3);
+    solve_now(16'd7, 1'b1);
+    idle(3);
+    stage = "strobe";
+    strobe();
+    idle(3);
+    stage = "ARM written with the last solved window";
+    solve_now(16'd1, 1'b0);
+    idle(2);
+    write(ADDR_ARM, 32'h0000_0001);
+    idle(2);
+    strobe();
+    idle(2);
+    stage = "ARM written again after the set was applied";
+    write(ADDR_ARM, 32'h0000_0001);
+    idle(2);
+    stage = "ARM written in the cycle of a set";
+    solve_in_next(16'd3, 1'b0);
+    write(ADDR_ARM, 32'h0000_0003);
+    strobe();
+    solve_in_next(16'd5, 1'b0);
+    write(ADDR_ARM, 32'h0000_0003);
+    idle(2);
+    stage = "a rejected set and an ARM write of its window";
+    solve_now(16'd6, 1'b1);
+    write(ADDR_ARM, 32'h0000_0006);
+    idle(2);
+    stage = "host trims";
+    write(ADDR_CONTROL, 32'h0);
+    write(ADDR_TRIM, 32'h00a5_0123);
+    strobe();
+    write(ADDR_TRIM, 32'h005a_0321);
+    write(ADDR_CONTROL, 32'h0000_0004);
+    idle(2);
+    write(ADDR_CONTROL, 32'h0);
+    idle(2);
+
+    stage = "arming in random traffic";
+    window_span = 3;
+    solved_percent = 3;
+    strobe_percent = 4;
+    for (int i = 0; i < 8; i++) begin
+      arm_traffic(300);
+      rst = 1'b1;
+      idle(2);
+      rst = 1'b0;
+      idle(2);
+    end
+    solved_percent = 0;
+    strobe_percent = 0;
+    idle(4);
+    $display("arming checks: %0d pending trims compared, %0d sets armed on arrival (%0d replacing one)", pending_checks,
+             arms_by_set, arms_replaced);
+    $display("%0d sets armed by ARM writes, %0d strobes taken", arms_by_write, strobes_taken);
+    if (arms_by_set < 100 || arms_by_write < 100 || arms_replaced < 20 || strobes_taken < 100) begin
+      fail("too few arming events");
+    end
 
     $display("checks: %0d, %0d reads compared, %0d clears, %0d of them with an event of a cleared field in their cycle",
              checks, reads_checked, clears, clear_events);

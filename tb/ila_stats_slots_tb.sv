@@ -1,0 +1,442 @@
+module ila_stats_slots_tb;
+
+  localparam int HALF_PERIOD = 5;
+  localparam int CHIP = 1;
+  localparam int COUNT = 3;
+  localparam int CYCLE_LIMIT = 400000;
+  localparam int MAX_REPORTS = 20;
+  localparam int STEP_LIMIT = 2000;
+  localparam logic [31:0] TIMEOUT = 32'd100000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  logic [2:0]  chip_number = 3'(CHIP);
+  logic [2:0]  chip_count_m1 = 3'(COUNT - 1);
+  logic [31:0] timeout = TIMEOUT;
+  logic        own_ready = 1'b0;
+  logic [23:0] own_position = '0;
+  logic [9:0]  own_start = '0;
+  logic        own_taken;
+  logic        own_slot_free;
+  logic [7:0]  slot_free;
+  logic        claim = 1'b0;
+  logic        release_slot = 1'b0;
+  logic        store = 1'b0;
+  logic [2:0]  frame_chip = '0;
+  logic [2:0]  frame_hop = '0;
+  logic [15:0] frame_window = '0;
+  logic [23:0] frame_position = '0;
+  logic [9:0]  frame_start = '0;
+  logic        send_valid;
+  logic [2:0]  send_chip;
+  logic [2:0]  send_hop;
+  logic [15:0] send_window;
+  logic [23:0] send_position;
+  logic [9:0]  send_start;
+  logic        send_take = 1'b0;
+  logic        send_done = 1'b0;
+  logic [2:0]  sending_chip = '0;
+  logic        solve_start;
+  logic [2:0]  solve_chip = '0;
+  logic [23:0] solve_position;
+  logic        solve_done = 1'b0;
+  logic [11:0] solve_int = '0;
+  logic [7:0]  solve_frac = '0;
+  logic        solve_rejected = 1'b0;
+  logic        solved_valid;
+  logic [15:0] solved_window;
+  logic [11:0] solved_int;
+  logic [7:0]  solved_frac;
+  logic        solved_rejected;
+  logic        solved_timed_out;
+  logic [15:0] window_number;
+
+  ila_stats_slots dut (
+    .clk(clk),
+    .rst(rst),
+    .chip_number(chip_number),
+    .chip_count_m1(chip_count_m1),
+    .timeout(timeout),
+    .own_ready(own_ready),
+    .own_position(own_position),
+    .own_start(own_start),
+    .own_taken(own_taken),
+    .own_slot_free(own_slot_free),
+    .slot_free(slot_free),
+    .claim(claim),
+    .release_slot(release_slot),
+    .store(store),
+    .frame_chip(frame_chip),
+    .frame_hop(frame_hop),
+    .frame_window(frame_window),
+    .frame_position(frame_position),
+    .frame_start(frame_start),
+    .send_valid(send_valid),
+    .send_chip(send_chip),
+    .send_hop(send_hop),
+    .send_window(send_window),
+    .send_position(send_position),
+    .send_start(send_start),
+    .send_take(send_take),
+    .send_done(send_done),
+    .sending_chip(sending_chip),
+    .solve_start(solve_start),
+    .solve_chip(solve_chip),
+    .solve_position(solve_position),
+    .solve_done(solve_done),
+    .solve_int(solve_int),
+    .solve_frac(solve_frac),
+    .solve_rejected(solve_rejected),
+    .solved_valid(solved_valid),
+    .solved_window(solved_window),
+    .solved_int(solved_int),
+    .solved_frac(solved_frac),
+    .solved_rejected(solved_rejected),
+    .solved_timed_out(solved_timed_out),
+    .window_number(window_number)
+  );
+
+  always #HALF_PERIOD clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+  int checks = 0;
+  int solved_count = 0;
+  int sent_count = 0;
+  int resets = 0;
+  string stage = "reset";
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_REPORTS) $display("ERROR cycle %0d, %s: %s", cycle, stage, message);
+  endfunction
+
+  function automatic void check(input bit ok, input string message);
+    checks++;
+    if (!ok) fail(message);
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > CYCLE_LIMIT) begin
+      $display("ERROR cycle %0d: watchdog", cycle);
+      $display("BENCH FAIL watchdog: %0d failed checks", errors + 1);
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  localparam logic [63:0] RANDOM_BASE = 64'hBF58_476D_1CE4_E5B9;
+
+  logic [63:0] random_state = RANDOM_BASE;
+
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(next_random() % 64'(limit));
+  endfunction
+
+  // a header, as the receiver and the transmitter see it
+  typedef struct packed {
+    logic [2:0]  chip;
+    logic [2:0]  hop;
+    logic [15:0] window;
+    logic [23:0] position;
+    logic [9:0]  start;
+  } header_t;
+
+  function automatic header_t make_header(input int chip, input int hop, input int window);
+    header_t h;
+    h.chip = 3'(chip);
+    h.hop = 3'(hop);
+    h.window = 16'(window);
+    h.position = 24'(32'd200000 + 32'(below(60000)));
+    h.start = 10'(below(769));
+    return h;
+  endfunction
+
+  // the positions of the windows' sets, as the headers carry them
+  logic [23:0] position_of [int];
+
+  // frames expected at the transmitter, each once, by {window, chip}, and those that must not leave
+  header_t expected_send [int];
+  bit never_send [int];
+
+  function automatic int key(input logic [15:0] window, input logic [2:0] chip);
+    return int'(window) * 8 + int'(chip);
+  endfunction
+
+  // checks that need no scenario
+  bit checking = 1'b0;
+  bit after_reset = 1'b0;
+  int since_reset = 0;
+  int solved_window_expected = -1;
+  logic [11:0] expected_int;
+  logic [7:0] expected_frac;
+  logic expected_rejected;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      check(!$isunknown({own_taken, own_slot_free, slot_free, send_valid, solve_start, solved_valid,
+                         solved_timed_out}), "a control output is unknown");
+      if (after_reset && since_reset < 2) begin
+        check(slot_free === 8'hff && own_slot_free === 1'b1,
+              $sformatf("%0d cycles after a reset, slot_free %b and own_slot_free %b, expected every slot free",
+                        since_reset, slot_free, own_slot_free));
+        check(send_valid === 1'b0 && solve_start === 1'b0 && solved_valid === 1'b0 && solved_timed_out === 1'b0
+              && own_taken === 1'b0,
+              $sformatf("%0d cycles after reset: send_valid %b, solve_start %b, solved %b, timed out %b, own_taken %b",
+                        since_reset, send_valid, solve_start, solved_valid, solved_timed_out, own_taken));
+        check(window_number === 16'd0, $sformatf("window number %h after a reset", window_number));
+      end
+      since_reset++;
+      check(solved_timed_out !== 1'b1, "a window timed out");
+      if (solved_valid === 1'b1) begin
+        solved_count++;
+        check(int'(solved_window) == solved_window_expected,
+              $sformatf("window %0d solved, expected %0d", solved_window, solved_window_expected));
+        check(solved_int === expected_int && solved_frac === expected_frac && solved_rejected === expected_rejected,
+              $sformatf("solved %0d/%0d rejected %b, expected %0d/%0d %b", solved_int, solved_frac,
+                        solved_rejected, expected_int, expected_frac, expected_rejected));
+      end
+    end
+  end
+
+  // transmitter: takes an offered frame, and it leaves a few cycles later
+  bit tx_busy = 1'b0;
+  int tx_countdown = 0;
+
+  always @(posedge clk) begin
+    send_take <= 1'b0;
+    send_done <= 1'b0;
+    if (rst) begin
+      tx_busy = 1'b0;
+    end else if (tx_busy) begin
+      tx_countdown--;
+      if (tx_countdown == 0) begin
+        send_done <= 1'b1;
+        tx_busy = 1'b0;
+      end
+    end else if (send_valid === 1'b1 && !send_take) begin
+      int k;
+      k = key(send_window, send_chip);
+      send_take <= 1'b1;
+      sending_chip <= send_chip;
+      sent_count++;
+      if (checking) begin
+        if (never_send.exists(k)) begin
+          fail($sformatf("frame of chip %0d window %0d forwarded with hop %0d, which needs no forwarding",
+                         send_chip, send_window, send_hop));
+        end else if (!expected_send.exists(k)) begin
+          fail($sformatf("frame of chip %0d window %0d sent, not expected or sent before", send_chip, send_window));
+        end else begin
+          header_t e;
+          e = expected_send[k];
+          check(send_hop === e.hop && send_position === e.position && send_start === e.start,
+                $sformatf("frame of chip %0d window %0d sent with hop %0d position %0d start %0d, expected %0d %0d %0d",
+                          send_chip, send_window, send_hop, send_position, send_start, e.hop, e.position,
+                          e.start));
+          expected_send.delete(k);
+        end
+      end
+      tx_busy = 1'b1;
+      tx_countdown = 4 + below(20);
+    end
+  end
+
+  // solver: reads chips 0 to count - 1, then its own, and answers
+  bit solving = 1'b0;
+  int solve_step = 0;
+  logic [23:0] latest;
+  logic [23:0] earliest;
+  logic [23:0] own;
+
+  always @(posedge clk) begin
+    solve_done <= 1'b0;
+    if (rst) begin
+      solving = 1'b0;
+    end else if (solving) begin
+      // the position of the chip read in this cycle
+      if (solve_step < COUNT) begin
+        logic [23:0] p;
+        p = solve_position;
+        if (checking && position_of.exists(key(16'(solved_window_expected), solve_chip))) begin
+          check(p === position_of[key(16'(solved_window_expected), solve_chip)],
+                $sformatf("solver reads position %0d for chip %0d, expected %0d", p, solve_chip,
+                          position_of[key(16'(solved_window_expected), solve_chip)]));
+        end
+        if (solve_step == 0 || p > latest) latest = p;
+        if (solve_step == 0 || p < earliest) earliest = p;
+        if (int'(solve_chip) == CHIP) own = p;
+        solve_step++;
+        if (solve_step < COUNT) begin
+          solve_chip <= 3'(solve_step);
+        end else begin
+          logic [23:0] trim;
+          trim = latest - own;
+          expected_rejected = (latest - earliest) > 24'hfffff;
+          expected_int = expected_rejected ? 12'd0 : trim[19:8];
+          expected_frac = expected_rejected ? 8'd0 : trim[7:0];
+          solve_int <= expected_int;
+          solve_frac <= expected_frac;
+          solve_rejected <= expected_rejected;
+          solve_done <= 1'b1;
+          solving = 1'b0;
+        end
+      end
+    end else if (solve_start === 1'b1) begin
+      solving = 1'b1;
+      solve_step = 0;
+      solve_chip <= 3'd0;
+    end
+  end
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // a frame received: taken once its slot is free, claimed, stored at its last word
+  task automatic receive(input header_t h, input int words);
+    int waited = 0;
+    while (slot_free[h.chip] !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STEP_LIMIT) begin
+        fail($sformatf("slot %0d never free for the frame of window %0d", h.chip, h.window));
+        return;
+      end
+    end
+    {frame_chip, frame_hop, frame_window, frame_position, frame_start} <= h;
+    claim <= 1'b1;
+    position_of[key(h.window, h.chip)] = h.position;
+    if (int'(h.hop) < COUNT - 1) begin
+      header_t forwarded;
+      forwarded = h;
+      expected_send[key(h.window, h.chip)] = forwarded;
+    end else begin
+      never_send[key(h.window, h.chip)] = 1'b1;
+    end
+    @(posedge clk);
+    claim <= 1'b0;
+    cycles(words);
+    store <= 1'b1;
+    @(posedge clk);
+    store <= 1'b0;
+  endtask
+
+  // the own window from the bank engine
+  task automatic own_frame(input int window);
+    header_t h;
+    h = make_header(CHIP, 0, window);
+    own_position <= h.position;
+    own_start <= h.start;
+    own_ready <= 1'b1;
+    position_of[key(16'(window), 3'(CHIP))] = h.position;
+    expected_send[key(16'(window), 3'(CHIP))] = h;
+    @(posedge clk);
+    for (int waited = 0; own_taken !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    own_ready <= 1'b0;
+    check(own_taken === 1'b1, "own frame not taken");
+    @(posedge clk);
+    check(window_number === 16'(window), $sformatf("own window numbered %0d, expected %0d", window_number, window));
+  endtask
+
+  // a window: chip 0's frame comes straight from chip 0 (hop 1) and chip 2's through it (hop 2)
+  task automatic window(input int w);
+    solved_window_expected = w;
+    fork
+      own_frame(w);
+      begin
+        cycles(below(30));
+        receive(make_header(0, 1, w), 10 + below(20));
+        cycles(below(10));
+        receive(make_header(2, 2, w), 10 + below(20));
+      end
+    join
+    for (int waited = 0; solved_valid !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    check(solved_valid === 1'b1, $sformatf("window %0d not solved", w));
+    @(posedge clk);
+    // every frame of the window has left, so closing it frees every slot
+    while (tx_busy || send_valid === 1'b1) @(posedge clk);
+    cycles(4);
+    check(slot_free === 8'hff, $sformatf("slot_free %b after window %0d closed and its frames left", slot_free, w));
+    check(expected_send.size() == 0, $sformatf("%0d frames of window %0d not sent", expected_send.size(), w));
+  endtask
+
+  task automatic reset_for(input int n, input string why);
+    stage = why;
+    rst <= 1'b1;
+    claim <= 1'b0;
+    store <= 1'b0;
+    own_ready <= 1'b0;
+    checking = 1'b0;
+    cycles(n);
+    rst <= 1'b0;
+    expected_send.delete();
+    never_send.delete();
+    since_reset = 0;
+    after_reset = 1'b1;
+    resets++;
+    checking <= 1'b1;
+  endtask
+
+  // after a reset the first frame stored gives the window number, and is forwarded like a frame of a closed window
+  task automatic resync(input int w);
+    receive(make_header(0, 1, w - 1), 10 + below(20));
+    while (tx_busy || send_valid === 1'b1 || expected_send.size() != 0) @(posedge clk);
+    cycles(4);
+  endtask
+
+  initial begin
+    int w;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = RANDOM_BASE ^ (64'(unsigned'(seed - 1)) * 64'hBF58_476D_1CE4_E5B9);
+    $display("seed %0d", seed);
+    $display("chip %0d of %0d", CHIP, COUNT);
+    reset_for(2, "reset from unknown");
+    cycles(6);
+
+    stage = "windows";
+    w = 5;
+    resync(w);
+    for (int i = 0; i < 6; i++) begin
+      window(w);
+      w++;
+    end
+
+    // resets with frames held, under way and waiting to be sent
+    for (int i = 0; i < 16; i++) begin
+      stage = "frames before a reset";
+      fork
+        window(w);
+        cycles(20 + below(160));
+      join_any
+      disable fork;
+      reset_for(2 + (i % 4 == 3 ? 1 : 0), "reset with frames in the slots");
+      cycles(6);
+      stage = "windows after a reset";
+      w = 100 + 10 * i;
+      resync(w);
+      window(w);
+      w++;
+    end
+
+    $display("checks: %0d, %0d sets solved, %0d frames sent, %0d resets", checks, solved_count, sent_count, resets);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks", errors);
+      $error("%0d failed checks", errors);
+    end
+    $finish;
+  end
+
+endmodule
