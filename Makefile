@@ -111,11 +111,11 @@ power-groups:
 	  --csv build/power_groups.csv
 
 # Functional ECO on the routed block: the sources stay as they are, and the patches of a later change, in eco/,
-# apply to a copy under build/eco1/src with its own design.json. No change is pending, so eco/ holds none.
+# apply to a copy under build/eco1/src with its own design.json. No change is pending, so eco/ holds none, and
+# make eco then runs the procedure on the unchanged sources, which must change no cell.
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
 $(ECO_SRC)/rtl.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv)
-	test -n "$(ECO_PATCHES)" || (echo "no patch in eco/"; exit 1)
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/

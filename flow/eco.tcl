@@ -312,8 +312,8 @@ global_connect
 extract_routed 5_4_eco_routed
 report_slacks 5_4_eco_routed
 
-# Repair on the release's routed margins. The release's routed block met both on this extraction, so only
-# the paths through the change can be under them.
+# Repair on the block's own routed margins. Hold repair keeps the setup margin, because at 625 ps some input
+# ports cannot have both, and a round that changes nothing ends the repair.
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_corner slow] max]}]
   set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_corner fast] min]}]
@@ -327,7 +327,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $margin_setup -verbose
   }
   if {$hold < $margin_hold} {
-    repair_timing -hold -hold_margin $margin_hold {*}$hold_args -verbose
+    repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup {*}$hold_args -verbose
   }
   lassign [changes_since $before_cells $before_nets] changed touched
   puts "eco repair round $round: [dict size $changed] new, resized or moved cells on [dict size $touched] nets"

@@ -1,8 +1,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# functional ECO of release 1.2 (eco.tcl), on the routed block of release 1.1
-# Repair keeps the release's own routed margins: setup as SETUP_SLACK_MARGIN on the flow's estimate, hold as
-# HOLD_ECO_MARGIN on the routed block's extraction.
-export ECO_SETUP_MARGIN = 35
-export ECO_HOLD_MARGIN = 10
+# functional ECO (eco.tcl) on the block's routed database
+# Repair keeps the routed block's own margins on its extraction: the setup that the routed hold repair keeps,
+# and HOLD_ECO_MARGIN of hold where the input ports' window allows it.
+export ECO_SETUP_MARGIN = $(HOLD_ECO_SETUP_MARGIN)
+export ECO_HOLD_MARGIN = $(HOLD_ECO_MARGIN)
 export ECO_REPAIR_ROUNDS = 3
