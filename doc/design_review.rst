@@ -25,6 +25,15 @@ scan capture through the new cone, and the ID change, in the register file
 alone and with the bridge and both reset synchronizers, and found no fault in
 them. Their status is that of the ECO's sign-off in
 runs/signoff-08-release-1.2.rst.
+Rows 36 to 42 come from the review of the 1.6 GHz grade, made on the
+specification, the constraint change and the run record of release 1.2 at
+625 ps alone, before the grade's sign-off. That review also worked a retimed
+or precomputed path (the grade has none), a reset across a pipeline stage,
+scan and gating of new registers (none are added), hold inside the block at
+the fast corner (+8.4 ps), the insertion delay and skew, the port registers'
+window, the crossings at 625 ps, the scan and register ports, and TIMEOUT and
+the exchange time in nanoseconds, and found no fault in them. Their status is
+that of the grade's sign-off in runs/signoff-09-release-2.0.rst.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +413,74 @@ runs/signoff-08-release-1.2.rst.
        and the estimate allows for repair on rerouted nets.
      - ECO stage log (slack before and after); sign-off ``slack``
      - passed (no repair round; setup +50.0, hold +10.1 ps on the flow's extraction)
+   * - 36
+     - A peer link input (``peer_rx_data[41]``) had 625 - 390 - 20 - 26.1 =
+       188.9 ps less the clock's share, which the plan put at 25 ps of
+       derate. On the layout the late mean arrival (281.0 ps) and the port
+       register's early arrival (232.2 ps) take 48.8 ps, and the path used
+       139.9 of the 140.1 ps left: +0.2 ps of setup. Hold at the fast corner
+       needs 39.5 ps of path, and the same cells are 3.03 times slower at the
+       slow corner, so the window is 20.3 ps, less than one HB1xp67 cell.
+     - medium
+     - The budgets give the measured clock share, the routed hold repair
+       keeps 8 ps of setup, and the ports are named as the class to watch.
+     - sign-off ``slack``, setup at SS and hold at FF in both modes;
+       runs/route-12-port-window.rst
+     - passed (+1.9 ps setup, +3.9 ps hold)
+   * - 37
+     - The plan kept the release's repair margins (35 ps of setup, 10 ps of
+       hold), which need about 65 ps of window on the ports that have 20 ps.
+       The ECO stage assumed the routed block met both, so a later ECO would
+       repair untouched port paths, and its hold repair kept no setup (about
+       -10 to -34 ps on the peer links).
+     - medium
+     - The plan states the 8 ps of setup that the routed hold repair keeps.
+       The ECO stage takes the routed block's own margins, its hold repair
+       keeps the setup margin, and a round that changes nothing ends it.
+     - ``make eco`` on the grade's routed block with no patch
+     - see runs/eco-02-grade-no-change.rst
+   * - 38
+     - The power goal of 166.0 mW added 5 mW for registers that the grade
+       does not add, and the scaling by 714 / 625 also multiplies the 56 mW of
+       stated macro power, which does not depend on the clock.
+     - medium
+     - The goal is tightened to 161.1 mW, the release's figure scaled. The
+       scaled macro power stays in it, as the goal's rule takes the release's
+       figure whole, and the plan states the 8 mW that it holds.
+     - sign-off ``power`` and ``goals``
+     - passed (151.2 mW, estimate)
+   * - 39
+     - The block's share of the drop limit (10.5 mV a rail) was not derived
+       again: the release's drop scaled to the grade's power nears it, and
+       sign-off judges only the whole 3%.
+     - medium
+     - The plan gives the current at the goal, and each record reads the
+       drop against the share.
+     - sign-off ``ir``
+     - passed (5.4 mV VDD, 4.4 mV VSS)
+   * - 40
+     - The output budgets of the plan (samples 355 ps, peer links 235 ps)
+       left out the 20 ps of setup uncertainty.
+     - low
+     - 335 ps and 215 ps.
+     - sign-off ``slack``
+     - fixed in the text (+54.1 ps)
+   * - 41
+     - Figures of 1.4 GHz stood in the grade's specification (694 ps left for
+       the interpolator, 16.2 us a window, the link rate, 184 ns a frame,
+       1.29 us an exchange, 3.77 mW a memory clock pin) and in a comment of
+       the register bridge (23 ns of reset wait).
+     - low
+     - The figures at 625 ps are given, and the comment gives 20 ns, still
+       over three reg_clk periods.
+     - reading
+     - fixed in the text
+   * - 42
+     - The interface counted the budgets from the mean clock arrival at the
+       port registers. The constraints and sign-off use the mean of all the
+       clock's registers, 0.6 ps away at the slow corner and 4.4 ps at the
+       fast one.
+     - low
+     - The interface names the block's registers.
+     - sign-off ``sdc``
+     - fixed in the text

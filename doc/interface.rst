@@ -188,7 +188,7 @@ Ports
      - output 312.5 ps
 
 A budget is the external delay, counted from the mean clock arrival at the
-port registers, and the minimum external delay is zero. Every input and output
+block's core_clk or reg_clk registers, and the minimum external delay is zero. Every input and output
 is registered, with no logic between the pin and its register other than a
 buffer. The register is not always next to its pin: the placement puts some
 of them up to 160 um inside the die, nearer their logic, and the wire between

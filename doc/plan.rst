@@ -162,7 +162,8 @@ The zero-trim latency is 9 cycles against the limit of 11, a margin of 2
 cycles. It depends on no parameter and no register, so it is the same in
 every build. The interpolator was split over stages 6 and 7 because a
 subtract, an 8-row product and a 25-bit add in one stage take about 850 ps at
-the slow corner, against 694 ps of period left after the setup uncertainty.
+the slow corner, against 605 ps of period left after the setup uncertainty
+(694 ps in release 1.2).
 The weights (256 - f) and f sum to 256, so an interpolated sample lies
 between its two input samples and fits 16 bits without saturation.
 
@@ -323,7 +324,7 @@ advancing with the port cycle, so gaps in ``obs_valid`` change no bin.
 
 The switch costs LAGS/8 cycles a pass. At LAGS 48 a window with
 ``obs_valid`` always high takes 22 x (INT_LENGTH + 6) cycles, 22,660 at the
-reset length of 1,024 (16.2 us) and 1,540 at the minimum of 64.
+reset length of 1,024 (14.2 us at 625 ps) and 1,540 at the minimum of 64.
 
 Accumulator width
 -----------------
@@ -427,12 +428,12 @@ Links and exchange time
 
 The chips form a ring, chip i transmitting to chip (i + 1) mod count. A
 256x32 macro takes one bin a cycle and a link word carries two, so a link
-carries one word every two cycles, 64 bits at 700 MHz or 44.8 Gb/s. A frame of
-129 words takes 258 cycles (184 ns).
+carries one word every two cycles, 64 bits at 800 MHz or 51.2 Gb/s at 625 ps.
+A frame of 129 words takes 258 cycles (161 ns).
 
 For every window each link carries the frame of every chip but the one it
 leads to, count - 1 frames. At 8 chips that is 7 x 258 = 1,806 cycles
-(1.29 us) a window, plus a few cycles of pipeline at each of the seven hops.
+(1.13 us) a window, plus a few cycles of pipeline at each of the seven hops.
 At the reset length (22,660 cycles a window at LAGS 48) the ring is busy 8% of
 the time. At the minimum length a window takes 1,540 cycles, shorter than the
 exchange, so at 8 chips the ring sets the pace. A slot is free only once its
@@ -934,6 +935,8 @@ less with its enable low, and would save less from these gates. The alignment bu
 because its integer trim there is 2 samples, below one cycle-word, and the
 write registers serve every read. At a trim of 8 to 15 samples one pair is
 read every cycle (7.5 mW more), and at 16 or more two pairs are (15.1 mW more).
+These are the figures of release 1.1 at 1.4 GHz. The grade's goal is derived
+in section Speed grade of 1.6 GHz.
 
 
 Product rules
@@ -1037,14 +1040,15 @@ change*, a run record).
      - 579 ps
      - +44.2 ps (ring slots)
    * - input ports
-     - 625 ps less the input delay, 20 ps, the setup time and about 25 ps of
-       clock derate, and delay cells for hold at the fast corner against a
-       minimum input delay of 0
-     - samples 304 ps, strobe 234 ps, observation 194 ps, peer links 164 ps
-     - +0.2 ps (peer links), +9.8 ps (observation)
+     - 625 ps less the input delay, 20 ps, the setup time and about 49 ps of
+       clock derate and offset, and delay cells for hold at the fast corner
+       against a minimum input delay of 0
+     - samples 280 ps, strobe 210 ps, observation 170 ps, peer links 140 ps
+     - +1.9 ps (peer links), +11.7 ps (observation)
    * - output ports
-     - 625 ps less the output delay, the clock to output and the derate
-     - samples 355 ps, peer links 235 ps, before the clock to output
+     - 625 ps less the output delay and 20 ps, then the clock to output and
+       the derate
+     - samples 335 ps, peer links 215 ps
      - +54.1 ps (peer links)
    * - crossings
      - one core period to the first synchronizer stage and the held buses
@@ -1060,24 +1064,34 @@ after routing, at an SLVT share of 15.2%, so no internal path calls for a
 change of the RTL.
 
 The input ports bind. Each is registered in one flop with nothing but buffers
-before it, so no retiming can help them. The hold repair must add delay
-cells at the fast corner, which are 2 to 2.5 times slower at the slow one, and
-the peer link inputs keep only about 20 to 30 ps of the setup and hold window
-to share between the two checks. Hold at the fast corner therefore comes
-before setup at the slow one on these ports, and they are the class to watch
-in each layout.
+before it, so no retiming can help them. The budget is counted from the
+latest arrival of the mean clock edge, 281 ps at the slow corner, and the
+port register is captured by its own branch with the early derate, 232 ps on
+the north edge, so the clock takes about 49 ps of the period there, not the
+25 ps of the derate alone. Against a minimum input delay of 0 the hold
+repair must add delay cells at the fast corner, about 40 ps of path on a peer
+link input, and the same cells are about three times slower at the slow
+corner. About 20 ps of window is then left on a peer link input to share
+between setup and hold, less than one HB1xp67 cell (34 ps at the slow
+corner). At 714 ps that window was 89 ps wider. The routed hold repair
+therefore keeps 8 ps of setup at the slow corner on the flow's extraction,
+and the hold of an end whose window is smaller stops short of its 10 ps
+margin. The ports are the class to watch in each layout.
 
 Changes from release 1.2
 ------------------------
 
-* RTL: none. No register, pipeline stage or compare is added or moved, so
-  every port cycle is release 1.2's, and the equivalence checks prove the
-  grade's netlists equal to its RTL.
+* RTL: no change of logic. No register, pipeline stage or compare is added
+  or moved, so every port cycle is release 1.2's, and the equivalence checks
+  prove the grade's netlists equal to its RTL. One comment of the register
+  bridge now gives its reset wait at 625 ps (32 cycles, 20 ns, still over
+  three reg_clk periods).
 * Constraints: the core clock, the crossing bounds and the scan ports' func
   budgets follow the period.
 * Flow: the release's floorplan, macro places, pin order, clock tree scripts
   and repair margins (35 ps of setup at placement and after the tree, 10 ps
-  of hold on the routed block).
+  of hold on the routed block), with 8 ps of setup kept by the routed hold
+  repair and by the ECO stage's hold repair (section Budgets).
 * Registers and cells added: none. Synthesis gives 62,251 cells, 13,763 of
   them registers. The floorplan does not move.
 
@@ -1092,9 +1106,15 @@ Power and clock tree
 
 The workload power goal of the grade was set before its first layout from
 release 1.2's 141.0 mW scaled by 714 / 625 (161.1 mW), with an allowance of
-5 mW for up to 1,000 added registers at 5 uW each with their clock and logic:
-166.0 mW. The grade adds none. The memory part rests on typical-only models,
-so the figure is an estimate.
+5 mW for up to 1,000 added registers at 5 uW each with their clock and logic
+(166.0 mW). The grade adds none, so the goal was tightened to 161.1 mW. The
+scaling also multiplies the 56 mW of stated macro power, which does not
+depend on the clock, so the goal holds about 8 mW that no layout can use.
+Each memory clock pin draws 4.31 mW at 1.6 GHz times its port's enable rate.
+The memory part rests on typical-only models, so the figure is an estimate.
+At 161.1 mW the block draws about 230 mA, and the grid's drop at that power
+must stay within the block's share of 10.5 mV per rail (section Power grid
+and IR drop).
 
 The clock tree is the release's. Its insertion delay does not depend on the
 period, and the window for the registers on port paths shrinks to 5% of the

@@ -51,8 +51,8 @@ module ila_bridge_core_half (
   end
 
   // handshake
-  // After a reset the half ignores the request level for 32 cycles (23 ns,
-  // over three reg_clk periods). An acknowledge raised just before the reset
+  // After a reset the half ignores the request level for 32 cycles (20 ns at
+  // 625 ps, over three reg_clk periods). An acknowledge raised just before the reset
   // may still be seen by the reg_clk half, which then samples done_rdata, and
   // done_rdata must not change under it. By the end of the wait that sample
   // has been taken and its request has fallen, so the access is not repeated.

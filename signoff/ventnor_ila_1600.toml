@@ -70,12 +70,12 @@ from = ["u_bridge.u_core_half.done_rdata"]
 to = ["u_bridge.u_reg_half.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
 
-# Workload power of the grade, set before its first layout: release 1.2's 141.0 mW scaled by 714/625 gives
-# 161.1 mW, and the registers that the grade may add (at most 1,000, at 5 uW each with their clock and
-# logic) bring it to 166.0 mW. The memory part rests on typical-only models, so it is an estimate.
+# Workload power of the grade: release 1.2's 141.0 mW scaled by 714/625 gives 161.1 mW. The goal was set at
+# 166.0 mW before the grade's first layout, with 5 mW for up to 1,000 added registers, and tightened to 161.1
+# mW once the plan added none. The memory part rests on typical-only models, so it is an estimate.
 [[goal]]
 figure = "power_mw"
-max = 166.0
+max = 161.1
 
 # Faults in the counter clear logic of release 1.2, which the default mutant draw does not reach. The
 # top-level testbench cannot place an event in the core cycle of a clear, so the faults at that cycle are
