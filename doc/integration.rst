@@ -2,82 +2,77 @@
 Ventnor-ILA integration notes
 =============================
 
-Ventnor-ILA is hardened flat on ASAP7 as one block with 32 SRAM macros, for a core clock of 1.4 GHz
-(714 ps) and a register clock of 200 MHz. The chip places it as a hard macro, joins its power grid on
-M7, drives its clocks and resets, and routes over it on the M6 and M7 tracks that the block leaves
-free. What the block does at its ports is specified in *Ventnor-ILA interface*, and how it is built in
-*Ventnor-ILA specification*. This document gives what chip integration needs beyond them.
+Ventnor-ILA is hardened flat on ASAP7 as one block with 32 SRAM macros. These notes are for the
+1.6 GHz grade, which runs the core clock at 625 ps and the register clock at 5.0 ns (200 MHz). The chip
+places the block as a hard macro, joins its power grid on M7, drives its clocks and resets, and routes
+over it on the M6 and M7 tracks that the block leaves free. What the block does at its ports is
+specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specification*. This document
+gives what chip integration needs beyond them.
 
-From release 1.2 the hand-off views are written from the routed database of the COUNTERS ECO (section
-Release 1.2), which keeps the ports, pin shapes, pin order, outline and clock tree of release 1.1. Every
-figure names the run that made it. The runs are ``make views``, ``make model-check`` and the sign-off run
-inside ``make signoff`` at commit c4866ce (release 1.1), from an empty build folder, the run recorded in
-runs/signoff.csv, and for release 1.2 the runs named in its section.
+The grade's layout was built by the flow from the RTL at 625 ps, and the hand-off views are written from
+the block's own routed database. Every figure below was read on that layout in one run, ``make signoff``
+on the routed block of commit c61326b, which wrote the views and ran the model check, the own checks and
+sign-off. A figure that was not read again in that run says so and names the layout it was read on. The
+same make in a new clone of that commit with an empty build folder wrote a byte-identical layout and gave
+SIGNOFF PASS (run record *Sign-off of release 2.0 from a new checkout*).
 
 
-Release 1.2
-===========
+1.6 GHz grade
+=============
 
-Release 1.2 lets the host clear the counters, and reads a new ID. Nothing else changes at the ports.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 56
-
-   * - Register
-     - Address
-     - Release 1.2
-   * - ID
-     - 0x00
-     - reads 0x1A11_0002 (0x1A11_0001 in release 1.1)
-   * - COUNTERS
-     - 0x3C
-     - [15:0] dropped frames and [31:16] timed-out windows, each saturating at 65,535. A write clears
-       [15:0] when its bit 0 is 1 and [31:16] when its bit 16 is 1, and ignores every other bit.
-
-A clear takes effect in the core cycle in which the write is performed, before the write's reg_ack. An
-event in that cycle is counted after the clear, so the field reads 1. A write returns no read data, so
-the events counted between the host's last read and the clear are cleared unread. A host that needs every
-event takes differences of reads, and clears a field to restart it once it has saturated. A clear that
-meets a reset of either domain behaves as any register write under the bridge's reset rules. The full
-rules are in *Ventnor-ILA interface*, sections Counters and Resets.
-
-The change was made as a functional ECO on the routed database of release 1.1. It added 72 cells beside
-the register file's counters, removed 23, and routed 156 nets again. Clock tree, scan chains, pins and
-outline are unchanged, so the LEF, the pins, the reserved tracks and the scan chains of the sections below
-hold for both releases.
+The grade is release 1.2 at a core clock of 625 ps. The RTL, function, ports, pins, pin order, outline,
+register map and ID (0x1A11_0002) are those of release 1.2. reg_clk and the shift clocks are unchanged,
+and every port budget except the scan ports' in func is the same in picoseconds. The layout was built anew rather than changed by an ECO, so the netlist, the clock tree, the
+scan chain order and every timing figure are new. The views of release 1.2 must not be used with the
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 22 22
+   :widths: 40 22 26
 
-   * - Figure
-     - Release 1.1
+   * - Item
      - Release 1.2
-   * - setup, func, SS; hold, func, FF
-     - +57.1 ps; +7.7 ps
+     - 1.6 GHz grade
+   * - core clock
+     - 714 ps (1.4 GHz)
+     - 625 ps (1.6 GHz)
+   * - scan port budgets in func
+     - 357 ps
+     - 312.5 ps
+   * - bound on the resets and the crossings
+     - 714 ps
+     - 625 ps
+   * - setup, func, SS; hold, FF
      - +57.3 ps; +7.6 ps
+     - +1.9 ps; +3.9 ps
    * - workload power, static drop (estimates)
      - 141.01 mW; 0.65%
-     - 141.01 mW; 0.65%
+     - 151.15 mW; 0.77% (VDD), 0.63% (VSS)
    * - insertion delay, skew with macro clock pins (slow corner)
      - 270.8 ps; 33.5 ps
-     - 270.8 ps; 33.5 ps
+     - 267.6 ps; 22.7 ps
    * - largest difference of model and block (model check)
-     - 3.4 ps
      - 3.35 ps (peer_tx_ready setup)
+     - 3.31 ps (scan_in[13] setup)
 
-Runs: for release 1.1 those named in the sections below; for release 1.2 the ECO's sign-off run,
-``scripts/clock_report.tcl`` and ``make model-check`` on the ECO's database (runs/eco-01-counters-clear.rst).
-The other figures of this document were read on release 1.1's layout and not read again.
+Run: ``make signoff`` on the routed block of commit c61326b (sign-off ``slack``, ``power`` and ``ir``,
+``scripts/clock_report.tcl`` and the model check). The figures of release 1.2 were read on its ECO
+database.
+
+For the chip, the grade differs from release 1.2 in the core clock, the scan ports' func budgets, the
+bound on the reset pins, the timing models, the hand-off constraints with their clock latencies, and the
+power. The scan patterns must be generated again from the grade's netlist. Release 1.2 stays the
+1.4 GHz part, and its integration notes are this document at the commit of its tag (v1.2, commit
+df5792a).
 
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views/`` from the final routed database. The parasitics,
-the timing model and the constraints of each corner come from separate sessions, so that no
-corner's libraries reach another corner's views.
+``make views``, which ``make signoff`` runs, writes the views into ``build/views/`` from the routed
+database of the block (``build/flow/results/asap7/ventnor_ila/base/6_final.odb``). The parasitics, the
+timing model and the constraints of each corner come from separate sessions, so that no corner's
+libraries reach another corner's views.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +85,7 @@ corner's libraries reach another corner's views.
    * - ventnor_ila.lef
      - abstract with the outline, pins and obstructions described below
    * - ventnor_ila.v
-     - routed netlist without fill, tap and decap cells
+     - routed netlist without fill, tap and decap cells (70,082 instances)
    * - ventnor_ila_slow.lib, _typical.lib, _fast.lib
      - timing models in functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ventnor_ila_slow.spef, _typical.spef, _fast.spef
@@ -104,7 +99,8 @@ The kit has one set of extraction rules, so the three SPEF files hold the same p
 resistance. They are written per corner so that each model and its parasitics are read as a pair.
 Each constraints file is read back on ``ventnor_ila.v`` with the corner's libraries, and ``make views``
 fails on any warning while it is read or on any internal pin, cell or net name in it. The LEF is
-checked for the reserved tracks (section Routing over the block).
+checked for the reserved tracks (section Routing over the block). In this run sign-off's DRC covered 80
+of the die's 399 windows.
 
 
 Outline and pins
@@ -114,7 +110,7 @@ The die is 209.844 um wide and 187.380 um high, with its origin at the lower lef
 2.160 um inside the die edges. Each signal pin is a rectangle of 0.024 um by 0.192 um that touches the
 die edge, at a pitch of 0.480 um along it. Buses run from bit 0 upward, south to north on the west and
 east edges and west to east on the north and south edges. Each port lies on the edge that *Ventnor-ILA
-interface*, section Ports, gives it.
+interface*, section Ports, gives it. Outline, pins and pin order are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +154,7 @@ interface*, section Ports, gives it.
      - peer_tx_data[0] to peer_tx_data[63], peer_tx_valid, peer_tx_last, peer_tx_ready
      - x 159.036 to 190.716
 
-Run: ``make views`` on the routed block at commit c4866ce, read from ``ventnor_ila.lef``.
+Run: ``make signoff`` on the routed block of commit c61326b, read from ``ventnor_ila.lef``.
 
 The block must be placed unmirrored (R0) with its origin on a multiple of 0.192 um in x and y. The
 pins then lie on the kit's M4 and M5 tracks (0.012 + 0.048 k um) and the reserved tracks on its M6 and
@@ -168,7 +164,7 @@ M7 tracks (0.016 + 0.064 k um). A mirrored placement moves the reserved tracks o
 Routing over the block
 ======================
 
-The block routes its signals on M1 to M7 and its clock trunks on M6 and M7. M8 and above belong to
+The block routes its signals on M2 to M7 and its clock trunks on M6 and M7. M8 and above belong to
 the chip, and the abstract has nothing on them. M1 to M5 and the threshold-voltage layers are
 obstructed over the whole block.
 
@@ -191,8 +187,9 @@ Every fourth track of M6 and M7 is reserved for the chip across the whole block.
      - x = 0.208 + 0.256 k, k = 0 to 818
      - 819
 
-Run: ``make views`` on the routed block at commit c4866ce (``work/reserved_tracks.txt``
-and ``ventnor_ila_rules.txt``: no wire, via, strap or pin on a reserved track).
+Run: ``make signoff`` on the routed block of commit c61326b (``work/reserved_tracks.txt``, with no
+reserved track blocked, and ``ventnor_ila_rules.txt``, with no wire, via, strap or pin on a reserved
+track).
 
 In the abstract each reserved track is left open over 0.096 um, the track's 0.032 um width plus the
 layer's minimum spacing of 0.032 um on each side, and the rest of M6 and M7 is obstructed in strips.
@@ -226,8 +223,8 @@ tracks between two reserved tracks, so the two nets alternate every 1.024 um.
    * - M6
      - horizontal
      - 0.032
-     - VSS at y = 2.384 + 2.048 k (90 straps), VDD at y = 3.408 + 2.048 k (89 straps), x 3.381 to
-       206.187
+     - VSS at y = 2.384 + 2.048 k (90 straps, x 2.357 to 207.211), VDD at y = 3.408 + 2.048 k
+       (89 straps, x 3.381 to 206.187)
    * - M5
      - vertical
      - 0.120
@@ -237,8 +234,8 @@ tracks between two reserved tracks, so the two nets alternate every 1.024 um.
      - 0.018
      - rails along the cell rows, VDD and VSS alternating every 0.270 um
 
-Run: ``make views`` on the routed block at commit c4866ce (``ventnor_ila.lef``), and the
-routed DEF of the same build for M6.
+Run: ``make signoff`` on the routed block of commit c61326b (``ventnor_ila.lef``, and the routed DEF
+of the same build for M6 and below).
 
 The static drop may be at most 3% on each rail at the typical corner (0.70 V), 21 mV, counted from the
 chip's supply to the cells. The chip's drop and the block's add, so the limit is shared out: the block
@@ -255,24 +252,27 @@ block's share is read from its figure, not enforced.
      - Worst place
      - Drop the chip may add at the M7 pins
    * - VDD
-     - 0.65% (4.57 mV)
-     - clock_branch_3 at (163.728, 139.590)
+     - 0.77% (5.42 mV)
+     - u_correlator_g_tile_4_u_tile_u_gate_u_icg_delay_08528 at (163.053, 139.590)
      - 1.5% (10.5 mV)
    * - VSS
-     - 0.50% (3.48 mV)
+     - 0.63% (4.38 mV)
      - clock_branch_3 at (163.728, 139.320)
      - 1.5% (10.5 mV)
 
-Run: sign-off ``ir`` on the routed block at commit c4866ce, with the workload's activity (141 mW).
-With the memory clocks gated the macros no longer dominate the drop, and the worst place is the
-buffer of the H-tree's north-east branch.
+Run: ``make signoff`` on the routed block of commit c61326b, sign-off ``ir`` with the workload's activity
+(151 mW). Both rails are worst in the cell row of the buffer of the H-tree's north-east branch
+(clock_branch_3). On VDD the worst cell is the delay cell beside it, ahead of the clock gate of
+correlator tile 4.
 
-The block draws 141.0 mW on the workload at the typical corner (sign-off ``power`` on the same build),
-75.7 mW of it in the 32 macros with their stated power of 56 mW, against 304.5 mW in release 1.0. Each
-memory clock pin is gated by its port's enable, so the macros' power follows their activity: with an
-integer trim of 8 to 15 samples the alignment buffer reads one pair every cycle (about 7.5 mW more),
-and from 16 samples on two pairs (about 15.1 mW more). The figure is an estimate (section Estimates).
-The figure is an estimate (section Estimates).
+The block draws 151.2 mW on the workload at the typical corner (sign-off ``power`` in the same run),
+77.9 mW of it in the 32 macros with their stated power of 56 mW, against 141.0 mW for release 1.2 at
+714 ps. Each memory clock pin is gated by its port's enable and draws 4.31 mW at 1.6 GHz times its
+enable rate (*Ventnor-ILA specification*, section Speed grade of 1.6 GHz), so the macros' power follows
+their activity: with an integer trim of 8 to 15 samples the alignment buffer reads one pair every cycle
+(about 8.6 mW more), and from 16 samples on two pairs (about 17.2 mW more). These two figures are
+derived from the pin's power and were not read in a run. The power is an estimate (section
+Estimates).
 
 
 Clocks
@@ -281,6 +281,20 @@ Clocks
 core_clk enters at the middle of the south edge and reg_clk at the west end of the register port on
 the north edge. The clocks are asynchronous to each other, and the only paths between them are inside
 the register bridge and at the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 20
+
+   * - Clock
+     - Period
+     - Sinks
+   * - core_clk
+     - 625 ps (1.6 GHz)
+     - 13,624 registers, 48 macro clock pins
+   * - reg_clk
+     - 5.0 ns (200 MHz)
+     - 139 registers
 
 The insertion delay below runs from the clock port, driven by an ideal edge and no driving cell, to
 the sinks, with nominal delays (no OCV derate) and the views' parasitics. Skew is the latest minus the
@@ -298,97 +312,101 @@ earliest arrival of the rising edge.
      - Skew (ps)
    * - core_clk, 13,624 registers
      - slow
-     - 241.5
-     - 253.3
-     - 268.3
-     - 26.9
+     - 244.35
+     - 254.56
+     - 265.18
+     - 20.83
    * -
      - typical
-     - 191.2
-     - 198.4
-     - 210.3
-     - 19.1
+     - 189.39
+     - 198.61
+     - 205.94
+     - 16.55
    * -
      - fast
-     - 161.5
-     - 168.6
-     - 185.4
-     - 23.8
+     - 157.24
+     - 168.32
+     - 177.86
+     - 20.62
    * - core_clk, 48 macro clock pins
      - slow
-     - 234.3
-     - 244.9
-     - 252.2
-     - 17.9
+     - 242.10
+     - 246.60
+     - 251.95
+     - 9.85
    * -
      - typical
-     - 180.1
-     - 190.7
-     - 200.4
-     - 20.3
+     - 187.98
+     - 191.91
+     - 195.20
+     - 7.22
    * -
      - fast
-     - 150.5
-     - 161.1
-     - 172.1
-     - 21.6
+     - 158.50
+     - 161.87
+     - 167.22
+     - 8.72
    * - core_clk, all sinks
      - slow
-     - 234.3
+     - 242.10
      -
-     - 268.3
-     - 34.0
+     - 265.18
+     - 23.08
    * -
      - typical
-     - 180.1
+     - 187.98
      -
-     - 210.3
-     - 30.1
+     - 205.94
+     - 17.96
    * -
      - fast
-     - 150.5
+     - 157.24
      -
-     - 185.4
-     - 34.9
+     - 177.86
+     - 20.62
    * - reg_clk, 139 registers
      - slow
-     - 52.5
-     - 53.2
-     - 53.7
-     - 1.2
+     - 56.00
+     - 56.87
+     - 57.61
+     - 1.61
    * -
      - typical
-     - 40.3
-     - 40.8
-     - 41.4
-     - 1.1
+     - 43.21
+     - 44.04
+     - 44.85
+     - 1.64
    * -
      - fast
-     - 33.4
-     - 33.9
-     - 34.5
-     - 1.1
+     - 36.08
+     - 36.92
+     - 37.79
+     - 1.71
 
-Run: ``make views`` on the routed block at commit c4866ce (``work/clocks_CORNER.txt``).
+Run: ``make signoff`` on the routed block of commit c61326b (``work/clocks_CORNER.txt``).
+``scripts/clock_report.tcl`` in the same run times the slow corner on the flow's own extraction and
+gives 267.6 ps of insertion delay and 22.7 ps of skew with the macro clock pins.
 
-The macro clock pins are clocked about 8 ps ahead of the registers' mean on purpose. The tree gives
-the macros 20 ps of advance on the latest register branch, so that the registers that launch into the
-macro inputs meet hold without delay buffers. Each macro clock pin is behind its own clock gate, which
-passes an edge only when the memory's port is enabled; the table counts the pins' ungated arrival.
+The macro clock pins are clocked ahead of the registers on purpose, by 8.0 ps on the mean at the slow
+corner and 6.5 to 6.7 ps at the others. The tree is balanced to give the macros 20 ps of advance on the
+latest register branch, so that the registers that launch into the macro inputs meet hold without delay
+buffers. Each macro clock pin is behind its own clock gate, which passes an edge only when the memory's
+port is enabled. The table counts the pins' ungated arrival.
 
-Port budgets count from the mean clock arrival at the block's registers. The chip balances the
-datapath and serializer trees beside the block so that its registers on those ports see the edge at
-the block's mean register arrival. The timing models give the insertion delay as the clock pins'
-earliest and latest clock tree paths, for a tree builder that balances macro clock pins, and the
-hand-off constraints give the mean as the latency of the virtual clocks that stand for those chip
-registers.
+Port budgets count from the mean clock arrival at the block's registers. The registers on the ports lie
+within 9.8 ps of that mean at the slow corner (``scripts/clock_report.tcl``), inside the window of 5% of
+the period (31.2 ps). The chip balances the datapath and serializer trees beside the block so that its
+registers on those ports see the edge at the block's mean register arrival. The timing models give the
+insertion delay as the clock pins' earliest and latest clock tree paths, for a tree builder that
+balances macro clock pins, and the hand-off constraints give the mean as the latency of the virtual
+clocks that stand for those chip registers.
 
 
 Timing models
 =============
 
-The models describe the functional mode, with scan_en and scan_mode held low. They are written from
-the sign-off functional constraints without the port drivers, and carry the 5% OCV derates of
+The models describe the functional mode at 625 ps, with scan_en and scan_mode held low. They are written
+from the sign-off functional constraints without the port drivers, and carry the 5% OCV derates of
 sign-off (10% on the macros). Their setup and hold arcs already contain the derates. Their
 clock-to-output and clock tree path arcs are nominal, so the chip must put the block's derates (0.95
 early, 1.05 late) on the delay arcs of the block's instance, as a global ``set_timing_derate`` does,
@@ -401,18 +419,19 @@ of its routed netlist and parasitics at the same corner, read with that corner's
 constraints. Both are taken at a 40 ps transition on all inputs and a 5 fF load on all outputs, with
 no clock uncertainty. For an input, setup is how long before the capturing clock edge at the clock
 port a port edge must arrive, and hold how long after the edge it must not arrive. For an output, the
-late and early clock-to-output are the arrivals at the port after the launching edge. The model's delay arcs take the constraints' derates, and its output arcs the
-pin capacitance on top of the load, as a timer counts them. ``scripts/model_check.py`` fails on a
-difference over 5 ps, and on a missing file, an unparsed line, an arc on one side only or a port group
-with nothing compared.
+late and early clock-to-output are the arrivals at the port after the launching edge. The model's delay
+arcs take the constraints' derates, and its output arcs the pin capacitance on top of the load, as a
+timer counts them. ``scripts/model_check.py`` fails on a difference over 5 ps, and on a missing file, an
+unparsed line, an arc on one side only or a port group with nothing compared.
 
 The tolerance follows from what the two sides share. They are timed by one timer on one netlist and
 its parasitics, so they agree to the tables' rounding, except that the model keeps only part of the
-RC delay of a long wire between a port and its first cell. That costs up to 3.4 ps of setup here. The
-faults the check is for are far larger: a model of another corner (8 ps to 240 ps when the slow model
-is offered as the fast one), delay arcs read without their derates (27 ps on out_data at the slow
-corner), or a model of an older layout. 5 ps also stays under the 8 ps of hold uncertainty at the
-block's ports.
+RC delay of a long wire between a port and its first cell. That costs up to 3.3 ps of setup here
+(scan_in[13]). The faults the check is for are far larger. A model of another corner differed by 8 ps
+to 240 ps when the slow model was offered as the fast one, and delay arcs read without their derates by
+27 ps on out_data at the slow corner. Those two sizes were measured at 714 ps on a layout before
+release 1.1's and were not measured again. A model of an older layout is the third such fault. 5 ps
+also stays under the 8 ps of hold uncertainty at the block's ports.
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +444,9 @@ block's ports.
      - Worst at
    * - samples in
      - setup, hold
-     - 0.29, 0.01
-     - 0.29, 0.01
-     - in_data[99]
+     - 0.21, 0.01
+     - 0.21, 0.01
+     - in_data[90]
    * - strobe
      - setup, hold
      - 0.22, 0.00
@@ -435,51 +454,96 @@ block's ports.
      - in_update
    * - observation
      - setup, hold
-     - 0.89, 0.01
-     - 0.90, 0.01
+     - 2.98, 0.01
+     - 3.00, 0.01
      - obs_valid
    * - samples out
      - late, early clock-to-output
-     - 0.79, 0.85
-     - 0.26, 0.29
+     - 0.71, 0.77
+     - 0.30, 0.32
      - out_data
    * - peer links
      - setup, hold
-     - 3.34, 0.01
-     - 3.36, 0.01
+     - 1.01, 0.01
+     - 1.02, 0.01
      - peer_tx_ready
    * - peer links
      - late, early clock-to-output
-     - 0.54, 0.41
-     - 0.29, 0.24
+     - 0.51, 0.31
+     - 0.27, 0.22
      - peer_tx_data
    * - register port
      - setup, hold
-     - 0.20, 0.01
-     - 0.20, 0.01
-     - reg_wdata[30]
+     - 0.26, 0.01
+     - 0.27, 0.01
+     - reg_addr[9]
    * - register port
      - late, early clock-to-output
-     - 0.30, 0.38
-     - 0.18, 0.18
+     - 0.37, 0.19
+     - 0.22, 0.12
      - reg_rdata
    * - scan
      - setup, hold
-     - 2.79, 0.01
-     - 2.80, 0.01
+     - 3.29, 0.00
+     - 3.31, 0.01
      - scan_in[13]
    * - scan
      - late, early clock-to-output
-     - 0.60, 0.68
-     - 0.32, 0.31
+     - 0.51, 0.55
+     - 0.27, 0.23
      - scan_out
 
-Run: ``make model-check`` on the routed block at commit c4866ce. The table gives the
-largest difference between model and block in each group.
+Run: ``make signoff`` on the routed block of commit c61326b (the model check, ``work/ports_CORNER.txt``).
+The table gives the largest difference between model and block in each group.
 
 
 Hand-off constraints
 ====================
+
+The hand-off constraints give the port budgets of *Ventnor-ILA interface*, section Ports, counted from
+the virtual clocks below. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 14
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - in_data
+     - core_clk_io
+     - 250
+     -
+   * - in_update
+     - core_clk_io
+     - 320
+     -
+   * - obs_data, obs_valid
+     - core_clk_io
+     - 360
+     -
+   * - peer_rx_data, peer_rx_valid, peer_rx_last, peer_tx_ready (in); peer_rx_ready, peer_tx_data,
+       peer_tx_valid, peer_tx_last (out)
+     - core_clk_io
+     - 390
+     - 390
+   * - out_data
+     - core_clk_io
+     -
+     - 270
+   * - reg_req, reg_we, reg_addr, reg_wdata (in); reg_ack, reg_rdata (out)
+     - reg_clk_io
+     - 2,000
+     - 2,000
+   * - scan_in, scan_out
+     - core_clk_io, bit 15 reg_clk_io
+     - 312.5
+     - 312.5
+
+In shift mode every port has 3,000 ps in both directions, the reset pins included. scan_en and scan_mode
+are held by case analysis in both modes and have no budget. The paths between the two clocks are bounded
+by a maximum delay of 625 ps with no hold check in both modes, and so are the reset pins in func.
 
 The hand-off constraints keep the clocks, uncertainties, case analysis, derates, loads and exceptions
 of the sign-off constraints, and differ from them as follows.
@@ -502,7 +566,7 @@ of the sign-off constraints, and differ from them as follows.
    * - corners
      - one file for each mode; the reference is measured again at each corner
      - one file for each mode and corner
-     - The mean arrival moves by 75 to 90 ps between the slow and the fast corner, so one number
+     - The mean arrival moves by 76 to 91 ps between the slow and the fast corner, so one number
        would misstate hold at the fast corner by that much.
    * - port drivers
      - BUFx4_ASAP7_75t_R on all inputs
@@ -522,29 +586,33 @@ of the sign-off constraints, and differ from them as follows.
      - core_clk_io early, late (ps)
      - reg_clk_io early, late (ps)
    * - slow
-     - 226.05, 265.92
-     - 47.19, 55.87
+     - 227.16, 267.28
+     - 50.49, 59.71
    * - typical
-     - 177.77, 208.28
-     - 36.35, 42.88
+     - 177.98, 208.54
+     - 39.08, 46.24
    * - fast
-     - 151.63, 177.03
-     - 30.47, 35.64
+     - 151.45, 176.73
+     - 32.92, 38.77
 
-Run: ``make views`` on the routed block at commit c4866ce. The latencies carry the 5%
-derates, so the early value lies below and the late value above the nominal mean in section Clocks.
+Run: ``make signoff`` on the routed block of commit c61326b (``ventnor_ila_MODE_CORNER.sdc``). The
+latencies carry the 5% derates, so the early value lies below and the late value above the nominal mean
+in section Clocks. Both modes of a corner state the same latencies.
 
-Both sets were compared on the routed netlist and parasitics of the layout at commit 8936e73, without
-port drivers, at the slow and the fast corner. The comparison was not repeated on the layout at commit
-c4866ce. The hand-off constraints give the core_clk inputs 0.6 to 1.3 ps less setup and hold slack
-than the sign-off constraints, which is the offset of sign-off's reference register from the mean, and
-the register port's inputs the same slack. Outputs get 2.2 to 11.3 ps less, because sign-off's
-reference register shares the block's clock tree with the launching registers and earns common-path
-credit that no register of the chip can have. The worst port hold slack at the fast corner is 7.42 ps
-(peer_tx_ready) with the hand-off constraints, against 8.02 ps with the sign-off ones.
+Read back on the netlist, the func files leave the first stage of each reset synchronizer as an
+unconstrained endpoint, because core_rst_n and reg_rst_n have no input delay
+(``work/sdc_func_CORNER_check.log``). The 625 ps bound on the reset pins is therefore not timed in a
+chip session that reads these files alone.
 
-Run: timing sessions of the layout tool on ``ventnor_ila.v`` and the SPEF of the routed block at
-commit 8936e73, one for each set of constraints and corner.
+Both sets of constraints were last compared on the layout of commit 8936e73 at 714 ps, without port
+drivers, at the slow and the fast corner. The comparison was not repeated for release 1.2 or for the
+grade. On that layout the hand-off constraints gave the core_clk inputs 0.6 to 1.3 ps less setup and
+hold slack than the sign-off constraints, which is the offset of sign-off's reference register from
+the mean, and the register port's inputs the same slack. Outputs got 2.2 to 11.3 ps less, because
+sign-off's reference register shares the block's clock tree with the launching registers and earns
+common-path credit that no register of the chip can have. Note that the grade's worst hold slack at the
+fast corner in sign-off is +3.9 ps, on a peer link input (peer_rx_data[14]), so a difference of that
+size would take a large part of it.
 
 In a chip session the chip's arrival at the block's clock port is the source latency of core_clk, and
 is added to that of core_clk_io (reg_clk and reg_clk_io alike).
@@ -555,7 +623,7 @@ Resets
 
 core_rst_n and reg_rst_n are active low and asynchronous to both clocks. Each is synchronized inside
 the block by two flops of its own clock, and is timed to the first of them by a bound of one core
-period (714 ps) with no hold check, so the chip needs no synchronizer for them. A domain is in reset
+period (625 ps) with no hold check, so the chip needs no synchronizer for them. A domain is in reset
 from the second rising edge of its clock that samples the pin low until the second that samples it
 high, so a pulse must last at least two cycles of that clock. In scan mode the pins drive the resets
 directly.
@@ -573,8 +641,8 @@ directly.
        off is dropped by the next chip.
      - The first in_data word is taken at the third rising edge of core_clk that samples the pin
        high (cycle 0). The first register access can take up to 5 reg_clk cycles more than the usual
-       6, because the core half takes no request for 32 core cycles. A write acknowledged up to 3
-       reg_clk cycles after the pin falls is lost, so the host repeats the writes of the last 3
+       6, because the core half takes no request for 32 core cycles (20 ns). A write acknowledged up
+       to 3 reg_clk cycles after the pin falls is lost, so the host repeats the writes of the last 3
        reg_clk cycles before the reset.
    * - reg_rst_n
      - reg_ack is low and reg_rdata is 0 during the reset. The core keeps running with its
@@ -583,8 +651,8 @@ directly.
        once the core half has finished an access that was in flight.
 
 After a core reset the first own window is numbered one after the first good frame received, or 0 if
-none arrives within TIMEOUT (0.75 ms at its reset value). The full rules are in *Ventnor-ILA
-interface*, section Resets.
+none arrives within TIMEOUT (1,048,576 core cycles, 0.655 ms, at its reset value). The full rules are in
+*Ventnor-ILA interface*, section Resets.
 
 
 Scan
@@ -592,8 +660,9 @@ Scan
 
 All flops are scan flops, on 16 chains from scan_in[n] to scan_out[n] on the south edge. Shift runs
 both clocks at 10 ns (100 MHz) with scan_en and scan_mode high, and the tester has 3.0 ns of budget on
-each port in both directions. The chip must hold scan_en and scan_mode low in functional operation.
-The equivalence check proves the final netlist equal to the RTL with scan_en low.
+each port in both directions. Shift meets setup with +303 ps at the slow corner and hold with +3.9 ps
+at the fast one. The chip must hold scan_en and scan_mode low in functional operation. The equivalence
+check proves the final netlist equal to the RTL with scan_en low.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +685,8 @@ The equivalence check proves the final netlist equal to the RTL with scan_en low
      - 139
      - inverted
 
-Run: ``scripts/scan_flush_chains.py`` on ``ventnor_ila.v`` of the routed block at
-commit c4866ce.
+Run: ``make signoff`` on the routed block of commit c61326b (``scripts/scan_flush.sh`` on the routed
+netlist, which traced the chains and flushed a pattern through each of them).
 
 The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between
 scan_in and each flop. A load of the longest chain takes 9.09 us. The chains are stitched by location,
@@ -633,7 +702,8 @@ These figures rest on models that are not of sign-off quality:
 * The static drop and the power behind it use the macros' typical-only Liberty views and the
   requirements' macro power of 2.0 mW for each 128x64 macro and 1.5 mW for each 256x32 macro.
   The macros' clock energy in those views does not depend on the enable, so the saving of the memory
-  clock gates rests on the model; a memory that gates its own clock inside would save less.
+  clock gates rests on the model. A memory that gates its own clock inside would save less. The
+  activity comes from a simulation without cell delays, so glitch power is left out.
 * Paths into or out of a macro are timed with its typical view, derated by 10% either way at all
   corners. No port path of the models passes through a macro, so the models' arcs, the insertion
   delays and the hand-off latencies do not depend on it.

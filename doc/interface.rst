@@ -167,13 +167,13 @@ Ports
      - 1
      - south
      - both
-     - input 312.5 ps
+     - held at 0 in func
    * - scan_mode
      - in
      - 1
      - south
      - both
-     - input 312.5 ps
+     - held at 0 in func
    * - scan_in
      - in
      - 16

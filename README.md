@@ -2,29 +2,30 @@
 
 Ventnor-ILA is the interleave aligner of a phase-coherent multi-chip waveform generator. Up to eight
 chips interleave their DAC outputs through an external combiner, and each carries one aligner. The
-trim path delays the chip's 8-sample output by an integer and a fractional trim at 11.2 GS/s. The
-correlator measures, at 48 lags a pass, where the chip's own output appears in an observation that all
-chips share, and the statistics engine exchanges that measurement with the other chips over a ring of
+trim path delays the chip's 8-sample output by an integer and a fractional trim. The correlator
+measures, at 48 lags a pass, where the chip's own output appears in an observation that all chips
+share, and the statistics engine exchanges that measurement with the other chips over a ring of
 64-bit links and computes the trim that aligns every chip with the latest one. A 200 MHz
 request-and-acknowledge port reaches the registers.
 
-The block is one level, `ventnor_ila`, hardened flat on ASAP7 at 1.4 GHz (714 ps) under the product's
-yield rules: 62,682 synthesized cells, 69,775 placed cells plus taps and fill, and 32 SRAM macros. Every
-memory clock pin has a clock gate of its own, enabled by the port enable that the memory samples. From
-release 1.2 the host can clear the link-health counters by a write, a change made as a functional ECO on
-the routed block of release 1.1.
+The block is one level, hardened flat on ASAP7 under the product's yield rules, with 32 SRAM macros.
+It comes in two speed grades of the same RTL: the 1.4 GHz part of releases 1.0 to 1.2 (714 ps,
+11.2 GS/s) and the 1.6 GHz grade of release 2.0 (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which
+is the same at its ports cycle for cycle. The grade has 62,219 synthesized cells and 70,082 placed
+cells plus taps and fill.
 
-![Routed layout of release 1.2: the bin-table and peer-window macros along the north, the alignment
-buffer (west) and history (east) macros along the south, the correlator between them, clock wiring on
-M6 and M7](doc/layout.png)
+![Routed layout of the 1.6 GHz grade: the bin-table and peer-window macros along the north, the
+alignment buffer (west) and history (east) macros along the south, the correlator between them, clock
+wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-The main branch carries the 1.6 GHz speed grade (625 ps, level `ventnor_ila_1600`), which is not yet
-signed off. Release 1.2's function is now the source: its RTL and test patches are folded into rtl/ and tb/,
-and signoff/ventnor_ila_1600.toml judges the grade against the specification's limits of the grade. The
-figures below are release 1.2's until the grade's own runs replace them. Release 1.2 stays the 1.4 GHz
-part.
+Release 2.0, the 1.6 GHz grade, is signed off at commit c61326b (tag v2.0 on COMMIT_TAG):
+`make signoff SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt the block from
+its sources and gave SIGNOFF PASS for signoff/ventnor_ila_1600.toml, with the own checks, the
+equivalence check and the timing model check passing on its layout (runs/signoff-09-release-2.0.rst).
+The release run on that build passed too (runs/release-2.0.rst). signoff/pending and tb/pending list
+nothing. The figures below come from those runs. Release 1.2 stays the 1.4 GHz part.
 
 ## Releases
 
@@ -33,151 +34,114 @@ part.
 | 1.0 | 714 ps | 77c46d1 (tag v1.0) | `make signoff` in a checkout of 77c46d1 |
 | 1.1 | 714 ps | 457d619 (tag v1.1), block of c4866ce | `make signoff` in a checkout of 457d619 |
 | 1.2 | 714 ps | df5792a (tag v1.2), block of f00fe2e | `make signoff` in a checkout of df5792a: release 1.1's block, then the ECO on it |
+| 2.0 | 625 ps | COMMIT_TAG (tag v2.0), block of c61326b | `make signoff` in a checkout of COMMIT_TAG |
 
 Each release is rebuilt from its own commit with an empty build folder. The sign-off command's lock check
 compares a checkout with the locked files in force, which now hold the grade's limits, so an older
-release's run fails that one check unless it is given the lock of its own time. All other checks judge the
-release's own files.
+release's run fails that one check unless it is given the lock of its own time. All other checks judge
+the release's own files. The tags were set in the working repository and may not travel with a clone;
+the commits stand for them.
 
-## Release 1.2
+## Release 2.0
 
-COUNTERS (0x3C) holds the dropped-frame and timed-out-window counts. A write now clears [15:0] when its
-bit 0 is 1 and [31:16] when its bit 16 is 1; an event in the clear's own core cycle is counted after it,
-and ID reads 0x1A11_0002. Nothing else changes at the ports. Because release 1.1 was signed off, the
-change was taken as a production block takes a late functional change:
+The generator's next product runs its DACs at 12.8 GS/s, so the aligner runs at 1.6 GHz. Everything at
+the ports stays as in release 1.2: the function, the ports and pins in their order, the register map
+and ID (0x1A11_0002), 8 samples a cycle, the zero-trim latency of 9 cycles and the cycle in which a new
+trim takes effect, and the outline of 209.844 x 187.380 um.
 
-- the RTL of release 1.1, its constraints and its layout scripts are frozen (the lock holds them), and
-  make still rebuilds its routed database, byte for byte;
-- the RTL change and the test change are patches in eco/ that make applies to a copy in
-  build/eco1/src: the patched top-level testbench keeps every check of the locked one and adds
-  `+test=counters`, and a register file bench places events in the clear's own cycle;
-- the ECO stage (flow/eco.tcl, `make eco`) takes the resynthesized netlist into the routed database,
-  keeps every cell that still serves, puts the 72 new cells in free sites beside the counters with every
-  other cell locked, routes only the changed nets, and refills; it needed no timing repair;
-- the ECO has its own sign-off configuration with the same limits, a `[frozen]` table (ports, pins, pin
-  order, outline, clock tree and placement kept, 23 removed gates excepted) and its own goals.
+- Release 1.2's RTL and test patches are folded into the sources, and the grade has its own sign-off
+  configuration, signoff/ventnor_ila_1600.toml, on the locked limits of the grade.
+- Release 1.2's RTL was taken through the release's flow at 625 ps first. Five classes of path missed
+  before repair (the COUNTERS counters by 49 ps, the ring slots by 42, the interpolator by 32), and
+  sizing and threshold voltage closed every one with more than 40 ps in hand inside the block after
+  routing (runs/timing-01-625-baseline.rst). No internal path called for RTL work, so the RTL has no
+  change of logic, and every port cycle is release 1.2's.
+- The input ports bind. A peer link input has about 140 ps after its 390 ps budget, the clock's share
+  and setup, and must also meet hold at the fast corner against a minimum input delay of 0; the two
+  checks share a window of about 20 ps. The routed hold repair now keeps 8 ps of setup
+  (runs/route-12-port-window.rst).
+- The ECO stage of release 1.2 takes the routed block's own margins and was run on the grade with no
+  change, which changed no cell (runs/eco-02-grade-no-change.rst). It stays the procedure for a later
+  functional change.
+- The change was reviewed before the grade's sign-off (doc/design_review.rst, rows 36 to 42), and the
+  survivors of release 1.2's extra mutant draws got unit benches and planted faults.
 
-The hand-off views (`make views`) are now the ECO's. The change was specified and reviewed before the
-patch (doc/design_review.rst, rows 27 to 35), and runs/eco-01-counters-clear.rst records the ECO with
-its cells, nets, frozen items, and timing and power before and after. Release 1.1 (tag v1.1, commit
-457d619) and release 1.0 (tag v1.0, commit 77c46d1) stay buildable from their own commits. The CI
-entry point, run from a new clone with an empty HOME, passed in 13 min 4 s, with the ECO stage and its
-routed checks in it (runs/ci-02-release-1.2.rst).
-
-| Target | Limit | Release 1.1 | Release 1.2 (ECO) | Source |
+| Target | Limit | Release 1.2 (714 ps) | Release 2.0 (625 ps) | Source |
 |---|---|---|---|---|
-| core clock | 714 ps, 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.1 ps (func, SS), hold +7.7 ps (FF) | setup +57.3 ps, hold +7.6 ps | sign-off `slack`, 36 of 36 |
-| scan shift | 10 ns | setup +388 ps, hold +7.7 ps | setup +388 ps, hold +7.6 ps | sign-off `slack` |
-| workload power | at most 142 mW (goal) | 141.0 mW | 141.0 mW, estimate: typical-only macro models | sign-off `power`, `goals` |
-| ECO cells added, removed; nets rerouted | at most 164, 46, 440 (goals, twice the estimate) | | 72, 23; 156 | sign-off `frozen`, `goals` |
-| frozen ports, pins, pin order, outline, clock tree, placement | no change but those listed | | none; 23 removed gates, all listed | sign-off `frozen` |
-| throughput | 8 samples a cycle, 11.2 GS/s | 8.000, 11.2045 GS/s | 8.000, 11.2045 GS/s | `+test=workload`, sign-off `goals` |
-| zero-trim latency | at most 11 cycles | 9 | 9 | `+test=workload` |
-| insertion delay | at most 380 ps | 257 ps over registers; 271 ps with macro clock pins | 257 ps; 271 ps | sign-off `clocks`; scripts/clock_report.tcl |
-| skew | at most 60 ps | 25.3 ps over registers; 33.5 ps with macro clock pins | 25.3 ps; 33.5 ps | sign-off `clocks`; scripts/clock_report.tcl |
-| port budgets, drivers and loads | limits file | met, port skew 16.2 ps | met, port skew 16.2 ps | sign-off `sdc`, `slack`, `clocks` |
-| SLVT share | at most 35% | 19.0% | 19.0% | scripts/slvt_share.py on the final DEF |
-| starting utilization | 56% | 56% after global placement | unchanged (ECO on the routed block) | flow outline step; sign-off `placement` |
-| outline | rectangle, at most 1.2:1, fixed at RTL freeze | 209.844 x 187.380 um (39,320.6 um2), 1.120:1 | unchanged | sign-off `goals`, `frozen` |
-| static IR drop | at most 3% per rail, 1.5% of it the block's share | 0.65% (4.6 mV) | 0.65% (4.6 mV), estimate | sign-off `ir` |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.3 ps (func, SS), hold +7.6 ps (FF) | setup +1.9 ps, hold +3.9 ps | sign-off `slack`, 36 of 36 |
+| scan shift | 10 ns | setup +388 ps, hold +7.6 ps | setup +303 ps, hold +3.9 ps | sign-off `slack` |
+| throughput | 8 samples a cycle; 12.8 GS/s for the grade | 8.000, 11.2045 GS/s | 8.000, 12.8 GS/s | `+test=workload`, sign-off `goals` |
+| zero-trim latency | at most 11 cycles; 9 in both grades | 9 | 9 | `+test=workload` |
+| workload power | goal: 142 mW (1.2), 161.1 mW (2.0) | 141.0 mW | 151.2 mW | sign-off `power`, `goals`; estimate: typical-only macro models |
+| insertion delay | at most 380 ps | 257 ps over registers; 271 ps with macro clock pins | 257.0 ps mean; 267.6 ps latest with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| skew | at most 60 ps | 25.3 ps over registers; 33.5 ps with macro clock pins | 22.7 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| port registers off the mean | 5% of the period (35.7 ps, 31.2 ps) | 16.2 ps | 9.8 ps | sign-off `clocks`; scripts/clock_report.tcl |
+| SLVT share | at most 35% | 19.0% | 15.2% | scripts/slvt_share.py on the final DEF |
+| starting utilization | 56% | 56% after global placement | 55.9% after global placement | flow/check_floorplan.py |
+| outline | 209.844 x 187.380 um (locked goals for 2.0) | 209.844 x 187.380 um | unchanged | sign-off `goals` |
+| static IR drop | at most 3% per rail, 1.5% of it the block's share | 0.65% (4.6 mV) | 0.77% (5.4 mV) VDD, 0.63% (4.4 mV) VSS, estimate | sign-off `ir` |
 | reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
-| router and deck DRC, LVS | none beyond a stock block's classes | 0 router markers, 0 judged DRC markers, LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs | all pass | 11 of 11 runs, 22 of 22 netlist runs | 12 of 12 runs, 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20; 6 of 6 planted faults in the new logic caught | sign-off `mutants`, `faults` |
-| equivalence | proved | synthesized and routed netlists equal to the RTL | the ECO's netlist equal to the patched netlist and RTL | sign-off `equiv`, `rtl`; `make eq-final`, `make eco-eq` |
-| timing models | within 5 ps of the block | 3.4 ps at worst, slow and fast | 3.35 ps at worst | scripts/model_check.py (`make model-check`) |
-| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, each flushed | the release's chains, each flushed | scripts/scan_flush.sh; the ECO stage's chain comparison |
-| reset | no unknown control output after reset | none, four-state | none, four-state, patched RTL | scripts/reset_x.sh |
+| router and deck DRC, LVS | none beyond a stock block's classes | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| bench, gate-level runs | all pass | 12 of 12 runs, 24 of 24 netlist runs | 12 of 12 runs, 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 99.0%, 98.4% | 99.0%, 98.4% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
+| planted faults | all caught | 6 of 6 | 15 of 15 | sign-off `faults` |
+| equivalence | proved | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
+| timing models | within 5 ps of the block | 3.35 ps at worst | 3.31 ps at worst | scripts/model_check.py (`make model-check`) |
+| scan | 16 chains, none across a domain | each flushed | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
+| reset | no unknown control output after reset | none | none, four-state | scripts/reset_x.sh |
+| cells, hold buffers | | 60,597 synthesized, 11,051 um2, 1,079 hold buffers | 62,219 synthesized, 11,014 um2, 1,468 hold buffers | sign-off `size`; flow/hold_classes.tcl |
 
-## Release 1.1
+runs/release-2.0.rst has the before-and-after table of release 1.2 and 2.0 by mode and corner.
+Release 1.2's own description, figures and weaknesses are in the README of its commit (df5792a).
 
-Release 1.1 is the block of commit c4866ce. It cuts the workload power from 304.5 to 141.0 mW by
-gating every memory clock pin: the 48 memory clock pins drew 180.8 mW toggling every cycle, and now
-draw 15.5 mW at their ports' enable rates. The workload power goal of 142 mW is the specification's
-expected figure, set before the first layout of the change. The memories have typical-only models
-whose clock energy does not depend on the enable, so the saving is an estimate, and a real memory
-that gates its own clock inside would save less. What changed:
+## Known weaknesses
 
-- each memory wrapper has a clock gate on each clock pin, with scan_en as its test enable, and a unit
-  bench that checks every access and every gated edge;
-- the gates stand beside their macros' clock pins, sized to ICGx4, behind a buffer fed from a branch
-  net, and the macro branches are trimmed by threshold voltage at global route; the tree has 64
-  balancing delay cells against 126;
-- setup is repaired to 35 ps, hold on the routed block to 10 ps in rounds, the reset bypass cells are
-  kept through repair, and marked nets are routed again before the hold repair.
+No check above fails on these.
 
-The sign-off command's release run on that build gave SIGNOFF PASS, 29 checks with the record equal
-and no check left unrun (runs/release-1.1.rst). The CI entry point, run once from a new clone with an empty HOME, passed
-in 724 s (runs/ci-01-empty-home.rst). Release 1.0 (tag v1.0, commit 77c46d1) stays buildable from its own commit.
-
-Release 1.0's figures are in runs/release-1.0.rst and the README of commit 77c46d1.
-
-Power by group, before and after, is in runs/power-02-memory-gates.rst, and where release 1.0's power
-went in runs/power-01-release-1.0.rst. The block carries 1,079 hold buffers (884 in release 1.0).
-runs/ has the table of layout runs and a record of each run that decided something.
-
-Known weaknesses that no check above fails:
-
-- The top-level testbench cannot place an event in the core cycle of a COUNTERS clear, so an event
-  lost or doubled at a clear is caught by the register file bench alone, which sign-off's mutant check
-  does not run; the ECO's planted faults of that kind use that bench as their command.
-- The default mutant draw of the patched design has no mutant in the new clear logic. Two further
-  draws (seeds 2 and 3) had none there either and met the bars, but left survivors in release 1.1's
-  logic that the default draw does not hold (an indirect read grant, chip_number bit 1 in the own
-  window select, a read enable of the trim control, a divider quotient bit, ARM's load and write
-  decode, a tile reset held low, a bank engine state compare); they have no better test yet.
-- A core reset leaves the link and the windows off until CONTROL is written, so a clear that meets a
-  core reset always finds both fields at 0, and `+test=counters` can only check that they read 0 and
-  that counting resumes. Saturation of the timed-out-window field is tested in the register file
-  bench alone, since 65,535 windows do not fit a run.
-- There is no read-and-clear: events between the host's last read and its clear are cleared unread,
-  as the interface states.
-- The ECO's netlist change brought 9 tie cells for constant inputs of the new gates, which a
-  hand-written patch would have folded.
-- Worst hold at the fast corner went from +7.7 to +7.6 ps on a path that the ECO did not route
-  (a correlator tile into the bin writer).
-
-- One mutant in the new enable logic survives the sign-off draw: a history read gate's enable stuck
-  at 1, which changes power and no port. The memories unit bench catches it; sign-off's mutant check
-  runs only the locked top-level bench.
-- The workload power goal lies 1.0 mW above the measured figure. It holds for the workload's trim of
-  2 samples, where the alignment buffer is never read; at 8 to 15 samples one pair is read every
-  cycle (about 7.5 mW more), and at 16 or more two pairs (about 15.1 mW more).
-- The bin writer (520 bits, 4.5% of cycles changing), the frame sender (488 bits, 8.1%) and the slot
-  registers (677 bits, 12.4%) are still clocked every cycle; a gate each would save 1.2 to 1.5 mW,
-  but their enables are not yet written as the exact cycles in which the group loads.
-- The SLVT share rose from 10.4% to 19.0% (limit 35%), because setup is now repaired to 35 ps to keep
-  release 1.0's setup margin.
-- The registers' own skew rose from 23.2 to 25.3 ps and the port registers' offset from the mean from
-  11.4 to 16.2 ps with the new placement; both are within their limits.
-- The top-level bench never reaches a 32-bit saturated bin, because a window would take about 2.9
-  million cycles at scale 0; the bin writer's own bench covers saturation at scale 0 and 8.
-- Two other mutants survive, judged unobservable at the ports: an indirect read that waits longer
-  during the peak search, and an extra alignment-buffer read whose data is masked.
+- The input ports keep little margin at 625 ps: +1.9 ps of setup on `peer_tx_ready` and +3.9 ps of hold
+  on a peer link input. The register of `peer_tx_ready` stands 124 um from its pin, pulled towards the
+  transmitter's logic; placing the port registers next to their pins was not tried.
+- Nine survivors of release 1.2's extra mutant draws are caught only by unit benches, which sign-off's
+  mutant check does not run; they stand as planted faults with those benches as commands. The tenth,
+  the solver's `position_valid` reset held low, changes no solver output: a k-induction proof on copies
+  of the solver with its state brought out to ports found the outputs equal. That proof was run once
+  and is not in the repository. Three of the nine (an indirect request held after its grant, a trim
+  read enable stuck at 1, a pass flag's lost reset) change only the clock activity of macros or tiles
+  and no port of the block.
+- The default mutant draw leaves three survivors, judged unobservable at the ports: an indirect read
+  that waits longer during the peak search, an extra alignment-buffer read whose data is masked, and a
+  history read gate's enable stuck at 1, which the memories unit bench catches.
+- The top-level testbench runs the block only as chip 0, 1 or 5, never ties a peak with its right
+  neighbour, never checks the pending trim after a set that is not armed, and never resets the core for
+  fewer than 5 cycles while slots are held; the unit benches cover each.
+- The pass control starts a window from CONTROL.corr_enable and the lag base as they were two cycles
+  earlier, so a window can start up to two cycles after corr_enable has fallen, and a LAG_BASE write in
+  those two cycles is not taken by that window.
+- The top-level bench cannot place an event in the core cycle of a COUNTERS clear, so an event lost or
+  doubled at a clear is caught by the register file bench alone (a planted fault).
+- The power goal scales release 1.2's figure whole, so it holds about 8 mW of the macros' stated power
+  that does not depend on the clock. It holds for the workload's trim of 2 samples; larger trims read
+  the alignment buffer (8.6 mW more at 8 to 15 samples, 17.3 mW at 16 or more, at 1.6 GHz).
+- The bin writer, the frame sender and the slot registers are still clocked every cycle.
 - The ring models leave out chip counts other than three, more than two windows, window-number wrap,
   repeated resets and recovery time. After a reset of the chip itself that lasts several TIMEOUTs, the
-  chips agree again only after about four windows (`+test=core_reset` allows four; a peer held in
-  reset for three windows, `+test=ring3`, holds two).
-- A ring that powers up together waits TIMEOUT (0.75 ms at its reset value) before window 0.
+  chips agree again only after about four windows.
+- A ring that powers up together waits TIMEOUT (0.655 ms at its reset value at 625 ps) before window 0.
 - An access that the core half had already performed when the core reset pin fell can still be
   acknowledged up to 3 reg_clk cycles later, and such a write is lost to the reset.
-- The register-group clock gates sit at the four first-level branch points of the H-tree, not at the
-  16 taps, with one gate per correlator tile; 27 of the 64 delay cells balance those branches and the
-  taps.
-- Some port registers stand up to 160 um inside the die, not next to their pins; the wire counts in
-  the timing models, and every budget is met.
 - The block's 1.5% share of the drop limit is read from the sign-off figure in each record: sign-off
-  checks the whole 3%, and the locked limit cannot be tightened in the configuration.
-- Input ports keep 380 hold delay cells, one to three a pin, because the specification's minimum
-  input delay is zero against the registers' mean clock arrival.
+  checks the whole 3%.
 - The deck check judged 80 of the die's 399 windows, the command's default draw.
+- The hand-off func constraints give ``core_rst_n`` and ``reg_rst_n`` no input delay, so a chip session
+  that reads only them leaves the 625 ps bound on the resets and the synchronizers' first stages
+  untimed. The views' read-back check warns of it and does not fail; release 1.2's views were the same.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the unit benches (correlator at LAGS 16 and 64, bin writer, memory wrappers, register file), the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check |
+| `make ci` | the test command: model tests, the unit benches (correlator at LAGS 16 and 64, bin writer, memory wrappers, register file, trim control, pass control, statistics engine, bank engine, ring slots, indirect reads), the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check |
 | `make signoff` | rebuilds the block to GDS, proves its netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | hand-off views of the routed block in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
 | `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
@@ -185,6 +149,7 @@ Known weaknesses that no check above fails:
 | `make workload-activity` | the memory enable and register change rates of the workload run |
 | `make power-groups`, `make power-report` | workload power by group from the last sign-off run, and the flow's own report at its activity |
 | `make bench` | the top-level testbench alone, in the simulator; `make bench-verilator` builds it as sign-off does |
+| `make unit-bench-NAME` | one unit bench on the sources as they stand (registers, trim-control, corr-pass, stats, bank, slots, indirect), as the planted faults run them |
 | `make timing-classes` | setup endpoints by unit and path class at one stage of the flow |
 | `make eco` | a later functional change as an ECO: the patches in eco/ applied to a copy, its synthesis, the ECO stage on the routed block and the finishing stages, in build/flow/results/asap7/ventnor_ila/eco1 |
 
