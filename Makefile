@@ -17,7 +17,7 @@ VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
-.PHONY: signoff-rtl own-checks power-groups clean eco eco-src eco-bench eco-route-check unit-bench-registers
+.PHONY: signoff-rtl own-checks power-groups clean eco eco-src eco-bench eco-route-check unit-bench-registers proof-solver-reset
 
 all: bench unit-bench model-test
 
@@ -65,6 +65,10 @@ model:
 
 checks-selftest:
 	scripts/selftest_checks.sh
+
+# the lost reset of the solver's position_valid changes no output (k-induction, seen to fail with --bad)
+proof-solver-reset:
+	scripts/solver_reset_proof.sh
 
 signoff-early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early

@@ -83,5 +83,9 @@ else
   grep -m 4 "^ERROR" "$work/writer_unsaturated.log" | sed 's/^/          /'
 fi
 
+# the solver's reset proof, and the same proof with a fault that changes an output
+expect solver_reset_proof pass scripts/solver_reset_proof.sh "$work/solver_reset_good"
+expect solver_reset_proof_bad fail scripts/solver_reset_proof.sh --bad "$work/solver_reset_bad"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -104,9 +104,10 @@ No check above fails on these.
   transmitter's logic; placing the port registers next to their pins was not tried.
 - Nine survivors of release 1.2's extra mutant draws are caught only by unit benches, which sign-off's
   mutant check does not run; they stand as planted faults with those benches as commands. The tenth,
-  the solver's `position_valid` reset held low, changes no solver output: a k-induction proof on copies
-  of the solver with its state brought out to ports found the outputs equal. That proof was run once
-  and is not in the repository. Three of the nine (an indirect request held after its grant, a trim
+  the solver's `position_valid` reset held low, changes no solver output: a k-induction proof of the
+  solver against a copy with that fault (`make proof-solver-reset`) finds every output equal, and the
+  own checks' self-test runs it, and runs it again with a fault that changes an output, which it must
+  fail. Three of the nine (an indirect request held after its grant, a trim
   read enable stuck at 1, a pass flag's lost reset) change only the clock activity of macros or tiles
   and no port of the block.
 - The default mutant draw leaves three survivors, judged unobservable at the ports: an indirect read
