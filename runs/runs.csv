@@ -52,3 +52,4 @@ timing-01,9f7ca6f,grt,36.1,0,-10.9,129,,,77946,"release's flow unchanged; classe
 route-12,9f7ca6f,signoff --only slack clocks electrical,0.2,0,6.6,0,0,,70082,"setup bound by peer link inputs; hold repair took the port window (766 buffers, 554 on inputs); 1,468 hold buffers; SLVT 15.22%, insertion 267.6 ps, skew 22.7 ps with macros"
 route-12,9f7ca6f + 8 ps of setup kept in hold repair,signoff --only slack clocks electrical,1.9,0,3.9,0,0,,70082,"worst end ready_pin from peer_tx_ready, register 124 um from its pin"
 signoff-09,c61326b new clone,signoff,1.9,0,3.9,0,0,11014,70082,"make signoff from an empty build with --record: SIGNOFF PASS, 29 checks, 15 faults caught; power 151.15 mW; 25 min 12 s; own checks and model check pass"
+release-2.0,c61326b build,signoff --release,1.9,0,3.9,0,0,11014,70082,"release run on the build of signoff-09 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 15 faults caught"
