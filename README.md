@@ -20,7 +20,7 @@ wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 2.0, the 1.6 GHz grade, is signed off at commit c61326b:
+Release 2.0, the 1.6 GHz grade, is signed off at commit c61326b (tag v2.0 on 60f35cf, which records the release):
 `make signoff SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt the block from
 its sources and gave SIGNOFF PASS for signoff/ventnor_ila_1600.toml, with the own checks, the
 equivalence check and the timing model check passing on its layout (runs/signoff-09-release-2.0.rst).
@@ -34,7 +34,7 @@ nothing. The figures below come from those runs. Release 1.2 stays the 1.4 GHz p
 | 1.0 | 714 ps | 77c46d1 (tag v1.0) | `make signoff` in a checkout of 77c46d1 |
 | 1.1 | 714 ps | 457d619 (tag v1.1), block of c4866ce | `make signoff` in a checkout of 457d619 |
 | 1.2 | 714 ps | df5792a (tag v1.2), block of f00fe2e | `make signoff` in a checkout of df5792a: release 1.1's block, then the ECO on it |
-| 2.0 | 625 ps | c61326b (the block) | `make signoff` in a checkout of c61326b |
+| 2.0 | 625 ps | 60f35cf (tag v2.0), block of c61326b | `make signoff` in a checkout of 60f35cf |
 
 Each release is rebuilt from its own commit with an empty build folder. The sign-off command's lock check
 compares a checkout with the locked files in force, which now hold the grade's limits, so an older
