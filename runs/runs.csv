@@ -53,3 +53,4 @@ route-12,9f7ca6f,signoff --only slack clocks electrical,0.2,0,6.6,0,0,,70082,"se
 route-12,9f7ca6f + 8 ps of setup kept in hold repair,signoff --only slack clocks electrical,1.9,0,3.9,0,0,,70082,"worst end ready_pin from peer_tx_ready, register 124 um from its pin"
 signoff-09,c61326b new clone,signoff,1.9,0,3.9,0,0,11014,70082,"make signoff from an empty build with --record: SIGNOFF PASS, 29 checks, 15 faults caught; power 151.15 mW; 25 min 12 s; own checks and model check pass"
 release-2.0,c61326b build,signoff --release,1.9,0,3.9,0,0,11014,70082,"release run on the build of signoff-09 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 15 faults caught"
+ci-03,e166f3d new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME and no other variable but PATH: exit 0 after 657 s; model tests, 11 unit benches, self-test 21 of 21, sign-off lock/design/bench/coverage/mutants, flow through routing with routed checks, floorplan check, early run and equivalence pass"

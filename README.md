@@ -25,7 +25,9 @@ Release 2.0, the 1.6 GHz grade, is signed off at commit c61326b (tag v2.0 on 60f
 its sources and gave SIGNOFF PASS for signoff/ventnor_ila_1600.toml, with the own checks, the
 equivalence check and the timing model check passing on its layout (runs/signoff-09-release-2.0.rst).
 The release run on that build passed too (runs/release-2.0.rst). signoff/pending and tb/pending list
-nothing. The figures below come from those runs. Release 1.2 stays the 1.4 GHz part.
+nothing. The figures below come from those runs. The CI entry point, run from a new clone of the tagged
+state with an empty HOME, passed in 10 min 57 s (runs/ci-03-release-2.0.rst). Release 1.2 stays the
+1.4 GHz part.
 
 ## Releases
 
