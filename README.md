@@ -153,6 +153,7 @@ No check above fails on these.
 | `make power-groups`, `make power-report` | workload power by group from the last sign-off run, and the flow's own report at its activity |
 | `make bench` | the top-level testbench alone, in the simulator; `make bench-verilator` builds it as sign-off does |
 | `make unit-bench-NAME` | one unit bench on the sources as they stand (registers, trim-control, corr-pass, stats, bank, slots, indirect), as the planted faults run them |
+| `make proof-solver-reset` | the k-induction proof that the solver's lost `position_valid` reset changes no output (also in the self-test, with a fault that it must fail) |
 | `make timing-classes` | setup endpoints by unit and path class at one stage of the flow |
 | `make eco` | a later functional change as an ECO: the patches in eco/ applied to a copy, its synthesis, the ECO stage on the routed block and the finishing stages, in build/flow/results/asap7/ventnor_ila/eco1 |
 
