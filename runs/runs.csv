@@ -28,7 +28,7 @@ signoff-04,828d24b clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff fro
 signoff-05,62209e1 clean rebuild,signoff,33.0,0,5.8,0,0,,67345,"make signoff on a replaced machine from an empty build folder: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks and model check pass"
 release-1.0,62209e1 build,signoff --release,33.0,0,5.8,0,0,,67345,"release run on the build of signoff-05: SIGNOFF PASS, 29 checks, no check left unrun"
 signoff-06,v1.0 (77c46d1) fresh clone,signoff,33.0,0,5.8,0,0,,67345,"make signoff from a fresh clone of the release tag, empty build: SIGNOFF PASS, 29 checks, record 20 of 20 equal; own checks pass"
-power-01,77c46d1 rebuilt,signoff --only power,ir,,,,,,,,"release 1.0 on the workload: 304.48 mW, 180.84 mW of it in 48 memory clock pins; the flow's own report reads the instances within 0.3%"
+power-01,77c46d1 rebuilt,signoff --only power ir,,,,,,,,"release 1.0 on the workload: 304.48 mW, 180.84 mW of it in 48 memory clock pins; the flow's own report reads the instances within 0.3%"
 power-02,f3fd621 + ICGx1 gates on the tree builder's taps,cts,,,,,,,,"ICGx1 drove the macro pins in 186 ps (slew 286 ps); tree balanced to 421.1 ps with 169 delay cells"
 power-02,f3fd621 + ICGx4 LVT gates fed from tap outputs,cts,13.7,0,5.1,,,,,"macros 20 to 60 ps after the latest register branch; 44 delay cells"
 power-02,b55841c ICGx4 SLVT gates on branch nets,drt,5.3,0,5.8,0,0,,,"62 delay cells, balanced to 286.9 ps; routed checks pass"
