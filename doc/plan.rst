@@ -1121,6 +1121,353 @@ period, and the window for the registers on port paths shrinks to 5% of the
 period, 31.2 ps.
 
 
+Release 2.1 layout
+==================
+
+Release 2.1 is a new layout of the grade's RTL at 625 ps, taken into the
+chip. Its function, ports, register map, ID (0x1A11_0002), latency, outline,
+pin sides, pin order and macro places are release 2.0's. It adds a pool of
+spare cells for later changes in metal alone, stands every port register
+beside its pin, and times the reset pins in the hand-off constraints.
+
+Port registers
+--------------
+
+A port register is the register that an input reaches through buffers and
+at most one gate, or the register that drives an output through buffers
+alone. Every data port has exactly one, 571 in all. Five of them sit behind
+the AND gate of their synchronous reset (``in_update``, ``obs_valid``,
+``peer_rx_valid``, ``peer_tx_ready`` and ``reg_req``). The clock pins, the
+reset pins and the scan ports have none in this sense. The reset pins enter
+synchronizers under a bound of one core period, so their first stages have
+no window to protect, and the scan ports run at 10 ns with their chain ends
+set by the stitch order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - registers
+   * - ``in_data``, ``in_update``
+     - west
+     - 129
+   * - ``out_data``
+     - east
+     - 128
+   * - ``obs_data``, ``obs_valid``
+     - south
+     - 97
+   * - peer links
+     - north
+     - 134
+   * - register port
+     - north
+     - 83
+
+In release 2.0 the placer put each port register where its logic pulled it.
+``ready_pin`` stood 124 um from ``peer_tx_ready``, and its input buffer and
+wire took 68 ps at the slow corner (*Setup and hold window of the input
+ports at 625 ps*, a run record). Every input keeps its port buffer, an
+HB1xp67 of about 32 ps, so the wire took about 36 ps, 0.29 ps a micron. The
+output registers stood 111 um from their pins on average, which the output
+budgets absorbed.
+
+Every port register is therefore placed at most 12 um from its pin, counted
+from the pin's centre to the register's centre along both axes. Within 12 um
+the wire costs at most about 4 ps at the slow corner. A script finds the
+registers from the pins by query, puts each on the nearest free sites beside
+its pin (rows nearest the pin first, nearer pins first), and holds them
+there through both global placements. The legalizer then takes them back.
+Timing repair may still move a register along its fan-out. In the first
+placement of the release it upsized the ``in_update`` register for the
+strobe's fan-out and moved it 21 um from its pin, so after each repair
+before the clock tree and after the tree's own a register beyond 12 um is
+put back beside its pin before legalization.
+
+The wire that the input path loses goes to the register's own fan-out,
+which has a whole core period (579 ps after uncertainty and setup) where
+the input path has 625 ps less its input delay. ``ready_pin`` now drives the
+transmitter's logic 124 um away. The output registers take their data from
+the transport register, stage 8 of the trim path, which is there to carry
+the word across the die in a cycle of its own. The transport-to-output
+stage and the peer link transmit registers are the classes to watch inside
+the block.
+
+A shorter input path needs more delay at the fast corner to meet hold
+against a minimum input delay of 0, and the hold repair works in whole
+delay cells. One HB1xp67 adds about 12 ps of hold at the fast corner and
+costs about 32 ps of setup at the slow corner. In the first layout of the
+release the routed hold repair therefore stopped with 50 peer link inputs
+under 0 ps of hold at sign-off (worst -2.9 ps on ``peer_rx_data[36]``)
+although each had 24 to 29 ps of window, because the next cell would have
+taken setup under the 8 ps that the repair keeps. Each of those ends is
+also clocked 37 ps after the register that the budgets count from, at the
+fast corner, so it needs about 48 ps of path for hold.
+
+A last step of the routed hold repair therefore takes every input port end
+that is under 8 ps of hold at the fast corner or of setup at the slow
+corner, on the flow's own extraction. It tries one more delay cell before
+the register (BUFx2, HB1xp67 or HB2xp67, each in the thresholds that the
+kit has, the shortest first), and each delay cell of the path in those
+masters, and keeps the change that brings the worse of the two slacks
+nearest to 8 ps. Sign-off reads these ends up to about 3 ps below the
+flow, so 8 ps on the flow keeps the 5 ps of setup at the slow corner and of
+hold at the fast corner that every port end must have at sign-off. An end
+whose window is under 10 ps cannot have both and is recorded with its
+cause.
+
+Spare cells
+-----------
+
+A pool of spare cells lets a later fix be made in metal alone. The pool is
+placed after global placement and stays untouched from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - tied inputs
+   * - inverter
+     - INVx2_ASAP7_75t_R
+     - 6
+     - 6
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 4
+     - 8
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 4
+   * - AND-OR
+     - AO22x1_ASAP7_75t_R
+     - 2
+     - 8
+   * - XOR
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 2
+   * - plain flop
+     - DFFHQNx1_ASAP7_75t_R
+     - 1
+     - 1
+   * - scan flop
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - 3
+   * - tie high
+     - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 0
+   * - tie low
+     - TIELOx1_ASAP7_75t_R
+     - 4
+     - 0
+
+Every spare is a regular-threshold cell, so the pool adds no SLVT cell and
+lowers the SLVT share a little. AO22 with one input pair tied serves as
+AO21 or AND2, and with an inverter as a multiplexer. The tie-high cell's
+output is left open, as a spare constant for a change. The plain flop
+serves a register that may stay out of scan, such as a stage of a new
+synchronizer, and a change that uses it must list it as a register without
+scan. Every other new register is to be a spare scan flop stitched into a
+chain.
+
+The clusters stand on a grid of 20 um bins over the core. A bin in which
+global placement put at least 40 registers gets one cluster, and one more
+for every 400 registers in it, so each unit gets spares in proportion to its
+registers and a bin of only buffers or macro edge gets none. The first
+cluster of a bin goes to the centre of the bin's registers, the others a
+quarter of a bin away from it, and none on a macro. The first placement
+of the release gave 82 clusters and 1,722 cells, 175.7 um2 or 1.58% of
+its 11,118 um2 of cells, within the limit of 2%.
+
+The pool must allow release 1.2's COUNTERS clear to be built again from
+spares within 40 um of the counter registers (``dropped_count`` and
+``timeout_count`` of the register file). That change added 63 gates and 9
+tie cells, rebuilt here from the ECO stage at commit df5792a. Each gate maps
+onto the pool's kinds as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate of the change
+     - count
+     - built from
+     - INV
+     - NAND2
+     - NOR2
+     - AO22
+   * - INVx1
+     - 29
+     - an inverter
+     - 29
+     -
+     -
+     -
+   * - NAND2x1
+     - 6
+     - a NAND2
+     -
+     - 6
+     -
+     -
+   * - AND2x2
+     - 3
+     - NAND2 and inverter
+     - 3
+     - 3
+     -
+     -
+   * - OR2x2
+     - 4
+     - NOR2 and inverter
+     - 4
+     -
+     - 4
+     -
+   * - AO33x2
+     - 14
+     - AO22 with two AND2 terms
+     - 28
+     - 28
+     -
+     - 14
+   * - AO32x1
+     - 2
+     - AO22 with one AND2 term
+     - 2
+     - 2
+     -
+     - 2
+   * - AO21x1
+     - 1
+     - AO22 with one input tied high
+     -
+     -
+     -
+     - 1
+   * - OA21x2
+     - 1
+     - NOR2 of a NOR2 and an inverter
+     - 1
+     -
+     - 2
+     -
+   * - AOI21x1
+     - 1
+     - NOR2 of an AND2 term
+     - 1
+     - 1
+     - 1
+     -
+   * - AND3x1
+     - 1
+     - two AND2 terms in a row
+     - 2
+     - 2
+     -
+     -
+   * - AND4x1
+     - 1
+     - NOR2 of two NAND2
+     -
+     - 2
+     - 1
+     -
+   * - total
+     - 63
+     -
+     - 70
+     - 44
+     - 8
+     - 17
+
+The 9 tie cells (5 low, 4 high) come from the pool's tie cells, whose
+outputs take further loads. Sharing the terms that several AO33 gates have
+in common would save about 8 NAND2 and 8 inverters, which the table does not
+count. In the first placement of the release the clusters within 40 um of a
+counter register held 84 inverters, 56 NAND2, 28 NOR2, 28 AO22 and 14
+tie-high cells. The floorplan check holds each placed layout to the kinds,
+the count, the 2% limit, the grid rule and this demand.
+
+The demand counts cells, not time. Rebuilt from spares, each AO33 of the
+clear becomes a NAND2, an inverter and an AO22, two more stages, and a
+cluster 40 um away adds up to 80 um of wire in and out. That is about 75 to
+95 ps at the slow corner (estimate) on the counters' increment path, which
+kept +83.7 ps at sign-off in the first layout of the release. A rebuild
+that uses the spares nearest the counters (within about 15 um, where release
+1.2's change put its cells) keeps the wire short. No trial rebuild has been
+made, so whether the farther spares would meet 625 ps is open.
+
+The project's ECO stage (section Functional ECO of release 1.2) places new
+cells on filler sites, which changes base layers, and does not use spares.
+A change in metal alone takes a spare's inputs off its tie net and wires
+them and its output to the logic, as the integration notes describe. The
+ECO stage keeps every unused spare and skips it in its chain comparison, so
+``make eco`` with no patch changes no cell of the pool.
+
+A spare is kept inert and unchanged as follows.
+
+- Every input is tied low by a tie cell of its own cluster. A tie cell
+  drives at most 8 inputs, 32 in a cluster on four cells, so that the
+  flow's repair finds no constant net with too many pins.
+- No output is connected.
+- The spare scan flop has its scan enable, scan input and data tied low and
+  is on no chain. The floorplan check's chain test skips a spare flop only
+  while its data pin is on a tie cell, so a spare flop that a change uses is
+  checked like any register. The ECO stage skips an unused spare in the same
+  way when it compares the chains, and its netlist change keeps every
+  unused spare.
+- Gates, tie cells and tie nets are dont_touch from their creation, the
+  flops once the clock tree is built.
+- AO22x1 and SDFHx1 have five signal pins, and every legalization pads
+  them by their master, as it does every such cell.
+- The pins lie on M1 and the tie nets are signal nets, which the reserved M6
+  and M7 tracks keep off as they keep off every net.
+
+A spare flop's clock pin is joined to core_clk when the flop is created,
+and the tree builder hangs it on a leaf like any other register. A clock pin
+tied to a constant leaves a register without a clock, which sign-off's check
+of the constraints (check_setup) rejects. On a leaf the two flops of a
+cluster are balanced with their neighbours, so insertion delay and skew are
+those of the tree with 164 more sinks among about 14,000. The leaf net lies
+below the trunk, so its wire is not held to M6 and M7. A later change
+connects only the data pin and the output in metal and adds no clock wire,
+so it changes neither the tree nor its trunks. A change in the reg_clk
+domain is the exception. It moves the clock pin from its core_clk leaf to a
+reg_clk leaf near the north pins, which adds a sink and a wire to that tree
+and takes one from a core_clk leaf, and such a change must list the clock
+tree among its exceptions. Each clocked spare flop draws about 3 uW at
+625 ps, about 0.5 mW in all (estimate).
+
+Equivalence, LVS, simulation, scan and power see the spares as follows.
+Equivalence of the routed netlist against the RTL finds no output of the
+block that depends on a spare, because no spare drives anything. LVS
+compares the spares, their tie cells and tie nets like any other cells and
+nets. In gate-level runs the spare flops load 0 from the first clock edge,
+and no port reads them. Scan and the scan flush leave them out, as above.
+Power counts their leakage and the clock pins of the flops, and their tied
+inputs never switch.
+
+Reset pins in the hand-off constraints
+--------------------------------------
+
+The func constraints give ``core_rst_n`` an input delay of 0 from core_clk's
+mean arrival and ``reg_rst_n`` one from reg_clk's, beside the bound of one
+core period (625 ps, ignoring clock latency, no hold check) that they already
+had. Read back alone in a chip session, the first stage of each reset
+synchronizer is then a constrained endpoint, and the bound is timed from the
+pin. In release 2.0 neither pin had an input delay, so that stage was left
+unconstrained and the bound untimed. The chip must hold each reset pin low
+for at least two cycles of its clock, and may release it at any time. Where
+the chip times its own reset path, it sets the input delay to its arrival at
+the pin, and the bound then covers that path and the block's own.
+
+
 Functional ECO of release 1.2
 =============================
 
