@@ -51,8 +51,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/write_gp_def.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_start.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
@@ -93,6 +93,10 @@ export HOLD_ECO_ROUNDS = 3
 # at sign-off against +6.6 to +15.9 ps of hold). The repair now keeps 8 ps of setup, about half the
 # narrowest window on the flow's extraction, and the hold of those ends stops short of its margin.
 export HOLD_ECO_SETUP_MARGIN = 8
+# Every input port end must keep 5 ps of setup and of hold at sign-off, which reads up to about 3 ps below
+# the flow's extraction. After the rounds, each port end under this margin gets the delay cell that
+# brings both slacks closest to it (port_window.tcl).
+export PORT_WINDOW_MARGIN = 8
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl

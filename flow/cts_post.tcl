@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/cells.tcl
 
 set block [ord::get_db_block]
 
+# the spare flops hang on their leaves now, and nothing may change them from here on
+source $::env(FLOW_DIR)/spares.tcl
+spare_flops_dont_touch
+
 source $::env(FLOW_DIR)/clock_branches.tcl
 
 set branches {}
@@ -153,6 +157,8 @@ report_clock_tree 4_cts_tree
 write_hold_classes $::env(REPORTS_DIR)/4_cts_hold_before.txt fast $::env(HOLD_SLACK_MARGIN)
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing_helper
+source $::env(FLOW_DIR)/port_registers.tcl
+reseat_port_registers
 detailed_placement
 estimate_parasitics -placement
 write_timing_reports 4_cts

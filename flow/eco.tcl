@@ -253,7 +253,7 @@ proc chain_source {net} {
       }
       return [list register [$inst getName]]
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {^(BUF|HB)} $master]} {
       error "eco: scan net [$net getName] is driven by $master [$inst getName]"
@@ -263,10 +263,13 @@ proc chain_source {net} {
   error "eco: no chain source within 32 buffers of [$net getName]"
 }
 
+# unused spares are no part of the netlist and stay as they are
+source $::env(FLOW_DIR)/spares.tcl
+
 set chains {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} continue
+  if {![string match SDF* $master] || [unused_spare $inst]} continue
   lassign [chain_source [[$inst findITerm SI] getNet]] kind source
   lappend chains "register [$inst getName] $master $kind $source"
 }
@@ -344,7 +347,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
 set chains_after {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} continue
+  if {![string match SDF* $master] || [unused_spare $inst]} continue
   lassign [chain_source [[$inst findITerm SI] getNet]] kind source
   lappend chains_after "register [$inst getName] $master $kind $source"
 }

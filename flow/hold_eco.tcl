@@ -77,7 +77,7 @@ write_hold_classes $::env(REPORTS_DIR)/5_4_hold_before.txt fast $margin
 # A round repairs, legalizes only what it changed, routes the touched nets again and extracts. The new
 # buffers' own wires can take an end back under the margin (an input port fell from 10.0 to 5.2 ps in one
 # round), so rounds repeat while an end is under the margin, up to HOLD_ECO_ROUNDS.
-proc hold_round {round margin} {
+proc hold_round {round margin {repair ""}} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -86,7 +86,11 @@ proc hold_round {round margin} {
 
   remove_fillers
   set extra_args [expr {[info exists ::env(HOLD_ECO_ARGS)] ? $::env(HOLD_ECO_ARGS) : ""}]
-  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) {*}$extra_args -verbose
+  if {$repair eq ""} {
+    repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) {*}$extra_args -verbose
+  } else {
+    {*}$repair
+  }
 
   # new, resized and moved cells, and the nets on their pins
   set changed [dict create]
@@ -133,6 +137,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_corner fast] min]}]
   puts [format "hold repair round %d: worst hold %.1f ps at the fast corner" $round $worst]
   if {$worst >= $margin} break
+}
+
+# input port ends that the rounds left under the port margin in hold or setup
+source $::env(FLOW_DIR)/port_window.tcl
+set port_report $::env(REPORTS_DIR)/5_4_port_window.txt
+close [open $port_report w]
+for {set round 1} {$round <= 2} {incr round} {
+  set changed [hold_round port_$round $margin [list port_window_pass $::env(PORT_WINDOW_MARGIN) $port_report]]
+  if {!$changed} break
+  extract_routed 5_4_port_round_$round
 }
 
 extract_routed 5_4_hold_after

@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/cells.tcl
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+source $::env(FLOW_DIR)/port_registers.tcl
+reseat_port_registers
 detailed_placement
 optimize_mirroring
 check_placement

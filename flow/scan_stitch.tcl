@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/cells.tcl
 
 set block [ord::get_db_block]
 
+# the port registers stand at their pins before the first placement, so that the chains visit them there
+source $::env(FLOW_DIR)/port_registers.tcl
+place_port_registers
+
 # the flow skips its first global placement when every pin is placed, and the chains need one
 if {[all_pins_placed]} {
   global_placement -density [place_density_with_lb_addon]
