@@ -66,6 +66,11 @@ model:
 checks-selftest:
 	scripts/selftest_checks.sh
 
+# the floorplan check on the placed layout, and on copies of it that break one rule each
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	FLOW_PLATFORM=$(FLOW_PLATFORM) scripts/selftest_floorplan.sh $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_3_place_gp.def
+
 # the lost reset of the solver's position_valid changes no output (k-induction, seen to fail with --bad)
 proof-solver-reset:
 	scripts/solver_reset_proof.sh
@@ -90,6 +95,7 @@ own-checks:
 ci: design-check model-test unit-bench checks-selftest signoff-rtl
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-selftest
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eq-final
 
