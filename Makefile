@@ -71,6 +71,11 @@ checks-selftest:
 check-floorplan-selftest:
 	FLOW_PLATFORM=$(FLOW_PLATFORM) scripts/selftest_floorplan.sh $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_3_place_gp.def
 
+# spare cells of the routed layout by kind, and their clusters by region
+.PHONY: spare-report
+spare-report:
+	$(PYTHON) scripts/spare_report.py $(FLOW_RESULTS)/6_final.def
+
 # the lost reset of the solver's position_valid changes no output (k-induction, seen to fail with --bad)
 proof-solver-reset:
 	scripts/solver_reset_proof.sh

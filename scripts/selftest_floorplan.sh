@@ -65,9 +65,9 @@ expect port_far fail "port register $register stands" "$work/port_far.def" "$goo
 sed '/^ *- spare_0_xor_0 /d' "$good" > "$work/no_xor.def"
 expect no_xor fail "cluster 0 holds 0 xor cells" "$work/no_xor.def" "$good_gp"
 
-# a tie cell with 13 loads, and an input on no tie
-sed -e 's/ ( spare_0_xor_0 A )//' -e 's/( spare_0_tielo_0 L )/& ( spare_0_xor_0 A )/' "$good" > "$work/tie_13.def"
-expect tie_13 fail "tie cell spare_0_tielo_0 drives 13 inputs" "$work/tie_13.def" "$good_gp"
+# a tie cell with one load too many, and an input on no tie
+sed -e 's/ ( spare_0_xor_0 A )//' -e 's/( spare_0_tielo_0 L )/& ( spare_0_xor_0 A )/' "$good" > "$work/tie_over.def"
+expect tie_over fail "tie cell spare_0_tielo_0 drives 9 inputs" "$work/tie_over.def" "$good_gp"
 sed 's/ ( spare_0_xor_0 A )//' "$good" > "$work/untied.def"
 expect untied fail "spare input spare_0_xor_0 A is on no net" "$work/untied.def" "$good_gp"
 
