@@ -34,6 +34,15 @@ the fast corner (+8.4 ps), the insertion delay and skew, the port registers'
 window, the crossings at 625 ps, the scan and register ports, and TIMEOUT and
 the exchange time in nanoseconds, and found no fault in them. Their status is
 that of the grade's sign-off in runs/signoff-09-release-2.0.rst.
+Rows 43 to 49 come from the review of the release 2.1 layout, made on the
+specification's section Release 2.1 layout and on the release's first
+layout (runs/route-13-spares-port-registers.rst), before the layout that
+was signed off. That review also worked the count of port registers, the
+pool's size against the 2% limit, the mapping of the counter clear, the
+spares near the counters, padding, the reserved tracks, utilization, the
+spare flops' clock leaves, equivalence and power, and found no fault in
+them. Their status is that of release 2.1's sign-off in
+runs/signoff-10-release-2.1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -484,3 +493,83 @@ that of the grade's sign-off in runs/signoff-09-release-2.0.rst.
      - The interface names the block's registers.
      - sign-off ``sdc``
      - fixed in the text
+   * - 43
+     - In the first layout 50 peer link inputs missed hold at the fast
+       corner at sign-off (worst -2.9 ps on peer_rx_data[36]) with 24 to
+       29 ps of window each. One more HB1xp67 adds 12 ps of hold and costs
+       32 ps of setup, which the routed hold repair's 8 ps of setup did not
+       allow. The plan's 0.55 ps a micron also counted the port buffer.
+     - high
+     - The routed hold repair ends with a step on every input port end under
+       8 ps of hold or setup that inserts or swaps one finer delay cell
+       (BUFx2, HB1xp67, HB2xp67 in three thresholds). The plan gives 0.29 ps
+       a micron of wire.
+     - sign-off ``slack``, hold at FF and setup at SS in both modes
+     - see runs/signoff-10-release-2.1.rst
+   * - 44
+     - Placement repair upsized the in_update register for the strobe's
+       fan-out and moved it 21 um from its pin, so the floorplan check
+       failed on the 12 um rule. Nothing held a port register after it was
+       released to the legalizer.
+     - high
+     - After the repair before the clock tree and after the tree's own, a
+       port register beyond 12 um is put back beside its pin before
+       legalization (29.9 um to 3.1 um in the signed-off layout).
+     - floorplan check in CI; the distance on the routed layout
+     - see runs/route-13-spares-port-registers.rst
+   * - 45
+     - The ECO stage stopped on a database with spares. Its chain
+       comparison met a spare scan flop whose scan input is a tie net, and
+       its netlist change pairs registers by name, so the spare flops and
+       gates could be removed. It also places new cells on filler sites,
+       so no step of the project makes a change in metal alone.
+     - high
+     - The ECO stage skips an unused spare (every input but the clock on a
+       spare tie cell, no output loaded) in its chain comparisons, and the
+       netlist change kept every spare (0 cells come or go). A change in
+       metal alone is described in the integration notes and has no scripted
+       stage.
+     - ``make eco`` with no patch on the routed block
+     - see runs/eco-03-spares-no-change.rst; metal-only stage open
+   * - 46
+     - The reset pins' input delay was taken from the mean clock arrival,
+       whose reference pin adds 307 ps before the pin under a bound that
+       ignores clock latency. The pin had about 287 ps of the 625 ps, and a
+       chip reset path of 372 ps would read as a 45 ps miss.
+     - medium
+     - The func constraints give each reset pin an input delay of 0 on the
+       clock itself, so the bound starts at the pin (+469 ps at the slow
+       corner). The flow's constraints keep the mean arrival for the shift
+       mode's hold check.
+     - the views' read-back check at each corner; sign-off ``slack``
+     - see runs/signoff-10-release-2.1.rst
+   * - 47
+     - The pool's demand for the counter clear counts cells, not time. A
+       rebuild from spares adds two gate stages to each AO33 and up to 80 um
+       of wire, about 75 to 95 ps (estimate), against +83.7 ps on the
+       counters' increment path.
+     - medium
+     - The plan states the estimate and that a rebuild should use the
+       spares nearest the counters. No trial rebuild was made.
+     - none
+     - open
+   * - 48
+     - The scan checks skipped every cell named spare_*, so a spare flop that
+       a change uses would stay off every chain unseen. The plan's reg_clk
+       use contradicted its own statement that a later change adds no clock
+       wire.
+     - medium
+     - The floorplan check's chain test skips a spare flop only while its
+       data pin is tied. The plan gives the plain flop's use, a register out
+       of scan that must be listed, and states that a reg_clk use changes
+       both trees and is an exception of the change.
+     - floorplan check and its selftest
+     - fixed
+   * - 49
+     - Two of the three tie-low cells of each cluster drove 12 inputs, which
+       the flow's repair reported at every stage as constant nets with too
+       many pins.
+     - low
+     - Four tie-low cells of 8 loads each, 3.6 um2 more (1.62% of the cells).
+     - floorplan check (at most 8 loads)
+     - fixed

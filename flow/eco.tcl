@@ -224,6 +224,13 @@ set start_nets [signal_nets]
 extract_routed 5_4_eco_start
 report_slacks 5_4_eco_start
 
+# The repair aims at the block's margins, or at the slack that the block had before the change where that
+# is less: the routed hold repair leaves input port ends between 5 and 10 ps of hold, by design, and the
+# change must not make the repair reopen ends that it did not touch.
+set margin_setup [expr {min($margin_setup, 1e12 * [sta::worst_slack_scene [sta::find_corner slow] max])}]
+set margin_hold [expr {min($margin_hold, 1e12 * [sta::worst_slack_scene [sta::find_corner fast] min])}]
+puts [format "eco: repair margins %.1f ps of setup and %.1f ps of hold" $margin_setup $margin_hold]
+
 # scan chains of the database, for the netlist that the change takes in
 proc chain_source {net} {
   set inverted 0
