@@ -54,3 +54,6 @@ route-12,9f7ca6f + 8 ps of setup kept in hold repair,signoff --only slack clocks
 signoff-09,c61326b new clone,signoff,1.9,0,3.9,0,0,11014,70082,"make signoff from an empty build with --record: SIGNOFF PASS, 29 checks, 15 faults caught; power 151.15 mW; 25 min 12 s; own checks and model check pass"
 release-2.0,c61326b build,signoff --release,1.9,0,3.9,0,0,11014,70082,"release run on the build of signoff-09 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 15 faults caught"
 ci-03,e166f3d new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME and no other variable but PATH: exit 0 after 657 s; model tests, 11 unit benches, self-test 21 of 21, sign-off lock/design/bench/coverage/mutants, flow through routing with routed checks, floorplan check, early run and equivalence pass"
+route-13,scripts of 1227381 before its fixes (12 loads a tie),signoff --only slack clocks electrical,,0,-2.9,102,0,11118,,"hold missed on 50 peer link inputs with 24 to 29 ps of window; in_update register 21 um from its pin; 82 spare clusters, 1,722 cells"
+route-13,af0e550 second layout,signoff --only slack clocks electrical sdc,8.8,0,6.7,99,0,11104,,"port step resized 65 delay cells and inserted 4, then changed 4 more; in_update register put back from 29.9 to 3.1 um; 1,804 spare cells; utilization after global placement 56.0% without spares, 56.4% with"
+eco-03,54f355c on the second layout,make eco (no patch),8.2,0,7.4,,0,,,"flow's extraction; 0 cells and 0 nets changed, DEF and netlist byte-identical to the block's, spares kept"
