@@ -117,7 +117,17 @@ signoff:
 	$(MAKE) --no-print-directory hold-classes worst-paths
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/$(SIGNOFF_NAME)/ir
+	$(MAKE) --no-print-directory port-windows
 	$(MAKE) --no-print-directory power-groups power-report POWER_SIGNOFF=build/signoff/$(SIGNOFF_NAME)
+
+# every data port end with 5 ps of setup at the slow corner and of hold at the fast one, on sign-off's
+# parasitics under the func constraints
+PORT_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+.PHONY: port-windows
+port-windows:
+	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF_SLOW=$(PORT_SIGNOFF)/parasitics/SS.spef SPEF_FAST=$(PORT_SIGNOFF)/parasitics/FF.spef \
+	  sta -no_init -exit scripts/port_windows.tcl > build/port_windows.log 2>&1; status=$$?; \
+	  grep -E '^(CLASS|WINDOW|MISS|RESET|port_windows)' build/port_windows.log; exit $$status
 
 # workload power by group, from sign-off's power check (POWER_SIGNOFF, in tools.mk)
 power-groups:
