@@ -504,8 +504,9 @@ runs/signoff-10-release-2.1.rst.
        8 ps of hold or setup that inserts or swaps one finer delay cell
        (BUFx2, HB1xp67, HB2xp67 in three thresholds). The plan gives 0.29 ps
        a micron of wire.
-     - sign-off ``slack``, hold at FF and setup at SS in both modes
-     - see runs/signoff-10-release-2.1.rst
+     - sign-off ``slack``, hold at FF and setup at SS in both modes;
+       ``make port-windows``
+     - passed (+8.8 ps setup, +6.7 ps hold; no port end under 5 ps)
    * - 44
      - Placement repair upsized the in_update register for the strobe's
        fan-out and moved it 21 um from its pin, so the floorplan check
@@ -516,7 +517,7 @@ runs/signoff-10-release-2.1.rst.
        port register beyond 12 um is put back beside its pin before
        legalization (29.9 um to 3.1 um in the signed-off layout).
      - floorplan check in CI; the distance on the routed layout
-     - see runs/route-13-spares-port-registers.rst
+     - passed (9.9 um at worst)
    * - 45
      - The ECO stage stopped on a database with spares. Its chain
        comparison met a spare scan flop whose scan input is a tie net, and
@@ -530,7 +531,7 @@ runs/signoff-10-release-2.1.rst.
        metal alone is described in the integration notes and has no scripted
        stage.
      - ``make eco`` with no patch on the routed block
-     - see runs/eco-03-spares-no-change.rst; metal-only stage open
+     - passed (0 cells, 0 nets, runs/eco-03-spares-no-change.rst); metal-only stage open
    * - 46
      - The reset pins' input delay was taken from the mean clock arrival,
        whose reference pin adds 307 ps before the pin under a bound that
@@ -542,7 +543,7 @@ runs/signoff-10-release-2.1.rst.
        corner). The flow's constraints keep the mean arrival for the shift
        mode's hold check.
      - the views' read-back check at each corner; sign-off ``slack``
-     - see runs/signoff-10-release-2.1.rst
+     - passed (no unconstrained endpoint in the six files)
    * - 47
      - The pool's demand for the counter clear counts cells, not time. A
        rebuild from spares adds two gate stages to each AO33 and up to 80 um

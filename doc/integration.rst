@@ -9,12 +9,13 @@ over it on the M6 and M7 tracks that the block leaves free. What the block does 
 specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specification*. This document
 gives what chip integration needs beyond them.
 
-The grade's layout was built by the flow from the RTL at 625 ps, and the hand-off views are written from
-the block's own routed database. Every figure below was read on that layout in one run, ``make signoff``
-on the routed block of commit c61326b, which wrote the views and ran the model check, the own checks and
-sign-off. A figure that was not read again in that run says so and names the layout it was read on. The
-same make in a new clone of that commit with an empty build folder wrote a byte-identical layout and gave
-SIGNOFF PASS (run record *Sign-off of release 2.0 from a new checkout*).
+These notes are for release 2.1, the grade's layout for the chip. It was built by the flow from the RTL
+at 625 ps, and the hand-off views are written from the block's own routed database. Every figure below
+was read on that layout in one run, ``make signoff`` in a new clone of commit 54f355c with an empty build
+folder, which wrote the views and ran the model check, the own checks and sign-off, and gave SIGNOFF
+PASS (run record *Sign-off of release 2.1 from a new checkout*). A figure that was not read again in
+that run says so and names the layout it was read on. The notes of release 2.0 are this document at the
+commit of its tag (v2.0, commit 60f35cf).
 
 
 1.6 GHz grade
@@ -28,40 +29,55 @@ grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 22 26
+   :widths: 34 20 22 24
 
    * - Item
      - Release 1.2
-     - 1.6 GHz grade
+     - Release 2.0
+     - Release 2.1
    * - core clock
      - 714 ps (1.4 GHz)
+     - 625 ps (1.6 GHz)
      - 625 ps (1.6 GHz)
    * - scan port budgets in func
      - 357 ps
      - 312.5 ps
+     - 312.5 ps
    * - bound on the resets and the crossings
      - 714 ps
      - 625 ps
+     - 625 ps, timed from the reset pins in the func constraints
    * - setup, func, SS; hold, FF
      - +57.3 ps; +7.6 ps
      - +1.9 ps; +3.9 ps
+     - +8.8 ps; +6.7 ps
    * - workload power, static drop (estimates)
      - 141.01 mW; 0.65%
      - 151.15 mW; 0.77% (VDD), 0.63% (VSS)
+     - 152.73 mW; 0.59% (VDD), 0.51% (VSS)
    * - insertion delay, skew with macro clock pins (slow corner)
      - 270.8 ps; 33.5 ps
      - 267.6 ps; 22.7 ps
+     - 294.2 ps; 27.3 ps
    * - largest difference of model and block (model check)
      - 3.35 ps (peer_tx_ready setup)
      - 3.31 ps (scan_in[13] setup)
+     - 3.97 ps (scan_in[13] setup)
+   * - spare cells
+     - none
+     - none
+     - 1,804 in 82 clusters (section Spare cells)
 
-Run: ``make signoff`` on the routed block of commit c61326b (sign-off ``slack``, ``power`` and ``ir``,
-``scripts/clock_report.tcl`` and the model check). The figures of release 1.2 were read on its ECO
-database.
+Run: ``make signoff`` in a new clone of commit 54f355c for release 2.1 and of commit c61326b for release
+2.0 (sign-off ``slack``, ``power`` and ``ir``, ``scripts/clock_report.tcl`` and the model check). The
+figures of release 1.2 were read on its ECO database.
 
 For the chip, the grade differs from release 1.2 in the core clock, the scan ports' func budgets, the
 bound on the reset pins, the timing models, the hand-off constraints with their clock latencies, and the
-power. The scan patterns must be generated again from the grade's netlist. Release 1.2 stays the
+power. Release 2.1 is a new layout of release 2.0's RTL with the same ports, pins, outline and macro
+places, so its LEF pins are release 2.0's, while its netlist, clock tree, scan chain order, views and
+timing figures are new. It adds the spare cells, and its func constraints give the reset pins an input
+delay. The scan patterns must be generated again from release 2.1's netlist. Release 1.2 stays the
 1.4 GHz part, and its integration notes are this document at the commit of its tag (v1.2, commit
 df5792a).
 
@@ -154,7 +170,7 @@ interface*, section Ports, gives it. Outline, pins and pin order are those of re
      - peer_tx_data[0] to peer_tx_data[63], peer_tx_valid, peer_tx_last, peer_tx_ready
      - x 159.036 to 190.716
 
-Run: ``make signoff`` on the routed block of commit c61326b, read from ``ventnor_ila.lef``.
+Run: ``make signoff`` in a new clone of commit 54f355c, read from ``ventnor_ila.lef``, whose pins equal release 2.0's.
 
 The block must be placed unmirrored (R0) with its origin on a multiple of 0.192 um in x and y. The
 pins then lie on the kit's M4 and M5 tracks (0.012 + 0.048 k um) and the reserved tracks on its M6 and
@@ -187,7 +203,7 @@ Every fourth track of M6 and M7 is reserved for the chip across the whole block.
      - x = 0.208 + 0.256 k, k = 0 to 818
      - 819
 
-Run: ``make signoff`` on the routed block of commit c61326b (``work/reserved_tracks.txt``, with no
+Run: ``make signoff`` in a new clone of commit 54f355c (``work/reserved_tracks.txt``, with no
 reserved track blocked, and ``ventnor_ila_rules.txt``, with no wire, via, strap or pin on a reserved
 track).
 
@@ -234,8 +250,8 @@ tracks between two reserved tracks, so the two nets alternate every 1.024 um.
      - 0.018
      - rails along the cell rows, VDD and VSS alternating every 0.270 um
 
-Run: ``make signoff`` on the routed block of commit c61326b (``ventnor_ila.lef``, and the routed DEF
-of the same build for M6 and below).
+Run: ``make signoff`` in a new clone of commit 54f355c (``ventnor_ila.lef``, and the routed DEF of the
+same build for M6 and below).
 
 The static drop may be at most 3% on each rail at the typical corner (0.70 V), 21 mV, counted from the
 chip's supply to the cells. The chip's drop and the block's add, so the limit is shared out: the block
@@ -252,22 +268,22 @@ block's share is read from its figure, not enforced.
      - Worst place
      - Drop the chip may add at the M7 pins
    * - VDD
-     - 0.77% (5.42 mV)
-     - u_correlator_g_tile_4_u_tile_u_gate_u_icg_delay_08528 at (163.053, 139.590)
+     - 0.59% (4.15 mV)
+     - clock_branch_3 at (163.728, 139.590)
      - 1.5% (10.5 mV)
    * - VSS
-     - 0.63% (4.38 mV)
-     - clock_branch_3 at (163.728, 139.320)
+     - 0.51% (3.55 mV)
+     - clock_tap_11 at (70.470, 162.540)
      - 1.5% (10.5 mV)
 
-Run: ``make signoff`` on the routed block of commit c61326b, sign-off ``ir`` with the workload's activity
-(151 mW). Both rails are worst in the cell row of the buffer of the H-tree's north-east branch
-(clock_branch_3). On VDD the worst cell is the delay cell beside it, ahead of the clock gate of
-correlator tile 4.
+Run: ``make signoff`` in a new clone of commit 54f355c, sign-off ``ir`` with the workload's activity
+(153 mW). VDD is worst at the buffer of the H-tree's north-east branch (clock_branch_3), VSS at the tap
+buffer of the north-west quarter (clock_tap_11). Release 2.0 read 0.77% and 0.63%.
 
-The block draws 151.2 mW on the workload at the typical corner (sign-off ``power`` in the same run),
-77.9 mW of it in the 32 macros with their stated power of 56 mW, against 141.0 mW for release 1.2 at
-714 ps. Each memory clock pin is gated by its port's enable and draws 4.31 mW at 1.6 GHz times its
+The block draws 152.7 mW on the workload at the typical corner (sign-off ``power`` in the same run),
+77.9 mW of it in the 32 macros with their stated power of 56 mW, against 151.2 mW for release 2.0 and
+141.0 mW for release 1.2 at 714 ps. The spare cells add their leakage and the clock pins of their 164
+flops, and no switching. Each memory clock pin is gated by its port's enable and draws 4.31 mW at 1.6 GHz times its
 enable rate (*Ventnor-ILA specification*, section Speed grade of 1.6 GHz), so the macros' power follows
 their activity: with an integer trim of 8 to 15 samples the alignment buffer reads one pair every cycle
 (about 8.6 mW more), and from 16 samples on two pairs (about 17.2 mW more). These two figures are
@@ -291,7 +307,7 @@ the register bridge and at the reset synchronizers.
      - Sinks
    * - core_clk
      - 625 ps (1.6 GHz)
-     - 13,624 registers, 48 macro clock pins
+     - 13,788 registers (164 of them spare flops), 48 macro clock pins
    * - reg_clk
      - 5.0 ns (200 MHz)
      - 139 registers
@@ -310,91 +326,92 @@ earliest arrival of the rising edge.
      - Mean (ps)
      - Latest (ps)
      - Skew (ps)
-   * - core_clk, 13,624 registers
+   * - core_clk, 13,788 registers
      - slow
-     - 244.35
-     - 254.56
-     - 265.18
-     - 20.83
+     - 270.34
+     - 281.17
+     - 291.61
+     - 21.27
    * -
      - typical
-     - 189.39
-     - 198.61
-     - 205.94
-     - 16.55
+     - 209.60
+     - 218.88
+     - 226.05
+     - 16.45
    * -
      - fast
-     - 157.24
-     - 168.32
-     - 177.86
-     - 20.62
+     - 175.41
+     - 184.85
+     - 193.34
+     - 17.93
    * - core_clk, 48 macro clock pins
      - slow
-     - 242.10
-     - 246.60
-     - 251.95
-     - 9.85
+     - 264.30
+     - 268.68
+     - 272.86
+     - 8.56
    * -
      - typical
-     - 187.98
-     - 191.91
-     - 195.20
-     - 7.22
+     - 202.03
+     - 207.07
+     - 211.05
+     - 9.02
    * -
      - fast
-     - 158.50
-     - 161.87
-     - 167.22
-     - 8.72
+     - 167.66
+     - 173.04
+     - 178.38
+     - 10.72
    * - core_clk, all sinks
      - slow
-     - 242.10
+     - 264.30
      -
-     - 265.18
-     - 23.08
+     - 291.61
+     - 27.31
    * -
      - typical
-     - 187.98
+     - 202.03
      -
-     - 205.94
-     - 17.96
+     - 226.05
+     - 24.02
    * -
      - fast
-     - 157.24
+     - 167.66
      -
-     - 177.86
-     - 20.62
+     - 193.34
+     - 25.68
    * - reg_clk, 139 registers
      - slow
-     - 56.00
-     - 56.87
-     - 57.61
-     - 1.61
+     - 56.41
+     - 57.34
+     - 58.40
+     - 1.99
    * -
      - typical
-     - 43.21
-     - 44.04
-     - 44.85
-     - 1.64
+     - 42.52
+     - 43.45
+     - 44.35
+     - 1.83
    * -
      - fast
-     - 36.08
-     - 36.92
-     - 37.79
-     - 1.71
+     - 34.81
+     - 35.81
+     - 36.62
+     - 1.81
 
-Run: ``make signoff`` on the routed block of commit c61326b (``work/clocks_CORNER.txt``).
+Run: ``make signoff`` in a new clone of commit 54f355c (``work/clocks_CORNER.txt``).
 ``scripts/clock_report.tcl`` in the same run times the slow corner on the flow's own extraction and
-gives 267.6 ps of insertion delay and 22.7 ps of skew with the macro clock pins.
+gives 294.2 ps of insertion delay and 27.3 ps of skew with the macro clock pins. The tree is about 26 ps
+later than release 2.0's throughout, because its balancing put 133 delay cells on the taps against 85.
 
-The macro clock pins are clocked ahead of the registers on purpose, by 8.0 ps on the mean at the slow
-corner and 6.5 to 6.7 ps at the others. The tree is balanced to give the macros 20 ps of advance on the
+The macro clock pins are clocked ahead of the registers on purpose, by 12.5 ps on the mean at the slow
+corner and 11.8 ps at the others. The tree is balanced to give the macros 20 ps of advance on the
 latest register branch, so that the registers that launch into the macro inputs meet hold without delay
 buffers. Each macro clock pin is behind its own clock gate, which passes an edge only when the memory's
 port is enabled. The table counts the pins' ungated arrival.
 
 Port budgets count from the mean clock arrival at the block's registers. The registers on the ports lie
-within 9.8 ps of that mean at the slow corner (``scripts/clock_report.tcl``), inside the window of 5% of
+within 9.5 ps of that mean at the slow corner (``scripts/clock_report.tcl``), inside the window of 5% of
 the period (31.2 ps). The chip balances the datapath and serializer trees beside the block so that its
 registers on those ports see the edge at the block's mean register arrival. The timing models give the
 insertion delay as the clock pins' earliest and latest clock tree paths, for a tree builder that
@@ -426,7 +443,7 @@ unparsed line, an arc on one side only or a port group with nothing compared.
 
 The tolerance follows from what the two sides share. They are timed by one timer on one netlist and
 its parasitics, so they agree to the tables' rounding, except that the model keeps only part of the
-RC delay of a long wire between a port and its first cell. That costs up to 3.3 ps of setup here
+RC delay of a long wire between a port and its first cell. That costs up to 4.0 ps of setup here
 (scan_in[13]). The faults the check is for are far larger. A model of another corner differed by 8 ps
 to 240 ps when the slow model was offered as the fast one, and delay arcs read without their derates by
 27 ps on out_data at the slow corner. Those two sizes were measured at 714 ps on a layout before
@@ -444,56 +461,56 @@ also stays under the 8 ps of hold uncertainty at the block's ports.
      - Worst at
    * - samples in
      - setup, hold
-     - 0.21, 0.01
-     - 0.21, 0.01
-     - in_data[90]
+     - 0.02, 0.01
+     - 0.02, 0.01
+     - in_data[41]
    * - strobe
      - setup, hold
-     - 0.22, 0.00
-     - 0.22, 0.00
+     - 0.02, 0.00
+     - 0.02, 0.00
      - in_update
    * - observation
      - setup, hold
-     - 2.98, 0.01
-     - 3.00, 0.01
-     - obs_valid
+     - 0.05, 0.01
+     - 0.05, 0.01
+     - obs_data[76]
    * - samples out
      - late, early clock-to-output
-     - 0.71, 0.77
-     - 0.30, 0.32
-     - out_data
+     - 0.60, 0.31
+     - 0.32, 0.20
+     - out_data[32]
    * - peer links
      - setup, hold
-     - 1.01, 0.01
-     - 1.02, 0.01
-     - peer_tx_ready
+     - 0.05, 0.01
+     - 0.06, 0.01
+     - peer_rx_data[34]
    * - peer links
      - late, early clock-to-output
-     - 0.51, 0.31
-     - 0.27, 0.22
-     - peer_tx_data
+     - 0.48, 0.27
+     - 0.28, 0.13
+     - peer_tx_data[53]
    * - register port
      - setup, hold
-     - 0.26, 0.01
-     - 0.27, 0.01
-     - reg_addr[9]
+     - 0.02, 0.01
+     - 0.03, 0.01
+     - reg_wdata[31]
    * - register port
      - late, early clock-to-output
-     - 0.37, 0.19
-     - 0.22, 0.12
-     - reg_rdata
+     - 0.20, 0.14
+     - 0.15, 0.10
+     - reg_rdata[9]
    * - scan
      - setup, hold
-     - 3.29, 0.00
-     - 3.31, 0.01
+     - 3.97, 0.00
+     - 3.97, 0.00
      - scan_in[13]
    * - scan
      - late, early clock-to-output
-     - 0.51, 0.55
-     - 0.27, 0.23
-     - scan_out
+     - 0.58, 0.58
+     - 0.29, 0.28
+     - scan_out[9]
 
-Run: ``make signoff`` on the routed block of commit c61326b (the model check, ``work/ports_CORNER.txt``).
+Run: ``make signoff`` in a new clone of commit 54f355c (the model check, ``work/ports_CORNER.txt``).
 The table gives the largest difference between model and block in each group.
 
 
@@ -586,23 +603,28 @@ of the sign-off constraints, and differ from them as follows.
      - core_clk_io early, late (ps)
      - reg_clk_io early, late (ps)
    * - slow
-     - 227.16, 267.28
-     - 50.49, 59.71
+     - 252.60, 295.23
+     - 50.27, 60.21
    * - typical
-     - 177.98, 208.54
-     - 39.08, 46.24
+     - 197.58, 229.83
+     - 38.47, 45.62
    * - fast
-     - 151.45, 176.73
-     - 32.92, 38.77
+     - 167.59, 194.10
+     - 31.98, 37.60
 
-Run: ``make signoff`` on the routed block of commit c61326b (``ventnor_ila_MODE_CORNER.sdc``). The
+Run: ``make signoff`` in a new clone of commit 54f355c (``ventnor_ila_MODE_CORNER.sdc``). The
 latencies carry the 5% derates, so the early value lies below and the late value above the nominal mean
 in section Clocks. Both modes of a corner state the same latencies.
 
-Read back on the netlist, the func files leave the first stage of each reset synchronizer as an
-unconstrained endpoint, because core_rst_n and reg_rst_n have no input delay
-(``work/sdc_func_CORNER_check.log``). The 625 ps bound on the reset pins is therefore not timed in a
-chip session that reads these files alone.
+Each file is read back alone on the netlist when it is written, and the views fail if any endpoint is
+left unconstrained (``work/sdc_MODE_CORNER_check.log``). In release 2.1 all six files have none. In
+release 2.0 the func files left the first stage of each reset synchronizer unconstrained, because
+core_rst_n and reg_rst_n had no input delay, and the same check fails on those files at every corner.
+
+Every input budget assumes a minimum input delay of 0 against the virtual clock's early latency, so an
+input may change at the earliest with the block's mean clock edge. The block meets hold at the fast
+corner against that, with at least 5 ps on every port end at sign-off. A chip whose data can change
+earlier must keep that margin on its own side.
 
 Both sets of constraints were last compared on the layout of commit 8936e73 at 714 ps, without port
 drivers, at the slow and the fast corner. The comparison was not repeated for release 1.2 or for the
@@ -610,8 +632,8 @@ grade. On that layout the hand-off constraints gave the core_clk inputs 0.6 to 1
 hold slack than the sign-off constraints, which is the offset of sign-off's reference register from
 the mean, and the register port's inputs the same slack. Outputs got 2.2 to 11.3 ps less, because
 sign-off's reference register shares the block's clock tree with the launching registers and earns
-common-path credit that no register of the chip can have. Note that the grade's worst hold slack at the
-fast corner in sign-off is +3.9 ps, on a peer link input (peer_rx_data[14]), so a difference of that
+common-path credit that no register of the chip can have. Note that release 2.1's worst hold slack at
+the fast corner in sign-off is +6.7 ps, on a peer link input (peer_rx_data[46]), so a difference of that
 size would take a large part of it.
 
 In a chip session the chip's arrival at the block's clock port is the source latency of core_clk, and
@@ -623,7 +645,13 @@ Resets
 
 core_rst_n and reg_rst_n are active low and asynchronous to both clocks. Each is synchronized inside
 the block by two flops of its own clock, and is timed to the first of them by a bound of one core
-period (625 ps) with no hold check, so the chip needs no synchronizer for them. A domain is in reset
+period (625 ps) with no hold check, so the chip needs no synchronizer for them. The func constraints
+give each pin an input delay of 0 on its clock itself (core_clk, reg_clk), so the bound starts at the
+pin. At the slow corner the path reaches the first stage of core_rst_n at 130.2 ps against 593.5 ps
+required, and that of reg_rst_n at 64.9 ps against 587.9 ps, which leaves the chip 463 ps and 523 ps of
+the bound for its own path to the pin (``make port-windows`` on the release's layout, run record *Sign-off
+of release 2.1 from a new checkout*). A chip that times that path sets the input delay to its arrival
+at the pin. A domain is in reset
 from the second rising edge of its clock that samples the pin low until the second that samples it
 high, so a pulse must last at least two cycles of that clock. In scan mode the pins drive the resets
 directly.
@@ -655,13 +683,142 @@ none arrives within TIMEOUT (1,048,576 core cycles, 0.655 ms, at its reset value
 *Ventnor-ILA interface*, section Resets.
 
 
+Spare cells
+===========
+
+The block carries a pool of spare cells for later fixes in metal alone. The cells are regular
+threshold voltage, tied off, and dont_touch. They stand in 82 clusters of 22 cells on a 20 um grid,
+more where the block has more registers. Every input of a spare is tied low by a tie-low cell of its
+cluster (at most 8 inputs a tie cell), no output is connected, and the flops' clock pins hang on
+core_clk leaves of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 10
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In all
+   * - inverter
+     - INVx2_ASAP7_75t_R
+     - 6
+     - 492
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 4
+     - 328
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 164
+   * - AND-OR
+     - AO22x1_ASAP7_75t_R
+     - 2
+     - 164
+   * - XOR
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 82
+   * - plain flop
+     - DFFHQNx1_ASAP7_75t_R
+     - 1
+     - 82
+   * - scan flop
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - 82
+   * - tie high
+     - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 82
+   * - tie low
+     - TIELOx1_ASAP7_75t_R
+     - 4
+     - 328
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 20 14
+
+   * - Region of the die
+     - Clusters
+     - x of clusters (um)
+     - y of clusters (um)
+     - Cluster numbers
+   * - north-west
+     - 7
+     - 31.0 to 69.6
+     - 128.5 to 184.9
+     - 10 to 28
+   * - north-middle
+     - 12
+     - 70.8 to 134.5
+     - 128.5 to 183.9
+     - 26 to 58
+   * - north-east
+     - 8
+     - 150.4 to 188.2
+     - 126.9 to 184.4
+     - 65 to 79
+   * - middle-west
+     - 9
+     - 13.5 to 50.9
+     - 73.4 to 111.2
+     - 3 to 17
+   * - middle-middle
+     - 12
+     - 72.0 to 133.2
+     - 69.4 to 113.7
+     - 23 to 56
+   * - middle-east
+     - 9
+     - 149.4 to 190.0
+     - 73.7 to 112.6
+     - 62 to 78
+   * - south-west
+     - 7
+     - 4.3 to 55.4
+     - 13.8 to 57.2
+     - 0 to 14
+   * - south-middle
+     - 12
+     - 76.1 to 129.9
+     - 10.3 to 55.9
+     - 21 to 53
+   * - south-east
+     - 6
+     - 152.1 to 206.1
+     - 17.0 to 56.4
+     - 59 to 81
+
+Run: ``make spare-report`` on the routed block of release 2.1 (run record *Spare cells and port
+registers at their pins, release 2.1*, second layout). A region is a third of the die's width and
+height, and a cluster's place is the lower-left corner of its first cell.
+
+A spare is named ``spare_N_KIND_M``: cluster N, kind (``inv``, ``nand``, ``nor``, ``aoi``, ``xor``,
+``dff``, ``sdff``, ``tiehi``, ``tielo``) and number M in the cluster. Its tie nets are
+``spare_N_low_K``. A change finds the nearest spares of a kind by query on the routed database, for
+example every instance matching ``spare_*_nand_*`` ordered by distance from the logic to be changed,
+and takes only a spare whose inputs are all still on ``spare_*_low_*`` nets. It then disconnects those
+inputs from the tie net, connects them and the output to the logic's nets, and routes only the changed
+nets, so the base layers stay as they are. A spare flop keeps its clock leaf. A spare scan flop that
+becomes a register is stitched into a chain (scan enable on scan_en, scan input from a chain), and a
+spare plain flop stays out of scan and must be listed as such. A spare tie-low or tie-high cell
+serves as a constant for the change. A change in the reg_clk domain moves the flop's clock pin to a
+reg_clk leaf near the north pins, which changes both clock trees. Release 1.2's counter clear (63
+gates and 9 tie cells) maps onto 70 inverters, 44 NAND2, 8 NOR2 and 17 AO22, which the clusters within
+40 um of the counter registers hold. Whether such a rebuild meets 625 ps has not been tried
+(*Ventnor-ILA specification*, section Release 2.1 layout).
+
+
 Scan
 ====
 
-All flops are scan flops, on 16 chains from scan_in[n] to scan_out[n] on the south edge. Shift runs
-both clocks at 10 ns (100 MHz) with scan_en and scan_mode high, and the tester has 3.0 ns of budget on
-each port in both directions. Shift meets setup with +303 ps at the slow corner and hold with +3.9 ps
-at the fast one. The chip must hold scan_en and scan_mode low in functional operation. The equivalence
+All flops but the 164 spare flops are scan flops, on 16 chains from scan_in[n] to scan_out[n] on the
+south edge. Shift runs both clocks at 10 ns (100 MHz) with scan_en and scan_mode high, and the tester
+has 3.0 ns of budget on each port in both directions. Shift meets setup with +334 ps at the slow corner
+and hold with +6.7 ps at the fast one. The chip must hold scan_en and scan_mode low in functional operation. The equivalence
 check proves the final netlist equal to the RTL with scan_en low.
 
 .. list-table::
@@ -685,7 +842,7 @@ check proves the final netlist equal to the RTL with scan_en low.
      - 139
      - inverted
 
-Run: ``make signoff`` on the routed block of commit c61326b (``scripts/scan_flush.sh`` on the routed
+Run: ``make signoff`` in a new clone of commit 54f355c (``scripts/scan_flush.sh`` on the routed
 netlist, which traced the chains and flushed a pattern through each of them).
 
 The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between

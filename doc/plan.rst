@@ -1215,7 +1215,9 @@ nearest to 8 ps. Sign-off reads these ends up to about 3 ps below the
 flow, so 8 ps on the flow keeps the 5 ps of setup at the slow corner and of
 hold at the fast corner that every port end must have at sign-off. An end
 whose window is under 10 ps cannot have both and is recorded with its
-cause.
+cause. After each sign-off run a script times every data port end on
+sign-off's parasitics under the func constraints and fails on an end under
+5 ps in either check.
 
 Spare cells
 -----------
@@ -1281,9 +1283,9 @@ global placement put at least 40 registers gets one cluster, and one more
 for every 400 registers in it, so each unit gets spares in proportion to its
 registers and a bin of only buffers or macro edge gets none. The first
 cluster of a bin goes to the centre of the bin's registers, the others a
-quarter of a bin away from it, and none on a macro. The first placement
-of the release gave 82 clusters and 1,722 cells, 175.7 um2 or 1.58% of
-its 11,118 um2 of cells, within the limit of 2%.
+quarter of a bin away from it, and none on a macro. The signed-off layout
+of the release has 82 clusters of 22 cells, 1,804 cells of 179.3 um2, 1.62%
+of its 11,104 um2 of standard cells at placement, within the limit of 2%.
 
 The pool must allow release 1.2's COUNTERS clear to be built again from
 spares within 40 um of the counter registers (``dropped_count`` and
@@ -1389,9 +1391,9 @@ onto the pool's kinds as follows.
 The 9 tie cells (5 low, 4 high) come from the pool's tie cells, whose
 outputs take further loads. Sharing the terms that several AO33 gates have
 in common would save about 8 NAND2 and 8 inverters, which the table does not
-count. In the first placement of the release the clusters within 40 um of a
-counter register held 84 inverters, 56 NAND2, 28 NOR2, 28 AO22 and 14
-tie-high cells. The floorplan check holds each placed layout to the kinds,
+count. In the signed-off layout the spares within 40 um of a counter
+register are 78 inverters, 53 NAND2, 24 NOR2, 24 AO22, 12 tie-high and 53
+tie-low cells. The floorplan check holds each placed layout to the kinds,
 the count, the 2% limit, the grid rule and this demand.
 
 The demand counts cells, not time. Rebuilt from spares, each AO33 of the
