@@ -57,3 +57,5 @@ ci-03,e166f3d new clone,.ci/run,,,,,,,,"CI entry point with an empty HOME and no
 route-13,scripts of 1227381 before its fixes (12 loads a tie),signoff --only slack clocks electrical,,0,-2.9,102,0,11118,,"hold missed on 50 peer link inputs with 24 to 29 ps of window; in_update register 21 um from its pin; 82 spare clusters, 1,722 cells"
 route-13,af0e550 second layout,signoff --only slack clocks electrical sdc,8.8,0,6.7,99,0,11104,,"port step resized 65 delay cells and inserted 4, then changed 4 more; in_update register put back from 29.9 to 3.1 um; 1,804 spare cells; utilization after global placement 56.0% without spares, 56.4% with"
 eco-03,54f355c on the second layout,make eco (no patch),8.2,0,7.4,,0,,,"flow's extraction; 0 cells and 0 nets changed, DEF and netlist byte-identical to the block's, spares kept"
+signoff-10,54f355c new clone,signoff,8.8,0,6.7,0,0,11253,72072,"make signoff from an empty build with --record: SIGNOFF PASS, 29 checks, 15 faults caught; power 152.73 mW; drop 0.59% VDD; 34 min 3 s; own checks, model check (3.97 ps) and views' read-back pass; port window check passes on the same layout (6.6 ps setup, 5.7 ps hold at worst)"
+release-2.1,54f355c build with f6a8519,signoff --release,8.8,0,6.7,0,0,11253,72072,"release run on the build of signoff-10 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 15 faults caught; 18 min 49 s"

@@ -11,23 +11,24 @@ request-and-acknowledge port reaches the registers.
 The block is one level, hardened flat on ASAP7 under the product's yield rules, with 32 SRAM macros.
 It comes in two speed grades of the same RTL: the 1.4 GHz part of releases 1.0 to 1.2 (714 ps,
 11.2 GS/s) and the 1.6 GHz grade of release 2.0 (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which
-is the same at its ports cycle for cycle. The grade has 62,219 synthesized cells and 70,082 placed
-cells plus taps and fill.
+is the same at its ports cycle for cycle. Release 2.1 is the grade's layout for the chip, with spare
+cells and the port registers at their pins. It has 62,219 synthesized cells and 72,072 placed cells
+(1,804 of them spares) plus taps and fill.
 
-![Routed layout of the 1.6 GHz grade: the bin-table and peer-window macros along the north, the
+![Routed layout of release 2.1: the bin-table and peer-window macros along the north, the
 alignment buffer (west) and history (east) macros along the south, the correlator between them, clock
 wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 2.0, the 1.6 GHz grade, is signed off at commit c61326b (tag v2.0 on 60f35cf, which records the release):
-`make signoff SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt the block from
-its sources and gave SIGNOFF PASS for signoff/ventnor_ila_1600.toml, with the own checks, the
-equivalence check and the timing model check passing on its layout (runs/signoff-09-release-2.0.rst).
-The release run on that build passed too (runs/release-2.0.rst). signoff/pending and tb/pending list
-nothing. The figures below come from those runs. The CI entry point, run from a new clone of the tagged
-state with an empty HOME, passed in 10 min 57 s (runs/ci-03-release-2.0.rst). Release 1.2 stays the
-1.4 GHz part.
+Release 2.1 of the 1.6 GHz grade is signed off at commit 54f355c (tag v2.1 on the commit that records
+the release run): `make signoff SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt
+the block from its sources and gave SIGNOFF PASS for signoff/ventnor_ila_1600.toml, with the own checks,
+the equivalence check, the timing model check and the port window check passing on its layout
+(runs/signoff-10-release-2.1.rst). The release run on that build passed too (runs/release-2.1.rst).
+signoff/pending and tb/pending list nothing. The figures below come from those runs. The CI entry
+point is run from a new clone of the release with an empty HOME (runs/ci-04-release-2.1.rst).
+Release 2.0 stays buildable from its commit, and release 1.2 stays the 1.4 GHz part.
 
 ## Releases
 
@@ -37,12 +38,37 @@ state with an empty HOME, passed in 10 min 57 s (runs/ci-03-release-2.0.rst). Re
 | 1.1 | 714 ps | 457d619 (tag v1.1), block of c4866ce | `make signoff` in a checkout of 457d619 |
 | 1.2 | 714 ps | df5792a (tag v1.2), block of f00fe2e | `make signoff` in a checkout of df5792a: release 1.1's block, then the ECO on it |
 | 2.0 | 625 ps | 60f35cf (tag v2.0), block of c61326b | `make signoff` in a checkout of 60f35cf |
+| 2.1 | 625 ps | tag v2.1, block of 54f355c | `make signoff` in a checkout of the tagged commit |
 
 Each release is rebuilt from its own commit with an empty build folder. The sign-off command's lock check
 compares a checkout with the locked files in force, which now hold the grade's limits, so an older
 release's run fails that one check unless it is given the lock of its own time. All other checks judge
 the release's own files. The tags were set in the working repository and may not travel with a clone;
 the commits stand for them.
+
+## Release 2.1
+
+Release 2.1 is a new layout of release 2.0's RTL at 625 ps, the database that goes into the chip. The
+function, ports, register map, ID (0x1A11_0002), latency, outline, pin sides, pin order and macro
+places are release 2.0's.
+
+- A pool of 1,804 spare cells in 82 clusters (inverters, NAND2, NOR2, AO22, XOR, a plain and a scan
+  flop, tie cells) stands on a 20 um grid weighted by the registers, 1.62% of the cell area, so that a
+  later fix can be made in metal alone. The spares are tied off, dont_touch and kept by the ECO stage;
+  `make spare-report` lists them by region (doc/integration.rst, Spare cells).
+- Every port register stands at most 12 um from its pin (10.8 um at worst, against 124 um for
+  `peer_tx_ready` in release 2.0). The routed hold repair ends with a finer step on the input port
+  ends, and every port end keeps at least 5 ps of setup at the slow corner and of hold at the fast one
+  (`make port-windows`, run after sign-off).
+- The func constraints give the reset pins an input delay of 0 on their clocks, so the hand-off
+  constraints time the 625 ps bound to the synchronizers' first stages, and the views fail on any
+  unconstrained endpoint.
+- The floorplan check in CI also holds the port register distance and the spare pool's kinds, count,
+  ties, size, grid rule and the spares near the counter registers; a selftest breaks each rule once.
+- The change was reviewed on the specification and the first layout (doc/design_review.rst, rows 43
+  to 49); runs/route-13-spares-port-registers.rst and runs/eco-03-spares-no-change.rst record the
+  layouts and the ECO stage on the new block. runs/release-2.1.rst has the before-and-after table of
+  releases 2.0 and 2.1.
 
 ## Release 2.0
 
@@ -68,42 +94,58 @@ trim takes effect, and the outline of 209.844 x 187.380 um.
 - The change was reviewed before the grade's sign-off (doc/design_review.rst, rows 36 to 42), and the
   survivors of release 1.2's extra mutant draws got unit benches and planted faults.
 
-| Target | Limit | Release 1.2 (714 ps) | Release 2.0 (625 ps) | Source |
-|---|---|---|---|---|
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.3 ps (func, SS), hold +7.6 ps (FF) | setup +1.9 ps, hold +3.9 ps | sign-off `slack`, 36 of 36 |
-| scan shift | 10 ns | setup +388 ps, hold +7.6 ps | setup +303 ps, hold +3.9 ps | sign-off `slack` |
-| throughput | 8 samples a cycle; 12.8 GS/s for the grade | 8.000, 11.2045 GS/s | 8.000, 12.8 GS/s | `+test=workload`, sign-off `goals` |
-| zero-trim latency | at most 11 cycles; 9 in both grades | 9 | 9 | `+test=workload` |
-| workload power | goal: 142 mW (1.2), 161.1 mW (2.0) | 141.0 mW | 151.2 mW | sign-off `power`, `goals`; estimate: typical-only macro models |
-| insertion delay | at most 380 ps | 257 ps over registers; 271 ps with macro clock pins | 257.0 ps mean; 267.6 ps latest with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
-| skew | at most 60 ps | 25.3 ps over registers; 33.5 ps with macro clock pins | 22.7 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
-| port registers off the mean | 5% of the period (35.7 ps, 31.2 ps) | 16.2 ps | 9.8 ps | sign-off `clocks`; scripts/clock_report.tcl |
-| SLVT share | at most 35% | 19.0% | 15.2% | scripts/slvt_share.py on the final DEF |
-| starting utilization | 56% | 56% after global placement | 55.9% after global placement | flow/check_floorplan.py |
-| outline | 209.844 x 187.380 um (locked goals for 2.0) | 209.844 x 187.380 um | unchanged | sign-off `goals` |
-| static IR drop | at most 3% per rail, 1.5% of it the block's share | 0.65% (4.6 mV) | 0.77% (5.4 mV) VDD, 0.63% (4.4 mV) VSS, estimate | sign-off `ir` |
-| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
-| router and deck DRC, LVS | none beyond a stock block's classes | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs | all pass | 12 of 12 runs, 24 of 24 netlist runs | 12 of 12 runs, 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 99.0%, 98.4% | 99.0%, 98.4% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
-| planted faults | all caught | 6 of 6 | 15 of 15 | sign-off `faults` |
-| equivalence | proved | proved | synthesized and routed netlists equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 3.35 ps at worst | 3.31 ps at worst | scripts/model_check.py (`make model-check`) |
-| scan | 16 chains, none across a domain | each flushed | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
-| reset | no unknown control output after reset | none | none, four-state | scripts/reset_x.sh |
-| cells, hold buffers | | 60,597 synthesized, 11,051 um2, 1,079 hold buffers | 62,219 synthesized, 11,014 um2, 1,468 hold buffers | sign-off `size`; flow/hold_classes.tcl |
+| Target | Limit | Release 1.2 (714 ps) | Release 2.0 (625 ps) | Release 2.1 (625 ps) | Source |
+|---|---|---|---|---|---|
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.3 ps (func, SS), hold +7.6 ps (FF) | setup +1.9 ps, hold +3.9 ps | setup +8.8 ps, hold +6.7 ps | sign-off `slack`, 36 of 36 |
+| scan shift | 10 ns | setup +388 ps, hold +7.6 ps | setup +303 ps, hold +3.9 ps | setup +334 ps, hold +6.7 ps | sign-off `slack` |
+| port ends | 5 ps of setup (SS) and of hold (FF) on every data port (2.1) | | 27 ends under 5 ps | 571 ends, none under 5 ps: worst setup +6.6 ps, hold +5.7 ps | scripts/port_windows.tcl (`make port-windows`) on sign-off's parasitics |
+| port registers at their pins | at most 12 um (2.1) | | 124 um (`peer_tx_ready`) | 9.9 um at worst | flow/check_floorplan.py |
+| spare cells | at most 2% of the cell area (2.1) | none | none | 1,804 cells, 82 clusters, 1.62% | flow/check_floorplan.py; `make spare-report` |
+| throughput | 8 samples a cycle; 12.8 GS/s for the grade | 8.000, 11.2045 GS/s | 8.000, 12.8 GS/s | 8.000, 12.8 GS/s | `+test=workload`, sign-off `goals` |
+| zero-trim latency | at most 11 cycles; 9 in both grades | 9 | 9 | 9 | `+test=workload` |
+| workload power | goal: 142 mW (1.2), 161.1 mW (2.0, 2.1) | 141.0 mW | 151.2 mW | 152.7 mW | sign-off `power`, `goals`; estimate: typical-only macro models |
+| insertion delay | at most 380 ps | 257 ps over registers; 271 ps with macro clock pins | 257.0 ps mean; 267.6 ps latest with macro clock pins | 283.6 ps mean; 294.2 ps latest with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| skew | at most 60 ps | 25.3 ps over registers; 33.5 ps with macro clock pins | 22.7 ps with macro clock pins | 27.3 ps with macro clock pins | sign-off `clocks`; scripts/clock_report.tcl |
+| port registers off the mean | 5% of the period (35.7 ps, 31.2 ps) | 16.2 ps | 9.8 ps | 9.5 ps | sign-off `clocks`; scripts/clock_report.tcl |
+| SLVT share | at most 35% | 19.0% | 15.2% | 17.9% | scripts/slvt_share.py on the final DEF |
+| starting utilization | 56% | 56% after global placement | 55.9% after global placement | 56.0% after global placement, 56.4% with the spares | flow/check_floorplan.py |
+| outline | 209.844 x 187.380 um (locked goals for 2.0) | 209.844 x 187.380 um | unchanged | unchanged | sign-off `goals` |
+| static IR drop | at most 3% per rail, 1.5% of it the block's share | 0.65% (4.6 mV) | 0.77% (5.4 mV) VDD, 0.63% (4.4 mV) VSS | 0.59% (4.2 mV) VDD, 0.51% (3.5 mV) VSS | sign-off `ir`; estimate |
+| reserved-track wires, trunk segments below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py on the final DEF |
+| router and deck DRC, LVS | none beyond a stock block's classes | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| bench, gate-level runs | all pass | 12 of 12 runs, 24 of 24 netlist runs | 12 of 12 runs, 24 of 24 netlist runs | 12 of 12 runs, 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 99.0%, 98.4% | 99.0%, 98.4% | 99.0%, 98.4% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
+| planted faults | all caught | 6 of 6 | 15 of 15 | 15 of 15 | sign-off `faults` |
+| equivalence | proved | proved | synthesized and routed netlists equal to the RTL | synthesized and routed netlists equal to the RTL, spares included | sign-off `equiv`, `rtl`; `make eq-final` |
+| timing models | within 5 ps of the block | 3.35 ps at worst | 3.31 ps at worst | 3.97 ps at worst | scripts/model_check.py (`make model-check`) |
+| hand-off constraints | no unconstrained endpoint (2.1) | | 2 in func at every corner | none in the six files | `make views` read-back |
+| scan | 16 chains, none across a domain | each flushed | 15 on core_clk, 1 on reg_clk, each flushed | 15 on core_clk, 1 on reg_clk, each flushed | scripts/scan_flush.sh |
+| reset | no unknown control output after reset | none | none, four-state | none, four-state | scripts/reset_x.sh |
+| cells, hold buffers | | 60,597 synthesized, 11,051 um2, 1,079 hold buffers | 62,219 synthesized, 11,014 um2, 1,468 hold buffers | 62,219 synthesized, 11,253 um2 with the spares, 1,238 hold buffers | sign-off `size`; flow/hold_classes.tcl |
 
-runs/release-2.0.rst has the before-and-after table of release 1.2 and 2.0 by mode and corner.
+runs/release-2.1.rst has the before-and-after table of releases 2.0 and 2.1, and runs/release-2.0.rst that
+of releases 1.2 and 2.0.
 Release 1.2's own description, figures and weaknesses are in the README of its commit (df5792a).
 
 ## Known weaknesses
 
 No check above fails on these.
 
-- The input ports keep little margin at 625 ps: +1.9 ps of setup on `peer_tx_ready` and +3.9 ps of hold
-  on a peer link input. The register of `peer_tx_ready` stands 124 um from its pin, pulled towards the
-  transmitter's logic; placing the port registers next to their pins was not tried.
+- The input port ends keep at least 5 ps, but not much more: +8.8 ps of setup on `peer_tx_ready` and
+  +6.7 ps of hold on a peer link input at sign-off. The peer link inputs are clocked from one tap of the
+  tree, 37 ps after the register that the budgets count from at the fast corner, and the routed repair's
+  port step works on the flow's extraction, which reads up to about 3 ps above sign-off. Release 2.1
+  removed release 2.0's margins of +1.9 ps and +3.9 ps by standing the port registers at their pins and
+  by that step.
+- The ECO stage places new cells on filler sites, a change of base layers. A change in metal alone with
+  the spares is described in the integration notes but has no scripted stage, and no spare has been used.
+  Rebuilt from spares, release 1.2's counter clear would add about 75 to 95 ps (estimate) to the
+  counters' increment path, which kept +83.7 ps in the first layout of release 2.1; no trial rebuild
+  was made.
+- The insertion delay rose from 267.6 ps to 294.2 ps (latest, with macro clock pins) and the worst
+  internal setup end from +44.7 ps to about +30 ps between releases 2.0 and 2.1; the causes were not
+  isolated.
 - Nine survivors of release 1.2's extra mutant draws are caught only by unit benches, which sign-off's
   mutant check does not run; they stand as planted faults with those benches as commands. The tenth,
   the solver's `position_valid` reset held low, changes no solver output: a k-induction proof of the
@@ -136,18 +178,23 @@ No check above fails on these.
 - The block's 1.5% share of the drop limit is read from the sign-off figure in each record: sign-off
   checks the whole 3%.
 - The deck check judged 80 of the die's 399 windows, the command's default draw.
-- The hand-off func constraints give ``core_rst_n`` and ``reg_rst_n`` no input delay, so a chip session
-  that reads only them leaves the 625 ps bound on the resets and the synchronizers' first stages
-  untimed. The views' read-back check warns of it and does not fail; release 1.2's views were the same.
+
+Release 2.1 removed release 2.0's weakness of the hand-off func constraints, which gave the reset pins
+no input delay and left the 625 ps bound and the synchronizers' first stages untimed in a chip session
+that reads only them. The func constraints now give each reset pin an input delay of 0 on its clock,
+and the views' read-back fails on any unconstrained endpoint (none in release 2.1's six files).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the unit benches (correlator at LAGS 16 and 64, bin writer, memory wrappers, register file, trim control, pass control, statistics engine, bank engine, ring slots, indirect reads), the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check, `signoff run --early` and the equivalence check |
-| `make signoff` | rebuilds the block to GDS, proves its netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make ci` | the test command: model tests, the unit benches (correlator at LAGS 16 and 64, bin writer, memory wrappers, register file, trim control, pass control, statistics engine, bank engine, ring slots, indirect reads), the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its routed checks, the floorplan check and its selftest, `signoff run --early` and the equivalence check |
+| `make signoff` | rebuilds the block to GDS, proves its netlist, writes the views, checks the timing models, runs the own checks, the hold and path reports, the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and the port window check |
 | `make views` | hand-off views of the routed block in build/views: GDS, LEF, netlist, and for the slow, typical and fast corners Liberty, SPEF and the func and shift SDC, with the rules report |
 | `make model-check` | the timing models against the routed block's own port timing at the slow and fast corners |
+| `make port-windows` | every data port end against 5 ps of setup at the slow corner and of hold at the fast one, and the reset pins' bound, on the last sign-off run's parasitics (also at the end of `make signoff`) |
+| `make spare-report` | the spare cells of the routed layout by kind, and their clusters by region |
+| `make check-floorplan-selftest` | the floorplan check on the placed layout and on copies that each break one port register or spare rule |
 | `make model` | the Murphi models of the peer ring (outside CI; needs the rumur package) |
 | `make workload-activity` | the memory enable and register change rates of the workload run |
 | `make power-groups`, `make power-report` | workload power by group from the last sign-off run, and the flow's own report at its activity |
