@@ -61,7 +61,7 @@ extraction. The port step then resized 65 delay cells and inserted 4, and a seco
 ==============================================  ==============  ==============  ==============
 figure                                          release 2.0     first layout    second layout
 ==============================================  ==============  ==============  ==============
-setup, func, SS (sign-off)                      +1.9 ps         not read        +8.8 ps
+setup, func, SS (sign-off)                      +1.9 ps         +8.8 ps         +8.8 ps
 worst setup end                                 ready_pin       not read        ready_pin
 hold, func and shift, FF (sign-off)             +3.9 ps         -2.9 ps         +6.7 ps
 ends missing hold (sign-off)                    0               50              0
@@ -75,7 +75,7 @@ global routing overflow (last pass)             129             102             
 
 The farthest port register is measured to its placed origin on the routed layout. The worst setup end
 is still ``ready_pin``, now within the 12 um of its pin ``peer_tx_ready`` instead of 124 um away. Both layouts
-passed the electrical check (13 of 13 items).
+passed the clock check (16 of 16 items) and the electrical check (13 of 13 items).
 
 Not checked
 -----------

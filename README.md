@@ -21,13 +21,14 @@ wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 2.1 of the 1.6 GHz grade is signed off at commit 54f355c (tag v2.1 on the commit that records
-the release run): `make signoff SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt
+Release 2.1 of the 1.6 GHz grade is signed off at commit 54f355c (tag v2.1 on 516bd37, which records
+the release): `make signoff SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt
 the block from its sources and gave SIGNOFF PASS for signoff/ventnor_ila_1600.toml, with the own checks,
 the equivalence check, the timing model check and the port window check passing on its layout
 (runs/signoff-10-release-2.1.rst). The release run on that build passed too (runs/release-2.1.rst).
 signoff/pending and tb/pending list nothing. The figures below come from those runs. The CI entry
-point is run from a new clone of the release with an empty HOME (runs/ci-04-release-2.1.rst).
+point, run from a new clone of the tagged state with an empty HOME, passed in 16 min 50 s
+(runs/ci-04-release-2.1.rst).
 Release 2.0 stays buildable from its commit, and release 1.2 stays the 1.4 GHz part.
 
 ## Releases
@@ -38,7 +39,7 @@ Release 2.0 stays buildable from its commit, and release 1.2 stays the 1.4 GHz p
 | 1.1 | 714 ps | 457d619 (tag v1.1), block of c4866ce | `make signoff` in a checkout of 457d619 |
 | 1.2 | 714 ps | df5792a (tag v1.2), block of f00fe2e | `make signoff` in a checkout of df5792a: release 1.1's block, then the ECO on it |
 | 2.0 | 625 ps | 60f35cf (tag v2.0), block of c61326b | `make signoff` in a checkout of 60f35cf |
-| 2.1 | 625 ps | tag v2.1, block of 54f355c | `make signoff` in a checkout of the tagged commit |
+| 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` in a checkout of 516bd37 |
 
 Each release is rebuilt from its own commit with an empty build folder. The sign-off command's lock check
 compares a checkout with the locked files in force, which now hold the grade's limits, so an older
