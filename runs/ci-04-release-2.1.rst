@@ -20,7 +20,6 @@ make. Its main lines::
   floorplan check: PASS
   11 passed, 0 failed
   SIGNOFF PARTIAL ventnor_ila_1600 (not signed off): 5 passed; not run: ...    (signoff run --early)
-  eqcheck_run: exit 0 after 16 s
 
 The 47 are the model tests, the eleven unit benches passed, and the 21 are the own checks' self-test.
 Sign-off's lock, design, bench, coverage and mutants passed at 625 ps. The flow ran at full size through
@@ -29,7 +28,7 @@ step, and the routed checks passed in the flow, func and shift modes (func: setu
 corner and hold +8.3 ps at the fast one on the flow's extraction, no unmatched, unextracted or
 unconstrained end). The floorplan check passed on its placed layout, and its selftest passed its good
 case and failed its ten bad copies and the missing file as expected (11 of 11). The early run passed, and
-the equivalence check proved the routed netlist equal to the RTL. CI ends at the routed database
+the equivalence check proved the routed netlist equal to the RTL in 16 s. CI ends at the routed database
 (``5_route``), before the finishing stages, so its slack differs from sign-off's on ``6_final``. The run
 took 6 minutes longer than release 2.0's (10 min 57 s), mostly the port step of the routed hold repair
 and the floorplan selftest. It ran on the session's machine, whose system packages were already in
