@@ -135,7 +135,7 @@ No check above fails on these.
 
 - The input port ends keep at least 5 ps, but not much more: +8.8 ps of setup on `peer_tx_ready` and
   +6.7 ps of hold on a peer link input at sign-off. The peer link inputs are clocked from one tap of the
-  tree, 37 ps after the register that the budgets count from at the fast corner, and the routed repair's
+  tree, 32 ps after the register that the budgets count from at the fast corner, and the routed repair's
   port step works on the flow's extraction, which reads up to about 3 ps above sign-off. Release 2.1
   removed release 2.0's margins of +1.9 ps and +3.9 ps by standing the port registers at their pins and
   by that step.
