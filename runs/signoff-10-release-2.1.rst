@@ -97,5 +97,8 @@ utilization after global placement 56.0% without the spares and 56.4% with them.
 
 The clock tree's balancing put 133 delay cells on the taps against 85 in release 2.0, which moved every
 arrival about 26 ps later (mean 283.6 against 257.0 ps at the slow corner) while the skew stayed at 27.3 ps
-with the macro clock pins. Which branch set the later target was not isolated; the tree has 164 more
-sinks (the spare flops) and its port registers stand at the die's edges.
+with the macro clock pins. The balancing delays every tap and gate to the latest branch, here the clock
+gate of correlator tile 5 at 309.4 ps on the flow's estimate (``clock tree: 120 delay buffers, branches
+balanced to 309.4 ps``), against 288.5 ps for release 2.0's latest branch (70 delay buffers). Why that
+gated branch arrives 21 ps later was not isolated; the tree has 164 more sinks (the spare flops, all on taps) and its port
+registers stand at the die's edges.

@@ -144,9 +144,11 @@ No check above fails on these.
   Rebuilt from spares, release 1.2's counter clear would add about 75 to 95 ps (estimate) to the
   counters' increment path, which kept +83.7 ps in the first layout of release 2.1; no trial rebuild
   was made.
-- The insertion delay rose from 267.6 ps to 294.2 ps (latest, with macro clock pins) and the worst
-  internal setup end from +44.7 ps to about +30 ps between releases 2.0 and 2.1; the causes were not
-  isolated.
+- The insertion delay rose from 267.6 ps to 294.2 ps (latest, with macro clock pins) between releases
+  2.0 and 2.1. The tree's balancing delays every branch to the latest one, in release 2.1 the clock gate
+  of correlator tile 5 at 309.4 ps, against 288.5 ps for release 2.0's latest branch; why that branch
+  arrives 21 ps later was not isolated.
+  The worst internal setup end fell from +44.7 ps to about +30 ps, cause not isolated either.
 - Nine survivors of release 1.2's extra mutant draws are caught only by unit benches, which sign-off's
   mutant check does not run; they stand as planted faults with those benches as commands. The tenth,
   the solver's `position_valid` reset held low, changes no solver output: a k-induction proof of the
