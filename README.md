@@ -56,8 +56,8 @@ places are release 2.0's.
 - A pool of 1,804 spare cells in 82 clusters (inverters, NAND2, NOR2, AO22, XOR, a plain and a scan
   flop, tie cells) stands on a 20 um grid weighted by the registers, 1.62% of the cell area, so that a
   later fix can be made in metal alone. The spares are tied off, dont_touch and kept by the ECO stage;
-  `make spare-report` lists them by region (doc/integration.rst, Spare cells).
-- Every port register stands at most 12 um from its pin (10.8 um at worst, against 124 um for
+  `make spare-report` lists them by region (*Ventnor-ILA integration notes*, section Spare cells).
+- Every port register stands at most 12 um from its pin (9.9 um at worst, against 124 um for
   `peer_tx_ready` in release 2.0). The routed hold repair ends with a finer step on the input port
   ends, and every port end keeps at least 5 ps of setup at the slow corner and of hold at the fast one
   (`make port-windows`, run after sign-off).
@@ -66,8 +66,8 @@ places are release 2.0's.
   unconstrained endpoint.
 - The floorplan check in CI also holds the port register distance and the spare pool's kinds, count,
   ties, size, grid rule and the spares near the counter registers; a selftest breaks each rule once.
-- The change was reviewed on the specification and the first layout (doc/design_review.rst, rows 43
-  to 49); runs/route-13-spares-port-registers.rst and runs/eco-03-spares-no-change.rst record the
+- The change was reviewed on the specification and the first layout (*Design review*, rows 43 to
+  49); runs/route-13-spares-port-registers.rst and runs/eco-03-spares-no-change.rst record the
   layouts and the ECO stage on the new block. runs/release-2.1.rst has the before-and-after table of
   releases 2.0 and 2.1.
 
