@@ -297,15 +297,63 @@ Windows
 -------
 
 Windows fill the two banks in turn from reset (0, 1, 0, 1, ...). A window
-starts when CONTROL.corr_enable is high, the bank is released by the
-statistics engine, and valid history covers the deepest lag of the window:
-8 x hist_cycles >= B + P x LAGS + 16, where hist_cycles is the number of
-cycles of valid history since reset (cycles in which ``out_data`` carries
-samples), saturating at 4,096. LAG_BASE, INT_LENGTH, SCALE and the enable are
-sampled at the start, and a window in progress completes when corr_enable
-falls. STATUS.window_busy is high while a window is in progress. THRESHOLD
+starts in core cycle s, the first cycle in which all of the following hold:
+
+* no window is in progress;
+* CONTROL.corr_enable holds 1;
+* no write to CONTROL, LAG_BASE, INT_LENGTH or SCALE was performed in cycle
+  s - 1 or s - 2;
+* the bank to be filled has been released by the statistics engine;
+* valid history covers the deepest lag of the window,
+  8 x hist_cycles >= B + P x LAGS + 16, with B the LAG_BASE held in cycle s
+  and hist_cycles the number of cycles of valid history (cycles in which
+  ``out_data`` carries samples) up to cycle s - 2, saturating at 4,096.
+
+The window takes LAG_BASE, INT_LENGTH and SCALE as the registers hold them in
+cycle s. STATUS.window_busy reads 1 from cycle s + 1 until the window is
+complete, and a window in progress completes when corr_enable falls. THRESHOLD
 applies to output samples quantized after it is written, so a window in
 progress when it changes can see both values.
+
+A register write is performed in one core cycle and the register holds the
+new value from the next cycle on (section Register port). A write to one of
+the four registers therefore holds back a start for two cycles. Let s0 be the
+cycle in which a window would start without the write, and c the cycle in
+which the write is performed. With every other condition unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - c
+     - LAG_BASE, INT_LENGTH or SCALE written
+     - CONTROL written
+   * - s0 - 3 or earlier
+     - The window starts in s0 with the new value.
+     - It starts in s0 if the written corr_enable is 1, and no window starts
+       if it is 0.
+   * - s0 - 2
+     - It starts in s0 + 1 with the new value.
+     - It starts in s0 + 1 if the written corr_enable is 1, and no window
+       starts if it is 0.
+   * - s0 - 1
+     - It starts in s0 + 2 with the new value.
+     - It starts in s0 + 2 if the written corr_enable is 1, and no window
+       starts if it is 0.
+   * - s0
+     - It starts in s0 with the old value, and the next window takes the
+       new one.
+     - It starts in s0 and completes, whatever the written corr_enable.
+   * - s0 + 1 or later
+     - The window in progress keeps the old value.
+     - The window in progress completes.
+
+A start that is held back is judged again in the next cycle, so the history
+condition is judged on the new LAG_BASE. A CONTROL write that sets
+corr_enable from 0 in cycle c gives a start in cycle c + 3 at the earliest.
+A write to any other register does not hold back a start. In release 2.1 and
+earlier a window started from the enable and the three values as they stood
+two cycles before its start, and a start did not wait for a write.
 
 Peak and position
 -----------------
@@ -388,8 +436,8 @@ writes. Writes to RO registers are ignored.
    * - 0x00
      - ID
      - RO
-     - identification, 0x1A11_0002
-     - 0x1A11_0002
+     - identification, 0x1A11_0003
+     - 0x1A11_0003
    * - 0x04
      - CONTROL
      - RW
@@ -695,6 +743,21 @@ through a register-domain reset as usual. A clear write raised in the first
 reg_clk cycle after a register-domain reset is performed once, after the
 access that was in flight, and clears as above.
 
+**Window starts and resets.** A core-domain reset loses the window in
+progress, and windows fill the banks from bank 0 again.
+Through the reset and in the first core cycle after it, no window starts and
+STATUS.window_busy reads 0, because CONTROL.corr_enable is 0. The first
+window after the reset starts no earlier than three cycles after the CONTROL
+write that sets corr_enable, which the core half performs at the earliest 32
+cycles after the reset ends, and only once valid history covers its deepest
+lag. A write to CONTROL, LAG_BASE, INT_LENGTH or SCALE that waits through a
+core-domain reset, including one raised in the first reg_clk cycle after it,
+is performed once after the reset and holds back a start like any other
+write. A register-domain reset leaves the window in progress and the start
+rule as they are. A write in flight through it is performed at most once, and
+if performed, it holds back a start in the two cycles after the cycle in which
+it is performed, as above.
+
 **Both.** Each half behaves as above. An access in flight is lost or
 performed once, and the registers hold their reset values after both resets
 have ended.
@@ -755,6 +818,12 @@ Requests that meet
    * - LAG_BASE, INT_LENGTH or SCALE written during a window
      - The window in progress keeps the values it started with. The next
        window takes the new ones.
+   * - CONTROL, LAG_BASE, INT_LENGTH or SCALE written in the two cycles
+       before a start
+     - The start waits until two cycles after the write, and the window
+       takes the written value (section Windows).
+   * - CONTROL, LAG_BASE, INT_LENGTH or SCALE written in the cycle of a start
+     - The window starts with the values held before the write.
 
 
 Unit interfaces
@@ -808,3 +877,6 @@ cycle numbers in them are core cycles.
   ``ind_ack``), and ``ack`` is high for the one cycle after it. A COUNTERS
   field cleared in cycle c reads in cycle c + 1 the number of its events
   (``frame_dropped`` or ``solved_timed_out`` high) in cycle c, 0 or 1.
+  ``window_write`` is high in the cycle in which a write to CONTROL, LAG_BASE,
+  INT_LENGTH or SCALE is performed, and the correlator's pass control starts
+  no window in the two cycles after it (section Windows).

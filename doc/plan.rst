@@ -372,10 +372,23 @@ the largest span of 1,064 (LAGS 56) the lag base may reach 31,688. LAG_BASE
 stores at most 31,680, the next multiple of 64 below, so that every build
 takes the same limit.
 
-The enable, the lag base, INT_LENGTH and SCALE are sampled at the window start
-and hold for the whole window. A window in progress completes. A window
-whose bank is not yet released waits, so windows are paced by the statistics
-engine and the ring, never overrun.
+The pass control takes the enable, the lag base, INT_LENGTH and SCALE through
+two register stages, the second with the history check, so the checked copies
+are two cycles older than the registers. The register file therefore gives the pass
+control ``window_write``, high in the cycle in which it performs a write to
+CONTROL, LAG_BASE, INT_LENGTH or SCALE, and the pass control keeps it for one
+more cycle. The checked enable is cleared while either is high, so a window
+starts only when nothing has been written to the four registers in the two
+cycles before, and the checked copies then equal the registers. A start can
+wait two cycles for a write, and never starts from an enable that has already
+been cleared or takes a value older than the registers (*Ventnor-ILA
+interface*, section Windows). Release 2.1 and earlier started from the copies
+alone. The write stage has no reset, because the write strobe is low while the
+core domain is in reset.
+
+The enable, the lag base, INT_LENGTH and SCALE hold for the whole window. A
+window in progress completes. A window whose bank is not yet released waits,
+so windows are paced by the statistics engine and the ring, never overrun.
 
 
 Statistics engine and ring
@@ -1468,6 +1481,261 @@ unconstrained and the bound untimed. The chip must hold each reset pin low
 for at least two cycles of its clock, and may release it at any time. Where
 the chip times its own reset path, it sets the input delay to its arrival at
 the pin, and the bound then covers that path and the block's own.
+
+
+Metal-only ECO of release 2.2
+=============================
+
+Release 2.1's base layers are in the chip's masks, so the window start rule of
+release 2.2 (section Bin tables and window start) is made in metal alone, with
+spare cells of release 2.1's pool. The RTL, constraints and layout scripts of
+release 2.1 stay as they are, and make still rebuilds its routed database from
+them. The RTL change and the test change are patches in ``eco/`` that make
+applies to a copy of the sources, and the ECO is a stage on release 2.1's
+routed and hold-repaired database. No cell is added, removed, resized or
+moved, and the fillers stay. Only nets on M1 to M4 change, with vias V1 to
+V3, so M5 and above, with V4 and above, keep every shape: the clock trunks,
+the reserved tracks and the power straps among them. The chip then needs new
+masks for the lower layers alone.
+
+What the patch changes
+----------------------
+
+* The register file gains the output ``window_write``, the write strobe
+  decoded for CONTROL, LAG_BASE, INT_LENGTH and SCALE.
+* The pass control gains one register, ``window_write_q``, which holds
+  ``window_write`` for a cycle, and the checked enable's next state becomes
+  ``enable_q & ~window_write & ~window_write_q``.
+* The ID constant changes in bit 0, from 0x1A11_0002 to 0x1A11_0003.
+
+Nothing else changes, and no port of the block changes.
+
+Gates in the routed netlist
+---------------------------
+
+The routed netlist of release 2.1 already holds, as nets, the decoded write
+strobes of CONTROL, LAG_BASE and SCALE, each low while its register is
+written, the write strobe ``write`` inverted, and the inverted decode of the
+INT_LENGTH address. The read of ID is also a net of its own, low while ID is
+read. They were found by function: ``scripts/net_function.py`` simulates the
+register file's cones over random accesses and lists the nets that equal each
+wanted function or its inverse. The
+change needs six gates, one scan flop and one existing inverter rewired:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 20 24
+
+   * - gate
+     - function
+     - kind
+     - spare
+     - distance to its pins
+   * - E1
+     - no write of CONTROL nor LAG_BASE (both inputs doubled)
+     - AO22
+     - ``spare_46_aoi_0``
+     - 5 and 17 um from its drivers
+   * - E2
+     - no write of SCALE nor INT_LENGTH, from the SCALE strobe, ``write``
+       and the INT_LENGTH decode
+     - AO22
+     - ``spare_46_aoi_1``
+     - 13, 19 and 11 um
+   * - E3
+     - ``window_write``, the NAND of E1 and E2
+     - NAND2
+     - ``spare_46_nand_1``
+     - 3 um to E1, E2, E5 and the flop
+   * - F1
+     - ``window_write_q``
+     - scan flop
+     - ``spare_46_sdff_0``
+     - 2 um from E3, 7 um to the checked enable's scan input
+   * - E4
+     - the NAND of the old next state (``enable_q`` and not reset) and F1's
+       inverted output
+     - NAND2
+     - ``spare_46_nand_0``
+     - 7 um from the old gate, 2 um from F1
+   * - E5
+     - the checked enable's next state, the NOR of E3 and E4
+     - NOR2
+     - ``spare_46_nor_1``
+     - 3 um to the checked enable
+   * - G1
+     - ID read and not reset, the NOR of the ID read net and the reset
+     - NOR2
+     - ``spare_47_nor_1``
+     - 2 and 6 um from its drivers
+   * - G2
+     - the inverse of G1 (the inverter that drove ``rdata[0]``, rewired)
+     - inverter in place
+     - ``_095265_``
+     - 6 um from G1
+   * - G3
+     - ``rdata[0]``'s next state, the NAND of the read multiplexer's old
+       output and G2
+     - NAND2
+     - ``spare_47_nand_0``
+     - 7 um from both, 7 um to ``rdata[0]``
+
+Clusters 46 (centre at x = 112.8 um, y = 112.3 um) and 47 (115.2 um, 130.2
+um) are the two nearest the pass control and the register file, whose
+registers for this change lie between x = 108 and 123 um and y = 110 and 131
+um. Every used spare has all its inputs taken off its tie cells, and E1 takes
+each input pair on the same net instead of leaving a pair tied. The tie cells
+keep their other loads, and a tie cell left with none stays as a spare
+constant.
+
+ID is read through ``rdata[0]``'s register, whose next state is the read
+multiplexer's output inverted by ``_095265_``. No tie cell drives an ID bit,
+because synthesis folds the constant into the multiplexer, so bit 0 is set by
+adding the term (ID read and not reset) in front of that register. The
+inverter is kept in the path as G2, rather than left open, so no cell of the
+routed netlist is left without a load. The other ID bits do not change.
+
+F1 is the spare scan flop of cluster 46. Its clock pin has been on the
+``clknet_leaf_7_clock_tap_out_12`` leaf of core_clk since the tree was built,
+the same tap as the checked enable's leaf, so no clock wire changes. It is
+stitched into chain 7 in metal just ahead of the checked enable, the 543rd of
+the chain's 909 flops: its scan input takes the checked enable's old scan input, the
+checked enable's scan input takes F1's output, and its scan enable joins the
+scan-enable net of the checked enable. The chain grows by one flop and, since
+the scan flop's output is inverted, the values behind F1 are inverted once
+more. Full scan holds.
+
+Nets and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - nets
+     - count
+     - change
+   * - new nets of the used spares
+     - 8
+     - E1 to E5, F1, G1 and G3 outputs
+   * - nets that gain or lose a pin
+     - 12
+     - the five strobe and decode nets, the old next state, the chain link,
+       the scan-enable net, the ID read net, the reset net, and the two nets
+       of the rewired inverter
+   * - tie nets that lose pins
+     - 6
+     - the tie-low nets of clusters 46 and 47 that served the used inputs
+   * - total (estimate)
+     - 26
+     - the ECO's sign-off goal allows twice that, 52
+
+Only these nets lose their wires and are routed again, on M1 to M4 with vias
+V1 to V3. Every other net keeps its wiring shape for shape, and the router
+sees it as a fixed obstacle.
+
+Timing estimate
+---------------
+
+Each spare adds its own stage and the wire to it and back, estimated as in
+design review row 47 at about 20 to 25 ps a stage and 0.5 ps an um at the
+slow corner, and half of that at the fast corner. The release's slack comes
+from its sign-off parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - path
+     - release 2.1
+     - added
+     - release 2.2 (estimate)
+   * - write decode to the checked enable, through E1 or E2, E3 and E5
+       (setup, SS)
+     - new path, latest tap at 634 ps against 827 ps required
+     - 3 stages, 25 um
+     - +100 ps
+   * - write decode to F1 (setup, SS)
+     - new path
+     - 2 stages, 20 um
+     - +125 ps
+   * - old next state to the checked enable, through E4 and E5 (setup, SS;
+       hold, FF)
+     - +301.6 ps; hold +34.3 ps
+     - 2 stages, 10 um
+     - +250 ps; hold +45 ps
+   * - LAG_BASE, CONTROL, SCALE and INT_LENGTH writes, each decode net with
+       one more load (setup, SS)
+     - +75.0, +99.6, +144.8 and +66.1 ps
+     - one load, up to 20 um
+     - 3 to 5 ps less each
+   * - ``write`` to its 14 loads (setup, SS)
+     - +66.8 ps
+     - one load, 19 um
+     - +62 ps
+   * - read multiplexer to ``rdata[0]``, G3 in place of the inverter (setup,
+       SS; hold, FF)
+     - +35.5 ps; hold +40.4 ps
+     - a NAND2 for an inverter, 14 um more wire
+     - +24 ps; hold +43 ps
+   * - ID read to ``rdata[0]``, through G1, G2 and G3 (setup, SS)
+     - new path, 644 ps against 831 ps
+     - 3 stages, 20 um
+     - +115 ps
+   * - F1 to the checked enable's scan input (hold, FF, both modes)
+     - new link
+     - a direct link, 7 um
+     - about +25 ps, as the chain's other direct links
+   * - the old chain link to F1's scan input (hold, FF)
+     - +26.4 ps to the checked enable
+     - 5 um more wire
+     - +27 ps
+
+The closest is ``rdata[0]``, which must keep the sign-off margin of 0 ps and
+the flow's own routed margin. A miss on a touched path cannot be sized in
+metal, so it is fixed by a nearer or stronger spare, split loads or a shorter
+route, in that order.
+
+What stays frozen
+-----------------
+
+Every cell, its master and its place, fillers included, the ports, pin
+shapes and order, the outline, the macros, the clock tree with its cells and
+sinks, the power grid, every register but F1's connections, and every wire
+and via on M5 and above and V4 and above. Every net not in the table above
+keeps its wiring. The ECO's sign-off configuration checks ports, pins, pin
+order, outline, clock tree, placement and base layers against the routed
+database of release 2.1 that make builds, and freezes M5 to M9 with V4 to V8.
+Its goals are 0 cells added, removed, resized and moved, at most 52 nets
+rerouted, and workload power at most 153.0 mW (release 2.1's 152.73 mW and
+the switching of the used spares, whose flops were already clocked).
+
+Procedure
+---------
+
+``make eco-metal`` runs the stage, each step on the results of the one before:
+
+#. The patches are applied to a copy of ``rtl/`` and ``tb/`` in
+   ``build/eco1/src``, which gets its own ``design.json``.
+#. The patched RTL is synthesized with the release's script, constraints,
+   libraries and thread count, as the reference for the cones and for
+   equivalence.
+#. The stage reads a copy of release 2.1's routed, hold-repaired database.
+   It finds each net above by its name in release 2.1's netlist, which make
+   rebuilds exactly, and stops if a net is missing or its driver is not the
+   expected cell. It maps each gate by query onto the nearest free spare of
+   its kind to the gate's pins, lifts the spare's inputs off their tie
+   cells, and connects the gates. It removes the wires of the changed nets
+   alone. The equivalence checks prove the function of the result.
+#. In a separate session the changed nets are routed on M1 to M4 with every
+   other net held as fixed special wiring, and their new wires are spliced
+   into the database.
+#. The stage writes the database, the DEF, the netlist and the GDS as flow
+   variant ``metal1``, and the finishing stages write the parasitics and the
+   hand-off views from it.
+
+The functional ECO stage (section Functional ECO of release 1.2) stays for a
+later change that the spares cannot serve.
 
 
 Functional ECO of release 1.2
