@@ -43,6 +43,20 @@ spares near the counters, padding, the reserved tracks, utilization, the
 spare flops' clock leaves, equivalence and power, and found no fault in
 them. Their status is that of release 2.1's sign-off in
 runs/signoff-10-release-2.1.rst.
+Rows 50 to 56 come from the review of release 2.2's window start rule and its
+metal-only ECO, made on the specification and the change alone (the RTL
+patch, the plan's gate mapping and release 2.1's routed netlist) before the
+patches were committed. That review also worked corr_enable cleared in the
+cycle before a start, a LAG_BASE write one cycle before a start and in the
+cycle in which the history condition becomes true, a core reset in
+mid-window and the first cycle after it, the new register's unknown value at
+power-up, each row of the interface's table of write cycles against the
+patched RTL, the function of every tapped net over all values of the address,
+request, write enable, acknowledge and busy bits, the gates' next states
+against the patched RTL, the drive of the x1 spares, the clock leaf of the
+spare flop, hold on the new paths at the fast corner and the spare flop's
+name in equivalence, and found no fault in them. Their status is that of the
+ECO's sign-off in runs/eco-04-window-start-metal.rst.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +565,14 @@ runs/signoff-10-release-2.1.rst.
        counters' increment path.
      - medium
      - The plan states the estimate and that a rebuild should use the
-       spares nearest the counters. No trial rebuild was made.
-     - none
+       spares nearest the counters. No trial rebuild was made. Release
+       2.2's metal-only ECO measured spare stages on the flow's extraction
+       at the slow corner: 32.9 ps for a NAND2 and 31.6 ps for a NOR2 with
+       2 to 7 um of wire, 38.5 ps for a NAND2 driving 7 um, and 72.0 ps for
+       an AO22 at the end of a 17 um branch from a loaded OR2x2 (input slew
+       79 ps), against the estimate of 20 to 25 ps a stage and 0.5 ps an um.
+       A stage with a long input wire costs about three times the estimate.
+     - none; release 2.2's ECO for the stage delays
      - open
    * - 48
      - The scan checks skipped every cell named spare_*, so a spare flop that
@@ -574,3 +594,68 @@ runs/signoff-10-release-2.1.rst.
      - Four tie-low cells of 8 loads each, 3.6 um2 more (1.62% of the cells).
      - floorplan check (at most 8 loads)
      - fixed
+   * - 50
+     - Three nets that the plan routed again (the chain link ahead of the
+       checked enable, the inverted write strobe and the scan-enable net)
+       have wires on M5 and VIA45, one on M6. Removing their wires either
+       changes masks above M4 or fails the frozen check.
+     - high
+     - The change taps only nets wired on M1 to M4: the access strobe, the
+       write enable and the INT_LENGTH decode in place of the write strobe,
+       a chain link of chain 8 and the scan-enable net beside it. The stage
+       stops on a changed net with a wire above M4.
+     - the stage's check; sign-off ``frozen`` on every layer
+     - passed (0 changes on M5 to M9 and V4 to V9)
+   * - 51
+     - The plan's release 2.1 slack came from parasitics of another layout
+       (338,101 warnings when read on release 2.1's netlist), so
+       ``rdata[0]`` read +35.5 ps where release 2.1 has +112.6 ps.
+     - medium
+     - The plan gives release 2.1's slack on its own extraction, and the
+       ECO's beside it. Sign-off's figures are in the run record.
+     - sign-off ``slack`` on the ECO's layout
+     - passed
+   * - 52
+     - Adding the spare flop to chain 7 makes it 910 flops and turns the
+       data at its scan output from inverted to not inverted, which the
+       integration notes did not say.
+     - medium
+     - The flop joins chain 8 with a spare inverter behind it, so the
+       chain's data keeps its inversion. The integration notes give chain
+       8's 910 flops and the load time of 9.10 us.
+     - the scan flush through every chain of the ECO's netlist
+     - passed
+   * - 53
+     - The frozen table froze only M5 and above, so a change to the grid or
+       to any other net on M1 to M4 would pass.
+     - low
+     - Every layer from M1 to M9 and V1 to V9 is frozen, with the 30 changed
+       nets named under except.
+     - sign-off ``frozen``
+     - passed
+   * - 54
+     - The net finder evaluated Liberty's ``!`` after ``*``, so a NOR2 read
+       as XNOR, and it exited 0 with a wanted function missing.
+     - low
+     - It evaluates ``!`` first and exits 1 when a wanted function has no
+       net. The nets it gave were correct, as the review's exact check
+       showed.
+     - the finder on release 2.1's netlist and on a copy with the ID read's
+       gate changed, where it fails
+     - passed
+   * - 55
+     - The plan's "each input pair on the same net" for E1 can be read as
+       A1 and A2 on the CONTROL strobe, which makes E1 constant and lets a
+       LAG_BASE write in s0 - 1 start in s0 with the old value.
+     - low
+     - The plan names every pin of every gate.
+     - equivalence of the ECO's netlist with the patched RTL
+     - passed
+   * - 56
+     - One row of the interface's requests that meet said that a start
+       waits until two cycles after the write, against c + 3 in the table
+       and the RTL.
+     - low
+     - The row says the third cycle after the write.
+     - the window start unit bench (writes from s0 - 3 to s0 + 3)
+     - passed

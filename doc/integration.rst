@@ -815,8 +815,8 @@ gates and 9 tie cells) maps onto 70 inverters, 44 NAND2, 8 NOR2 and 17 AO22, whi
 Scan
 ====
 
-All flops but the 164 spare flops are scan flops, on 16 chains from scan_in[n] to scan_out[n] on the
-south edge. Shift runs both clocks at 10 ns (100 MHz) with scan_en and scan_mode high, and the tester
+All flops but the 163 unused spare flops are scan flops, on 16 chains from scan_in[n] to scan_out[n] on
+the south edge. Shift runs both clocks at 10 ns (100 MHz) with scan_en and scan_mode high, and the tester
 has 3.0 ns of budget on each port in both directions. Shift meets setup with +334 ps at the slow corner
 and hold with +6.7 ps at the fast one. The chip must hold scan_en and scan_mode low in functional operation. The equivalence
 check proves the final netlist equal to the RTL with scan_en low.
@@ -829,9 +829,13 @@ check proves the final netlist equal to the RTL with scan_en low.
      - Clock
      - Flops per chain
      - Data out of scan_out
-   * - 0 to 13
+   * - 0 to 7, 9 to 13
      - core_clk
      - 909
+     - inverted
+   * - 8
+     - core_clk
+     - 910
      - inverted
    * - 14
      - core_clk
@@ -846,7 +850,10 @@ Run: ``make signoff`` in a new clone of commit 54f355c (``scripts/scan_flush.sh`
 netlist, which traced the chains and flushed a pattern through each of them).
 
 The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between
-scan_in and each flop. A load of the longest chain takes 9.09 us. The chains are stitched by location,
+scan_in and each flop. A load of the longest chain takes 9.10 us. Release 2.2's ECO stitched the spare
+scan flop that it uses into chain 8, between ``u_correlator.u_writer.write_data[19]`` and
+``write_data[18]``, with a spare inverter behind it, so chain 8 has one flop more than in release 2.1 and
+its data keeps the inversion. The chains are stitched by location,
 so their order changes with each layout, and patterns must be generated from the final netlist.
 Clock gates are open while scan_en is high, and no chain ends on the first stage of a synchronizer.
 

@@ -820,8 +820,8 @@ Requests that meet
        window takes the new ones.
    * - CONTROL, LAG_BASE, INT_LENGTH or SCALE written in the two cycles
        before a start
-     - The start waits until two cycles after the write, and the window
-       takes the written value (section Windows).
+     - The start waits until the third cycle after the write, and the
+       window takes the written value (section Windows).
    * - CONTROL, LAG_BASE, INT_LENGTH or SCALE written in the cycle of a start
      - The window starts with the values held before the write.
 

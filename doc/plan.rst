@@ -1508,85 +1508,115 @@ What the patch changes
   ``enable_q & ~window_write & ~window_write_q``.
 * The ID constant changes in bit 0, from 0x1A11_0002 to 0x1A11_0003.
 
-Nothing else changes, and no port of the block changes.
+Nothing else changes at the block's functional ports. Scan chain 8 grows by
+one flop (below).
 
 Gates in the routed netlist
 ---------------------------
 
 The routed netlist of release 2.1 already holds, as nets, the decoded write
-strobes of CONTROL, LAG_BASE and SCALE, each low while its register is
-written, the write strobe ``write`` inverted, and the inverted decode of the
-INT_LENGTH address. The read of ID is also a net of its own, low while ID is
-read. They were found by function: ``scripts/net_function.py`` simulates the
-register file's cones over random accesses and lists the nets that equal each
-wanted function or its inverse. The
-change needs six gates, one scan flop and one existing inverter rewired:
+strobes of CONTROL, LAG_BASE and SCALE (``_056935_``, ``_056880_`` and
+``_056800_``, each low while its register is written), the access strobe
+inverted (``_044307_``, low in the cycle in which an access is performed),
+the write enable (``_025854_``), the inverted decode of the INT_LENGTH
+address (``_024687_``), and the inverted read of ID (``_044396_``). They were
+found by function: ``scripts/net_function.py`` simulates the register file's
+cones over random accesses and lists the nets that equal each wanted function
+or its inverse. No net holds the decoded write of INT_LENGTH, and the write
+strobe itself, like the scan chain link and scan-enable net first chosen, has
+wires on M5, so the change builds the INT_LENGTH write from the access strobe,
+the write enable and the address, and taps only nets wired on M1 to M4. The
+stage stops if a net that it changes has a wire above M4.
+
+The change needs eight gates, one scan flop and one existing inverter
+rewired. Pins are named as in the cells' Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 14 20 24
+   :widths: 6 40 10 18 26
 
    * - gate
-     - function
+     - pins and function
      - kind
      - spare
-     - distance to its pins
+     - distance to the cells on its pins
    * - E1
-     - no write of CONTROL nor LAG_BASE (both inputs doubled)
+     - A1 and B1 on the CONTROL strobe, A2 and B2 on the LAG_BASE strobe:
+       neither is written
      - AO22
      - ``spare_46_aoi_0``
-     - 5 and 17 um from its drivers
+     - 5 and 17 um from the strobes' gates, 3 um to E5
    * - E2
-     - no write of SCALE nor INT_LENGTH, from the SCALE strobe, ``write``
-       and the INT_LENGTH decode
-     - AO22
-     - ``spare_46_aoi_1``
-     - 13, 19 and 11 um
-   * - E3
-     - ``window_write``, the NAND of E1 and E2
-     - NAND2
-     - ``spare_46_nand_1``
-     - 3 um to E1, E2, E5 and the flop
-   * - F1
-     - ``window_write_q``
-     - scan flop
-     - ``spare_46_sdff_0``
-     - 2 um from E3, 7 um to the checked enable's scan input
-   * - E4
-     - the NAND of the old next state (``enable_q`` and not reset) and F1's
-       inverted output
-     - NAND2
-     - ``spare_46_nand_0``
-     - 7 um from the old gate, 2 um from F1
-   * - E5
-     - the checked enable's next state, the NOR of E3 and E4
+     - A on the inverted access strobe, B on the inverted INT_LENGTH
+       decode: an access to INT_LENGTH
      - NOR2
      - ``spare_46_nor_1``
-     - 3 um to the checked enable
+     - 19 and 11 um, 2 um to E3
+   * - E3
+     - A on E2, B on the write enable: INT_LENGTH not written
+     - NAND2
+     - ``spare_46_nand_1``
+     - 2 and 21 um, 2 um to E4
+   * - E4
+     - A1 and B1 on the SCALE strobe, A2 and B2 on E3: neither SCALE nor
+       INT_LENGTH written
+     - AO22
+     - ``spare_46_aoi_1``
+     - 13 um from the SCALE strobe, 3 um to E5
+   * - E5
+     - A on E1, B on E4: ``window_write``
+     - NAND2
+     - ``spare_46_nand_0``
+     - 2 to 3 um to F1 and E7
+   * - F1
+     - D on E5, SI on the chain link, SE on the scan-enable net, CLK on its
+       leaf: ``window_write_q``, output inverted
+     - scan flop
+     - ``spare_46_sdff_0``
+     - 2 um from the chain's flop, 12 um from the scan-enable buffer
+   * - S1
+     - A on F1's output: the chain's polarity behind F1
+     - inverter
+     - ``spare_46_inv_3``
+     - 2 um to the next flop of the chain
+   * - E6
+     - A on the old next state of the checked enable (``enable_q`` and not
+       reset), B on F1's output
+     - NAND2
+     - ``spare_46_nand_2``
+     - 8 um from the old gate, 1 um from F1
+   * - E7
+     - A on E5, B on E6: the checked enable's next state
+     - NOR2
+     - ``spare_46_nor_0``
+     - 7 um to the checked enable
    * - G1
-     - ID read and not reset, the NOR of the ID read net and the reset
+     - A on the inverted ID read, B on the core reset: ID read and not reset
      - NOR2
      - ``spare_47_nor_1``
-     - 2 and 6 um from its drivers
+     - 2 and 6 um from their drivers
    * - G2
-     - the inverse of G1 (the inverter that drove ``rdata[0]``, rewired)
+     - the inverter that drove ``rdata[0]``, its input moved to G1: the
+       inverse of G1
      - inverter in place
      - ``_095265_``
      - 6 um from G1
    * - G3
-     - ``rdata[0]``'s next state, the NAND of the read multiplexer's old
-       output and G2
+     - A on the read multiplexer's old output, B on G2: ``rdata[0]``'s next
+       state
      - NAND2
      - ``spare_47_nand_0``
      - 7 um from both, 7 um to ``rdata[0]``
 
-Clusters 46 (centre at x = 112.8 um, y = 112.3 um) and 47 (115.2 um, 130.2
-um) are the two nearest the pass control and the register file, whose
-registers for this change lie between x = 108 and 123 um and y = 110 and 131
-um. Every used spare has all its inputs taken off its tie cells, and E1 takes
-each input pair on the same net instead of leaving a pair tied. The tie cells
-keep their other loads, and a tie cell left with none stays as a spare
-constant.
+Each gate takes the nearest free spare of its kind to the register that it
+serves (the checked enable or ``rdata[0]``), in the order of the table. That
+gives clusters 46 (centre at x = 112.8 um, y = 112.3 um) and 47 (115.2 um,
+130.2 um), the two nearest the pass control and the register file, whose
+cells for this change lie between x = 107 and 123 um and y = 110 and 133 um.
+Every used spare has all its inputs taken off its tie cells, and an AO22
+that serves as an AND takes each pair on one net rather than leaving a pair
+tied. The tie cells keep their other loads, and a tie cell left with none
+stays as a spare constant.
 
 ID is read through ``rdata[0]``'s register, whose next state is the read
 multiplexer's output inverted by ``_095265_``. No tie cell drives an ID bit,
@@ -1597,13 +1627,14 @@ routed netlist is left without a load. The other ID bits do not change.
 
 F1 is the spare scan flop of cluster 46. Its clock pin has been on the
 ``clknet_leaf_7_clock_tap_out_12`` leaf of core_clk since the tree was built,
-the same tap as the checked enable's leaf, so no clock wire changes. It is
-stitched into chain 7 in metal just ahead of the checked enable, the 543rd of
-the chain's 909 flops: its scan input takes the checked enable's old scan input, the
-checked enable's scan input takes F1's output, and its scan enable joins the
-scan-enable net of the checked enable. The chain grows by one flop and, since
-the scan flop's output is inverted, the values behind F1 are inverted once
-more. Full scan holds.
+so no clock wire changes. It is stitched into scan chain 8 in metal, between
+``write_data[19]`` and ``write_data[18]`` of the bin writer, the 288th and
+289th of the chain's 909 flops: its scan input takes the link from
+``write_data[19]``, S1 inverts its output to ``write_data[18]``'s scan input,
+and its scan enable joins the scan-enable net of the writer's flops beside
+it. Chain 8 grows to 910 flops, and with S1 its data at ``scan_out[8]`` keeps
+the inversion of the other 909-flop chains. Full scan holds. The nearest link
+of chain 14, the only shorter core chain, lies about 65 um away.
 
 Nets and layers
 ---------------
@@ -1616,85 +1647,91 @@ Nets and layers
      - count
      - change
    * - new nets of the used spares
-     - 8
-     - E1 to E5, F1, G1 and G3 outputs
+     - 11
+     - E1 to E7, F1, S1, G1 and G3 outputs
    * - nets that gain or lose a pin
-     - 12
-     - the five strobe and decode nets, the old next state, the chain link,
+     - 13
+     - the six strobe and decode nets, the old next state, the chain link,
        the scan-enable net, the ID read net, the reset net, and the two nets
        of the rewired inverter
    * - tie nets that lose pins
      - 6
      - the tie-low nets of clusters 46 and 47 that served the used inputs
-   * - total (estimate)
-     - 26
-     - the ECO's sign-off goal allows twice that, 52
+   * - total
+     - 30
+     - the plan's first estimate was 26, and the ECO's sign-off goal allows
+       twice that, 52
 
 Only these nets lose their wires and are routed again, on M1 to M4 with vias
 V1 to V3. Every other net keeps its wiring shape for shape, and the router
 sees it as a fixed obstacle.
 
-Timing estimate
----------------
+Timing
+------
 
 Each spare adds its own stage and the wire to it and back, estimated as in
 design review row 47 at about 20 to 25 ps a stage and 0.5 ps an um at the
-slow corner, and half of that at the fast corner. The release's slack comes
-from its sign-off parasitics.
+slow corner, and half of that at the fast corner. The table gives release
+2.1's slack on its own extraction (the flow's, func mode), the estimate, and
+the ECO's figure on its own extraction. Sign-off's figures are in the ECO's
+run record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 18 24
+   :widths: 34 16 16 16 18
 
    * - path
      - release 2.1
+     - estimate
+     - release 2.2
      - added
-     - release 2.2 (estimate)
-   * - write decode to the checked enable, through E1 or E2, E3 and E5
-       (setup, SS)
-     - new path, latest tap at 634 ps against 827 ps required
-     - 3 stages, 25 um
+   * - write decode to the checked enable (setup, SS)
+     - +290.2 ps
      - +100 ps
+     - +102.2 ps
+     - 3 stages, 25 um
    * - write decode to F1 (setup, SS)
      - new path
-     - 2 stages, 20 um
      - +125 ps
-   * - old next state to the checked enable, through E4 and E5 (setup, SS;
-       hold, FF)
-     - +301.6 ps; hold +34.3 ps
+     - +116.0 ps
+     - 2 to 4 stages, 20 um
+   * - checked enable (hold, FF)
+     - +38.3 ps
+     - +45 ps
+     - +43.2 ps
      - 2 stages, 10 um
-     - +250 ps; hold +45 ps
-   * - LAG_BASE, CONTROL, SCALE and INT_LENGTH writes, each decode net with
-       one more load (setup, SS)
-     - +75.0, +99.6, +144.8 and +66.1 ps
-     - one load, up to 20 um
-     - 3 to 5 ps less each
-   * - ``write`` to its 14 loads (setup, SS)
-     - +66.8 ps
-     - one load, 19 um
-     - +62 ps
-   * - read multiplexer to ``rdata[0]``, G3 in place of the inverter (setup,
-       SS; hold, FF)
-     - +35.5 ps; hold +40.4 ps
-     - a NAND2 for an inverter, 14 um more wire
-     - +24 ps; hold +43 ps
+   * - LAG_BASE, CONTROL and SCALE strobes to their loads (setup, SS)
+     - +126.4, +155.7 and +163.5 ps
+     - 3 to 5 ps less
+     - +102.2, +121.6 and +131.5 ps
+     - one load, up to 17 um
+   * - INT_LENGTH decode and ``rdata[0]`` (setup, SS)
+     - +101.2 and +112.6 ps
+     - 3 to 12 ps less
+     - +55.6 ps, both through the decode's OR3x1
+     - one load, 11 um, and a NAND2 for the inverter
+   * - ``rdata[0]`` (hold, FF)
+     - +39.6 ps
+     - +43 ps
+     - +52.3 ps
+     - a NAND2 for the inverter
    * - ID read to ``rdata[0]``, through G1, G2 and G3 (setup, SS)
-     - new path, 644 ps against 831 ps
-     - 3 stages, 20 um
+     - +147.3 ps
      - +115 ps
-   * - F1 to the checked enable's scan input (hold, FF, both modes)
-     - new link
-     - a direct link, 7 um
-     - about +25 ps, as the chain's other direct links
-   * - the old chain link to F1's scan input (hold, FF)
-     - +26.4 ps to the checked enable
-     - 5 um more wire
-     - +27 ps
+     - +123.8 ps
+     - 3 stages, 20 um
+   * - chain link into F1, and F1 to the chain (hold, FF)
+     - +20.9 ps
+     - about +25 ps
+     - +27.9 and +29.2 ps
+     - 4 um and S1
 
-The closest is ``rdata[0]``, which must keep the sign-off margin of 0 ps and
-the flow's own routed margin. A miss on a touched path cannot be sized in
-metal, so it is fixed by a nearer or stronger spare, split loads or a shorter
-route, in that order.
+The estimate held within 25 ps but for the INT_LENGTH decode, whose OR3x1
+drives the inverter (``rebuffer4230``) on the path to ``rdata[0]`` and now
+an 11 um branch to E2 as well, which costs that path about 45 ps more than
+estimated. It keeps +55.6 ps, above the flow's routed margin. A miss on a
+touched path cannot be sized in metal, so it would be fixed by a nearer or
+stronger spare, split loads or a shorter route, in that order.
 
 What stays frozen
 -----------------
@@ -1705,8 +1742,9 @@ sinks, the power grid, every register but F1's connections, and every wire
 and via on M5 and above and V4 and above. Every net not in the table above
 keeps its wiring. The ECO's sign-off configuration checks ports, pins, pin
 order, outline, clock tree, placement and base layers against the routed
-database of release 2.1 that make builds, and freezes M5 to M9 with V4 to V8.
-Its goals are 0 cells added, removed, resized and moved, at most 52 nets
+database of release 2.1 that make builds, and freezes every layer from M1 to
+M9 with V1 to V9, except the wires and vias of the 30 changed nets, which it
+names. Its goals are 0 cells added, removed, resized and moved, at most 52 nets
 rerouted, and workload power at most 153.0 mW (release 2.1's 152.73 mW and
 the switching of the used spares, whose flops were already clocked).
 
@@ -1724,15 +1762,22 @@ Procedure
    It finds each net above by its name in release 2.1's netlist, which make
    rebuilds exactly, and stops if a net is missing or its driver is not the
    expected cell. It maps each gate by query onto the nearest free spare of
-   its kind to the gate's pins, lifts the spare's inputs off their tie
-   cells, and connects the gates. It removes the wires of the changed nets
-   alone. The equivalence checks prove the function of the result.
-#. In a separate session the changed nets are routed on M1 to M4 with every
-   other net held as fixed special wiring, and their new wires are spliced
-   into the database.
-#. The stage writes the database, the DEF, the netlist and the GDS as flow
-   variant ``metal1``, and the finishing stages write the parasitics and the
-   hand-off views from it.
+   its kind to the register that it serves, lifts the spare's inputs off
+   their tie cells, and connects the gates (``flow/eco_metal.tcl``). It
+   removes the wires of the changed nets alone, and stops if one of them has
+   a wire above M4. The equivalence checks prove the function of the result.
+#. A scratch session reads that layout as DEF, turns the wiring of every
+   other net into fixed special wiring, and routes the changed nets alone on
+   M1 to M4 (``flow/eco_metal_route.tcl``). The router moves sound regular
+   wires to make way, which is why nothing else may stay regular there.
+#. The changed nets' new wires are spliced into the connected layout, every
+   other line of which is kept (``flow/eco_metal_splice.py``), and the
+   spliced layout is read back, checked for opens and for the router's
+   rules on the whole block, and written as the database
+   (``flow/eco_metal_load.tcl``).
+#. The release's finishing stages write the netlist, the parasitics, the
+   DEF and the GDS as flow variant ``metal1``, and the hand-off views are
+   written from them.
 
 The functional ECO stage (section Functional ECO of release 1.2) stays for a
 later change that the spares cannot serve.

@@ -95,8 +95,9 @@ def evaluate(net):
     function = functions[cell][pin]
     pins = instances[name][1]
     operands = {symbol: evaluate(pins[symbol]) for symbol in set(re.findall(r"[A-Za-z_]\w*", function))}
-    expression = function.replace("!", "MASK ^ ").replace("*", "&").replace("+", "|")
-    values[net] = eval(expression, {"MASK": MASK}, operands) & MASK
+    # Python's ~ binds tighter than & and |, as ! does in Liberty; the mask drops the sign afterwards
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    values[net] = eval(expression, {}, operands) & MASK
     return values[net]
 
 
@@ -129,20 +130,23 @@ def address_is(value):
 
 start = request & (MASK ^ acknowledge) & (MASK ^ busy)
 write = start & write_enable
-wanted = {"write": write, "read ID": start & (MASK ^ write_enable) & address_is(REGISTERS["ID"])}
-for register_name in ("CONTROL", "LAG_BASE", "INT_LENGTH", "SCALE"):
+wanted = {
+    "start": start,
+    "write enable": write_enable,
+    "read ID": start & (MASK ^ write_enable) & address_is(REGISTERS["ID"]),
+    "address INT_LENGTH": address_is(REGISTERS["INT_LENGTH"]),
+}
+for register_name in ("CONTROL", "LAG_BASE", "SCALE"):
     wanted[f"write {register_name}"] = write & address_is(REGISTERS[register_name])
-    wanted[f"address {register_name}"] = address_is(REGISTERS[register_name])
 
-missing = 0
+missing = []
 for label, function in wanted.items():
     found = [(net, "") for net, value in values.items() if value == function and net in driver]
     found += [(net, "inverted") for net, value in values.items() if value == MASK ^ function and net in driver]
-    if not found:
-        missing += 1
     for net, polarity in found:
         name, cell, pin = driver[net]
         print(f"{label:20} {net:12} {polarity:9} {cell} {name}/{pin}")
     if not found:
         print(f"{label:20} none")
-sys.exit(1 if missing == len(wanted) else 0)
+        missing.append(label)
+sys.exit(1 if missing else 0)
