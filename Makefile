@@ -157,6 +157,23 @@ eco: eco-src eco-finish
 eco-bench: $(ECO_SRC)/design.json
 	$(SIM_PINNED) scripts/run_bench.sh --design $(ECO_SRC)/design.json build/eco1/tb
 
+# every unit bench on the patched copy, the window start bench included
+ECO_CONFIG := signoff/ventnor_ila_1600_eco1.toml
+ECO_UNIT_BENCHES := correlator16 correlator64 writer memories registers trim-control corr-pass corr-start stats bank \
+  slots indirect
+
+.PHONY: eco-unit-bench eco-signoff-rtl
+
+eco-unit-bench: $(ECO_SRC)/design.json
+	$(SIM_PINNED) scripts/run_unit_bench.sh --sources $(ECO_SRC) build/eco1/unit $(ECO_UNIT_BENCHES)
+
+# one unit bench on the patched copy as it stands, which the ECO's planted faults change
+eco-unit-bench-%:
+	$(SIM_PINNED) scripts/run_unit_bench.sh --sources $(ECO_SRC) build/eco1/unit $*
+
+eco-signoff-rtl: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco-rtl
+
 # the routed checks of the ECO's database, held against signoff/pending as the block's are
 eco-route-check:
 	$(MAKE) --no-print-directory route-check FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(FLOW_ROOT)/reports/asap7/ventnor_ila/eco1 \

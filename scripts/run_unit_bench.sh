@@ -3,15 +3,16 @@
 # Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48),
 # memories (both memory wrappers with their clock gates), registers (the register file), trim-control (the trim
 # control of the trim path), corr-pass (the correlator's pass control), stats (the statistics engine), bank (its
-# bank engine), slots (its slot table) and indirect (its indirect reads); all eleven without names. --writer-rtl
-# runs the writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of
-# the wrappers and the clock gate in DIR, each file missing there taken from rtl/, and --sources the register file
-# bench against a copy of rtl/ and tb/ in DIR. BENCH_SEED (1) seeds the traffic of every bench but the correlator
-# and writer benches.
+# bank engine), slots (its slot table) and indirect (its indirect reads); all eleven without names. corr-start (the
+# window start rule: the register file with the pass control) runs only when named. --writer-rtl runs the writer
+# bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the wrappers and
+# the clock gate in DIR, each file missing there taken from the sources, and --sources every bench against a copy
+# of rtl/ and tb/ in DIR (the models stay those of tb/models). BENCH_SEED (1) seeds the traffic of every bench but
+# the correlator and writer benches.
 # The simulator comes from SIM4_RUN and SIM4_ERRORS. Exit 1 when a bench fails, 2 when one cannot be judged.
 set -u
 
-writer_rtl=rtl/ila_corr_writer.sv
+writer_rtl=
 memory_rtl=
 sources=.
 while [[ ${1:-} == --* ]]; do
@@ -25,6 +26,7 @@ while [[ ${1:-} == --* ]]; do
   shift 2
 done
 cd "$(dirname "$0")/.." || exit 2
+[[ -n $writer_rtl ]] || writer_rtl=$sources/rtl/ila_corr_writer.sv
 build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
@@ -42,14 +44,14 @@ for name in ila_clock_gate ila_ram_1r1w_128x64 ila_ram_1rw_256x32; do
   if [[ -n $memory_rtl && -f $memory_rtl/$name.sv ]]; then
     memory_files+=("$memory_rtl/$name.sv")
   else
-    memory_files+=("rtl/$name.sv")
+    memory_files+=("$sources/rtl/$name.sv")
   fi
 done
 memory_files+=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram7_256x32.sv)
 
 [[ -z $memory_rtl || -d $memory_rtl ]] || { echo "run_unit_bench: error: $memory_rtl is no folder" >&2; exit 2; }
-for path in rtl/ila_pkg.sv tb/ila_correlator_tb.sv tb/ila_corr_writer_tb.sv tb/ila_ram_gate_tb.sv "$writer_rtl" \
-    "${memory_files[@]}"; do
+for path in "$sources/rtl/ila_pkg.sv" "$sources/tb/ila_correlator_tb.sv" "$sources/tb/ila_corr_writer_tb.sv" \
+    "$sources/tb/ila_ram_gate_tb.sv" "$writer_rtl" "${memory_files[@]}"; do
   [[ -f $path ]] || { echo "run_unit_bench: error: $path is missing" >&2; exit 2; }
 done
 
@@ -59,16 +61,16 @@ for bench in "${benches[@]}"; do
   mkdir -p "$dir"
   case $bench in
     correlator16 | correlator64)
-      args=(--top ila_correlator_tb -GLAGS=${bench#correlator} -y rtl -y tb/models rtl/ila_pkg.sv
-            tb/ila_correlator_tb.sv)
+      args=(--top ila_correlator_tb -GLAGS=${bench#correlator} -y "$sources/rtl" -y tb/models "$sources/rtl/ila_pkg.sv"
+            "$sources/tb/ila_correlator_tb.sv")
       shown="ERROR|BENCH|LAGS|window started|full$"
       ;;
     writer)
-      args=(--top ila_corr_writer_tb rtl/ila_pkg.sv "$writer_rtl" tb/ila_corr_writer_tb.sv)
+      args=(--top ila_corr_writer_tb "$sources/rtl/ila_pkg.sv" "$writer_rtl" "$sources/tb/ila_corr_writer_tb.sv")
       shown="ERROR|BENCH|LAGS|window"
       ;;
     memories)
-      args=(--top ila_ram_gate_tb "${memory_files[@]}" tb/ila_ram_gate_tb.sv "+seed=${BENCH_SEED:-1}")
+      args=(--top ila_ram_gate_tb "${memory_files[@]}" "$sources/tb/ila_ram_gate_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks|skipped"
       ;;
     registers)
@@ -80,29 +82,43 @@ for bench in "${benches[@]}"; do
       shown="ERROR|BENCH|seed|checks"
       ;;
     trim-control)
-      args=(--top ila_trim_control_tb rtl/ila_trim_address.sv rtl/ila_trim_control.sv tb/ila_trim_control_tb.sv
+      args=(--top ila_trim_control_tb "$sources/rtl/ila_trim_address.sv" "$sources/rtl/ila_trim_control.sv"
+            "$sources/tb/ila_trim_control_tb.sv"
             "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks"
       ;;
     corr-pass)
-      args=(--top ila_corr_pass_tb rtl/ila_pkg.sv rtl/ila_corr_pass.sv tb/ila_corr_pass_tb.sv "+seed=${BENCH_SEED:-1}")
+      for path in rtl/ila_pkg.sv rtl/ila_corr_pass.sv tb/ila_corr_pass_tb.sv; do
+        [[ -f $sources/$path ]] || { echo "run_unit_bench: error: $sources/$path is missing" >&2; exit 2; }
+      done
+      args=(--top ila_corr_pass_tb "$sources/rtl/ila_pkg.sv" "$sources/rtl/ila_corr_pass.sv"
+            "$sources/tb/ila_corr_pass_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks|LAGS"
       ;;
+    corr-start)
+      for path in rtl/ila_pkg.sv rtl/ila_clock_gate.sv rtl/ila_regs.sv rtl/ila_corr_pass.sv tb/ila_corr_start_tb.sv; do
+        [[ -f $sources/$path ]] || { echo "run_unit_bench: error: $sources/$path is missing" >&2; exit 2; }
+      done
+      args=(--top ila_corr_start_tb "$sources/rtl/ila_pkg.sv" "$sources/rtl/ila_clock_gate.sv"
+            "$sources/rtl/ila_regs.sv" "$sources/rtl/ila_corr_pass.sv" tb/models/ICGx1_ASAP7_75t_R.sv
+            "$sources/tb/ila_corr_start_tb.sv")
+      shown="ERROR|BENCH|checks|LAGS"
+      ;;
     stats)
-      args=(--top ila_stats_tb -y rtl -y tb/models rtl/ila_pkg.sv tb/ila_stats_tb.sv "+seed=${BENCH_SEED:-1}")
+      args=(--top ila_stats_tb -y "$sources/rtl" -y tb/models "$sources/rtl/ila_pkg.sv" "$sources/tb/ila_stats_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks|chip"
       ;;
     bank)
-      args=(--top ila_stats_bank_tb rtl/ila_clock_gate.sv rtl/ila_stats_bank.sv rtl/ila_stats_divider.sv
-            tb/models/ICGx1_ASAP7_75t_R.sv tb/ila_stats_bank_tb.sv "+seed=${BENCH_SEED:-1}")
+      args=(--top ila_stats_bank_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_stats_bank.sv"
+            "$sources/rtl/ila_stats_divider.sv" tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_stats_bank_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks"
       ;;
     slots)
-      args=(--top ila_stats_slots_tb rtl/ila_stats_slots.sv tb/ila_stats_slots_tb.sv "+seed=${BENCH_SEED:-1}")
+      args=(--top ila_stats_slots_tb "$sources/rtl/ila_stats_slots.sv" "$sources/tb/ila_stats_slots_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks"
       ;;
     indirect)
-      args=(--top ila_stats_indirect_tb rtl/ila_stats_indirect.sv tb/ila_stats_indirect_tb.sv "+seed=${BENCH_SEED:-1}")
+      args=(--top ila_stats_indirect_tb "$sources/rtl/ila_stats_indirect.sv" "$sources/tb/ila_stats_indirect_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks"
       ;;
     *)
