@@ -1,0 +1,60 @@
+# Metal-only ECO of release 2.2 on the spares of release 2.1: the connection, router and load steps
+# (flow/eco_metal.tcl, eco_metal_route.tcl, eco_metal_load.tcl) run by laypnr, the splice between them
+# (flow/eco_metal_splice.py), and the release's finishing stages as flow variant metal1. The top Makefile
+# includes this file after eco.mk, which synthesizes the patched copy as the reference for equivalence.
+
+METAL_RESULTS := $(FLOW_ROOT)/results/asap7/ventnor_ila/metal1
+METAL_LOGS := $(FLOW_ROOT)/logs/asap7/ventnor_ila/metal1
+METAL_WORK := $(FLOW_ROOT)/eco_metal
+METAL_STEPS := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_load.tcl flow/eco_metal_lefs.tcl \
+  flow/eco_metal_splice.py
+
+METAL_ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/eco_metal_config.mk) FLOW_VARIANT=metal1 WORK_HOME=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_ROOT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_layers.tcl) PLATFORM_TCL=$(abspath tools/repair_hooks.tcl)
+
+METAL_ENV = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_PLATFORM) ECO_OUT_DIR=$(METAL_WORK)
+
+.PHONY: eco-metal eco-metal-route eco-metal-finish eco-metal-final-def eco-metal-eq
+
+# the release's routed, hold-repaired database in, the ECO's database out as 6_1_fill.odb of variant metal1
+$(METAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_hold_eco.done $(ECO_SYNTH_NETLIST) $(METAL_STEPS)
+	rm -rf $(METAL_WORK) $(METAL_RESULTS)
+	mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(METAL_LOGS)
+	$(METAL_ENV) ECO_BASE_DB=$(FLOW_RESULTS)/5_route.odb $(PINNED) $(LAYPNR) -exit flow/eco_metal.tcl \
+	  > $(METAL_LOGS)/5_5_eco_connect.log 2>&1 || (tail -20 $(METAL_LOGS)/5_5_eco_connect.log; exit 1)
+	$(METAL_ENV) $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_metal_route.tcl \
+	  > $(METAL_LOGS)/5_6_eco_route.log 2>&1 || (tail -20 $(METAL_LOGS)/5_6_eco_route.log; exit 1)
+	test ! -s $(METAL_WORK)/eco_route_drc.rpt || (head -20 $(METAL_WORK)/eco_route_drc.rpt; exit 1)
+	$(PYTHON) flow/eco_metal_splice.py $(METAL_WORK)/eco_connect.def $(METAL_WORK)/eco_routed.def \
+	  $(METAL_WORK)/eco_nets.txt $(METAL_WORK)/eco_final.def
+	$(METAL_ENV) ECO_DB=$(METAL_WORK)/6_1_fill.odb $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) \
+	  -exit flow/eco_metal_load.tcl > $(METAL_LOGS)/5_7_eco_load.log 2>&1 || (tail -20 $(METAL_LOGS)/5_7_eco_load.log; exit 1)
+	test ! -s $(METAL_WORK)/eco_final_drc.rpt || (head -20 $(METAL_WORK)/eco_final_drc.rpt; exit 1)
+	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(METAL_WORK)/eco_spares.txt $(METAL_WORK)/eco_nets.txt $(METAL_RESULTS)/
+	mv $(METAL_WORK)/6_1_fill.odb $@
+
+eco-metal-route: $(METAL_RESULTS)/6_1_fill.odb
+
+eco-metal-finish: eco-metal-route
+	$(METAL_ORFS) do-6_final.sdc do-6_report
+	$(METAL_ORFS) do-gds
+	$(MAKE) --no-print-directory eco-metal-final-def
+
+eco-metal-final-def:
+	LAYOUT_DB=$(METAL_RESULTS)/6_final.odb LAYOUT_DEF=$(METAL_RESULTS)/6_final.def LAYOUT_FINAL=1 \
+	  $(PINNED) $(LAYPNR) -exit flow/write_def.tcl > $(METAL_LOGS)/final_def.log 2>&1 \
+	  || (tail -20 $(METAL_LOGS)/final_def.log; exit 1)
+
+eco-metal: eco-src eco-metal-finish
+
+# eqcheck of the ECO's newest database against the patched RTL, with scan held off as for the release's
+METAL_EQ_DATABASE = $(firstword $(shell ls -t $(wildcard $(addprefix $(METAL_RESULTS)/,6_final.odb 6_1_fill.odb)) 2>/dev/null))
+
+eco-metal-eq:
+	test -n "$(METAL_EQ_DATABASE)" || (echo "no database in $(METAL_RESULTS)"; exit 1)
+	$(MAKE) --no-print-directory eq-final EQ_BUILD=build/eco1/eq-metal RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQ_DATABASE=$(METAL_EQ_DATABASE) EQ_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) EQ_STAGES=$(ECO_ROOT)/synth/stages
