@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/simulation.mk
 include tools/equivalence.mk
 include tools/eco.mk
+include tools/eco_metal.mk
 
 VIEWS_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
