@@ -16,7 +16,7 @@ METAL_ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 METAL_ENV = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_PLATFORM) ECO_OUT_DIR=$(METAL_WORK)
 
-.PHONY: eco-metal eco-metal-route eco-metal-finish eco-metal-final-def eco-metal-eq
+.PHONY: eco-metal eco-metal-route eco-metal-finish eco-metal-final-def eco-metal-eq eco-metal-route-check
 
 # the release's routed, hold-repaired database in, the ECO's database out as 6_1_fill.odb of variant metal1
 $(METAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_hold_eco.done $(ECO_SYNTH_NETLIST) $(METAL_STEPS)
@@ -34,7 +34,7 @@ $(METAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_hold_eco.done $(ECO_SYNTH_NET
 	test ! -s $(METAL_WORK)/eco_final_drc.rpt || (head -20 $(METAL_WORK)/eco_final_drc.rpt; exit 1)
 	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(METAL_WORK)/eco_spares.txt $(METAL_WORK)/eco_nets.txt $(METAL_RESULTS)/
+	cp $(METAL_WORK)/eco_spares.txt $(METAL_WORK)/eco_nets.txt $(METAL_WORK)/eco_final_drc.rpt $(METAL_RESULTS)/
 	mv $(METAL_WORK)/6_1_fill.odb $@
 
 eco-metal-route: $(METAL_RESULTS)/6_1_fill.odb
@@ -58,3 +58,24 @@ eco-metal-eq:
 	test -n "$(METAL_EQ_DATABASE)" || (echo "no database in $(METAL_RESULTS)"; exit 1)
 	$(MAKE) --no-print-directory eq-final EQ_BUILD=build/eco1/eq-metal RTL_FILES="$(ECO_RTL_FILES)" \
 	  EQ_DATABASE=$(METAL_EQ_DATABASE) EQ_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) EQ_STAGES=$(ECO_ROOT)/synth/stages
+
+# the routed checks of the ECO's database in each mode (flow/route_check.tcl, with the load step's rule
+# report), and the rules report on the spliced layout, held against signoff/pending as the block's are
+METAL_CHECK_DIR := $(FLOW_ROOT)/check/metal1
+
+define metal_check_mode
+	CHECK_MODE=$(1) CHECK_SDC=constraints/ventnor_ila_$(1).sdc CHECK_DB=$(METAL_RESULTS)/6_1_fill.odb \
+	  CHECK_OUT=$(METAL_CHECK_DIR)/$(1).txt CHECK_DRC=$(METAL_RESULTS)/eco_final_drc.rpt PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  CONSTRAINTS_DIR=$(abspath constraints) $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_check.tcl \
+	  > $(METAL_CHECK_DIR)/$(1).log 2>&1 || (tail -20 $(METAL_CHECK_DIR)/$(1).log; exit 1)
+
+endef
+
+eco-metal-route-check: $(METAL_RESULTS)/6_1_fill.odb
+	mkdir -p $(METAL_CHECK_DIR)
+	$(foreach mode,$(CHECK_MODES),$(call metal_check_mode,$(mode)))
+	$(PYTHON) scripts/rules_report.py $(METAL_WORK)/eco_final.def --platform $(FLOW_PLATFORM) > $(METAL_CHECK_DIR)/rules.log; \
+	  status=$$?; cat $(METAL_CHECK_DIR)/rules.log; test $$status -le 1
+	awk '/^RULE/ { print "rules_" $$2, $$3 }' $(METAL_CHECK_DIR)/rules.log > $(METAL_CHECK_DIR)/rules.txt
+	$(PYTHON) flow/route_verdict.py signoff/pending $(foreach mode,$(CHECK_MODES),$(METAL_CHECK_DIR)/$(mode).txt) \
+	  $(METAL_CHECK_DIR)/rules.txt
