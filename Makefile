@@ -12,9 +12,10 @@ include tools/equivalence.mk
 include tools/eco.mk
 include tools/eco_metal.mk
 
-VIEWS_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+# the hand-off views are the metal-only ECO's from release 2.2 on
+VIEWS_DATABASE ?= $(METAL_RESULTS)/6_final.odb
+VIEWS_DEF ?= $(METAL_RESULTS)/6_final.def
+VIEWS_GDS ?= $(METAL_RESULTS)/6_final.gds
 include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
@@ -89,7 +90,7 @@ signoff-rtl:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rtl
 
-# targets that the sign-off command does not measure, on the routed layout
+# targets that the sign-off command does not measure, on release 2.1's routed layout and on the ECO's
 own-checks:
 	$(PYTHON) scripts/rules_report.py $(FLOW_RESULTS)/6_final.def --platform $(FLOW_PLATFORM)
 	$(PYTHON) scripts/slvt_share.py $(FLOW_RESULTS)/6_final.def
@@ -97,29 +98,51 @@ own-checks:
 	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.v build/checks/scan
 	scripts/reset_x.sh
 
-# the landing check, about 30 minutes
-ci: design-check model-test unit-bench checks-selftest signoff-rtl
+.PHONY: own-checks-eco
+own-checks-eco: $(ECO_SRC)/design.json
+	$(PYTHON) scripts/rules_report.py $(METAL_RESULTS)/6_final.def --platform $(FLOW_PLATFORM)
+	$(PYTHON) scripts/slvt_share.py $(METAL_RESULTS)/6_final.def
+	NETLIST=$(METAL_RESULTS)/6_final.v SPEF=$(METAL_RESULTS)/6_final.spef sta -no_init -exit scripts/clock_report.tcl
+	scripts/scan_flush.sh $(METAL_RESULTS)/6_final.v build/checks/eco1/scan
+	scripts/reset_x.sh $(ECO_SRC)/rtl/ila_pkg.sv $(filter-out %/ila_pkg.sv,$(ECO_RTL_FILES)) tb/models/*.sv \
+	  -- build/checks/eco1/reset_x
+	$(PYTHON) scripts/spare_report.py $(METAL_RESULTS)/6_final.def
+
+# the landing check, about 30 minutes: release 2.1's sources and flow, then the ECO's sources, its
+# metal-only stage on the routed block and that stage's checks
+ci: design-check model-test unit-bench checks-selftest signoff-rtl eco-src eco-unit-bench eco-signoff-rtl
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eq-final
+	$(MAKE) --no-print-directory eco-metal-route eco-metal-route-check
+	$(MAKE) --no-print-directory eco-metal-eq
 
-# every result from a clean checkout, then the whole sign-off; SIGNOFF_ARGS=--record renews the figures in
-# runs/signoff.csv
+# every result from a clean checkout: release 2.1 to GDS, the metal-only ECO on it, the hand-off views from
+# the ECO's database, and the whole sign-off of both with the own checks; SIGNOFF_ARGS=--record renews the
+# figures of both in runs/signoff.csv
+ECO_SIGNOFF_NAME := ventnor_ila_1600_eco1
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory final-def
 	$(MAKE) --no-print-directory eq-final
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-metal
+	$(MAKE) --no-print-directory eco-metal-eq
+	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory hold-classes worst-paths
+	$(MAKE) --no-print-directory hold-classes worst-paths FLOW_RESULTS=$(METAL_RESULTS) HOLD_DB=$(METAL_RESULTS)/6_final.odb
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/$(SIGNOFF_NAME)/ir
 	$(MAKE) --no-print-directory port-windows
-	$(MAKE) --no-print-directory power-groups power-report POWER_SIGNOFF=build/signoff/$(SIGNOFF_NAME)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+	$(PYTHON) scripts/macro_drop.py build/signoff/$(ECO_SIGNOFF_NAME)/ir
+	$(MAKE) --no-print-directory port-windows FLOW_RESULTS=$(METAL_RESULTS) PORT_SIGNOFF=build/signoff/$(ECO_SIGNOFF_NAME)
+	$(MAKE) --no-print-directory power-groups power-report POWER_SIGNOFF=build/signoff/$(ECO_SIGNOFF_NAME) \
+	  FLOW_RESULTS=$(METAL_RESULTS)
 
 # every data port end with 5 ps of setup at the slow corner and of hold at the fast one, on sign-off's
 # parasitics under the func constraints
@@ -175,7 +198,7 @@ eco-unit-bench-%:
 eco-signoff-rtl: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco-rtl
 
-# the routed checks of the ECO's database, held against signoff/pending as the block's are
+# the routed checks of the functional ECO's database, held against signoff/pending as the block's are
 eco-route-check:
 	$(MAKE) --no-print-directory route-check FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(FLOW_ROOT)/reports/asap7/ventnor_ila/eco1 \
 	  CHECK_DIR=$(FLOW_ROOT)/check/eco1
