@@ -51,13 +51,26 @@ eco-metal-final-def:
 
 eco-metal: eco-src eco-metal-finish
 
-# eqcheck of the ECO's newest database against the patched RTL, with scan held off as for the release's
+# eqcheck of the ECO's newest database against the patched RTL, in two proofs: the resynthesized patched
+# netlist against the RTL with the stages of its synthesis, then the ECO's netlist against that netlist gate
+# for gate, scan held off and the scan outputs taken off both. Against the RTL directly, with the stages of
+# either synthesis, the search found no relation between the registers in 2,346 s (runs/eco-04).
 METAL_EQ_DATABASE = $(firstword $(shell ls -t $(wildcard $(addprefix $(METAL_RESULTS)/,6_final.odb 6_1_fill.odb)) 2>/dev/null))
+METAL_EQ_BUILD := build/eco1/eq-metal
+METAL_EQ_ROOT := $(abspath $(METAL_EQ_BUILD))
+METAL_EQ_MAKE = $(MAKE) --no-print-directory EQ_BUILD=$(METAL_EQ_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+  EQ_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) EQ_STAGES=$(ECO_ROOT)/synth/stages EQ_DATABASE=$(METAL_EQ_DATABASE)
 
-eco-metal-eq:
+eco-metal-eq: $(ECO_SRC)/rtl.patched $(ECO_SYNTH_NETLIST)
 	test -n "$(METAL_EQ_DATABASE)" || (echo "no database in $(METAL_RESULTS)"; exit 1)
-	$(MAKE) --no-print-directory eq-final EQ_BUILD=build/eco1/eq-metal RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQ_DATABASE=$(METAL_EQ_DATABASE) EQ_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) EQ_STAGES=$(ECO_ROOT)/synth/stages
+	$(METAL_EQ_MAKE) eq-synth
+	rm -f $(METAL_EQ_ROOT)/netlist/ventnor_ila.v
+	$(METAL_EQ_MAKE) $(METAL_EQ_ROOT)/netlist/ventnor_ila.v $(METAL_EQ_ROOT)/ref/ventnor_ila_scan_removed.v
+	mkdir -p $(METAL_EQ_ROOT)/gates
+	$(PYTHON) tools/eqcheck_strip_ports.py $(ECO_SYNTH_NETLIST) $(METAL_EQ_ROOT)/gates/synth.v scan_out
+	cp $(METAL_EQ_ROOT)/ref/ventnor_ila_scan_removed.v.boxes $(METAL_EQ_ROOT)/gates/synth.v.boxes
+	$(EQ_RUN) --work $(METAL_EQ_ROOT)/eco --ref $(METAL_EQ_ROOT)/gates/synth.v \
+	  --netlist $(METAL_EQ_ROOT)/netlist/ventnor_ila.v --remove-port scan_out --constant scan_en=0 $(EQ_LIBERTY)
 
 # the routed checks of the ECO's database in each mode (flow/route_check.tcl, with the load step's rule
 # report), and the rules report on the spliced layout, held against signoff/pending as the block's are
