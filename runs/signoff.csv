@@ -35,6 +35,24 @@ ventnor_ila_1600,synth_cells,62219
 ventnor_ila_1600,throughput_gsps,12.8
 ventnor_ila_1600,timed_endpoints,59254
 ventnor_ila_1600,wire_length_um,536350
+ventnor_ila_1600_eco1,bench_latency_cycles,9
+ventnor_ila_1600_eco1,bench_samples_per_cycle,8
+ventnor_ila_1600_eco1,cell_area_um2,11253.4
+ventnor_ila_1600_eco1,core_area_um2,37623.2
+ventnor_ila_1600_eco1,die_area_um2,39320.6
+ventnor_ila_1600_eco1,die_aspect_height_width,0.892949
+ventnor_ila_1600_eco1,die_aspect_width_height,1.11988
+ventnor_ila_1600_eco1,excepted_endpoints,340
+ventnor_ila_1600_eco1,exceptions,14
+ventnor_ila_1600_eco1,hold_slack_ns,0.006664
+ventnor_ila_1600_eco1,max_delays_ns,0.625
+ventnor_ila_1600_eco1,period_ns,0.625
+ventnor_ila_1600_eco1,power_mw,152.729
+ventnor_ila_1600_eco1,setup_slack_ns,0.00866
+ventnor_ila_1600_eco1,synth_cells,64969
+ventnor_ila_1600_eco1,throughput_gsps,12.8
+ventnor_ila_1600_eco1,timed_endpoints,59258
+ventnor_ila_1600_eco1,wire_length_um,536484
 ventnor_ila_eco1,bench_latency_cycles,9
 ventnor_ila_eco1,bench_samples_per_cycle,8
 ventnor_ila_eco1,cell_area_um2,11051
