@@ -545,7 +545,8 @@ ECO's sign-off in runs/eco-04-window-start-metal.rst.
        metal alone is described in the integration notes and has no scripted
        stage.
      - ``make eco`` with no patch on the routed block
-     - passed (0 cells, 0 nets, runs/eco-03-spares-no-change.rst); metal-only stage open
+     - passed (0 cells, 0 nets, runs/eco-03-spares-no-change.rst); the metal-only stage of release
+       2.2 (runs/eco-04-window-start-metal.rst)
    * - 46
      - The reset pins' input delay was taken from the mean clock arrival,
        whose reference pin adds 307 ps before the pin under a bound that

@@ -9,13 +9,17 @@ over it on the M6 and M7 tracks that the block leaves free. What the block does 
 specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specification*. This document
 gives what chip integration needs beyond them.
 
-These notes are for release 2.1, the grade's layout for the chip. It was built by the flow from the RTL
-at 625 ps, and the hand-off views are written from the block's own routed database. Every figure below
-was read on that layout in one run, ``make signoff`` in a new clone of commit 54f355c with an empty build
-folder, which wrote the views and ran the model check, the own checks and sign-off, and gave SIGNOFF
-PASS (run record *Sign-off of release 2.1 from a new checkout*). A figure that was not read again in
-that run says so and names the layout it was read on. The notes of release 2.0 are this document at the
-commit of its tag (v2.0, commit 60f35cf).
+These notes are for release 2.2, release 2.1's layout changed in metal alone (section Release 2.2).
+The hand-off views are written from the ECO's routed database. The figures of section Release 2.2, the
+scan chains and the spare pool left were read on that database in ``make signoff`` in a new clone of
+commit 4e2cc89 with an empty build folder, which rebuilt release 2.1, ran the ECO on it, wrote the views
+and ran the model check, the own checks and both sign-off configurations (run record *Sign-off of release
+2.2 from a new checkout*). The other figures were read on release 2.1's layout in ``make signoff`` in a
+new clone of commit 54f355c (run record *Sign-off of release 2.1 from a new checkout*); the ECO changed no
+cell, no port path and no shape on M5 and above, and the figures of release 2.2 that were read again
+(slack, port ends, power, drop, clocks) equal them within 0.1 ps and 0.01 mW. A figure that names
+another layout says so. The notes of release 2.1 are this document at the commit of its tag (v2.1,
+commit 516bd37), and those of release 2.0 at v2.0 (commit 60f35cf).
 
 
 1.6 GHz grade
@@ -82,11 +86,77 @@ delay. The scan patterns must be generated again from release 2.1's netlist. Rel
 df5792a).
 
 
+Release 2.2
+===========
+
+Release 2.2 changes the window start of the pass control (*Ventnor-ILA interface*, section Windows). A
+window starts only in a core cycle in which CONTROL.corr_enable holds 1, and takes LAG_BASE, INT_LENGTH
+and SCALE as the registers hold them in that cycle. A write to CONTROL, LAG_BASE, INT_LENGTH or SCALE
+holds a start back until the third cycle after the write, and a CONTROL write that sets corr_enable
+gives a start three cycles later at the earliest, as in release 2.1. ID reads 0x1A11_0003, against
+0x1A11_0002 for releases 2.0 and 2.1, so that host software can tell the fixed part. Every other register,
+port, latency and rate is release 2.1's.
+
+The change was made in metal alone on release 2.1's routed block, with eleven of its spare cells and
+one of its inverters rewired. No cell was added, removed, resized or moved, and the fill is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Release 2.2 against release 2.1
+   * - base layers (wells, diffusion, poly, V0)
+     - unchanged
+   * - M1, M2, M3, M4 and V1, V2, V3
+     - changed on 30 nets inside the block, at x = 107 to 123 um and y = 110 to 133 um (the register
+       file and the correlator's pass control)
+   * - M5 to M9, V4 to V9, Pad
+     - unchanged: clock trunks, reserved M6 and M7 tracks, power straps and pins keep every shape
+
+The chip therefore needs new masks for M1 to M4 and V1 to V3 alone. The LEF, the pins and the power
+grid's pins are release 2.1's. The netlist, the parasitics, the timing models and the hand-off
+constraints are written again from the ECO's database and replace release 2.1's. Scan chain 8 gained the
+spare scan flop that the change uses and has 910 flops (section Scan), so the scan patterns must be
+generated again from release 2.2's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - setup, func, SS; hold, FF
+     - +8.8 ps; +6.7 ps
+     - +8.7 ps; +6.7 ps
+   * - workload power, static drop (estimates)
+     - 152.73 mW; 0.59% (VDD), 0.51% (VSS)
+     - 152.73 mW; 0.59% (VDD), 0.51% (VSS)
+   * - worst port ends, setup (SS) and hold (FF)
+     - +6.6 ps; +5.7 ps
+     - +6.6 ps; +5.7 ps
+   * - insertion delay, skew with macro clock pins (slow corner)
+     - 294.2 ps; 27.3 ps
+     - 294.2 ps; 27.3 ps
+   * - largest difference of model and block (model check)
+     - 3.97 ps (scan_in[13] setup)
+     - 3.97 ps (scan_in[13] setup)
+   * - spare cells free
+     - 1,804
+     - 1,793 (section Spare cells)
+
+Run: ``make signoff`` in a new clone of commit 4e2cc89 (sign-off ``slack``, ``power``, ``ir`` and
+``frozen`` of signoff/ventnor_ila_1600_eco1.toml, ``make port-windows`` on its parasitics,
+``scripts/clock_report.tcl`` and the model check on the ECO's views).
+
+
 Hand-off views
 ==============
 
 ``make views``, which ``make signoff`` runs, writes the views into ``build/views/`` from the routed
-database of the block (``build/flow/results/asap7/ventnor_ila/base/6_final.odb``). The parasitics, the
+database of the metal-only ECO (``build/flow/results/asap7/ventnor_ila/metal1/6_final.odb``) from release
+2.2 on. The parasitics, the
 timing model and the constraints of each corner come from separate sessions, so that no corner's
 libraries reach another corner's views.
 
@@ -739,62 +809,77 @@ core_clk leaves of the clock tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 20 20 14
+   :widths: 16 10 20 20 14 12
 
    * - Region of the die
      - Clusters
      - x of clusters (um)
      - y of clusters (um)
      - Cluster numbers
+     - Free cells (2.2)
    * - north-west
      - 7
      - 31.0 to 69.6
      - 128.5 to 184.9
      - 10 to 28
+     - 154
    * - north-middle
      - 12
      - 70.8 to 134.5
      - 128.5 to 183.9
      - 26 to 58
+     - 262
    * - north-east
      - 8
      - 150.4 to 188.2
      - 126.9 to 184.4
      - 65 to 79
+     - 176
    * - middle-west
      - 9
      - 13.5 to 50.9
      - 73.4 to 111.2
      - 3 to 17
+     - 198
    * - middle-middle
      - 12
      - 72.0 to 133.2
      - 69.4 to 113.7
      - 23 to 56
+     - 255
    * - middle-east
      - 9
      - 149.4 to 190.0
      - 73.7 to 112.6
      - 62 to 78
+     - 198
    * - south-west
      - 7
      - 4.3 to 55.4
      - 13.8 to 57.2
      - 0 to 14
+     - 154
    * - south-middle
      - 12
      - 76.1 to 129.9
      - 10.3 to 55.9
      - 21 to 53
+     - 264
    * - south-east
      - 6
      - 152.1 to 206.1
      - 17.0 to 56.4
      - 59 to 81
+     - 132
 
 Run: ``make spare-report`` on the routed block of release 2.1 (run record *Spare cells and port
-registers at their pins, release 2.1*, second layout). A region is a third of the die's width and
-height, and a cluster's place is the lower-left corner of its first cell.
+registers at their pins, release 2.1*, second layout), and for the free cells ``make own-checks-eco`` in
+``make signoff`` in a new clone of commit 4e2cc89 (``scripts/spare_report.py`` on the ECO's DEF). A
+region is a third of the die's width and height, and a cluster's place is the lower-left corner of its
+first cell. Release 2.2 uses 11 spares: two AO22, three NAND2, two NOR2, one inverter and the scan flop
+of cluster 46, and a NOR2 and a NAND2 of cluster 47 (run record *Metal-only ECO of release 2.2*). Of 1,804
+cells 1,793 are free: 162 AO22, 82 plain flops, 491 inverters, 324 NAND2, 161 NOR2, 81 scan flops, 82
+XOR and the 410 tie cells.
 
 A spare is named ``spare_N_KIND_M``: cluster N, kind (``inv``, ``nand``, ``nor``, ``aoi``, ``xor``,
 ``dff``, ``sdff``, ``tiehi``, ``tielo``) and number M in the cluster. Its tie nets are
@@ -846,8 +931,8 @@ check proves the final netlist equal to the RTL with scan_en low.
      - 139
      - inverted
 
-Run: ``make signoff`` in a new clone of commit 54f355c (``scripts/scan_flush.sh`` on the routed
-netlist, which traced the chains and flushed a pattern through each of them).
+Run: ``make signoff`` in a new clone of commit 4e2cc89 (``scripts/scan_flush.sh`` on the ECO's
+routed netlist, which traced the chains and flushed a pattern through each of them).
 
 The scan flops of ASAP7 have an inverting output only, so a pattern must count the flops between
 scan_in and each flop. A load of the longest chain takes 9.10 us. Release 2.2's ECO stitched the spare

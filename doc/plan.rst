@@ -1421,8 +1421,8 @@ made, so whether the farther spares would meet 625 ps is open.
 The project's ECO stage (section Functional ECO of release 1.2) places new
 cells on filler sites, which changes base layers, and does not use spares.
 A change in metal alone takes a spare's inputs off its tie net and wires
-them and its output to the logic, as the integration notes describe. The
-ECO stage keeps every unused spare and skips it in its chain comparison, so
+them and its output to the logic, as the metal-only stage of release 2.2
+does (section Metal-only ECO of release 2.2). The functional ECO stage keeps every unused spare and skips it in its chain comparison, so
 ``make eco`` with no patch changes no cell of the pool.
 
 A spare is kept inert and unchanged as follows.
