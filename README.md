@@ -28,7 +28,10 @@ SIGNOFF_ARGS=--record` in a new checkout with an empty build folder rebuilt rele
 sources, ran the ECO on it and gave SIGNOFF PASS for both signoff/ventnor_ila_1600.toml (release 2.1's
 block) and signoff/ventnor_ila_1600_eco1.toml (the ECO), with the own checks, the equivalence proofs, the
 timing model check and the port window check passing on both layouts (runs/signoff-11-release-2.2.rst).
-The release run of the ECO's configuration on that build (`--release`, with the record committed) passed too: 31 checks, record 20 of 20 (runs/release-2.2.rst). signoff/pending and tb/pending list nothing. The figures below come from those runs.
+The release run of the ECO's configuration on that build (`--release`, with the record committed) passed too: 31 checks, record 20 of 20 (runs/release-2.2.rst). signoff/pending and tb/pending list nothing. The figures below come from those runs. Tag v2.2 is set on
+877d730, which records the release. The CI entry point with the ECO's steps was not run from a new clone
+of the tagged state before this landing; its steps were each run on the working build (the ECO's source
+checks, unit benches, stage, routed checks and equivalence proof), and CI runs it on the landing.
 Release 2.1 stays buildable from its commit (its block is the start of every 2.2 build), release 2.0
 from its own, and release 1.2 stays the 1.4 GHz part.
 
@@ -41,7 +44,7 @@ from its own, and release 1.2 stays the 1.4 GHz part.
 | 1.2 | 714 ps | df5792a (tag v1.2), block of f00fe2e | `make signoff` in a checkout of df5792a: release 1.1's block, then the ECO on it |
 | 2.0 | 625 ps | 60f35cf (tag v2.0), block of c61326b | `make signoff` in a checkout of 60f35cf |
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` in a checkout of 516bd37 |
-| 2.2 | 625 ps | tag v2.2, ECO of 4e2cc89 on release 2.1's block | `make signoff` in a checkout of tag v2.2: release 2.1's block, then the metal-only ECO on it |
+| 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 on release 2.1's block | `make signoff` in a checkout of 877d730: release 2.1's block, then the metal-only ECO on it |
 
 Each release is rebuilt from its own commit with an empty build folder. The sign-off command's lock check
 compares a checkout with the locked files in force, which now hold the grade's limits, so an older
