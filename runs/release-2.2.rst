@@ -69,5 +69,5 @@ top-level bench, the window start unit bench and the register file bench check; 
 is within 0.1 ps. Inside the block the touched paths lost slack on the flow's extraction, ``rdata[0]``
 most (+112.6 to +55.6 ps), and none of them is a block's worst path.
 
-Not run here: ``make model`` (the ring models, outside CI, unchanged since release 1.0). The CI entry
-point on the release commit is runs/ci-05-release-2.2.rst.
+Not run here: ``make model`` (the ring models, outside CI, unchanged since release 1.0), and the CI entry
+point from a new clone of the release commit, which CI runs on the landing.

@@ -70,4 +70,4 @@ The own checks on the ECO's layout::
   RESET core_rst_n arrival 130.2 ps, required 593.5 ps, slack 463.3 ps
 
 The views were read back alone in each of the six hand-off SDC files with no unconstrained endpoint.
-Not run here: the ring models (``make model``) and the CI entry point (runs/ci-05-release-2.2.rst).
+Not run here: the ring models (``make model``) and the CI entry point from a new clone.
