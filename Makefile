@@ -12,10 +12,6 @@ include tools/equivalence.mk
 include tools/eco.mk
 include tools/eco_metal.mk
 
-# the hand-off views are the metal-only ECO's from release 2.2 on
-VIEWS_DATABASE ?= $(METAL_RESULTS)/6_final.odb
-VIEWS_DEF ?= $(METAL_RESULTS)/6_final.def
-VIEWS_GDS ?= $(METAL_RESULTS)/6_final.gds
 include tools/views.mk
 
 .PHONY: all ci design-check model-test bench unit-bench model checks-selftest signoff signoff-early
@@ -41,7 +37,7 @@ unit-bench-registers:
 
 # the other unit benches one by one, on the sources as they stand, which the planted faults change
 .PHONY: unit-bench-trim-control unit-bench-corr-pass unit-bench-stats unit-bench-bank unit-bench-slots
-.PHONY: unit-bench-indirect
+.PHONY: unit-bench-indirect unit-bench-corr-start
 
 unit-bench-trim-control:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit trim-control
@@ -60,6 +56,9 @@ unit-bench-slots:
 
 unit-bench-indirect:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit indirect
+
+unit-bench-corr-start:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit corr-start
 
 # the ring models run outside CI
 model:
@@ -90,7 +89,7 @@ signoff-rtl:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rtl
 
-# targets that the sign-off command does not measure, on release 2.1's routed layout and on the ECO's
+# targets that the sign-off command does not measure, on the routed layout
 own-checks:
 	$(PYTHON) scripts/rules_report.py $(FLOW_RESULTS)/6_final.def --platform $(FLOW_PLATFORM)
 	$(PYTHON) scripts/slvt_share.py $(FLOW_RESULTS)/6_final.def
@@ -98,51 +97,29 @@ own-checks:
 	scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.v build/checks/scan
 	scripts/reset_x.sh
 
-.PHONY: own-checks-eco
-own-checks-eco: $(ECO_SRC)/design.json
-	$(PYTHON) scripts/rules_report.py $(METAL_RESULTS)/6_final.def --platform $(FLOW_PLATFORM)
-	$(PYTHON) scripts/slvt_share.py $(METAL_RESULTS)/6_final.def
-	NETLIST=$(METAL_RESULTS)/6_final.v SPEF=$(METAL_RESULTS)/6_final.spef sta -no_init -exit scripts/clock_report.tcl
-	scripts/scan_flush.sh $(METAL_RESULTS)/6_final.v build/checks/eco1/scan
-	scripts/reset_x.sh $(ECO_SRC)/rtl/ila_pkg.sv $(filter-out %/ila_pkg.sv,$(ECO_RTL_FILES)) tb/models/*.sv \
-	  -- build/checks/eco1/reset_x
-	$(PYTHON) scripts/spare_report.py $(METAL_RESULTS)/6_final.def
-
-# the landing check, about 30 minutes: release 2.1's sources and flow, then the ECO's sources, its
-# metal-only stage on the routed block and that stage's checks
-ci: design-check model-test unit-bench checks-selftest signoff-rtl eco-src eco-unit-bench eco-signoff-rtl
+# the landing check, about 30 minutes: the sources, then the flow at full size through detailed routing
+ci: design-check model-test unit-bench checks-selftest signoff-rtl
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eq-final
-	$(MAKE) --no-print-directory eco-metal-route eco-metal-route-check
-	$(MAKE) --no-print-directory eco-metal-eq
 
-# every result from a clean checkout: release 2.1 to GDS, the metal-only ECO on it, the hand-off views from
-# the ECO's database, and the whole sign-off of both with the own checks; SIGNOFF_ARGS=--record renews the
-# figures of both in runs/signoff.csv
-ECO_SIGNOFF_NAME := ventnor_ila_1600_eco1
+# every result from a clean checkout: the block to GDS, its equivalence proof and own checks, the hand-off
+# views, and the whole sign-off; SIGNOFF_ARGS=--record renews the block's figures in runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory final-def
 	$(MAKE) --no-print-directory eq-final
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-metal
-	$(MAKE) --no-print-directory eco-metal-eq
-	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory hold-classes worst-paths FLOW_RESULTS=$(METAL_RESULTS) HOLD_DB=$(METAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory hold-classes worst-paths
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/$(SIGNOFF_NAME)/ir
 	$(MAKE) --no-print-directory port-windows
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
-	$(PYTHON) scripts/macro_drop.py build/signoff/$(ECO_SIGNOFF_NAME)/ir
-	$(MAKE) --no-print-directory port-windows FLOW_RESULTS=$(METAL_RESULTS) PORT_SIGNOFF=build/signoff/$(ECO_SIGNOFF_NAME)
-	$(MAKE) --no-print-directory power-groups power-report POWER_SIGNOFF=build/signoff/$(ECO_SIGNOFF_NAME) \
-	  FLOW_RESULTS=$(METAL_RESULTS)
+	$(MAKE) --no-print-directory power-groups power-report
 
 # every data port end with 5 ps of setup at the slow corner and of hold at the fast one, on sign-off's
 # parasitics under the func constraints
@@ -180,23 +157,6 @@ eco: eco-src eco-finish
 
 eco-bench: $(ECO_SRC)/design.json
 	$(SIM_PINNED) scripts/run_bench.sh --design $(ECO_SRC)/design.json build/eco1/tb
-
-# every unit bench on the patched copy, the window start bench included
-ECO_CONFIG := signoff/ventnor_ila_1600_eco1.toml
-ECO_UNIT_BENCHES := correlator16 correlator64 writer memories registers trim-control corr-pass corr-start stats bank \
-  slots indirect
-
-.PHONY: eco-unit-bench eco-signoff-rtl
-
-eco-unit-bench: $(ECO_SRC)/design.json
-	$(SIM_PINNED) scripts/run_unit_bench.sh --sources $(ECO_SRC) build/eco1/unit $(ECO_UNIT_BENCHES)
-
-# one unit bench on the patched copy as it stands, which the ECO's planted faults change
-eco-unit-bench-%:
-	$(SIM_PINNED) scripts/run_unit_bench.sh --sources $(ECO_SRC) build/eco1/unit $*
-
-eco-signoff-rtl: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco-rtl
 
 # the routed checks of the functional ECO's database, held against signoff/pending as the block's are
 eco-route-check:

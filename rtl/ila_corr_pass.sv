@@ -6,6 +6,7 @@ module ila_corr_pass #(
   input  logic [95:0] obs_data,
   input  logic        obs_valid,
   input  logic        enable,
+  input  logic        window_write,
   input  logic [14:0] lag_base,
   input  logic [23:0] int_length,
   input  logic [3:0]  scale,
@@ -56,6 +57,7 @@ module ila_corr_pass #(
   logic        trail_last [TRAIL_STAGES];
 
   logic        enable_q;
+  logic        window_write_q;
   logic [14:0] base_q;
   logic [12:0] hist_q;
   logic [23:0] length_q;
@@ -100,6 +102,13 @@ module ila_corr_pass #(
     end
   end
 
+  // A write to CONTROL, LAG_BASE, INT_LENGTH or SCALE in either of the two cycles before a start would
+  // leave the checked copies older than the registers, so the enable is held off for those cycles.
+  // The write stage has no reset: the write strobe is low throughout a reset.
+  always_ff @(posedge clk) begin
+    window_write_q <= window_write;
+  end
+
   // configuration, two stages with the history check
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,7 +128,7 @@ module ila_corr_pass #(
       hist_q <= hist_cycles;
       length_q <= int_length;
       scale_q <= scale;
-      enable_checked <= enable_q;
+      enable_checked <= enable_q & ~window_write & ~window_write_q;
       base_checked <= base_q;
       history_ok <= {hist_q, 3'b000} >= 16'(base_q) + WINDOW_DEPTH;
       length_checked <= length_q;

@@ -45,7 +45,7 @@ package ila_pkg;
   localparam logic [15:0] ADDR_TABLE_ADDR = 16'h0040;
   localparam logic [15:0] ADDR_TABLE_DATA = 16'h0044;
 
-  localparam logic [31:0] ID_VALUE = 32'h1A11_0002;
+  localparam logic [31:0] ID_VALUE = 32'h1A11_0003;
 
   // reset values
   localparam logic [2:0] CHIP_COUNT_M1_RESET = 3'd0;

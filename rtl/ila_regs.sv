@@ -19,6 +19,7 @@ module ila_regs (
   output logic [23:0] int_length,
   output logic [3:0]  scale,
   output logic [31:0] timeout,
+  output logic        window_write,
 
   output logic [11:0] pend_int,
   output logic [7:0]  pend_frac,
@@ -91,6 +92,8 @@ module ila_regs (
   assign start = req & ~ack & ~busy;
   assign write = start & we;
   assign table_read = start & ~we & (addr == ADDR_TABLE_DATA);
+  assign window_write = write & ((addr == ADDR_CONTROL) | (addr == ADDR_LAG_BASE) | (addr == ADDR_INT_LENGTH) |
+                                 (addr == ADDR_SCALE));
 
   // configuration, clocked only for writes and reset
   ila_clock_gate u_config_gate (

@@ -65,6 +65,7 @@ module ventnor_ila #(
 
   // correlator configuration and banks
   logic         corr_enable;
+  logic         window_write;
   logic [14:0]  lag_base;
   logic [23:0]  int_length;
   logic [3:0]   scale;
@@ -159,6 +160,7 @@ module ventnor_ila #(
     .obs_data(obs_data),
     .obs_valid(obs_valid),
     .enable(corr_enable),
+    .window_write(window_write),
     .lag_base(lag_base),
     .int_length(int_length),
     .scale(scale),
@@ -255,6 +257,7 @@ module ventnor_ila #(
     .int_length(int_length),
     .scale(scale),
     .timeout(timeout),
+    .window_write(window_write),
     .pend_int(pend_int),
     .pend_frac(pend_frac),
     .pend_valid(pend_valid),

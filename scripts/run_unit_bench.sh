@@ -3,8 +3,8 @@
 # Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48),
 # memories (both memory wrappers with their clock gates), registers (the register file), trim-control (the trim
 # control of the trim path), corr-pass (the correlator's pass control), stats (the statistics engine), bank (its
-# bank engine), slots (its slot table) and indirect (its indirect reads); all eleven without names. corr-start (the
-# window start rule: the register file with the pass control) runs only when named. --writer-rtl runs the writer
+# bank engine), slots (its slot table), indirect (its indirect reads) and corr-start (the window start rule: the
+# register file with the pass control); all twelve without names. --writer-rtl runs the writer
 # bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the wrappers and
 # the clock gate in DIR, each file missing there taken from the sources, and --sources every bench against a copy
 # of rtl/ and tb/ in DIR (the models stay those of tb/models). BENCH_SEED (1) seeds the traffic of every bench but
@@ -31,7 +31,7 @@ build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
 [[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories registers trim-control corr-pass stats
-                                        bank slots indirect)
+                                        bank slots indirect corr-start)
 run_timeout=${BENCH_TIMEOUT:-600}
 
 if [[ -z ${SIM4_RUN:-} || -z ${SIM4_ERRORS:-} ]]; then

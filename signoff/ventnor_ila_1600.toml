@@ -70,12 +70,12 @@ from = ["u_bridge.u_core_half.done_rdata"]
 to = ["u_bridge.u_reg_half.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
 
-# Workload power of the grade: release 1.2's 141.0 mW scaled by 714/625 gives 161.1 mW. The goal was set at
-# 166.0 mW before the grade's first layout, with 5 mW for up to 1,000 added registers, and tightened to 161.1
-# mW once the plan added none. The memory part rests on typical-only models, so it is an estimate.
+# Workload power of release 2.3: release 2.2's 152.73 mW less the clock pin power of the three register
+# groups that the new clock gates hold while idle (the bin writer, the frame sender and the slot registers),
+# set before the first layout. The memory part rests on typical-only models, so it is an estimate.
 [[goal]]
 figure = "power_mw"
-max = 161.1
+max = 149.5
 
 # Faults in the counter clear logic of release 1.2, which the default mutant draw does not reach. The
 # top-level testbench cannot place an event in the core cycle of a clear, so the faults at that cycle are
@@ -96,8 +96,8 @@ build = "sed -i 's/(addr == ADDR_COUNTERS)/(addr[7:0] == ADDR_COUNTERS[7:0])/' r
 fails = "bench"
 
 [[fault]]
-name = "release_1_1_id"
-build = "sed -i 's/32'\\''h1A11_0002/32'\\''h1A11_0001/' rtl/ila_pkg.sv"
+name = "release_2_1_id"
+build = "sed -i 's/32'\\''h1A11_0003/32'\\''h1A11_0002/' rtl/ila_pkg.sv"
 fails = "bench"
 
 [[fault]]
@@ -178,3 +178,51 @@ name = "trail_active_reset_lost"
 build = "sed -i 's/trail_active\\[s\\] <= 1'\\''b0;/trail_active[s] <= (s == 0) ? 1'\\''b0 : trail_active[(s == 0) ? 0 : s - 1];/' rtl/ila_corr_pass.sv"
 command = "make --no-print-directory unit-bench-corr-pass"
 says = "corr-pass: FAIL"
+
+# Faults in the window start logic of release 2.2, each caught by the top-level testbench's window run or,
+# where that cannot place the write, by the window start bench or the register file bench.
+
+# the held-back start forgets the write of the cycle before
+[[fault]]
+name = "window_write_stage_dropped"
+build = "sed -i 's/enable_checked <= enable_q & ~window_write & ~window_write_q;/enable_checked <= enable_q \\& ~window_write;/' rtl/ila_corr_pass.sv"
+fails = "bench"
+
+# the held-back start forgets the write of its own cycle
+[[fault]]
+name = "window_write_now_dropped"
+build = "sed -i 's/enable_checked <= enable_q & ~window_write & ~window_write_q;/enable_checked <= enable_q \\& ~window_write_q;/' rtl/ila_corr_pass.sv"
+fails = "bench"
+
+# a SCALE write does not hold back a start
+[[fault]]
+name = "window_write_scale_missing"
+build = "sed -i 's/(addr == ADDR_SCALE));/1'\\''b0);/' rtl/ila_regs.sv"
+fails = "bench"
+
+# the pass control never sees a write
+[[fault]]
+name = "window_write_unwired"
+build = "sed -i \"s/\\.window_write(window_write),/.window_write(1'b0),/\" rtl/ila_correlator.sv"
+fails = "bench"
+
+# a THRESHOLD write holds back a start
+[[fault]]
+name = "window_write_threshold_extra"
+build = "sed -i 's/(addr == ADDR_CONTROL) | (addr == ADDR_LAG_BASE)/(addr == ADDR_CONTROL) | (addr == ADDR_THRESHOLD) | (addr == ADDR_LAG_BASE)/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-registers"
+says = "registers: FAIL"
+
+# a read of the four registers holds back a start
+[[fault]]
+name = "window_write_on_reads"
+build = "sed -i 's/assign window_write = write &/assign window_write = start \\&/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-corr-start"
+says = "corr-start: FAIL"
+
+# CONTROL decoded on the low address byte alone
+[[fault]]
+name = "window_write_control_low_byte"
+build = "sed -i 's/((addr == ADDR_CONTROL) |/((addr[7:0] == ADDR_CONTROL[7:0]) |/' rtl/ila_regs.sv"
+command = "make --no-print-directory unit-bench-registers"
+says = "registers: FAIL"

@@ -41,6 +41,7 @@ module ila_corr_pass_tb;
     .obs_data(obs_data),
     .obs_valid(obs_valid),
     .enable(enable),
+    .window_write(1'b0),
     .lag_base(lag_base),
     .int_length(int_length),
     .scale(scale),

@@ -8,7 +8,7 @@ module ila_regs_tb;
   // then too.
   localparam realtime HALF_PERIOD = 0.357;
   localparam realtime DRIVE_DELAY = 0.05;
-  localparam logic [31:0] EXPECTED_ID = 32'h1A11_0002;
+  localparam logic [31:0] EXPECTED_ID = 32'h1A11_0003;
   localparam int COUNT_MAX = 65535;
   localparam logic [31:0] CLEAR_DROPPED = 32'h0000_0001;
   localparam logic [31:0] CLEAR_TIMEOUT = 32'h0001_0000;
@@ -40,6 +40,7 @@ module ila_regs_tb;
   logic [23:0] int_length;
   logic [3:0]  scale;
   logic [31:0] timeout;
+  logic        window_write;
   logic [11:0] pend_int;
   logic [7:0]  pend_frac;
   logic        pend_valid;
@@ -73,6 +74,7 @@ module ila_regs_tb;
     .int_length(int_length),
     .scale(scale),
     .timeout(timeout),
+    .window_write(window_write),
     .pend_int(pend_int),
     .pend_frac(pend_frac),
     .pend_valid(pend_valid),
@@ -145,6 +147,24 @@ module ila_regs_tb;
   function automatic bit chance(input int percent);
     return below(100) < percent;
   endfunction
+
+  // window_write is high in the cycle in which a write to CONTROL, LAG_BASE, INT_LENGTH or SCALE is performed
+  // (Ventnor-ILA interface, section Unit interfaces), compared in the middle of every cycle
+  bit window_write_expected = 1'b0;
+  int window_writes = 0;
+
+  function automatic bit window_register(input logic [15:0] address);
+    return address == ADDR_CONTROL || address == ADDR_LAG_BASE || address == ADDR_INT_LENGTH || address == ADDR_SCALE;
+  endfunction
+
+  always @(negedge clk) begin
+    checks++;
+    if (window_write !== window_write_expected) begin
+      fail($sformatf("window_write is %b, expected %b (req %b, we %b, addr %h)", window_write, window_write_expected,
+                     req, we, addr));
+    end
+    if (window_write === 1'b1) window_writes++;
+  end
 
   // reference model, by cycle
   int dropped_count = 0;
@@ -303,6 +323,7 @@ module ila_regs_tb;
     timed_out_at.delete(cycle);
 
     performed = !rst && req && !ack_expected;
+    window_write_expected = performed && we && window_register(addr);
     if (arming) arm_inputs(performed && we, addr, wdata);
     clear_dropped = performed && we && addr == ADDR_COUNTERS && wdata[0];
     clear_timeout = performed && we && addr == ADDR_COUNTERS && wdata[16];
@@ -641,6 +662,31 @@ module ila_regs_tb;
           chip_count_m1 === CHIP_COUNT_M1_RESET && threshold === THRESHOLD_RESET && lag_base === 15'd0 &&
           int_length === INT_LENGTH_RESET && scale === 4'd0 && timeout === TIMEOUT_RESET && pend_valid === 1'b0 &&
           ind_req === 1'b0, "configuration changed by COUNTERS writes");
+
+    // window_write for a write to every address of the map and to addresses beside them, and for reads of the
+    // four registers
+    stage = "window_write";
+    for (int a = 0; a <= 16'h4c; a += 4) begin
+      logic [15:0] near [4];
+      near = '{16'(a), 16'(a) | 16'h0001, 16'(a) | 16'h0002, 16'(a) | 16'h8000};
+      foreach (near[i]) begin
+        int writes_before;
+        writes_before = window_writes;
+        write(near[i], (i == 0) ? 32'h0 : 32'hffff_ffff);
+        check(window_writes - writes_before == (window_register(near[i]) ? 1 : 0),
+              $sformatf("a write to %h raises window_write in %0d cycles", near[i], window_writes - writes_before));
+      end
+    end
+    write(ADDR_CONTROL, 32'h0);
+    write(ADDR_LAG_BASE, 32'h0);
+    write(ADDR_SCALE, 32'h0);
+    for (int i = 0; i < 3; i++) begin
+      int writes_before;
+      writes_before = window_writes;
+      read((i == 0) ? ADDR_CONTROL : (i == 1) ? ADDR_LAG_BASE : ADDR_SCALE, value);
+      check(window_writes == writes_before, "a read raises window_write");
+    end
+    check(window_writes >= 7, $sformatf("window_write high in %0d cycles only", window_writes));
 
     // pending trims and arming, from a reset
     stage = "arming";

@@ -13,7 +13,7 @@ module ventnor_ila_tb;
   localparam int HISTORY = 4096;
   localparam int REJECT_LIMIT = 4096 * 256;
   localparam int PEERS = 7;
-  localparam logic [31:0] EXPECTED_ID = 32'h1A11_0002;
+  localparam logic [31:0] EXPECTED_ID = 32'h1A11_0003;
 
   string test_name = "workload";
   real period_ns = 0.714;
@@ -1595,6 +1595,203 @@ module ventnor_ila_tb;
     expect_active_trim(0, 0, "trim back to zero");
   endtask
 
+  // Window start rule (Ventnor-ILA interface, section Windows). The core cycle in which a write is performed is
+  // found at the ports: a TRIM write of the trim in force (0 with fraction 0, so that out_data does not change)
+  // with a strobe in a chosen cycle leaves no trim pending only if the write was performed in that cycle or
+  // earlier (section Trim update). A write whose reg_req rises in core cycle r is performed in r + write_latency.
+  int write_latency = -1;
+
+  // the core period is rounded to the time precision and drifts against reg_clk, so the core cycle in progress at a
+  // later falling edge of reg_clk is worked out from the last rising core edge
+  realtime core_edge_time = 0.0;
+  realtime core_period_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_period_time = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  function automatic longint cycle_at(input realtime at);
+    return cycle + longint'($floor((at - core_edge_time) / core_period_time));
+  endfunction
+
+  task automatic timed_write(input logic [15:0] addr, input logic [31:0] data, input int strobe_after,
+                             output longint r);
+    logic [31:0] unused;
+    u_host.start(1'b1, addr, data);
+    r = cycle;
+    if (strobe_after > 0) begin
+      while (cycle < r + strobe_after - 1) @(negedge core_clk);
+      strobe_request = 1'b1;
+    end
+    u_host.wait_ack(unused);
+    u_host.finish();
+  endtask
+
+  task automatic measure_write_latency();
+    logic [31:0] status;
+    longint r;
+    write_latency = -1;
+    expect_active_trim(0, 0, "trim in force before the write timing is measured");
+    for (int k = 1; k <= 40 && write_latency < 0; k++) begin
+      timed_write(ADDR_TRIM, 32'h0, k, r);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_PENDING] === 1'b0) write_latency = k;
+    end
+    check(write_latency > 0, "no strobe within 40 cycles of a TRIM request takes the written trim");
+    $display("a write is performed %0d core cycles after reg_req rises", write_latency);
+  endtask
+
+  // One window after a reset, with its start s0 set by the history: out_data carries samples from cycle F on, so
+  // the history covers lag base B from s0 = F + 1 + (B + 1072) / 8 on. The write of addr is performed in
+  // c = s0 + d; a LAG_BASE write lowers the base by data. Returns the base B that sets s0.
+  task automatic start_experiment(input logic [15:0] addr, input logic [31:0] data, input int d, input int length,
+                                  input int shift, output int base);
+    longint first_samples;
+    longint r;
+    longint r_done;
+    longint c;
+    longint s0;
+    int edges;
+    restart_system();
+    first_samples = core_rise + 521 + reset_leave;
+    // reg_req rises on a falling edge of reg_clk, 5 ns apart
+    @(negedge reg_clk);
+    edges = 1;
+    while (cycle_at($realtime + 5.0 * edges) + write_latency < first_samples + 250) edges++;
+    r = cycle_at($realtime + 5.0 * edges);
+    c = r + write_latency;
+    s0 = c - d;
+    base = int'(8 * (s0 - first_samples - 1)) - LAGS * ((1024 + LAGS - 1) / LAGS) - 16;
+    check(base >= 64 && base <= 31680, $sformatf("lag base %0d for a start in cycle %0d", base, s0));
+    configure(0, 1, base, length, shift, 100000, 1'b0);
+    set_correlation(1'b1);
+    check(cycle < r - 16, $sformatf("configuration written by cycle %0d, after the write's request in %0d", cycle, r));
+    while (cycle_at($realtime + 5.0) < r) @(negedge reg_clk);
+    timed_write(addr, (addr == ADDR_LAG_BASE) ? 32'(base) - data : data, 0, r_done);
+    check(r_done == r, $sformatf("the write's request rose in cycle %0d, planned for %0d", r_done, r));
+    $display("history from cycle %0d covers lag base %0d in s0 = %0d, write to %h in c = s0 %0s %0d", first_samples,
+             base, s0, addr, d < 0 ? "-" : "+", d < 0 ? -d : d);
+    if (addr == ADDR_CONTROL) control = data;
+  endtask
+
+  // no window may start: none is busy, none completes
+  task automatic expect_no_window(input string what);
+    logic [31:0] data;
+    longint deadline;
+    deadline = cycle + 5000;
+    while (cycle < deadline) begin
+      reg_read(ADDR_STATUS, data);
+      check(data[STATUS_WINDOW_BUSY] === 1'b0, $sformatf("%s: a window is in progress (STATUS %h)", what, data));
+      if (data[STATUS_WINDOW_BUSY] === 1'b1) break;
+      wait_cycles(200);
+    end
+    reg_expect(ADDR_POSITION, 32'h0, 32'hffff_ffff, $sformatf("%s: no window completed", what));
+    reg_expect(ADDR_SOLVED_TRIM, 32'h0, 32'h8000_0000, $sformatf("%s: no set solved", what));
+  endtask
+
+  // the first window after the reset took lag_base, int_length and scale: its position and bins
+  task automatic expect_window(input string what);
+    compute_reference();
+    expect_solved(0, 20000);
+    pause_correlation();
+    reg_expect(ADDR_POSITION, 32'(ref_position), 32'h00ff_ffff, what);
+    check_table(0, 5, 1023, 37, what);
+  endtask
+
+  task automatic window_start_rule();
+    int base;
+    compare_case = 1'b0;
+    new_pattern(32'h57a7_0022);
+    threshold = 1024;
+    obs_lag = 150;
+    obs_phase = 0;
+    obs_mask = '1;
+    obs_on = 1'b1;
+    gap_first.delete();
+    restart_system();
+    measure_write_latency();
+
+    // corr_enable cleared in the two cycles before a start: no window starts
+    for (int d = -2; d <= -1; d++) begin
+      start_experiment(ADDR_CONTROL, control_word(1'b0, 1'b1, 1'b0), d, 64, 0, base);
+      expect_no_window($sformatf("corr_enable cleared in s0 - %0d", -d));
+    end
+    // cleared in the start cycle: the window starts with the values held and completes
+    start_experiment(ADDR_CONTROL, control_word(1'b0, 1'b1, 1'b0), 0, 64, 0, base);
+    expect_window("corr_enable cleared in the start cycle");
+
+    // LAG_BASE, INT_LENGTH and SCALE written in the two cycles before a start: the window takes the written value
+    for (int d = -2; d <= -1; d++) begin
+      start_experiment(ADDR_LAG_BASE, 32'd49, d, 64, 0, base);
+      lag_base = base - 49;
+      expect_window($sformatf("LAG_BASE written in s0 - %0d", -d));
+    end
+    start_experiment(ADDR_INT_LENGTH, 32'd64, -1, 128, 0, base);
+    int_length = 64;
+    expect_window("INT_LENGTH written in s0 - 1");
+    start_experiment(ADDR_INT_LENGTH, 32'd128, -2, 64, 0, base);
+    int_length = 128;
+    expect_window("INT_LENGTH written in s0 - 2");
+    start_experiment(ADDR_SCALE, 32'd3, -2, 64, 0, base);
+    scale = 3;
+    expect_window("SCALE written in s0 - 2");
+    start_experiment(ADDR_SCALE, 32'd5, -1, 64, 1, base);
+    scale = 5;
+    expect_window("SCALE written in s0 - 1");
+
+    // LAG_BASE written in the start cycle: the window keeps the old base, and the next one takes the new
+    start_experiment(ADDR_LAG_BASE, 32'd49, 0, 64, 0, base);
+    compute_reference();
+    expect_solved(0, 20000);
+    pause_correlation();
+    check_table(0, 5, 1023, 37, "window with a LAG_BASE write in its start cycle");
+    lag_base = base - 49;
+    compute_reference();
+    check_table(1, 5, 1023, 37, "the window after a LAG_BASE write in the start cycle of the one before");
+    reg_expect(ADDR_POSITION, 32'(ref_position), 32'h00ff_ffff, "the window after a LAG_BASE write");
+  endtask
+
+  // A core reset in a window loses it, and no window starts until CONTROL is written again. A write raised in the
+  // first register cycle after the reset is performed once after it, and the next window takes it, in bank 0
+  // (section Resets, Window starts and resets).
+  task automatic window_reset_rule();
+    logic [31:0] data;
+    restart_system();
+    configure(0, 1, 200, 64, 0, 100000, 1'b0);
+    compute_reference();
+    set_correlation(1'b1);
+    expect_solved(0, 20000);
+    wait_status(STATUS_WINDOW_BUSY, 1'b1, 2000, "the second window starts");
+    wait_cycles(500);
+    core_reset_begin();
+    wait_cycles(20);
+    fork
+      core_reset_end();
+      begin
+        @(posedge core_clk);
+        u_host.start(1'b1, ADDR_LAG_BASE, 32'd333);
+      end
+    join
+    u_host.wait_ack(data);
+    u_host.finish();
+    reg_expect(ADDR_STATUS, 32'h0, 32'(1 << STATUS_WINDOW_BUSY), "window in progress after a core reset in it");
+    reg_expect(ADDR_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after a core reset in a window");
+    reg_expect(ADDR_LAG_BASE, 32'd333, 32'hffff_ffff, "LAG_BASE written in the first cycle after a core reset");
+    // the history covers the window long before this, and corr_enable is 0
+    while (cycle < core_rise + 521 + reset_leave + (333 + 1072) / 8 + 100) @(posedge core_clk);
+    expect_no_window("after a core reset in a window, with CONTROL not written");
+    lag_base = 333;
+    int_length = 64;
+    scale = 2;
+    reg_write(ADDR_INT_LENGTH, 32'(int_length));
+    reg_write(ADDR_SCALE, 32'(scale));
+    control = control_word(1'b1, 1'b1, 1'b0);
+    link_quiet = 1'b0;
+    reg_write(ADDR_CONTROL, control);
+    expect_window("first window after a core reset in a window");
+  endtask
+
   task automatic run_window();
     int window;
 
@@ -1665,6 +1862,10 @@ module ventnor_ila_tb;
     reg_expect(ADDR_POSITION, 32'(ref_position), 32'h00ff_ffff, "position with short gaps");
     quiesce(window);
     check_table(window % 2, 0, 1023, 3, "short gaps");
+
+    // the start rule of release 2.2, and a core reset in a window
+    window_start_rule();
+    window_reset_rule();
   endtask
 
   task automatic run_solver();

@@ -1,270 +1,0 @@
-include = "signoff/ventnor_ila_1600_eco1.limits.toml"
-design = "build/eco1/src/design.json"
-patience = 3
-
-# The patched sources and their synthesized netlist come from make eco-src and eco-synth, the ECO's layout
-# from make eco-metal, as flow variant metal1 of release 2.1's routed block.
-[vars]
-results = "build/flow/results/asap7/ventnor_ila/metal1"
-synth = "build/eco1/synth/ventnor_ila.v"
-start = "build/flow/results/asap7/ventnor_ila/base/6_final.def"
-
-[files]
-synth = "$synth"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
-# The start is release 2.1's routed block as make rebuilds it. netlist and logic are left out of keep,
-# because the change connects spares into the pass control's and the register file's logic, and scan chain 8
-# takes a spare scan flop. Everything else is kept, fill and every cell's master and place included. Every
-# layer keeps its shapes but for the wires and vias of the 30 nets that the ECO routes again on M1 to M4,
-# which are listed under except, so a change to any other net or to the grid on any layer fails.
-[frozen]
-start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8",
-  "V9"]
-except = ["_001318_", "_024687_", "_025854_", "_044307_", "_044363_", "_044364_", "_044396_", "_045187_", "_056800_",
-  "_056880_", "_056935_", "eco_enable_checked_next", "eco_enable_held_n", "eco_id_read",
-  "eco_no_write_control_lag", "eco_no_write_int_length", "eco_no_write_scale_int", "eco_rdata0_next",
-  "eco_start_int_length", "eco_window_write", "eco_window_write_q", "eco_window_write_q_n", "net4730",
-  "net8984", "spare_46_low_0", "spare_46_low_1", "spare_46_low_2", "spare_46_low_3", "spare_47_low_0",
-  "spare_47_low_2"]
-reason = "a metal-only ECO on spare cells: only the netlist and its logic change, in the wires and vias of the nets that it routes again on M1 to M4"
-
-# Goals set before the ECO first ran: no cell added, removed, resized or moved, at most twice the 26 nets
-# of the plan's estimate routed again, and release 2.1's workload power with the used spares' switching.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 52
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ventnor_ila_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ventnor_ila_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-
-[power]
-workload = "test=workload"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after the first global placement; the ports stand in the RTL with scan_out tied low"
-
-# resets: each pin enters its own two-stage synchronizer; shift mode only shifts the chains and is not searched
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.u_sync.stage"]
-modes = ["func"]
-reason = "core_rst_n is asynchronous to core_clk and enters only the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_reg_reset.u_sync.stage"]
-modes = ["func"]
-reason = "reg_rst_n is asynchronous to reg_clk and enters only the two-stage reset synchronizer"
-
-# register bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge.u_reg_half.request", "u_bridge.u_core_half.done"]
-reason = "the request and acknowledge levels of the four-phase bridge, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.u_reg_half.hold_we", "u_bridge.u_reg_half.hold_addr", "u_bridge.u_reg_half.hold_wdata"]
-to = ["u_bridge.u_core_half.core_we", "u_bridge.u_core_half.core_addr", "u_bridge.u_core_half.core_wdata"]
-reason = "held from the rise of the request level until the access ends, and taken only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.u_core_half.done_rdata"]
-to = ["u_bridge.u_reg_half.reg_rdata"]
-reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
-
-# Workload power: release 2.1's 152.73 mW and the switching of the used spares. The memory part rests on
-# typical-only models, so it is an estimate.
-[[goal]]
-figure = "power_mw"
-max = 153.0
-
-# The grade's planted faults, in the patched copy that the ECO's bench runs on. Faults in the counter clear
-# logic of release 1.2, which the default mutant draw does not reach. The
-# top-level testbench cannot place an event in the core cycle of a clear, so the faults at that cycle are
-# caught by the register file bench.
-[[fault]]
-name = "clear_bits_swapped"
-build = "sed -i 's/wdata\\[COUNTERS_CLEAR_DROPPED\\]/wdata[COUNTERS_CLEAR_TIMEOUT]/' build/eco1/src/rtl/ila_regs.sv"
-fails = "bench"
-
-[[fault]]
-name = "clear_ignored_at_saturation"
-build = "sed -i 's/if (dropped_clear) begin/if (dropped_clear \\&\\& dropped_count != 16'\\''hFFFF) begin/' build/eco1/src/rtl/ila_regs.sv"
-fails = "bench"
-
-[[fault]]
-name = "clear_on_low_address_bits"
-build = "sed -i 's/(addr == ADDR_COUNTERS)/(addr[7:0] == ADDR_COUNTERS[7:0])/' build/eco1/src/rtl/ila_regs.sv"
-fails = "bench"
-
-[[fault]]
-name = "release_2_1_id"
-build = "sed -i 's/32'\\''h1A11_0003/32'\\''h1A11_0002/' build/eco1/src/rtl/ila_pkg.sv"
-fails = "bench"
-
-[[fault]]
-name = "dropped_event_lost_at_clear"
-build = "sed -i 's/dropped_count <= {15'\\''d0, frame_dropped};/dropped_count <= 16'\\''d0;/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-registers"
-says = "registers: FAIL"
-
-[[fault]]
-name = "timeout_event_lost_at_clear"
-build = "sed -i 's/timeout_count <= {15'\\''d0, solved_timed_out};/timeout_count <= 16'\\''d0;/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-registers"
-says = "registers: FAIL"
-
-# Planted faults for the survivors of the mutant draws with seeds 2 and 3, each caught by a unit bench. The
-# solver's lost position_valid reset has none: no output depends on it.
-
-# an indirect peer-window read leaves its request up after the grant, so the macro is read in every idle cycle
-[[fault]]
-name = "indirect_peer_request_inverted"
-build = "sed -i '/if (peer_grant) begin/{n;s/peer_req <= 1'\\''b0;/peer_req <= 1'\\''b1;/}' build/eco1/src/rtl/ila_stats_indirect.sv"
-command = "make --no-print-directory eco-unit-bench-indirect"
-says = "indirect: FAIL"
-
-# the own window goes into the peer window of chip_number with bit 1 at 0
-[[fault]]
-name = "own_select_chip_bit1_stuck_0"
-build = "sed -i 's/own_select\\[m\\] <= (chip_number == 3'\\''(m));/own_select[m] <= ({chip_number[2], 1'\\''b0, chip_number[0]} == 3'\\''(m));/' build/eco1/src/rtl/ila_stats.sv"
-command = "make --no-print-directory eco-unit-bench-stats"
-says = "stats: FAIL"
-
-# pair 1 of the alignment buffer is read in every cycle
-[[fault]]
-name = "trim_read_enable_1_stuck_1"
-build = "sed -i 's/read_enable <= trim_taken ? pend_enable : active_enable;/read_enable <= (trim_taken ? pend_enable : active_enable) | 4'\\''b0010;/' build/eco1/src/rtl/ila_trim_control.sv"
-command = "make --no-print-directory eco-unit-bench-trim-control"
-says = "trim-control: FAIL"
-
-# the 128 place of the parabolic offset is lost, so a peak that ties with its right neighbour gets delta 0
-[[fault]]
-name = "divider_quotient_bit7_stuck_0"
-build = "sed -i 's/quotient <= {quotient\\[6:0\\], fits};/quotient <= {1'\\''b0, quotient[5:0], fits};/' build/eco1/src/rtl/ila_stats_divider.sv"
-command = "make --no-print-directory eco-unit-bench-bank"
-says = "bank: FAIL"
-
-# the armed fraction follows the last solved set in every cycle without an arriving armed set: pend_frac, its
-# only reader, takes a register with that next state
-[[fault]]
-name = "armed_frac_follows_last_set"
-build = "sed -i 's/assign pend_frac = trim_source ? armed_frac : trim_frac;/logic [7:0] armed_frac_stuck; always_ff @(posedge clk) begin if (rst) armed_frac_stuck <= 8'\\''d0; else if (solved_load) armed_frac_stuck <= solved_frac; else armed_frac_stuck <= last_frac; end assign pend_frac = trim_source ? armed_frac_stuck : trim_frac;/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-registers"
-says = "registers: FAIL"
-
-# an ARM write arms nothing in its own cycle, and an idle cycle with ARM on the held address bus arms again
-[[fault]]
-name = "arm_write_inverted"
-build = "sed -i 's/assign arm_write = write & (addr == ADDR_ARM);/assign arm_write = ~write \\& (addr == ADDR_ARM);/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-registers"
-says = "registers: FAIL"
-
-# the slot states keep their values through a reset, leaving only their closing
-[[fault]]
-name = "slot_state_reset_lost"
-build = "sed -i '/if (rst) begin/,/end else begin/s/state\\[s\\] <= FREE;/state[s] <= closed[s] ? FREE : state[s];/' build/eco1/src/rtl/ila_stats_slots.sv"
-command = "make --no-print-directory eco-unit-bench-slots"
-says = "slots: FAIL"
-
-# the peak search asks for its next word only a cycle after an acknowledge, two cycles a word
-[[fault]]
-name = "search_request_after_ack_idle"
-build = "sed -i 's/engine_after_ack = ((state == SEARCH)/engine_after_ack = ((state == IDLE)/' build/eco1/src/rtl/ila_stats_bank.sv"
-command = "make --no-print-directory eco-unit-bench-bank"
-says = "bank: FAIL"
-
-# the pass flags of tile 0 keep shifting through a reset, so a lost window's tile_active reaches tile 0 after it
-[[fault]]
-name = "trail_active_reset_lost"
-build = "sed -i 's/trail_active\\[s\\] <= 1'\\''b0;/trail_active[s] <= (s == 0) ? 1'\\''b0 : trail_active[(s == 0) ? 0 : s - 1];/' build/eco1/src/rtl/ila_corr_pass.sv"
-command = "make --no-print-directory eco-unit-bench-corr-pass"
-says = "corr-pass: FAIL"
-
-# Faults in the window start logic of the ECO, each caught by the top-level testbench's window run or, where
-# that cannot place the write, by the window start bench or the register file bench.
-
-# the held-back start forgets the write of the cycle before
-[[fault]]
-name = "window_write_stage_dropped"
-build = "sed -i 's/enable_checked <= enable_q & ~window_write & ~window_write_q;/enable_checked <= enable_q \\& ~window_write;/' build/eco1/src/rtl/ila_corr_pass.sv"
-fails = "bench"
-
-# the held-back start forgets the write of its own cycle
-[[fault]]
-name = "window_write_now_dropped"
-build = "sed -i 's/enable_checked <= enable_q & ~window_write & ~window_write_q;/enable_checked <= enable_q \\& ~window_write_q;/' build/eco1/src/rtl/ila_corr_pass.sv"
-fails = "bench"
-
-# a SCALE write does not hold back a start
-[[fault]]
-name = "window_write_scale_missing"
-build = "sed -i 's/(addr == ADDR_SCALE));/1'\\''b0);/' build/eco1/src/rtl/ila_regs.sv"
-fails = "bench"
-
-# the pass control never sees a write
-[[fault]]
-name = "window_write_unwired"
-build = "sed -i \"s/\\.window_write(window_write),/.window_write(1'b0),/\" build/eco1/src/rtl/ila_correlator.sv"
-fails = "bench"
-
-# a THRESHOLD write holds back a start
-[[fault]]
-name = "window_write_threshold_extra"
-build = "sed -i 's/(addr == ADDR_CONTROL) | (addr == ADDR_LAG_BASE)/(addr == ADDR_CONTROL) | (addr == ADDR_THRESHOLD) | (addr == ADDR_LAG_BASE)/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-registers"
-says = "registers: FAIL"
-
-# a read of the four registers holds back a start
-[[fault]]
-name = "window_write_on_reads"
-build = "sed -i 's/assign window_write = write &/assign window_write = start \\&/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-corr-start"
-says = "corr-start: FAIL"
-
-# CONTROL decoded on the low address byte alone
-[[fault]]
-name = "window_write_control_low_byte"
-build = "sed -i 's/((addr == ADDR_CONTROL) |/((addr[7:0] == ADDR_CONTROL[7:0]) |/' build/eco1/src/rtl/ila_regs.sv"
-command = "make --no-print-directory eco-unit-bench-registers"
-says = "registers: FAIL"
