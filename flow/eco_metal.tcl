@@ -1,63 +1,64 @@
-# Metal-only ECO of release 2.2, connection step. Reads a copy of the release's routed and hold-repaired
-# database, maps each gate of the change onto the nearest free spare of its kind, moves the pins, and removes
-# the wires of the nets whose pins changed. The router step (eco_metal_route.tcl) routes those nets alone.
-set block_db $::env(ECO_BASE_DB)
-set out_dir $::env(ECO_OUT_DIR)
-read_db $block_db
-set block [ord::get_db_block]
-
-# gates of the change: name, kind, anchor register, input pins and nets, output pin and net
-set gates {
-  {E1 AO22 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A1 _056935_ A2 _056880_ B1 _056935_ B2 _056880_} Y eco_no_write_control_lag}
-  {E2 NOR2 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A _044307_ B _024687_} Y eco_start_int_length}
-  {E3 NAND2 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A eco_start_int_length B _025854_} Y eco_no_write_int_length}
-  {E4 AO22 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A1 _056800_ A2 eco_no_write_int_length B1 _056800_ B2 eco_no_write_int_length} Y eco_no_write_scale_int}
-  {E5 NAND2 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A eco_no_write_control_lag B eco_no_write_scale_int} Y eco_window_write}
-  {F1 SDFH u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {D eco_window_write SI _001318_ SE net4730} QN eco_window_write_q_n}
-  {S1 INV u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A eco_window_write_q_n} Y eco_window_write_q}
-  {E6 NAND2 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A _045187_ B eco_window_write_q_n} Y eco_enable_held_n}
-  {E7 NOR2 u_correlator.u_pass.enable_checked$_SDFF_PP0_
-    {A eco_window_write B eco_enable_held_n} Y eco_enable_checked_next}
-  {G1 NOR2 u_regs.rdata[0]$_SDFFE_PP0P_
-    {A _044396_ B net8984} Y eco_id_read}
-  {G3 NAND2 u_regs.rdata[0]$_SDFFE_PP0P_
-    {A _044363_ B _044364_} Y eco_rdata0_next}
+proc fail {message} {
+  puts "eco_metal: error: $message"
+  exit 1
 }
 
-# pins of existing cells that move: instance, pin, new net. F1 joins scan chain 8 between write_data[19] and
-# write_data[18], and S1 restores the chain's polarity behind F1's inverted output.
-set moves {
-  {u_correlator.u_pass.enable_checked$_SDFF_PP0_ D eco_enable_checked_next}
-  {u_correlator.u_writer.write_data[18]$_DFF_P_ SI eco_window_write_q}
-  {_095265_ A eco_id_read}
-  {u_regs.rdata[0]$_SDFFE_PP0P_ D eco_rdata0_next}
+# change file, a Tcl file that sets three lists (the gates take spares in list order)
+#   gates  {label kind anchor_register {pin net ...} output_pin output_net} ...
+#   moves  {instance pin new_net} ...
+#   taps   tapped_net driver_master ...
+if {![info exists ::env(ECO_CHANGE)] || $::env(ECO_CHANGE) eq ""} {
+  fail "ECO_CHANGE names no change file"
+}
+set change_file $::env(ECO_CHANGE)
+if {![file isfile $change_file]} {
+  fail "change file $change_file does not exist"
 }
 
-# each tapped net and the master of its driver in the release's netlist
-set taps {
-  _056935_ OR2x2_ASAP7_75t_R _056880_ OR2x2_ASAP7_75t_SL _056800_ OR2x2_ASAP7_75t_R
-  _044307_ INVx1_ASAP7_75t_R _024687_ OR3x1_ASAP7_75t_SL _025854_ INVx1_ASAP7_75t_L
-  _045187_ NOR2x1_ASAP7_75t_R _001318_ SDFHx1_ASAP7_75t_R net4730 INVx4_ASAP7_75t_SL
-  _044396_ OR2x2_ASAP7_75t_R net8984 BUFx3_ASAP7_75t_R _044363_ OA332x1_ASAP7_75t_SL
-  _044364_ INVx1_ASAP7_75t_L
+# the file is evaluated in a safe interpreter, so it can set lists but never run a command on the database
+set change [interp create -safe]
+set stream [open $change_file]
+set text [read $stream]
+close $stream
+if {[$change eval [list catch $text message options]]} {
+  fail "$change_file, command at line [$change eval {dict get $options -errorline}]: [$change eval {set message}]"
 }
+foreach list {gates moves taps} {
+  if {![$change eval [list info exists $list]]} {
+    fail "$change_file sets no $list"
+  }
+  set $list [$change eval [list set $list]]
+  if {![string is list [set $list]]} {
+    fail "$change_file: $list is not a Tcl list"
+  }
+}
+interp delete $change
 
 set kinds {
   INV INVx2_ASAP7_75t_R AO22 AO22x1_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R SDFH SDFHx1_ASAP7_75t_R
 }
 
-proc fail {message} {
-  puts "eco_metal: error: $message"
-  exit 1
+# entry checks
+foreach gate $gates {
+  if {![string is list $gate] || [llength $gate] != 6 || ![string is list [lindex $gate 3]]
+      || [llength [lindex $gate 3]] % 2} {
+    fail "$change_file: gate entry is not {label kind anchor {pin net ...} output_pin output_net}: $gate"
+  }
+  if {![dict exists $kinds [lindex $gate 1]]} {
+    fail "$change_file: gate [lindex $gate 0] has kind [lindex $gate 1], not one of the spare kinds [dict keys $kinds]"
+  }
 }
+foreach move $moves {
+  if {![string is list $move] || [llength $move] != 3} {
+    fail "$change_file: move entry is not {instance pin new_net}: $move"
+  }
+}
+if {[llength $taps] % 2} {
+  fail "$change_file: taps is not a list of net and driver master pairs"
+}
+
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
 
 proc driver_master {net} {
   foreach iterm [$net getITerms] {
@@ -160,6 +161,7 @@ proc net_named {name} {
 }
 
 # map and connect
+set out_dir $::env(ECO_OUT_DIR)
 set map [open $out_dir/eco_spares.txt w]
 foreach gate $gates {
   lassign $gate label kind anchor inputs output_pin output_net
