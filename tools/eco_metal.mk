@@ -1,7 +1,8 @@
-# Metal-only ECO of release 2.2 on the spares of release 2.1: the connection, router and load steps
-# (flow/eco_metal.tcl, eco_metal_route.tcl, eco_metal_load.tcl) run by laypnr, the splice between them
-# (flow/eco_metal_splice.py), and the release's finishing stages as flow variant metal1. The top Makefile
-# includes this file after eco.mk, which synthesizes the patched copy as the reference for equivalence.
+# Metal-only ECO on the spares of release 2.1: the connection, router and load steps (flow/eco_metal.tcl,
+# eco_metal_route.tcl, eco_metal_load.tcl) run by laypnr, the splice between them (flow/eco_metal_splice.py),
+# and the release's finishing stages as flow variant metal1. The stage runs only once a change gives it its
+# gates, moved pins and tapped nets, in the Tcl file that METAL_CHANGE names. The top Makefile includes this
+# file after eco.mk, which synthesizes the patched copy as the reference for equivalence.
 
 METAL_RESULTS := $(FLOW_ROOT)/results/asap7/ventnor_ila/metal1
 METAL_LOGS := $(FLOW_ROOT)/logs/asap7/ventnor_ila/metal1
@@ -18,11 +19,37 @@ METAL_ENV = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_PLATFORM) ECO_OUT_DIR=$
 
 .PHONY: eco-metal eco-metal-route eco-metal-finish eco-metal-final-def eco-metal-eq eco-metal-route-check
 
+METAL_TARGETS := $(METAL_RESULTS)/6_1_fill.odb eco-metal eco-metal-route eco-metal-finish eco-metal-final-def \
+  eco-metal-eq eco-metal-route-check
+
+ifeq ($(strip $(METAL_CHANGE)),)
+
+$(METAL_TARGETS):
+	$(error the metal-only ECO stage needs a change file: make $@ METAL_CHANGE=<file>)
+
+else ifeq ($(wildcard $(METAL_CHANGE)),)
+
+$(METAL_TARGETS):
+	$(error change file $(METAL_CHANGE) does not exist)
+
+else
+
+# a copy of the change, renewed only when its content differs, so the stage follows the content and not the date
+METAL_CHANGE_COPY := $(FLOW_ROOT)/eco_metal_change.tcl
+
+$(METAL_CHANGE_COPY): FORCE
+	mkdir -p $(dir $@)
+	cmp -s $(METAL_CHANGE) $@ || cp $(METAL_CHANGE) $@
+
+FORCE:
+
 # the release's routed, hold-repaired database in, the ECO's database out as 6_1_fill.odb of variant metal1
-$(METAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_hold_eco.done $(ECO_SYNTH_NETLIST) $(METAL_STEPS)
+$(METAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_hold_eco.done $(ECO_SYNTH_NETLIST) $(METAL_STEPS) \
+    $(METAL_CHANGE_COPY)
 	rm -rf $(METAL_WORK) $(METAL_RESULTS)
 	mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(METAL_LOGS)
-	$(METAL_ENV) ECO_BASE_DB=$(FLOW_RESULTS)/5_route.odb $(PINNED) $(LAYPNR) -exit flow/eco_metal.tcl \
+	$(METAL_ENV) ECO_BASE_DB=$(FLOW_RESULTS)/5_route.odb ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
+	  $(PINNED) $(LAYPNR) -exit flow/eco_metal.tcl \
 	  > $(METAL_LOGS)/5_5_eco_connect.log 2>&1 || (tail -20 $(METAL_LOGS)/5_5_eco_connect.log; exit 1)
 	$(METAL_ENV) $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_metal_route.tcl \
 	  > $(METAL_LOGS)/5_6_eco_route.log 2>&1 || (tail -20 $(METAL_LOGS)/5_6_eco_route.log; exit 1)
@@ -92,3 +119,5 @@ eco-metal-route-check: $(METAL_RESULTS)/6_1_fill.odb
 	awk '/^RULE/ { print "rules_" $$2, $$3 }' $(METAL_CHECK_DIR)/rules.log > $(METAL_CHECK_DIR)/rules.txt
 	$(PYTHON) flow/route_verdict.py signoff/pending $(foreach mode,$(CHECK_MODES),$(METAL_CHECK_DIR)/$(mode).txt) \
 	  $(METAL_CHECK_DIR)/rules.txt
+
+endif
