@@ -22,11 +22,12 @@ Attempts
 3. With every net that did not change held as fixed special wiring in the scratch session (78,070 nets,
    2.9 million shapes), the router routed the 30 nets in 5 s with 0 violations on the first try, and
    the spliced layout read back with 0 wiring faults and 0 rule violations on the whole block.
-4. eqcheck against the patched RTL gave no verdict twice (the search found no relation between the
-   registers in 2,346 s with the patched synthesis's stages, and in 1,099 s with release 2.1's). The
-   proof now runs in two steps, the resynthesized netlist against the RTL and the ECO's netlist against
-   the resynthesized one gate for gate: EQUIVALENT both, 10 s each. The second step gave no verdict
-   (exit 2) with release 2.1's netlist in place of the ECO's.
+4. The equivalence check of the ECO's netlist against the patched RTL gave no verdict twice (the search
+   found no relation between the registers in 2,346 s with the patched synthesis's stages, and in
+   1,099 s with release 2.1's). The proof now runs in two steps, the resynthesized netlist against the
+   RTL and the ECO's netlist against the resynthesized one gate for gate, and each step proved its pair
+   equal in 10 s. The second step gave no verdict with release 2.1's netlist in place of the ECO's. The
+   checker and its two runs are described in tools/README.rst.
 
 Spares used
 -----------

@@ -60,6 +60,6 @@ eco-03,54f355c on the second layout,make eco (no patch),8.2,0,7.4,,0,,,"flow's e
 signoff-10,54f355c new clone,signoff,8.8,0,6.7,0,0,11253,72072,"make signoff from an empty build with --record: SIGNOFF PASS, 29 checks, 15 faults caught; power 152.73 mW; drop 0.59% VDD; 34 min 3 s; own checks, model check (3.97 ps) and views' read-back pass; port window check passes on the same layout (6.6 ps setup, 5.7 ps hold at worst)"
 release-2.1,54f355c build with f6a8519,signoff --release,8.8,0,6.7,0,0,11253,72072,"release run on the build of signoff-10 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 15 faults caught; 18 min 49 s"
 ci-04,516bd37 new clone,.ci/run,9.0,0,8.3,,0,,,"CI entry point with an empty HOME and no other variable but PATH: ran to its last step with no error in 1,010 s; model tests, 11 unit benches, self-test 21 of 21, sign-off lock/design/bench/coverage/mutants, flow through routing with routed checks, floorplan check and its selftest (11 of 11), early run and equivalence pass"
-eco-04,4e2cc89 working build,make eco-metal,8.7,0,6.7,,0,11253,72072,"metal-only ECO on release 2.1's routed block: 11 spares used and one inverter rewired, 30 nets routed on M1 to M4 with all others held (0 router violations, 0 wiring faults); 0 cells added, removed, resized or moved, 0 changes on M5 up; eqcheck in two steps EQUIVALENT"
+eco-04,4e2cc89 working build,make eco-metal,8.7,0,6.7,,0,11253,72072,"metal-only ECO on release 2.1's routed block: 11 spares used and one inverter rewired, 30 nets routed on M1 to M4 with all others held (0 router violations, 0 wiring faults); 0 cells added, removed, resized or moved, 0 changes on M5 up; equivalence check in two steps, both equal"
 signoff-11,4e2cc89 new clone,signoff,8.7,0,6.7,0,0,11253,72072,"make signoff from an empty build with --record: SIGNOFF PASS for release 2.1 (29 checks) and the ECO (30 checks, 22 faults, frozen 27 of 27); power 152.73 mW; drop 0.59% VDD; 58 min 54 s; own checks, model check (3.97 ps) and port windows (0 under 5 ps) pass on the ECO"
 release-2.2,4e2cc89 build with 1c98d07,signoff --release,8.7,0,6.7,0,0,11253,72072,"release run of the ECO configuration on the build of signoff-11 with the record committed: SIGNOFF PASS, 31 checks, record 20 of 20 equal, 22 faults caught; 16 min 2 s"

@@ -4,10 +4,11 @@ Sign-off of release 2.2 from a new checkout
 ``make signoff SIGNOFF_ARGS=--record`` ran in a new clone of commit 4e2cc89 with an empty build folder. It
 rebuilt release 2.1's block to GDS from its sources and proved its netlist, ran the own checks on it,
 applied the patches to a copy, synthesized it, ran the metal-only ECO on the routed block and proved the
-ECO's netlist (two eqcheck runs, EQUIVALENT both), ran the own checks on the ECO's layout, wrote the
-hand-off views from the ECO's database and checked the timing models, wrote the ECO's hold and path
-reports, and ran both sign-off configurations, each followed by its port window check. It took 58 min
-54 s. Both ``6_final.def`` files and the ECO's ``6_final.v`` are byte-identical to the working build's.
+ECO's netlist (the equivalence check in two steps, both equal), ran the own checks on the ECO's layout,
+wrote the hand-off views from the ECO's database and checked the timing models, wrote the ECO's hold and
+path reports, and ran both sign-off configurations, each followed by its port window check. It took
+58 min 54 s. Both ``6_final.def`` files and the ECO's ``6_final.v`` are byte-identical to the working
+build's.
 
 signoff/ventnor_ila_1600.toml (release 2.1's block) gave SIGNOFF PASS, 29 passed, with the figures of
 runs/signoff-10-release-2.1.rst unchanged in runs/signoff.csv. signoff/ventnor_ila_1600_eco1.toml (the

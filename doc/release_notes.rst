@@ -1,0 +1,295 @@
+=========================
+Ventnor-ILA release notes
+=========================
+
+Ventnor-ILA is built in two speed grades of the same RTL. Releases 1.0 to 1.2 are the 1.4 GHz part
+(714 ps, 11.2 GS/s, level ``ventnor_ila``), and release 2.0 and later the 1.6 GHz grade (625 ps,
+12.8 GS/s, level ``ventnor_ila_1600``), which is the same at its ports cycle for cycle. Each release is
+rebuilt and signed off from its own commit (README, section Releases).
+
+Each release below is given with what it changed and its figures. Every figure names the run record that
+it comes from, and the README's targets table gives the check or script that measures it. Power and IR
+drop rest on the macros' typical-only models and stated power, so they are estimates.
+
+
+Release 2.2
+===========
+
+Release 2.2 corrects the window start of the pass control, which took CONTROL.corr_enable, LAG_BASE,
+INT_LENGTH and SCALE as they stood two core cycles earlier. A window now starts only in a core cycle in
+which corr_enable holds 1, and takes the three values that the registers hold in that cycle. A write to
+one of the four registers holds a start back for two cycles (*Ventnor-ILA interface*, section Windows).
+ID reads 0x1A11_0003, and nothing else changes at the ports.
+
+Release 2.1's base layers are in the chip's masks, so the change was made in metal alone on its spare
+cells. The hand-off views are written from the ECO's routed database (flow variant ``metal1``). Release
+2.2 was signed off at commit 4e2cc89, and tag v2.2 is set on 877d730.
+
+- Release 2.1's RTL is kept as it was, and make rebuilds its routed database exactly. The RTL change and
+  the test change are ``eco/rtl.patch`` and ``eco/tests.patch``, which make applies to a copy in
+  ``build/eco1/src``. The patched top-level bench keeps every check of the locked one. It adds
+  corr_enable cleared and LAG_BASE, INT_LENGTH and SCALE written just before a start, and a core reset
+  in mid-window with an access in the first cycle after it. A unit bench steps a write of each register
+  through every cycle from three before a start to three after.
+- ``make eco-metal`` maps eight gates, a scan flop and an inverter onto spares of clusters 46 and 47,
+  rewires one inverter, and routes the 30 changed nets on M1 to M4 with every other net held as fixed
+  wiring. No cell is added, removed, resized or moved, and M5 and above with V4 and above keep every
+  shape (sign-off ``frozen`` on every layer). The new flop is stitched into scan chain 8, which now has
+  910 flops (runs/eco-04-window-start-metal.rst).
+- The ECO has its own sign-off configuration, ``signoff/ventnor_ila_1600_eco1.toml``, on the locked ECO
+  limits. It holds a ``[frozen]`` table from release 2.1's routed block, goals of 0 cell changes, at
+  most 52 rerouted nets and at most 153.0 mW, and seven planted faults of the new logic.
+- The change was reviewed on the specification and the change before the patches (*Design review*, rows
+  50 to 56).
+
+Release 2.2 removed the weakness of the pass control, which started a window from CONTROL.corr_enable
+and the lag base as they were two cycles earlier. The window start unit bench steps a write through
+every cycle around a start. Release 2.2 also gave the spare pool its first use in metal alone.
+
+For release 2.3 the change now stands in the RTL. The patches in ``eco/`` and the ECO's sign-off
+configuration are kept in release 2.2's commit.
+
+``make signoff SIGNOFF_ARGS=--record`` in a new checkout of 4e2cc89 with an empty build folder gave
+SIGNOFF PASS for release 2.1's block and for the ECO, and the ECO's release run on that build passed with
+31 checks and a record of 20 figures equal. The CI entry point was not run from a new clone of the
+release commit. runs/release-2.2.rst compares releases 2.1 and 2.2 figure by figure.
+
+============================  ========================================  =================================
+target                        figure                                    record
+============================  ========================================  =================================
+core clock                    setup +8.7 ps (func, SS), hold +6.7 ps    runs/signoff-11-release-2.2.rst
+                              (FF)
+scan shift                    setup +334 ps, hold +6.7 ps               runs/release-2.2.rst
+port ends                     571 ends, none under 5 ps, worst setup    runs/signoff-11-release-2.2.rst
+                              +6.6 ps and hold +5.7 ps
+port registers at their pins  9.9 um at worst, no cell moved            runs/signoff-10-release-2.1.rst,
+                                                                        runs/signoff-11-release-2.2.rst
+spare cells                   11 used, 1,793 of 1,804 left              runs/signoff-11-release-2.2.rst,
+                                                                        runs/eco-04-window-start-metal.rst
+metal-only change             0 cells added, removed, resized or        runs/signoff-11-release-2.2.rst,
+                              moved, 30 nets rerouted (goal at most     runs/eco-04-window-start-metal.rst
+                              52), 0 changed shapes on M5 to M9 and V4
+                              to V9
+throughput                    8.000 samples a cycle, 12.8 GS/s          runs/signoff-11-release-2.2.rst
+zero-trim latency             9 cycles                                  runs/signoff-11-release-2.2.rst
+workload power                152.73 mW (goal at most 153.0 mW)         runs/signoff-11-release-2.2.rst
+insertion delay               294.2 ps latest with macro clock pins     runs/signoff-11-release-2.2.rst
+skew                          27.3 ps with macro clock pins             runs/signoff-11-release-2.2.rst
+port registers off the mean   9.5 ps                                    runs/signoff-11-release-2.2.rst
+SLVT share                    17.9%                                     runs/signoff-11-release-2.2.rst
+starting utilization          unchanged (no cell added or moved)        runs/signoff-11-release-2.2.rst
+outline                       209.844 x 187.380 um, unchanged           runs/signoff-11-release-2.2.rst
+static IR drop                0.59% VDD, 0.51% VSS                      runs/release-2.2.rst
+rules report                  0 reserved-track wires, 0 trunk segments  runs/signoff-11-release-2.2.rst
+                              below M6, 0 padding
+router and deck DRC, LVS      0, 0, pass                                runs/signoff-11-release-2.2.rst
+bench, gate-level runs        12 of 12 runs with the new window         runs/release-2.2.rst
+                              checks, 24 of 24 netlist runs
+coverage                      99.0% of lines, 98.4% of branches         runs/signoff-11-release-2.2.rst
+mutants                       27 of 30, 20 of 20 in control, none in    runs/release-2.2.rst
+                              the new logic (seeds 1 to 3), which 7
+                              planted faults cover
+planted faults                22 of 22 (7 in the new logic)             runs/signoff-11-release-2.2.rst
+equivalence                   ECO netlist equal to the patched RTL and  runs/signoff-11-release-2.2.rst
+                              to its resynthesized netlist
+timing models                 3.97 ps at worst, views from the ECO      runs/signoff-11-release-2.2.rst
+hand-off constraints          no unconstrained endpoint in the six      runs/signoff-11-release-2.2.rst
+                              files
+scan                          15 chains on core_clk (chain 8 with       runs/signoff-11-release-2.2.rst
+                              910 flops), 1 on reg_clk, each flushed
+reset                         no unknown control output, four-state,    runs/signoff-11-release-2.2.rst
+                              patched RTL
+cells, hold buffers           release 2.1's 72,072 placed cells, 11     runs/release-2.2.rst,
+                              spares in use, 1,238 hold buffers         runs/release-2.1.rst
+============================  ========================================  =================================
+
+
+Release 2.1
+===========
+
+Release 2.1 is a new layout of release 2.0's RTL at 625 ps, the database that goes into the chip. The
+function, ports, register map, ID (0x1A11_0002), latency, outline, pin sides, pin order and macro
+places are those of release 2.0.
+
+- A pool of 1,804 spare cells in 82 clusters (inverters, NAND2, NOR2, AO22, XOR, a plain and a scan
+  flop, tie cells) is placed on a 20 um grid weighted by the registers, 1.62% of the cell area, so that
+  a later fix can be made in metal alone. The spares are tied off, dont_touch and kept by the ECO
+  stage. ``make spare-report`` lists them by region (*Ventnor-ILA integration notes*, section Spare
+  cells).
+- Every port register is placed at most 12 um from its pin (9.9 um at worst, against 124 um for
+  ``peer_tx_ready`` in release 2.0). The routed hold repair ends with a finer step on the input port
+  ends, and every port end keeps at least 5 ps of setup at the slow corner and of hold at the fast one
+  (``make port-windows``, run after sign-off).
+- The func constraints give the reset pins an input delay of 0 on their clocks, so the hand-off
+  constraints time the 625 ps bound to the synchronizers' first stages. The views fail on any
+  unconstrained endpoint.
+- The floorplan check in CI also holds the port register distance and the spare pool's kinds, count,
+  ties, size, grid rule and the spares near the counter registers. A selftest breaks each rule once.
+- The change was reviewed on the specification and the first layout (*Design review*, rows 43 to 49).
+  runs/route-13-spares-port-registers.rst and runs/eco-03-spares-no-change.rst record the layouts and
+  the ECO stage on the new block.
+
+Release 2.1 removed two weaknesses of release 2.0. The hand-off func constraints gave the reset pins no
+input delay and left the 625 ps bound and the synchronizers' first stages untimed in a chip session that
+reads only them. The func constraints now give each reset pin an input delay of 0 on its clock, and the
+views' read-back fails on any unconstrained endpoint. The input port ends, which kept only +1.9 ps of
+setup and +3.9 ps of hold in release 2.0, now keep at least 5 ps, because the port registers are placed
+at their pins and the routed hold repair has its port step.
+
+``make signoff SIGNOFF_ARGS=--record`` in a new checkout of 54f355c with an empty build folder gave
+SIGNOFF PASS, and the release run on that build passed. Tag v2.1 is set on 516bd37, and the CI entry
+point's run of the release is runs/ci-04-release-2.1.rst. runs/release-2.1.rst compares releases 2.0
+and 2.1 figure by figure.
+
+============================  ========================================  =================================
+target                        figure                                    record
+============================  ========================================  =================================
+core clock                    setup +8.8 ps (func, SS), hold +6.7 ps    runs/signoff-10-release-2.1.rst
+                              (FF)
+scan shift                    setup +334 ps, hold +6.7 ps               runs/release-2.1.rst
+port ends                     571 ends, none under 5 ps, worst setup    runs/signoff-10-release-2.1.rst
+                              +6.6 ps and hold +5.7 ps
+port registers at their pins  9.9 um at worst (at most 12 um)           runs/signoff-10-release-2.1.rst
+spare cells                   1,804 cells in 82 clusters, 1.62% of the  runs/signoff-10-release-2.1.rst
+                              cell area (at most 2%)
+throughput                    8.000 samples a cycle, 12.8 GS/s          runs/signoff-10-release-2.1.rst
+zero-trim latency             9 cycles                                  runs/signoff-10-release-2.1.rst
+workload power                152.7 mW (goal at most 161.1 mW)          runs/release-2.1.rst
+insertion delay               283.6 ps mean, 294.2 ps latest with       runs/signoff-10-release-2.1.rst
+                              macro clock pins
+skew                          27.3 ps with macro clock pins             runs/signoff-10-release-2.1.rst
+port registers off the mean   9.5 ps                                    runs/signoff-10-release-2.1.rst
+SLVT share                    17.9%                                     runs/signoff-10-release-2.1.rst
+starting utilization          56.0% after global placement, 56.4% with  runs/signoff-10-release-2.1.rst
+                              the spares
+outline                       209.844 x 187.380 um, unchanged           runs/signoff-10-release-2.1.rst
+static IR drop                0.59% (4.2 mV) VDD, 0.51% (3.5 mV) VSS    runs/release-2.1.rst
+rules report                  0, 0, 0                                   runs/signoff-10-release-2.1.rst
+router and deck DRC, LVS      0, 0, pass                                runs/signoff-10-release-2.1.rst
+bench, gate-level runs        12 of 12 runs, 24 of 24 netlist runs      runs/signoff-10-release-2.1.rst
+coverage                      99.0% of lines, 98.4% of branches         runs/signoff-10-release-2.1.rst
+mutants                       27 of 30, 20 of 20 in control             runs/signoff-10-release-2.1.rst
+planted faults                15 of 15                                  runs/signoff-10-release-2.1.rst
+equivalence                   synthesized and routed netlists equal to  runs/signoff-10-release-2.1.rst
+                              the RTL, spares included
+timing models                 3.97 ps at worst                          runs/signoff-10-release-2.1.rst
+hand-off constraints          no unconstrained endpoint in the six      runs/signoff-10-release-2.1.rst
+                              files
+scan                          15 chains on core_clk, 1 on reg_clk,      runs/signoff-10-release-2.1.rst
+                              each flushed
+reset                         no unknown control output, four-state     runs/signoff-10-release-2.1.rst
+cells, hold buffers           62,219 synthesized, 11,253 um2 with the   runs/release-2.1.rst
+                              spares, 1,238 hold buffers
+============================  ========================================  =================================
+
+
+Release 2.0
+===========
+
+The generator's next product runs its DACs at 12.8 GS/s, so the aligner runs at 1.6 GHz. Everything at
+the ports stays as in release 1.2: the function, the ports and pins in their order, the register map
+and ID (0x1A11_0002), 8 samples a cycle, the zero-trim latency of 9 cycles and the cycle in which a new
+trim takes effect, and the outline of 209.844 x 187.380 um.
+
+- Release 1.2's RTL and test patches are folded into the sources, and the grade has its own sign-off
+  configuration, ``signoff/ventnor_ila_1600.toml``, on the locked limits of the grade.
+- Release 1.2's RTL was taken through the release's flow at 625 ps first. Five classes of path missed
+  before repair (the COUNTERS counters by 49 ps, the ring slots by 42, the interpolator by 32), and
+  sizing and threshold voltage closed every one with more than 40 ps in hand inside the block after
+  routing (runs/timing-01-625-baseline.rst). No internal path called for RTL work, so the RTL has no
+  change of logic, and every port cycle is that of release 1.2.
+- The input ports bind. A peer link input has about 140 ps after its 390 ps budget, the clock's share
+  and setup, and must also meet hold at the fast corner against a minimum input delay of 0. The two
+  checks share a window of about 20 ps. The routed hold repair keeps 8 ps of setup
+  (runs/route-12-port-window.rst).
+- The ECO stage of release 1.2 takes the routed block's own margins and was run on the grade with no
+  change, which changed no cell (runs/eco-02-grade-no-change.rst). It stays the procedure for a later
+  functional change.
+- The change was reviewed before the grade's sign-off (*Design review*, rows 36 to 42), and the
+  survivors of release 1.2's extra mutant draws got unit benches and planted faults.
+
+``make signoff SIGNOFF_ARGS=--record`` in a new checkout of c61326b with an empty build folder gave
+SIGNOFF PASS, and the release run on that build passed. Tag v2.0 is set on 60f35cf, and the CI entry
+point's run of the release is runs/ci-03-release-2.0.rst. runs/release-2.0.rst compares releases 1.2
+and 2.0 figure by figure.
+
+============================  ========================================  =================================
+target                        figure                                    record
+============================  ========================================  =================================
+core clock                    setup +1.9 ps (func, SS), hold +3.9 ps    runs/signoff-09-release-2.0.rst,
+                              (FF)                                      runs/release-2.0.rst
+scan shift                    setup +303 ps, hold +3.9 ps               runs/release-2.0.rst
+port ends                     27 ends under 5 ps                        runs/signoff-10-release-2.1.rst
+port registers at their pins  124 um at worst (peer_tx_ready)           runs/release-2.1.rst
+spare cells                   none                                      runs/release-2.1.rst
+throughput                    8.000 samples a cycle, 12.8 GS/s          runs/signoff-09-release-2.0.rst
+zero-trim latency             9 cycles                                  runs/signoff-09-release-2.0.rst
+workload power                151.2 mW (goal at most 161.1 mW)          runs/release-2.0.rst
+insertion delay               257.0 ps mean, 267.6 ps latest with       runs/signoff-09-release-2.0.rst
+                              macro clock pins
+skew                          22.7 ps with macro clock pins             runs/signoff-09-release-2.0.rst
+port registers off the mean   9.8 ps                                    runs/signoff-09-release-2.0.rst
+SLVT share                    15.2%                                     runs/signoff-09-release-2.0.rst
+starting utilization          55.9% after global placement              runs/release-2.0.rst
+outline                       209.844 x 187.380 um, release 1.2's       runs/signoff-09-release-2.0.rst
+static IR drop                0.77% (5.4 mV) VDD, 0.63% (4.4 mV) VSS    runs/release-2.0.rst,
+                                                                        runs/release-2.1.rst
+rules report                  0, 0, 0                                   runs/signoff-09-release-2.0.rst
+router and deck DRC, LVS      0, 0, pass                                runs/signoff-09-release-2.0.rst
+bench, gate-level runs        12 of 12 runs, 24 of 24 netlist runs      runs/signoff-09-release-2.0.rst
+coverage                      99.0% of lines, 98.4% of branches         runs/signoff-09-release-2.0.rst
+mutants                       27 of 30, 20 of 20 in control             runs/signoff-09-release-2.0.rst
+planted faults                15 of 15                                  runs/signoff-09-release-2.0.rst
+equivalence                   synthesized and routed netlists equal to  runs/signoff-09-release-2.0.rst
+                              the RTL
+timing models                 3.31 ps at worst                          runs/signoff-09-release-2.0.rst
+hand-off constraints          2 unconstrained endpoints in func at      runs/signoff-10-release-2.1.rst
+                              every corner
+scan                          15 chains on core_clk, 1 on reg_clk,      runs/signoff-09-release-2.0.rst
+                              each flushed
+reset                         no unknown control output, four-state     runs/signoff-09-release-2.0.rst
+cells, hold buffers           62,219 synthesized, 11,014 um2, 1,468     runs/release-2.0.rst
+                              hold buffers
+============================  ========================================  =================================
+
+
+Releases 1.0 to 1.2
+===================
+
+Releases 1.0 to 1.2 are the 1.4 GHz part. Release 1.2 added the clear of the link-health counters by a
+write to COUNTERS, made as a functional ECO on the routed block of release 1.1
+(runs/eco-01-counters-clear.rst). The description, figures and weaknesses of each are in the README of
+release 1.2's commit (df5792a). Release 1.2's figures, the starting point of the 1.6 GHz grade, are
+these.
+
+===========================  ========================================  =================================
+target                       figure                                    record
+===========================  ========================================  =================================
+core clock                   setup +57.3 ps (func, SS), hold +7.6 ps   runs/signoff-08-release-1.2.rst
+                             (FF)
+scan shift                   setup +388 ps, hold +7.6 ps               runs/signoff-08-release-1.2.rst
+throughput                   8.000 samples a cycle, 11.2045 GS/s       runs/signoff-08-release-1.2.rst
+zero-trim latency            9 cycles                                  runs/signoff-08-release-1.2.rst
+workload power               141.0 mW (goal at most 142 mW)            runs/signoff-08-release-1.2.rst
+insertion delay              257 ps over registers, 271 ps with macro  runs/eco-01-counters-clear.rst,
+                             clock pins                                runs/signoff-08-release-1.2.rst
+skew                         25.3 ps over registers, 33.5 ps with      runs/eco-01-counters-clear.rst,
+                             macro clock pins                          runs/signoff-08-release-1.2.rst
+port registers off the mean  16.2 ps                                   runs/release-2.0.rst
+SLVT share                   19.0%                                     runs/signoff-08-release-1.2.rst
+starting utilization         56% after global placement                runs/release-2.0.rst
+outline                      209.844 x 187.380 um                      runs/signoff-08-release-1.2.rst
+static IR drop               0.65% (4.6 mV)                            runs/signoff-08-release-1.2.rst
+rules report                 0, 0, 0                                   runs/signoff-08-release-1.2.rst
+router and deck DRC, LVS     0, 0, pass                                runs/signoff-08-release-1.2.rst
+bench, gate-level runs       12 of 12 runs, 24 of 24 netlist runs      runs/signoff-08-release-1.2.rst
+coverage                     99.0% of lines, 98.4% of branches         runs/signoff-08-release-1.2.rst
+mutants                      27 of 30, 20 of 20 in control             runs/signoff-08-release-1.2.rst
+planted faults               6 of 6                                    runs/signoff-08-release-1.2.rst
+equivalence                  proved                                    runs/signoff-08-release-1.2.rst
+timing models                3.35 ps at worst                          runs/signoff-08-release-1.2.rst
+scan                         16 chains, each flushed                   runs/signoff-08-release-1.2.rst
+reset                        no unknown control output                 runs/signoff-08-release-1.2.rst
+cells, hold buffers          60,597 synthesized, 11,051 um2, 1,079     runs/signoff-08-release-1.2.rst,
+                             hold buffers                              runs/eco-01-counters-clear.rst
+===========================  ========================================  =================================
