@@ -121,7 +121,7 @@ signoff:
 	$(MAKE) --no-print-directory port-windows
 	$(MAKE) --no-print-directory power-groups power-report
 
-# every data port end with 5 ps of setup at the slow corner and of hold at the fast one, on sign-off's
+# every data port end with 10 ps of setup at the slow corner and of hold at the fast one, on sign-off's
 # parasitics under the func constraints
 PORT_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 .PHONY: port-windows

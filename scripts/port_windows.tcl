@@ -1,10 +1,10 @@
-# usage: NETLIST=... SPEF_SLOW=... SPEF_FAST=... [MARGIN_PS=5] sta -no_init -exit scripts/port_windows.tcl
+# usage: NETLIST=... SPEF_SLOW=... SPEF_FAST=... [MARGIN_PS=10] sta -no_init -exit scripts/port_windows.tcl
 # Run from the repository's root, since the func constraints source the interface constraints from there.
 # Every data port end must keep MARGIN_PS of setup at the slow corner and of hold at the fast corner under
 # the func constraints, and each reset pin's bound must be timed to its first synchronizer stage. Exits 1
 # on a miss, a port without both paths, a reset pin without its path, or a missing file.
 
-set margin_ps 5
+set margin_ps 10
 set excluded {^(core_clk|reg_clk|core_rst_n|reg_rst_n|scan_\w+)(\[\d+\])?$}
 
 proc fail {message} {
