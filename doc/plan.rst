@@ -783,7 +783,7 @@ every cycle, with its share of the leaf buffers, each such gate would save
 have to be written as the exact set of cycles in which any of its registers
 loads, which the units' RTL does not have today (the writer's capture register
 loads every cycle, for instance), and each gate adds a branch two levels deep
-that the balancing must match. Those three gates are not part of this change.
+that the balancing must match. Release 2.3 adds those three gates (section Release 2.3 layout).
 
 The macros are balanced to 20 ps before the registers. A macro input needs
 50 ps of hold in the memory model, against about 20 ps of clock-to-output and
@@ -1781,6 +1781,318 @@ Procedure
 
 The functional ECO stage (section Functional ECO of release 1.2) stays for a
 later change that the spares cannot serve.
+
+
+Release 2.3 layout
+==================
+
+Release 2.3 is a new base layout of the 1.6 GHz grade for the chip's next
+stepping, which takes new base layers. Everything at the ports stays as in
+release 2.2, cycle for cycle: the function, the register map, ID
+0x1A11_0003, the zero-trim latency of 9 cycles, the cycle in which a new
+trim takes effect, the window start rule, the outline of 209.844 x
+187.380 um, the pin sides and the pin order. Release 2.2's change stands in
+the RTL. The release gates the three register groups that were still
+clocked every cycle while idle, and fixes the late branch of the clock tree
+at its cause. The macro places, the spare pool and the port register rule
+are release 2.1's.
+
+The release has its own targets beside the grade's limits. They are
+measured by the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Release 2.2
+   * - workload power (estimate)
+     - at most 149.5 mW, a goal of the sign-off configuration
+     - 152.73 mW
+   * - insertion delay, latest, with macro clock pins, SS
+     - at most 280 ps
+     - 294.2 ps
+   * - skew with macro clock pins
+     - at most 30 ps
+     - 27.3 ps
+   * - worst internal setup end (not a port end), SS, routed
+     - at least +40 ps
+     - about +30 ps
+   * - every data port end
+     - at least 10 ps of setup at SS and of hold at FF
+     - +6.6 ps, +5.7 ps
+
+Clock gates of the idle groups
+------------------------------
+
+Three register groups load in few cycles of the workload but are clocked in
+every one (section Register-group gates): the bin writer (520 bits, 4.5% of
+cycles), the frame sender (488 bits, 8.1%) and the slot registers (677 bits,
+12.4%). Each gets one clock gate (``ila_clock_gate``, test enable on
+scan_en) inside its unit. A gate clocks only registers without a reset,
+whose value is read only under a valid flag or state that the unit already
+keeps. Every register with a reset, every valid flag, every state machine
+and every port register stays on the unit's free clock. A gated register
+then holds its value in a cycle where the ungated design would have loaded
+one that nothing reads, so no port and no valid output changes in any
+cycle.
+
+Each enable is the exact condition under which a gated register loads,
+built from registers that exist, and is held low while the core domain is
+in reset. The gate's latch takes the enable during the low phase of the
+clock, so an enable that is high in cycle n gives the gated registers the
+edge at the end of cycle n, as the ungated design loads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Enable (all and not ``rst``)
+     - Free clock
+   * - bin writer (``ila_corr_writer``)
+     - ``capture_data``, ``offset_data``, ``offset_word``, ``write_data``,
+       ``write_word``: 464 bits
+     - ``dump_valid``, ``capture_valid`` or ``offset_valid``
+     - the three valid flags, ``offset_final``, ``write_final``, the bin
+       address counters, the bank state: 56 bits
+   * - frame sender (``ila_stats_tx``)
+     - ``words``, ``low_bin``, ``header_word``: 344 bits
+     - ``state`` not IDLE, or ``send_valid``
+     - the state machine, the macro reader, ``elapsed``, the link pin
+       registers ``peer_tx_data``, ``peer_tx_valid``, ``peer_tx_last`` and
+       ``ready_pin``: 144 bits
+   * - slot registers (``ila_stats_slots``)
+     - the header arrays ``hop``, ``window``, ``position``, ``start``:
+       424 bits
+     - ``take_own`` or ``claim``
+     - slot states, window control and timers, the set and ordering logic
+       (``at_base``, ``older``, ``age``, which follow the open window
+       every cycle): 253 bits
+
+The conditions follow from each unit's loads:
+
+* **Bin writer.** ``capture_data`` is read only in a cycle with
+  ``capture_valid``, which follows ``dump_valid`` by one cycle, so it needs
+  an edge only after a cycle with ``dump_valid``. ``offset_data`` and
+  ``offset_word`` are read only under ``offset_valid``, loaded after a
+  cycle with ``capture_valid``, and ``write_data`` and ``write_word`` only
+  under ``write_valid``, loaded after a cycle with ``offset_valid``. A pass
+  dumps LAGS/4 words on consecutive cycles (12 at 48 lags), so the gate
+  opens for that run plus two cycles. The dump of the last group of the last
+  pass moves through the three stages like any other, because each stage's
+  edge comes from the valid flag of the stage before, not from the pass
+  count.
+* **Frame sender.** ``header_word`` loads in IDLE with ``send_valid``.
+  ``low_bin`` and ``words`` load under ``data_due``, which follows a macro
+  read by one cycle. Reads are issued only while ``reading``, which is set
+  by ``send_take`` in SEND and cleared by the last address or by a discard.
+  A read issued in the cycle of a discard still returns in FINISH. So every
+  load falls in a cycle in which the state is not IDLE or ``send_valid`` is
+  high. The gate is open from the offer of a frame to its FINISH cycle, 258
+  cycles or more a frame.
+* **Slot registers.** A slot's header loads only at ``take_own`` (the own
+  frame) or ``claim`` (a frame arriving), one cycle each.
+
+While ``rst`` is high the enables are low, so the gated registers keep
+their values through a reset and take the first load after it. A load in
+the first cycle after a reset (``claim`` or ``take_own`` cannot come
+sooner, since the receiver and the bank engine are reset too) opens the
+gate in that cycle. A load that the ungated design would make in the
+first cycle of a reset, from a ``claim`` or ``take_own`` raised just before
+it, fills a slot whose state the reset clears, so it is never read. A dump or a
+frame that is under way when the core reset rises is lost, as before,
+because its valid flags and state are reset.
+
+Scan
+~~~~
+
+In shift mode scan_en holds every gate open, so the chains shift through
+the gated registers on every edge. In capture the gates follow their
+functional enables. The gated registers stay in their chains, which are
+stitched by location after the first global placement as before, and
+their count does not change (16 chains, 15 on core_clk). The flow leaves
+scan_en free, so shift paths into and out of the gated branches are timed
+and repaired like the others.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each enable is set up to the gate's clock pin, which the tree puts ahead of
+the registers that it clocks by the gate and the levels below it, about 60
+ps (the existing register-group gates lie 60 to 70 ps ahead of the latest
+register branch). The enables start at registers on the free clock, at the
+mean arrival. At the slow corner the budget is the period less the setup
+uncertainty, the gate's advance and the ICG's setup (about 30 ps):
+
+  625 - 20 - 60 - 30 = 515 ps
+
+for the launching register's clock-to-output and the logic and wire to the
+gate. The longest enable is the slot registers': ``take_own`` is an AND of
+``own_ready`` (a compare of the bank engine's state), ``slot_free`` of the
+own chip (a slot state compare and three flags through an 8 to 1 select on
+``chip_number``) and three flags, about six levels or 120 ps with wire,
+then the OR with ``claim`` and the AND with the inverted reset. The writer's
+enable is an OR of three registers and the sender's a state decode and
+``send_valid`` (three registers of the slots), each under 100 ps. The reset
+reaches the gates through its buffer tree in about 200 ps at the far end.
+Every enable has more than 250 ps in hand, so the gates can sit at the
+centres of their groups and the enable logic needs no pipeline stage. At the
+fast corner the enables' hold is the gates' latch hold, met by the same
+logic depth.
+
+Saving and cost
+~~~~~~~~~~~~~~~
+
+A register clocked every cycle costs about 2.97 uW at 625 ps with its share
+of the leaf buffers (section Register-group gates, 2.6 uW at 714 ps, scaled
+by 714 / 625), at the typical corner of the power check. A gated register
+costs that times its gate's enable rate. The enable rates are read from the
+register trace of ``make workload-activity`` on release 2.2's RTL (44,624
+core cycles): the writer's three valid flags together, the cycles in which
+the sender's state is not IDLE (3,590) with its 11 offers, and the 5 own
+frames and 12 claims of the slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gated bits
+     - Enable rate
+     - Clock power before (mW)
+     - After (mW)
+     - Saving (mW)
+   * - bin writer
+     - 464
+     - 0.047
+     - 1.38
+     - 0.07
+     - 1.31
+   * - frame sender
+     - 344
+     - 0.081
+     - 1.02
+     - 0.08
+     - 0.94
+   * - slot registers
+     - 424
+     - 0.0004
+     - 1.26
+     - 0.00
+     - 1.26
+
+Each gate adds one ICG (about 5 uW at its enable rate and the free clock
+on its clock pin) and takes its group's leaf buffers below it, so the leaf
+buffers stop with the registers. The three gates save about 3.5 mW, which
+puts the workload at about 149.2 mW against release 2.2's 152.73 mW. The
+goal of 149.5 mW leaves 0.3 mW for the new layout's tree and repair, so a
+layout whose clock tree or hold buffers grow can miss it, and the flow's
+power report is read at each layout before routing.
+
+Insertion delay
+---------------
+
+The tree balances every branch (the 16 taps, the register-group gates and
+the 32 macro buffers) to the latest one by delay cells ahead of the early
+branches, on placement parasitics after the tree is built (section Clock
+tree). The insertion delay of the block is therefore set by its slowest
+branch. The two trees compare as follows (slow corner, routed parasitics,
+builds of release 2.0's and release 2.1's commits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - latest branch before balancing, at the tree
+     - 288.5 ps
+     - 309.4 ps (correlator tile 5's gate)
+   * - balancing delay cells
+     - 70
+     - 120
+   * - mean delay chain ahead of a tap
+     - 40.7 ps
+     - 59.0 ps
+   * - tile 5's registers, x span
+     - 90 to 196 um
+     - 2 to 164 um
+   * - tile 5's gate
+     - x = 163 um, beside the north-east branch point
+     - x = 55 um, beside the north-west branch point
+   * - first-level wire below tile 5's gate
+     - 110 um
+     - 163 um
+   * - routed insertion, mean and latest with macro pins
+     - 257.0 ps, 267.6 ps
+     - 283.6 ps, 294.2 ps
+
+Up to the branch heads the two trees are alike (root output at 60.5 and
+67.0 ps). The difference lies below the gates. In release 2.1 the placer
+spread correlator tiles 3 to 5 over most of the die's width (tile 3 from
+x = 41 to 180 um, tile 4 from 12 to 172, tile 5 from 2 to 164), where
+release 2.0 kept each tile within about 110 um east of the centre. A gate
+was then placed beside the first-level branch point nearest its registers'
+centre, which for these tiles was the north-west one, up to 90 um from the
+centre of the registers. The tree below an ICGx1 at one end of a 160 um
+group took four levels of LVT buffers and a 163 um first-level wire, and
+tile 5's branch reached 309.4 ps at the tree. Every other branch was then
+delayed to it, which cost 50 more delay cells and raised the whole tree by
+about 21 ps. The worst internal setup end of release 2.1 launches from such
+a gated branch (tile 4's ``plus_q`` into its own adder tree), so the same
+spread gate trees, with their larger spread of leaf arrivals, took setup
+from that class too.
+
+The fix acts at the gates and their trees, in the flow's clock tree
+script:
+
+* Each register-group gate is placed at the centre of its registers rather
+  than beside a branch point, so its tree reaches half as far.
+* Each register-group gate is an ICGx4 in SLVT, as the memory gates are,
+  in place of the wrapper's ICGx1, which took 26 to 38 ps to drive its
+  first buffer.
+* The tree builder's buffers are SLVT, like the H-tree's own cells. The
+  tree adds about 700 cells, about 1% of the instances, to the SLVT share
+  (17.9% in release 2.2, limit 35%).
+
+The three changes were judged on release 2.2's RTL at the tree, each on
+the same placement. The gates at their centres gave 293.0 ps, with tile 0's
+gate the latest. The ICGx4 added left 293.4 ps, with a tap the latest. With
+SLVT buffers the latest branch is at 275.3 ps (a north-west tap), with 64
+delay cells. Release 2.0's tree balanced at 288.5 ps at the tree and gave
+267.6 ps routed, so about 255 ps routed is expected, against the target of
+280 ps. The three new gates of this release have 344 to 464 registers
+each, in one unit's region, so their trees are shallower than a tile's and
+are not expected to become the latest branch. Skew is held by the tree
+builder's bound (40 ps at the tree) and the balancing step, as before.
+
+Peer link input registers
+-------------------------
+
+Port budgets count from the clock arrival of a reference register at the
+mean. In release 2.1 the peer link input registers (``pin_data``,
+``pin_valid``, ``pin_last`` and ``ready_pin``) hang on one leaf of tap 11
+and arrive 3.1 to 3.8 ps after the mean at the fast corner, with the same
+derate on both. The 32 to 37 ps that the hold check sees is their late
+arrival against the reference register's early arrival, and 28 ps of that
+is the 5% OCV of about 190 ps of tree on both paths, which share only the
+entry and root buffers. Their arrival is therefore already within 10 ps of
+the mean, and the flow keeps it so: port registers hang on the taps like
+any register, and the taps are balanced to the target with the delay cells
+ahead of them, not below. What the window gains from the lower insertion
+delay is about 1 ps per 20 ps of tree at each corner. The 10 ps target at
+every port end comes from the routed repair's port step, which now keeps
+13 ps on the flow's extraction, 3 ps above the target for the difference
+to sign-off's (section Port registers). An end whose window is under 20 ps
+cannot keep 10 ps on both sides, and is recorded with its cause.
+
+Spare pool and port registers
+-----------------------------
+
+Both keep release 2.1's rules (sections Port registers and Spare cells):
+every port register within 12 um of its pin, and the spare pool on the 20
+um grid weighted by registers, placed after the first global placement and
+kept by every later stage. The macro places are release 2.1's.
 
 
 Functional ECO of release 1.2
