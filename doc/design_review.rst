@@ -57,6 +57,18 @@ against the patched RTL, the drive of the x1 spares, the clock leaf of the
 spare flop, hold on the new paths at the fast corner and the spare flop's
 name in equivalence, and found no fault in them. Their status is that of the
 ECO's sign-off in runs/eco-04-window-start-metal.rst.
+Rows 57 to 62 come from the review of release 2.3, made on the requirements
+and the specification's section Release 2.3 layout alone, before the RTL and
+the flow changes were committed. That review also worked a dump in the last
+cycle of a pass and of the last pass of a window, a frame leaving while the
+core reset rises and falls, a discarded frame whose read returns in FINISH,
+a slot load in the first cycle after a reset, scan shift and capture through
+the new gates, the enables' hold at the fast corner, the register counts,
+the power estimate and the SLVT share, and ran an equivalence simulation of
+the three gated units against the ungated ones (four seeds of 200,000
+cycles, resets and discards included, no mismatch, and thousands of
+mismatches with a term taken out of an enable), and found no fault in them.
+Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
 
 .. list-table::
    :header-rows: 1
@@ -660,3 +672,74 @@ ECO's sign-off in runs/eco-04-window-start-metal.rst.
      - The row says the third cycle after the write.
      - the window start unit bench (writes from s0 - 3 to s0 + 3)
      - passed
+   * - 57
+     - The tree builder's skew bound is 40 ps and the balancing lines up
+       each branch's mean only, on placement estimates, so the skew target
+       of 30 ps with macro clock pins has nothing that holds it. The first
+       layout with the three gates read 31.4 ps routed, with the sender's
+       and the slots' branches 10 ps after the register mean.
+     - medium
+     - At global routing every register branch's delay cells and head take
+       the threshold voltages that bring it nearest the register mean, and
+       the macro branches follow to the mean less their advance. The own
+       clock report holds the routed skew against 30 ps. The leaf spread
+       inside a branch stays at 5 ps or less under the builder's bound.
+     - scripts/clock_report.tcl on the routed block, sign-off ``clocks``
+     - STATUS57
+   * - 58
+     - An input end with a window of 22 ps on the flow's extraction kept
+       13 ps of setup and 9 ps of hold, which sign-off reads up to 3 ps
+       lower. Every end whose window is 20 to 26 ps on the flow then misses
+       10 ps at sign-off, and the plan recorded only ends under 20 ps.
+     - medium
+     - The port step splits a window under 26 ps evenly, and every end
+       under 26 ps on the flow's extraction is listed with its window and
+       cause. The port window check at 10 ps judges every end at sign-off.
+     - ``make port-windows`` after sign-off, the port step's report
+     - STATUS58
+   * - 59
+     - The plan put 28 ps of the peer link inputs' 32 to 37 ps down to 5%
+       OCV on 190 ps of tree at both ends, which is 19 ps, and gave 1 ps of
+       window per 20 ps of tree where both paths are derated.
+     - low
+     - Restated from the fast corner's hold report: about 28 ps is the
+       early and late derate, from which the timer removes no common path
+       for an input delay's reference pin, and 3 to 8 ps is the tree. The
+       registers arrive 1.6 to 9.5 ps before the mean at the slow corner.
+     - the run record's peer link figures at both corners
+     - STATUS59
+   * - 60
+     - The insertion estimate of about 255 ps came from a trial without the
+       three new gates, which add three loads to the root's net, and used
+       release 2.0's drift from the tree to routing, where release 2.1's
+       gives 260 ps.
+     - low
+     - The first layout with the gates was measured (270.7 ps routed, skew
+       31.4 ps) and the branch trim of row 57 added; the expectation is
+       quoted on release 2.1's drift.
+     - scripts/clock_report.tcl on the routed block
+     - STATUS60
+   * - 61
+     - The enable budget took 30 ps of ICG setup and no OCV. The library
+       gives 36 to 53 ps for ICGx4 in SLVT at the slow corner, and the
+       derate takes about 18 ps, so about 480 ps remain and the reset leg
+       keeps about 215 ps, not more than 250. ``dump_valid`` is a compare on
+       tile 5's gated clock and ``own_ready`` runs on the engine's gated
+       clock, not the free clock.
+     - low
+     - The budget and the sources are restated. The slack stays positive,
+       so no pipeline stage is added.
+     - sign-off ``slack`` (clock gating checks at the three enables, SS and
+       FF)
+     - STATUS61
+   * - 62
+     - The plan claimed the spread gate trees took the worst internal setup
+       end to about +30 ps, and did not estimate how much of the 10 ps
+       shortfall to +40 ps the fix wins back.
+     - low
+     - Measured on the rebuilt routed databases: +42.6 ps in release 2.0
+       and +44.3 ps in release 2.1. The +30.4 ps was release 2.1's first
+       layout, which was not signed off, so the target asks the release to
+       keep what the signed-off block had.
+     - ``make timing-classes`` on the routed block
+     - STATUS62

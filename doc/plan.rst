@@ -726,10 +726,11 @@ datapath and serializer trees beside it. Port budgets count from the mean
 clock arrival at the port registers, so the registers at the pins are kept
 within the sign-off window of that mean.
 
-Eight register-group clock gates (``ila_clock_gate``, test enable on
-scan_en) sit one to a correlator tile and one each for the statistics engine
-and the register file, beside the four first-level branch points of the
-H-tree. The other 48 gates are the memory clock gates below. Every branch, the
+Eleven register-group clock gates (``ila_clock_gate``, test enable on
+scan_en) sit one to a correlator tile and one each for the statistics
+engine, the register file, the bin writer, the frame sender and the slot
+registers, each at the centre of its registers and fed from the root's net
+(section Release 2.3 layout). The other 48 gates are the memory clock gates below. Every branch, the
 taps, the gates and the macro buffers, is balanced after the tree is built by
 delay cells ahead of the branches that arrive early.
 
@@ -1921,25 +1922,29 @@ Enable timing
 Each enable is set up to the gate's clock pin, which the tree puts ahead of
 the registers that it clocks by the gate and the levels below it, about 60
 ps (the existing register-group gates lie 60 to 70 ps ahead of the latest
-register branch). The enables start at registers on the free clock, at the
-mean arrival. At the slow corner the budget is the period less the setup
-uncertainty, the gate's advance and the ICG's setup (about 30 ps):
+register branch). The enables start at registers at about the mean
+arrival. At the slow corner the budget is the period less the setup
+uncertainty, the gate's advance, the ICG's setup (36 to 53 ps for ICGx4 in
+SLVT over the slews of the tree) and the 5% derate on the launching and the
+gate's clock paths (about 18 ps):
 
-  625 - 20 - 60 - 30 = 515 ps
+  625 - 20 - 60 - 45 - 18 = 480 ps, about
 
 for the launching register's clock-to-output and the logic and wire to the
 gate. The longest enable is the slot registers': ``take_own`` is an AND of
-``own_ready`` (a compare of the bank engine's state), ``slot_free`` of the
-own chip (a slot state compare and three flags through an 8 to 1 select on
-``chip_number``) and three flags, about six levels or 120 ps with wire,
-then the OR with ``claim`` and the AND with the inverted reset. The writer's
-enable is an OR of three registers and the sender's a state decode and
-``send_valid`` (three registers of the slots), each under 100 ps. The reset
-reaches the gates through its buffer tree in about 200 ps at the far end.
-Every enable has more than 250 ps in hand, so the gates can sit at the
-centres of their groups and the enable logic needs no pipeline stage. At the
-fast corner the enables' hold is the gates' latch hold, met by the same
-logic depth.
+``own_ready`` (a compare of the bank engine's state, on the engine's gated
+clock), ``slot_free`` of the own chip (a slot state compare and three flags
+through an 8 to 1 select on ``chip_number``) and three flags, about six
+levels or 120 ps with wire, then the OR with ``claim`` and the AND with the
+inverted reset. The writer's enable takes ``dump_valid``, a compare of tile
+5's pass timer on that tile's gated clock, across the wire from tile 5,
+and two valid flags. The sender's is a state decode and ``send_valid``
+(three registers of the slots). The reset reaches the gates through its
+buffer tree in about 200 ps at the far end, which leaves that leg about 215
+ps in hand. Every enable has more than 200 ps in hand, so the enable logic
+needs no pipeline stage. At the fast corner the enables' hold is the gates'
+latch hold, which the library gives as negative, and the gate is clocked
+ahead of the launching registers.
 
 Saving and cost
 ~~~~~~~~~~~~~~~
@@ -2038,10 +2043,17 @@ centre of the registers. The tree below an ICGx1 at one end of a 160 um
 group took four levels of LVT buffers and a 163 um first-level wire, and
 tile 5's branch reached 309.4 ps at the tree. Every other branch was then
 delayed to it, which cost 50 more delay cells and raised the whole tree by
-about 21 ps. The worst internal setup end of release 2.1 launches from such
-a gated branch (tile 4's ``plus_q`` into its own adder tree), so the same
-spread gate trees, with their larger spread of leaf arrivals, took setup
-from that class too.
+about 21 ps.
+
+The worst internal setup end did not fall in the signed-off layout. On the
+routed databases rebuilt from both commits, ``make timing-classes`` gives
++42.6 ps for release 2.0 (a history macro read) and +44.3 ps for release
+2.1 (the interpolator), with +44.6 ps on tile 4's observation broadcast,
+which launches from a gated branch. The +30.4 ps of release 2.1 was its
+first layout (*Spare cells and port registers at their pins, release 2.1*, a run
+record), which was not signed off. The release keeps the interpolator and
+the observation broadcast, the two classes within 5 ps of the worst, above
+the target of +40 ps.
 
 The fix acts at the gates and their trees, in the flow's clock tree
 script:
@@ -2059,32 +2071,51 @@ The three changes were judged on release 2.2's RTL at the tree, each on
 the same placement. The gates at their centres gave 293.0 ps, with tile 0's
 gate the latest. The ICGx4 added left 293.4 ps, with a tap the latest. With
 SLVT buffers the latest branch is at 275.3 ps (a north-west tap), with 64
-delay cells. Release 2.0's tree balanced at 288.5 ps at the tree and gave
-267.6 ps routed, so about 255 ps routed is expected, against the target of
-280 ps. The three new gates of this release have 344 to 464 registers
-each, in one unit's region, so their trees are shallower than a tile's and
-are not expected to become the latest branch. Skew is held by the tree
-builder's bound (40 ps at the tree) and the balancing step, as before.
+delay cells. Release 2.1's tree balanced at 309.4 ps at the tree and gave 294.2 ps
+routed, so about 260 ps routed is expected, against the target of 280 ps;
+that trial gave 258.8 ps routed, with a skew of 24.6 ps.
+
+The first layout of the release, with the three new gates, gave 270.7 ps
+and a skew of 31.4 ps with macro clock pins. The gates add three loads to
+the root's net. The balancing lines up the branches on placement
+estimates, and after routing the sender's and the slots' branches lay 10
+ps after the register mean and the north-west tap that clocks the peer
+link inputs 10 ps before it. The tree builder holds the leaf spread inside
+each branch to 5 ps or less (its bound is 40 ps), so the skew comes from
+the branches' drift, not from within a branch. At global routing each
+register branch's delay cells and head therefore take the threshold
+voltages that bring its registers nearest the register mean, and the macro
+branches then take theirs for the mean less their 20 ps advance, as they
+did before. The flavors share a footprint, so no cell moves and no net is
+routed again. The routed skew with macro clock pins is held against 30 ps
+by the own clock report.
 
 Peer link input registers
 -------------------------
 
 Port budgets count from the clock arrival of a reference register at the
-mean. In release 2.1 the peer link input registers (``pin_data``,
-``pin_valid``, ``pin_last`` and ``ready_pin``) hang on one leaf of tap 11
-and arrive 3.1 to 3.8 ps after the mean at the fast corner, with the same
-derate on both. The 32 to 37 ps that the hold check sees is their late
-arrival against the reference register's early arrival, and 28 ps of that
-is the 5% OCV of about 190 ps of tree on both paths, which share only the
-entry and root buffers. Their arrival is therefore already within 10 ps of
-the mean, and the flow keeps it so: port registers hang on the taps like
-any register, and the taps are balanced to the target with the delay cells
-ahead of them, not below. What the window gains from the lower insertion
-delay is about 1 ps per 20 ps of tree at each corner. The 10 ps target at
-every port end comes from the routed repair's port step, which now keeps
-13 ps on the flow's extraction, 3 ps above the target for the difference
-to sign-off's (section Port registers). An end whose window is under 20 ps
-cannot keep 10 ps on both sides, and is recorded with its cause.
+mean. In release 2.1, 66 of the 67 peer link input registers hang on tap
+10 (``ready_pin`` on tap 15), two levels below it, and at the slow corner
+they arrive 1.6 to 9.5 ps before the mean, with the same derate on both.
+The 32 to 37 ps that the hold check sees at the fast corner is their late
+arrival against the reference register's early arrival. About 28 ps of it
+is the early and late derate, from which the timer removes no common path
+for an input delay's reference pin, although both paths share the entry
+and root buffers. Only 3 to 8 ps is the tree. The north taps also drift 9
+to 14 ps against the mean between the slow and the fast corner, because
+their long branch wires do not speed up at the fast corner as the cells do.
+
+Their arrival is kept within 10 ps of the mean at the slow corner by the
+branch trim at global routing (section Insertion delay), which takes tap
+10 to the register mean with the other branches. The derate part shrinks
+with the tree, about 3 ps of window for 20 ps less insertion. The 10 ps
+target at every port end comes from the routed repair's port step, which
+keeps 13 ps on the flow's extraction, 3 ps above the target for the
+difference to sign-off's (section Port registers). An end whose window on
+the flow's extraction is under 26 ps cannot keep 13 ps on both sides; the
+step then splits its window evenly, and such an end is listed with its
+window and cause. ``make port-windows`` judges every end against 10 ps on
+sign-off's parasitics.
 
 Spare pool and port registers
 -----------------------------
