@@ -3,6 +3,7 @@ module ila_corr_writer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
   input  logic             dump_valid,
   input  logic [3:0][39:0] dump_data,
   input  logic [3:0]       scale,
@@ -48,6 +49,9 @@ module ila_corr_writer #(
   logic write_final;
   logic next_bank;
 
+  logic data_enable;
+  logic data_clk;
+
   function automatic logic [31:0] saturate(input logic [39:0] value);
     if (value[39:31] == '0 || value[39:31] == '1) begin
       return value[31:0];
@@ -58,8 +62,19 @@ module ila_corr_writer #(
     end
   endfunction
 
+  // The data stages are read only under their valid flags, so they take an edge only after a cycle in which
+  // the stage before holds valid data, and never in reset.
+  assign data_enable = (dump_valid | capture_valid | offset_valid) & ~rst;
+
+  ila_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_enable),
+    .test_en(test_en),
+    .gclk(data_clk)
+  );
+
   // chain outputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     capture_data <= dump_data;
   end
 
@@ -99,7 +114,7 @@ module ila_corr_writer #(
   // remove the term offset, 16384 for every accumulated word
   assign word_offset = {2'b00, window_length, 14'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int c = 0; c < 4; c++) begin
       offset_data[c] <= capture_data[c] - word_offset;
     end
@@ -118,7 +133,7 @@ module ila_corr_writer #(
   end
 
   // scale and saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int c = 0; c < 4; c++) begin
       write_data[c] <= saturate($signed(offset_data[c]) >>> scale);
     end

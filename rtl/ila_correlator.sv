@@ -112,6 +112,7 @@ module ila_correlator #(
   ) u_writer (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .dump_valid(tile_dump_valid[TILES-1]),
     .dump_data(tile_chain[TILES]),
     .scale(window_scale),

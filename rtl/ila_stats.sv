@@ -196,6 +196,7 @@ module ila_stats #(
   ila_stats_tx u_tx (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .link_enable(link_enable),
     .timeout(timeout),
     .send_valid(send_valid),
@@ -219,6 +220,7 @@ module ila_stats #(
   ila_stats_slots u_slots (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .chip_number(chip_number),
     .chip_count_m1(chip_count_m1),
     .timeout(timeout),

@@ -1,6 +1,7 @@
 module ila_stats_slots (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
   input  logic [2:0]       chip_number,
   input  logic [2:0]       chip_count_m1,
   input  logic [31:0]      timeout,
@@ -89,6 +90,9 @@ module ila_stats_slots (
   logic [4:0]        age [8];
   logic [1:0]        quiet;
   logic              changed;
+
+  logic              header_enable;
+  logic              header_clk;
 
   // oldest pending frame
   logic              pick_valid_1 [4];
@@ -238,8 +242,17 @@ module ila_stats_slots (
     end
   end
 
-  // headers
-  always_ff @(posedge clk) begin
+  // headers, clocked only by a slot load
+  assign header_enable = (take_own | claim) & ~rst;
+
+  ila_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_enable),
+    .test_en(test_en),
+    .gclk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (take_own) begin
       hop[chip_number] <= '0;
       window[chip_number] <= base;

@@ -1,6 +1,7 @@
 module ila_stats_tx (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        link_enable,
   input  logic [31:0] timeout,
 
@@ -70,6 +71,9 @@ module ila_stats_tx (
   logic        expired;
   logic        give_up;
 
+  logic        frame_enable;
+  logic        frame_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_pin <= 1'b0;
@@ -127,7 +131,18 @@ module ila_stats_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The frame buffer loads only from the offer of a frame to its FINISH cycle: the header in IDLE with
+  // send_valid, the bins under data_due, whose reads are issued in SEND and return by FINISH.
+  assign frame_enable = ((state != IDLE) | send_valid) & ~rst;
+
+  ila_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(frame_enable),
+    .test_en(test_en),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (data_due && !data_high) begin
       low_bin <= window_data;
     end
@@ -221,10 +236,14 @@ module ila_stats_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (state == IDLE && send_valid) begin
       header_word <= {send_chip, send_hop + 3'd1, send_window, send_position, send_start};
     end
+  end
+
+  // link data pins stay on the free clock
+  always_ff @(posedge clk) begin
     if (load) begin
       if (next_index == 8'd0) begin
         peer_tx_data <= {header_word, 8'd0};
