@@ -37,7 +37,7 @@ unit-bench-registers:
 
 # the other unit benches one by one, on the sources as they stand, which the planted faults change
 .PHONY: unit-bench-trim-control unit-bench-corr-pass unit-bench-stats unit-bench-bank unit-bench-slots
-.PHONY: unit-bench-indirect unit-bench-corr-start
+.PHONY: unit-bench-indirect unit-bench-corr-start unit-bench-writer unit-bench-sender
 
 unit-bench-trim-control:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit trim-control
@@ -53,6 +53,12 @@ unit-bench-bank:
 
 unit-bench-slots:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit slots
+
+unit-bench-sender:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit sender
+
+unit-bench-writer:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit writer
 
 unit-bench-indirect:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit indirect

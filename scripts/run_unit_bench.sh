@@ -3,12 +3,12 @@
 # Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48),
 # memories (both memory wrappers with their clock gates), registers (the register file), trim-control (the trim
 # control of the trim path), corr-pass (the correlator's pass control), stats (the statistics engine), bank (its
-# bank engine), slots (its slot table), indirect (its indirect reads) and corr-start (the window start rule: the
-# register file with the pass control); all twelve without names. --writer-rtl runs the writer
-# bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the wrappers and
-# the clock gate in DIR, each file missing there taken from the sources, and --sources every bench against a copy
-# of rtl/ and tb/ in DIR (the models stay those of tb/models). BENCH_SEED (1) seeds the traffic of every bench but
-# the correlator and writer benches.
+# bank engine), slots (its slot table), sender (its frame sender), indirect (its indirect reads) and corr-start
+# (the window start rule: the register file with the pass control); all thirteen without names. --writer-rtl runs
+# the writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the
+# wrappers and the clock gate in DIR, each file missing there taken from the sources, and --sources every bench
+# against a copy of rtl/ and tb/ in DIR (the models stay those of tb/models). BENCH_SEED (1) seeds the traffic of
+# every bench but the correlator and writer benches.
 # The simulator comes from SIM4_RUN and SIM4_ERRORS. Exit 1 when a bench fails, 2 when one cannot be judged.
 set -u
 
@@ -31,7 +31,7 @@ build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
 [[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories registers trim-control corr-pass stats
-                                        bank slots indirect corr-start)
+                                        bank slots sender indirect corr-start)
 run_timeout=${BENCH_TIMEOUT:-600}
 
 if [[ -z ${SIM4_RUN:-} || -z ${SIM4_ERRORS:-} ]]; then
@@ -50,8 +50,8 @@ done
 memory_files+=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram7_256x32.sv)
 
 [[ -z $memory_rtl || -d $memory_rtl ]] || { echo "run_unit_bench: error: $memory_rtl is no folder" >&2; exit 2; }
-for path in "$sources/rtl/ila_pkg.sv" "$sources/tb/ila_correlator_tb.sv" "$sources/tb/ila_corr_writer_tb.sv" \
-    "$sources/tb/ila_ram_gate_tb.sv" "$writer_rtl" "${memory_files[@]}"; do
+for path in "$sources/rtl/ila_pkg.sv" "$sources/rtl/ila_clock_gate.sv" "$sources/tb/ila_correlator_tb.sv" \
+    "$sources/tb/ila_corr_writer_tb.sv" "$sources/tb/ila_ram_gate_tb.sv" "$writer_rtl" "${memory_files[@]}"; do
   [[ -f $path ]] || { echo "run_unit_bench: error: $path is missing" >&2; exit 2; }
 done
 
@@ -66,8 +66,9 @@ for bench in "${benches[@]}"; do
       shown="ERROR|BENCH|LAGS|window started|full$"
       ;;
     writer)
-      args=(--top ila_corr_writer_tb "$sources/rtl/ila_pkg.sv" "$writer_rtl" "$sources/tb/ila_corr_writer_tb.sv")
-      shown="ERROR|BENCH|LAGS|window"
+      args=(--top ila_corr_writer_tb "$sources/rtl/ila_pkg.sv" "$sources/rtl/ila_clock_gate.sv" "$writer_rtl"
+            tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_corr_writer_tb.sv")
+      shown="ERROR|BENCH|LAGS|window|gated"
       ;;
     memories)
       args=(--top ila_ram_gate_tb "${memory_files[@]}" "$sources/tb/ila_ram_gate_tb.sv" "+seed=${BENCH_SEED:-1}")
@@ -114,8 +115,14 @@ for bench in "${benches[@]}"; do
       shown="ERROR|BENCH|seed|checks"
       ;;
     slots)
-      args=(--top ila_stats_slots_tb "$sources/rtl/ila_stats_slots.sv" "$sources/tb/ila_stats_slots_tb.sv" "+seed=${BENCH_SEED:-1}")
-      shown="ERROR|BENCH|seed|checks"
+      args=(--top ila_stats_slots_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_stats_slots.sv"
+            tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_stats_slots_tb.sv" "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks|gated"
+      ;;
+    sender)
+      args=(--top ila_stats_tx_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_stats_tx.sv"
+            tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_stats_tx_tb.sv" "+seed=${BENCH_SEED:-1}")
+      shown="ERROR|BENCH|seed|checks|gated"
       ;;
     indirect)
       args=(--top ila_stats_indirect_tb "$sources/rtl/ila_stats_indirect.sv" "$sources/tb/ila_stats_indirect_tb.sv" "+seed=${BENCH_SEED:-1}")

@@ -226,3 +226,46 @@ name = "window_write_control_low_byte"
 build = "sed -i 's/((addr == ADDR_CONTROL) |/((addr[7:0] == ADDR_CONTROL[7:0]) |/' rtl/ila_regs.sv"
 command = "make --no-print-directory unit-bench-registers"
 says = "registers: FAIL"
+
+# Faults in the clock gates of release 2.3's idle register groups. An enable stuck at 0 leaves its registers
+# unloaded, which the top-level testbench sees. One stuck at 1 changes only the power, so the unit bench of the
+# group, which counts the gated clock's edges, catches it.
+
+# the bin writer's data stages are clocked in every cycle, reset and idle included
+[[fault]]
+name = "writer_data_enable_stuck_1"
+build = "sed -i 's/assign data_enable = .*;/assign data_enable = 1'\\''b1;/' rtl/ila_corr_writer.sv"
+command = "make --no-print-directory unit-bench-writer"
+says = "writer: FAIL"
+
+# the bin writer's data stages never take a dump word
+[[fault]]
+name = "writer_data_enable_stuck_0"
+build = "sed -i 's/assign data_enable = .*;/assign data_enable = 1'\\''b0;/' rtl/ila_corr_writer.sv"
+fails = "bench"
+
+# the frame sender's header and bin buffer are clocked in every cycle, reset and IDLE included
+[[fault]]
+name = "sender_frame_enable_stuck_1"
+build = "sed -i 's/assign frame_enable = .*;/assign frame_enable = 1'\\''b1;/' rtl/ila_stats_tx.sv"
+command = "make --no-print-directory unit-bench-sender"
+says = "sender: FAIL"
+
+# the frame sender never loads a header or a bin
+[[fault]]
+name = "sender_frame_enable_stuck_0"
+build = "sed -i 's/assign frame_enable = .*;/assign frame_enable = 1'\\''b0;/' rtl/ila_stats_tx.sv"
+fails = "bench"
+
+# the slot headers are clocked in every cycle, reset included
+[[fault]]
+name = "slot_header_enable_stuck_1"
+build = "sed -i 's/assign header_enable = .*;/assign header_enable = 1'\\''b1;/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"
+
+# the slot headers never take the own frame or a claimed one
+[[fault]]
+name = "slot_header_enable_stuck_0"
+build = "sed -i 's/assign header_enable = .*;/assign header_enable = 1'\\''b0;/' rtl/ila_stats_slots.sv"
+fails = "bench"

@@ -26,8 +26,11 @@ module ila_corr_writer_tb #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic test_en = 1'b0;
 
   logic             dump_valid = 1'b0;
+  logic             dump_kept = 1'b0;
+  logic             dump_last = 1'b0;
   logic [3:0][39:0] dump_data = '0;
   logic [3:0]       scale = '0;
   logic [23:0]      window_length = 24'd64;
@@ -45,6 +48,7 @@ module ila_corr_writer_tb #(
   ila_corr_writer #(.LAGS(LAGS)) dut (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .dump_valid(dump_valid),
     .dump_data(dump_data),
     .scale(scale),
@@ -263,12 +267,82 @@ module ila_corr_writer_tb #(
     end
   end
 
+  // gated clock of the data stages
+  // The valid flags are followed from the dump port alone. An edge is taken at the rise of clk and judged at the
+  // fall, once the gate's output has settled, against the flags that stood before the rise.
+  int data_edges = 0;
+  int edges_judged = 0;
+  int reset_edges = 0;
+  int scan_edges = 0;
+  int first_words = 0;
+  int first_edges = 0;
+  int last_words = 0;
+  int last_edges = 0;
+
+  always @(posedge dut.data_clk) data_edges++;
+
+  logic dump_before = 1'b0;
+  logic capture_flag = 1'b0;
+  logic capture_kept = 1'b0;
+  logic capture_last = 1'b0;
+  logic offset_flag = 1'b0;
+  logic offset_last = 1'b0;
+
+  bit edge_scan;
+  bit edge_reset;
+  bit edge_allowed;
+  bit edge_first;
+  bit edge_last;
+
+  always @(posedge clk) begin
+    edge_scan = test_en;
+    edge_reset = rst;
+    edge_allowed = !rst && (dump_valid || capture_flag || offset_flag);
+    edge_first = !rst && dump_valid && !dump_before;
+    edge_last = !rst && offset_flag && offset_last;
+
+    dump_before <= dump_valid;
+    capture_flag <= !rst && dump_valid;
+    capture_kept <= dump_kept;
+    capture_last <= dump_last;
+    offset_flag <= !rst && capture_flag && capture_kept;
+    offset_last <= capture_last;
+  end
+
+  always @(negedge clk) begin
+    int seen;
+    seen = data_edges - edges_judged;
+    edges_judged = data_edges;
+    if (edge_scan) begin
+      scan_edges += seen;
+      if (seen != 1) fail($sformatf("%0d gated edges in a scan shift cycle, expected 1", seen));
+    end else begin
+      if (edge_reset) reset_edges += seen;
+      if (seen > 1) fail($sformatf("%0d gated edges in one cycle", seen));
+      if (seen > 0 && !edge_allowed)
+        fail($sformatf("gated edge with rst %b and no dump, capture or offset valid", edge_reset));
+      if (seen == 0 && edge_allowed) fail("no gated edge after a cycle with a valid data stage");
+      if (edge_first) begin
+        first_words++;
+        first_edges += seen;
+        if (seen == 0) fail("no gated edge for the first word of a pass");
+      end
+      if (edge_last) begin
+        last_words++;
+        last_edges += seen;
+        if (seen == 0) fail("no gated edge for the offset stage of the last word of a window");
+      end
+    end
+  end
+
   // sequence helpers
   // Inputs change at the falling edge, because Verilator runs a nonblocking assignment in an initial block
   // as a blocking one.
   task automatic idle_cycle();
     logic [63:0] draw;
     dump_valid = 1'b0;
+    dump_kept = 1'b0;
+    dump_last = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       draw = next_random();
       dump_data[lane] = draw[63:24];
@@ -307,6 +381,8 @@ module ila_corr_writer_tb #(
         entry.base = 15'(PLAN_BASE[window]);
         entry.last = (pass == PASSES - 1) && (group == GROUPS - 1);
         dump_valid = 1'b1;
+        dump_kept = (word < WORDS);
+        dump_last = entry.last;
         for (int lane = 0; lane < 4; lane++) begin
           dump_data[lane] = dump_word(sums[4 * word + lane], length);
           entry.sums[lane] = 64'(sums[4 * word + lane]);
@@ -326,6 +402,32 @@ module ila_corr_writer_tb #(
 
     while (expected.size() > 0) @(negedge clk);
     repeat (2) @(negedge clk);
+  endtask
+
+  // The reset rises two words into a dump and the dump goes on under it, so that all three valid flags stand in
+  // its first cycle. None of these words is written.
+  task automatic reset_during_dump();
+    logic [63:0] draw;
+    $display("cycle %0d: reset during a dump", cycle);
+    for (int step = 0; step < 10; step++) begin
+      if (step == 2) rst = 1'b1;
+      dump_valid = (step < 7);
+      dump_kept = dump_valid;
+      dump_last = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        draw = next_random();
+        dump_data[lane] = draw[63:24];
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic scan_shift(input int cycles, input logic in_reset);
+    $display("cycle %0d: scan shift for %0d cycles, rst %b", cycle, cycles, in_reset);
+    rst = in_reset;
+    test_en = 1'b1;
+    repeat (cycles) idle_cycle();
+    test_en = 1'b0;
   endtask
 
   task automatic release_bank(input int bank);
@@ -353,15 +455,31 @@ module ila_corr_writer_tb #(
     release_bank((WINDOWS - 1) % 2);
     repeat (8) @(negedge clk);
 
+    // the gate in reset and in scan shift, then a window from reset into bank 0
+    reset_during_dump();
+    scan_shift(4, 1'b1);
+    scan_shift(4, 1'b0);
+    repeat (2) idle_cycle();
+    run_window(0);
+    release_bank(0);
+    repeat (8) @(negedge clk);
+
     for (int shift = 0; shift <= 8; shift++) begin
       if (saturated_high[shift] + saturated_low[shift] > 0)
         $display("scale %0d: %0d bins saturated high, %0d low", shift, saturated_high[shift], saturated_low[shift]);
     end
     if (saturated_high[0] == 0 || saturated_low[0] == 0) fail("scale 0 never saturated both ways");
-    if (words_checked != WINDOWS * WORDS)
-      fail($sformatf("%0d words written, expected %0d", words_checked, WINDOWS * WORDS));
+    if (words_checked != (WINDOWS + 1) * WORDS)
+      fail($sformatf("%0d words written, expected %0d", words_checked, (WINDOWS + 1) * WORDS));
+    if (reset_edges != 0) fail($sformatf("%0d gated edges while rst was high", reset_edges));
+    if (scan_edges != 8) fail($sformatf("%0d gated edges in 8 scan shift cycles", scan_edges));
+    if (first_words < (WINDOWS + 1) * PASSES || last_words != WINDOWS + 1)
+      fail($sformatf("%0d first words of a pass and %0d last words of a window seen", first_words, last_words));
+    $display("gated clock: %0d edges, %0d of %0d first words of a pass, %0d of %0d last words of a window", data_edges,
+             first_edges, first_words, last_edges, last_words);
+    $display("gated clock: %0d edges in reset, %0d in scan shift", reset_edges, scan_edges);
     $display("LAGS %0d: %0d words checked in %0d windows, latency %0d cycles, %0d errors", LAGS, words_checked,
-             WINDOWS, latency, errors);
+             WINDOWS + 1, latency, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

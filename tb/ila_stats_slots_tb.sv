@@ -10,6 +10,7 @@ module ila_stats_slots_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic test_en = 1'b0;
 
   logic [2:0]  chip_number = 3'(CHIP);
   logic [2:0]  chip_count_m1 = 3'(COUNT - 1);
@@ -55,6 +56,7 @@ module ila_stats_slots_tb;
   ila_stats_slots dut (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .chip_number(chip_number),
     .chip_count_m1(chip_count_m1),
     .timeout(timeout),
@@ -298,6 +300,58 @@ module ila_stats_slots_tb;
     end
   end
 
+  // gated clock of the headers
+  // An edge is taken at the rise of clk and judged at the fall, against the claim and reset that stood before the
+  // rise and own_taken after it, which is high exactly when the slots took the own frame in the cycle before.
+  int header_edges = 0;
+  int edges_judged = 0;
+  int reset_edges = 0;
+  int scan_edges = 0;
+  int scan_cycles = 0;
+  int claim_edges = 0;
+  int own_edges = 0;
+  int first_claims = 0;
+
+  always @(posedge dut.header_clk) header_edges++;
+
+  bit edge_scan;
+  bit edge_reset;
+  bit edge_claim;
+  bit edge_first;
+  bit reset_before = 1'b1;
+
+  always @(posedge clk) begin
+    edge_scan = test_en;
+    edge_reset = rst;
+    edge_claim = claim;
+    edge_first = !rst && reset_before && claim;
+    reset_before = rst;
+  end
+
+  always @(negedge clk) begin
+    int seen;
+    bit own;
+    bit allowed;
+    seen = header_edges - edges_judged;
+    edges_judged = header_edges;
+    own = !edge_reset && own_taken === 1'b1;
+    allowed = !edge_reset && (edge_claim || own);
+    if (edge_scan) begin
+      scan_cycles++;
+      scan_edges += seen;
+      if (seen != 1) fail($sformatf("%0d header clock edges in a scan shift cycle, expected 1", seen));
+    end else begin
+      if (edge_reset) reset_edges += seen;
+      if (seen > 1) fail($sformatf("%0d header clock edges in one cycle", seen));
+      if (seen > 0 && !allowed) fail($sformatf("header clock edge with rst %b, no claim and no own take", edge_reset));
+      if (seen == 0 && edge_claim && !edge_reset) fail("no header clock edge for a claim");
+      if (seen == 0 && own) fail("no header clock edge for the own take");
+      if (edge_claim && !edge_reset) claim_edges += seen;
+      if (own) own_edges += seen;
+      if (edge_first) first_claims += seen;
+    end
+  end
+
   task automatic cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -387,6 +441,38 @@ module ila_stats_slots_tb;
     checking <= 1'b1;
   endtask
 
+  // A claim rises with the reset and a new header is offered in every cycle of it, none of which may reach the
+  // headers. The first frame after it is claimed at once, so its slot is taken in the second cycle and the slot
+  // check of the first two cycles after a reset is made here for the first cycle alone.
+  task automatic reset_under_claims(input int n);
+    stage = "claims through a reset";
+    rst <= 1'b1;
+    store <= 1'b0;
+    own_ready <= 1'b0;
+    checking = 1'b0;
+    for (int i = 0; i < n; i++) begin
+      {frame_chip, frame_hop, frame_window, frame_position, frame_start} <= make_header(i % COUNT, 1, 999);
+      claim <= 1'b1;
+      @(posedge clk);
+    end
+    claim <= 1'b0;
+    rst <= 1'b0;
+    expected_send.delete();
+    never_send.delete();
+    after_reset = 1'b0;
+    resets++;
+    checking <= 1'b1;
+  endtask
+
+  task automatic scan_shift(input int n, input logic in_reset);
+    stage = "scan shift";
+    rst <= in_reset;
+    test_en <= 1'b1;
+    checking = 1'b0;
+    cycles(n);
+    test_en <= 1'b0;
+  endtask
+
   // after a reset the first frame stored gives the window number, and is forwarded like a frame of a closed window
   task automatic resync(input int w);
     receive(make_header(0, 1, w - 1), 10 + below(20));
@@ -429,6 +515,33 @@ module ila_stats_slots_tb;
       w++;
     end
 
+    // scan shift in reset and out of it, then a reset under claims and a claim in its first cycle after
+    scan_shift(4, 1'b1);
+    scan_shift(4, 1'b0);
+    w = 300;
+    reset_under_claims(5);
+    stage = "claim in the first cycle after a reset";
+    fork
+      resync(w);
+      begin
+        @(posedge clk);
+        check(slot_free === 8'hff && send_valid === 1'b0 && solve_start === 1'b0 && own_taken === 1'b0
+              && window_number === 16'd0,
+              $sformatf("slot_free %b, send_valid %b, solve_start %b, own_taken %b and window number %0d",
+                        slot_free, send_valid, solve_start, own_taken, window_number));
+      end
+    join
+    stage = "windows after a reset";
+    window(w);
+
+    check(reset_edges == 0, $sformatf("%0d header clock edges while rst was high", reset_edges));
+    check(scan_edges == scan_cycles && scan_cycles == 8,
+          $sformatf("%0d header clock edges in %0d scan shift cycles", scan_edges, scan_cycles));
+    check(first_claims == 1, $sformatf("%0d claims in the first cycle after a reset clocked", first_claims));
+    check(claim_edges > 0 && own_edges > 0, "no claim or no own take clocked");
+    $display("gated clock: %0d edges, %0d claims, %0d own takes, %0d claims in the first cycle after a reset",
+             header_edges, claim_edges, own_edges, first_claims);
+    $display("gated clock: %0d edges in reset, %0d in %0d scan shift cycles", reset_edges, scan_edges, scan_cycles);
     $display("checks: %0d, %0d sets solved, %0d frames sent, %0d resets", checks, solved_count, sent_count, resets);
     if (errors == 0) begin
       $display("BENCH PASS");
