@@ -100,7 +100,6 @@ lappend tree_cells [tree_cell $entry_master clock_root $centre_x $centre_y $spin
 # four branches at the quadrant centres, sixteen taps at the centres of their quarters
 set taps {}
 set tap_nets {}
-set branches {}
 set branch_nets {}
 set branch 0
 foreach dy {-1 1} {
@@ -110,7 +109,6 @@ foreach dy {-1 1} {
     set net [clock_net clock_h2_$branch]
     lappend tree_cells [tree_cell $branch_master clock_branch_$branch $bx $by $level_one $net]
     lappend branch_nets $net
-    lappend branches [list $bx $by]
     foreach ty {-1 1} {
       foreach tx {-1 1} {
         set tap [llength $taps]
@@ -126,9 +124,10 @@ foreach dy {-1 1} {
   }
 }
 
-# Each clock gate stands beside the branch nearest its registers and takes its clock from the root's net,
-# in place of a branch buffer. Its registers span the die's width, and the tree below it needs two more
-# levels than a tap's.
+# Each clock gate stands at the centre of its registers and takes its clock from the root's net, in place
+# of a branch buffer. A gate beside a branch point could sit 90 um from a tile that the placer had spread
+# over the die, and its tree then set the insertion delay of every branch (release 2.1, tile 5).
+set group_gate_master [$db findMaster $::env(CLOCK_GROUP_GATE_CELL)]
 set gated_nets {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -144,8 +143,8 @@ foreach iterm $sinks {
     set sum_y [expr {$sum_y + $y}]
     incr count
   }
-  lassign [lindex $branches [nearest $branches [expr {$sum_x / $count}] [expr {$sum_y / $count}]]] x y
-  $inst setLocation [dbu [expr {$x + 1.5}]] [dbu $y]
+  $inst swapMaster $group_gate_master
+  $inst setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
   $iterm disconnect
   $iterm connect $level_one
   lappend gated_nets $gated

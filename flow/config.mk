@@ -60,21 +60,27 @@ export SCAN_CHAINS = 16
 export SCAN_CHAINS_REG_CLK = 1
 
 # clock tree
-# The 22 cells of the H-tree are SLVT and the trees below it LVT, to keep the insertion delay down. An
-# early branch gets delay cells while it is more than CLOCK_BALANCE_STEP early; BUFx2 in its three
-# threshold voltages gives stages of about 25 to 40 ps at the slow corner.
+# The H-tree, the register-group gates and the trees below them are SLVT, because the slowest branch sets
+# the insertion delay of the whole tree; the leaf buffers are put back to LVT after the tree is built
+# (cts_post.tcl). An early branch gets delay cells while it is more than
+# CLOCK_BALANCE_STEP early; BUFx2 in its three threshold voltages gives stages of about 25 to 40 ps at the
+# slow corner.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+  BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_GROUP_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 5
 # The macros are clocked this much ahead of the registers. Their inputs need 50 ps of hold, and the
-# launching registers then need fewer delay cells; the read data leaves earlier by as much.
-export CLOCK_MACRO_ADVANCE = 20
+# launching registers then need fewer delay cells; the read data leaves earlier by as much. 20 ps put the
+# earliest macro 24 ps ahead of the register mean, which left 32.2 ps of skew with macro clock pins against
+# the target of 30 ps.
+export CLOCK_MACRO_ADVANCE = 14
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Hold is repaired to 5 ps on estimates after the tree and at global routing. Routing then took up to 12 ps
@@ -88,15 +94,20 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 35
 export HOLD_ECO_MARGIN = 10
 export HOLD_ECO_ROUNDS = 3
-# At 625 ps the input ports have 15 to 30 ps of window to share between setup at the slow corner and hold at
+# At 625 ps the input ports have 20 to 30 ps of window to share between setup at the slow corner and hold at
 # the fast one, and the routed hold repair took all of it for hold on the peer link inputs (setup +0.2 ps
-# at sign-off against +6.6 to +15.9 ps of hold). The repair now keeps 8 ps of setup, about half the
-# narrowest window on the flow's extraction, and the hold of those ends stops short of its margin.
-export HOLD_ECO_SETUP_MARGIN = 8
-# Every input port end must keep 5 ps of setup and of hold at sign-off, which reads up to about 3 ps below
+# at sign-off against +6.6 to +15.9 ps of hold). The repair keeps the port margin of setup, and the hold
+# of those ends stops short of its own margin.
+export HOLD_ECO_SETUP_MARGIN = 13
+# Every input port end must keep 10 ps of setup and of hold at sign-off, which reads up to about 3 ps below
 # the flow's extraction. After the rounds, each port end under this margin gets the delay cell that
 # brings both slacks closest to it (port_window.tcl).
-export PORT_WINDOW_MARGIN = 8
+export PORT_WINDOW_MARGIN = 13
+# Cells with at least VT_RECOVERY_SLACK of setup go from SLVT to LVT after routing and keep at least
+# VT_RECOVERY_KEEP (vt_recovery.tcl). On the first routed layout of release 2.3, 7,528 cells moved and the
+# workload power fell by 1.1 mW on the flow's report, with the worst setup end unchanged.
+export VT_RECOVERY_SLACK = 70
+export VT_RECOVERY_KEEP = 50
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cells.tcl

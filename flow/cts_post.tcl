@@ -79,6 +79,18 @@ dict for {macro gates} $macros {
 detailed_placement
 puts "clock tree: [dict size $macros] macros, [llength $::clock_macro_gates] gates, on buffers of their own"
 
+# The leaf buffers go back to LVT. They carry most of the tree's power, and in SLVT they drew 14.3 mW on
+# the workload against 11.5 mW in LVT, while the levels above them set most of the insertion delay.
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {![regsub {_ASAP7_75t_SL$} [$master getName] {_ASAP7_75t_L} lvt]} continue
+  $inst swapMaster [[ord::get_db] findMaster $lvt]
+  incr leaves
+}
+puts "clock tree: $leaves leaf buffers in LVT"
+
 # The tree builder balances each tap and gate on its own. Branches that arrive early get a chain of
 # delay cells ahead of their tap or gate, up to the latest branch. Each new stage takes whichever delay
 # cell lands nearest the target, and is taken out again if it lands further off than the branch was.

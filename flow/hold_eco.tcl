@@ -71,6 +71,11 @@ if {[dict size $marked]} {
 }
 
 extract_routed 5_4_hold_before
+
+# threshold voltages recovered ahead of the hold repair, which then mends any end that the swaps took under
+# its margin through the changed pin loads
+source $::env(FLOW_DIR)/vt_recovery.tcl
+
 report_slacks 5_4_hold_before
 write_hold_classes $::env(REPORTS_DIR)/5_4_hold_before.txt fast $margin
 
