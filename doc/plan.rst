@@ -1991,8 +1991,21 @@ on its clock pin) and takes its group's leaf buffers below it, so the leaf
 buffers stop with the registers. The three gates save about 3.5 mW, which
 puts the workload at about 149.2 mW against release 2.2's 152.73 mW. The
 goal of 149.5 mW leaves 0.3 mW for the new layout's tree and repair, so a
-layout whose clock tree or hold buffers grow can miss it, and the flow's
-power report is read at each layout before routing.
+layout whose clock tree or hold buffers grow can miss it.
+
+The second layout of the release measured 149.67 mW at sign-off's power
+check. The gates saved what was estimated (registers 32.92 mW against
+35.13 mW, leaf buffers 10.11 mW against 11.47 mW), but the combinational
+cells drew 0.77 mW more than in release 2.2 (58,555 cells against 55,958),
+from the new synthesis of release 2.2's RTL and the repair, and the upper
+levels of the tree in SLVT 0.3 mW more. After routing, every cell that
+keeps at least 70 ps of setup at the slow corner therefore goes from SLVT
+to LVT, and goes back if it then reads under 50 ps of setup or under the
+hold margin on any pin. The flavors share a footprint, so nothing moves.
+On that layout 7,528 cells moved and the flow's power report fell by 1.1
+mW with the worst setup end unchanged. The swap runs ahead of the routed
+hold repair, which mends the few hold ends that the changed pin loads
+take under the margin.
 
 Insertion delay
 ---------------
@@ -2063,9 +2076,10 @@ script:
 * Each register-group gate is an ICGx4 in SLVT, as the memory gates are,
   in place of the wrapper's ICGx1, which took 26 to 38 ps to drive its
   first buffer.
-* The tree builder's buffers are SLVT, like the H-tree's own cells. The
-  tree adds about 700 cells, about 1% of the instances, to the SLVT share
-  (17.9% in release 2.2, limit 35%).
+* The tree builder's buffers are SLVT, like the H-tree's own cells, up to
+  the leaves. The leaf buffers go back to LVT once the tree is built,
+  because they carry most of the tree's power: with SLVT leaves the trial
+  drew 14.3 mW in them on the workload against 11.5 mW in release 2.2.
 
 The three changes were judged on release 2.2's RTL at the tree, each on
 the same placement. The gates at their centres gave 293.0 ps, with tile 0's
@@ -2089,6 +2103,14 @@ branches then take theirs for the mean less their 20 ps advance, as they
 did before. The flavors share a footprint, so no cell moves and no net is
 routed again. The routed skew with macro clock pins is held against 30 ps
 by the own clock report.
+
+That layout, with the trim, read 270.6 ps of insertion and 32.2 ps of skew
+routed. The earliest pin was a bin table macro 24.3 ps ahead of the
+register mean, where the macros aim at 20 ps, and the latest a slot
+register 7.9 ps after it. The macros' advance is therefore 14 ps. Their
+inputs need 50 ps of hold in the memory model, so the routed hold repair
+gives those inputs a few more delay cells, and the read paths, which kept
+75 ps of setup in release 2.1, lose 6 ps.
 
 Peer link input registers
 -------------------------
