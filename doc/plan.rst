@@ -1298,8 +1298,13 @@ for every 400 registers in it, so each unit gets spares in proportion to its
 registers and a bin of only buffers or macro edge gets none. The first
 cluster of a bin goes to the centre of the bin's registers, the others a
 quarter of a bin away from it, and none on a macro. The signed-off layout
-of the release has 82 clusters of 22 cells, 1,804 cells of 179.3 um2, 1.62%
+of release 2.1 has 82 clusters of 22 cells, 1,804 cells of 179.3 um2, 1.62%
 of its 11,104 um2 of standard cells at placement, within the limit of 2%.
+Release 2.3 gives each cluster eight inverters in place of six, and five
+tie cells in place of four, because its placement left only 57 inverters
+within 40 um of the counter registers (below). Its pool is 82 clusters of
+25 cells, 2,050 cells of 192.5 um2, 1.70% of 11,314 um2, with 76
+inverters within 40 um of the counters.
 
 The pool must allow release 1.2's COUNTERS clear to be built again from
 spares within 40 um of the counter registers (``dropped_count`` and

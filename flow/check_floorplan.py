@@ -41,7 +41,7 @@ SPARE_KINDS = {
     "dff": ("DFFHQNx1_ASAP7_75t_R", 1),
     "sdff": ("SDFHx1_ASAP7_75t_R", 1),
     "tiehi": ("TIEHIx1_ASAP7_75t_R", 1),
-    "tielo": ("TIELOx1_ASAP7_75t_R", 4),
+    "tielo": ("TIELOx1_ASAP7_75t_R", 5),
 }
 SPARE_TIE_LOADS = 8
 SPARE_AREA_SHARE = 2.0
