@@ -124,8 +124,8 @@ signoff:
 	$(MAKE) --no-print-directory hold-classes worst-paths
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/$(SIGNOFF_NAME)/ir
-	$(MAKE) --no-print-directory port-windows
 	$(MAKE) --no-print-directory power-groups power-report
+	$(MAKE) --no-print-directory port-windows
 
 # every data port end with 10 ps of setup at the slow corner and of hold at the fast one, on sign-off's
 # parasitics under the func constraints
