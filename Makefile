@@ -164,7 +164,7 @@ eco: eco-src eco-finish
 eco-bench: $(ECO_SRC)/design.json
 	$(SIM_PINNED) scripts/run_bench.sh --design $(ECO_SRC)/design.json build/eco1/tb
 
-# the routed checks of the functional ECO's database, held against signoff/pending as the block's are
+# the routed checks of the functional ECO's database, held against tb/pending as the block's are
 eco-route-check:
 	$(MAKE) --no-print-directory route-check FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(FLOW_ROOT)/reports/asap7/ventnor_ila/eco1 \
 	  CHECK_DIR=$(FLOW_ROOT)/check/eco1

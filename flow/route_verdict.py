@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Verdict of the routed block's checks against signoff/pending.
+"""Verdict of the routed block's checks against tb/pending.
 
 usage: route_verdict.py PENDING RESULT...
 """
