@@ -100,7 +100,7 @@ eco-metal-eq: $(ECO_SRC)/rtl.patched $(ECO_SYNTH_NETLIST)
 	  --netlist $(METAL_EQ_ROOT)/netlist/ventnor_ila.v --remove-port scan_out --constant scan_en=0 $(EQ_LIBERTY)
 
 # the routed checks of the ECO's database in each mode (flow/route_check.tcl, with the load step's rule
-# report), and the rules report on the spliced layout, held against signoff/pending as the block's are
+# report), and the rules report on the spliced layout, held against tb/pending as the block's are
 METAL_CHECK_DIR := $(FLOW_ROOT)/check/metal1
 
 define metal_check_mode
@@ -117,7 +117,7 @@ eco-metal-route-check: $(METAL_RESULTS)/6_1_fill.odb
 	$(PYTHON) scripts/rules_report.py $(METAL_WORK)/eco_final.def --platform $(FLOW_PLATFORM) > $(METAL_CHECK_DIR)/rules.log; \
 	  status=$$?; cat $(METAL_CHECK_DIR)/rules.log; test $$status -le 1
 	awk '/^RULE/ { print "rules_" $$2, $$3 }' $(METAL_CHECK_DIR)/rules.log > $(METAL_CHECK_DIR)/rules.txt
-	$(PYTHON) flow/route_verdict.py signoff/pending $(foreach mode,$(CHECK_MODES),$(METAL_CHECK_DIR)/$(mode).txt) \
+	$(PYTHON) flow/route_verdict.py tb/pending $(foreach mode,$(CHECK_MODES),$(METAL_CHECK_DIR)/$(mode).txt) \
 	  $(METAL_CHECK_DIR)/rules.txt
 
 endif

@@ -83,7 +83,7 @@ final-def:
 	  $(PINNED) $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_ROOT)/final_def.log 2>&1 \
 	  || (tail -20 $(FLOW_ROOT)/final_def.log; exit 1)
 
-# checks of the routed block in each mode, held against signoff/pending
+# checks of the routed block in each mode, held against tb/pending
 CHECK_DIR := $(FLOW_ROOT)/check
 CHECK_MODES := flow func shift
 
@@ -103,7 +103,7 @@ route-check:
 	$(PYTHON) scripts/rules_report.py $(FLOW_RESULTS)/5_route.def --platform $(FLOW_PLATFORM) > $(CHECK_DIR)/rules.log; \
 	  status=$$?; cat $(CHECK_DIR)/rules.log; test $$status -le 1
 	awk '/^RULE/ { print "rules_" $$2, $$3 }' $(CHECK_DIR)/rules.log > $(CHECK_DIR)/rules.txt
-	$(PYTHON) flow/route_verdict.py signoff/pending $(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/$(mode).txt) \
+	$(PYTHON) flow/route_verdict.py tb/pending $(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/$(mode).txt) \
 	  $(CHECK_DIR)/rules.txt
 
 # hold endpoints and buffers by class in each mode (flow/hold_check.tcl); HOLD_PARASITICS is extract for a
