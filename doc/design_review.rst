@@ -685,7 +685,7 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        clock report holds the routed skew against 30 ps. The leaf spread
        inside a branch stays at 5 ps or less under the builder's bound.
      - scripts/clock_report.tcl on the routed block, sign-off ``clocks``
-     - STATUS57
+     - passed: 27.8 ps routed
    * - 58
      - An input end with a window of 22 ps on the flow's extraction kept
        13 ps of setup and 9 ps of hold, which sign-off reads up to 3 ps
@@ -696,7 +696,7 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        under 26 ps on the flow's extraction is listed with its window and
        cause. The port window check at 10 ps judges every end at sign-off.
      - ``make port-windows`` after sign-off, the port step's report
-     - STATUS58
+     - open: 10 ends under 10 ps (tb/pending)
    * - 59
      - The plan put 28 ps of the peer link inputs' 32 to 37 ps down to 5%
        OCV on 190 ps of tree at both ends, which is 19 ps, and gave 1 ps of
@@ -707,7 +707,7 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        for an input delay's reference pin, and 3 to 8 ps is the tree. The
        registers arrive 1.6 to 9.5 ps before the mean at the slow corner.
      - the run record's peer link figures at both corners
-     - STATUS59
+     - passed (restated)
    * - 60
      - The insertion estimate of about 255 ps came from a trial without the
        three new gates, which add three loads to the root's net, and used
@@ -718,7 +718,7 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        31.4 ps) and the branch trim of row 57 added; the expectation is
        quoted on release 2.1's drift.
      - scripts/clock_report.tcl on the routed block
-     - STATUS60
+     - passed: 273.0 ps routed
    * - 61
      - The enable budget took 30 ps of ICG setup and no OCV. The library
        gives 36 to 53 ps for ICGx4 in SLVT at the slow corner, and the
@@ -731,7 +731,7 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        so no pipeline stage is added.
      - sign-off ``slack`` (clock gating checks at the three enables, SS and
        FF)
-     - STATUS61
+     - passed: sign-off ``slack`` 36 of 36
    * - 62
      - The plan claimed the spread gate trees took the worst internal setup
        end to about +30 ps, and did not estimate how much of the 10 ps
@@ -742,4 +742,4 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        layout, which was not signed off, so the target asks the release to
        keep what the signed-off block had.
      - ``make timing-classes`` on the routed block
-     - STATUS62
+     - open: +26.6 ps (tb/pending)

@@ -9,18 +9,99 @@ over it on the M6 and M7 tracks that the block leaves free. What the block does 
 specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specification*. This document
 gives what chip integration needs beyond them.
 
-These notes are for release 2.2, release 2.1's layout changed in metal alone (section Release 2.2).
-The hand-off views are written from the ECO's routed database. The figures of section Release 2.2, the
-scan chains and the spare pool left were read on that database in ``make signoff`` in a new clone of
-commit 4e2cc89 with an empty build folder, which rebuilt release 2.1, ran the ECO on it, wrote the views
-and ran the model check, the own checks and both sign-off configurations (run record *Sign-off of release
-2.2 from a new checkout*). The other figures were read on release 2.1's layout in ``make signoff`` in a
-new clone of commit 54f355c (run record *Sign-off of release 2.1 from a new checkout*); the ECO changed no
-cell, no port path and no shape on M5 and above, and the figures of release 2.2 that were read again
-(slack, port ends, power, drop, clocks) equal them within 0.1 ps and 0.01 mW. A figure that names
-another layout says so. The notes of release 2.1 are this document at the commit of its tag (v2.1,
-commit 516bd37), and those of release 2.0 at v2.0 (commit 60f35cf).
+These notes are for release 2.3, a new base layout of the grade (section Release 2.3). Its figures were
+read on the routed block of ``make signoff`` in a new clone of commit 0f29126 with an empty build folder
+(run record *Sign-off of release 2.3 from a new checkout*). Sections that give a figure of an earlier
+release say so. The notes of release 2.2 are this document at commit 877d730 (tag v2.2), those of
+release 2.1 at v2.1 (commit 516bd37).
 
+
+Release 2.3
+===========
+
+Release 2.3 is the same as release 2.2 at its ports, cycle for cycle: function, register map, ID
+0x1A11_0003, latency, rates, outline, pin sides and pin order. It is a new layout with new base layers,
+so every mask changes and every view is written again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.3 against release 2.2
+   * - netlist
+     - new synthesis: 65,110 cells, 74,930 placed instances, 1,104 hold buffers; three new clock gates
+       (``u_correlator.u_writer.u_data_gate``, ``u_stats.u_tx.u_frame_gate``,
+       ``u_stats.u_slots.u_header_gate``), all register-group gates ICGx4
+   * - scan
+     - 16 chains stitched again by location: 15 on core_clk of 909 flops (chain 14: 899), 1 on reg_clk
+       of 139; the patterns must be generated again from the new netlist
+   * - LEF, pins
+     - unchanged in place, layer and order; the power grid's pins are unchanged
+   * - timing
+     - setup +18.2 ps (func, SS), hold +6.8 ps (FF); insertion 273.0 ps and skew 27.8 ps with macro
+       clock pins (294.2 and 27.3 ps); port registers within 11.9 ps of the mean
+   * - port ends
+     - ten peer link inputs keep 7.3 to 9.6 ps of hold at the fast corner, under the block's own 10 ps
+       target; the chip's own budgets are the constraints' and are met
+   * - power (estimate)
+     - 149.27 mW on the workload (152.73 mW)
+   * - timing models
+     - within 2.65 ps of the block (``make model-check``)
+   * - spare cells
+     - 2,050 in 82 clusters of 25 (eight inverters, four NAND2, two NOR2, two AO22, one XOR, one plain
+       and one scan flop, one tie-high, five tie-low), none used; ``make spare-report`` lists them by
+       region
+
+The spare pool by region of the die (``make spare-report`` on the release's routed block):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 40 14
+
+   * - Region
+     - Clusters
+     - Extent (um)
+     - Cells free
+   * - north-west
+     - 7
+     - x 17.8 to 67.9, y 127.4 to 184.9
+     - 175
+   * - north-middle
+     - 12
+     - x 70.8 to 135.3, y 128.2 to 184.7
+     - 300
+   * - north-east
+     - 7
+     - x 140.2 to 190.0, y 129.1 to 184.7
+     - 175
+   * - middle-west
+     - 9
+     - x 14.1 to 53.6, y 72.9 to 113.7
+     - 225
+   * - middle-middle
+     - 12
+     - x 70.5 to 132.8, y 72.9 to 113.7
+     - 300
+   * - middle-east
+     - 9
+     - x 149.2 to 191.6, y 73.2 to 112.3
+     - 225
+   * - south-west
+     - 7
+     - x 3.5 to 55.6, y 15.1 to 53.2
+     - 175
+   * - south-middle
+     - 13
+     - x 75.8 to 129.9, y 10.8 to 53.7
+     - 325
+   * - south-east
+     - 6
+     - x 152.1 to 205.8, y 17.6 to 60.2
+     - 150
+
+Section Spare cells below describes release 2.1's pool, of six inverters and four tie cells a cluster;
+its rules are unchanged.
 
 1.6 GHz grade
 =============

@@ -12,6 +12,46 @@ it comes from, and the README's targets table gives the check or script that mea
 drop rest on the macros' typical-only models and stated power, so they are estimates.
 
 
+Release 2.3
+===========
+
+Release 2.3 is a new base layout of the 1.6 GHz grade for the chip's next stepping, which takes new base
+layers. Everything at the ports stays as in release 2.2, cycle for cycle: the function, the register map
+and ID 0x1A11_0003, the zero-trim latency of 9 cycles, the cycle in which a new trim takes effect, the
+window start rule, the outline, the pin sides and the pin order. It was built and signed off at commit
+0f29126 (runs/signoff-12-release-2.3.rst).
+
+- Release 2.2's RTL and test patches are folded into the sources, and eco/ and the ECO's sign-off
+  configuration are retired; release 2.2's commit keeps them. The metal-only stage now reads its gates,
+  taps and moves from a change file (``METAL_CHANGE``) and runs only once a change gives it one.
+- The bin writer's data stages, the frame sender's buffer and the slot headers have a clock gate each,
+  whose enable is the exact load condition from existing state (*Ventnor-ILA specification*, section
+  Release 2.3 layout). The unit benches count the gated clocks' edges, and each enable stuck at 0 or 1 is
+  a planted fault.
+- The clock tree's late branch of release 2.1 was traced to correlator tiles spread over the die and
+  their gates beside a far branch point (runs/clock-01-late-branch.rst). The gates now stand at their
+  registers' centres as ICGx4 in SLVT, the trees above the leaves are SLVT, the branches are trimmed to
+  the register mean at global routing, and the macros are clocked 14 ps ahead.
+- Cells with ample setup go from SLVT to LVT after routing, and each spare cluster has eight inverters.
+- The review of the release's section gave rows 57 to 62 of *Design review*.
+
+=====================================  ====================  ====================  =========================================
+figure                                 release 2.2           release 2.3           run record
+=====================================  ====================  ====================  =========================================
+setup func SS, hold FF                 +8.7 ps, +6.7 ps      +18.2 ps, +6.8 ps     runs/signoff-12-release-2.3.rst
+workload power (goal)                  152.73 mW (153.0)     149.27 mW (149.5)     runs/power-03-register-group-gates.rst
+insertion, skew with macro pins        294.2 ps, 27.3 ps     273.0 ps, 27.8 ps     runs/clock-01-late-branch.rst
+worst internal setup end (flow)        +44.3 ps              +26.6 ps              runs/signoff-12-release-2.3.rst
+port ends under 10 ps                  (5 ps bar) none       10                    runs/route-14-port-windows-2.3.rst
+SLVT share                             17.9%                 6.2%                  runs/signoff-12-release-2.3.rst
+spare cells                            1,804, 11 used        2,050                 runs/signoff-12-release-2.3.rst
+CI entry point from a new clone        not timed             18 min 5 s            runs/ci-05-release-2.3.rst
+=====================================  ====================  ====================  =========================================
+
+Three of the release's own targets are missed and stand in tb/pending: the port ends, the peer link
+input registers' offset from the mean (11.9 ps against 10) and the worst internal setup end.
+
+
 Release 2.2
 ===========
 

@@ -63,3 +63,9 @@ ci-04,516bd37 new clone,.ci/run,9.0,0,8.3,,0,,,"CI entry point with an empty HOM
 eco-04,4e2cc89 working build,make eco-metal,8.7,0,6.7,,0,11253,72072,"metal-only ECO on release 2.1's routed block: 11 spares used and one inverter rewired, 30 nets routed on M1 to M4 with all others held (0 router violations, 0 wiring faults); 0 cells added, removed, resized or moved, 0 changes on M5 up; equivalence check in two steps, both equal"
 signoff-11,4e2cc89 new clone,signoff,8.7,0,6.7,0,0,11253,72072,"make signoff from an empty build with --record: SIGNOFF PASS for release 2.1 (29 checks) and the ECO (30 checks, 22 faults, frozen 27 of 27); power 152.73 mW; drop 0.59% VDD; 58 min 54 s; own checks, model check (3.97 ps) and port windows (0 under 5 ps) pass on the ECO"
 release-2.2,4e2cc89 build with 1c98d07,signoff --release,8.7,0,6.7,0,0,11253,72072,"release run of the ECO configuration on the build of signoff-11 with the record committed: SIGNOFF PASS, 31 checks, record 20 of 20 equal, 22 faults caught; 16 min 2 s"
+clock-01,9960da7 and 60f35cf rebuilt,analysis,,,,,,,,"release 2.1's late branch: tile 5 spread over 2 to 164 um and its gate 78 um from its registers; balance target 309.4 ps against 288.5; trials on release 2.2's RTL at the tree: gates at centre 293.0 ps, with ICGx4 SLVT 293.4, with SLVT buffers 275.3"
+route-14,e5cf1af + flow trial,finish,12.1,0,10.0,,0,,,"first layout with the three gates: insertion 270.7 ps, skew 31.4 ps, power 150.67 mW (SLVT leaves); second: 270.6 ps, 32.2 ps, 149.67 mW"
+signoff-12a,226c2af new clone,signoff,9.2,0,6.4,0,0,11398,,"SIGNOFF PASS, 148.8 mW; floorplan check failed on the spares near the counters (57 inverters of 70); 4 port ends under 10 ps"
+ci-05a,226c2af new clone,.ci/run,9.6,0,7.8,,0,,,"failed at the floorplan check (spares near the counters) after 1,450 s"
+signoff-12,0f29126 new clone,signoff,18.2,0,6.8,0,0,11500,74930,"make signoff with --record: SIGNOFF PASS, 29 checks, 28 faults; power 149.27 mW (goal 149.5); insertion 273.0 ps, skew 27.8 ps; 42 min 57 s; port windows 10 ends under 10 ps (worst hold +7.3 ps), listed in tb/pending"
+ci-05,95c6efd new clone,.ci/run,8.4,0,10.1,,0,,,"CI entry point with an empty HOME: passed in 1,085 s"

@@ -11,53 +11,54 @@ The block is hardened flat on ASAP7 under the product's yield rules, with 32 SRA
 1.6 GHz grade (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which is the same at its ports, cycle for
 cycle, as the 1.4 GHz part of releases 1.0 to 1.2. Each release is described in doc/release_notes.rst.
 
-![Routed layout of release 2.2: bin-table and peer-window macros along the north, alignment buffer and
+![Routed layout of release 2.3: bin-table and peer-window macros along the north, alignment buffer and
 history macros along the south, the correlator between them, clock wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 2.2 is signed off at commit 4e2cc89. `make signoff SIGNOFF_ARGS=--record` in a new checkout
-with an empty build folder rebuilt release 2.1's block, ran the metal-only ECO on it and gave SIGNOFF
-PASS for both (runs/signoff-11-release-2.2.rst), and the ECO's release run passed
-(runs/release-2.2.rst). Tag v2.2 is set on 877d730. The CI entry point was not run from a new clone
-of it.
-
-Release 2.3 is in progress, a new base layout of the grade for the chip's next stepping that is also to
-gate three register groups and fix the clock tree's late branch at its cause. Release 2.2's change now
-stands in the RTL, and eco/ and the ECO's configuration are retired from main. Release 2.3's figures
-in the table below are not yet measured, and those of release 2.2 come from the two runs above unless
-the Source names another record.
+Release 2.3 is a new base layout of the grade for the chip's next stepping. `make signoff
+SIGNOFF_ARGS=--record` in a new clone of commit 0f29126 with an empty build folder gave SIGNOFF PASS
+(29 checks, runs/signoff-12-release-2.3.rst), and the release run of the sign-off command on that build
+passed (runs/release-2.3.rst). The release is **not fully signed off**: three of the project's own
+checks miss the release's targets and stand in tb/pending with their figures and causes. Ten peer link
+input ends keep 7.3 to 9.6 ps of hold at sign-off against the new 10 ps (`make port-windows`), their
+registers arrive 11.9 ps before the mean against the aim of 10 ps, and the worst internal setup end keeps
++26.6 ps on the flow's extraction against +40 ps. The CI entry point passed from a new clone with an
+empty HOME in 18 min 5 s (runs/ci-05-release-2.3.rst). Tag v2.3 is set on the commit that records the
+release, named in the releases table. The release 2.3 figures below come from the sign-off run of
+0f29126, and those of release 2.2 from runs/signoff-11-release-2.2.rst unless the Source names another
+record.
 
 | Target | Limit | Release 2.2 | Release 2.3 | Source |
 |---|---|---|---|---|
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +8.7 ps (SS), hold +6.7 ps (FF) | not yet measured | sign-off `slack` |
-| worst internal setup end (not a port end), SS | at least +40 ps (2.3) | about +30 ps | not yet measured | `make timing-classes`; runs/route-13-spares-port-registers.rst |
-| every port end, setup (SS) and hold (FF) | at least 10 ps (2.3, was 5 ps) | +6.6 ps, +5.7 ps | not yet measured | `make port-windows` |
-| scan shift | 10 ns | setup +334 ps, hold +6.7 ps | not yet measured | sign-off `slack` |
-| insertion delay, latest with macro clock pins (SS) | at most 280 ps (2.3), 380 ps (grade) | 294.2 ps | not yet measured | scripts/clock_report.tcl |
-| skew with macro clock pins | at most 30 ps (2.3), 60 ps (grade) | 27.3 ps | not yet measured | scripts/clock_report.tcl |
-| port registers off the mean | 31.2 ps (5% of the period) | 9.5 ps | not yet measured | scripts/clock_report.tcl |
-| workload power | at most 149.5 mW (2.3 goal) | 152.73 mW | not yet measured | sign-off `power`; estimate |
-| throughput | 8 samples a cycle, 12.8 GS/s | 8.000, 12.8 GS/s | not yet measured | `+test=workload` |
-| zero-trim latency | 9 cycles (at most 11) | 9 | not yet measured | `+test=workload` |
-| SLVT share | at most 35% | 17.9% | not yet measured | scripts/slvt_share.py |
-| static IR drop | 3% per rail, 1.5% the block's share | 0.59% VDD, 0.51% VSS | not yet measured | sign-off `ir`; estimate |
-| reserved-track wires, trunks below M6, padding | 0, 0, 0 | 0, 0, 0 | not yet measured | scripts/rules_report.py |
-| router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | not yet measured | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs | all pass | 12 of 12, 24 of 24 | not yet measured | sign-off `bench`, `gatesim` |
-| coverage, lines and branches | 90% | 99.0%, 98.4% | not yet measured | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | not yet measured | sign-off `mutants` |
-| planted faults | all caught | 22 of 22 | not yet measured | sign-off `faults` |
-| equivalence | proved | ECO netlist equal to the patched RTL | not yet measured | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 3.97 ps | not yet measured | `make model-check` |
-| hand-off constraints | no unconstrained endpoint | none | not yet measured | `make views` |
-| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, all flushed | not yet measured | scripts/scan_flush.sh |
-| reset | no unknown control output | none | not yet measured | scripts/reset_x.sh |
-| outline | 209.844 x 187.380 um | 209.844 x 187.380 um | not yet measured | sign-off `goals` |
-| starting utilization | 56% | 56.0%, 56.4% with the spares | not yet measured | flow/check_floorplan.py |
-| spare cells | at most 2% of the cell area | 1.62%, 11 of 1,804 in use | not yet measured | flow/check_floorplan.py |
-| port registers at their pins | at most 12 um | 9.9 um | not yet measured | flow/check_floorplan.py |
-| cells, hold buffers | no limit | 72,072 placed, 1,238 hold buffers | not yet measured | sign-off `size`; flow/hold_classes.tcl |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +8.7 ps (SS), hold +6.7 ps (FF) | setup +18.2 ps (SS), hold +6.8 ps (FF) | sign-off `slack` |
+| worst internal setup end (not a port end), SS | at least +40 ps (2.3) | +44.3 ps | +26.6 ps (in tb/pending) | `make timing-classes` on the routed block, flow's extraction; runs/clock-01-late-branch.rst |
+| every port end, setup (SS) and hold (FF) | at least 10 ps (2.3, was 5 ps) | +6.6 ps, +5.7 ps | 10 ends under 10 ps, worst hold +7.3 ps (in tb/pending) | `make port-windows` |
+| scan shift | 10 ns | setup +334 ps, hold +6.7 ps | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | sign-off `slack` |
+| insertion delay, latest with macro clock pins (SS) | at most 280 ps (2.3), 380 ps (grade) | 294.2 ps | 273.0 ps | scripts/clock_report.tcl |
+| skew with macro clock pins | at most 30 ps (2.3), 60 ps (grade) | 27.3 ps | 27.8 ps | scripts/clock_report.tcl |
+| port registers off the mean | 31.2 ps (5% of the period) | 9.5 ps | 11.9 ps (peer link inputs; aim 10 ps, in tb/pending) | scripts/clock_report.tcl |
+| workload power | at most 149.5 mW (2.3 goal) | 152.73 mW | 149.27 mW | sign-off `power`; estimate |
+| throughput | 8 samples a cycle, 12.8 GS/s | 8.000, 12.8 GS/s | 8.000, 12.8 GS/s | `+test=workload` |
+| zero-trim latency | 9 cycles (at most 11) | 9 | 9 | `+test=workload` |
+| SLVT share | at most 35% | 17.9% | 6.2% | scripts/slvt_share.py |
+| static IR drop | 3% per rail, 1.5% the block's share | 0.59% VDD, 0.51% VSS | sign-off `ir` passed; worst macro 0.42% (2.95 mV, VDD) | sign-off `ir`; estimate |
+| reserved-track wires, trunks below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py |
+| router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| bench, gate-level runs | all pass | 12 of 12, 24 of 24 | 16 of 16, 24 of 24 | sign-off `bench`, `gatesim` |
+| coverage, lines and branches | 90% | 99.0%, 98.4% | passed (3 of 3 items) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | passed, the same 3 known survivors | sign-off `mutants` |
+| planted faults | all caught | 22 of 22 | 28 of 28 | sign-off `faults` |
+| equivalence | proved | ECO netlist equal to the patched RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
+| timing models | within 5 ps of the block | 3.97 ps | 2.65 ps | `make model-check` |
+| hand-off constraints | no unconstrained endpoint | none | none (views read back) | `make views` |
+| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, all flushed | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | scripts/scan_flush.sh |
+| reset | no unknown control output | none | none | scripts/reset_x.sh |
+| outline | 209.844 x 187.380 um | 209.844 x 187.380 um | 209.844 x 187.380 um | sign-off `goals` |
+| starting utilization | 56% | 56.0%, 56.4% with the spares | 56.4%, 56.9% with the spares | flow/check_floorplan.py |
+| spare cells | at most 2% of the cell area | 1.62%, 11 of 1,804 in use | 1.70%, 2,050 cells, 76 inverters near the counters | flow/check_floorplan.py |
+| port registers at their pins | at most 12 um | 9.9 um | 11.6 um | flow/check_floorplan.py |
+| cells, hold buffers | no limit | 72,072 placed, 1,238 hold buffers | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | sign-off `size`; flow/hold_classes.tcl |
 
 ## Releases
 
@@ -75,23 +76,27 @@ lock check fails unless it is given the lock of its time. The tags may not trave
 
 ## Open items
 
-No check fails on these. Release 2.3 is to address the four marked (2.3).
+Release 2.3 lists three in tb/pending, which the sign-off command does not judge:
 
-- (2.3) The insertion delay rose from 267.6 ps in release 2.0 to 294.2 ps, because the tree is balanced
-  to the clock gate of correlator tile 5, whose branch arrives 21 ps late for a cause not isolated.
-- (2.3) The worst internal setup end fell from +44.7 ps in release 2.0 to about +30 ps, cause not
-  isolated.
-- (2.3) The peer link input registers are clocked 32 to 37 ps after the register that the budgets
-  count from, so their port ends keep little more than 5 ps.
-- (2.3) The bin writer, the frame sender and the slot registers are clocked every cycle.
+- Ten peer link input ends keep 7.3 to 9.6 ps of hold at the fast corner against 10 ps, with 25 to 30 ps
+  of setup. The flow's extraction reads them about 6 ps above sign-off's, so the routed port step added
+  nothing (runs/route-14-port-windows-2.3.rst). A port step on sign-off's parasitics was not tried.
+- Those registers arrive 11.3 to 11.9 ps before the mean at the slow corner, against the aim of 10 ps;
+  tap 10 is trimmed to the mean at global routing and drifts with routing.
+- The worst internal setup end, `u_regs.timeout[3]` into `u_stats.u_slots.window_expired`, keeps +26.6
+  ps on the flow's extraction against +40 ps; the next keeps +45.3 ps. Its cause was not isolated.
+
+Other weaknesses, on which no check fails:
+
+- The routed skew keeps 2.2 ps to its target of 30 ps, because routing moves the trimmed branches by a
+  few picoseconds (runs/clock-01-late-branch.rst).
+- The workload power keeps 0.23 mW to its goal of 149.5 mW, after the threshold voltage recovery that
+  the new synthesis's 0.78 mW more in combinational cells made necessary (runs/power-03-register-group-gates.rst).
 - A metal-only change needs its own change file, and release 2.2's spare stages were slower than
   estimated (32 to 39 ps for a NAND2 or NOR2, 72 ps for an AO22, against 20 to 25 ps).
-- Release 2.2's ECO cost `rdata[0]` 57 ps of setup, 45 ps more than estimated, because the INT_LENGTH
-  decode that it taps also drives that path.
-- The equivalence checker gave no verdict on the ECO's netlist against the patched RTL, so that proof
-  ran through the resynthesized netlist (tools/README.rst). Sign-off proves it directly.
 - Nine mutant survivors are caught only by unit benches and stand as planted faults. A tenth changes no
-  output (`make proof-solver-reset`), and three are judged unobservable at the ports.
+  output (`make proof-solver-reset`), and three are judged unobservable at the ports. The enables of the
+  three new gates stuck at 1 change only power and are caught by their unit benches.
 - The top-level bench places a write in a chosen core cycle only by a measured access time, on a 626 ps
   core clock, so the window start unit bench checks that rule cycle by cycle.
 - The top-level bench runs the block only as chip 0, 1 or 5 and misses some cases (peak ties, an
@@ -113,7 +118,7 @@ No check fails on these. Release 2.3 is to address the four marked (2.3).
 | `make ci` | the test command: model tests, unit benches, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the block through detailed routing with its routed and floorplan checks, `signoff run --early` and the equivalence check |
 | `make signoff` | the block to GDS, its equivalence proof, own checks, views and model check, the whole sign-off of signoff/ventnor_ila_1600.toml (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and the port window check |
 | `make views`, `make model-check` | hand-off views in build/views (GDS, LEF, netlist, Liberty, SPEF, SDC), and their timing against the block |
-| `make port-windows` | every data port end against `MARGIN_PS` (5 ps by default) of setup at SS and hold at FF |
+| `make port-windows` | every data port end against `MARGIN_PS` (10 ps by default) of setup at SS and hold at FF |
 | `make bench`, `make unit-bench-NAME` | the top-level testbench, or one unit bench on the sources as they stand |
 | `make timing-classes` | setup endpoints by unit and path class at one stage of the flow |
 | `make model` | the Murphi models of the peer ring (outside CI, needs rumur) |
