@@ -69,3 +69,4 @@ signoff-12a,226c2af new clone,signoff,9.2,0,6.4,0,0,11398,,"SIGNOFF PASS, 148.8 
 ci-05a,226c2af new clone,.ci/run,9.6,0,7.8,,0,,,"failed at the floorplan check (spares near the counters) after 1,450 s"
 signoff-12,0f29126 new clone,signoff,18.2,0,6.8,0,0,11500,74930,"make signoff with --record: SIGNOFF PASS, 29 checks, 28 faults; power 149.27 mW (goal 149.5); insertion 273.0 ps, skew 27.8 ps; 42 min 57 s; port windows 10 ends under 10 ps (worst hold +7.3 ps), listed in tb/pending"
 ci-05,95c6efd new clone,.ci/run,8.4,0,10.1,,0,,,"CI entry point with an empty HOME: passed in 1,085 s"
+release-2.3,0f29126 build with b4c77e9,signoff --release,18.2,0,6.8,0,0,11500,74930,"release run on the build of signoff-12 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 28 faults caught; 22 min 21 s"

@@ -19,7 +19,7 @@ history macros along the south, the correlator between them, clock wiring on M6 
 Release 2.3 is a new base layout of the grade for the chip's next stepping. `make signoff
 SIGNOFF_ARGS=--record` in a new clone of commit 0f29126 with an empty build folder gave SIGNOFF PASS
 (29 checks, runs/signoff-12-release-2.3.rst), and the release run of the sign-off command on that build
-passed (runs/release-2.3.rst). The release is **not fully signed off**: three of the project's own
+passed, 30 checks with the record 20 of 20 (runs/release-2.3.rst). The release is **not fully signed off**: three of the project's own
 checks miss the release's targets and stand in tb/pending with their figures and causes. Ten peer link
 input ends keep 7.3 to 9.6 ps of hold at sign-off against the new 10 ps (`make port-windows`), their
 registers arrive 11.9 ps before the mean against the aim of 10 ps, and the worst internal setup end keeps
@@ -70,6 +70,7 @@ record.
 | 2.0 | 625 ps | 60f35cf (tag v2.0), block of c61326b | `make signoff` at 60f35cf |
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
+| 2.3 | 625 ps | the commit that records the release (tag v2.3), block of 0f29126 | `make signoff` at that commit; not fully signed off (three items in tb/pending) |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
