@@ -24,8 +24,8 @@ checks miss the release's targets and stand in tb/pending with their figures and
 input ends keep 7.3 to 9.6 ps of hold at sign-off against the new 10 ps (`make port-windows`), their
 registers arrive 11.9 ps before the mean against the aim of 10 ps, and the worst internal setup end keeps
 +26.6 ps on the flow's extraction against +40 ps. The CI entry point passed from a new clone with an
-empty HOME in 18 min 5 s (runs/ci-05-release-2.3.rst). Tag v2.3 is set on the commit that records the
-release, named in the releases table. The release 2.3 figures below come from the sign-off run of
+empty HOME in 18 min 5 s (runs/ci-05-release-2.3.rst). Tag v2.3 is set on 06ea645, which records the
+release. The release 2.3 figures below come from the sign-off run of
 0f29126, and those of release 2.2 from runs/signoff-11-release-2.2.rst unless the Source names another
 record.
 
@@ -70,7 +70,7 @@ record.
 | 2.0 | 625 ps | 60f35cf (tag v2.0), block of c61326b | `make signoff` at 60f35cf |
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
-| 2.3 | 625 ps | the commit that records the release (tag v2.3), block of 0f29126 | `make signoff` at that commit; not fully signed off (three items in tb/pending) |
+| 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
