@@ -1757,7 +1757,10 @@ the switching of the used spares, whose flops were already clocked).
 Procedure
 ---------
 
-``make eco-metal`` runs the stage, each step on the results of the one before:
+``make eco-metal`` runs the stage, each step on the results of the one before. From release 2.3 on,
+the gates, tapped nets and pin moves of a change stand in a change file that ``METAL_CHANGE`` names,
+and every target of the stage stops without one; release 2.2's list stays at its commit (4e2cc89).
+The steps were:
 
 #. The patches are applied to a copy of ``rtl/`` and ``tb/`` in
    ``build/eco1/src``, which gets its own ``design.json``.
