@@ -2156,6 +2156,183 @@ um grid weighted by registers, placed after the first global placement and
 kept by every later stage. The macro places are release 2.1's.
 
 
+Release 2.4 closure
+===================
+
+Release 2.4 closes release 2.3's base at the release's own targets before
+the stepping is taped out. Everything at the ports stays as in release 2.3,
+cycle for cycle: the function, the register map, ID 0x1A11_0003, the
+zero-trim latency of 9 cycles, the outline of 209.844 x 187.380 um, the pin
+sides, the pin order and the LEF pins. The targets are release 2.3's, with
+the workload power bound at release 2.3's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Release 2.3
+   * - every data port end, on sign-off's parasitics
+     - at least 10 ps of setup at SS and of hold at FF
+     - 10 ends under 10 ps, worst hold +7.3 ps
+   * - peer link input registers, SS, routed
+     - within 10 ps of the register mean
+     - 11.9 ps before it
+   * - worst internal setup end, SS, flow's and sign-off's parasitics
+     - at least +40 ps
+     - +26.6 ps (flow)
+   * - workload power (estimate)
+     - at most 149.27 mW, a goal of the sign-off configuration
+     - 149.27 mW
+   * - insertion delay and skew with macro clock pins, SS
+     - at most 280 ps and 30 ps
+     - 273.0 ps, 27.8 ps
+
+The figures of this section were read on release 2.3's block rebuilt from
+its commit, which reproduced release 2.3's figures exactly, and on trial
+layouts of the changes below.
+
+Sign of the port register offset
+--------------------------------
+
+The clock report gives a port register's offset as its clock arrival less
+the register mean, so a negative offset is an early register. An input's
+budget counts from the mean, and the input is captured at the register's
+own arrival, so an early capture register gives the input more hold and
+less setup, by the offset. Moving the peer link registers later, towards
+the mean, therefore costs their inputs hold at the fast corner. The hold
+miss of release 2.3 does not come from the early registers. It comes from
+the two differences below, which hid it from the routed repair.
+
+Port ends
+---------
+
+The flow read the ten missing peer link inputs 5 to 6 ps above sign-off at
+the fast corner. Both timings of release 2.3's block were repeated end by
+end: sign-off's parasitics and the flow's extraction, each under the func
+constraints with one timer, and the flow's own session. The difference has
+two parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Hold at FF, sign-off less flow
+     - Cause
+   * - reference register
+     - -3.0 ps on every core clock input, -0.5 ps on the register port
+     - The constraints pick the budgets' reference register when the
+       clock tree is built. After routing that register arrives 3.0 ps
+       after the register mean at the fast corner (0.4 ps at the slow
+       one), while sign-off measures from the mean of its own layout.
+   * - parasitics
+     - -2.2 to -3.3 ps on the peer link inputs, -1.6 ps or less on every
+       other input group
+     - Sign-off's extraction places tap 10's registers about 2.6 ps later
+       against the mean than the flow's does (9.3 against 11.9 ps before
+       the mean at SS).
+
+Fix. The routed repair reads the constraints again on the routed
+parasitics, so that the reference register is chosen there, and the port
+step takes off the residual distance of that register from the mean at
+each corner. The parasitic part comes from a table by port group, measured
+on release 2.3's block (``flow/port_correlation.tcl``, written by
+``scripts/port_correlation.py`` from two runs of ``make port-windows``
+with ``ENDS_OUT``). Only differences that cost slack are applied. The step
+keeps 12 ps on those slacks, 2 ps above the target for the spread from one
+layout to the next. The ten missing ends have 33 to 40 ps of window on sign-off,
+so 12 ps on both sides fits. The cost is setup on those ends, about 2 ps
+of setup at SS for each ps of hold at FF.
+
+Peer link input registers
+-------------------------
+
+The branch trim at global routing takes tap 10 as a whole to the register
+mean, and routing moves it again. The peer link registers sit at the near
+end of tap 10's branch and came out 11.9 ps before the mean on the flow's
+extraction. A routed stage now trims them again: each leaf buffer that
+clocks a port register more than 7 ps from the mean takes the flavor that
+brings its port registers nearest the mean, provided no register of that
+leaf leaves the span of the tree. A flavor swap moves nothing and routes
+no net. The 7 ps bound leaves room for the 2.6 ps by which sign-off's
+parasitics differ at these registers. The trim runs before the hold
+repair and the port step, which then see the final clock, so moving the
+registers later (less hold) is paid for by the port step's delay cells and
+not by the hold target.
+
+Internal setup
+--------------
+
+The worst internal end of release 2.3 is the window time-out compare of
+the slot table, ``u_regs.timeout[3]`` into
+``u_stats.u_slots.window_expired``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure on the flow's extraction, SS
+   * - launch clock at ``u_regs.timeout[3]``, capture clock at ``window_expired``
+     - 291.1 ps, 280.0 ps
+   * - clock to output of the launching register
+     - 67.8 ps
+   * - 17 cells, 16 of them SLVT
+     - 448.2 ps
+   * - wires, 17 um from stage to stage
+     - 1.6 ps
+
+The path is neither long nor slow in its cells. It is deep: synthesis built
+the 32-bit compare ``window_timer >= timeout`` as a chain of complex gates
+that ripples from the low bit to the high bit, 15 to 19 cells deep in each
+synthesis since release 2.1. The sync compare of the slot table and the
+receiver's compare against TIMEOUT are the next ends (+45.3 and +46.7 ps),
+and the sender's compare has the same form. Release 2.1's synthesis built
+a chain of 19 cells and its layout kept +44.3 ps; that routed path was not
+read again.
+
+Fix. One module, ``ila_count_reached``, compares a count with TIMEOUT as
+four byte compares merged in two levels, and serves all four compares. It
+computes exactly ``count >= limit``, so nothing changes at any port or
+register, and no timing exception is needed. In synthesis the chain falls
+from 16 to 9 cells. The unit benches of the slot table, the sender and the
+statistics engine check the exact cycle of every time-out against their
+own count, with TIMEOUT written while a window, a wait or an idle count is
+open (lowered below and to the count, raised at the old value, values
+across byte boundaries), and each such case fails on a copy of the RTL with
+``>`` or with TIMEOUT taken one cycle late.
+
+Cells and power
+---------------
+
+Synthesis of release 2.1's, 2.2's and 2.3's sources with the same script
+gives 62,251, 65,001 and 65,142 cells. With each combinational cell counted
+in the unit of the nearest register that it drives
+(``scripts/cells_by_unit.py``), 2,255 of release 2.2's 2,749 new cells lie
+in the correlator tiles, which release 2.2 did not change. Release 2.2's
+window start rule adds one register and a few gates. Release 2.3's clock
+gates add 141 cells. The rise is therefore the synthesis draw, which any
+change of the text renews, and not function. Release 2.2's draw met the
+tiles' paths in the estimate with about 2,000 more inverters, mostly SLVT,
+where release 2.1's draw missed them by 46 ps and layout closed them.
+
+The draw cannot be held by a setting without a new risk: mapping for area
+gave more cells, not fewer, and keeping the tiles apart would change the
+register names that sign-off and equivalence pair. Release 2.4 takes the
+draw of its own text and records its cells by unit against release 2.3's,
+and the power goal of 149.27 mW is set before the first layout. The three
+gates' enable rates are measured at their ENA pins on sign-off's workload
+activity (``scripts/gate_enables.py``).
+
+Cost in the other targets
+-------------------------
+
+The comparator adds no register. The port register trim changes at most a
+few leaf buffers of tap 10, inside the tree's span, so skew and insertion
+stay as routed. The port step's delay cells cost setup only on the port
+ends. The new draw moves cells, SLVT and power in either direction, and
+these are judged on the routed block against their bounds.
+
+
 Functional ECO of release 1.2
 =============================
 
