@@ -11,6 +11,7 @@
     "rtl/ila_corr_tile.sv",
     "rtl/ila_corr_writer.sv",
     "rtl/ila_correlator.sv",
+    "rtl/ila_count_reached.sv",
     "rtl/ila_hist_memory.sv",
     "rtl/ila_hist_quantizer.sv",
     "rtl/ila_hist_reader.sv",

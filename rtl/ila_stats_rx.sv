@@ -102,7 +102,11 @@ module ila_stats_rx (
   end
 
   // frame sequence, two bins a word into the macro of the source
-  assign stalled = (quiet_cycles >= timeout);
+  ila_count_reached u_stall_reached (
+    .count(quiet_cycles),
+    .limit(timeout),
+    .reached(stalled)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -90,6 +90,8 @@ module ila_stats_slots (
   logic [4:0]        age [8];
   logic [1:0]        quiet;
   logic              changed;
+  logic              window_reached;
+  logic              sync_reached;
 
   logic              header_enable;
   logic              header_clk;
@@ -119,6 +121,18 @@ module ila_stats_slots (
   // own frame, once the window number is known
   assign take_own = own_ready && !own_taken && slot_free[chip_number] && !opened
                  && (synced || chip_count_m1 == 3'd0);
+
+  ila_count_reached u_window_reached (
+    .count(window_timer),
+    .limit(timeout),
+    .reached(window_reached)
+  );
+
+  ila_count_reached u_sync_reached (
+    .count(sync_timer),
+    .limit(timeout),
+    .reached(sync_reached)
+  );
 
   // window close
   assign close_solved = solve_done;
@@ -172,8 +186,8 @@ module ila_stats_slots (
       end else if (!window_expired) begin
         window_timer <= window_timer + 32'd1;
       end
-      window_expired <= opened && (window_timer >= timeout);
-      sync_expired <= !synced && own_ready && (sync_timer >= timeout);
+      window_expired <= opened && window_reached;
+      sync_expired <= !synced && own_ready && sync_reached;
 
       // the state goes back to free, so that a window number that wraps cannot hold a slot
       for (int s = 0; s < 8; s++) begin

@@ -157,7 +157,11 @@ module ila_stats_tx (
   assign taken = valid_shown && ready_pin;
   assign refused = valid_shown && !ready_pin;
   assign word_ready = (next_index == 8'd0) || (count != 2'd0);
-  assign expired = (elapsed >= timeout);
+  ila_count_reached u_wait_reached (
+    .count(elapsed),
+    .limit(timeout),
+    .reached(expired)
+  );
   assign give_up = (state == SEND) && !peer_tx_valid && expired && (refused || (!valid_shown && holding));
   assign load = (state == SEND) && !peer_tx_valid && !give_up && (taken || !holding)
              && !(taken && peer_tx_last) && (next_index <= 8'd128) && word_ready;

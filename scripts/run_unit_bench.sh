@@ -115,12 +115,12 @@ for bench in "${benches[@]}"; do
       shown="ERROR|BENCH|seed|checks"
       ;;
     slots)
-      args=(--top ila_stats_slots_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_stats_slots.sv"
+      args=(--top ila_stats_slots_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_count_reached.sv" "$sources/rtl/ila_stats_slots.sv"
             tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_stats_slots_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks|gated"
       ;;
     sender)
-      args=(--top ila_stats_tx_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_stats_tx.sv"
+      args=(--top ila_stats_tx_tb "$sources/rtl/ila_clock_gate.sv" "$sources/rtl/ila_count_reached.sv" "$sources/rtl/ila_stats_tx.sv"
             tb/models/ICGx1_ASAP7_75t_R.sv "$sources/tb/ila_stats_tx_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks|gated"
       ;;

@@ -70,12 +70,11 @@ from = ["u_bridge.u_core_half.done_rdata"]
 to = ["u_bridge.u_reg_half.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
 
-# Workload power of release 2.3: release 2.2's 152.73 mW less the clock pin power of the three register
-# groups that the new clock gates hold while idle (the bin writer, the frame sender and the slot registers),
-# set before the first layout. The memory part rests on typical-only models, so it is an estimate.
+# Workload power of release 2.4: at most release 2.3's own figure, set before the release's first layout.
+# The memory part rests on typical-only models, so it is an estimate.
 [[goal]]
 figure = "power_mw"
-max = 149.5
+max = 149.27
 
 # Faults in the counter clear logic of release 1.2, which the default mutant draw does not reach. The
 # top-level testbench cannot place an event in the core cycle of a clear, so the faults at that cycle are
@@ -269,3 +268,11 @@ says = "slots: FAIL"
 name = "slot_header_enable_stuck_0"
 build = "sed -i 's/assign header_enable = .*;/assign header_enable = 1'\\''b0;/' rtl/ila_stats_slots.sv"
 fails = "bench"
+
+# the TIMEOUT compare loses its equal case below the top half, so a count that reaches TIMEOUT exactly in
+# its low bytes times out a cycle late
+[[fault]]
+name = "count_reached_strict"
+build = "sed -i 's/(half_greater\\[0\\] | half_equal\\[0\\])/half_greater[0]/' rtl/ila_count_reached.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"

@@ -199,7 +199,6 @@ module ila_stats_slots_tb;
         check(window_number === 16'd0, $sformatf("window number %h after a reset", window_number));
       end
       since_reset++;
-      check(solved_timed_out !== 1'b1, "a window timed out");
       if (solved_valid === 1'b1) begin
         solved_count++;
         check(int'(solved_window) == solved_window_expected,
@@ -207,6 +206,84 @@ module ila_stats_slots_tb;
         check(solved_int === expected_int && solved_frac === expected_frac && solved_rejected === expected_rejected,
               $sformatf("solved %0d/%0d rejected %b, expected %0d/%0d %b", solved_int, solved_frac,
                         solved_rejected, expected_int, expected_frac, expected_rejected));
+      end
+    end
+  end
+
+  // reference time-outs, counted at the ports
+  // A window counts from 0 in the cycle in which own_taken is high, and solved_timed_out follows two cycles after the
+  // first cycle whose count is at least TIMEOUT. The wait for a window number counts from the first cycle after a
+  // reset with own_ready high, and the own frame is taken three cycles after the wait reaches TIMEOUT. The cases keep
+  // the slots idle around a time-out, because a slot change in the cycles before it holds it back.
+  localparam int TIMED_OUT_DELAY = 2;
+  localparam int NUMBER_DELAY = 3;
+
+  bit window_open = 1'b0;
+  int window_from = 0;
+  logic [15:0] open_window = '0;
+  int timed_out_due = -1;
+  logic [31:0] timed_out_limit;
+  int timed_out_count = 0;
+  bit numbering = 1'b1;
+  int number_from = -1;
+  int number_due = -1;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      window_open = 1'b0;
+      timed_out_due = -1;
+      numbering = 1'b1;
+      number_from = -1;
+      number_due = -1;
+    end else begin
+      // outputs against the reference
+      if (checking) begin
+        if (timed_out_due == cycle) begin
+          check(solved_timed_out === 1'b1 && solved_window === open_window,
+                $sformatf("window %0d not timed out at count %0d under TIMEOUT %h, solved_timed_out %b window %0d",
+                          open_window, cycle - window_from - TIMED_OUT_DELAY, timed_out_limit, solved_timed_out,
+                          solved_window));
+        end else begin
+          check(solved_timed_out !== 1'b1,
+                $sformatf("window timed out at count %0d, TIMEOUT %h", cycle - window_from - TIMED_OUT_DELAY,
+                          timeout));
+        end
+        if (number_due >= 0) begin
+          check(own_taken === (cycle == number_due) && (cycle != number_due || window_number === 16'd0),
+                $sformatf("own_taken %b window %0d at wait %0d, the wait for a number ended at wait %0d",
+                          own_taken, window_number, cycle - number_from, number_due - number_from - NUMBER_DELAY));
+        end else if (numbering) begin
+          check(own_taken !== 1'b1, $sformatf("own frame taken at wait %0d with no window number, TIMEOUT %h",
+                                              cycle - number_from, timeout));
+        end
+      end
+      if (solved_timed_out === 1'b1) timed_out_count++;
+      if (timed_out_due == cycle || solved_timed_out === 1'b1 || solved_valid === 1'b1) begin
+        window_open = 1'b0;
+        timed_out_due = -1;
+      end
+      if (number_due == cycle) number_due = -1;
+
+      // window count
+      if (own_taken === 1'b1) begin
+        window_open = 1'b1;
+        window_from = cycle;
+        open_window = window_number;
+      end
+      if (window_open && timed_out_due < 0 && 32'(cycle - window_from) >= timeout) begin
+        timed_out_due = cycle + TIMED_OUT_DELAY;
+        timed_out_limit = timeout;
+      end
+
+      // wait for a window number
+      if (numbering && store === 1'b1) begin
+        numbering = 1'b0;
+      end else if (numbering && own_ready === 1'b1) begin
+        if (number_from < 0) number_from = cycle;
+        if (32'(cycle - number_from) >= timeout) begin
+          number_due = cycle + NUMBER_DELAY;
+          numbering = 1'b0;
+        end
       end
     end
   end
@@ -386,6 +463,8 @@ module ila_stats_slots_tb;
   endtask
 
   // the own window from the bank engine
+  int own_taken_cycle = -1;
+
   task automatic own_frame(input int window);
     header_t h;
     h = make_header(CHIP, 0, window);
@@ -396,6 +475,7 @@ module ila_stats_slots_tb;
     expected_send[key(16'(window), 3'(CHIP))] = h;
     @(posedge clk);
     for (int waited = 0; own_taken !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    own_taken_cycle = cycle;
     own_ready <= 1'b0;
     check(own_taken === 1'b1, "own frame not taken");
     @(posedge clk);
@@ -480,6 +560,60 @@ module ila_stats_slots_tb;
     cycles(4);
   endtask
 
+  // TIMEOUT as the unit sees it from cycle at on
+  task automatic write_timeout(input int at, input logic [31:0] value);
+    while (cycle < at - 1) @(posedge clk);
+    check(cycle == at - 1, $sformatf("TIMEOUT write meant for cycle %0d made in cycle %0d", at, cycle + 1));
+    timeout <= value;
+  endtask
+
+  // waits for the time-out of the open window and for its frames to leave
+  task automatic wait_timed_out(input int w, input int expected);
+    int due;
+    due = own_taken_cycle + expected + TIMED_OUT_DELAY;
+    while (solved_timed_out !== 1'b1 && cycle < due + 8) @(posedge clk);
+    check(solved_timed_out === 1'b1 && cycle == due,
+          $sformatf("window %0d timed out at count %0d, expected %0d", w, cycle - own_taken_cycle - TIMED_OUT_DELAY,
+                    expected));
+    @(posedge clk);
+    while (tx_busy || send_valid === 1'b1) @(posedge clk);
+    cycles(4);
+    check(slot_free === 8'hff, $sformatf("slot_free %b after window %0d timed out and its frames left", slot_free, w));
+    check(expected_send.size() == 0, $sformatf("%0d frames of window %0d not sent", expected_send.size(), w));
+  endtask
+
+  // An open window whose set stays incomplete, under TIMEOUT first from before the take and second from count at
+  // on (at below 0 for none). It must time out at count expected.
+  task automatic window_timeout(input string name, input int w, input logic [31:0] first, input int at,
+                                input logic [31:0] second, input int expected, input bit with_peer);
+    stage = name;
+    solved_window_expected = -1;
+    timeout <= first;
+    @(posedge clk);
+    own_frame(w);
+    if (with_peer) receive(make_header(0, 1, w), 10 + below(20));
+    if (at >= 0) write_timeout(own_taken_cycle + at, second);
+    wait_timed_out(w, expected);
+  endtask
+
+  // no frame arrives after a reset, so the own window is numbered 0 when the wait reaches TIMEOUT, and then times out
+  task automatic number_timeout(input string name, input logic [31:0] first, input int at, input logic [31:0] second,
+                                input int expected);
+    int ready_from;
+    reset_for(2, name);
+    timeout <= first;
+    solved_window_expected = -1;
+    ready_from = cycle + 1;
+    fork
+      own_frame(0);
+      write_timeout(ready_from + at, second);
+    join
+    check(own_taken_cycle == ready_from + expected + NUMBER_DELAY,
+          $sformatf("own frame taken at wait %0d, expected the number wait to end at %0d",
+                    own_taken_cycle - ready_from - NUMBER_DELAY, expected));
+    wait_timed_out(0, int'(second));
+  endtask
+
   initial begin
     int w;
     int seed;
@@ -533,6 +667,24 @@ module ila_stats_slots_tb;
     join
     stage = "windows after a reset";
     window(w);
+    w++;
+
+    // TIMEOUT written while a window is open
+    window_timeout("TIMEOUT lowered below the count", w, TIMEOUT, 'h1f0, 'h123, 'h1f0, 1'b1);
+    window_timeout("TIMEOUT lowered to the count", w + 1, 'hffff_ffff, 'h100, 'h100, 'h100, 1'b0);
+    window_timeout("TIMEOUT raised at the old value", w + 2, 'hff, 'hff, 'h100, 'h100, 1'b0);
+    window_timeout("TIMEOUT of 0x100", w + 3, 'h100, -1, 'h0, 'h100, 1'b0);
+    window_timeout("TIMEOUT above 2^24 lowered to the count", w + 4, 'h0100_0010, 'h200, 'h200, 'h200, 1'b0);
+    window_timeout("TIMEOUT 0x00ffffff lowered to one above the count", w + 5, 'h00ff_ffff, 'h2ff, 'h300, 'h300, 1'b0);
+    window_timeout("TIMEOUT raised at the old value 0xffff", w + 6, 'hffff, 'hffff, 'h1_0000, 'h1_0000, 1'b0);
+    stage = "windows after time-outs";
+    timeout <= TIMEOUT;
+    window(w + 7);
+
+    // TIMEOUT written during the wait for a window number
+    number_timeout("number wait, TIMEOUT lowered below the wait", 'h0100_0000, 'h150, 'h140, 'h150);
+    number_timeout("number wait, TIMEOUT lowered to the wait", 'hffff_ffff, 'h200, 'h200, 'h200);
+    number_timeout("number wait, TIMEOUT raised at the old value", 'hff, 'hff, 'h100, 'h100);
 
     check(reset_edges == 0, $sformatf("%0d header clock edges while rst was high", reset_edges));
     check(scan_edges == scan_cycles && scan_cycles == 8,
@@ -542,7 +694,9 @@ module ila_stats_slots_tb;
     $display("gated clock: %0d edges, %0d claims, %0d own takes, %0d claims in the first cycle after a reset",
              header_edges, claim_edges, own_edges, first_claims);
     $display("gated clock: %0d edges in reset, %0d in %0d scan shift cycles", reset_edges, scan_edges, scan_cycles);
-    $display("checks: %0d, %0d sets solved, %0d frames sent, %0d resets", checks, solved_count, sent_count, resets);
+    check(timed_out_count == 10, $sformatf("%0d windows timed out, expected 10", timed_out_count));
+    $display("checks: %0d, %0d sets solved, %0d windows timed out, %0d frames sent, %0d resets, %0d cycles", checks,
+             solved_count, timed_out_count, sent_count, resets, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

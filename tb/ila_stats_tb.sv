@@ -91,6 +91,7 @@ module ila_stats_tb;
   int checks = 0;
   int frames_sent = 0;
   int frames_received = 0;
+  int frames_cut = 0;
   int sets_solved = 0;
   int indirect_reads = 0;
   string stage = "reset";
@@ -200,6 +201,7 @@ module ila_stats_tb;
     logic [23:0] position;
     logic [9:0] start;
     logic [31:0] window_bins [256];
+    int words;
   } frame_t;
 
   function automatic logic [63:0] frame_word(input frame_t f, input int j);
@@ -230,6 +232,10 @@ module ila_stats_tb;
         if (rx_index == FRAME_WORDS) begin
           rx_busy = 1'b0;
           frames_sent++;
+        end else if (rx_index == rx_frame.words) begin
+          // the previous chip stops in the middle of the frame, as its reset would
+          rx_busy = 1'b0;
+          frames_cut++;
         end
       end
     end else begin
@@ -314,8 +320,48 @@ module ila_stats_tb;
     if (checking) begin
       check(!$isunknown({peer_rx_ready, peer_tx_valid, solved_valid, solved_timed_out, frame_dropped, ind_ack,
                          bank_release}), "a control output is unknown");
-      if (frame_dropped === 1'b1) fail("a frame dropped");
       if (solved_timed_out === 1'b1) fail("a window timed out");
+    end
+  end
+
+  // reference abandon
+  // A frame's idle count starts at 0 two cycles after each of its words is taken at the pins. The receiver abandons
+  // the frame in the first cycle whose idle count is at least TIMEOUT, and frame_dropped pulses in the next. Every
+  // frame sent here is good, so frame_dropped pulses for nothing else.
+  localparam int DROPPED_DELAY = 1;
+
+  bit under_way = 1'b0;
+  int idle_from = 0;
+  int dropped_due = -1;
+  int dropped_idle = 0;
+  logic [31:0] dropped_limit;
+  int frames_abandoned = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      under_way = 1'b0;
+      dropped_due = -1;
+    end else begin
+      if (checking) begin
+        if (cycle == dropped_due) begin
+          check(frame_dropped === 1'b1, $sformatf("frame not abandoned at idle count %0d under TIMEOUT %h",
+                                                  dropped_idle, dropped_limit));
+        end else begin
+          check(frame_dropped !== 1'b1, $sformatf("frame dropped at idle count %0d, TIMEOUT %h, frame under way %b",
+                                                  cycle - DROPPED_DELAY - idle_from, timeout, under_way));
+        end
+      end
+      if (frame_dropped === 1'b1) frames_abandoned++;
+      if (under_way && cycle >= idle_from && 32'(cycle - idle_from) >= timeout) begin
+        dropped_due = cycle + DROPPED_DELAY;
+        dropped_idle = cycle - idle_from;
+        dropped_limit = timeout;
+        under_way = 1'b0;
+      end
+      if (peer_rx_valid === 1'b1 && peer_rx_ready === 1'b1) begin
+        under_way = (peer_rx_last !== 1'b1);
+        idle_from = cycle + 2;
+      end
     end
   end
 
@@ -382,6 +428,7 @@ module ila_stats_tb;
     f.position = near + 24'(below(200000)) - 24'd100000;
     f.start = 10'(below(769));
     for (int i = 0; i < 256; i++) f.window_bins[i] = 32'(next_random());
+    f.words = FRAME_WORDS;
     return f;
   endfunction
 
@@ -407,20 +454,8 @@ module ila_stats_tb;
     check(!rx_busy && rx_queue.size() == 0, "the previous chip's frames not taken");
   endtask
 
-  task automatic ring(input int chip, input int count, input logic [15:0] first_window, input int windows);
-    logic [15:0] w;
-    logic bank;
-    logic [14:0] base;
-    logic [23:0] positions [8];
-    logic [23:0] latest;
-    logic [23:0] earliest;
-    logic [23:0] trim;
-    frame_t f;
-    int waited;
-    stage = $sformatf("chip %0d of %0d", chip, count);
-    $display("%s", stage);
-
-    // reset, and the chip configured while the links are off
+  // reset, and the chip configured while the links are off
+  task automatic configure(input int chip, input int count);
     checking = 1'b0;
     rst <= 1'b1;
     link_enable <= 1'b0;
@@ -436,6 +471,22 @@ module ila_stats_tb;
     cycles(4);
     link_enable <= 1'b1;
     cycles(4);
+  endtask
+
+  task automatic ring(input int chip, input int count, input logic [15:0] first_window, input int windows);
+    logic [15:0] w;
+    logic bank;
+    logic [14:0] base;
+    logic [23:0] positions [8];
+    logic [23:0] latest;
+    logic [23:0] earliest;
+    logic [23:0] trim;
+    frame_t f;
+    int waited;
+    stage = $sformatf("chip %0d of %0d", chip, count);
+    $display("%s", stage);
+
+    configure(chip, count);
 
     // the first frame stored gives the window number
     if (count > 1) begin
@@ -522,6 +573,54 @@ module ila_stats_tb;
     cycles(20);
   endtask
 
+  // TIMEOUT as the engine sees it from cycle at on
+  task automatic write_timeout(input int at, input logic [31:0] value);
+    while (cycle < at - 1) @(posedge clk);
+    check(cycle == at - 1, $sformatf("TIMEOUT write meant for cycle %0d made in cycle %0d", at, cycle + 1));
+    timeout <= value;
+  endtask
+
+  // A frame from the previous chip that stops after a few words, under TIMEOUT first and then second from idle count
+  // at on. It must be abandoned at idle count expected.
+  task automatic abandon(input string name, input logic [31:0] first, input int at, input logic [31:0] second,
+                         input int expected);
+    frame_t f;
+    stage = name;
+    timeout <= first;
+    f = peer_frame(0, 1, 16'(below(65536)), 24'd3000000);
+    f.words = 2 + below(100);
+    rx_queue.push_back(f);
+    wait_until_sent();
+    @(posedge clk);
+    write_timeout(idle_from + at, second);
+    while (frame_dropped !== 1'b1 && cycle < idle_from + expected + DROPPED_DELAY + 8) @(posedge clk);
+    check(frame_dropped === 1'b1 && cycle - DROPPED_DELAY - idle_from == expected,
+          $sformatf("frame abandoned after %0d words at idle count %0d, expected %0d", f.words,
+                    cycle - DROPPED_DELAY - idle_from, expected));
+    cycles(4);
+  endtask
+
+  task automatic abandons();
+    frame_t f;
+    configure(1, 3);
+    abandon("TIMEOUT lowered below the idle count", 'hffff_ffff, 'h180, 'h100, 'h180);
+    abandon("TIMEOUT lowered to the idle count", 'h0100_0000, 'h100, 'h100, 'h100);
+    abandon("TIMEOUT raised at the old value", 'hff, 'hff, 'h100, 'h100);
+    abandon("TIMEOUT 0x00ffffff lowered to one above the idle count", 'h00ff_ffff, 'h2ff, 'h300, 'h300);
+
+    // the slot is free again, and a whole frame is stored and forwarded
+    stage = "frame after the abandoned ones";
+    timeout <= 32'd1048576;
+    f = peer_frame(0, 1, 16'h0200, 24'd3000000);
+    send_frame(f, 3);
+    wait_until_sent();
+    for (int waited = 0; tx_expected.size() != 0 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    check(tx_expected.size() == 0, "frame after the abandoned ones not forwarded");
+    check(frames_abandoned == 4 && frames_cut == 4, $sformatf("%0d frames abandoned of %0d cut, expected 4",
+                                                              frames_abandoned, frames_cut));
+    cycles(20);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -533,8 +632,10 @@ module ila_stats_tb;
     ring(6, 8, 16'hfffe, 3);
     ring(0, 1, 16'd0, 2);
     ring(3, 4, 16'h0100, 2);
+    abandons();
     $display("checks: %0d, %0d frames sent to the next chip, %0d taken from the previous, %0d sets solved",
              checks, frames_received, frames_sent, sets_solved);
+    $display("%0d frames cut by the previous chip, %0d abandoned", frames_cut, frames_abandoned);
     $display("%0d indirect reads", indirect_reads);
     if (errors == 0) begin
       $display("BENCH PASS");

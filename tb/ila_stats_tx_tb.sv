@@ -3,7 +3,7 @@ module ila_stats_tx_tb;
   localparam int HALF_PERIOD = 5;
   localparam int BINS = 256;
   localparam int LAST_WORD = 128;
-  localparam int CYCLE_LIMIT = 100000;
+  localparam int CYCLE_LIMIT = 200000;
   localparam int MAX_REPORTS = 20;
   localparam int STEP_LIMIT = 5000;
   localparam int DONE_LIMIT = 4;
@@ -117,6 +117,8 @@ module ila_stats_tx_tb;
     int      limit;
     int      ready_percent;
     int      withhold_from;
+    int      rewrite_wait;
+    logic [31:0] rewrite_value;
   } plan_t;
 
   function automatic plan_t make_plan(input int limit, input int ready_percent, input int withhold_from);
@@ -127,6 +129,8 @@ module ila_stats_tx_tb;
     p.limit = limit;
     p.ready_percent = ready_percent;
     p.withhold_from = withhold_from;
+    p.rewrite_wait = -1;
+    p.rewrite_value = '0;
     return p;
   endfunction
 
@@ -140,6 +144,7 @@ module ila_stats_tx_tb;
   int taken_words = 0;
   int reads = 0;
   int progress_cycle = 0;
+  int done_cycle = 0;
   int done_wait = 0;
   bit expect_take = 1'b0;
 
@@ -193,7 +198,6 @@ module ila_stats_tx_tb;
         end
         offering <= 1'b0;
         randomize_offer_fields();
-        timeout <= 32'(frame.limit);
       end
 
       // macro reads, in address order from 0
@@ -227,6 +231,7 @@ module ila_stats_tx_tb;
 
       // done
       if (send_done === 1'b1) begin
+        done_cycle = cycle;
         if (!frame_open) begin
           fail("send_done with no frame open");
         end else if (frame_complete) begin
@@ -238,9 +243,11 @@ module ila_stats_tx_tb;
           check(frame.withhold_from >= 0 && taken_words >= frame.withhold_from,
                 $sformatf("frame of chip %0d discarded after %0d words, the link took every word shown",
                           frame.header.chip, taken_words));
-          check(cycle - progress_cycle >= frame.limit + 2 && cycle - progress_cycle <= frame.limit + 8,
-                $sformatf("frame discarded %0d cycles after the last word taken, timeout %0d",
-                          cycle - progress_cycle, frame.limit));
+          if (frame.rewrite_wait < 0) begin
+            check(cycle - progress_cycle >= frame.limit + 2 && cycle - progress_cycle <= frame.limit + 8,
+                  $sformatf("frame discarded %0d cycles after the last word taken, timeout %0d",
+                            cycle - progress_cycle, frame.limit));
+          end
         end
         frame_open = 1'b0;
         frame_complete = 1'b0;
@@ -257,6 +264,81 @@ module ila_stats_tx_tb;
     ready = below(100) < (frame_open ? frame.ready_percent : 70);
     if (frame_open && frame.withhold_from >= 0 && taken_words >= frame.withhold_from) ready = 1'b0;
     peer_tx_ready <= ready;
+  end
+
+  // reference discard
+  // A frame's wait counts from 0 in the cycle of send_take, and again from two cycles after each word taken at the
+  // pins. A word refused at the pins is judged in the next cycle. With the wait at least TIMEOUT the frame is
+  // discarded, so the word is not presented again and send_done follows two cycles later, and otherwise the word is
+  // presented in the cycle after the judgement.
+  localparam int DISCARD_DELAY = 2;
+
+  plan_t running;
+  bit waiting = 1'b0;
+  bit judged = 1'b0;
+  int wait_from = 0;
+  int present_due = -1;
+  int discard_due = -1;
+  int discard_wait = 0;
+  logic [31:0] discard_limit;
+  int rewrite_cycle = -1;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      waiting = 1'b0;
+      judged = 1'b0;
+      present_due = -1;
+      discard_due = -1;
+    end else begin
+      // outputs against the reference
+      if (cycle == present_due) begin
+        check(peer_tx_valid === 1'b1, $sformatf("refused word %0d not presented again, wait %0d under TIMEOUT %h",
+                                                taken_words, cycle - 1 - wait_from, timeout));
+      end
+      if (cycle == discard_due - 1) begin
+        check(peer_tx_valid !== 1'b1, $sformatf("word presented after the discard at wait %0d under TIMEOUT %h",
+                                                discard_wait, discard_limit));
+      end
+      if (cycle == discard_due) begin
+        check(send_done === 1'b1, $sformatf("frame not discarded at wait %0d under TIMEOUT %h", discard_wait,
+                                            discard_limit));
+      end else if (waiting) begin
+        check(send_done !== 1'b1, $sformatf("frame discarded at wait %0d, TIMEOUT %h",
+                                            cycle - DISCARD_DELAY - wait_from, timeout));
+      end
+
+      // judgement of the word refused in the cycle before
+      if (judged) begin
+        if (32'(cycle - wait_from) >= timeout) begin
+          discard_due = cycle + DISCARD_DELAY;
+          discard_wait = cycle - wait_from;
+          discard_limit = timeout;
+          waiting = 1'b0;
+        end else begin
+          present_due = cycle + 1;
+        end
+      end
+      judged = waiting && peer_tx_valid === 1'b1 && peer_tx_ready !== 1'b1;
+
+      // wait
+      if (send_take === 1'b1) begin
+        running = offered;
+        timeout <= 32'(running.limit);
+        waiting = 1'b1;
+        wait_from = cycle;
+      end
+      if (waiting && peer_tx_valid === 1'b1 && peer_tx_ready === 1'b1) begin
+        wait_from = cycle + 2;
+        if (peer_tx_last === 1'b1) waiting = 1'b0;
+      end
+
+      // TIMEOUT written for the judgement in the next cycle
+      if (judged && running.rewrite_wait >= 0 && cycle + 1 - wait_from == running.rewrite_wait) begin
+        timeout <= running.rewrite_value;
+        rewrite_cycle = cycle + 1;
+        running.rewrite_wait = -1;
+      end
+    end
   end
 
   // gated clock of the frame buffer
@@ -362,6 +444,25 @@ module ila_stats_tx_tb;
     cycles(gap);
   endtask
 
+  // A frame whose link refuses every word from withhold_from on, under TIMEOUT first from the take and second from
+  // the judgement at wait at on (at below 0 for none). It must be discarded at wait expected.
+  task automatic discard_case(input string name, input int withhold_from, input logic [31:0] first, input int at,
+                              input logic [31:0] second, input int expected);
+    plan_t p;
+    stage = name;
+    p = make_plan(int'(first), 100, withhold_from);
+    p.rewrite_wait = at;
+    p.rewrite_value = second;
+    rewrite_cycle = -1;
+    offer(p);
+    for (int waited = 0; frame_open && waited < expected + STEP_LIMIT; waited++) @(posedge clk);
+    check(!frame_open, "frame not done");
+    check(at < 0 || rewrite_cycle >= 0, $sformatf("no refused word judged at wait %0d for the TIMEOUT write", at));
+    check(done_cycle - DISCARD_DELAY - wait_from == expected,
+          $sformatf("frame discarded at wait %0d, expected %0d", done_cycle - DISCARD_DELAY - wait_from, expected));
+    cycles(3);
+  endtask
+
   task automatic reset_for(input int n);
     rst <= 1'b1;
     cycles(n);
@@ -428,8 +529,19 @@ module ila_stats_tx_tb;
     send(make_plan(LONG_TIMEOUT, 70, -1), 3);
     send(make_plan(LONG_TIMEOUT, 50, -1), 3);
 
-    check(frames_sent == 13 && frames_discarded == 11 && frames_cut == 1,
-          $sformatf("%0d frames sent, %0d discarded and %0d cut, expected 13, 11 and 1", frames_sent,
+    // TIMEOUT written while a word waits. A header is judged at even waits and a bin word at odd ones.
+    discard_case("TIMEOUT lowered below the wait", 20, LONG_TIMEOUT, 101, 'h40, 101);
+    discard_case("TIMEOUT lowered to the wait", 0, 'hffff_ffff, 'h100, 'h100, 'h100);
+    discard_case("TIMEOUT raised at the old value", 50, 'hff, 'hff, 'h101, 'h101);
+    discard_case("TIMEOUT of 0x100", 0, 'h100, -1, 'h0, 'h100);
+    discard_case("TIMEOUT above 2^24 lowered to the wait", 10, 'h0100_0001, 'h201, 'h201, 'h201);
+    discard_case("TIMEOUT 0x00ffffff lowered to the wait of the last word", 128, 'h00ff_ffff, 'h2ff, 'h2ff, 'h2ff);
+    discard_case("TIMEOUT raised at the old value 0xfffe", 0, 'hfffe, 'hfffe, 'h1_0000, 'h1_0000);
+    stage = "frames after discards";
+    send(make_plan(LONG_TIMEOUT, 70, -1), 3);
+
+    check(frames_sent == 14 && frames_discarded == 18 && frames_cut == 1,
+          $sformatf("%0d frames sent, %0d discarded and %0d cut, expected 14, 18 and 1", frames_sent,
                     frames_discarded, frames_cut));
     check(reset_edges == 0, $sformatf("%0d frame clock edges while rst was high", reset_edges));
     check(scan_edges == scan_cycles && scan_cycles == 8,
@@ -443,8 +555,8 @@ module ila_stats_tx_tb;
     $display("gated clock: %0d edges, %0d of %0d offers, %0d of %0d last bins, %0d of %0d reads returned in FINISH",
              frame_edges, offer_edges, offers, last_bin_edges, last_bins, finish_edges, finish_returns);
     $display("gated clock: %0d edges in reset, %0d in %0d scan shift cycles", reset_edges, scan_edges, scan_cycles);
-    $display("checks: %0d, %0d frames sent, %0d discarded, %0d cut by a reset, %0d words taken", checks, frames_sent,
-             frames_discarded, frames_cut, words_taken);
+    $display("checks: %0d, %0d frames sent, %0d discarded, %0d cut by a reset, %0d words taken, %0d cycles", checks,
+             frames_sent, frames_discarded, frames_cut, words_taken, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
