@@ -87,6 +87,12 @@ spare-report:
 proof-solver-reset:
 	scripts/solver_reset_proof.sh
 
+# the TIMEOUT compare equals count >= limit for every pair of values; a copy that loses a term must fail
+.PHONY: proof-count-reached
+proof-count-reached:
+	scripts/count_reached_proof.sh
+	scripts/count_reached_proof.sh --bad build/proofs/count_reached_bad; test $$? -eq 1
+
 signoff-early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
 
@@ -104,7 +110,7 @@ own-checks:
 	scripts/reset_x.sh
 
 # the landing check, about 30 minutes: the sources, then the flow at full size through detailed routing
-ci: design-check model-test unit-bench checks-selftest signoff-rtl
+ci: design-check model-test unit-bench proof-count-reached checks-selftest signoff-rtl
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
@@ -124,7 +130,7 @@ signoff:
 	$(MAKE) --no-print-directory hold-classes worst-paths
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(PYTHON) scripts/macro_drop.py build/signoff/$(SIGNOFF_NAME)/ir
-	$(MAKE) --no-print-directory power-groups power-report
+	$(MAKE) --no-print-directory power-groups power-report gate-enables
 	$(MAKE) --no-print-directory port-windows
 
 # every data port end with 10 ps of setup at the slow corner and of hold at the fast one, on sign-off's
@@ -135,6 +141,26 @@ port-windows:
 	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF_SLOW=$(PORT_SIGNOFF)/parasitics/SS.spef SPEF_FAST=$(PORT_SIGNOFF)/parasitics/FF.spef \
 	  sta -no_init -exit scripts/port_windows.tcl > build/port_windows.log 2>&1; status=$$?; \
 	  grep -E '^(CLASS|WINDOW|MISS|RESET|port_windows)' build/port_windows.log; exit $$status
+
+# the port step's correlation table measured anew on this build: every port end on the flow's extraction and on
+# sign-off's parasitics, then the table by port group in build/port_correlation.tcl, to compare with the
+# committed flow/port_correlation.tcl. A miss under 10 ps still writes the ends; an error writes none.
+.PHONY: port-correlation
+port-correlation:
+	rm -f build/port_ends_flow.txt build/port_ends_signoff.txt
+	-NETLIST=$(FLOW_RESULTS)/6_final.v SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	  ENDS_OUT=build/port_ends_flow.txt sta -no_init -exit scripts/port_windows.tcl > build/port_ends_flow.log 2>&1
+	-NETLIST=$(FLOW_RESULTS)/6_final.v SPEF_SLOW=$(PORT_SIGNOFF)/parasitics/SS.spef SPEF_FAST=$(PORT_SIGNOFF)/parasitics/FF.spef \
+	  ENDS_OUT=build/port_ends_signoff.txt sta -no_init -exit scripts/port_windows.tcl > build/port_ends_signoff.log 2>&1
+	$(PYTHON) scripts/port_correlation.py build/port_ends_flow.txt build/port_ends_signoff.txt "this build" \
+	  > build/port_correlation.tcl
+	cat build/port_correlation.tcl
+
+# enable rate of every clock gate at its ENA pin on sign-off's workload activity
+.PHONY: gate-enables
+gate-enables:
+	$(PYTHON) scripts/gate_enables.py $(POWER_SIGNOFF)/activity/activity.tcl --require u_data_gate.u_icg \
+	  --require u_frame_gate.u_icg --require u_header_gate.u_icg | tee build/gate_enables.txt
 
 # workload power by group, from sign-off's power check (POWER_SIGNOFF, in tools.mk)
 power-groups:

@@ -1,4 +1,4 @@
-# usage: NETLIST=... SPEF_SLOW=... SPEF_FAST=... [MARGIN_PS=10] sta -no_init -exit scripts/port_windows.tcl
+# usage: NETLIST=... SPEF_SLOW=... SPEF_FAST=... [MARGIN_PS=10] [ENDS_OUT=file] sta -no_init -exit scripts/port_windows.tcl
 # Run from the repository's root, since the func constraints source the interface constraints from there.
 # Every data port end must keep MARGIN_PS of setup at the slow corner and of hold at the fast corner under
 # the func constraints, and each reset pin's bound must be timed to its first synchronizer stage. Exits 1
@@ -66,6 +66,15 @@ foreach port [get_ports *] {
     fail "$name has no setup or no hold path"
   }
   lappend ends [list $name [get_property $port direction] $setup $hold]
+}
+
+# every end, for a comparison of parasitics, when ENDS_OUT names a file
+if {[info exists ::env(ENDS_OUT)] && $::env(ENDS_OUT) ne ""} {
+  set ends_file [open $::env(ENDS_OUT) w]
+  foreach end $ends {
+    puts $ends_file [format "%s %s %.2f %.2f" {*}$end]
+  }
+  close $ends_file
 }
 
 # worst of each class, a class being the port's name without its bit
