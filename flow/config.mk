@@ -99,10 +99,14 @@ export HOLD_ECO_ROUNDS = 3
 # at sign-off against +6.6 to +15.9 ps of hold). The repair keeps the port margin of setup, and the hold
 # of those ends stops short of its own margin.
 export HOLD_ECO_SETUP_MARGIN = 13
-# Every input port end must keep 10 ps of setup and of hold at sign-off, which reads up to about 3 ps below
-# the flow's extraction. After the rounds, each port end under this margin gets the delay cell that
-# brings both slacks closest to it (port_window.tcl).
-export PORT_WINDOW_MARGIN = 13
+# Every input port end must keep 10 ps of setup and of hold at sign-off. After the rounds, each port end
+# under this margin, on slacks read as sign-off reads them (port_window.tcl), gets the delay cell that
+# brings both slacks closest to it. The 2 ps above 10 cover the spread of the measured correlation from one
+# layout to the next.
+export PORT_WINDOW_MARGIN = 12
+# port registers within this much of the register mean after routing, against the release's aim of 10 ps,
+# because sign-off's parasitics placed them up to 2.6 ps from the flow's in release 2.3
+export PORT_REGISTER_OFFSET = 7
 # Cells with at least VT_RECOVERY_SLACK of setup go from SLVT to LVT after routing and keep at least
 # VT_RECOVERY_KEEP (vt_recovery.tcl). On the first routed layout of release 2.3, 7,528 cells moved and the
 # workload power fell by 1.1 mW on the flow's report, with the worst setup end unchanged.

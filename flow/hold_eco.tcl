@@ -72,6 +72,19 @@ if {[dict size $marked]} {
 
 extract_routed 5_4_hold_before
 
+source $::env(FLOW_DIR)/port_register_trim.tcl
+
+# The constraints took their budgets' reference pin at the clock tree, where routing has since moved it
+# from the register mean (3.0 ps at the fast corner in release 2.3), so they are read again on the routed
+# parasitics.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set ::port_reference_pins [dict create]
+foreach clock {core_clk reg_clk} {
+  dict set ::port_reference_pins $clock [lindex [at_mean_arrival $clock] end]
+}
+
 # threshold voltages recovered ahead of the hold repair, which then mends any end that the swaps took under
 # its margin through the changed pin loads
 source $::env(FLOW_DIR)/vt_recovery.tcl

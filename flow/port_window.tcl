@@ -12,13 +12,41 @@ set ::port_window_masters {
   HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
 }
 
+# The slacks are read as sign-off will read them. The constraints count the budgets from one register
+# pin, and sign-off from the register mean, so the pin's distance from the mean at each corner is taken
+# off. The parasitics differ by port group (flow/port_correlation.tcl, measured on a routed block), and
+# only the differences that cost slack are applied.
+source $::env(FLOW_DIR)/port_correlation.tcl
+
+proc port_reference_offsets {} {
+  set ::port_reference_offset [dict create]
+  foreach clock {core_clk reg_clk} {
+    set pin [dict get $::port_reference_pins $clock]
+    dict for {corner latencies} [::clock_arrival::sinks $clock] {
+      set offset [expr {[dict get $latencies $pin] - [::clock_arrival::mean $latencies]}]
+      dict set ::port_reference_offset $clock $corner $offset
+      puts [format "port window: %s reference %s %+.2f ps from the register mean at the %s corner" $clock \
+        [get_full_name $pin] $offset $corner]
+    }
+  }
+}
+
 proc port_window_slacks {port pin} {
   set hold [find_timing_paths -from $port -to $pin -path_delay min -corner fast]
   set setup [find_timing_paths -from $port -to $pin -path_delay max -corner slow]
   if {![llength $hold] || ![llength $setup]} {
     return ""
   }
-  list [get_property [lindex $hold 0] slack] [get_property [lindex $setup 0] slack]
+  regsub {\[\d+\]$} $port {} group
+  if {![dict exists $::port_correlation $group]} {
+    error "port window: no correlation for port group $group"
+  }
+  set clock [expr {[string match reg_* $port] ? "reg_clk" : "core_clk"}]
+  set hold_slack [expr {[get_property [lindex $hold 0] slack] - [dict get $::port_reference_offset $clock fast] \
+    + min(0.0, [dict get $::port_correlation $group hold])}]
+  set setup_slack [expr {[get_property [lindex $setup 0] slack] + [dict get $::port_reference_offset $clock slow] \
+    + min(0.0, [dict get $::port_correlation $group setup])}]
+  list $hold_slack $setup_slack
 }
 
 # the shortfall of an end: how far the worse of its two slacks lies under the margin, 0 when both meet it
@@ -113,6 +141,7 @@ proc port_window_end {port pin margin serial} {
 
 # one pass over the ends; returns the number of changes
 proc port_window_pass {margin report} {
+  port_reference_offsets
   set file [open $report a]
   set changes 0
   set serial 0
