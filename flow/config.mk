@@ -107,6 +107,9 @@ export PORT_WINDOW_MARGIN = 12
 # port registers within this much of the register mean after routing, against the release's aim of 10 ps,
 # because sign-off's parasitics placed them up to 2.6 ps from the flow's in release 2.3
 export PORT_REGISTER_OFFSET = 7
+# input port registers whose window (setup at SS and hold at FF, before the hold repair) is under this take
+# the flavor that widens it; the hold repair then takes about 1.2 ps of window for each ps of hold it adds
+export PORT_REGISTER_WINDOW = 70
 # Cells with at least VT_RECOVERY_SLACK of setup go from SLVT to LVT after routing and keep at least
 # VT_RECOVERY_KEEP (vt_recovery.tcl). On the first routed layout of release 2.3, 7,528 cells moved and the
 # workload power fell by 1.1 mW on the flow's report, with the worst setup end unchanged.

@@ -1,6 +1,7 @@
 # Port registers on the routed block. The branch trim at global routing moves whole branches, and routing
 # moves them again: in release 2.3 the peer link input registers came out 11.9 ps before the mean after
-# routing. Here each leaf buffer that clocks port registers takes a flavor of its own. A leaf of input
+# routing. Here input port registers with a narrow window, and then each leaf buffer that clocks port
+# registers, take a flavor of their own. A leaf of input
 # registers takes the flavor that gives their port ends the widest window (setup at the slow corner and
 # hold at the fast one), because a slower flavor delays the clock more at the slow corner than at the fast
 # one: on tap 10's leaves RVT in place of LVT moved the registers 5.7 ps later at SS and 2.2 ps at FF. Any
@@ -84,6 +85,43 @@ proc leaf_span {leaf} {
   }]
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
+
+# Input port registers whose ends have a narrow window take the flavor that widens it most. An SLVT
+# register needs much less setup time at the slow corner and no more hold at the fast one: on the peer
+# link inputs of a trial layout it widened the narrowest window from 43.9 to 51.5 ps.
+set ::port_register_flops {}
+set flops_swapped 0
+set narrow $::env(PORT_REGISTER_WINDOW)
+dict for {name ends} $input_ends {
+  foreach end [lsort -unique $ends] {
+    lassign $end port pin
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [lsearch -exact $::port_register_flops $inst] >= 0} continue
+    set start_window [narrowest_window [list $end]]
+    if {$start_window eq "" || $start_window >= $narrow} continue
+    lappend ::port_register_flops $inst
+    set start_master [$inst getMaster]
+    set best_master $start_master
+    set best_window $start_window
+    regsub {_ASAP7_75t_(SL|L|R)$} [$start_master getName] {} base
+    foreach vt {SL L R} {
+      set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      set window [narrowest_window [list $end]]
+      if {$window > $best_window} {
+        set best_window $window
+        set best_master $master
+      }
+    }
+    $inst swapMaster $best_master
+    if {$best_master ne $start_master} {
+      incr flops_swapped
+    }
+  }
+}
+puts [format "port register trim: %d input port registers under a window of %g ps, %d of them swapped" \
+  [llength $::port_register_flops] $narrow $flops_swapped]
 
 set swapped 0
 set worst_before 0.0

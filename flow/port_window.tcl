@@ -5,11 +5,15 @@
 # delay cells of its path in other masters, and keeps the change that leaves the worse of the two
 # slacks closest to the margin.
 
-# in order of their delay
+# in order of their delay; the buffer sizes give steps of 1 to 2 ps between the flavors, because an end
+# whose window is only a little wider than twice the margin needs a fine step to meet both sides
 set ::port_window_masters {
-  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
   HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
-  HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 
 # The slacks are read as sign-off will read them. The constraints count the budgets from one register
@@ -76,7 +80,7 @@ proc port_window_cells {port pin} {
     set inst [get_property [get_property $point pin] instance]
     if {$inst eq ""} continue
     set master [get_property $inst ref_name]
-    if {[regexp {^(BUFx2|HB\d)} $master] && [lsearch -exact $cells $inst] < 0} {
+    if {[regexp {^(BUFx[234]_|HB\d)} $master] && [lsearch -exact $cells $inst] < 0} {
       lappend cells $inst
     }
   }

@@ -26,6 +26,10 @@ if {$stage eq "place"} {
   set_propagated_clock [all_clocks]
   global_route -congestion_iterations 0 -allow_congestion
   estimate_parasitics -global_routing
+} elseif {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
+  # another extraction of the same routed block, such as sign-off's
+  set_propagated_clock [all_clocks]
+  read_spef $::env(CLASSES_SPEF)
 } else {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

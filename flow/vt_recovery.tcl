@@ -24,6 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} continue
   if {[$inst isDoNotTouch] || [string match ICG* $base] || [string match spare_* [$inst getName]]} continue
+  if {[info exists ::port_register_flops] && [lsearch -exact $::port_register_flops $inst] >= 0} continue
   set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
   if {$lvt eq "NULL" || [$master getType] ne "CORE"} continue
   if {[worst_pin_slack $inst max] < $recover_from} continue
