@@ -169,7 +169,8 @@ power-report:
 	cat $(FLOW_ROOT)/power/report.txt
 
 # setup endpoints by unit and path class (flow/timing_classes.tcl) at one stage: CLASSES_STAGE is place, grt or
-# route, CLASSES_DB the database of that stage
+# route, CLASSES_DB the database of that stage; at route, CLASSES_SPEF may name another extraction to read
+CLASSES_SPEF ?=
 CLASSES_STAGE ?= place
 CLASSES_DB ?= $(FLOW_RESULTS)/3_place.odb
 CLASSES_WINDOW ?= 60
@@ -177,7 +178,7 @@ CLASSES_OUT ?= $(FLOW_ROOT)/classes/$(notdir $(basename $(CLASSES_DB))).txt
 timing-classes:
 	mkdir -p $(dir $(CLASSES_OUT))
 	PLATFORM_DIR=$(FLOW_PLATFORM) CONSTRAINTS_DIR=$(abspath constraints) CLASSES_STAGE=$(CLASSES_STAGE) \
-	  CLASSES_DB=$(abspath $(CLASSES_DB)) CLASSES_SDC=constraints/ventnor_ila_func.sdc CLASSES_WINDOW=$(CLASSES_WINDOW) \
+	  CLASSES_SPEF=$(if $(CLASSES_SPEF),$(abspath $(CLASSES_SPEF))) CLASSES_DB=$(abspath $(CLASSES_DB)) CLASSES_SDC=constraints/ventnor_ila_func.sdc CLASSES_WINDOW=$(CLASSES_WINDOW) \
 	  CLASSES_OUT=$(CLASSES_OUT) $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/timing_classes.tcl \
 	  > $(CLASSES_OUT:.txt=.log) 2>&1 || (tail -20 $(CLASSES_OUT:.txt=.log); exit 1)
 	cat $(CLASSES_OUT)
