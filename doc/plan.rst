@@ -2160,7 +2160,7 @@ Release 2.4 closure
 ===================
 
 Release 2.4 closes release 2.3's base at the release's own targets before
-the stepping is taped out. Everything at the ports stays as in release 2.3,
+the stepping is taped out, at the grade's period of 625 ps. Everything at the ports stays as in release 2.3,
 cycle for cycle: the function, the register map, ID 0x1A11_0003, the
 zero-trim latency of 9 cycles, the outline of 209.844 x 187.380 um, the pin
 sides, the pin order and the LEF pins. The targets are release 2.3's, with
@@ -2175,9 +2175,9 @@ the workload power bound at release 2.3's figure.
    * - every data port end, on sign-off's parasitics
      - at least 10 ps of setup at SS and of hold at FF
      - 10 ends under 10 ps, worst hold +7.3 ps
-   * - peer link input registers, SS, routed
+   * - peer link input registers, SS, routed, flow's extraction
      - within 10 ps of the register mean
-     - 11.9 ps before it
+     - 11.9 ps before it (9.3 ps on sign-off's parasitics)
    * - worst internal setup end, SS, flow's and sign-off's parasitics
      - at least +40 ps
      - +26.6 ps (flow)
@@ -2238,11 +2238,23 @@ step takes off the residual distance of that register from the mean at
 each corner. The parasitic part comes from a table by port group, measured
 on release 2.3's block (``flow/port_correlation.tcl``, written by
 ``scripts/port_correlation.py`` from two runs of ``make port-windows``
-with ``ENDS_OUT``). Only differences that cost slack are applied. The step
-keeps 12 ps on those slacks, 2 ps above the target for the spread from one
-layout to the next. The ten missing ends have 33 to 40 ps of window on sign-off,
-so 12 ps on both sides fits. The cost is setup on those ends, about 2 ps
-of setup at SS for each ps of hold at FF.
+with ``ENDS_OUT``), and holds each group's worst end. Only differences
+that cost slack are applied. The step keeps 12 ps on those slacks, 2 ps
+above the target for the spread from one layout to the next. A delay cell
+costs about 2 ps of setup at SS for each ps of hold at FF, so an end with
+setup s and hold h (sign-off's figures) can keep 10 ps on both sides only
+if s + 2h is at least 30 ps; an end short of that keeps its hold margin
+and stands in tb/pending with its window. The step repairs inputs only.
+The outputs keep 40 ps or more on both sides and are judged by ``make
+port-windows`` alone.
+
+The table is measured on another layout than the one it corrects, and the
+new block's draw, tree and trim move the differences. After the routed
+block is signed off, ``make port-correlation`` measures the table anew on
+it. Where a group's worst difference has moved by more than the guard, the
+new table is committed and the routed stage runs again from the same
+routed database, and ``make port-windows`` on the new sign-off run judges
+every end.
 
 Peer link input registers
 -------------------------
@@ -2250,15 +2262,36 @@ Peer link input registers
 The branch trim at global routing takes tap 10 as a whole to the register
 mean, and routing moves it again. The peer link registers sit at the near
 end of tap 10's branch and came out 11.9 ps before the mean on the flow's
-extraction. A routed stage now trims them again: each leaf buffer that
-clocks a port register more than 7 ps from the mean takes the flavor that
-brings its port registers nearest the mean, provided no register of that
-leaf leaves the span of the tree. A flavor swap moves nothing and routes
-no net. The 7 ps bound leaves room for the 2.6 ps by which sign-off's
-parasitics differ at these registers. The trim runs before the hold
-repair and the port step, which then see the final clock, so moving the
-registers later (less hold) is paid for by the port step's delay cells and
-not by the hold target.
+extraction. A routed stage now trims the leaf buffers of every port
+register again, before the hold repair and the port step, which then see
+the final clock.
+
+Each input port register whose ends have under 70 ps of window (setup at
+SS and hold at FF, before the hold repair) first takes the flavor that
+widens it. An SLVT register needs much less setup time at the slow corner
+and no more hold time at the fast one: on the peer link inputs of a trial
+layout it widened the narrowest window from 43.9 to 51.5 ps. The routed
+SLVT to LVT recovery leaves these registers alone. The window matters
+because each ps of hold that the repair adds costs about 1.2 ps of it.
+
+A leaf that clocks input port registers then takes the flavor that gives
+their port ends the widest window. A slower flavor delays the clock more at the
+slow corner than at the fast one: on tap 10's leaves in a trial layout, RVT
+in place of LVT moved the registers 5.7 ps later at SS and 2.2 ps at FF,
+which widens each end's window by 3.5 ps before the hold repair, and
+leaves about 1 ps more setup at the same hold after it. Any other leaf is swapped only
+if its port registers lie more than 7 ps from the mean, and then takes the
+flavor nearest the mean. Every choice must keep the leaf's port registers
+within 7 ps of the mean at SS on the flow's extraction, leaving room for
+the 2.6 ps by which sign-off's parasitics differed at these registers, and
+every register of the leaf inside the tree's earliest and latest arrival.
+A swap outside these bounds is not made, and the leaf is reported. A flavor
+swap moves nothing and routes no net.
+
+Every register on a swapped leaf moves with it. The hold repair that
+follows sees both modes, because the flow's constraints leave scan_en
+free, so hold into these registers in func and shift is repaired there.
+Setup out of them is judged with every other internal end.
 
 Internal setup
 --------------
@@ -2290,11 +2323,26 @@ and the sender's compare has the same form. Release 2.1's synthesis built
 a chain of 19 cells and its layout kept +44.3 ps; that routed path was not
 read again.
 
+The path figures are timed under the func constraints, with their 5% derate
+and the ports' driving cell, so its clock arrivals lie above the clock
+report's insertion, which is read without derate. ``u_regs.timeout`` is a
+core clock register behind the configuration gate.
+
 Fix. One module, ``ila_count_reached``, compares a count with TIMEOUT as
-four byte compares merged in two levels, and serves all four compares. It
-computes exactly ``count >= limit``, so nothing changes at any port or
-register, and no timing exception is needed. In synthesis the chain falls
-from 16 to 9 cells. The unit benches of the slot table, the sender and the
+four byte compares merged in two levels, and serves all four compares,
+each of which was ``>=`` on two 32-bit operands. With ``g`` and ``e`` the
+byte compares (count byte greater, equal), the merge is:
+
+- low half greater: ``g1 | (e1 & g0)``, low half equal: ``e1 & e0``
+- high half greater: ``g3 | (e3 & g2)``, high half equal: ``e3 & e2``
+- reached: high greater, or high equal and (low greater or low equal)
+
+It computes exactly ``count >= limit``, so nothing changes at any port or
+register, and no timing exception is needed. ``make proof-count-reached``
+proves this for every pair of 32-bit values, and fails on a copy that
+loses the low half's equal term. The synthesized chain of the worst end
+falls from 16 to 9 cells (17 cells in release 2.3's routed path, after
+repair). The unit benches of the slot table, the sender and the
 statistics engine check the exact cycle of every time-out against their
 own count, with TIMEOUT written while a window, a wait or an idle count is
 open (lowered below and to the count, raised at the old value, values
@@ -2307,28 +2355,32 @@ Cells and power
 Synthesis of release 2.1's, 2.2's and 2.3's sources with the same script
 gives 62,251, 65,001 and 65,142 cells. With each combinational cell counted
 in the unit of the nearest register that it drives
-(``scripts/cells_by_unit.py``), 2,255 of release 2.2's 2,749 new cells lie
-in the correlator tiles, which release 2.2 did not change. Release 2.2's
+(``scripts/cells_by_unit.py``), 2,255 of release 2.2's 2,749 new
+combinational cells (and one register) lie in the correlator tiles, which release 2.2 did not change. Release 2.2's
 window start rule adds one register and a few gates. Release 2.3's clock
 gates add 141 cells. The rise is therefore the synthesis draw, which any
 change of the text renews, and not function. Release 2.2's draw met the
 tiles' paths in the estimate with about 2,000 more inverters, mostly SLVT,
 where release 2.1's draw missed them by 46 ps and layout closed them.
 
-The draw cannot be held by a setting without a new risk: mapping for area
-gave more cells, not fewer, and keeping the tiles apart would change the
-register names that sign-off and equivalence pair. Release 2.4 takes the
+The draw cannot be held by a setting without a new risk: synthesis for area
+on release 2.4's sources kept its balanced build (63,229 cells either way),
+and keeping the tiles apart would change the register names that sign-off
+and equivalence pair. Release 2.4 takes the
 draw of its own text and records its cells by unit against release 2.3's,
 and the power goal of 149.27 mW is set before the first layout. The three
 gates' enable rates are measured at their ENA pins on sign-off's workload
-activity (``scripts/gate_enables.py``).
+activity (``scripts/gate_enables.py``). A layout over the goal, after the
+routed SLVT to LVT recovery, stands in tb/pending with its figure and
+cause.
 
 Cost in the other targets
 -------------------------
 
-The comparator adds no register. The port register trim changes at most a
-few leaf buffers of tap 10, inside the tree's span, so skew and insertion
-stay as routed. The port step's delay cells cost setup only on the port
+The comparator adds no register. About 110 input port registers go to
+SLVT, a sixth of a percent of the instances. The port register trim changes
+only leaf buffers of port registers (11 of them on taps 4 and 10 in a trial layout),
+inside the tree's span, so skew and insertion stay within the routed span. The port step's delay cells cost setup only on the port
 ends. The new draw moves cells, SLVT and power in either direction, and
 these are judged on the routed block against their bounds.
 
