@@ -128,7 +128,9 @@ proc port_window_end {port pin margin serial} {
         if {$slacks ne "" && [port_window_shortfall $slacks $margin] < [lindex $best 0]} {
           set best [list [port_window_shortfall $slacks $margin] resize $name $other]
         }
+        if {[lindex $best 0] == 0} break
       }
+      if {[lindex $best 0] == 0} break
     }
   }
 
