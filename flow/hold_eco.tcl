@@ -167,6 +167,17 @@ for {set round 1} {$round <= 2} {incr round} {
   extract_routed 5_4_port_round_$round
 }
 
+# Drivers over the slew limit get a stronger cell, and a hold round then mends the ends that the stronger
+# cells took under the margin. In one layout the hold buffers on the write data that two bin-table macros
+# share (one driver, a pin on each macro) read up to 0.44 ns against the 0.32 ns limit.
+for {set round 1} {$round <= 2} {incr round} {
+  if {![hold_round slew_$round $margin repair_design]} break
+  extract_routed 5_4_slew_round_$round
+  if {[hold_round slew_hold_$round $margin]} {
+    extract_routed 5_4_slew_hold_$round
+  }
+}
+
 extract_routed 5_4_hold_after
 report_slacks 5_4_hold_after
 write_hold_classes $::env(REPORTS_DIR)/5_4_hold_after.txt fast $margin
