@@ -69,6 +69,18 @@ the three gated units against the ungated ones (four seeds of 200,000
 cycles, resets and discards included, no mismatch, and thousands of
 mismatches with a term taken out of an enable), and found no fault in them.
 Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
+Rows 63 to 73 come from the review of release 2.4's closure, made on the
+requirements and the specification's section Release 2.4 closure alone,
+before the flow changes of the port ends were committed. That review also
+worked the sign of the port register offset, the sum of the two parts of
+the flow's difference at the peer link inputs (5.2 to 6.3 ps against the
+5 to 6 ps seen), the 7 ps register bound against sign-off's 2.6 ps, the
+reference register chosen on the routed parasitics, the comparator's
+merge on 200,000 random pairs and every byte boundary, a TIMEOUT write
+while a window is open (the time-out follows the new value in the same
+cycle as before), the comparator's timing, and scan, latency and register
+names through the new cells, and found no fault in them. Their status is
+that of release 2.4's sign-off in runs/release-2.4.rst.
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +708,7 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        under 26 ps on the flow's extraction is listed with its window and
        cause. The port window check at 10 ps judges every end at sign-off.
      - ``make port-windows`` after sign-off, the port step's report
-     - open: 10 ends under 10 ps (tb/pending)
+     - open in release 2.3 (10 ends under 10 ps); passed in release 2.4, none under 10 ps
    * - 59
      - The plan put 28 ps of the peer link inputs' 32 to 37 ps down to 5%
        OCV on 190 ps of tree at both ends, which is 19 ps, and gave 1 ps of
@@ -742,4 +754,119 @@ Their status is that of release 2.3's sign-off in runs/release-2.3.rst.
        layout, which was not signed off, so the target asks the release to
        keep what the signed-off block had.
      - ``make timing-classes`` on the routed block
-     - open: +26.6 ps (tb/pending)
+     - open in release 2.3 (+26.6 ps); passed in release 2.4, +43.0 ps
+   * - 63
+     - The port step's correlation table is measured on release 2.3's block
+       and applied to a new layout. The peer link group already spreads
+       1.1 ps, and a leaf swap can move the difference by about 1 ps more,
+       so an end driven to exactly 12 ps on the corrected slacks can read
+       9.9 ps of hold at sign-off.
+     - high
+     - The table holds each group's worst end. ``make port-correlation``
+       measures it anew on the signed-off block, and where a group has
+       moved by more than the guard the table is committed again and the
+       routed stage rerun. ``make port-windows`` on sign-off's parasitics
+       judges every end.
+     - ``make port-correlation`` and ``make port-windows`` on the release's
+       sign-off run
+     - passed: 0 of 571 ends under 10 ps; the table moved by 0.5 ps at most
+   * - 64
+     - The claim that 12 ps on both sides fits used 1 ps of setup for each
+       ps of hold. With 2 ps a ps the condition is s + 2h of at least 30 ps
+       at sign-off, and moving tap 10 to the mean costs hold at FF in a
+       ratio the plan did not give. The register target did not name its
+       parasitics, and sign-off already read the registers inside 10 ps.
+     - medium
+     - The condition is stated, and an end short of it stands in
+       tb/pending with its window. The register target is read on the
+       flow's extraction, with sign-off's figure recorded. Input port
+       registers with under 70 ps of window take SLVT (43.9 to 51.5 ps in a
+       trial), and their leaves the flavor with the widest window (RVT
+       moved them 5.7 ps at SS and 2.2 ps at FF), within 7 ps of the mean.
+     - ``make port-windows``; scripts/clock_report.tcl on both parasitics
+     - passed: worst peer link end +10.2 ps setup, +11.5 ps hold; registers +1.9 to +3.3 ps (sign-off)
+   * - 65
+     - A swapped leaf moves every register on it, which costs setup on the
+       paths they launch and hold on the paths they capture, scan shift
+       included.
+     - medium
+     - The trim runs before the routed hold repair, which sees func and
+       shift paths because the flow's constraints leave scan_en free.
+       Setup out of those registers is judged with every internal end.
+     - sign-off ``slack`` in both modes; ``make timing-classes``
+     - passed: sign-off ``slack`` 36 of 36, hold +7.1 ps in both modes
+   * - 66
+     - The correction covers inputs only, while the target covers every data
+       port end, and for outputs the reference register's residual acts
+       with the opposite sign. A group missing from the table would read 0.
+     - medium
+     - The step repairs inputs only, and states so. Outputs keep 40 ps or
+       more on both sides and are judged by ``make port-windows``. A group
+       missing from the table stops the step with an error.
+     - ``make port-windows``
+     - passed: outputs keep +72.9 ps of setup and +44.6 ps of hold at least
+   * - 67
+     - The comparator's merge was not written out, and the bench cases
+       (counting up to a fixed or raised TIMEOUT, the > and one-cycle-late
+       mutants) do not pin down its terms. A merge that drops the high
+       half's greater term never times out until the count wraps.
+     - medium
+     - The merge equations are in the plan. ``make proof-count-reached``
+       proves the module equal to count >= limit for every pair of 32-bit
+       values and fails on a copy without a term; the planted fault
+       count_reached_strict fails the slot table's bench.
+     - ``make proof-count-reached``; sign-off ``faults``
+     - passed: proved, the copy fails; ``faults`` 29 of 29
+   * - 68
+     - "Nothing changes" rested on all four old compares being >= on 32-bit
+       operands, which the plan stated for two of them.
+     - low
+     - Stated for all four (window, sync, receiver stall, sender wait). The
+       proof covers the module, and sign-off's equivalence check proves the
+       routed netlist equal to the new RTL.
+     - ``make proof-count-reached``; sign-off ``equiv``
+     - passed: ``equiv`` 6 of 6
+   * - 69
+     - The power goal of 149.27 mW has no margin, the fixes add cells, and
+       the plan gave no action on a miss.
+     - medium
+     - A layout over the goal after the routed SLVT to LVT recovery stands
+       in tb/pending with its figure and cause, and the release goes on.
+     - sign-off ``goals``
+     - passed: 148.23 mW
+   * - 70
+     - The +40 ps internal target rests on the comparator alone, while a
+       new draw can move the tiles' paths by tens of ps.
+     - medium
+     - The worst internal ends are read on both parasitics after the first
+       layout of the new draw, before the release run.
+     - ``make timing-classes``; scripts/path_stages on sign-off's SPEF
+     - passed: +43.0 ps (flow), +47.9 ps (sign-off)
+   * - 71
+     - The trim rule had no result check: "nearest the mean" can overshoot
+       to the late side, where sign-off adds 2.6 ps, and a refused swap was
+       not reported.
+     - low
+     - A swap is made only if every port register of the leaf ends within
+       7 ps of the mean and every register inside the tree's span; the
+       stage reports every swap and the worst offset before and after.
+     - the routed stage's log; scripts/clock_report.tcl
+     - passed: 10 leaves swapped, worst offset +7.0 ps on the stage, 9.2 ps by the clock report
+   * - 72
+     - The path's clock arrivals (291.1 and 280.0 ps) lie above the
+       release's insertion of 273.0 ps without a stated basis.
+     - low
+     - The basis is stated: the path is timed under the func constraints
+       with their derate and driving cell, the clock report without; the
+       launching register is a core clock register behind the
+       configuration gate.
+     - ``flow/path_stages.tcl`` and scripts/clock_report.tcl
+     - passed (restated)
+   * - 73
+     - 65,001 less 62,251 is 2,750 cells, not 2,749, and the chain is 17
+       cells in one place and 16 in another.
+     - low
+     - 2,749 combinational cells and one register; 16 cells synthesized,
+       17 routed after repair.
+     - none needed
+     - passed (restated)

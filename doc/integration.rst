@@ -9,11 +9,95 @@ over it on the M6 and M7 tracks that the block leaves free. What the block does 
 specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specification*. This document
 gives what chip integration needs beyond them.
 
-These notes are for release 2.3, a new base layout of the grade (section Release 2.3). Its figures were
-read on the routed block of ``make signoff`` in a new clone of commit 0f29126 with an empty build folder
-(run record *Sign-off of release 2.3 from a new checkout*). Sections that give a figure of an earlier
-release say so. The notes of release 2.2 are this document at commit 877d730 (tag v2.2), those of
-release 2.1 at v2.1 (commit 516bd37).
+These notes are for release 2.4, release 2.3's base layout closed at its own targets (section Release
+2.4). Its figures were read on the routed block of ``make signoff`` in a new clone of commit f71ddd6 with
+an empty build folder (run record *Sign-off of release 2.4 from a new checkout*). Sections that give a
+figure of an earlier release say so. The notes of release 2.3 are this document at commit 06ea645 (tag
+v2.3), those of release 2.2 at commit 877d730 (tag v2.2) and those of release 2.1 at v2.1 (commit
+516bd37).
+
+
+Release 2.4
+===========
+
+Release 2.4 is the same as release 2.3 at its ports, cycle for cycle: function, register map, ID
+0x1A11_0003, latency, rates, outline, pin sides, pin order and LEF pins. It is a new layout on release
+2.3's base, so every mask changes and every view is written again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.4 against release 2.3
+   * - netlist
+     - new synthesis: 63,197 cells, 72,734 placed instances, 1,150 hold buffers; one new module,
+       ``ila_count_reached``, in four instances (``u_stats.u_slots.u_window_reached``,
+       ``u_sync_reached``, ``u_stats.u_rx.u_stall_reached``, ``u_stats.u_tx.u_wait_reached``); no
+       register added or renamed; 110 input port registers in SLVT
+   * - scan
+     - 16 chains stitched again by location: 15 on core_clk of 909 flops at most, 1 on reg_clk; the
+       patterns must be generated again from the new netlist
+   * - LEF, pins
+     - unchanged in place, layer and order; the power grid's pins are unchanged
+   * - timing
+     - setup +10.6 ps (func, SS; a peer link input end), hold +7.1 ps (FF); every data port end keeps
+       10 ps of setup at SS and of hold at FF on sign-off's parasitics; insertion 264.6 ps and skew
+       27.8 ps with macro clock pins (273.0 and 27.8 ps); port registers within 9.2 ps of the mean, the
+       peer link input registers within 1.3 ps
+   * - power (estimate)
+     - 148.23 mW on the workload (149.27 mW)
+   * - timing models
+     - within 2.93 ps of the block (``make model-check``)
+   * - spare cells
+     - 2,100 in 84 clusters of 25 (the same kinds as release 2.3), none used
+
+The spare pool by region of the die (``make spare-report`` on the release's routed block):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 40 14
+
+   * - Region
+     - Clusters
+     - Extent (um)
+     - Cells free
+   * - north-west
+     - 8
+     - x 30.0 to 69.8, y 127.4 to 184.7
+     - 200
+   * - north-middle
+     - 12
+     - x 71.2 to 139.4, y 127.7 to 184.7
+     - 300
+   * - north-east
+     - 6
+     - x 151.5 to 188.3, y 127.4 to 184.7
+     - 150
+   * - middle-west
+     - 6
+     - x 30.5 to 53.2, y 72.9 to 113.1
+     - 150
+   * - middle-middle
+     - 12
+     - x 72.2 to 132.5, y 72.4 to 112.3
+     - 300
+   * - middle-east
+     - 11
+     - x 150.3 to 204.8, y 71.8 to 112.3
+     - 275
+   * - south-west
+     - 9
+     - x 2.3 to 56.5, y 14.8 to 53.7
+     - 225
+   * - south-middle
+     - 13
+     - x 76.5 to 130.4, y 10.3 to 55.6
+     - 325
+   * - south-east
+     - 7
+     - x 151.7 to 206.1, y 33.2 to 54.8
+     - 175
 
 
 Release 2.3

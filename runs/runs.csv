@@ -70,3 +70,9 @@ ci-05a,226c2af new clone,.ci/run,9.6,0,7.8,,0,,,"failed at the floorplan check (
 signoff-12,0f29126 new clone,signoff,18.2,0,6.8,0,0,11500,74930,"make signoff with --record: SIGNOFF PASS, 29 checks, 28 faults; power 149.27 mW (goal 149.5); insertion 273.0 ps, skew 27.8 ps; 42 min 57 s; port windows 10 ends under 10 ps (worst hold +7.3 ps), listed in tb/pending"
 ci-05,95c6efd new clone,.ci/run,8.4,0,10.1,,0,,,"CI entry point with an empty HOME: passed in 1,085 s"
 release-2.3,0f29126 build with b4c77e9,signoff --release,18.2,0,6.8,0,0,11500,74930,"release run on the build of signoff-12 with the record committed: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 28 faults caught; 22 min 21 s"
+signoff-12r,a201cae new clone (release 2.3 rebuilt),signoff,18.2,0,6.8,0,0,11500,74898,"make signoff: SIGNOFF PASS, 29 checks; figures equal to release 2.3 (149.27 mW); port windows 10 ends under 10 ps; worst internal setup +26.6 ps (flow), +32.0 ps (sign-off)"
+route-15a,release 2.4 RTL + corrected port step and RVT leaves (trial),route,,,,,,,,"routed stage again on one block: 130 port ends left short of 12 ps by the step, worst 5.6 ps"
+route-15b,+ SLVT input port registers (trial),route,,,,,,,,"first pass: 57 ends short, worst 3.2 ps; stopped"
+route-15c,+ finer delay steps (trial),signoff --only parasitics,10.1,,10.1,,,,,"flow WNS and hold after the routed stage; 0 of 571 port ends under 10 ps on sign-off's parasitics; port registers within 9.2 ps of the mean; internal setup +43.0 ps (flow), +47.9 ps (sign-off)"
+signoff-13a,e8166bd new clone,signoff,9.9,0,7.1,0,0,,72728,"SIGNOFF FAIL on electrical: 14 hold buffers on shared bin-table write data over the slew limit (0.44 ns against 0.32); 148.23 mW; port windows 0 under 10 ps (by hand)"
+signoff-13,f71ddd6 new clone,signoff,10.6,0,7.1,0,0,11401,72734,"make signoff with --record: SIGNOFF PASS, 28 checks (lock not beside the clone), 29 faults; power 148.23 mW (goal 149.27); insertion 264.6 ps, skew 27.8 ps; port windows 0 of 571 under 10 ps; 45 min 16 s"

@@ -1,0 +1,62 @@
+Sign-off of release 2.4 from a new checkout
+===========================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a new clone of commit f71ddd6 with an empty build folder,
+at the flow's pinned 8 threads on cores 8 to 14. It rebuilt the block from its sources to GDS, proved the
+routed netlist equal to the RTL, ran the own checks, wrote the views, checked the timing models, ran the
+whole sign-off of signoff/ventnor_ila_1600.toml, the power reports, the gates' enable rates and the port
+window check, in 45 min 16 s. The record is in runs/signoff.csv (row set ``ventnor_ila_1600``, committed
+in e5eb946)::
+
+  PASS  electrical   13 of 13 items passed, 205 s
+  PASS  slack        36 of 36 items passed, 212 s
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  faults       29 of 29 items passed, 251 s
+  figures: ... synth_cells=63197 ... power_mw=148.23 period_ns=0.625 setup_slack_ns=0.010594 hold_slack_ns=0.007053 ...
+  SIGNOFF PASS ventnor_ila_1600: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+  port_windows: 571 port ends, 0 under 10 ps
+  port_windows: PASS
+
+The clone had no lock beside it, so the lock was not compared in this run; ``signoff lock`` passed in the
+project's checkout at e5eb946, and the release run compared it (runs/release-2.4.rst).
+
+The first clone, of commit e8166bd, failed ``electrical`` on 14 hold buffers at the slow corner, up to
+0.44 ns of slew against 0.32 ns::
+
+  FAIL  electrical   11 of 13 items passed, 225 s
+        fail slew/func/SS: 14 pins over; worst hold11722/Y 0.4434 ns (at most 0.32), hold11733/Y 0.437 ns (at most 0.32)
+
+Each drove the write data that two bin-table macros share, one pin on each macro (``hold11722`` on
+``wd_in[16]`` of macros 3 and 7). The routed repair now runs ``repair_design`` on the drivers over the
+limit after the port step, then a hold round (commit f71ddd6); in the second clone the first such round
+changed 14 cells, its hold round 15, and the second round found nothing. Every other check of that first
+run passed, with 148.23 mW and no port end under 10 ps.
+
+=======================================  ======================  ======================
+check                                    release 2.3             release 2.4
+=======================================  ======================  ======================
+sign-off                                 PASS, 29                PASS, 28 (lock not in
+                                                                 this run)
+setup func SS, hold FF                   +18.2 ps, +6.8 ps       +10.6 ps, +7.1 ps
+setup shift SS                           +321.2 ps               +262.3 ps
+workload power (goal)                    149.27 mW (149.5)       148.23 mW (149.27)
+insertion, skew with macro pins (flow)   273.0 ps, 27.8 ps       264.6 ps, 27.8 ps
+skew at sign-off                         25.1 ps                 28.8 ps
+port registers off the mean (flow)       11.9 ps                 9.2 ps
+peer link registers off the mean (flow)  -11.9 to -10.6 ps       -0.3 to +1.3 ps
+worst internal setup end, flow           +26.6 ps                +43.0 ps
+worst internal setup end, sign-off       +32.0 ps                +47.9 ps
+port ends under 10 ps                    10                      0
+SLVT share                               6.2%                    6.3%
+synthesized cells, placed instances      65,110, 74,930          63,197, 72,734
+hold buffers                             1,104                   1,150
+faults caught                            28 of 28                29 of 29
+timing models, worst difference          2.65 ps                 2.93 ps
+scan                                     16 chains (909 at most) 16 chains (909 at most)
+IR drop (estimate)                       0.60%                   0.63%
+rule counts                              0, 0, 0                 0, 0, 0
+=======================================  ======================  ======================
+
+The worst setup end of the block is now a port end (``peer_rx_data[14]``, +10.2 ps at sign-off), where
+release 2.3's was internal. Release 2.3's column comes from runs/signoff-12-release-2.3.rst and from its
+block rebuilt at a201cae, whose sign-off figures came out equal.
