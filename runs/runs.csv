@@ -76,3 +76,4 @@ route-15b,+ SLVT input port registers (trial),route,,,,,,,,"first pass: 57 ends 
 route-15c,+ finer delay steps (trial),signoff --only parasitics,10.1,,10.1,,,,,"flow WNS and hold after the routed stage; 0 of 571 port ends under 10 ps on sign-off's parasitics; port registers within 9.2 ps of the mean; internal setup +43.0 ps (flow), +47.9 ps (sign-off)"
 signoff-13a,e8166bd new clone,signoff,9.9,0,7.1,0,0,,72728,"SIGNOFF FAIL on electrical: 14 hold buffers on shared bin-table write data over the slew limit (0.44 ns against 0.32); 148.23 mW; port windows 0 under 10 ps (by hand)"
 signoff-13,f71ddd6 new clone,signoff,10.6,0,7.1,0,0,11401,72734,"make signoff with --record: SIGNOFF PASS, 28 checks (lock not beside the clone), 29 faults; power 148.23 mW (goal 149.27); insertion 264.6 ps, skew 27.8 ps; port windows 0 of 571 under 10 ps; 45 min 16 s"
+release-2.4,f71ddd6 build with e5eb946,signoff --release,10.6,0,7.1,0,0,11401,72734,"release run on the build of signoff-13 with the record committed and the lock beside it: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 29 faults caught; 18 min 17 s"

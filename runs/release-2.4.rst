@@ -1,0 +1,45 @@
+Release 2.4
+===========
+
+Release 2.4 closes release 2.3's base layout at the release's own targets for the stepping's tape-out.
+``signoff run signoff/ventnor_ila_1600.toml --release`` ran on the build of ``make signoff`` in a new
+clone of commit f71ddd6 (*Sign-off of release 2.4 from a new checkout*), with the checkout brought to
+commit e5eb946, which holds that run's record and the empty tb/pending, and with the lock beside it. It
+took 18 min 17 s::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  faults       29 of 29 items passed, 205 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ventnor_ila_1600: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 2.3 against release 2.4
+-------------------------------
+
+=========================================  =========================  =========================
+figure                                     release 2.3                release 2.4
+=========================================  =========================  =========================
+ports, function, register map, ID          0x1A11_0003                unchanged
+latency, throughput                        9 cycles, 12.8 GS/s        9 cycles, 12.8 GS/s
+sign-off                                   PASS, 30 checks            PASS, 30 checks
+setup func SS, hold FF                     +18.2 ps, +6.8 ps          +10.6 ps, +7.1 ps
+workload power (goal)                      149.27 mW (149.5)          148.23 mW (149.27)
+insertion, skew with macro pins (flow)     273.0 ps, 27.8 ps          264.6 ps, 27.8 ps
+worst internal setup end, flow             +26.6 ps                   +43.0 ps
+worst internal setup end, sign-off         +32.0 ps                   +47.9 ps
+port ends under 10 ps (sign-off)           10                         none
+peer link registers off the mean (flow)    -11.9 ps                   -0.3 to +1.3 ps
+port registers off the mean (flow)         11.9 ps                    9.2 ps
+SLVT share                                 6.2%                       6.3%
+synthesized cells, placed instances        65,110, 74,930             63,197, 72,734
+hold buffers                               1,104                      1,150
+spare cells                                2,050                      2,100
+model check, worst difference              2.65 ps                    2.93 ps
+planted faults                             28                         29
+items in tb/pending                        3                          none
+CI entry point from a new clone            18 min 5 s                 see runs/ci-06-release-2.4.rst
+=========================================  =========================  =========================
+
+Every target of the release is met, and tb/pending lists nothing, so the release is signed off. The
+hand-off views were written by that ``make signoff`` from the new block (``make views``; timing models
+within 2.93 ps of the block). The weaknesses that no check fails on are listed in the README; the
+nearest to a bar is the peer link end with 0.2 ps of setup over 10 ps.

@@ -11,54 +11,54 @@ The block is hardened flat on ASAP7 under the product's yield rules, with 32 SRA
 1.6 GHz grade (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which is the same at its ports, cycle for
 cycle, as the 1.4 GHz part of releases 1.0 to 1.2. Each release is described in doc/release_notes.rst.
 
-![Routed layout of release 2.3: bin-table and peer-window macros along the north, alignment buffer and
+![Routed layout of release 2.4: bin-table and peer-window macros along the north, alignment buffer and
 history macros along the south, the correlator between them, clock wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 2.3 is a new base layout of the grade for the chip's next stepping. `make signoff
-SIGNOFF_ARGS=--record` in a new clone of commit 0f29126 with an empty build folder gave SIGNOFF PASS
-(29 checks, runs/signoff-12-release-2.3.rst), and the release run of the sign-off command on that build
-passed, 30 checks with the record 20 of 20 (runs/release-2.3.rst). The release is **not fully signed off**: three of the project's own
-checks miss the release's targets and stand in tb/pending with their figures and causes. Ten peer link
-input ends keep 7.3 to 9.6 ps of hold at sign-off against the new 10 ps (`make port-windows`), their
-registers arrive 11.9 ps before the mean against the aim of 10 ps, and the worst internal setup end keeps
-+26.6 ps on the flow's extraction against +40 ps. The CI entry point passed from a new clone with an
-empty HOME in 18 min 5 s (runs/ci-05-release-2.3.rst). Tag v2.3 is set on 06ea645, which records the
-release. The release 2.3 figures below come from the sign-off run of
-0f29126, and those of release 2.2 from runs/signoff-11-release-2.2.rst unless the Source names another
-record.
+Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out.
+`make signoff SIGNOFF_ARGS=--record` in a new clone of commit f71ddd6 with an empty build folder gave
+SIGNOFF PASS (28 checks, runs/signoff-13-release-2.4.rst), and its port window check passed: none of the
+571 data port ends keeps under 10 ps on sign-off's parasitics. The release run of the sign-off command on
+that build passed, 30 checks with the record 20 of 20 (runs/release-2.4.rst). Every target of the release
+is met and tb/pending lists nothing, so release 2.4 is signed off.
+The release 2.4 figures below come from that run at f71ddd6, and those of release 2.3 from
+runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae, unless the Source names another record.
+The records of the four closure items are runs/route-15-port-ends-2.4.rst, runs/setup-01-timeout-compare.rst
+and runs/power-04-cells-and-gate-enables.rst.
 
-| Target | Limit | Release 2.2 | Release 2.3 | Source |
+| Target | Limit | Release 2.3 | Release 2.4 | Source |
 |---|---|---|---|---|
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +8.7 ps (SS), hold +6.7 ps (FF) | setup +18.2 ps (SS), hold +6.8 ps (FF) | sign-off `slack` |
-| worst internal setup end (not a port end), SS | at least +40 ps (2.3) | +44.3 ps | +26.6 ps (in tb/pending) | `make timing-classes` on the routed block, flow's extraction; runs/clock-01-late-branch.rst |
-| every port end, setup (SS) and hold (FF) | at least 10 ps (2.3, was 5 ps) | +6.6 ps, +5.7 ps | 10 ends under 10 ps, worst hold +7.3 ps (in tb/pending) | `make port-windows` |
-| scan shift | 10 ns | setup +334 ps, hold +6.7 ps | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | sign-off `slack` |
-| insertion delay, latest with macro clock pins (SS) | at most 280 ps (2.3), 380 ps (grade) | 294.2 ps | 273.0 ps | scripts/clock_report.tcl |
-| skew with macro clock pins | at most 30 ps (2.3), 60 ps (grade) | 27.3 ps | 27.8 ps | scripts/clock_report.tcl |
-| port registers off the mean | 31.2 ps (5% of the period) | 9.5 ps | 11.9 ps (peer link inputs; aim 10 ps, in tb/pending) | scripts/clock_report.tcl |
-| workload power | at most 149.5 mW (2.3 goal) | 152.73 mW | 149.27 mW | sign-off `power`; estimate |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +10.6 ps (SS, a port end), hold +7.1 ps (FF) | sign-off `slack` |
+| worst internal setup end (not a port end), SS | at least +40 ps | +26.6 ps flow, +32.0 ps sign-off | +43.0 ps flow, +47.9 ps sign-off | `make timing-classes` on the routed block, both parasitics |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | none under 10 ps; worst +10.2 ps setup, +11.5 ps hold | `make port-windows` on sign-off's parasitics |
+| peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.3 ps flow, +1.9 to +3.3 ps sign-off | scripts/clock_report.tcl |
+| port registers off the mean | 31.2 ps (5% of the period) | 11.9 ps | 9.2 ps | scripts/clock_report.tcl |
+| insertion delay, latest with macro clock pins (SS) | at most 280 ps (release), 380 ps (grade) | 273.0 ps | 264.6 ps | scripts/clock_report.tcl |
+| skew with macro clock pins | at most 30 ps (release), 60 ps (grade) | 27.8 ps | 27.8 ps (28.8 ps at sign-off) | scripts/clock_report.tcl |
+| workload power | at most 149.27 mW (2.4 goal, was 149.5) | 149.27 mW | 148.23 mW | sign-off `power`; estimate |
 | throughput | 8 samples a cycle, 12.8 GS/s | 8.000, 12.8 GS/s | 8.000, 12.8 GS/s | `+test=workload` |
 | zero-trim latency | 9 cycles (at most 11) | 9 | 9 | `+test=workload` |
-| SLVT share | at most 35% | 17.9% | 6.2% | scripts/slvt_share.py |
-| static IR drop | 3% per rail, 1.5% the block's share | 0.59% VDD, 0.51% VSS | sign-off `ir` passed; worst macro 0.42% (2.95 mV, VDD) | sign-off `ir`; estimate |
+| scan shift | 10 ns | setup +321 ps, hold +6.8 ps | setup +262 ps, hold +7.1 ps | sign-off `slack` |
+| SLVT share | at most 35% | 6.2% | 6.3% | scripts/slvt_share.py |
+| static IR drop | 3% per rail, 1.5% the block's share | 0.60% | 0.63% | sign-off `ir`; estimate |
 | reserved-track wires, trunks below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py |
 | router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs | all pass | 12 of 12, 24 of 24 | 16 of 16, 24 of 24 | sign-off `bench`, `gatesim` |
-| coverage, lines and branches | 90% | 99.0%, 98.4% | passed (3 of 3 items) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | passed, the same 3 known survivors | sign-off `mutants` |
-| planted faults | all caught | 22 of 22 | 28 of 28 | sign-off `faults` |
-| equivalence | proved | ECO netlist equal to the patched RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 3.97 ps | 2.65 ps | `make model-check` |
-| hand-off constraints | no unconstrained endpoint | none | none (views read back) | `make views` |
-| scan | 16 chains, none across a domain | 15 on core_clk, 1 on reg_clk, all flushed | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | scripts/scan_flush.sh |
+| slew, capacitance, fanout | Liberty's and the SDC's | passed | passed (13 of 13) | sign-off `electrical` |
+| bench, gate-level runs | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | sign-off `bench`, `gatesim` |
+| coverage, lines and branches | 90% | 99.0%, 98.4% | 99.0%, 98.4% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
+| planted faults | all caught | 28 of 28 | 29 of 29 | sign-off `faults` |
+| TIMEOUT compare | equal to count >= limit | not checked | proved for every value | `make proof-count-reached` |
+| equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
+| timing models | within 5 ps of the block | 2.65 ps | 2.93 ps | `make model-check` |
+| hand-off constraints | no unconstrained endpoint | none (views read back) | none (views read back) | `make views` |
+| scan | 16 chains, none across a domain | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | scripts/scan_flush.sh |
 | reset | no unknown control output | none | none | scripts/reset_x.sh |
 | outline | 209.844 x 187.380 um | 209.844 x 187.380 um | 209.844 x 187.380 um | sign-off `goals` |
-| starting utilization | 56% | 56.0%, 56.4% with the spares | 56.4%, 56.9% with the spares | flow/check_floorplan.py |
-| spare cells | at most 2% of the cell area | 1.62%, 11 of 1,804 in use | 1.70%, 2,050 cells, 76 inverters near the counters | flow/check_floorplan.py |
-| port registers at their pins | at most 12 um | 9.9 um | 11.6 um | flow/check_floorplan.py |
-| cells, hold buffers | no limit | 72,072 placed, 1,238 hold buffers | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | sign-off `size`; flow/hold_classes.tcl |
+| spare cells | at most 2% of the cell area | 2,050 cells in 82 clusters | 2,100 cells in 84 clusters | flow/spares.tcl |
+| cells, hold buffers | no limit | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | 63,197 synthesized, 72,734 placed, 1,150 hold buffers | sign-off `size`; flow/hold_classes.tcl |
+| clock gates' enable rates | measured at ENA | not measured | writer 4.14%, sender 8.15%, slot headers 0.04% | `make gate-enables` |
 
 ## Releases
 
@@ -71,28 +71,32 @@ record.
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
 | 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
+| 2.4 | 625 ps | f71ddd6 (block), e5eb946 (record) | `make signoff` at f71ddd6, the release run at e5eb946 |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
 
 ## Open items
 
-Release 2.3 lists three in tb/pending, which the sign-off command does not judge:
-
-- Ten peer link input ends keep 7.3 to 9.6 ps of hold at the fast corner against 10 ps, with 25 to 30 ps
-  of setup. The flow's extraction reads them about 6 ps above sign-off's, so the routed port step added
-  nothing (runs/route-14-port-windows-2.3.rst). A port step on sign-off's parasitics was not tried.
-- Those registers arrive 11.3 to 11.9 ps before the mean at the slow corner, against the aim of 10 ps;
-  tap 10 is trimmed to the mean at global routing and drifts with routing.
-- The worst internal setup end, `u_regs.timeout[3]` into `u_stats.u_slots.window_expired`, keeps +26.6
-  ps on the flow's extraction against +40 ps; the next keeps +45.3 ps. Its cause was not isolated.
+Release 2.4 lists nothing in tb/pending. Release 2.3's three items were met: the port ends, the peer
+link registers' offset and the worst internal setup end (runs/route-15-port-ends-2.4.rst,
+runs/setup-01-timeout-compare.rst).
 
 Other weaknesses, on which no check fails:
 
-- The routed skew keeps 2.2 ps to its target of 30 ps, because routing moves the trimmed branches by a
-  few picoseconds (runs/clock-01-late-branch.rst).
-- The workload power keeps 0.23 mW to its goal of 149.5 mW, after the threshold voltage recovery that
-  the new synthesis's 0.78 mW more in combinational cells made necessary (runs/power-03-register-group-gates.rst).
+- The worst port end keeps 0.2 ps over its 10 ps bar (`peer_rx_data[14]`, setup at SS). The slew and
+  hold rounds of the routed repair run after its port step and moved that end; the port step does not
+  run again after them (runs/route-15-port-ends-2.4.rst).
+- The port step's correction rests on a table of port group differences measured on release 2.3's
+  block; on release 2.4's block it moved by 0.5 ps at most, a spread measured on two blocks only.
+- The routed skew keeps 2.2 ps to its target of 30 ps on the flow's extraction (1.2 ps at sign-off),
+  because routing moves the trimmed branches by a few picoseconds (runs/clock-01-late-branch.rst).
+- The cell count follows the synthesis draw, which any change of the text renews: release 2.2's draw
+  added about 2,750 cells in the correlator tiles without a change there, and release 2.4's took 1,913
+  away (runs/power-04-cells-and-gate-enables.rst). No setting holds it.
+- The unit benches count time-outs only up to about 0x10000 cycles; larger TIMEOUT values are covered by
+  the compare's proof, and a TIMEOUT raised after the count has passed it is not defined or tested. The
+  slot table and sender benches do not build in Verilator.
 - A metal-only change needs its own change file, and release 2.2's spare stages were slower than
   estimated (32 to 39 ps for a NAND2 or NOR2, 72 ps for an AO22, against 20 to 25 ps).
 - Nine mutant survivors are caught only by unit benches and stand as planted faults. A tenth changes no
@@ -116,10 +120,12 @@ Other weaknesses, on which no check fails:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the block through detailed routing with its routed and floorplan checks, `signoff run --early` and the equivalence check |
+| `make ci` | the test command: model tests, unit benches, the TIMEOUT compare's proof, the own checks' self-test, sign-off `lock,design,bench,coverage,mutants`, the block through detailed routing with its routed and floorplan checks, `signoff run --early` and the equivalence check |
 | `make signoff` | the block to GDS, its equivalence proof, own checks, views and model check, the whole sign-off of signoff/ventnor_ila_1600.toml (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) and the port window check |
 | `make views`, `make model-check` | hand-off views in build/views (GDS, LEF, netlist, Liberty, SPEF, SDC), and their timing against the block |
 | `make port-windows` | every data port end against `MARGIN_PS` (10 ps by default) of setup at SS and hold at FF |
+| `make port-correlation` | the port step's table of port group differences, measured anew on the build |
+| `make gate-enables` | each clock gate's enable rate on sign-off's workload activity |
 | `make bench`, `make unit-bench-NAME` | the top-level testbench, or one unit bench on the sources as they stand |
 | `make timing-classes` | setup endpoints by unit and path class at one stage of the flow |
 | `make model` | the Murphi models of the peer ring (outside CI, needs rumur) |
