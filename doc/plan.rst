@@ -1304,7 +1304,10 @@ Release 2.3 gives each cluster eight inverters in place of six, and five
 tie cells in place of four, because its placement left only 57 inverters
 within 40 um of the counter registers (below). Its pool is 82 clusters of
 25 cells, 2,050 cells of 192.5 um2, 1.70% of 11,314 um2, with 76
-inverters within 40 um of the counters.
+inverters within 40 um of the counters. Release 2.4 gives each cluster six
+NAND2 in place of four, because the new synthesis's placement left only 33
+NAND2 within 40 um of the counters, against 44. That adds 168 cells of
+about 14.7 um2, which keeps the pool under 1.9% of the standard cells.
 
 The pool must allow release 1.2's COUNTERS clear to be built again from
 spares within 40 um of the counter registers (``dropped_count`` and
@@ -2248,6 +2251,13 @@ and stands in tb/pending with its window. The step repairs inputs only.
 The outputs keep 40 ps or more on both sides and are judged by ``make
 port-windows`` alone.
 
+After the port step, drivers over the slew limit get a stronger cell
+(``repair_design``) and a hold round mends what that takes, up to two
+rounds. The first sign-off of release 2.4's block found 14 hold buffers on
+the write data that two bin-table macros share at up to 0.44 ns against
+0.32 ns. These rounds can move a port end that the step has set, and the
+step does not run again after them.
+
 The table is measured on another layout than the one it corrects, and the
 new block's draw, tree and trim move the differences. After the routed
 block is signed off, ``make port-correlation`` measures the table anew on
@@ -2285,8 +2295,9 @@ flavor nearest the mean. Every choice must keep the leaf's port registers
 within 7 ps of the mean at SS on the flow's extraction, leaving room for
 the 2.6 ps by which sign-off's parasitics differed at these registers, and
 every register of the leaf inside the tree's earliest and latest arrival.
-A swap outside these bounds is not made, and the leaf is reported. A flavor
-swap moves nothing and routes no net.
+A swap outside these bounds is not made. The stage reports every swap and
+the worst port register offset before and after. A flavor swap moves
+nothing and routes no net.
 
 Every register on a swapped leaf moves with it. The hold repair that
 follows sees both modes, because the flow's constraints leave scan_en

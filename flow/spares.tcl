@@ -13,7 +13,7 @@ set ::spare_min_registers 40
 set ::spare_tie_loads 8
 set ::spare_kinds {
   inv INVx2_ASAP7_75t_R 8
-  nand NAND2x1_ASAP7_75t_R 4
+  nand NAND2x1_ASAP7_75t_R 6
   nor NOR2x1_ASAP7_75t_R 2
   aoi AO22x1_ASAP7_75t_R 2
   xor XOR2x1_ASAP7_75t_R 1
