@@ -34,7 +34,7 @@ PORT_REACH_UM = 12.0
 SPARE = re.compile(r"spare_(?:(\d+)_([a-z]+)_\d+$)?")
 SPARE_KINDS = {
     "inv": ("INVx2_ASAP7_75t_R", 8),
-    "nand": ("NAND2x1_ASAP7_75t_R", 4),
+    "nand": ("NAND2x1_ASAP7_75t_R", 6),
     "nor": ("NOR2x1_ASAP7_75t_R", 2),
     "aoi": ("AO22x1_ASAP7_75t_R", 2),
     "xor": ("XOR2x1_ASAP7_75t_R", 1),

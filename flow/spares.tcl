@@ -138,7 +138,7 @@ proc spare_create {name master_name x y} {
   return $inst
 }
 
-# one cluster: its cells in two rows from its place, each input on a tie cell with at most
+# one cluster: its cells in rows of 4 um around its place, each input on a tie cell with at most
 # spare_tie_loads loads
 proc spare_cluster {index x y} {
   set block [ord::get_db_block]
@@ -187,6 +187,21 @@ proc spare_cluster {index x y} {
       $iterm connect $net
     }
     incr ties
+  }
+
+  # the cells grow right and up from the place, so the cluster is moved back to have its middle there
+  set sx 0
+  set sy 0
+  foreach inst $created {
+    lassign [$inst getLocation] ix iy
+    set sx [expr {$sx + $ix + [[$inst getMaster] getWidth] / 2}]
+    set sy [expr {$sy + $iy + $row_height / 2}]
+  }
+  set dx [expr {$x - $sx / [llength $created]}]
+  set dy [expr {($y - $sy / [llength $created]) / $row_height * $row_height}]
+  foreach inst $created {
+    lassign [$inst getLocation] ix iy
+    $inst setLocation [expr {$ix + $dx}] [expr {$iy + $dy}]
   }
   return $created
 }
