@@ -1,7 +1,8 @@
 Release 2.4
 ===========
 
-Release 2.4 closes release 2.3's base layout at the release's own targets for the stepping's tape-out.
+Release 2.4 is to close release 2.3's base layout at the release's own targets for the stepping's
+tape-out. This is the release run of its first signed-off layout, which was not released (below).
 ``signoff run signoff/ventnor_ila_1600.toml --release`` ran on the build of ``make signoff`` in a new
 clone of commit f71ddd6 (*Sign-off of release 2.4 from a new checkout*), with the checkout brought to
 commit e5eb946, which holds that run's record and the empty tb/pending, and with the lock beside it. It
@@ -39,7 +40,10 @@ items in tb/pending                        3                          none
 CI entry point from a new clone            18 min 5 s                 see runs/ci-06-release-2.4.rst
 =========================================  =========================  =========================
 
-Every target of the release is met, and tb/pending lists nothing, so the release is signed off. The
-hand-off views were written by that ``make signoff`` from the new block (``make views``; timing models
-within 2.93 ps of the block). The weaknesses that no check fails on are listed in the README; the
+Every target of the release was met on that build, and tb/pending listed nothing. The release was then
+withheld, because the CI entry point failed on that commit's placement at the floorplan check (33 NAND2
+spares within 40 um of the counters, against 44; runs/ci-06-release-2.4.rst). The layout with the
+corrected spare clusters (b3d65b7) left 17 port ends under 10 ps (runs/signoff-13-release-2.4.rst), and no
+release run was made on it. The hand-off views of f71ddd6's build were written by its ``make signoff``
+(timing models within 2.93 ps of the block). The weaknesses that no check fails on are listed in the README; the
 nearest to a bar is the peer link end with 0.2 ps of setup over 10 ps.

@@ -77,3 +77,7 @@ route-15c,+ finer delay steps (trial),signoff --only parasitics,10.1,,10.1,,,,,"
 signoff-13a,e8166bd new clone,signoff,9.9,0,7.1,0,0,,72728,"SIGNOFF FAIL on electrical: 14 hold buffers on shared bin-table write data over the slew limit (0.44 ns against 0.32); 148.23 mW; port windows 0 under 10 ps (by hand)"
 signoff-13,f71ddd6 new clone,signoff,10.6,0,7.1,0,0,11401,72734,"make signoff with --record: SIGNOFF PASS, 28 checks (lock not beside the clone), 29 faults; power 148.23 mW (goal 149.27); insertion 264.6 ps, skew 27.8 ps; port windows 0 of 571 under 10 ps; 45 min 16 s"
 release-2.4,f71ddd6 build with e5eb946,signoff --release,10.6,0,7.1,0,0,11401,72734,"release run on the build of signoff-13 with the record committed and the lock beside it: SIGNOFF PASS, 30 checks, record 20 of 20 equal, 29 faults caught; 18 min 17 s"
+ci-06a,7f6dfa4 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone: failed at the floorplan check after 970 s, 33 NAND2 spares within 40 um of the counters against 44"
+signoff-13c,2294cf3 new clone,signoff,,,,,,,,"stopped at placement: the floorplan check found one bin's cluster in the next bin with six NAND2 a cluster"
+ci-06,b3d65b7 new clone,.ci/run,0.7,0,7.1,,0,,,"CI entry point with an empty HOME: passed in 2,337 s beside a whole make signoff of the same commit; routed func setup +0.7 ps at a peer link input on the flow's extraction"
+signoff-13d,b3d65b7 new clone,signoff,2.3,0,6.2,0,0,,,"make signoff: SIGNOFF PASS, 29 checks; power 146.25 mW; port windows FAIL, 17 peer link ends under 10 ps (worst +2.7 ps setup); 61 min 50 s beside CI"

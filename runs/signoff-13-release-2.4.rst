@@ -1,6 +1,11 @@
 Sign-off of release 2.4 from a new checkout
 ===========================================
 
+Two commits were signed off from new clones. The first, f71ddd6, passed every check and its port window
+check, and is described first. Its placement then failed the CI entry point's floorplan check on the
+spares near the counters (runs/ci-06-release-2.4.rst), so the spare clusters changed (b3d65b7), and that
+layout's sign-off is given at the end.
+
 ``make signoff SIGNOFF_ARGS=--record`` ran in a new clone of commit f71ddd6 with an empty build folder,
 at the flow's pinned 8 threads on cores 8 to 14. It rebuilt the block from its sources to GDS, proved the
 routed netlist equal to the RTL, ran the own checks, wrote the views, checked the timing models, ran the
@@ -60,3 +65,26 @@ rule counts                              0, 0, 0                 0, 0, 0
 The worst setup end of the block is now a port end (``peer_rx_data[14]``, +10.2 ps at sign-off), where
 release 2.3's was internal. Release 2.3's column comes from runs/signoff-12-release-2.3.rst and from its
 block rebuilt at a201cae, whose sign-off figures came out equal.
+
+Layout of b3d65b7
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a new clone of b3d65b7, beside the CI run of the same commit,
+took 61 min 50 s. Its sign-off passed, with the lock beside the clone, and its port window check failed::
+
+  SIGNOFF PASS ventnor_ila_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  CLASS peer_rx_data input     setup     2.7 ps (peer_rx_data[43])  hold     8.5 ps (peer_rx_data[46])
+  CLASS peer_rx_last input     setup    21.9 ps (peer_rx_last)  hold     7.9 ps (peer_rx_last)
+  port_windows: 571 port ends, 17 under 10 ps
+  port_windows: FAIL
+
+The new spare places moved the placement, and in this layout the hold rounds left the peer link inputs
+with up to 0.8 ps of hold on the flow's view, so the port step had to add more hold. Its first pass left
+``pin_data[43]`` at -0.3 ps of hold and 31.8 ps of setup with a resized hold buffer (estimated shortfall
+3.8 ps), and after legalizing and routing again the second pass read it at 9.6 and 6.3 ps and could not
+bring both sides back. The step has only two passes. Other figures of this layout: power 146.25 mW,
+setup +2.3 ps (the port end) and hold +6.2 ps, insertion 271.0 ps and skew 29.0 ps (29.5 ps at
+sign-off), peer link registers -0.3 to +1.7 ps from the mean (+1.6 to +3.4 ps on sign-off's
+parasitics), worst internal setup end +44.7 ps on the flow's extraction and +48.9 ps on sign-off's, the
+TIMEOUT compare's end +59.3 and +69.5 ps. The port window item stands in tb/pending. The record of
+runs/signoff.csv is that of f71ddd6's run; this run's record was not committed.

@@ -1,0 +1,40 @@
+CI entry point of release 2.4 with an empty HOME
+================================================
+
+``.ci/run`` ran in new clones with HOME set to a new, empty folder and every other environment variable
+removed but PATH (and ``FLOW_CPUS=0-7`` in the second run, which is the default).
+
+The first run, of commit 7f6dfa4 (the layout of f71ddd6 with the release's records), ran alone on the
+machine and failed at the floorplan check after 970 s::
+
+  spares within 40 um of 32 counter registers: 72 inv (need 70), 33 nand (need 44), 18 nor (need 8), 19 aoi (need 17), ...
+  MISS the spares within 40 um of the counters fall short: 33 nand of 44
+  floorplan check: FAIL
+
+Each spare cluster then got six NAND2 in place of four, and a third try also centred each cluster on its
+place, because with the larger clusters the middle of one fell into the next bin (b3d65b7).
+
+The second run, of commit b3d65b7, passed in 2,337 s (38 min 57 s) and ran to its last step, the
+equivalence check. It ran beside a whole ``make signoff`` of the same commit on cores 8 to 14, whose
+flow and sign-off run shared the machine for most of that time, so the figure is not the entry point's
+own time. The first run reached the floorplan check alone in 970 s, and the steps after it took about 4
+minutes in release 2.3's run, so the entry point alone takes about 20 minutes, within the 30-minute aim;
+no run of it alone to its end was made in this release. Main lines of the second run::
+
+  47 passed in 0.82s
+  21 passed, 0 failed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 7 s
+  PASS  coverage     3 of 3 items passed, 55 s
+  PASS  bench        16 of 16 items passed, 61 s
+  PASS  mutants      2 of 2 items passed, 216 s
+  route_verdict: PASS
+  spares within 40 um of 32 counter registers: 73 inv (need 70), 56 nand (need 44), 20 nor (need 8), 18 aoi (need 17), ...
+  floorplan check: PASS
+  11 passed, 0 failed
+  eqcheck_run: exit 0 after 20 s
+
+The thirteen unit benches and the TIMEOUT compare's proof passed among the first steps. In the routed
+checks the func mode read +0.7 ps of setup at the slow corner on the flow's extraction, at the peer link
+input ``peer_rx_data[43]``, which the port window check of that layout then failed at sign-off
+(runs/signoff-13-release-2.4.rst).

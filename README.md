@@ -17,21 +17,30 @@ history macros along the south, the correlator between them, clock wiring on M6 
 ## Status
 
 Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out.
-`make signoff SIGNOFF_ARGS=--record` in a new clone of commit f71ddd6 with an empty build folder gave
-SIGNOFF PASS (28 checks, runs/signoff-13-release-2.4.rst), and its port window check passed: none of the
-571 data port ends keeps under 10 ps on sign-off's parasitics. The release run of the sign-off command on
-that build passed, 30 checks with the record 20 of 20 (runs/release-2.4.rst). Every target of the release
-is met and tb/pending lists nothing, so release 2.4 is signed off.
-The release 2.4 figures below come from that run at f71ddd6, and those of release 2.3 from
-runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae, unless the Source names another record.
-The records of the four closure items are runs/route-15-port-ends-2.4.rst, runs/setup-01-timeout-compare.rst
-and runs/power-04-cells-and-gate-enables.rst.
+It is **not yet released**. Two layouts were signed off:
+
+- At commit f71ddd6, `make signoff SIGNOFF_ARGS=--record` in a new clone gave SIGNOFF PASS and its port
+  window check passed (no data port end under 10 ps), and the release run on that build passed, 30 checks
+  with the record 20 of 20 (runs/signoff-13-release-2.4.rst, runs/release-2.4.rst). The CI entry point
+  then failed on that commit's placement at the floorplan check: 33 NAND2 spares within 40 um of the
+  counter registers, against 44.
+- At commit b3d65b7 each spare cluster has six NAND2 and stands centred on its place. The CI entry point
+  passed from a new clone with an empty HOME (runs/ci-06-release-2.4.rst), and `make signoff` in a new
+  clone gave SIGNOFF PASS with 29 checks, 146.25 mW and the internal setup and register targets met, but
+  its port window check failed: 17 peer link input ends under 10 ps at sign-off, worst +2.7 ps of setup
+  (runs/signoff-13-release-2.4.rst). The routed port step did not converge in its two passes on that
+  layout. The item stands in tb/pending.
+
+The release 2.4 column below comes from the sign-off run at f71ddd6, unless it says b3d65b7, and the
+release 2.3 column from runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae. The closure is
+recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setup-01-timeout-compare.rst
+(internal setup) and runs/power-04-cells-and-gate-enables.rst (cells, power and the gates' enable rates).
 
 | Target | Limit | Release 2.3 | Release 2.4 | Source |
 |---|---|---|---|---|
 | core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +10.6 ps (SS, a port end), hold +7.1 ps (FF) | sign-off `slack` |
 | worst internal setup end (not a port end), SS | at least +40 ps | +26.6 ps flow, +32.0 ps sign-off | +43.0 ps flow, +47.9 ps sign-off | `make timing-classes` on the routed block, both parasitics |
-| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | none under 10 ps; worst +10.2 ps setup, +11.5 ps hold | `make port-windows` on sign-off's parasitics |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | none under 10 ps (worst +10.2 ps setup); at b3d65b7 17 under 10 ps, worst +2.7 ps setup (in tb/pending) | `make port-windows` on sign-off's parasitics |
 | peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.3 ps flow, +1.9 to +3.3 ps sign-off | scripts/clock_report.tcl |
 | port registers off the mean | 31.2 ps (5% of the period) | 11.9 ps | 9.2 ps | scripts/clock_report.tcl |
 | insertion delay, latest with macro clock pins (SS) | at most 280 ps (release), 380 ps (grade) | 273.0 ps | 264.6 ps | scripts/clock_report.tcl |
@@ -71,16 +80,20 @@ and runs/power-04-cells-and-gate-enables.rst.
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
 | 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
-| 2.4 | 625 ps | f71ddd6 (block), e5eb946 (record) | `make signoff` at f71ddd6, the release run at e5eb946 |
+| 2.4 | 625 ps | not yet released | `make signoff` at f71ddd6 and at b3d65b7 (see Status) |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
 
 ## Open items
 
-Release 2.4 lists nothing in tb/pending. Release 2.3's three items were met: the port ends, the peer
-link registers' offset and the worst internal setup end (runs/route-15-port-ends-2.4.rst,
-runs/setup-01-timeout-compare.rst).
+tb/pending lists one item. At b3d65b7, 17 peer link input ends keep under 10 ps at sign-off (worst
+`peer_rx_data[43]`, +2.7 ps of setup with +13.4 ps of hold; `peer_rx_last` +7.9 ps of hold). Their windows
+there are 16 to 22 ps wide for the worst, and the port step's two passes overshot: a changed cell landed
+several ps from the step's estimate once legalized and routed again. At f71ddd6 the same step left none
+under 10 ps. A port step that repeats its passes until the ends converge is the next change. Release 2.3's other two items were
+met in both layouts: the peer link registers' offset and the worst internal setup end
+(runs/route-15-port-ends-2.4.rst, runs/setup-01-timeout-compare.rst).
 
 Other weaknesses, on which no check fails:
 
