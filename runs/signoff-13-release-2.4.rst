@@ -86,5 +86,5 @@ bring both sides back. The step has only two passes. Other figures of this layou
 setup +2.3 ps (the port end) and hold +6.2 ps, insertion 271.0 ps and skew 29.0 ps (29.5 ps at
 sign-off), peer link registers -0.3 to +1.7 ps from the mean (+1.6 to +3.4 ps on sign-off's
 parasitics), worst internal setup end +44.7 ps on the flow's extraction and +48.9 ps on sign-off's, the
-TIMEOUT compare's end +59.3 and +69.5 ps. The port window item stands in tb/pending. The record of
-runs/signoff.csv is that of f71ddd6's run; this run's record was not committed.
+TIMEOUT compare's end +59.3 and +69.5 ps. The port window item stands in tb/pending. runs/signoff.csv now holds
+this run's record, in place of f71ddd6's, because b3d65b7 is the layout that the sources build.
