@@ -91,7 +91,9 @@ tb/pending lists one item. At b3d65b7, 17 peer link input ends keep under 10 ps 
 `peer_rx_data[43]`, +2.7 ps of setup with +13.4 ps of hold; `peer_rx_last` +7.9 ps of hold). Their windows
 there are 16 to 22 ps wide for the worst, and the port step's two passes overshot: a changed cell landed
 several ps from the step's estimate once legalized and routed again. At f71ddd6 the same step left none
-under 10 ps. A port step that repeats its passes until the ends converge is the next change. Release 2.3's other two items were
+under 10 ps. Repeating the step does not recover the windows on that layout (a trial of four passes
+left 65 of 67 ends short after its second), so the next change is to choose delay cells by their setup
+cost for each ps of hold. Release 2.3's other two items were
 met in both layouts: the peer link registers' offset and the worst internal setup end
 (runs/route-15-port-ends-2.4.rst, runs/setup-01-timeout-compare.rst).
 
