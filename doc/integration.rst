@@ -10,8 +10,9 @@ specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specif
 gives what chip integration needs beyond them.
 
 These notes are for release 2.4, release 2.3's base layout closed at its own targets (section Release
-2.4). Its figures were read on the routed block of ``make signoff`` in a new clone of commit f71ddd6 with
-an empty build folder (run record *Sign-off of release 2.4 from a new checkout*). Sections that give a
+2.4), which is not yet released: 17 peer link input ends keep under 10 ps at sign-off. Its figures were
+read on the routed block of ``make signoff`` in a new clone of commit b3d65b7 with an empty build folder
+(run record *Sign-off of release 2.4 from a new checkout*). Sections that give a
 figure of an earlier release say so. The notes of release 2.3 are this document at commit 06ea645 (tag
 v2.3), those of release 2.2 at commit 877d730 (tag v2.2) and those of release 2.1 at v2.1 (commit
 516bd37).
@@ -31,7 +32,7 @@ Release 2.4 is the same as release 2.3 at its ports, cycle for cycle: function, 
    * - Item
      - Release 2.4 against release 2.3
    * - netlist
-     - new synthesis: 63,197 cells, 72,734 placed instances, 1,150 hold buffers; one new module,
+     - new synthesis: 63,197 cells, 73,188 placed instances, 1,159 hold buffers; one new module,
        ``ila_count_reached``, in four instances (``u_stats.u_slots.u_window_reached``,
        ``u_sync_reached``, ``u_stats.u_rx.u_stall_reached``, ``u_stats.u_tx.u_wait_reached``); no
        register added or renamed; 110 input port registers in SLVT
@@ -41,16 +42,18 @@ Release 2.4 is the same as release 2.3 at its ports, cycle for cycle: function, 
    * - LEF, pins
      - unchanged in place, layer and order; the power grid's pins are unchanged
    * - timing
-     - setup +10.6 ps (func, SS; a peer link input end), hold +7.1 ps (FF); every data port end keeps
-       10 ps of setup at SS and of hold at FF on sign-off's parasitics; insertion 264.6 ps and skew
-       27.8 ps with macro clock pins (273.0 and 27.8 ps); port registers within 9.2 ps of the mean, the
-       peer link input registers within 1.3 ps
+     - setup +2.3 ps (func, SS; a peer link input end), hold +6.2 ps (FF); 17 peer link input ends keep
+       under the block's own 10 ps target at sign-off (worst +2.7 ps of setup), while the chip's own
+       budgets are the constraints' and are met; insertion 271.0 ps and skew 29.0 ps with macro clock
+       pins (273.0 and 27.8 ps); port registers within 10.6 ps of the mean, the peer link input
+       registers within 1.7 ps
    * - power (estimate)
-     - 148.23 mW on the workload (149.27 mW)
+     - 146.25 mW on the workload (149.27 mW)
    * - timing models
-     - within 2.93 ps of the block (``make model-check``)
+     - within 2.60 ps of the block (``make model-check``)
    * - spare cells
-     - 2,100 in 84 clusters of 25 (the same kinds as release 2.3), none used
+     - 2,268 in 84 clusters of 27 (six NAND2 in place of four, the other kinds as release 2.3), none
+       used
 
 The spare pool by region of the die (``make spare-report`` on the release's routed block):
 
@@ -63,42 +66,41 @@ The spare pool by region of the die (``make spare-report`` on the release's rout
      - Extent (um)
      - Cells free
    * - north-west
-     - 8
-     - x 30.0 to 69.8, y 127.4 to 184.7
-     - 200
+     - 10
+     - x 28.5 to 69.7, y 126.9 to 184.1
+     - 270
    * - north-middle
-     - 12
-     - x 71.2 to 139.4, y 127.7 to 184.7
-     - 300
+     - 10
+     - x 88.6 to 138.7, y 127.2 to 183.9
+     - 270
    * - north-east
      - 6
-     - x 151.5 to 188.3, y 127.4 to 184.7
-     - 150
+     - x 149.7 to 186.9, y 126.9 to 183.9
+     - 162
    * - middle-west
      - 6
-     - x 30.5 to 53.2, y 72.9 to 113.1
-     - 150
+     - x 28.4 to 51.5, y 72.6 to 112.6
+     - 162
    * - middle-middle
      - 12
-     - x 72.2 to 132.5, y 72.4 to 112.3
-     - 300
+     - x 70.1 to 130.7, y 72.1 to 111.8
+     - 324
    * - middle-east
      - 11
-     - x 150.3 to 204.8, y 71.8 to 112.3
-     - 275
+     - x 148.6 to 202.9, y 71.8 to 112.0
+     - 297
    * - south-west
      - 9
-     - x 2.3 to 56.5, y 14.8 to 53.7
-     - 225
+     - x 2.3 to 53.7, y 13.5 to 52.6
+     - 243
    * - south-middle
      - 13
-     - x 76.5 to 130.4, y 10.3 to 55.6
-     - 325
+     - x 74.5 to 128.4, y 8.9 to 55.1
+     - 351
    * - south-east
      - 7
-     - x 151.7 to 206.1, y 33.2 to 54.8
-     - 175
-
+     - x 150.3 to 204.8, y 32.1 to 53.7
+     - 189
 
 Release 2.3
 ===========
