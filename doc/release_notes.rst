@@ -18,9 +18,9 @@ Release 2.4
 Release 2.4 closes release 2.3's base layout at the release's own targets before the stepping's tape-out.
 Everything at the ports stays as in release 2.3, cycle for cycle: the function, the register map and ID
 0x1A11_0003, the zero-trim latency of 9 cycles, the outline, the pin sides, the pin order and the LEF pins.
-It is not yet released: the layout of commit f71ddd6 met every target and passed sign-off and the
-release run, but failed the CI entry point's spare check, and the layout of b3d65b7, which passes that
-check, left 17 port ends under 10 ps (runs/signoff-13-release-2.4.rst). The figures below are those of
+It is released on the layout of commit b3d65b7, which left 17 peer link port ends under 10 ps and is
+not fully signed off; the layout of f71ddd6 met every target and passed sign-off and a release run, but
+failed the CI entry point's spare check (runs/signoff-13-release-2.4.rst, runs/release-2.4.rst). The figures below are those of
 f71ddd6 unless they name b3d65b7.
 
 - The four compares of a count with TIMEOUT (the slot table's window and sync waits, the receiver's stall

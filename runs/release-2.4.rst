@@ -1,8 +1,9 @@
 Release 2.4
 ===========
 
-Release 2.4 is to close release 2.3's base layout at the release's own targets for the stepping's
-tape-out. This is the release run of its first signed-off layout, which was not released (below).
+Release 2.4 closes release 2.3's base layout at the release's own targets for the stepping's tape-out,
+but for the port ends. Its released layout is that of b3d65b7 (section Released layout); the first
+release run, on the layout of f71ddd6, is kept here because that build was withheld.
 ``signoff run signoff/ventnor_ila_1600.toml --release`` ran on the build of ``make signoff`` in a new
 clone of commit f71ddd6 (*Sign-off of release 2.4 from a new checkout*), with the checkout brought to
 commit e5eb946, which holds that run's record and the empty tb/pending, and with the lock beside it. It
@@ -47,3 +48,24 @@ corrected spare clusters (b3d65b7) left 17 port ends under 10 ps (runs/signoff-1
 release run was made on it. The hand-off views of f71ddd6's build were written by its ``make signoff``
 (timing models within 2.93 ps of the block). The weaknesses that no check fails on are listed in the README; the
 nearest to a bar is the peer link end with 0.2 ps of setup over 10 ps.
+
+Released layout
+---------------
+
+``signoff run signoff/ventnor_ila_1600.toml --release`` ran on the build of ``make signoff`` in a new
+clone of b3d65b7, with the checkout brought to commit ed64ad6, which holds that run's record and
+tb/pending with the port ends, and with the lock beside it. It took 20 min 12 s::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  faults       29 of 29 items passed, 216 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ventnor_ila_1600: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The port ends stand in tb/pending after three different attempts (release 2.3's 13 ps margin on the
+flow's slacks, release 2.4's corrected step with SLVT port registers and leaf flavors, and a step
+repeated up to four passes in a trial), with their best figure (none under 10 ps, on the layout of
+f71ddd6) and their cause (runs/route-15-port-ends-2.4.rst). The release is therefore not fully signed
+off. Its figures against release 2.3: SIGNOFF PASS with 30 checks, setup +2.3 ps and hold +6.2 ps,
+146.25 mW, insertion 271.0 ps and skew 29.0 ps, worst internal setup end +44.7 ps (flow) and +48.9 ps
+(sign-off), peer link registers within 1.7 ps of the mean, 17 port ends under 10 ps (release 2.3: 10),
+timing models within 2.60 ps, CI passed (runs/ci-06-release-2.4.rst).

@@ -81,3 +81,5 @@ ci-06a,7f6dfa4 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alo
 signoff-13c,2294cf3 new clone,signoff,,,,,,,,"stopped at placement: the floorplan check found one bin's cluster in the next bin with six NAND2 a cluster"
 ci-06,b3d65b7 new clone,.ci/run,0.7,0,7.1,,0,,,"CI entry point with an empty HOME: passed in 2,337 s beside a whole make signoff of the same commit; routed func setup +0.7 ps at a peer link input on the flow's extraction"
 signoff-13d,b3d65b7 new clone,signoff,2.3,0,6.2,0,0,,,"make signoff: SIGNOFF PASS, 29 checks; power 146.25 mW; port windows FAIL, 17 peer link ends under 10 ps (worst +2.7 ps setup); 61 min 50 s beside CI"
+route-15d,b3d65b7 block + port step repeated up to four passes (trial),route,,,,,,,,"after the second pass 65 of 67 examined peer link ends still short of 12 ps, windows 14 to 17 ps on the worst; stopped in the third pass, not committed"
+release-2.4,b3d65b7 build with ed64ad6,signoff --release,2.3,0,6.2,0,0,11302,73188,"release run with the record committed and the lock beside it: SIGNOFF PASS, 30 checks, record 20 of 20, 29 faults caught; 20 min 12 s; port ends in tb/pending"

@@ -16,8 +16,9 @@ history macros along the south, the correlator between them, clock wiring on M6 
 
 ## Status
 
-Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out.
-It is **not yet released**. Two layouts were signed off:
+Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out,
+but for the port ends. It is released on the layout of b3d65b7 and is **not fully signed off**: one item
+stands in tb/pending. Two layouts were signed off:
 
 - At commit f71ddd6, `make signoff SIGNOFF_ARGS=--record` in a new clone gave SIGNOFF PASS and its port
   window check passed (no data port end under 10 ps), and the release run on that build passed, 30 checks
@@ -29,7 +30,8 @@ It is **not yet released**. Two layouts were signed off:
   clone gave SIGNOFF PASS with 29 checks, 146.25 mW and the internal setup and register targets met, but
   its port window check failed: 17 peer link input ends under 10 ps at sign-off, worst +2.7 ps of setup
   (runs/signoff-13-release-2.4.rst). The routed port step did not converge in its two passes on that
-  layout. The item stands in tb/pending.
+  layout. The item stands in tb/pending. The release run on that build passed, 30 checks with the
+  record 20 of 20 (runs/release-2.4.rst, section Released layout).
 
 The release 2.4 column below comes from the sign-off run at f71ddd6, unless it says b3d65b7, and the
 release 2.3 column from runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae. The closure is
@@ -80,7 +82,7 @@ recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setu
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
 | 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
-| 2.4 | 625 ps | not yet released | `make signoff` at f71ddd6 and at b3d65b7 (see Status) |
+| 2.4 | 625 ps | ed64ad6 (record), block of b3d65b7 | `make signoff` at b3d65b7; not fully signed off (port ends in tb/pending) |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
