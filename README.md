@@ -33,26 +33,26 @@ stands in tb/pending. Two layouts were signed off:
   layout. The item stands in tb/pending. The release run on that build passed, 30 checks with the
   record 20 of 20 (runs/release-2.4.rst, section Released layout).
 
-The release 2.4 column below comes from the sign-off run at f71ddd6, unless it says b3d65b7, and the
+The release 2.4 column below comes from the sign-off run at b3d65b7, the released layout, and the
 release 2.3 column from runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae. The closure is
 recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setup-01-timeout-compare.rst
 (internal setup) and runs/power-04-cells-and-gate-enables.rst (cells, power and the gates' enable rates).
 
 | Target | Limit | Release 2.3 | Release 2.4 | Source |
 |---|---|---|---|---|
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +10.6 ps (SS, a port end), hold +7.1 ps (FF) | sign-off `slack` |
-| worst internal setup end (not a port end), SS | at least +40 ps | +26.6 ps flow, +32.0 ps sign-off | +43.0 ps flow, +47.9 ps sign-off | `make timing-classes` on the routed block, both parasitics |
-| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | none under 10 ps (worst +10.2 ps setup); at b3d65b7 17 under 10 ps, worst +2.7 ps setup (in tb/pending) | `make port-windows` on sign-off's parasitics |
-| peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.3 ps flow, +1.9 to +3.3 ps sign-off | scripts/clock_report.tcl |
-| port registers off the mean | 31.2 ps (5% of the period) | 11.9 ps | 9.2 ps | scripts/clock_report.tcl |
-| insertion delay, latest with macro clock pins (SS) | at most 280 ps (release), 380 ps (grade) | 273.0 ps | 264.6 ps | scripts/clock_report.tcl |
-| skew with macro clock pins | at most 30 ps (release), 60 ps (grade) | 27.8 ps | 27.8 ps (28.8 ps at sign-off) | scripts/clock_report.tcl |
-| workload power | at most 149.27 mW (2.4 goal, was 149.5) | 149.27 mW | 148.23 mW | sign-off `power`; estimate |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +2.3 ps (SS, a port end), hold +6.2 ps (FF) | sign-off `slack` |
+| worst internal setup end (not a port end), SS | at least +40 ps | +26.6 ps flow, +32.0 ps sign-off | +44.7 ps flow, +48.9 ps sign-off | `make timing-classes` on the routed block, both parasitics |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | 17 ends under 10 ps, worst +2.7 ps setup (in tb/pending); none at f71ddd6 | `make port-windows` on sign-off's parasitics |
+| peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.7 ps flow, +1.6 to +3.4 ps sign-off | scripts/clock_report.tcl |
+| port registers off the mean | 31.2 ps (5% of the period) | 11.9 ps | 10.6 ps | scripts/clock_report.tcl |
+| insertion delay, latest with macro clock pins (SS) | at most 280 ps (release), 380 ps (grade) | 273.0 ps | 271.0 ps | scripts/clock_report.tcl |
+| skew with macro clock pins | at most 30 ps (release), 60 ps (grade) | 27.8 ps | 29.0 ps (29.5 ps on sign-off's parasitics) | scripts/clock_report.tcl |
+| workload power | at most 149.27 mW (2.4 goal, was 149.5) | 149.27 mW | 146.25 mW | sign-off `power`; estimate |
 | throughput | 8 samples a cycle, 12.8 GS/s | 8.000, 12.8 GS/s | 8.000, 12.8 GS/s | `+test=workload` |
 | zero-trim latency | 9 cycles (at most 11) | 9 | 9 | `+test=workload` |
-| scan shift | 10 ns | setup +321 ps, hold +6.8 ps | setup +262 ps, hold +7.1 ps | sign-off `slack` |
-| SLVT share | at most 35% | 6.2% | 6.3% | scripts/slvt_share.py |
-| static IR drop | 3% per rail, 1.5% the block's share | 0.60% | 0.63% | sign-off `ir`; estimate |
+| scan shift | 10 ns | setup +321 ps, hold +6.8 ps | setup +262 ps, hold +6.2 ps | sign-off `slack` |
+| SLVT share | at most 35% | 6.2% | 8.3% | scripts/slvt_share.py |
+| static IR drop | 3% per rail, 1.5% the block's share | 0.60% | 0.61% | sign-off `ir`; estimate |
 | reserved-track wires, trunks below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py |
 | router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
 | slew, capacitance, fanout | Liberty's and the SDC's | passed | passed (13 of 13) | sign-off `electrical` |
@@ -62,13 +62,13 @@ recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setu
 | planted faults | all caught | 28 of 28 | 29 of 29 | sign-off `faults` |
 | TIMEOUT compare | equal to count >= limit | not checked | proved for every value | `make proof-count-reached` |
 | equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 2.65 ps | 2.93 ps | `make model-check` |
+| timing models | within 5 ps of the block | 2.65 ps | 2.60 ps | `make model-check` |
 | hand-off constraints | no unconstrained endpoint | none (views read back) | none (views read back) | `make views` |
 | scan | 16 chains, none across a domain | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | scripts/scan_flush.sh |
 | reset | no unknown control output | none | none | scripts/reset_x.sh |
 | outline | 209.844 x 187.380 um | 209.844 x 187.380 um | 209.844 x 187.380 um | sign-off `goals` |
-| spare cells | at most 2% of the cell area | 2,050 cells in 82 clusters | 2,100 cells in 84 clusters | flow/spares.tcl |
-| cells, hold buffers | no limit | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | 63,197 synthesized, 72,734 placed, 1,150 hold buffers | sign-off `size`; flow/hold_classes.tcl |
+| spare cells | at most 2% of the cell area | 2,050 cells in 82 clusters | 2,268 cells in 84 clusters, 1.89% | flow/check_floorplan.py |
+| cells, hold buffers | no limit | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | 63,197 synthesized, 73,188 placed, 1,159 hold buffers | sign-off `size`; flow/hold_classes.tcl |
 | clock gates' enable rates | measured at ENA | not measured | writer 4.14%, sender 8.15%, slot headers 0.04% | `make gate-enables` |
 
 ## Releases
@@ -101,13 +101,13 @@ met in both layouts: the peer link registers' offset and the worst internal setu
 
 Other weaknesses, on which no check fails:
 
-- The worst port end keeps 0.2 ps over its 10 ps bar (`peer_rx_data[14]`, setup at SS). The slew and
-  hold rounds of the routed repair run after its port step and moved that end; the port step does not
-  run again after them (runs/route-15-port-ends-2.4.rst).
+- The slew and hold rounds of the routed repair run after its port step and can move a port end that
+  the step has set; on the layout of f71ddd6 one end kept only 0.2 ps over the bar that way
+  (runs/route-15-port-ends-2.4.rst).
 - The port step's correction rests on a table of port group differences measured on release 2.3's
-  block; on release 2.4's block it moved by 0.5 ps at most, a spread measured on two blocks only.
-- The routed skew keeps 2.2 ps to its target of 30 ps on the flow's extraction (1.2 ps at sign-off),
-  because routing moves the trimmed branches by a few picoseconds (runs/clock-01-late-branch.rst).
+  block; on the block of f71ddd6 it moved by 0.5 ps at most, a spread measured on two blocks only.
+- The routed skew keeps 1.0 ps to its target of 30 ps on the flow's extraction (0.5 ps on sign-off's
+  parasitics), because routing moves the trimmed branches by a few picoseconds (runs/clock-01-late-branch.rst).
 - The cell count follows the synthesis draw, which any change of the text renews: release 2.2's draw
   added about 2,750 cells in the correlator tiles without a change there, and release 2.4's took 1,913
   away (runs/power-04-cells-and-gate-enables.rst). No setting holds it.
