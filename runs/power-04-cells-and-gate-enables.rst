@@ -77,3 +77,6 @@ The new draw gives back 0.76 mW of combinational power, and the registers draw 0
 110 SLVT input port registers among them. The routed skew stays at 27.8 ps on the flow's extraction (28.8 ps at sign-off), 2.2
 ps under its 30 ps target, because the branch trim at global routing still drifts with routing; insertion
 is 264.6 ps.
+
+The released layout of b3d65b7, with 168 more spare NAND2, gives 146.25 mW (combinational cells 23.05 mW),
+insertion 271.0 ps and skew 29.0 ps, 1.0 ps under its target (runs/signoff-13-release-2.4.rst).

@@ -66,6 +66,10 @@ The TIMEOUT compares no longer appear among the worst ends. The worst internal e
 ``write_valid`` into a table macro's address pin (+43.0 ps on the flow's extraction, 7 cells, none SLVT)
 and the history reader's read address (+47.9 ps on sign-off's parasitics).
 
+The released layout of b3d65b7 (spare clusters changed) gives +59.3 and +69.5 ps on the
+``window_expired`` end and +44.7 and +48.9 ps on the worst internal end, flow's extraction and sign-off's
+(runs/signoff-13-release-2.4.rst).
+
 Not checked: the benches count only up to about 0x10000, so values of 2^24 and above are exercised only as
 limits that must not expire yet; the proof covers the compare itself for every value. A TIMEOUT raised
 after the count has already passed it is not defined by the interface and is not tested.
