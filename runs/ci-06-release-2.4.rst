@@ -32,7 +32,7 @@ no run of it alone to its end was made in this release. Main lines of the second
   spares within 40 um of 32 counter registers: 73 inv (need 70), 56 nand (need 44), 20 nor (need 8), 18 aoi (need 17), ...
   floorplan check: PASS
   11 passed, 0 failed
-  eqcheck_run: exit 0 after 20 s
+  (the equivalence check of the routed netlist: exit 0 after 20 s)
 
 The thirteen unit benches and the TIMEOUT compare's proof passed among the first steps. In the routed
 checks the func mode read +0.7 ps of setup at the slow corner on the flow's extraction, at the peer link
