@@ -99,11 +99,16 @@ export HOLD_ECO_ROUNDS = 3
 # at sign-off against +6.6 to +15.9 ps of hold). The repair keeps the port margin of setup, and the hold
 # of those ends stops short of its own margin.
 export HOLD_ECO_SETUP_MARGIN = 13
-# Every input port end must keep 10 ps of setup and of hold at sign-off. After the rounds, each port end
-# under this margin, on slacks read as sign-off reads them (port_window.tcl), gets the delay cell that
-# brings both slacks closest to it. The 2 ps above 10 cover the spread of the measured correlation from one
+# Every input port end must keep 10 ps of setup and of hold at sign-off. After the rounds, each input port
+# under this margin, on slacks read as sign-off reads them (port_window.tcl), takes its path's delay cells
+# in SLVT, whose setup cost for each ps of hold is the lowest, and the change of one cell that leaves the
+# worse of its two slacks highest. The 2 ps above 10 cover the spread of the measured correlation from one
 # layout to the next.
 export PORT_WINDOW_MARGIN = 12
+# A port under the margin takes the change that leaves the worse of its two slacks highest, up to the margin
+# and this guard, so that a cell which lands a few ps from the step's estimate once legalized and routed
+# again still keeps the margin.
+export PORT_WINDOW_GUARD = 8
 # port registers within this much of the register mean after routing, against the release's aim of 10 ps,
 # because sign-off's parasitics placed them up to 2.6 ps from the flow's in release 2.3
 export PORT_REGISTER_OFFSET = 7

@@ -157,15 +157,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$worst >= $margin} break
 }
 
-# input port ends that the rounds left under the port margin in hold or setup
+# input ports that the rounds left under the port margin in hold or setup
 source $::env(FLOW_DIR)/port_window.tcl
 set port_report $::env(REPORTS_DIR)/5_4_port_window.txt
 close [open $port_report w]
-for {set round 1} {$round <= 2} {incr round} {
-  set changed [hold_round port_$round $margin [list port_window_pass $::env(PORT_WINDOW_MARGIN) $port_report]]
-  if {!$changed} break
-  extract_routed 5_4_port_round_$round
+proc port_rounds {name margin report} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set file [open $report a]
+    puts $file "pass ${name}_$round"
+    close $file
+    set changed [hold_round ${name}_$round $margin [list port_window_pass $::env(PORT_WINDOW_MARGIN) $report]]
+    if {!$changed} break
+    extract_routed 5_4_${name}_round_$round
+  }
 }
+port_rounds port $margin $port_report
 
 # Drivers over the slew limit get a stronger cell, and a hold round then mends the ends that the stronger
 # cells took under the margin. In one layout the hold buffers on the write data that two bin-table macros
@@ -177,6 +183,9 @@ for {set round 1} {$round <= 2} {incr round} {
     extract_routed 5_4_slew_hold_$round
   }
 }
+
+# the slew rounds resize and add cells on port paths too, so the ports are read once more
+port_rounds port_final $margin $port_report
 
 extract_routed 5_4_hold_after
 report_slacks 5_4_hold_after

@@ -1,19 +1,27 @@
-# Input port ends whose hold at the fast corner or setup at the slow corner lies under PORT_WINDOW_MARGIN.
-# Hold repair works in whole delay cells, and on a port end a cell costs 2 to 2.5 times its fast-corner
-# delay in setup, so it leaves ends short of hold where the window would hold both margins. Here each such
-# end tries one more delay cell before its register, the shortest that meets the hold margin, and then the
-# delay cells of its path in other masters, and keeps the change that leaves the worse of the two
-# slacks closest to the margin.
+# Input ports whose hold at the fast corner or setup at the slow corner lies under PORT_WINDOW_MARGIN, each
+# port taken as sign-off's port check takes it: its worst hold over all its ends against its worst setup.
+#
+# A delay cell on a port path gives hold at the fast corner and costs setup at the slow one, in the ratio of
+# its two delays, and the derates (0.95 early, 1.05 late) add a tenth to that ratio. From the kit's tables at
+# 0.7 fF, the ratio is 2.1 to 2.2 for the RVT buffers and hold cells, 1.9 to 2.0 for LVT and 1.7 to 1.9
+# for SLVT. The hold repair rounds take RVT and LVT cells, so on the peer link inputs, which need about
+# 60 ps of delay at the fast corner, they leave a window of 16 to 22 ps where the same delay in SLVT leaves
+# about 45 ps. So each port under the margin tries, inside a trial that is undone:
+#   - every delay cell of its worst setup and worst hold paths in its SLVT flavor (the same footprint,
+#     so nothing moves and the extracted wires stay valid),
+#   - that, with one of those cells in another SLVT master,
+#   - that, with one more SLVT cell before the register of the worst hold end,
+# and keeps the change that leaves the worse of its two slacks highest, up to PORT_WINDOW_MARGIN plus
+# PORT_WINDOW_GUARD. Among changes that reach that cap, the first in the order above wins, so a change that
+# keeps the extracted wires goes ahead of one that adds a cell, whose new wires are not yet extracted.
 
-# in order of their delay; the buffer sizes give steps of 1 to 2 ps between the flavors, because an end
-# whose window is only a little wider than twice the margin needs a fine step to meet both sides
+# inserted cells are numbered across passes
+set ::port_window_serial 0
+
+# in order of their delay at the fast corner (8.7 to 29.5 ps at 0.7 fF)
 set ::port_window_masters {
-  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
-  BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
-  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
-  HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
-  HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+  HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 }
 
 # The slacks are read as sign-off will read them. The constraints count the budgets from one register
@@ -35,131 +43,180 @@ proc port_reference_offsets {} {
   }
 }
 
-proc port_window_slacks {port pin} {
-  set hold [find_timing_paths -from $port -to $pin -path_delay min -corner fast]
-  set setup [find_timing_paths -from $port -to $pin -path_delay max -corner slow]
+# the worst hold path at the fast corner and the worst setup path at the slow one, from a port
+proc port_window_paths {port} {
+  set hold [find_timing_paths -from [get_ports $port] -path_delay min -corner fast]
+  set setup [find_timing_paths -from [get_ports $port] -path_delay max -corner slow]
   if {![llength $hold] || ![llength $setup]} {
     return ""
   }
+  list [lindex $hold 0] [lindex $setup 0]
+}
+
+# hold and setup of a port as sign-off will read them
+proc port_window_slacks {port} {
+  set paths [port_window_paths $port]
+  if {$paths eq ""} {
+    return ""
+  }
+  lassign $paths hold setup
   regsub {\[\d+\]$} $port {} group
   if {![dict exists $::port_correlation $group]} {
     error "port window: no correlation for port group $group"
   }
   set clock [expr {[string match reg_* $port] ? "reg_clk" : "core_clk"}]
-  set hold_slack [expr {[get_property [lindex $hold 0] slack] - [dict get $::port_reference_offset $clock fast] \
+  set hold_slack [expr {[get_property $hold slack] - [dict get $::port_reference_offset $clock fast] \
     + min(0.0, [dict get $::port_correlation $group hold])}]
-  set setup_slack [expr {[get_property [lindex $setup 0] slack] + [dict get $::port_reference_offset $clock slow] \
+  set setup_slack [expr {[get_property $setup slack] + [dict get $::port_reference_offset $clock slow] \
     + min(0.0, [dict get $::port_correlation $group setup])}]
   list $hold_slack $setup_slack
 }
 
-# the shortfall of an end: how far the worse of its two slacks lies under the margin, 0 when both meet it
-proc port_window_shortfall {slacks margin} {
+# the worse of the two slacks, up to the cap
+proc port_window_value {slacks cap} {
   lassign $slacks hold setup
-  expr {max(0.0, $margin - $hold, $margin - $setup)}
+  expr {min($hold, $setup, $cap)}
 }
 
-# the input port ends, as pairs of a port and the register pin that it reaches
-proc port_window_ends {} {
-  set ends {}
+# the input ports that the step reads
+proc port_window_ports {} {
+  set ports {}
   foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
     if {[regexp {^(core_clk|reg_clk|core_rst_n|reg_rst_n|scan_\w+)(\[\d+\])?$} $name]} continue
-    foreach path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 4 -endpoint_path_count 1] {
-      lappend ends [list $name [get_full_name [get_property $path endpoint]]]
-    }
+    lappend ports $name
   }
-  return $ends
+  return $ports
 }
 
-# delay cells on the latest path into an end
-proc port_window_cells {port pin} {
+# delay cells on a path, by name, leaving out any that must not be touched
+proc port_window_path_cells {path} {
   set cells {}
-  set path [lindex [find_timing_paths -from $port -to $pin -path_delay max -corner slow] 0]
   foreach point [get_property $path points] {
     set inst [get_property [get_property $point pin] instance]
     if {$inst eq ""} continue
     set master [get_property $inst ref_name]
-    if {[regexp {^(BUFx[234]_|HB\d)} $master] && [lsearch -exact $cells $inst] < 0} {
-      lappend cells $inst
+    if {![regexp {^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_} $master]} continue
+    set name [get_full_name $inst]
+    if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
+    if {[lsearch -exact $cells $name] < 0} {
+      lappend cells $name
     }
   }
   return $cells
 }
 
-proc port_window_end {port pin margin serial} {
-  set start [port_window_slacks $port $pin]
-  if {$start eq ""} {
+# the SLVT flavor of a master, or "" when the kit has none or it is the master itself
+proc port_window_slvt {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
     return ""
   }
-  set best [list [port_window_shortfall $start $margin] none "" ""]
-  if {[lindex $best 0] == 0} {
+  set other ${base}_ASAP7_75t_SL
+  if {![llength [get_lib_cells -quiet */$other]]} {
     return ""
   }
-
-  # one more cell before the register, the shortest that meets the hold margin
-  if {[lindex $start 0] < $margin} {
-    foreach other $::port_window_masters {
-      begin_trial
-      insert_buffer -buffer_cell $other -load_pins [get_pins $pin] -buffer_name port_window_$serial \
-        -net_name port_window_net_$serial
-      set slacks [port_window_slacks $port $pin]
-      end_trial -undo
-      if {$slacks eq ""} continue
-      if {[port_window_shortfall $slacks $margin] < [lindex $best 0]} {
-        set best [list [port_window_shortfall $slacks $margin] insert $pin $other]
-      }
-      if {[lindex $slacks 0] >= $margin} break
-    }
-  }
-
-  # or a delay cell of the path in another master
-  if {[lindex $best 0] > 0} {
-    foreach inst [port_window_cells $port $pin] {
-      set name [get_full_name $inst]
-      set master [get_property $inst ref_name]
-      if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
-      foreach other $::port_window_masters {
-        if {$other eq $master} continue
-        begin_trial
-        replace_cell $inst $other
-        set slacks [port_window_slacks $port $pin]
-        end_trial -undo
-        if {$slacks ne "" && [port_window_shortfall $slacks $margin] < [lindex $best 0]} {
-          set best [list [port_window_shortfall $slacks $margin] resize $name $other]
-        }
-        if {[lindex $best 0] == 0} break
-      }
-      if {[lindex $best 0] == 0} break
-    }
-  }
-
-  lassign $best shortfall move target master
-  switch $move {
-    resize { replace_cell [get_cells $target] $master }
-    insert {
-      insert_buffer -buffer_cell $master -load_pins [get_pins $target] -buffer_name port_window_$serial \
-        -net_name port_window_net_$serial
-    }
-  }
-  list $pin $start $move $target $master $shortfall
+  return $other
 }
 
-# one pass over the ends; returns the number of changes
+# An edit is {resize CELL MASTER} or {insert PIN MASTER}; a change is a list of edits.
+proc port_window_apply {change serial} {
+  foreach edit $change {
+    lassign $edit kind target master
+    switch $kind {
+      resize { replace_cell [get_cells $target] $master }
+      insert {
+        insert_buffer -buffer_cell $master -load_pins [get_pins $target] -buffer_name port_window_$serial \
+          -net_name port_window_net_$serial
+      }
+    }
+  }
+}
+
+proc port_window_try {port change serial} {
+  begin_trial
+  port_window_apply $change $serial
+  set slacks [port_window_slacks $port]
+  end_trial -undo
+  return $slacks
+}
+
+proc port_window_port {port margin cap serial} {
+  set start [port_window_slacks $port]
+  if {$start eq "" || [port_window_value $start $cap] >= $margin} {
+    return ""
+  }
+  lassign [port_window_paths $port] hold_path setup_path
+  set cells [port_window_path_cells $setup_path]
+  foreach name [port_window_path_cells $hold_path] {
+    if {[lsearch -exact $cells $name] < 0} {
+      lappend cells $name
+    }
+  }
+  set end_pin [get_full_name [get_property $hold_path endpoint]]
+
+  # every path cell in its SLVT flavor
+  set flavor {}
+  foreach name $cells {
+    set other [port_window_slvt [get_property [get_cells $name] ref_name]]
+    if {$other ne ""} {
+      lappend flavor [list resize $name $other]
+    }
+  }
+
+  # candidates in order of preference
+  set changes {}
+  set bases [list {}]
+  if {[llength $flavor]} {
+    lappend changes $flavor
+    set bases [list $flavor]
+  }
+  foreach base $bases {
+    foreach name $cells {
+      foreach master $::port_window_masters {
+        if {$master eq [get_property [get_cells $name] ref_name]} continue
+        set change [lsearch -all -inline -not -exact -index 1 $base $name]
+        lappend changes [concat $change [list [list resize $name $master]]]
+      }
+    }
+  }
+  foreach base $bases {
+    foreach master $::port_window_masters {
+      lappend changes [concat $base [list [list insert $end_pin $master]]]
+    }
+  }
+
+  set best [list [port_window_value $start $cap] {} $start]
+  foreach change $changes {
+    set slacks [port_window_try $port $change $serial]
+    if {$slacks eq ""} continue
+    set value [port_window_value $slacks $cap]
+    if {$value > [lindex $best 0] + 0.05} {
+      set best [list $value $change $slacks]
+    }
+    if {$value >= $cap} break
+  }
+
+  lassign $best value change slacks
+  port_window_apply $change $serial
+  list $start $change $slacks
+}
+
+# one pass over the input ports; returns the number of changed ports
 proc port_window_pass {margin report} {
   port_reference_offsets
+  set cap [expr {$margin + $::env(PORT_WINDOW_GUARD)}]
   set file [open $report a]
   set changes 0
-  set serial 0
-  foreach end [port_window_ends] {
-    lassign $end port pin
-    set result [port_window_end $port $pin $margin $serial]
-    incr serial
+  foreach port [port_window_ports] {
+    set result [port_window_port $port $margin $cap [incr ::port_window_serial]]
     if {$result eq ""} continue
-    lassign $result pin start move target master shortfall
+    lassign $result start change slacks
     lassign $start hold setup
-    puts $file [format "%s hold %.1f setup %.1f %s %s %s shortfall %.1f" $pin $hold $setup $move $target $master $shortfall]
-    if {$move ne "none"} {
+    lassign $slacks new_hold new_setup
+    set edits [expr {[llength $change] ? [join [lmap edit $change {join $edit " "}] ", "] : "none"}]
+    puts $file [format "%s hold %.1f setup %.1f -> hold %.1f setup %.1f by %s" $port $hold $setup \
+      $new_hold $new_setup $edits]
+    if {[llength $change]} {
       incr changes
     }
   }
