@@ -2255,8 +2255,27 @@ After the port step, drivers over the slew limit get a stronger cell
 (``repair_design``) and a hold round mends what that takes, up to two
 rounds. The first sign-off of release 2.4's block found 14 hold buffers on
 the write data that two bin-table macros share at up to 0.44 ns against
-0.32 ns. These rounds can move a port end that the step has set, and the
-step does not run again after them.
+0.32 ns. These rounds can move a port end that the step has set, so the
+step reads every input port once more after them.
+
+Delay cells by their setup cost. The layout of b3d65b7 left 17 peer link
+ends under 10 ps after the step, with windows of 16 to 22 ps, and more
+passes of the step did not widen them. The cost of a delay cell in setup
+for each ps of hold is the ratio of its delays at SS and FF, and the kit's
+tables at 0.7 fF give 2.1 to 2.2 for the RVT buffers and hold cells, 1.9
+to 2.0 for LVT and 1.7 to 1.9 for SLVT; the 5% derates add a tenth. The
+hold rounds chose RVT and LVT cells. A peer link input needs about 60 ps
+of delay at FF under its budget (``peer_rx_data[43]``: 65.3 ps at FF for
+159.6 ps at SS in two RVT hold cells and an SLVT input buffer), so the
+same delay in SLVT leaves it about 25 ps more window. The step therefore
+takes each input port as sign-off's port check does (worst hold against
+worst setup), turns every delay cell of those paths into its SLVT flavor,
+whose footprint is the same, and tries one more cell change on top. It
+keeps the change that leaves the worse slack highest, up to the margin
+plus a guard of 8 ps, so that a cell which lands a few ps from its
+estimate keeps the margin. Cost: a few hundred more SLVT cells (the share
+stays far under its limit) and their leakage, and a step of about ten
+minutes on the first pass.
 
 The table is measured on another layout than the one it corrects, and the
 new block's draw, tree and trim move the differences. After the routed
