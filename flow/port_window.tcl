@@ -132,14 +132,23 @@ proc port_window_apply {change serial} {
   }
 }
 
-proc port_window_try {port change serial} {
-  begin_trial
-  port_window_apply $change $serial
+# the slacks of the design as it stands, as the best change so far if they are better
+proc port_window_consider {port change cap best_name} {
+  upvar 1 $best_name best
   set slacks [port_window_slacks $port]
-  end_trial -undo
-  return $slacks
+  if {$slacks eq ""} {
+    return 0
+  }
+  set value [port_window_value $slacks $cap]
+  if {$value > [lindex $best 0] + 0.05} {
+    set best [list $value $change $slacks]
+  }
+  expr {$value >= $cap}
 }
 
+# Every candidate is timed inside one trial, which is undone at the end, and each is taken back by hand
+# before the next: taking back a whole trial costs a full timing update (about 0.25 s on this block),
+# and a change and its reversal inside one trial cost under 2 ms.
 proc port_window_port {port margin cap serial} {
   set start [port_window_slacks $port]
   if {$start eq "" || [port_window_value $start $cap] >= $margin} {
@@ -163,42 +172,42 @@ proc port_window_port {port margin cap serial} {
     }
   }
 
-  # candidates in order of preference
-  set changes {}
-  set bases [list {}]
-  if {[llength $flavor]} {
-    lappend changes $flavor
-    set bases [list $flavor]
-  }
-  foreach base $bases {
-    foreach name $cells {
-      foreach master $::port_window_masters {
-        if {$master eq [get_property [get_cells $name] ref_name]} continue
-        set change [lsearch -all -inline -not -exact -index 1 $base $name]
-        lappend changes [concat $change [list [list resize $name $master]]]
+  set best [list [port_window_value $start $cap] {} $start]
+  begin_trial
+  port_window_apply $flavor $serial
+  set done [expr {[llength $flavor] && [port_window_consider $port $flavor $cap best]}]
+
+  # with one path cell in another SLVT master
+  foreach name $cells {
+    if {$done} break
+    set base [get_property [get_cells $name] ref_name]
+    set others [lsearch -all -inline -not -exact -index 1 $flavor $name]
+    foreach master $::port_window_masters {
+      if {$master eq $base} continue
+      replace_cell [get_cells $name] $master
+      if {[port_window_consider $port [concat $others [list [list resize $name $master]]] $cap best]} {
+        set done 1
+        break
       }
     }
+    replace_cell [get_cells $name] $base
   }
-  foreach base $bases {
+
+  # with one more cell before the register of the worst hold end
+  if {!$done} {
+    set buffer [insert_buffer -buffer_cell [lindex $::port_window_masters 0] -load_pins [get_pins $end_pin]       -buffer_name port_window_$serial -net_name port_window_net_$serial]
     foreach master $::port_window_masters {
-      lappend changes [concat $base [list [list insert $end_pin $master]]]
+      if {[get_property $buffer ref_name] ne $master} {
+        replace_cell $buffer $master
+      }
+      if {[port_window_consider $port [concat $flavor [list [list insert $end_pin $master]]] $cap best]} break
     }
   }
+  end_trial -undo
 
-  set best [list [port_window_value $start $cap] {} $start]
-  foreach change $changes {
-    set slacks [port_window_try $port $change $serial]
-    if {$slacks eq ""} continue
-    set value [port_window_value $slacks $cap]
-    if {$value > [lindex $best 0] + 0.05} {
-      set best [list $value $change $slacks]
-    }
-    if {$value >= $cap} break
-  }
-
-  lassign $best value change slacks
+  lassign $best value change
   port_window_apply $change $serial
-  list $start $change $slacks
+  list $start $change [port_window_slacks $port]
 }
 
 # one pass over the input ports; returns the number of changed ports
