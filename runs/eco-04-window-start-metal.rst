@@ -59,16 +59,16 @@ cells. The middle-middle region (clusters 23 to 56) keeps 255 free cells and the
 Nets and wire
 -------------
 
-=========================================  ===================  ===================
-30 changed nets (``scripts/net_wire_length.py``)  release 2.1     release 2.2
-=========================================  ===================  ===================
-M1                                         0                    0.3 um
-M2                                         38.5 um              86.0 um
-M3                                         32.8 um              105.5 um
-M4                                         21.1 um              34.3 um
-M5 to M9                                   0                    0
-vias                                       247                  367
-=========================================  ===================  ===================
+================================================  ===================  ===================
+30 changed nets (``scripts/net_wire_length.py``)  release 2.1          release 2.2
+================================================  ===================  ===================
+M1                                                0                    0.3 um
+M2                                                38.5 um              86.0 um
+M3                                                32.8 um              105.5 um
+M4                                                21.1 um              34.3 um
+M5 to M9                                          0                    0
+vias                                              247                  367
+================================================  ===================  ===================
 
 Eleven of the 30 nets are new (the spares' outputs), thirteen gained or lost a pin, and six are tie nets
 of clusters 46 and 47 that lost pins. Sign-off's ``frozen`` check passed 27 of 27 items: ports, pins,

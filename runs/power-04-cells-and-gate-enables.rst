@@ -42,13 +42,13 @@ Enable rates at the ENA pins
 27.9 us). On release 2.3's rebuilt block, against the rates that the plan took from release 2.2's register
 trace:
 
-==========================  ===========  =============  ===============
-gate                        ENA high     gated edges    plan's estimate
-==========================  ===========  =============  ===============
-bin writer (u_data_gate)    4.141%       4.141%         4.7%
-frame sender (u_frame_gate) 8.146%       8.146%         8.1%
-slot headers (header gate)  0.038%       0.038%         0.04%
-==========================  ===========  =============  ===============
+============================  ===========  =============  ===============
+gate                          ENA high     gated edges    plan's estimate
+============================  ===========  =============  ===============
+bin writer (u_data_gate)      4.141%       4.141%         4.7%
+frame sender (u_frame_gate)   8.146%       8.146%         8.1%
+slot headers (header gate)    0.038%       0.038%         0.04%
+============================  ===========  =============  ===============
 
 The bin writer's gate opens a tenth less often than estimated, so its saving is slightly larger than
 planned.

@@ -44,16 +44,16 @@ smaller stops short of the 10 ps margin. The stage also kept a wrong input for a
 rounds write the router's marker report again, so a rerun read no markers, and the extraction
 refused 11 nets that touched another net. It now reads a copy of the router's own report.
 
-===========================================  ==============  ==============
-figure (sign-off, slow setup, fast hold)     first layout    8 ps kept
-===========================================  ==============  ==============
-worst setup, func, slow corner               +0.2 ps         +1.9 ps
-worst hold, func and shift, fast corner      +6.6 ps         +3.9 ps
-worst setup end                              pin_data[41]    ready_pin
-hold buffers in the block                    1,468           1,468
-flow: setup / hold after the hold repair     -0.4 / +5.3 ps  +9.1 / +3.0 ps
-ends under 10 ps of hold (flow, input ports) 36              65
-===========================================  ==============  ==============
+=============================================  ==============  ==============
+figure (sign-off, slow setup, fast hold)       first layout    8 ps kept
+=============================================  ==============  ==============
+worst setup, func, slow corner                 +0.2 ps         +1.9 ps
+worst hold, func and shift, fast corner        +6.6 ps         +3.9 ps
+worst setup end                                pin_data[41]    ready_pin
+hold buffers in the block                      1,468           1,468
+flow: setup / hold after the hold repair       -0.4 / +5.3 ps  +9.1 / +3.0 ps
+ends under 10 ps of hold (flow, input ports)   36              65
+=============================================  ==============  ==============
 
 The new worst end, ``u_stats.u_tx.ready_pin`` from ``peer_tx_ready``, was not touched by the routed
 repair. Its register stands at x = 67 um and its pin at x = 190.7 um on the north edge, 124 um

@@ -57,7 +57,7 @@ synthesized cells, placed instances      65,110, 74,930          63,197, 72,734
 hold buffers                             1,104                   1,150
 faults caught                            28 of 28                29 of 29
 timing models, worst difference          2.65 ps                 2.93 ps
-scan                                     16 chains (909 at most) 16 chains (909 at most)
+scan                                     16 chains, 909 at most  16 chains, 909 at most
 IR drop (estimate)                       0.60%                   0.63%
 rule counts                              0, 0, 0                 0, 0, 0
 =======================================  ======================  ======================
