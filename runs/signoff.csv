@@ -19,7 +19,7 @@ ventnor_ila,timed_endpoints,59254
 ventnor_ila,wire_length_um,528016
 ventnor_ila_1600,bench_latency_cycles,9
 ventnor_ila_1600,bench_samples_per_cycle,8
-ventnor_ila_1600,cell_area_um2,11302.1
+ventnor_ila_1600,cell_area_um2,11304.5
 ventnor_ila_1600,core_area_um2,37623.2
 ventnor_ila_1600,die_area_um2,39320.6
 ventnor_ila_1600,die_aspect_height_width,0.892949
@@ -29,12 +29,12 @@ ventnor_ila_1600,exceptions,14
 ventnor_ila_1600,hold_slack_ns,0.006208
 ventnor_ila_1600,max_delays_ns,0.625
 ventnor_ila_1600,period_ns,0.625
-ventnor_ila_1600,power_mw,146.254
-ventnor_ila_1600,setup_slack_ns,0.002342
+ventnor_ila_1600,power_mw,146.217
+ventnor_ila_1600,setup_slack_ns,0.013476
 ventnor_ila_1600,synth_cells,63197
 ventnor_ila_1600,throughput_gsps,12.8
 ventnor_ila_1600,timed_endpoints,59264
-ventnor_ila_1600,wire_length_um,544858
+ventnor_ila_1600,wire_length_um,544914
 ventnor_ila_1600_eco1,bench_latency_cycles,9
 ventnor_ila_1600_eco1,bench_samples_per_cycle,8
 ventnor_ila_1600_eco1,cell_area_um2,11253.4
