@@ -769,7 +769,8 @@ that of release 2.4's sign-off in runs/release-2.4.rst.
        judges every end.
      - ``make port-correlation`` and ``make port-windows`` on the release's
        sign-off run
-     - passed: 0 of 571 ends under 10 ps; the table moved by 0.5 ps at most
+     - passed at ff7c885: 0 of 571 ends under 10 ps (worst +12.3 ps); the
+       table moved by 0.9 ps at most (b3d65b7 and ff7c885; 0.5 ps at f71ddd6)
    * - 64
      - The claim that 12 ps on both sides fits used 1 ps of setup for each
        ps of hold. With 2 ps a ps the condition is s + 2h of at least 30 ps
@@ -784,7 +785,10 @@ that of release 2.4's sign-off in runs/release-2.4.rst.
        trial), and their leaves the flavor with the widest window (RVT
        moved them 5.7 ps at SS and 2.2 ps at FF), within 7 ps of the mean.
      - ``make port-windows``; scripts/clock_report.tcl on both parasitics
-     - passed: worst peer link end +10.2 ps setup, +11.5 ps hold; registers +1.9 to +3.3 ps (sign-off)
+     - passed at ff7c885, whose port step takes the delay cells of a short
+       port in SLVT: worst peer link end +13.9 ps setup, +12.5 ps hold;
+       registers +1.7 to +3.5 ps (sign-off). At b3d65b7, with RVT and LVT
+       delay cells, 17 ends missed
    * - 65
      - A swapped leaf moves every register on it, which costs setup on the
        paths they launch and hold on the paths they capture, scan shift

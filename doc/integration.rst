@@ -10,9 +10,10 @@ specified in *Ventnor-ILA interface*, and how it is built in *Ventnor-ILA specif
 gives what chip integration needs beyond them.
 
 These notes are for release 2.4, release 2.3's base layout closed at its own targets (section Release
-2.4), which is not yet released: 17 peer link input ends keep under 10 ps at sign-off. Its figures were
-read on the routed block of ``make signoff`` in a new clone of commit b3d65b7 with an empty build folder
-(run record *Sign-off of release 2.4 from a new checkout*). Sections that give a
+2.4). Its figures were read on the routed block of ``make signoff`` in a new clone of commit ff7c885
+with an empty build folder (run record *Sign-off of release 2.4 from a new checkout*, section Layout of
+ff7c885). That block supersedes the first release 2.4 on the layout of b3d65b7, whose 17 peer link input
+ends kept under 10 ps; it differs from it only in the delay cells on the input port paths. Sections that give a
 figure of an earlier release say so. The notes of release 2.3 are this document at commit 06ea645 (tag
 v2.3), those of release 2.2 at commit 877d730 (tag v2.2) and those of release 2.1 at v2.1 (commit
 516bd37).
@@ -32,25 +33,26 @@ Release 2.4 is the same as release 2.3 at its ports, cycle for cycle: function, 
    * - Item
      - Release 2.4 against release 2.3
    * - netlist
-     - new synthesis: 63,197 cells, 73,188 placed instances, 1,159 hold buffers; one new module,
+     - new synthesis: 63,197 cells, 73,223 placed instances, 1,159 hold buffers; one new module,
        ``ila_count_reached``, in four instances (``u_stats.u_slots.u_window_reached``,
        ``u_sync_reached``, ``u_stats.u_rx.u_stall_reached``, ``u_stats.u_tx.u_wait_reached``); no
-       register added or renamed; 110 input port registers in SLVT
+       register added or renamed; 115 input port registers in SLVT, and the delay cells on the paths
+       of the input ports that the routed port step changed
    * - scan
      - 16 chains stitched again by location: 15 on core_clk of 909 flops at most, 1 on reg_clk; the
        patterns must be generated again from the new netlist
    * - LEF, pins
      - unchanged in place, layer and order; the power grid's pins are unchanged
    * - timing
-     - setup +2.3 ps (func, SS; a peer link input end), hold +6.2 ps (FF); 17 peer link input ends keep
-       under the block's own 10 ps target at sign-off (worst +2.7 ps of setup), while the chip's own
-       budgets are the constraints' and are met; insertion 271.0 ps and skew 29.0 ps with macro clock
+     - setup +13.5 ps (func, SS; a peer link input end), hold +6.2 ps (FF); every data port end keeps
+       the block's own 10 ps on both sides at sign-off (worst +13.9 ps of setup at
+       ``peer_rx_data[0]``, +12.3 ps of hold at ``reg_addr[13]``); insertion 271.0 ps and skew 29.0 ps with macro clock
        pins (273.0 and 27.8 ps); port registers within 10.6 ps of the mean, the peer link input
        registers within 1.7 ps
    * - power (estimate)
-     - 146.25 mW on the workload (149.27 mW)
+     - 146.22 mW on the workload (149.27 mW)
    * - timing models
-     - within 2.60 ps of the block (``make model-check``)
+     - within 2.59 ps of the block (``make model-check``)
    * - spare cells
      - 2,268 in 84 clusters of 27 (six NAND2 in place of four, the other kinds as release 2.3), none
        used

@@ -18,10 +18,10 @@ Release 2.4
 Release 2.4 closes release 2.3's base layout at the release's own targets before the stepping's tape-out.
 Everything at the ports stays as in release 2.3, cycle for cycle: the function, the register map and ID
 0x1A11_0003, the zero-trim latency of 9 cycles, the outline, the pin sides, the pin order and the LEF pins.
-It is released on the layout of commit b3d65b7, which left 17 peer link port ends under 10 ps and is
-not fully signed off; the layout of f71ddd6 met every target and passed sign-off and a release run, but
-failed the CI entry point's spare check (runs/signoff-13-release-2.4.rst, runs/release-2.4.rst). The figures below are those of
-f71ddd6 unless they name b3d65b7.
+It is released on the layout of commit ff7c885, which meets every target and is signed off
+(runs/signoff-13-release-2.4.rst, runs/release-2.4.rst). It supersedes the first release 2.4, on the
+layout of b3d65b7, which left 17 peer link port ends under 10 ps and was not fully signed off. The layout
+of f71ddd6 met every target but failed the CI entry point's spare check and was withheld.
 
 - The four compares of a count with TIMEOUT (the slot table's window and sync waits, the receiver's stall
   and the sender's wait) go through one shallow comparator, ``ila_count_reached``, which computes exactly
@@ -29,31 +29,31 @@ f71ddd6 unless they name b3d65b7.
   over all 32 bits, which was release 2.3's worst internal end (runs/setup-01-timeout-compare.rst). The
   unit benches now check the exact cycle of every time-out with TIMEOUT written while one is counting.
 - The routed repair reads the constraints again on the routed parasitics, and its port step reads each
-  port end as sign-off will: less the reference register's distance from the register mean, and less a
+  input port as sign-off will: less the reference register's distance from the register mean, and less a
   measured difference of sign-off's parasitics by port group (``flow/port_correlation.tcl``). Input port
-  registers with a narrow window are SLVT, their leaf buffers take the flavor that widens it, and the
-  step steps in finer delays. Drivers over the slew limit are mended after the step
-  (runs/route-15-port-ends-2.4.rst).
+  registers with a narrow window are SLVT, and their leaf buffers take the flavor that widens it. The
+  step takes the delay cells of a short port in SLVT, whose setup cost for each ps of hold is the lowest,
+  and reads every input port again after the slew repair (runs/route-15-port-ends-2.4.rst).
+- The spare clusters have six NAND2 each and stand centred on their places.
 - The review of the release's section gave rows 63 to 73 of *Design review*.
 
 =====================================  ====================  ====================  =========================================
 figure                                 release 2.3           release 2.4           run record
 =====================================  ====================  ====================  =========================================
-setup func SS, hold FF                 +18.2 ps, +6.8 ps     +10.6 ps, +7.1 ps     runs/signoff-13-release-2.4.rst
-workload power (goal)                  149.27 mW (149.5)     148.23 mW (149.27)    runs/power-04-cells-and-gate-enables.rst
-insertion, skew with macro pins        273.0 ps, 27.8 ps     264.6 ps, 27.8 ps     runs/signoff-13-release-2.4.rst
-worst internal setup end, flow         +26.6 ps              +43.0 ps              runs/setup-01-timeout-compare.rst
-worst internal setup end, sign-off     +32.0 ps              +47.9 ps              runs/setup-01-timeout-compare.rst
-port ends under 10 ps                  10                    none (b3d65b7: 17)    runs/route-15-port-ends-2.4.rst
-peer link registers off the mean       -11.9 ps              within 1.3 ps         runs/route-15-port-ends-2.4.rst
-SLVT share                             6.2%                  6.3%                  runs/signoff-13-release-2.4.rst
+setup func SS, hold FF                 +18.2 ps, +6.8 ps     +13.5 ps, +6.2 ps     runs/signoff-13-release-2.4.rst
+workload power (goal)                  149.27 mW (149.5)     146.22 mW (149.27)    runs/signoff-13-release-2.4.rst
+insertion, skew with macro pins        273.0 ps, 27.8 ps     271.0 ps, 29.0 ps     runs/signoff-13-release-2.4.rst
+worst internal setup end, flow         +26.6 ps              +44.7 ps              runs/signoff-13-release-2.4.rst
+worst internal setup end, sign-off     +32.0 ps              +48.9 ps              runs/signoff-13-release-2.4.rst
+port ends under 10 ps                  10                    none                  runs/route-15-port-ends-2.4.rst
+peer link registers off the mean       -11.9 ps              within 1.7 ps         runs/route-15-port-ends-2.4.rst
+SLVT share                             6.2%                  8.73%                 runs/signoff-13-release-2.4.rst
 synthesized cells                      65,110                63,197                runs/power-04-cells-and-gate-enables.rst
-spare cells                            2,050                 2,100                 runs/signoff-13-release-2.4.rst
-CI entry point from a new clone        18 min 5 s            passed at b3d65b7     runs/ci-06-release-2.4.rst
+spare cells                            2,050                 2,268                 runs/signoff-13-release-2.4.rst
+CI entry point from a new clone        18 min 5 s            CI_TIME               runs/ci-06-release-2.4.rst
 =====================================  ====================  ====================  =========================================
 
-At b3d65b7, 17 peer link input ends keep under 10 ps at sign-off (worst +2.7 ps of setup), which stands
-in tb/pending; every other target is met in both layouts.
+The skew keeps 1.0 ps to its release target of 30 ps on the flow's extraction (0.5 ps on sign-off's).
 
 
 Release 2.3

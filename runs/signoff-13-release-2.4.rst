@@ -1,10 +1,11 @@
 Sign-off of release 2.4 from a new checkout
 ===========================================
 
-Two commits were signed off from new clones. The first, f71ddd6, passed every check and its port window
-check, and is described first. Its placement then failed the CI entry point's floorplan check on the
-spares near the counters (runs/ci-06-release-2.4.rst), so the spare clusters changed (b3d65b7), and that
-layout's sign-off is given at the end.
+Three commits were signed off from new clones. The first, f71ddd6, passed every check and its port
+window check, and is described first. Its placement then failed the CI entry point's floorplan check on
+the spares near the counters (runs/ci-06-release-2.4.rst), so the spare clusters changed (b3d65b7), and
+that layout left 17 port ends under 10 ps. The port step then changed (ff7c885), whose layout is the
+released one; both are given at the end.
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a new clone of commit f71ddd6 with an empty build folder,
 at the flow's pinned 8 threads on cores 8 to 14. It rebuilt the block from its sources to GDS, proved the
@@ -88,3 +89,58 @@ sign-off), peer link registers -0.3 to +1.7 ps from the mean (+1.6 to +3.4 ps on
 parasitics), worst internal setup end +44.7 ps on the flow's extraction and +48.9 ps on sign-off's, the
 TIMEOUT compare's end +59.3 and +69.5 ps. The port window item stands in tb/pending. runs/signoff.csv now holds
 this run's record, in place of f71ddd6's, because b3d65b7 is the layout that the sources build.
+
+Layout of ff7c885
+-----------------
+
+The routed port step now takes the delay cells of each short input port in SLVT and reads every input
+port again after the slew rounds (runs/route-15-port-ends-2.4.rst, section Delay cells by their setup
+cost). ``make signoff SIGNOFF_ARGS=--record`` ran in a new clone of ff7c885 with an empty build folder
+and the lock beside it, at the flow's pinned 8 threads on cores 0 to 7, and took 37 min 55 s; for its
+first 10 minutes a trial of the routed stage ran on cores 8 to 14. The record is in runs/signoff.csv
+(committed in 93e1b79)::
+
+  PASS  electrical   13 of 13 items passed, 220 s
+  PASS  slack        36 of 36 items passed, 226 s
+  PASS  routing      5 of 5 items passed, 617 s
+  PASS  lvs          7 of 7 items passed, 301 s
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  faults       29 of 29 items passed, 218 s
+  SIGNOFF PASS ventnor_ila_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  CLASS peer_rx_data input     setup    13.9 ps (peer_rx_data[0])  hold    12.5 ps (peer_rx_data[50])
+  CLASS peer_rx_valid input    setup    14.1 ps (peer_rx_valid)  hold    19.5 ps (peer_rx_valid)
+  CLASS reg_addr input         setup  2834.1 ps (reg_addr[7])  hold    12.3 ps (reg_addr[13])
+  port_windows: 571 port ends, 0 under 10 ps
+  port_windows: PASS
+
+=======================================  ======================  ======================
+figure                                   b3d65b7                 ff7c885
+=======================================  ======================  ======================
+sign-off                                 PASS, 29                PASS, 29
+port ends under 10 ps                    17                      0
+worst port setup SS, hold FF             +2.7 ps, +7.9 ps        +13.9 ps, +12.3 ps
+setup func SS (sign-off ``slack``)       +2.3 ps                 +13.5 ps (peer_rx_data[0])
+hold func FF                             +6.2 ps                 +6.2 ps
+setup shift SS                           +261.7 ps               +261.7 ps
+workload power (goal 149.27 mW)          146.25 mW               146.22 mW
+insertion, skew (clock report, flow)     271.0 ps, 29.0 ps       271.0 ps, 29.0 ps
+skew at sign-off                         29.5 ps                 29.5 ps
+peer link registers off the mean, flow   -0.3 to +1.7 ps         -0.3 to +1.7 ps
+peer link registers, sign-off            +1.6 to +3.4 ps         +1.7 to +3.5 ps
+port registers off the mean (flow)       10.6 ps                 10.6 ps
+worst internal setup end, flow           +44.7 ps                +44.7 ps
+worst internal setup end, sign-off       +48.9 ps                +48.9 ps
+SLVT share                               8.31%                   8.73%
+synthesized cells, placed instances      63,197, 73,188          63,197, 73,223
+hold buffers (func, by class)            1,159                   1,159
+spare cells                              2,268 in 84 clusters    2,268 in 84 clusters
+timing models, worst difference          2.60 ps                 2.59 ps
+IR drop (estimate)                       0.61%                   0.61%
+=======================================  ======================  ======================
+
+The block is b3d65b7's up to the routed stage; only that stage's port step changed, so the clock, the
+internal ends, the hold buffers of the hold rounds and the spares are the same. The 35 more instances
+are the step's inserted cells, and the SLVT share rose by about 0.4 points with the flavor changes.
+The port correlation measured anew on this block (``make port-correlation``) grew no applied difference
+by more than 0.9 ps against the committed table (reg_addr hold -0.8 to -1.7 ps), under the step's 2 ps
+guard, so the table stands.

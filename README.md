@@ -16,42 +16,42 @@ history macros along the south, the correlator between them, clock wiring on M6 
 
 ## Status
 
-Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out,
-but for the port ends. It is released on the layout of b3d65b7 and is **not fully signed off**: one item
-stands in tb/pending. Two layouts were signed off:
+Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out.
+It is released on the layout of ff7c885 and is signed off: `make signoff SIGNOFF_ARGS=--record` in a new
+clone of ff7c885 gave SIGNOFF PASS with 29 checks, its port window check passed (none of 571 data port
+ends under 10 ps; worst +13.9 ps of setup at `peer_rx_data[0]` and +12.3 ps of hold at `reg_addr[13]`),
+and tb/pending lists nothing (runs/signoff-13-release-2.4.rst, section Layout of ff7c885). The release
+run on that build is recorded in runs/release-2.4.rst. Two earlier layouts of release 2.4 were signed off
+and are superseded:
 
-- At commit f71ddd6, `make signoff SIGNOFF_ARGS=--record` in a new clone gave SIGNOFF PASS and its port
-  window check passed (no data port end under 10 ps), and the release run on that build passed, 30 checks
-  with the record 20 of 20 (runs/signoff-13-release-2.4.rst, runs/release-2.4.rst). The CI entry point
-  then failed on that commit's placement at the floorplan check: 33 NAND2 spares within 40 um of the
-  counter registers, against 44.
-- At commit b3d65b7 each spare cluster has six NAND2 and stands centred on its place. The CI entry point
-  passed from a new clone with an empty HOME (runs/ci-06-release-2.4.rst), and `make signoff` in a new
-  clone gave SIGNOFF PASS with 29 checks, 146.25 mW and the internal setup and register targets met, but
-  its port window check failed: 17 peer link input ends under 10 ps at sign-off, worst +2.7 ps of setup
-  (runs/signoff-13-release-2.4.rst). The routed port step did not converge in its two passes on that
-  layout. The item stands in tb/pending. The release run on that build passed, 30 checks with the
-  record 20 of 20 (runs/release-2.4.rst, section Released layout).
+- f71ddd6 passed every check and its port window check, but its placement failed the CI entry point's
+  floorplan check (33 NAND2 spares within 40 um of the counter registers, against 44), so it was
+  withheld.
+- b3d65b7 (six NAND2 a spare cluster, clusters centred) passed CI and sign-off, but 17 peer link input
+  ends kept under 10 ps at sign-off (worst +2.7 ps of setup). It was released first, not fully signed
+  off. The cause was the flavor of the delay cells on those paths: RVT and LVT hold cells cost 2.1 to 2.2
+  and 1.9 to 2.0 ps of setup for each ps of hold, SLVT 1.7 to 1.9. The routed port step now takes those
+  cells in SLVT and reads every input port once more after the slew rounds (runs/route-15-port-ends-2.4.rst).
 
-The release 2.4 column below comes from the sign-off run at b3d65b7, the released layout, and the
+The release 2.4 column below comes from the sign-off run at ff7c885, the released layout, and the
 release 2.3 column from runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae. The closure is
 recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setup-01-timeout-compare.rst
 (internal setup) and runs/power-04-cells-and-gate-enables.rst (cells, power and the gates' enable rates).
 
 | Target | Limit | Release 2.3 | Release 2.4 | Source |
 |---|---|---|---|---|
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +2.3 ps (SS, a port end), hold +6.2 ps (FF) | sign-off `slack` |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +13.5 ps (SS, a port end), hold +6.2 ps (FF) | sign-off `slack` |
 | worst internal setup end (not a port end), SS | at least +40 ps | +26.6 ps flow, +32.0 ps sign-off | +44.7 ps flow, +48.9 ps sign-off | `make timing-classes` on the routed block, both parasitics |
-| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | 17 ends under 10 ps, worst +2.7 ps setup (in tb/pending); none at f71ddd6 | `make port-windows` on sign-off's parasitics |
-| peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.7 ps flow, +1.6 to +3.4 ps sign-off | scripts/clock_report.tcl |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | none under 10 ps; worst setup +13.9 ps, worst hold +12.3 ps | `make port-windows` on sign-off's parasitics |
+| peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.7 ps flow, +1.7 to +3.5 ps sign-off | scripts/clock_report.tcl |
 | port registers off the mean | 31.2 ps (5% of the period) | 11.9 ps | 10.6 ps | scripts/clock_report.tcl |
 | insertion delay, latest with macro clock pins (SS) | at most 280 ps (release), 380 ps (grade) | 273.0 ps | 271.0 ps | scripts/clock_report.tcl |
 | skew with macro clock pins | at most 30 ps (release), 60 ps (grade) | 27.8 ps | 29.0 ps (29.5 ps on sign-off's parasitics) | scripts/clock_report.tcl |
-| workload power | at most 149.27 mW (2.4 goal, was 149.5) | 149.27 mW | 146.25 mW | sign-off `power`; estimate |
+| workload power | at most 149.27 mW (2.4 goal, was 149.5) | 149.27 mW | 146.22 mW | sign-off `power`; estimate |
 | throughput | 8 samples a cycle, 12.8 GS/s | 8.000, 12.8 GS/s | 8.000, 12.8 GS/s | `+test=workload` |
 | zero-trim latency | 9 cycles (at most 11) | 9 | 9 | `+test=workload` |
 | scan shift | 10 ns | setup +321 ps, hold +6.8 ps | setup +262 ps, hold +6.2 ps | sign-off `slack` |
-| SLVT share | at most 35% | 6.2% | 8.3% | scripts/slvt_share.py |
+| SLVT share | at most 35% | 6.2% | 8.7% | scripts/slvt_share.py |
 | static IR drop | 3% per rail, 1.5% the block's share | 0.60% | 0.61% | sign-off `ir`; estimate |
 | reserved-track wires, trunks below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py |
 | router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
@@ -62,13 +62,13 @@ recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setu
 | planted faults | all caught | 28 of 28 | 29 of 29 | sign-off `faults` |
 | TIMEOUT compare | equal to count >= limit | not checked | proved for every value | `make proof-count-reached` |
 | equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 2.65 ps | 2.60 ps | `make model-check` |
+| timing models | within 5 ps of the block | 2.65 ps | 2.59 ps | `make model-check` |
 | hand-off constraints | no unconstrained endpoint | none (views read back) | none (views read back) | `make views` |
 | scan | 16 chains, none across a domain | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | scripts/scan_flush.sh |
 | reset | no unknown control output | none | none | scripts/reset_x.sh |
 | outline | 209.844 x 187.380 um | 209.844 x 187.380 um | 209.844 x 187.380 um | sign-off `goals` |
 | spare cells | at most 2% of the cell area | 2,050 cells in 82 clusters | 2,268 cells in 84 clusters, 1.89% | flow/check_floorplan.py |
-| cells, hold buffers | no limit | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | 63,197 synthesized, 73,188 placed, 1,159 hold buffers | sign-off `size`; flow/hold_classes.tcl |
+| cells, hold buffers | no limit | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | 63,197 synthesized, 73,223 placed, 1,159 hold buffers | sign-off `size`; flow/hold_classes.tcl |
 | clock gates' enable rates | measured at ENA | not measured | writer 4.14%, sender 8.15%, slot headers 0.04% | `make gate-enables` |
 
 ## Releases
@@ -82,30 +82,24 @@ recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setu
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
 | 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
-| 2.4 | 625 ps | ed64ad6 (record), block of b3d65b7 | `make signoff` at b3d65b7; not fully signed off (port ends in tb/pending) |
+| 2.4 | 625 ps | 93e1b79 (record), block of ff7c885 | `make signoff` at ff7c885; first released on the block of b3d65b7 (record ed64ad6), not fully signed off, which this block supersedes |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
 
 ## Open items
 
-tb/pending lists one item. At b3d65b7, 17 peer link input ends keep under 10 ps at sign-off (worst
-`peer_rx_data[43]`, +2.7 ps of setup with +13.4 ps of hold; `peer_rx_last` +7.9 ps of hold). Their windows
-there are 16 to 22 ps wide for the worst, and the port step's two passes overshot: a changed cell landed
-several ps from the step's estimate once legalized and routed again. At f71ddd6 the same step left none
-under 10 ps. Repeating the step does not recover the windows on that layout (a trial of four passes
-left 65 of 67 ends short after its second), so the next change is to choose delay cells by their setup
-cost for each ps of hold. Release 2.3's other two items were
-met in both layouts: the peer link registers' offset and the worst internal setup end
-(runs/route-15-port-ends-2.4.rst, runs/setup-01-timeout-compare.rst).
+tb/pending lists nothing: no check of release 2.4's block at ff7c885 fails.
 
 Other weaknesses, on which no check fails:
 
-- The slew and hold rounds of the routed repair run after its port step and can move a port end that
-  the step has set; on the layout of f71ddd6 one end kept only 0.2 ps over the bar that way
-  (runs/route-15-port-ends-2.4.rst).
+- The port step reads every input port again after the slew and hold rounds, but its changes in that
+  last pass are not followed by another hold round; on ff7c885 that pass changed 4 ports and the flow's
+  worst hold after it was +10.1 ps.
 - The port step's correction rests on a table of port group differences measured on release 2.3's
-  block; on the block of f71ddd6 it moved by 0.5 ps at most, a spread measured on two blocks only.
+  block. Measured anew, the applied differences grew by 0.5 ps at most on the block of f71ddd6 and by
+  0.9 ps on those of b3d65b7 and ff7c885 (the reg_addr hold), under the step's 2 ps guard: a spread seen
+  on four blocks. The port ends of ff7c885 keep 12.3 ps at the least.
 - The routed skew keeps 1.0 ps to its target of 30 ps on the flow's extraction (0.5 ps on sign-off's
   parasitics), because routing moves the trimmed branches by a few picoseconds (runs/clock-01-late-branch.rst).
 - The cell count follows the synthesis draw, which any change of the text renews: release 2.2's draw
