@@ -50,7 +50,7 @@ peer link registers off the mean       -11.9 ps              within 1.7 ps      
 SLVT share                             6.2%                  8.73%                 runs/signoff-13-release-2.4.rst
 synthesized cells                      65,110                63,197                runs/power-04-cells-and-gate-enables.rst
 spare cells                            2,050                 2,268                 runs/signoff-13-release-2.4.rst
-CI entry point from a new clone        18 min 5 s            CI_TIME               runs/ci-06-release-2.4.rst
+CI entry point from a new clone        18 min 5 s            18 min 16 s           runs/ci-06-release-2.4.rst
 =====================================  ====================  ====================  =========================================
 
 The skew keeps 1.0 ps to its release target of 30 ps on the flow's extraction (0.5 ps on sign-off's).

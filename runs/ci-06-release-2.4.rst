@@ -38,3 +38,28 @@ The thirteen unit benches and the TIMEOUT compare's proof passed among the first
 checks the func mode read +0.7 ps of setup at the slow corner on the flow's extraction, at the peer link
 input ``peer_rx_data[43]``, which the port window check of that layout then failed at sign-off
 (runs/signoff-13-release-2.4.rst).
+
+Run of 93e1b79 (the layout of ff7c885)
+--------------------------------------
+
+The third run, of commit 93e1b79 (the port step of ff7c885 with its sign-off record and the empty
+tb/pending), ran alone on the machine, in a new clone with HOME set to a new, empty folder and only PATH
+besides. It passed in 1,096 s (18 min 16 s), within the 30-minute aim, and ran to its last step, the
+equivalence check of the routed netlist::
+
+  47 passed in 0.85s
+  21 passed, 0 failed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  coverage     3 of 3 items passed, 69 s
+  PASS  bench        16 of 16 items passed, 80 s
+  PASS  mutants      2 of 2 items passed, 269 s
+  route_verdict: PASS
+  spares within 40 um of 32 counter registers: 73 inv (need 70), 56 nand (need 44), 20 nor (need 8), 18 aoi (need 17), ...
+  floorplan check: PASS
+  11 passed, 0 failed
+  PASS  constrained  19 of 19 items passed, 132 s
+  (the equivalence check of the routed netlist: exit 0 after 18 s)
+
+The routed checks read +12.9 ps of setup at the slow corner and +7.1 ps of hold at the fast corner in the
+func mode on the flow's extraction. A 7-second drawing of the layout picture ran beside its first minute.

@@ -20,9 +20,10 @@ Release 2.4 closes release 2.3's base layout at the release's own targets, for t
 It is released on the layout of ff7c885 and is signed off: `make signoff SIGNOFF_ARGS=--record` in a new
 clone of ff7c885 gave SIGNOFF PASS with 29 checks, its port window check passed (none of 571 data port
 ends under 10 ps; worst +13.9 ps of setup at `peer_rx_data[0]` and +12.3 ps of hold at `reg_addr[13]`),
-and tb/pending lists nothing (runs/signoff-13-release-2.4.rst, section Layout of ff7c885). The release
-run on that build is recorded in runs/release-2.4.rst. Two earlier layouts of release 2.4 were signed off
-and are superseded:
+and tb/pending lists nothing (runs/signoff-13-release-2.4.rst, section Layout of ff7c885). The CI entry
+point passed alone from a new clone of 93e1b79 with an empty HOME in 18 min 16 s
+(runs/ci-06-release-2.4.rst). The release run on that build is recorded in runs/release-2.4.rst. Two
+earlier layouts of release 2.4 were signed off and are superseded:
 
 - f71ddd6 passed every check and its port window check, but its placement failed the CI entry point's
   floorplan check (33 NAND2 spares within 40 um of the counter registers, against 44), so it was
