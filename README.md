@@ -22,8 +22,9 @@ clone of ff7c885 gave SIGNOFF PASS with 29 checks, its port window check passed 
 ends under 10 ps; worst +13.9 ps of setup at `peer_rx_data[0]` and +12.3 ps of hold at `reg_addr[13]`),
 and tb/pending lists nothing (runs/signoff-13-release-2.4.rst, section Layout of ff7c885). The CI entry
 point passed alone from a new clone of 93e1b79 with an empty HOME in 18 min 16 s
-(runs/ci-06-release-2.4.rst). The release run on that build is recorded in runs/release-2.4.rst. Two
-earlier layouts of release 2.4 were signed off and are superseded:
+(runs/ci-06-release-2.4.rst). The release run on that build, with the checkout at 035d541 and the lock
+beside it, passed: SIGNOFF PASS with 30 checks and the record 20 of 20 (runs/release-2.4.rst, section
+Released layout of ff7c885). Two earlier layouts of release 2.4 were signed off and are superseded:
 
 - f71ddd6 passed every check and its port window check, but its placement failed the CI entry point's
   floorplan check (33 NAND2 spares within 40 um of the counter registers, against 44), so it was
@@ -83,7 +84,7 @@ recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setu
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
 | 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
-| 2.4 | 625 ps | 93e1b79 (record), block of ff7c885 | `make signoff` at ff7c885; first released on the block of b3d65b7 (record ed64ad6), not fully signed off, which this block supersedes |
+| 2.4 | 625 ps | 035d541 (record), block of ff7c885 | `make signoff` at ff7c885, release run at 035d541; first released on the block of b3d65b7 (record ed64ad6), not fully signed off, which this block supersedes |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
