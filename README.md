@@ -84,7 +84,7 @@ recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setu
 | 2.1 | 625 ps | 516bd37 (tag v2.1), block of 54f355c | `make signoff` at 516bd37 |
 | 2.2 | 625 ps | 877d730 (tag v2.2), ECO of 4e2cc89 | `make signoff` at 877d730: release 2.1's block, then the metal-only ECO |
 | 2.3 | 625 ps | 06ea645 (tag v2.3), block of 0f29126 | `make signoff` at 06ea645; not fully signed off (three items in tb/pending) |
-| 2.4 | 625 ps | 035d541 (record), block of ff7c885 | `make signoff` at ff7c885, release run at 035d541; first released on the block of b3d65b7 (record ed64ad6), not fully signed off, which this block supersedes |
+| 2.4 | 625 ps | 035d541 (tag v2.4), block of ff7c885 | `make signoff` at ff7c885, release run at 035d541; first released on the block of b3d65b7 (record ed64ad6), not fully signed off, which this block supersedes |
 
 Each release is rebuilt in a new checkout of its commit with an empty build folder. An older release's
 lock check fails unless it is given the lock of its time. The tags may not travel with a clone.
