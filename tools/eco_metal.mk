@@ -1,5 +1,5 @@
 # Metal-only ECO on the spares of release 2.1: the connection, router and load steps (flow/eco_metal.tcl,
-# eco_metal_route.tcl, eco_metal_load.tcl) run by laypnr, the splice between them (flow/eco_metal_splice.py),
+# eco_metal_route.tcl, tools/eco_metal_load.tcl) run by laypnr, the splice between them (flow/eco_metal_splice.py),
 # and the release's finishing stages as flow variant metal1. The stage runs only once a change gives it its
 # gates, moved pins and tapped nets, in the Tcl file that METAL_CHANGE names. The top Makefile includes this
 # file after eco.mk, which synthesizes the patched copy as the reference for equivalence.
@@ -7,7 +7,7 @@
 METAL_RESULTS := $(FLOW_ROOT)/results/asap7/ventnor_ila/metal1
 METAL_LOGS := $(FLOW_ROOT)/logs/asap7/ventnor_ila/metal1
 METAL_WORK := $(FLOW_ROOT)/eco_metal
-METAL_STEPS := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_load.tcl flow/eco_metal_lefs.tcl \
+METAL_STEPS := flow/eco_metal.tcl flow/eco_metal_route.tcl tools/eco_metal_load.tcl flow/eco_metal_lefs.tcl \
   flow/eco_metal_splice.py
 
 METAL_ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -57,7 +57,7 @@ $(METAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_hold_eco.done $(ECO_SYNTH_NET
 	$(PYTHON) flow/eco_metal_splice.py $(METAL_WORK)/eco_connect.def $(METAL_WORK)/eco_routed.def \
 	  $(METAL_WORK)/eco_nets.txt $(METAL_WORK)/eco_final.def
 	$(METAL_ENV) ECO_DB=$(METAL_WORK)/6_1_fill.odb $(PINNED) $(LAYPNR) -threads $(FLOW_THREADS) \
-	  -exit flow/eco_metal_load.tcl > $(METAL_LOGS)/5_7_eco_load.log 2>&1 || (tail -20 $(METAL_LOGS)/5_7_eco_load.log; exit 1)
+	  -exit tools/eco_metal_load.tcl > $(METAL_LOGS)/5_7_eco_load.log 2>&1 || (tail -20 $(METAL_LOGS)/5_7_eco_load.log; exit 1)
 	test ! -s $(METAL_WORK)/eco_final_drc.rpt || (head -20 $(METAL_WORK)/eco_final_drc.rpt; exit 1)
 	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/6_1_fill.sdc
