@@ -1786,7 +1786,7 @@ The steps were:
    other line of which is kept (``flow/eco_metal_splice.py``), and the
    spliced layout is read back, checked for opens and for the router's
    rules on the whole block, and written as the database
-   (``flow/eco_metal_load.tcl``).
+   (``tools/eco_metal_load.tcl``).
 #. The release's finishing stages write the netlist, the parasitics, the
    DEF and the GDS as flow variant ``metal1``, and the hand-off views are
    written from them.

@@ -100,7 +100,7 @@ export HOLD_ECO_ROUNDS = 3
 # of those ends stops short of its own margin.
 export HOLD_ECO_SETUP_MARGIN = 13
 # Every input port end must keep 10 ps of setup and of hold at sign-off. After the rounds, each input port
-# under this margin, on slacks read as sign-off reads them (port_window.tcl), takes its path's delay cells
+# under this margin, on slacks read as sign-off reads them (the port step), takes its path's delay cells
 # in SLVT, whose setup cost for each ps of hold is the lowest, and the change of one cell that leaves the
 # worse of its two slacks highest. The 2 ps above 10 cover the spread of the measured correlation from one
 # layout to the next.

@@ -157,8 +157,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$worst >= $margin} break
 }
 
-# input ports that the rounds left under the port margin in hold or setup
-source $::env(FLOW_DIR)/port_window.tcl
+# input ports that the rounds left under the port margin in hold or setup; the port step's script comes
+# from the make files (PORT_WINDOW_TCL), with the tool files
+source $::env(PORT_WINDOW_TCL)
 set port_report $::env(REPORTS_DIR)/5_4_port_window.txt
 close [open $port_report w]
 proc port_rounds {name margin report} {
