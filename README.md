@@ -164,4 +164,4 @@ tools/README.rst. `build/` is a scratch folder and starts empty.
 | scripts/ | the own checks, bench runners, design.json generator |
 | signoff/ | the grade's sign-off configuration and locked limits |
 | runs/ | run table (runs.csv), run records, and signoff.csv of the sign-off command's `--record` |
-| tools/ | make includes, synthesis script and notes for the tools |
+| tools/ | make includes, synthesis script, the scripts that use the tools' own commands, and notes for the tools |
