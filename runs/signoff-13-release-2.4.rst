@@ -144,3 +144,9 @@ are the step's inserted cells, and the SLVT share rose by about 0.4 points with 
 The port correlation measured anew on this block (``make port-correlation``) grew no applied difference
 by more than 0.9 ps against the committed table (reg_addr hold -0.8 to -1.7 ps), under the step's 2 ps
 guard, so the table stands.
+
+Two scripts that use the router's own commands, the port step and the metal-only ECO's load step, then
+moved from flow/ to tools/ with only a header comment added (a24ccea, 5ee1933). The routed stage run again
+from ff7c885's filled database at that commit wrote byte-identical final parasitics
+(``5_4_hold_after.spef``) and the same port step report and slacks, so the released block is the one
+that the sources build.

@@ -24,7 +24,9 @@ and tb/pending lists nothing (runs/signoff-13-release-2.4.rst, section Layout of
 point passed alone from a new clone of 93e1b79 with an empty HOME in 18 min 16 s
 (runs/ci-06-release-2.4.rst). The release run on that build, with the checkout at 035d541 and the lock
 beside it, passed: SIGNOFF PASS with 30 checks and the record 20 of 20 (runs/release-2.4.rst, section
-Released layout of ff7c885). Two earlier layouts of release 2.4 were signed off and are superseded:
+Released layout of ff7c885). Two scripts later moved to tools/ with only a comment added; the routed stage run again after
+that move wrote byte-identical parasitics (runs/signoff-13-release-2.4.rst). Two earlier layouts of
+release 2.4 were signed off and are superseded:
 
 - f71ddd6 passed every check and its port window check, but its placement failed the CI entry point's
   floorplan check (33 NAND2 spares within 40 um of the counter registers, against 44), so it was
