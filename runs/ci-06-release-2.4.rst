@@ -63,3 +63,8 @@ equivalence check of the routed netlist::
 
 The routed checks read +12.9 ps of setup at the slow corner and +7.1 ps of hold at the fast corner in the
 func mode on the flow's extraction. A 7-second drawing of the layout picture ran beside its first minute.
+
+A fourth run, of commit ca9745b (after the port step and the metal-only load step moved to tools/), ran
+alone in a new clone the same way and passed in 995 s (16 min 35 s), with the same checks passing
+(``route_verdict: PASS``, ``floorplan check: PASS``, the equivalence check of the routed netlist exit 0
+after 21 s).

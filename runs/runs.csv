@@ -88,3 +88,4 @@ route-15f,b3d65b7 block + fd1bc38 port step (trial),route,13.9,0,12.3,,,,,"one t
 signoff-13e,ff7c885 new clone,signoff,13.5,0,6.2,0,0,11304,73223,"make signoff with --record and the lock beside it: SIGNOFF PASS, 29 checks; port windows 0 of 571 under 10 ps (worst setup +13.9 ps, hold +12.3 ps); power 146.22 mW; SLVT 8.73%; 37 min 55 s"
 ci-06b,93e1b79 new clone,.ci/run,12.9,0,7.1,,0,,,"CI entry point with an empty HOME, alone: passed in 1,096 s (18 min 16 s); routed func setup +12.9 ps, hold +7.1 ps on the flow's extraction"
 release-2.4b,ff7c885 build with 035d541,signoff --release,13.5,0,6.2,0,0,11304,73223,"release run with the record committed and the lock beside it: SIGNOFF PASS, 30 checks, record 20 of 20, 29 faults caught; 22 min 46 s; tb/pending empty"
+ci-06c,ca9745b new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone, after two scripts moved to tools/: passed in 995 s (16 min 35 s)"
