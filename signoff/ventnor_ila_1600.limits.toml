@@ -122,19 +122,8 @@ figure = "die_aspect_height_width"
 value = "die_height_um / die_width_um"
 max = 1.2
 
-# outline of the 1.4 GHz grade, kept so that the speed grade drops into the same place on the chip:
-# 209.844 x 187.380 um
+# compact outline for the chip's derivative: at most 35,000 um2, about 11% below the 209.844 x 187.380 um
+# of releases 2.0 to 2.4
 [[goal]]
 figure = "die_area_um2"
-min = 39320.0
-max = 39321.0
-
-[[goal]]
-figure = "die_width_um"
-min = 209.84
-max = 209.85
-
-[[goal]]
-figure = "die_height_um"
-min = 187.37
-max = 187.39
+max = 35000.0
