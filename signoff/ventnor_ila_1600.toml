@@ -70,11 +70,16 @@ from = ["u_bridge.u_core_half.done_rdata"]
 to = ["u_bridge.u_reg_half.reg_rdata"]
 reason = "held while the acknowledge level is high, and taken only once the synchronized acknowledge is seen"
 
-# Workload power of release 2.4: at most release 2.3's own figure, set before the release's first layout.
-# The memory part rests on typical-only models, so it is an estimate.
+# Release 3.0 lays out release 2.4's design in a smaller outline. Its workload power and its routed
+# standard-cell area stay at most release 2.4's own figures, set before the first layout of the outline.
+# The memory part of the power rests on typical-only models, so it is an estimate.
 [[goal]]
 figure = "power_mw"
-max = 149.27
+max = 146.22
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11304.5
 
 # Faults in the counter clear logic of release 1.2, which the default mutant draw does not reach. The
 # top-level testbench cannot place an event in the core cycle of a clear, so the faults at that cycle are
