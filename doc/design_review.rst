@@ -81,6 +81,16 @@ while a window is open (the time-out follows the new value in the same
 cycle as before), the comparator's timing, and scan, latency and register
 names through the new cells, and found no fault in them. Their status is
 that of release 2.4's sign-off in runs/release-2.4.rst.
+Rows 74 to 79 come from the review of release 3.0's floorplan, made on the
+requirements and the specification's section Release 3.0 floorplan alone,
+after the first trial placements and before the flow changes were committed.
+That review also worked the die and core figures against the ceiling, the
+row count and band heights, the pin counts on every side against the port
+list (609 pins, 571 data port ends) and their spans at the stated pitch, the
+M6 and M7 tracks left by the reserved tracks and the straps, the H-tree's
+distances, and the setup budgets of the sample and peer link inputs, and
+found no fault in them. Their status is that of release 3.0's sign-off in
+runs/release-3.0.rst.
 
 .. list-table::
    :header-rows: 1
@@ -874,3 +884,62 @@ that of release 2.4's sign-off in runs/release-2.4.rst.
        17 routed after repair.
      - none needed
      - passed (restated)
+   * - 74
+     - Kept in their release 2.4 bands, the units fill the shortened
+       correlator band to 61%, not 52%, and the band table's units add up
+       to 11,811 um2 against 11,078 um2 in all.
+     - high
+     - The table now gives cells by band as measured on release 2.4's
+       placement and on the trial at 0.70, where about 740 um2 moved into
+       the macro bands (52.9% in the correlator band), and states the 61%
+       that keeping the bands would give.
+     - ``scripts/region_utilization.py`` on the placed block;
+       runs/floorplan-01-compact-outline.rst
+     - open
+   * - 75
+     - With a minimum input delay of 0, an input end loses as much hold as
+       its register's clock arrives after the mean. A peer link register
+       allowed 10 ps from the mean against release 2.4's 2.3 ps of margin
+       can leave an end at about 4 ps, and the new taps change which tap
+       clocks some west and east port registers.
+     - medium
+     - The section states that the register bound does not protect the
+       ends; every input end is read as sign-off reads it by the routed
+       port step and judged on sign-off's parasitics.
+     - the routed stage's port step and its check; ``make port-windows``
+     - open
+   * - 76
+     - The IR estimate scales the cells' density by the core area (13%),
+       where it rises 19% beside the macros and 38% in the correlator band,
+       which can become the densest rail.
+     - medium
+     - The estimate is made for the correlator band: about 0.84% on the
+       worst rail, within the block's 1.5% share.
+     - sign-off ``ir``; the run record's drop by rail
+     - open
+   * - 77
+     - The cells beside the macros fill 42% to 44% by the table's own
+       figures, not 48%.
+     - low
+     - Restated from the measured placement: 38% in release 2.4 and 45% in
+       the trial.
+     - ``scripts/region_utilization.py``
+     - open
+   * - 78
+     - Eight pairs at a 7.48 um channel make 193.60 um, which with 3.0 um
+       at each end is wider than the 199.584 um core.
+     - low
+     - The channel is 7.477 um (7.48 was rounded), so the row is 193.57 um
+       and its ends 3.0 um; stated to three decimals.
+     - the floorplan log's channel widths; the floorplan check's macro
+       rules
+     - open
+   * - 79
+     - The utilization miss is filed in tb/pending, where the requirements
+       keep misses in signoff/pending.
+     - low
+     - None: the sign-off command accepts one pending list, the locked
+       tb/pending, which bounds the project's own, so the project keeps its
+       rows there.
+     - ``signoff lock`` (pending rows against the locked list)
+     - open

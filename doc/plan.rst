@@ -685,7 +685,9 @@ freeze from the trial synthesis, as a rectangle of at most 1.2:1.
 The RTL is frozen at LAGS 48. The frozen netlist has 62,232 synthesized cells
 (13,763 registers), and its outline is fixed at a die of 209.844 x 187.380 um
 (39,321 um2, 1.12:1) with a core of 205.524 x 183.060 um inside a 2.16 um
-margin, which gives 56% utilization after global placement. After the freeze
+margin, which gives 56% utilization after global placement. Release 3.0 lays
+the same netlist out in a die of 203.904 x 171.180 um (section Release 3.0
+floorplan). After the freeze
 an RTL change needs a reason from a report, a review or a failing test,
 given with the change. A row of 16
 macros takes 134 um of width plus its channels, which sets the lower bound on
@@ -2547,3 +2549,298 @@ stops on a difference, and the scan flush shifts through every chain of the
 ECO's netlist. The grid is judged on the ECO's layout by sign-off's grid and
 drop checks.
 
+
+
+Release 3.0 floorplan
+=====================
+
+Release 3.0 is release 2.4's design in a smaller outline, for the chip's
+derivative. The die may cover at most 35,000 um2, a rectangle of at most
+1.2:1, against release 2.4's 209.844 x 187.380 um (39,321 um2). Everything at
+the ports stays as in release 2.4, cycle for cycle: the function, the register
+map, ID 0x1A11_0003, the zero-trim latency of 9 cycles, 12.8 GS/s, the pin
+sides and the pin order on each side. The RTL, the synthesis script and their
+netlist are release 2.4's. Area is recovered in the layout alone, from the
+empty area beside the macro rows and in the middle of release 2.4's core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Release 2.4
+   * - die area and aspect
+     - at most 35,000 um2 and 1.2:1
+     - 39,321 um2, 1.12:1
+   * - workload power (estimate), a goal of the sign-off configuration
+     - at most 146.22 mW
+     - 146.22 mW
+   * - standard-cell area, routed, a goal of the sign-off configuration
+     - at most 11,304.5 um2
+     - 11,304.5 um2
+   * - every data port end, on sign-off's parasitics
+     - at least 10 ps of setup at SS and of hold at FF
+     - 0 of 571 under, worst +12.3 ps
+   * - worst internal setup end, SS, flow's and sign-off's parasitics
+     - at least +40 ps
+     - +44.7 ps, +48.9 ps
+   * - peer link input registers after routing
+     - within 10 ps of the register mean
+     - -0.3 to +1.7 ps, +1.7 to +3.5 ps
+   * - port registers
+     - within 12 um of their pins
+     - 10.6 um
+   * - insertion delay and skew, SS, both extractions
+     - at most 280 ps and 30 ps
+     - 271.0 ps, 29.0 ps (29.5 ps)
+
+Outline and core
+----------------
+
+The north row sets the width. Its sixteen 256x32 macros stand as eight
+facing pairs, each 2 x 8.36 um of macro and a 7.477 um channel, 193.57 um in
+all. It ends 3.0 um inside the core on each side, where only taps and cells
+stand, because no pin faces the west and east ends of the north row. The core
+is then 199.584 um wide in whole sites, and the die 203.904 um with the
+2.16 um margin. The ceiling of 35,000 um2 allows a die 171.65 um tall, which
+in whole pairs of rows (0.54 um) gives a core of 166.860 um and a die of
+171.180 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.4
+     - Release 3.0
+   * - die (um)
+     - 209.844 x 187.380
+     - 203.904 x 171.180
+   * - die area (um2), aspect
+     - 39,321, 1.120
+     - 34,904, 1.191
+   * - core (um)
+     - 205.524 x 183.060
+     - 199.584 x 166.860
+   * - core area (um2)
+     - 37,623
+     - 33,303
+
+A core as square as the ceiling allows (182.95 x 182.52 um) is 10.6 um
+narrower than the north row, which must then stand as two rows of eight, 96.7
+um wide and 84 um tall, in the middle of the north. That arrangement was
+placed as a trial (below) and dropped.
+
+The requirements give a starting utilization of 56%. The same cells and
+macros in this core come to 64%, since the smallest core that holds them at
+56% is 38,030 um2, larger than the ceiling allows. The outline ceiling wins,
+because it is the derivative's reason to exist, and the utilization target
+stands in ``tb/pending``, the project's one pending list, which the
+sign-off command reads too, as a miss of the floorplan check with its
+figure.
+
+Utilization by region
+---------------------
+
+The three bands of release 2.4 stay, each as wide as the core. The outline
+takes 16.2 um from the height of the correlator band and 5.9 um from the
+width of all three. Had every unit kept its release 2.4 band, the correlator
+band would hold release 2.4's 5,704 um2 of cells in 9,398 um2, 61%. The
+placer moves cells to where area is free instead: in the trial placement at
+a target density of 0.70 (below), about 740 um2 of them went to the two macro
+bands, most of it registers of tiles 0 and 1 into the south gap and of the
+statistics engine into the north band. Cells and macros by band, from
+``scripts/region_utilization.py`` on release 2.4's placement and on that
+trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Macros (um2)
+     - Cells, 2.4 (um2)
+     - Cells, 3.0 trial (um2)
+     - Utilization, 2.4
+     - Utilization, 3.0 trial
+   * - south (trim band, history, tile 0)
+     - 67.39
+     - 4,494
+     - 4,110
+     - 4,556
+     - 62.1%
+     - 67.3%
+   * - correlator
+     - 63.31, then 47.09
+     - 0
+     - 5,704
+     - 4,968
+     - 43.8%
+     - 52.9%
+   * - north (macro row, statistics engine)
+     - 52.36, then 52.38
+     - 5,618
+     - 1,413
+     - 1,662
+     - 65.3%
+     - 69.6%
+   * - core
+     -
+     - 10,112
+     - 11,227
+     - 11,185
+     - 56.7%
+     - 64.0%
+
+The cells beside the macros rise from 38% to 45% of the free area there, and
+the correlator band from 44% to 53%. At that fill the placer's target density
+decides how compact each unit stays. At release 2.4's 0.62 it spread the cells
+evenly over the core, and a tile's registers over 120 to 190 um of the width.
+At 0.70 each unit keeps a compact region, as in release 2.4, with 17 points
+of headroom over the correlator band's fill.
+
+Macro arrangement and channels
+------------------------------
+
+The data flow is release 2.4's, so the arrangement is too. The alignment
+buffer's eight 128x64 macros stand at the west end of the south band and the
+history's eight at its east end, each group as two rows of two facing pairs
+6 um from the core edge. The observation pins and tile 0 use the 60.5 um gap
+between them. The bin tables stand in the middle of the north row with four
+peer windows on either side, so that the dump chains of the last tile reach
+the bin tables and the link registers reach their peer windows without
+crossing the row.
+
+A channel takes both pin columns of a facing pair. Its width is the routing
+of the two macros' signal pins at 24 tracks a micron, and five hold buffers
+(BUFx2) for each data input at 60% fill along the macro's height. A 128x64
+macro has 146 routed pins and 80 data inputs, which give 15.06 um; a 256x32
+macro has 75 and 42, which give 7.477 um. The channels keep release 2.4's
+widths, since the pins and the hold buffers are the same.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer
+     - Span
+     - Pitch
+   * - west
+     - 128 in_data, in_update
+     - M4
+     - south band, 61.4 um
+     - 0.48 um, every tenth M4 track
+   * - east
+     - 128 out_data
+     - M4
+     - south band, 61.0 um
+     - 0.48 um
+   * - south
+     - 97 observation, core_clk, core_rst_n, 34 scan
+     - M5
+     - the gap between the macro groups, 57.0 um
+     - 0.432 um, every ninth M5 track
+   * - north
+     - 67 receive, 85 register port, 67 transmit
+     - M5
+     - each in its third of the width
+     - 0.48 um
+
+Pin pitch is ten tracks where the span allows it. The south gap narrows from
+66.4 to 60.5 um, so the south pins step down to nine M5 tracks (0.432 um).
+Pin order on every side is release 2.4's, and the west, east and north pins
+keep release 2.4's pitch.
+
+Clock tree and trunks
+---------------------
+
+The H-tree keeps its 16 taps at the centres of the core's sixteenths, now
+49.9 um apart across the width and 41.7 um along the height (51.4 and 45.8 um
+in release 2.4). The tree's path from the centre to each tap, three eighths
+of the core's width and height, shortens from 145.7 to 137.4 um, and the
+farthest corner of a tap's sixteenth from 48.6 to 45.8 um, so insertion
+delay should fall by a few picoseconds.
+
+On M6 and M7 one track in four is reserved, and the supply straps take one
+of every twelve free tracks, so a cut across the core offers 22 signal tracks
+every 2.048 um: 1,792 M6 tracks across the height and 2,144 M7 tracks across
+the width. The clock nets from the root to the leaf buffers use one net at
+double width and spacing (3 tracks) per H-tree segment and one net from each
+tap to each leaf buffer below it. The busiest cut, along the middle of the
+die, crosses the two halves of the main trunk and the leaf nets of the taps
+beside it, a few dozen tracks, under 3% of what the layer offers there.
+Release 2.4's routed block put 114,735 um of wire on M6, all nets, 28% of
+that layer's signal track length; the smaller core raises that share to about
+30%.
+
+Power grid and IR drop
+----------------------
+
+The grid is release 2.4's, laid over the smaller core by the same script: M1
+and M2 rails, M5 straps 2.16 um apart, and M6 and M7 straps on every eighth
+free track group. The block draws the same 146 mW from 11% less area (4.19
+uW/um2 against 3.72). The drop is set by the local current density. Under the
+register files, where release 2.4 dropped most, the density stays as it was,
+since the macros and their pairs are unchanged. The cells draw about 90 mW of
+the 146 mW (the macros' stated 56 mW aside), and their density rises with
+their fill: by 19% over the area beside the macros and by up to 38% in the
+correlator band, whose accumulators switch every cycle. There the cells reach
+about 4.9 uW/um2 at the mean activity, against 7.1 uW/um2 under a register
+file, so a correlator rail can become the densest where its activity is 1.5
+times the mean. Release 2.4 read 0.61% on VDD and 0.54% on VSS at sign-off;
+scaled by 1.38 the worst rail reads about 0.84%, against the block's share of
+1.5% and the 3% limit. The M7 straps, on which the chip's grid lands, are
+about 3% fewer.
+
+Spare cells and port registers
+------------------------------
+
+The spare pool keeps release 2.1's rules: a cluster for each 20 um bin that
+holds at least 40 registers after global placement and one more for each 400
+registers in it, its cells at the centre of the bin's registers, off the
+macros. The core has 90 bins (10 x 9) where release 2.4 had 110, and the
+registers gather in fewer bins, so about 80 clusters are expected against
+release 2.4's 84, each of 27 cells and 2.52 um2. Eighty clusters take about
+202 um2, 1.8% of the cell area against 2%.
+
+Every port register stands within 12 um of its pin. The taps move with the
+smaller core (the boundary between the first two tap rows drops from 45.8 to
+41.7 um above the core edge), so some west and east port registers take
+their clock from another tap than in release 2.4. With a minimum input delay
+of 0 and the budget counted from the register mean, an input end loses as
+much hold as its register's clock arrives after the mean, and release 2.4's
+worst end kept only 2.3 ps over the 10 ps target. The 10 ps bound on the
+peer link registers does not protect the ends: the routed stage's port step
+reads every input end as sign-off reads it and repairs it, and
+``make port-windows`` judges every end on sign-off's parasitics. The west and east pins
+keep their pitch and their span along the south band, so their registers
+keep release 2.4's columns. The north and south pins move with the narrower
+die, the farthest by 5.9 um, and the port registers follow them, since they
+are placed at their pins before global placement.
+
+Findings of release 2.4
+-----------------------
+
+The port step's last pass after the slew rounds had no check after it, and
+on ff7c885 it changed four ports. Every port round is now followed by a
+check of setup and hold at each port that it changed, read as the step reads
+them on the parasitics extracted after the round. A port that the check
+finds under the margin goes into the next round, up to three rounds, and one
+still short after them stays in the step's report.
+
+Routed skew kept 1.0 ps to its target on the flow's extraction and 0.5 ps on
+sign-off's parasitics, because the branches are trimmed at global routing and
+routing then moves them by a few picoseconds. The margin is stated on both
+extractions in the run record, and where it is under 2 ps the trim is made
+again on the routed block as a scripted stage.
+
+The port step's correlation table was measured on release 2.3's block. Every
+port wire changes with the outline, so ``make port-correlation`` is run on the
+new block before the step's table is trusted, and the table is recorded.
+
+With the RTL, the synthesis script and its settings unchanged, synthesis
+gives release 2.4's netlist byte for byte (63,229 cells by synthesis's
+count), since nothing of the outline reaches it.
