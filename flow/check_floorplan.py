@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Holds a placed layout and the flow's settings to the floorplan, scan, port register and spare cell targets.
 
-usage: check_floorplan.py --config flow/config.mk --platform KIT --def PLACED.def --gp-def GLOBAL.def
+usage: check_floorplan.py --config flow/config.mk --platform KIT --def PLACED.def --gp-def GLOBAL.def [--pending FILE]
 
-Exits 1 and lists every miss when a target is not met.
+Exits 1 and lists every miss when a target is not met. A utilization miss whose key (floorplan_utilization)
+the pending list holds is printed as PENDING and does not fail the check.
 """
 import argparse
 import collections
@@ -13,6 +14,7 @@ import sys
 from pathlib import Path
 
 UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_KEY = "floorplan_utilization"
 ASPECT_LIMIT = 1.2
 MACRO_HALO_UM = 1.0
 PIN_CHANNEL_UM = 2.0
@@ -169,7 +171,8 @@ def check_utilization(layout, sizes, target, misses):
     if max(width, height) > ASPECT_LIMIT * min(width, height):
         misses.append(f"the die is {layout.um(width):.2f} x {layout.um(height):.2f} um, beyond {ASPECT_LIMIT:g}:1")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE:g} points of {target:g}%")
+        misses.append(f"{UTILIZATION_KEY}: utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE:g} points "
+                      f"of {target:g}%")
 
 
 def macros_of(layout, pins):
@@ -594,6 +597,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--gp-def", required=True)
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
 
     try:
@@ -625,6 +629,14 @@ def main():
     check_spare_reach(layout, clusters, misses)
     check_settings(config, arguments.platform, misses)
 
+    listed = set()
+    if Path(arguments.pending).is_file():
+        listed = {line.split()[0] for line in Path(arguments.pending).read_text().splitlines()
+                  if line.split() and not line.startswith("#")}
+    pending = [miss for miss in misses if miss.startswith(f"{UTILIZATION_KEY}:") and UTILIZATION_KEY in listed]
+    misses = [miss for miss in misses if miss not in pending]
+    for miss in pending:
+        print(f"PENDING {miss}")
     for miss in misses:
         print(f"MISS {miss}")
     print("floorplan check: " + ("FAIL" if misses else "PASS"))

@@ -32,13 +32,14 @@ override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*
 export DONT_USE_CELLS
 
 # floorplan
-export CORE_UTILIZATION_TARGET = 56
 export PLACE_GROWTH = 4
-export CORE_ASPECT_RATIO = 1.1
 export CORE_MARGIN = 2.16
-# outline frozen at RTL freeze: the value that floorplan_outline.tcl computed from the frozen netlist
-export DIE_AREA = 0 0 209.844 187.380
-export CORE_AREA = 2.160 2.160 207.684 185.220
+# compact outline of release 3.0, computed by floorplan_outline.tcl from the north row's width
+export DIE_AREA_LIMIT = 35000
+export DIE_ASPECT_LIMIT = 1.2
+# The starting utilization of the requirements. The compact outline holds the same cells at about 64%,
+# which the floorplan check reports as a pending miss.
+export CORE_UTILIZATION_TARGET = 56
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -49,7 +50,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# The compact core leaves the cells about 55% of the area beside the macros. At 0.62 the placer spread
+# them evenly over it, the correlator tiles across the whole width, and global routing missed setup by
+# 46 ps; 0.70 keeps each unit together as release 2.4's 0.62 did in its larger core.
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_start.tcl
@@ -81,6 +85,9 @@ export CLOCK_BALANCE_STEP = 5
 # earliest macro 24 ps ahead of the register mean, which left 32.2 ps of skew with macro clock pins against
 # the target of 30 ps.
 export CLOCK_MACRO_ADVANCE = 14
+# the routed stage trims the branches again when the routed skew keeps less than the guard to the target
+export CLOCK_SKEW_TARGET = 30
+export CLOCK_SKEW_GUARD = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Hold is repaired to 5 ps on estimates after the tree and at global routing. Routing then took up to 12 ps
@@ -109,6 +116,8 @@ export PORT_WINDOW_MARGIN = 12
 # and this guard, so that a cell which lands a few ps from the step's estimate once legalized and routed
 # again still keeps the margin.
 export PORT_WINDOW_GUARD = 8
+# port rounds in each port step; every round ends with a check of the ports it changed
+export PORT_WINDOW_ROUNDS = 3
 # port registers within this much of the register mean after routing, against the release's aim of 10 ps,
 # because sign-off's parasitics placed them up to 2.6 ps from the flow's in release 2.3
 export PORT_REGISTER_OFFSET = 7

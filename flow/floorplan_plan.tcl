@@ -6,6 +6,7 @@ set ::plan_tracks_per_um 24.0
 set ::plan_hold_buffers 5
 set ::plan_fill 0.6
 set ::plan_edge_margin 6.0
+set ::plan_north_margin 3.0
 set ::plan_pin_pitch_tracks 10
 
 proc plan_um {value} {
@@ -144,7 +145,7 @@ proc plan_floorplan {} {
   # north row: peer windows, bin tables, peer windows; bin tables below peer windows when one row does not fit
   set ram_channel [plan_channel [lindex $bins 0]]
   set ram_height [plan_rows [plan_um [[[lindex $bins 0] getMaster] getHeight]]]
-  set room [expr {$x1 - $x0 - 2 * $::plan_edge_margin}]
+  set room [expr {$x1 - $x0 - 2 * $::plan_north_margin}]
   set one_row [plan_pair_width [concat $bins $peers] $ram_channel]
   set top [expr {$y1 - [plan_rows $stats_band]}]
   if {$one_row <= $room} {

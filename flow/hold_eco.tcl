@@ -72,14 +72,17 @@ if {[dict size $marked]} {
 
 extract_routed 5_4_hold_before
 
-source $::env(FLOW_DIR)/port_register_trim.tcl
-
 # The constraints took their budgets' reference pin at the clock tree, where routing has since moved it
 # from the register mean (3.0 ps at the fast corner in release 2.3), so they are read again on the routed
-# parasitics.
+# parasitics. The clock trims below then see the arrivals that the finished block reports.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/routed_skew.tcl
+routed_skew_trim "before the rounds"
+source $::env(FLOW_DIR)/port_register_trim.tcl
+
 set ::port_reference_pins [dict create]
 foreach clock {core_clk reg_clk} {
   dict set ::port_reference_pins $clock [lindex [at_mean_arrival $clock] end]
@@ -110,18 +113,27 @@ proc hold_round {round margin {repair ""}} {
     {*}$repair
   }
 
-  # new, resized and moved cells, and the nets on their pins
+  # New, resized and moved cells, and the nets on their pins. A cell that only changed flavor keeps its
+  # footprint and pins, so its clock net keeps its wires: routing a leaf net again after a flop's swap moved
+  # its registers by up to 5.7 ps and undid the routed skew trim.
   set changed [dict create]
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     dict set changed $name $inst
+    set in_place 0
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master_name x y
+      set old_master [[ord::get_db] findMaster $master_name]
+      set in_place [expr {[list $x $y] eq [$inst getLocation] && [$old_master getWidth] == [[$inst getMaster] getWidth]}]
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$in_place && [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] $net
     }
   }
   puts "hold repair round $round: [dict size $changed] new, resized or moved cells on [dict size $touched] nets"
@@ -162,14 +174,42 @@ for {set round 1} {$round <= $rounds} {incr round} {
 source $::env(PORT_WINDOW_TCL)
 set port_report $::env(REPORTS_DIR)/5_4_port_window.txt
 close [open $port_report w]
+
+# Each port round is followed by a check of every port that it changed, read as the step reads them on the
+# parasitics extracted after the round, so that no change stands unchecked. A port that the check finds
+# under the margin goes into the next round; after the last round it stays in the report as short.
+proc port_check {ports margin report} {
+  port_reference_offsets
+  set short {}
+  set file [open $report a]
+  foreach port $ports {
+    set slacks [port_window_slacks $port]
+    if {$slacks eq ""} {
+      error "port check: no timed path from $port"
+    }
+    lassign $slacks hold setup
+    set verdict [expr {min($hold, $setup) < $margin ? "short" : "kept"}]
+    puts $file [format "check %s hold %.1f setup %.1f %s" $port $hold $setup $verdict]
+    if {$verdict eq "short"} {
+      lappend short $port
+    }
+  }
+  close $file
+  return $short
+}
+
 proc port_rounds {name margin report} {
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= $::env(PORT_WINDOW_ROUNDS)} {incr round} {
     set file [open $report a]
     puts $file "pass ${name}_$round"
     close $file
+    set ::port_window_changed {}
     set changed [hold_round ${name}_$round $margin [list port_window_pass $::env(PORT_WINDOW_MARGIN) $report]]
     if {!$changed} break
     extract_routed 5_4_${name}_round_$round
+    set short [port_check $::port_window_changed $::env(PORT_WINDOW_MARGIN) $report]
+    puts "port round ${name}_$round: [llength $::port_window_changed] ports changed, [llength $short] short after it"
+    if {![llength $short]} break
   }
 }
 port_rounds port $margin $port_report
@@ -188,8 +228,19 @@ for {set round 1} {$round <= 2} {incr round} {
 # the slew rounds resize and add cells on port paths too, so the ports are read once more
 port_rounds port_final $margin $port_report
 
+# The rounds route nets again around their changes, clock nets among them, which moved a tap's registers
+# by up to 5.7 ps, so the skew is read once more. A trim here changes every arrival, and a hold round and
+# the port rounds follow it.
+if {[routed_skew_trim "after the rounds"]} {
+  if {[hold_round skew_hold $margin]} {
+    extract_routed 5_4_skew_hold
+  }
+  port_rounds port_skew $margin $port_report
+}
+
 extract_routed 5_4_hold_after
 report_slacks 5_4_hold_after
+routed_skew_report "at the end of the stage"
 write_hold_classes $::env(REPORTS_DIR)/5_4_hold_after.txt fast $margin
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 close [open $::env(RESULTS_DIR)/5_4_hold_eco.done w]

@@ -9,7 +9,11 @@ source $::env(FLOW_DIR)/clock_branches.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-estimate_parasitics -global_routing
+
+# the routed skew stage runs this on the extracted parasitics already read
+if {![info exists ::clock_trim_routed]} {
+  estimate_parasitics -global_routing
+}
 
 proc flavors {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} base

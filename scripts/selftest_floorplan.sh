@@ -17,11 +17,12 @@ cd "$root" || exit 2
 passed=0
 failed=0
 
-# expect NAME WANTED TEXT PLACED GLOBAL: WANTED is pass (exit 0) or fail (exit 1 and a MISS line holding TEXT)
+# expect NAME WANTED TEXT PLACED GLOBAL [PENDING]: WANTED is pass (exit 0) or fail (exit 1 and a MISS line holding
+# TEXT); PENDING replaces tb/pending
 expect() {
   local name=$1 wanted=$2 text=$3
   python3 flow/check_floorplan.py --config flow/config.mk --platform "$platform" --def "$4" --gp-def "$5" \
-    > "$work/$name.log" 2>&1
+    --pending "${6:-tb/pending}" > "$work/$name.log" 2>&1
   local status=$?
   local got=other
   [[ $status -eq 0 ]] && got=pass
@@ -45,7 +46,7 @@ good=$work/good.def
 good_gp=$work/good_gp.def
 
 expect good pass "" "$good" "$good_gp"
-grep -E "^(port registers|spares|utilization)" "$work/good.log" | sed 's/^/          /'
+grep -E "^(port registers|spares|utilization|PENDING)" "$work/good.log" | sed 's/^/          /'
 
 # the farthest port register, moved 20 um further into the die from the edge nearest to it
 register=$(sed -n 's/^port registers: .* (\(.*\))$/\1/p' "$work/good.log")
@@ -97,6 +98,10 @@ awk 'function distance(a, b) { return a > b ? a - b : b - a }
 expect counters_bare fail "of the counters fall short" "$work/counters_bare.def" "$good_gp"
 
 expect no_global_def fail "No such file" "$good" "$work/no_such.def"
+
+# the utilization miss fails the check unless the pending list holds it
+: > "$work/pending_empty"
+expect utilization_unlisted fail "floorplan_utilization" "$good" "$good_gp" "$work/pending_empty"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
