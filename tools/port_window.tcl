@@ -213,7 +213,8 @@ proc port_window_port {port margin cap serial} {
   list $start $change [port_window_slacks $port]
 }
 
-# one pass over the input ports; returns the number of changed ports
+# one pass over the input ports; returns the number of changed ports and adds their names to
+# ::port_window_changed
 proc port_window_pass {margin report} {
   port_reference_offsets
   set cap [expr {$margin + $::env(PORT_WINDOW_GUARD)}]
@@ -230,6 +231,7 @@ proc port_window_pass {margin report} {
       $new_hold $new_setup $edits]
     if {[llength $change]} {
       incr changes
+      lappend ::port_window_changed $port
     }
   }
   close $file
