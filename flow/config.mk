@@ -106,6 +106,9 @@ export HOLD_ECO_ROUNDS = 3
 # at sign-off against +6.6 to +15.9 ps of hold). The repair keeps the port margin of setup, and the hold
 # of those ends stops short of its own margin.
 export HOLD_ECO_SETUP_MARGIN = 13
+# internal ends under this much setup after the hold rounds take their worst path's cells in SLVT
+# (setup_flavor.tcl); sign-off's parasitics read internal ends a few ps above the flow's
+export SETUP_FLAVOR_MARGIN = 45
 # Every input port end must keep 10 ps of setup and of hold at sign-off. After the rounds, each input port
 # under this margin, on slacks read as sign-off reads them (the port step), takes its path's delay cells
 # in SLVT, whose setup cost for each ps of hold is the lowest, and the change of one cell that leaves the

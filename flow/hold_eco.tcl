@@ -169,6 +169,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$worst >= $margin} break
 }
 
+# internal ends that the hold rounds took under the setup margin
+source $::env(FLOW_DIR)/setup_flavor.tcl
+
 # input ports that the rounds left under the port margin in hold or setup; the port step's script comes
 # from the make files (PORT_WINDOW_TCL), with the tool files
 source $::env(PORT_WINDOW_TCL)
