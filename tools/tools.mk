@@ -69,7 +69,7 @@ route: cts
 # 5_3_fillcell.odb and writes 5_route.odb over the flow's copy of it; the finishing stages start from there.
 $(FLOW_RESULTS)/5_4_hold_eco.done: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_eco.tcl flow/hold_classes.tcl tools/port_window.tcl \
     flow/vt_recovery.tcl flow/port_register_trim.tcl flow/port_correlation.tcl flow/port_registers.tcl flow/clock_branches.tcl \
-    flow/routed_skew.tcl flow/macro_trim.tcl
+    flow/routed_skew.tcl flow/macro_trim.tcl flow/setup_flavor.tcl
 	rm -f $@
 	$(ORFS_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_hold_eco \
 	  ROUTE_LAYERS_TCL=$(abspath tools/route_layers.tcl) PORT_WINDOW_TCL=$(abspath tools/port_window.tcl) \
