@@ -34,9 +34,13 @@ export DONT_USE_CELLS
 # floorplan
 export PLACE_GROWTH = 4
 export CORE_MARGIN = 2.16
-# compact outline of release 3.0, computed by floorplan_outline.tcl from the north row's width
+# compact outline of release 3.0. floorplan_outline.tcl derives it from the north row's width, the die
+# area ceiling and the aspect limit while DIE_AREA is unset; the outline it gave (34,904 um2, 1.191:1) met
+# placement and global routing with no overflow and is frozen here.
 export DIE_AREA_LIMIT = 35000
 export DIE_ASPECT_LIMIT = 1.2
+export DIE_AREA = 0.000 0.000 203.904 171.180
+export CORE_AREA = 2.160 2.160 201.744 169.020
 # The starting utilization of the requirements. The compact outline holds the same cells at about 64%,
 # which the floorplan check reports as a pending miss.
 export CORE_UTILIZATION_TARGET = 56
