@@ -89,8 +89,8 @@ row count and band heights, the pin counts on every side against the port
 list (609 pins, 571 data port ends) and their spans at the stated pitch, the
 M6 and M7 tracks left by the reserved tracks and the straps, the H-tree's
 distances, and the setup budgets of the sample and peer link inputs, and
-found no fault in them. Their status is that of release 3.0's sign-off in
-runs/release-3.0.rst.
+found no fault in them. Their status is that of the sign-off of the compact
+block of ad040f6 (*Sign-off of release 3.0 from a new checkout*).
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +895,7 @@ runs/release-3.0.rst.
        that keeping the bands would give.
      - ``scripts/region_utilization.py`` on the placed block;
        runs/floorplan-01-compact-outline.rst
-     - open
+     - passed: 52.9% in the correlator band on the block of ad040f6
    * - 75
      - With a minimum input delay of 0, an input end loses as much hold as
        its register's clock arrives after the mean. A peer link register
@@ -907,7 +907,7 @@ runs/release-3.0.rst.
        ends; every input end is read as sign-off reads it by the routed
        port step and judged on sign-off's parasitics.
      - the routed stage's port step and its check; ``make port-windows``
-     - open
+     - passed: none of 571 ends under 10 ps on the block of ad040f6
    * - 76
      - The IR estimate scales the cells' density by the core area (13%),
        where it rises 19% beside the macros and 38% in the correlator band,
@@ -916,7 +916,7 @@ runs/release-3.0.rst.
      - The estimate is made for the correlator band: about 0.84% on the
        worst rail, within the block's 1.5% share.
      - sign-off ``ir``; the run record's drop by rail
-     - open
+     - passed: sign-off ``ir``, 0.56% on VDD and 0.62% on VSS
    * - 77
      - The cells beside the macros fill 42% to 44% by the table's own
        figures, not 48%.
@@ -924,7 +924,7 @@ runs/release-3.0.rst.
      - Restated from the measured placement: 38% in release 2.4 and 45% in
        the trial.
      - ``scripts/region_utilization.py``
-     - open
+     - passed (restated)
    * - 78
      - Eight pairs at a 7.48 um channel make 193.60 um, which with 3.0 um
        at each end is wider than the 199.584 um core.
@@ -933,7 +933,7 @@ runs/release-3.0.rst.
        and its ends 3.0 um; stated to three decimals.
      - the floorplan log's channel widths; the floorplan check's macro
        rules
-     - open
+     - passed (restated)
    * - 79
      - The utilization miss is filed in tb/pending, where the requirements
        keep misses in signoff/pending.
@@ -942,4 +942,4 @@ runs/release-3.0.rst.
        tb/pending, which bounds the project's own, so the project keeps its
        rows there.
      - ``signoff lock`` (pending rows against the locked list)
-     - open
+     - passed: ``signoff lock`` LOCK PASS with the project's rows

@@ -89,3 +89,7 @@ signoff-13e,ff7c885 new clone,signoff,13.5,0,6.2,0,0,11304,73223,"make signoff w
 ci-06b,93e1b79 new clone,.ci/run,12.9,0,7.1,,0,,,"CI entry point with an empty HOME, alone: passed in 1,096 s (18 min 16 s); routed func setup +12.9 ps, hold +7.1 ps on the flow's extraction"
 release-2.4b,ff7c885 build with 035d541,signoff --release,13.5,0,6.2,0,0,11304,73223,"release run with the record committed and the lock beside it: SIGNOFF PASS, 30 checks, record 20 of 20, 29 faults caught; 22 min 46 s; tb/pending empty"
 ci-06c,ca9745b new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone, after two scripts moved to tools/: passed in 995 s (16 min 35 s)"
+floorplan-01,ad040f6 new clone (A1 compact outline),grt,,,,0,,,,"203.904 x 171.180 um, density 0.70: 266 gcell edges past the adjusted capacity, all with free tracks; bands 67.3/52.9/69.6%, core 64.0%; arrangements A0, A2 and B dropped (runs/floorplan-01)"
+route-16,ad040f6 new clone,route,13.4,0,10.1,,0,11346,,"port rounds 128/16, 17/0, 13/0 with a check after each; skew 28.2 to 23.0 ps before the rounds, 28.8 to 26.4 ps after; setup flavor 3 ends, 19 cells; flow's worst setup and hold after the stage"
+signoff-14,ad040f6 new clone,signoff,19.5,0,5.7,0,0,11346,,"make signoff with --record: SIGNOFF FAIL, 28 passed, goals failed (power 147.73 mW, cell area 11,346 um2); port windows 0 of 571 under 10 ps; 24 min 17 s; record not committed"
+power-05,ad040f6 block + drive and flavor given back (trial),route,8.5,0,10.1,,0,11227.5,,"113.5 um2 given back after global routing, 5,970 cells LVT to RVT on the routed block: 147.14 mW, internal end +38.9 ps (flow); not committed"

@@ -11,69 +11,52 @@ The block is hardened flat on ASAP7 under the product's yield rules, with 32 SRA
 1.6 GHz grade (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which is the same at its ports, cycle for
 cycle, as the 1.4 GHz part of releases 1.0 to 1.2. Each release is described in doc/release_notes.rst.
 
-![Routed layout of release 2.4: bin-table and peer-window macros along the north, alignment buffer and
-history macros along the south, the correlator between them, clock wiring on M6 and M7](doc/layout.png)
+![Routed layout of the compact outline of release 3.0 (ad040f6, not yet signed off): bin-table and
+peer-window macros along the north, alignment buffer and history macros along the south, the correlator
+between them, clock wiring on M6 and M7](doc/layout.png)
 
 ## Status
 
-Release 2.4 closes release 2.3's base layout at the release's own targets, for the stepping's tape-out.
-It is released on the layout of ff7c885 and is signed off: `make signoff SIGNOFF_ARGS=--record` in a new
-clone of ff7c885 gave SIGNOFF PASS with 29 checks, its port window check passed (none of 571 data port
-ends under 10 ps; worst +13.9 ps of setup at `peer_rx_data[0]` and +12.3 ps of hold at `reg_addr[13]`),
-and tb/pending lists nothing (runs/signoff-13-release-2.4.rst, section Layout of ff7c885). The CI entry
-point passed alone from a new clone of 93e1b79 with an empty HOME in 18 min 16 s
-(runs/ci-06-release-2.4.rst). The release run on that build, with the checkout at 035d541 and the lock
-beside it, passed: SIGNOFF PASS with 30 checks and the record 20 of 20 (runs/release-2.4.rst, section
-Released layout of ff7c885). Two scripts later moved to tools/ with only a comment added; the routed stage run again after
-that move wrote byte-identical parasitics (runs/signoff-13-release-2.4.rst). Two earlier layouts of
-release 2.4 were signed off and are superseded:
+Release 2.4 is the released and signed-off block: the layout of ff7c885, released as 035d541 (section
+Releases). Its record is runs/release-2.4.rst.
 
-- f71ddd6 passed every check and its port window check, but its placement failed the CI entry point's
-  floorplan check (33 NAND2 spares within 40 um of the counter registers, against 44), so it was
-  withheld.
-- b3d65b7 (six NAND2 a spare cluster, clusters centred) passed CI and sign-off, but 17 peer link input
-  ends kept under 10 ps at sign-off (worst +2.7 ps of setup). It was released first, not fully signed
-  off. The cause was the flavor of the delay cells on those paths: RVT and LVT hold cells cost 2.1 to 2.2
-  and 1.9 to 2.0 ps of setup for each ps of hold, SLVT 1.7 to 1.9. The routed port step now takes those
-  cells in SLVT and reads every input port once more after the slew rounds (runs/route-15-port-ends-2.4.rst).
+Release 3.0 places the same design in a compact outline for the chip's derivative: at most 35,000 um2
+and 1.2:1. It is not signed off yet. `make signoff SIGNOFF_ARGS=--record` in a new clone of ad040f6,
+where the outline (203.904 x 171.180 um, 34,904 um2, 1.191:1) is frozen in the flow's configuration,
+gave SIGNOFF FAIL: 28 checks passed and the goals check failed on the release's two added goals, workload
+power (147.73 mW against 146.22 mW) and standard-cell area (11,346 um2 against 11,304.5 um2). Its port
+window check passed (none of 571 data port ends under 10 ps). No release run was made and the CI entry
+point was not timed on this commit. tb/pending lists the two goals and the utilization against the
+requirements' 56% (runs/signoff-14-release-3.0.rst, runs/floorplan-01-compact-outline.rst,
+runs/route-16-compact-routed-stage.rst).
 
-The release 2.4 column below comes from the sign-off run at ff7c885, the released layout, and the
-release 2.3 column from runs/signoff-12-release-2.3.rst and its block rebuilt at a201cae. The closure is
-recorded in runs/route-15-port-ends-2.4.rst (port ends and registers), runs/setup-01-timeout-compare.rst
-(internal setup) and runs/power-04-cells-and-gate-enables.rst (cells, power and the gates' enable rates).
+The release 2.4 column below comes from its sign-off at ff7c885, the release 3.0 column from the sign-off
+run at ad040f6.
 
-| Target | Limit | Release 2.3 | Release 2.4 | Source |
+| Target | Limit | Release 2.4 | Release 3.0 (ad040f6) | Source |
 |---|---|---|---|---|
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +18.2 ps (SS), hold +6.8 ps (FF) | setup +13.5 ps (SS, a port end), hold +6.2 ps (FF) | sign-off `slack` |
-| worst internal setup end (not a port end), SS | at least +40 ps | +26.6 ps flow, +32.0 ps sign-off | +44.7 ps flow, +48.9 ps sign-off | `make timing-classes` on the routed block, both parasitics |
-| every data port end, setup (SS) and hold (FF) | at least 10 ps | 10 ends under 10 ps, worst hold +7.3 ps | none under 10 ps; worst setup +13.9 ps, worst hold +12.3 ps | `make port-windows` on sign-off's parasitics |
-| peer link input registers off the mean (SS) | within 10 ps | -11.9 ps | -0.3 to +1.7 ps flow, +1.7 to +3.5 ps sign-off | scripts/clock_report.tcl |
-| port registers off the mean | 31.2 ps (5% of the period) | 11.9 ps | 10.6 ps | scripts/clock_report.tcl |
-| insertion delay, latest with macro clock pins (SS) | at most 280 ps (release), 380 ps (grade) | 273.0 ps | 271.0 ps | scripts/clock_report.tcl |
-| skew with macro clock pins | at most 30 ps (release), 60 ps (grade) | 27.8 ps | 29.0 ps (29.5 ps on sign-off's parasitics) | scripts/clock_report.tcl |
-| workload power | at most 149.27 mW (2.4 goal, was 149.5) | 149.27 mW | 146.22 mW | sign-off `power`; estimate |
-| throughput | 8 samples a cycle, 12.8 GS/s | 8.000, 12.8 GS/s | 8.000, 12.8 GS/s | `+test=workload` |
-| zero-trim latency | 9 cycles (at most 11) | 9 | 9 | `+test=workload` |
-| scan shift | 10 ns | setup +321 ps, hold +6.8 ps | setup +262 ps, hold +6.2 ps | sign-off `slack` |
-| SLVT share | at most 35% | 6.2% | 8.7% | scripts/slvt_share.py |
-| static IR drop | 3% per rail, 1.5% the block's share | 0.60% | 0.61% | sign-off `ir`; estimate |
-| reserved-track wires, trunks below M6, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/rules_report.py |
+| outline | at most 35,000 um2 and 1.2:1 (3.0); 209.844 x 187.380 um (2.4) | 209.844 x 187.380 um | 203.904 x 171.180 um | sign-off `goals` |
+| die area | at most 35,000 um2 (3.0) | 39,321 um2 | 34,904 um2, 1.191:1 | sign-off `goals` |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +13.5 ps (SS), hold +6.2 ps (FF) | setup +19.5 ps (SS), hold +5.7 ps (FF) | sign-off `slack` |
+| worst internal setup end, SS | at least +40 ps | +44.7 ps flow, +48.9 ps sign-off | +42.0 ps flow, +45.8 ps sign-off | `make timing-classes` |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | none under; +13.9 ps, +12.3 ps | none under; +18.6 ps, +12.3 ps | `make port-windows` |
+| port registers off the mean | 31.2 ps; 10 ps for the peer link registers | 10.6 ps; peer link -0.3 to +1.7 ps | 9.0 ps (9.3 ps sign-off); peer link not read | scripts/clock_report.tcl |
+| insertion delay, skew (SS) | at most 280 ps and 30 ps (release) | 271.0 ps, 29.0 ps (29.5 ps sign-off) | 258.4 ps, 25.1 ps (260.8 ps, 25.6 ps sign-off) | scripts/clock_report.tcl |
+| workload power | at most 146.22 mW (3.0 goal) | 146.22 mW | 147.73 mW, **misses** | sign-off `power`; estimate |
+| standard-cell area | at most 11,304.5 um2 (3.0 goal) | 11,304.5 um2 | 11,346 um2, **misses** | sign-off `goals` |
+| throughput, zero-trim latency | 12.8 GS/s, 9 cycles | 12.8 GS/s, 9 | 12.8 GS/s, 9 | `+test=workload` |
+| SLVT share | at most 35% | 8.73% | 7.23% | scripts/slvt_share.py |
+| static IR drop | 3% per rail, 1.5% the block's share | 0.61% | 0.62% (VSS), 0.56% (VDD) | sign-off `ir`; estimate |
 | router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| slew, capacitance, fanout | Liberty's and the SDC's | passed | passed (13 of 13) | sign-off `electrical` |
-| bench, gate-level runs | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | sign-off `bench`, `gatesim` |
-| coverage, lines and branches | 90% | 99.0%, 98.4% | 99.0%, 98.4% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
-| planted faults | all caught | 28 of 28 | 29 of 29 | sign-off `faults` |
-| TIMEOUT compare | equal to count >= limit | not checked | proved for every value | `make proof-count-reached` |
-| equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `make eq-final` |
-| timing models | within 5 ps of the block | 2.65 ps | 2.59 ps | `make model-check` |
-| hand-off constraints | no unconstrained endpoint | none (views read back) | none (views read back) | `make views` |
-| scan | 16 chains, none across a domain | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | 15 on core_clk (909 at most), 1 on reg_clk, all flushed | scripts/scan_flush.sh |
-| reset | no unknown control output | none | none | scripts/reset_x.sh |
-| outline | 209.844 x 187.380 um | 209.844 x 187.380 um | 209.844 x 187.380 um | sign-off `goals` |
-| spare cells | at most 2% of the cell area | 2,050 cells in 82 clusters | 2,268 cells in 84 clusters, 1.89% | flow/check_floorplan.py |
-| cells, hold buffers | no limit | 65,110 synthesized, 74,930 placed, 1,104 hold buffers | 63,197 synthesized, 73,223 placed, 1,159 hold buffers | sign-off `size`; flow/hold_classes.tcl |
-| clock gates' enable rates | measured at ENA | not measured | writer 4.14%, sender 8.15%, slot headers 0.04% | `make gate-enables` |
+| bench, gate-level runs, faults | all pass | 16, 24, 29 of 29 | 16, 24, 29 of 29 | sign-off `bench`, `gatesim`, `faults` |
+| equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl` |
+| utilization after global placement | 56% (requirements' start) | 56.7% with spares | 63.3% (64.0% with spares), **misses** (outline ceiling) | flow/check_floorplan.py; scripts/region_utilization.py |
+| spare cells | at most 2% of the cell area | 2,268 in 84 clusters, 1.89% | 2,160 in 80 clusters, 1.80% | flow/check_floorplan.py |
+| synthesized netlist | release 2.4's | 63,229 cells (synthesis) | the same, byte for byte | synthesis log |
+
+The timing models, hand-off views and scan restitching of release 3.0 were not written: `make signoff`
+stops when `signoff run` fails, before its last steps. Release 2.4's figures for the rows left out here
+are in runs/release-2.4.rst.
 
 ## Releases
 
@@ -93,19 +76,28 @@ lock check fails unless it is given the lock of its time. The tags may not trave
 
 ## Open items
 
-tb/pending lists nothing: no check of release 2.4's block at ff7c885 fails.
+tb/pending lists three items of release 3.0's compact block (ad040f6); nothing of release 2.4's block
+fails:
+
+- workload power 147.73 mW against the goal of 146.22 mW, and standard-cell area 11,346 um2 against
+  11,304.5 um2. Global routing's setup repair sized up 3,188 cells (release 2.4: 2,315), because 46 ends
+  stood under its margin on the global routes (release 2.4: 9), most in the statistics engine, which
+  the compact north band holds at 69.6%. One trial that gave drive and flavor back where the slack
+  allowed met the area (11,227.5 um2) but not the power (147.14 mW), and took an internal end to +38.9
+  ps, so it was not committed. Only one attempt was made.
+- utilization 63.3% after global placement against the requirements' starting 56%: the specification's
+  ceiling of 35,000 um2 leaves a core of 33,303 um2, and 56% would need 38,030 um2.
 
 Other weaknesses, on which no check fails:
 
-- The port step reads every input port again after the slew and hold rounds, but its changes in that
-  last pass are not followed by another hold round; on ff7c885 that pass changed 4 ports and the flow's
-  worst hold after it was +10.1 ps.
+- Release 2.4's port step left its last pass unchecked (4 ports on ff7c885). The flow now checks every
+  port that a round changed, on the parasitics after the round (runs/route-16-compact-routed-stage.rst).
 - The port step's correction rests on a table of port group differences measured on release 2.3's
   block. Measured anew, the applied differences grew by 0.5 ps at most on the block of f71ddd6 and by
   0.9 ps on those of b3d65b7 and ff7c885 (the reg_addr hold), under the step's 2 ps guard: a spread seen
   on four blocks. The port ends of ff7c885 keep 12.3 ps at the least.
-- The routed skew keeps 1.0 ps to its target of 30 ps on the flow's extraction (0.5 ps on sign-off's
-  parasitics), because routing moves the trimmed branches by a few picoseconds (runs/clock-01-late-branch.rst).
+- Release 2.4's routed skew kept 1.0 ps to its target (0.5 ps on sign-off's parasitics). The trim is now
+  made again on the routed block where it keeps under 2 ps; the compact block keeps 4.9 and 4.4 ps.
 - The cell count follows the synthesis draw, which any change of the text renews: release 2.2's draw
   added about 2,750 cells in the correlator tiles without a change there, and release 2.4's took 1,913
   away (runs/power-04-cells-and-gate-enables.rst). No setting holds it.
