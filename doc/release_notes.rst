@@ -12,6 +12,19 @@ it comes from, and the README's targets table gives the check or script that mea
 drop rest on the macros' typical-only models and stated power, so they are estimates.
 
 
+
+Release 3.0 (in progress)
+=========================
+
+Release 3.0 is release 2.4's design in a compact outline of at most 35,000 um2 and 1.2:1 for the chip's
+derivative, with every port, cycle and target of release 2.4 kept. The RTL and the synthesized netlist
+are release 2.4's, byte for byte. The outline (203.904 x 171.180 um, 34,904 um2) is frozen in the flow's
+configuration (runs/floorplan-01-compact-outline.rst). The routed stage now checks every port that the
+port step changes and trims the clock again on the routed block (runs/route-16-compact-routed-stage.rst).
+The block of ad040f6 passed 28 sign-off checks and its port window check but missed the release's power
+and cell-area goals, so release 3.0 is not released (runs/signoff-14-release-3.0.rst).
+
+
 Release 2.4
 ===========
 
