@@ -93,3 +93,4 @@ floorplan-01,ad040f6 new clone (A1 compact outline),grt,,,,0,,,,"203.904 x 171.1
 route-16,ad040f6 new clone,route,13.4,0,10.1,,0,11346,,"port rounds 128/16, 17/0, 13/0 with a check after each; skew 28.2 to 23.0 ps before the rounds, 28.8 to 26.4 ps after; setup flavor 3 ends, 19 cells; flow's worst setup and hold after the stage"
 signoff-14,ad040f6 new clone,signoff,19.5,0,5.7,0,0,11346,,"make signoff with --record: SIGNOFF FAIL, 28 passed, goals failed (power 147.73 mW, cell area 11,346 um2); port windows 0 of 571 under 10 ps; 24 min 17 s; record not committed"
 power-05,ad040f6 block + drive and flavor given back (trial),route,8.5,0,10.1,,0,11227.5,,"113.5 um2 given back after global routing, 5,970 cells LVT to RVT on the routed block: 147.14 mW, internal end +38.9 ps (flow); not committed"
+ci-07,57119c2 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone: passed in 742 s (12 min 22 s); floorplan utilization reported as pending"

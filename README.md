@@ -25,8 +25,8 @@ and 1.2:1. It is not signed off yet. `make signoff SIGNOFF_ARGS=--record` in a n
 where the outline (203.904 x 171.180 um, 34,904 um2, 1.191:1) is frozen in the flow's configuration,
 gave SIGNOFF FAIL: 28 checks passed and the goals check failed on the release's two added goals, workload
 power (147.73 mW against 146.22 mW) and standard-cell area (11,346 um2 against 11,304.5 um2). Its port
-window check passed (none of 571 data port ends under 10 ps). No release run was made and the CI entry
-point was not timed on this commit. tb/pending lists the two goals and the utilization against the
+window check passed (none of 571 data port ends under 10 ps). No release run was made. The CI entry point
+passed alone from a new clone of 57119c2 with an empty HOME in 12 min 22 s (runs/ci-07-release-3.0.rst). tb/pending lists the two goals and the utilization against the
 requirements' 56% (runs/signoff-14-release-3.0.rst, runs/floorplan-01-compact-outline.rst,
 runs/route-16-compact-routed-stage.rst).
 
