@@ -233,10 +233,11 @@ its rules are unchanged.
 1.6 GHz grade
 =============
 
-The grade is release 1.2 at a core clock of 625 ps. The RTL, function, ports, pins, pin order, outline,
-register map and ID (0x1A11_0002) are those of release 1.2. reg_clk and the shift clocks are unchanged,
-and every port budget except the scan ports' in func is the same in picoseconds. The layout was built anew rather than changed by an ECO, so the netlist, the clock tree, the
-scan chain order and every timing figure are new. The views of release 1.2 must not be used with the
+The grade is release 1.2 at a core clock of 625 ps. Its function, ports, pins, pin order, outline and
+register map are those of release 1.2, except the ID and the window start (section Release 2.2). reg_clk
+and the shift clocks are unchanged, and every port budget except the scan ports' in func is the same in
+picoseconds. The layout was built anew rather than changed by an ECO, so the netlist, the clock tree,
+the scan chain order and every timing figure are new. The views of release 1.2 must not be used with the
 grade.
 
 .. list-table::

@@ -200,7 +200,8 @@ functional operation.
 These are the ports of the 1.6 GHz grade. Release 1.2, the 1.4 GHz part, has
 the same ports, pins and budgets with a core clock of 714 ps, so its reset
 bound is 714 ps and its scan ports take 357 ps in func. Everything else in
-this document holds for both, counted in core cycles.
+this document holds for both, counted in core cycles, except the ID (section
+Register map) and the window start (section Windows).
 
 
 Cycles and samples
@@ -242,7 +243,8 @@ Trim update
 high in cycle u. If a trim is pending in cycle u + 1, it is taken in that
 cycle, and ``out_data`` uses the new integer and fraction from cycle u + 9 on,
 and the old trim before. The input word of cycle u is thus the first one
-trimmed anew. A strobe with nothing pending in cycle u + 1 changes nothing.
+trimmed anew. ACTIVE_TRIM shows a taken trim from cycle u + 2. A strobe with
+nothing pending in cycle u + 1 changes nothing.
 Strobes in consecutive cycles are separate strobes, each taking what is
 pending one cycle after it.
 
@@ -288,8 +290,8 @@ A pass sums the first INT_LENGTH words with ``obs_valid`` high that reach
 tile 0 (8 cycles after their port cycle) at least LAGS/8 cycles after the
 reference of that pass was switched in. The reference of the next pass is
 switched in the cycle after the last word of a pass reaches tile 0, and that
-of the first pass in the cycle in which the window starts. So the
-words of consecutive passes are separated by at least LAGS/8 port cycles, the
+of the first pass in cycle s + 6, s being the cycle in which the window
+starts. So the words of consecutive passes are separated by at least LAGS/8 port cycles, the
 words in that gap count for no bin, and words with ``obs_valid`` low count for
 none.
 
@@ -311,9 +313,9 @@ starts in core cycle s, the first cycle in which all of the following hold:
 
 The window takes LAG_BASE, INT_LENGTH and SCALE as the registers hold them in
 cycle s. STATUS.window_busy reads 1 from cycle s + 1 until the window is
-complete, and a window in progress completes when corr_enable falls. THRESHOLD
-applies to output samples quantized after it is written, so a window in
-progress when it changes can see both values.
+complete, and a window in progress completes when corr_enable falls. A
+THRESHOLD write performed in cycle c applies to the ``out_data`` words of
+cycle c + 3 on, so a window in progress when it changes can see both values.
 
 A register write is performed in one core cycle and the register holds the
 new value from the next cycle on (section Register port). A write to one of
@@ -376,12 +378,14 @@ A window's set is complete when the frames of every configured chip, the own
 one included, are held. Each chip's trim is trim = (largest position of the
 set) - (own position), integer = trim >> 8 and fraction = trim & 255. A set
 whose spread (largest position - smallest position) is 4,096 x 256 or more is
-rejected on every chip alike, the latest chip included. It is shown in SOLVED_TRIM with the
-rejected bit and sets STATUS.rejected, but it is never armed. A chip count of
-1 gives trim 0 as soon as the own window is complete.
+rejected on every chip alike, the latest chip included. It is shown in
+SOLVED_TRIM with the rejected bit and with 0 in [11:0] and [23:16], and sets
+STATUS.rejected, but it is never armed. A chip count of 1 gives trim 0 as soon
+as the own window is complete.
 
 A window whose set is not complete TIMEOUT core cycles after its own frame was
-ready is timed out. It produces no set, sets STATUS.timeout and counts in
+written into the own slot (for the first window after a reset, when it is
+numbered) is timed out. It produces no set, sets STATUS.timeout and counts in
 COUNTERS. SOLVED_TRIM and WINDOW[31:16] change only for a solved set, rejected
 or not.
 
@@ -575,8 +579,10 @@ history no longer matters.
 
 CHIP must be written only while CONTROL.link_enable is 0, and chip_number must
 be below the chip count. With link_enable 0 the block sends and accepts no
-frame. A frame in progress on a link is completed, and then ``peer_tx_valid``
-and ``peer_rx_ready`` stay low.
+frame. A frame whose header has been taken is completed. A header not yet
+taken is withdrawn while link_enable is 0 and presented again when it is set,
+unless its frame is discarded first (*Peer ring protocol*, section Link
+handshake). Otherwise ``peer_tx_valid`` and ``peer_rx_ready`` stay low.
 
 
 Peer links
@@ -591,7 +597,8 @@ their link pins, so a word is presented for one cycle (``peer_tx_valid`` high
 with ``peer_tx_data`` and ``peer_tx_last``) and valid is low in the next cycle,
 in which the transmitter learns from its registered ready whether the word was
 taken. A word that was not taken is presented again two cycles later, unless
-its frame is discarded because its wait has passed TIMEOUT. The receiver raises
+it is a header withdrawn while link_enable is 0 or its frame is discarded at
+the transmitter's timeout. The receiver raises
 ``peer_rx_ready`` for one cycle at a time, for a presentation that it can take.
 A link therefore carries at most one word every two cycles. ``peer_tx_last`` is
 high on word 128 of a frame only. The full rules are in *Peer ring protocol*,
@@ -647,9 +654,9 @@ Ring rules
   not below the chip count, or if its hop count is 0 or not below the chip
   count. ``frame_dropped`` pulses once for each, COUNTERS[15:0] counts it and
   STATUS.dropped is set.
-* A frame that waits at the transmitter for longer than TIMEOUT is discarded.
-  If its first word was already taken, the next chip sees it short and drops
-  it.
+* A frame that waits at the transmitter past its timeout is discarded (*Peer
+  ring protocol*, section Link handshake). If its first word was already
+  taken, the next chip sees it short and drops it.
 * A frame of a window that is already solved or timed out is forwarded as
   usual and its slot is freed once it has been forwarded (at once if it is not
   forwarded).
@@ -672,6 +679,9 @@ reset from the second rising edge of its clock that samples the pin low until
 the second edge that samples it high, so a reset pulse must be at least two
 cycles of its clock long. In scan mode the pin drives the domain reset
 directly. No port accepts a transfer while the logic behind it is in reset.
+The outputs take their reset values from the third rising edge that samples
+the pin low. A link word transferred at that edge is lost with the frame that
+the reset cuts off.
 
 .. list-table::
    :header-rows: 1

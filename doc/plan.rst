@@ -482,9 +482,11 @@ Timeouts, closed windows and window numbers
 -------------------------------------------
 
 A window whose set is not complete TIMEOUT cycles after its own frame was
-ready applies no trim and sets a status bit. A frame that has waited at the
-transmitter for longer than TIMEOUT is discarded. A chip held in reset can
-then stall neither the ring nor the live trims of the others.
+written into the own slot (for the first window after a reset, when it is
+numbered) applies no trim and sets a status bit. A frame that waits at the
+transmitter past its timeout is discarded (*Peer ring protocol*, section Link
+handshake). A chip held in reset can then stall neither the ring nor the live
+trims of the others.
 
 A window is closed once it is solved or timed out. A frame of a closed window
 that arrives later, for example from a chip that was in reset, is still
@@ -590,8 +592,7 @@ same ``write`` strobe as every other register write, and the counter's next
 state is, in order of priority, the reset, the clear, the increment and the
 held value. A cleared field loads its own event of that cycle (0 or 1), so an
 event that meets the clear is counted after it. The clear needs no new
-register, and the read multiplexer is unchanged apart from the ID constant,
-0x1A11_0002.
+register, and the read multiplexer is unchanged apart from the ID constant.
 
 
 Memories
@@ -998,14 +999,14 @@ Speed grade of 1.6 GHz
 ======================
 
 The 1.6 GHz grade serves DACs at 12.8 GS/s, so its core clock is 625 ps, the
-DAC rate over eight. At its ports it is release 1.2 cycle for cycle: the
-function, the ports, the register map and ID (0x1A11_0002), 8 samples a
-cycle, the zero-trim latency of 9 cycles, the cycle in which a new trim takes
-effect after the strobe, and the outline, pin sides and pin order. The port
-budgets stay the same in picoseconds, reg_clk and scan shift keep their
-clocks, the scan ports take half a core period in func (312.5 ps), and every
-crossing and asynchronous input is bounded by one core period. Release 1.2
-stays the 1.4 GHz part.
+DAC rate over eight. At its ports it differs from release 1.2 in the ID and
+the window start, and is otherwise release 1.2 cycle for cycle: the function,
+the ports, the register map, 8 samples a cycle, the zero-trim latency of 9
+cycles, the cycle in which a new trim takes effect after the strobe, and the
+outline, pin sides and pin order. The port budgets stay the same in
+picoseconds, reg_clk and scan shift keep their clocks, the scan ports take
+half a core period in func (312.5 ps), and every crossing and asynchronous
+input is bounded by one core period. Release 1.2 stays the 1.4 GHz part.
 
 Budgets
 -------
@@ -1097,11 +1098,11 @@ margin. The ports are the class to watch in each layout.
 Changes from release 1.2
 ------------------------
 
-* RTL: no change of logic. No register, pipeline stage or compare is added
-  or moved, so every port cycle is release 1.2's, and the equivalence checks
-  prove the grade's netlists equal to its RTL. One comment of the register
-  bridge now gives its reset wait at 625 ps (32 cycles, 20 ns, still over
-  three reg_clk periods).
+* RTL: no change of logic apart from the window start and the ID (section
+  Metal-only ECO of release 2.2), so every other port cycle is release
+  1.2's, and the equivalence checks prove the grade's netlists equal to its
+  RTL. One comment of the register bridge now gives its reset wait at 625 ps
+  (32 cycles, 20 ns, still over three reg_clk periods).
 * Constraints: the core clock, the crossing bounds and the scan ports' func
   budgets follow the period.
 * Flow: the release's floorplan, macro places, pin order, clock tree scripts

@@ -4,8 +4,9 @@ Ventnor-ILA release notes
 
 Ventnor-ILA is built in two speed grades of the same RTL. Releases 1.0 to 1.2 are the 1.4 GHz part
 (714 ps, 11.2 GS/s, level ``ventnor_ila``), and release 2.0 and later the 1.6 GHz grade (625 ps,
-12.8 GS/s, level ``ventnor_ila_1600``), which is the same at its ports cycle for cycle. Each release is
-rebuilt and signed off from its own commit (README, section Releases).
+12.8 GS/s, level ``ventnor_ila_1600``). Releases 2.0 and 2.1 are the same as release 1.2 at their ports
+cycle for cycle, and from release 2.2 the grade differs from it there in the ID and the window start. Each
+release is rebuilt and signed off from its own commit (README, section Releases).
 
 Each release below is given with what it changed and its figures. Every figure names the run record that
 it comes from, and the README's targets table gives the check or script that measures it. Power and IR

@@ -92,10 +92,16 @@ under a decision made for another header:
 * The transmitter presents a word for one cycle and holds ``peer_tx_valid`` low
   in the next. In that second cycle its registered ``peer_tx_ready`` tells
   whether the word was taken.
-* A word that was not taken is presented again in the next presentation. The
-  only other choice is to discard the frame when its timeout has expired, and
-  then the link stays idle for that presentation. A header that was not taken
-  is never replaced by another header in the next presentation.
+* A word that was not taken is presented again in the next presentation. A
+  header is withdrawn instead while ``link_enable`` is 0, and presented again
+  once it is set. The frame is discarded, and the link left idle, at the first
+  presentation q of a refused word with q - f >= ``TIMEOUT`` for a header
+  first presented in cycle f, or q - p >= ``TIMEOUT`` + 3 for a bin word whose
+  previous word was taken in cycle p. A withdrawn header counts as refused at
+  every presentation that ``link_enable`` 0 holds back, and its f is the cycle
+  in which it was, or would have been, first presented with ``link_enable``
+  set. A header that was not taken is never replaced by another header in the
+  next presentation.
 * The receiver raises ``peer_rx_ready`` for one cycle at a time: for the
   presentation after a taken word of an unfinished frame, or for the
   presentation after it has seen a word that was presented but not taken and
@@ -106,11 +112,15 @@ Forwarding and order
 --------------------
 
 The transmitter sends the pending slot with the oldest window number, the
-lowest chip number first among equal windows. The header is sent from the
-header registers with hop count + 1 (hop count 1 for the own frame) and the
-bins from the macro. The forward field is set to sending when the header is
-presented and to done when the last word is known to be taken, or when the
-frame is discarded.
+lowest chip number first among equal windows. The transmitter chooses its next
+frame by this order among the frames held in the cycle in which it becomes
+free, also while ``link_enable`` is 0, and sends that frame next. If a slot was
+filled or taken, or the solver's window number changed, in the three cycles
+before, the choice waits for three cycles without such a change and is made
+among the frames held then. The header is sent from the header registers with
+hop count + 1 (hop count 1 for the own frame) and the bins from the macro. The
+forward field is set to sending when the header is presented and to done when
+the last word is known to be taken, or when the frame is discarded.
 
 Because the own frame of the next window is always the newest frame held, the
 transmitter sends it only after every frame of the current window that the chip
@@ -125,9 +135,10 @@ one per cycle, and only after the last read does it close the window by
 advancing its current window number. Closing frees every held slot of that
 window once it has been forwarded.
 
-A window whose set is not complete ``TIMEOUT`` cycles after the own frame was
-ready is closed without a read and applies no trim. Frames of that window that
-arrive later are forwarded and then freed.
+A window whose set is not complete ``TIMEOUT`` cycles after its own frame was
+written into the own slot (for the first window after a reset, when it is
+numbered) is closed without a read and applies no trim. Frames of that window
+that arrive later are forwarded and then freed.
 
 Drops and discards
 ------------------
@@ -155,7 +166,8 @@ Drops and discards
    * - frame of a closed window
      - stored, forwarded, then freed
      - no
-   * - word waiting at the transmitter for ``TIMEOUT`` cycles
+   * - word waiting at the transmitter past its timeout (section Link
+       handshake)
      - frame discarded, forward field done
      - no
 

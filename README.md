@@ -8,8 +8,9 @@ exchanges that result with the other chips over a ring of 64-bit links and compu
 aligns every chip with the latest one. A 200 MHz request-and-acknowledge port reaches the registers.
 
 The block is hardened flat on ASAP7 under the product's yield rules, with 32 SRAM macros. This is its
-1.6 GHz grade (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which is the same at its ports, cycle for
-cycle, as the 1.4 GHz part of releases 1.0 to 1.2. Each release is described in doc/release_notes.rst.
+1.6 GHz grade (625 ps, 12.8 GS/s, level `ventnor_ila_1600`), which differs at its ports from the 1.4 GHz
+part of releases 1.0 to 1.2 only in the ID and the window start. Each release is described in
+doc/release_notes.rst.
 
 ![Routed layout of the compact outline of release 3.0 (ad040f6, not yet signed off): bin-table and
 peer-window macros along the north, alignment buffer and history macros along the south, the correlator
