@@ -385,9 +385,9 @@ as the own window is complete.
 
 A window whose set is not complete TIMEOUT core cycles after its own frame was
 written into the own slot (for the first window after a reset, when it is
-numbered) is timed out. It produces no set, sets STATUS.timeout and counts in
-COUNTERS. SOLVED_TRIM and WINDOW[31:16] change only for a solved set, rejected
-or not.
+numbered) is timed out, and so is a window that the ring has passed (section
+Ring rules). It produces no set, sets STATUS.timeout and counts in COUNTERS.
+SOLVED_TRIM and WINDOW[31:16] change only for a solved set, rejected or not.
 
 
 Register port
@@ -597,8 +597,9 @@ their link pins, so a word is presented for one cycle (``peer_tx_valid`` high
 with ``peer_tx_data`` and ``peer_tx_last``) and valid is low in the next cycle,
 in which the transmitter learns from its registered ready whether the word was
 taken. A word that was not taken is presented again two cycles later, unless
-it is a header withdrawn while link_enable is 0 or its frame is discarded at
-the transmitter's timeout. The receiver raises
+it is a header withdrawn while link_enable is 0 or for a frame of an older
+window (*Peer ring protocol*, section Forwarding and order), or its frame is
+discarded at the transmitter's timeout. The receiver raises
 ``peer_rx_ready`` for one cycle at a time, for a presentation that it can take.
 A link therefore carries at most one word every two cycles. ``peer_tx_last`` is
 high on word 128 of a frame only. The full rules are in *Peer ring protocol*,
@@ -664,6 +665,10 @@ Ring rules
   window is numbered one after the window number of the first good frame
   received, or 0 if none is received within TIMEOUT cycles of the first own
   frame being ready. With a chip count of 1 numbering starts from 0 at once.
+* A chip that holds a frame of a window newer than its own closes its open
+  window as timed out and advances its window number until it has caught up
+  (*Peer ring protocol*, section Window numbers). Its next own frame takes
+  that number.
 
 A slot is free only once its frame has been forwarded and read by the solver,
 and the receiver holds ``peer_rx_ready`` low while the slot of an arriving

@@ -501,12 +501,26 @@ window count of the ring. If no header arrives within TIMEOUT cycles of its
 first own frame being ready, it numbers that window 0. With a chip count of 1
 it numbers from 0 at once.
 
+Chips whose window numbers differ are brought back into step by two rules of
+*Peer ring protocol*. A chip that holds a frame of a newer window than its own
+closes its open window as timed out and advances its number until it has
+caught up, and its own frame takes that number (section Window numbers). A
+transmitter whose refused header waits in front of a frame of an older window
+withdraws it, leaves the link idle for one presentation and sends the older
+frame first (section Forwarding and order). Neither rule acts on a ring in
+step. Once every chip runs, each chip closes at most four windows without a
+set, so the ring solves every window again within 4 x (TIMEOUT + one window
+period) of the last start. Chips whose window numbers are about 32,768 apart
+are not covered.
+
 Ring models
 -----------
 
 The ring's ordering and slot ownership are a main job of the block, so they
 are model-checked in Murphi before the engine's RTL, at three chips and two
-windows, the smallest size at which frames of two windows meet in one slot.
+windows, the smallest size at which frames of two windows meet in one slot. A
+third model adds time at three chips, for the window numbering and the
+recovery after chips fall out of step.
 The ring message model has one rule per message step, treats a message that a
 state does not expect as an error, carries the header in the message, and
 includes a chip held in reset and the solver's read as a step of its own. The
@@ -517,9 +531,10 @@ The protocol that they check is written out in *Peer ring protocol*, which
 also lists each counterexample with its trace and the testbench case made
 from it, and what the models leave out.
 
-Both models pass (ring message model: 3,156,080 states in about 90 s; ring
-receive pipeline model: 242,207 states in 30 s, 4 threads). Their
-counterexamples fixed these rules of the specification:
+The models pass (ring message model: 3,049,451 states in about 130 s; ring
+receive pipeline model: 300,404 states in 45 s; the timed model's five
+configurations below 5 s each; 4 threads). Their counterexamples fixed these
+rules of the specification:
 
 * The transmitter sends the oldest window first, and its own next frame only
   after every frame of the current window that it holds, or the ring
@@ -536,11 +551,19 @@ counterexamples fixed these rules of the specification:
   under a decision made for another.
 * TIMEOUT must exceed one window period plus (count - 1)^2 x 258 cycles, or a
   frame can arrive two windows ahead of its receiver.
+* A chip that holds a frame of a newer window catches up, or a chip restarted
+  alone and chips enabled in turn stay apart and time out every window.
+* A transmitter withdraws a refused header when a frame of an older window is
+  pending, or a late start can lock two chips into timing out every window.
+* A frame exactly half the number range away is newer only from a lower chip
+  number, or two chips half the range apart never catch up.
 
-The models leave out chip counts other than three, more than two windows,
-window-number wrap, more than one reset in a run, and time: a timeout fires
-whenever its condition holds, so recovery time is a matter for the testbench.
-The receive model uses frames of a header and two bin words.
+The models leave out chip counts other than three, window numbers beyond 16,
+and more than one reset in a run. The untimed models fire a timeout whenever
+its condition holds. The timed model has one TIMEOUT, one window period and a
+step per hop, and proves the recovery bound for chips started up to eight
+TIMEOUT periods apart. The receive model uses frames of a header and two bin
+words.
 
 
 Register port

@@ -101,7 +101,10 @@ under a decision made for another header:
   every presentation that ``link_enable`` 0 holds back, and its f is the cycle
   in which it was, or would have been, first presented with ``link_enable``
   set. A header that was not taken is never replaced by another header in the
-  next presentation.
+  next presentation. When the transmitter gives it up for a frame of an older
+  window (section Forwarding and order), the link stays idle at the next
+  presentation, so the ready that the receiver raised for the old header
+  falls on no word.
 * The receiver raises ``peer_rx_ready`` for one cycle at a time: for the
   presentation after a taken word of an unfinished frame, or for the
   presentation after it has seen a word that was presented but not taken and
@@ -125,6 +128,19 @@ the last word is known to be taken, or when the frame is discarded.
 Because the own frame of the next window is always the newest frame held, the
 transmitter sends it only after every frame of the current window that the chip
 holds has been forwarded.
+
+A frame whose header has been presented and refused is withdrawn when a frame
+of an older window is pending. The link stays idle at the next presentation,
+the macro reads stop, the withdrawn frame's forward field returns to pending,
+and the transmitter chooses again by the order above. The withdrawn frame keeps
+its slot and is sent later. A frame whose header has been taken is always
+completed, and a frame whose wait has reached ``TIMEOUT`` is discarded rather
+than withdrawn. On a ring in step no frame older than the one offered becomes
+pending while its header waits, because a chip's frames of window w + 1 reach
+it only after its frames of w, and its own frame of w + 1 is made only after
+it has received every frame of w. The rule acts when the next chip refuses a
+newer header because its window is still open, while the frame that it
+misses for that window arrives behind the header (Finding 11).
 
 Closing a window
 ----------------
@@ -174,18 +190,56 @@ Drops and discards
 A word waits at the transmitter in the middle of a frame only when the receiving
 chip is in reset, which has already lost the frame.
 
-Reset and window numbers
-------------------------
+Window numbers
+--------------
 
 Own windows count up from 0 after a reset of every chip. A chip that leaves a
 core reset alone has no window number. It takes the window number of the first
 frame that it receives completely and that passes the checks, and numbers its
 first own window one after it. That frame counts as a frame of a closed window.
 If no such frame arrives within ``TIMEOUT`` cycles of its first own frame
-being ready, the chip starts at 0. A chip that starts at 0 can send window
-numbers that its peers have already closed. Receivers treat such frames like
-any frame of a closed window, or, where the window is still open and the
-earlier frame of that chip was lost, as the frame of that window.
+being ready, the chip starts at 0. With a chip count of 1 it numbers from 0 at
+once.
+
+Window numbers are compared serially. For a frame of window v from chip s, at
+a chip whose current window number is b, let d = (v - b) modulo 65,536. The
+frame is newer if d is from 1 to 32,767, or if d is 32,768 and s is below the
+chip's own number. It is older if d is not 0 and it is not newer. The tie at
+half the range goes to the lower chip number so that two groups of chips
+exactly half the range apart still converge.
+
+A chip is behind while it has a window number and holds a frame of a newer
+window. A chip that is behind takes one step at a time until it is no longer
+behind:
+
+* with its own frame written and its solver not started, it closes its window
+  at once as a timed-out window if the set is not complete;
+* with no own frame written, it advances its window number by one, and
+  reports nothing.
+
+The own frame is written only while no slot that is receiving or held has a
+newer window, so it takes the number that the ring has reached. A chip that started at 0 therefore joins the ring's count once a
+frame of the ring reaches it, and until then its peers treat its frames as
+frames of a closed window.
+
+On a ring in step the rule never acts. A chip's frame of window w + 1 can be
+claimed only once the slot of that chip is free, and its frame of w, which
+travels ahead of it on every link, keeps that slot held until w closes. A
+window that the rule closes could only have timed out, because the slot of the
+newer frame's source is held until the window closes. The rule acts after a
+reset, a cleared ``link_enable``, a timeout or a lost frame.
+
+Once every chip runs with its correlator and links enabled and ``TIMEOUT`` set
+as section Timeout setting asks, each chip closes at most four windows without
+a set, and the ring then solves every window. Each of those windows closes at
+the latest ``TIMEOUT`` cycles after its own frame is written, so the ring
+solves again within 4 x (``TIMEOUT`` + one window period) of the last start.
+``ring_step`` proves the bound at three chips for chips started up to eight
+``TIMEOUT`` periods apart (section Model checking). Chips whose window numbers
+are about half the range apart can stay out of step (Finding 13). The ring
+unit bench (section Testbench cases) measured one window closed without a set
+per chip at most, and every chip solving 4,765 cycles after the last start at
+three chips and 9,319 cycles after it at five.
 
 While the core domain is in reset, ``peer_rx_ready`` and ``peer_tx_valid`` are
 low.
@@ -200,16 +254,16 @@ started together) plus (count - 1)\ :sup:`2` x 258 cycles, since each of the
 count - 1 links carries count - 1 frames of a window. At eight chips, length 64
 and 48 lags this is 1,408 + 12,642 = 14,050 cycles, far below the reset value
 of 1,048,576. With a shorter setting a chip can receive a frame two windows
-ahead of its own (Finding 4 below), which the RTL holds until its solver reaches
-that window.
+ahead of its own (Finding 4 below), which makes it catch up (section Window
+numbers).
 
 Model checking
 --------------
 
-Two models in ``model/ring`` are checked with rumur. ``make -C model/ring``
-builds and runs both, each in two configurations, with a limit of 300 seconds a
-run. ``make -C model/ring broken`` runs three deliberately broken variants and
-passes only if each fails with its own error.
+Three models in ``model/ring`` are checked with rumur. ``make -C model/ring``
+builds and runs them in nine configurations, with a limit of 300 seconds a run.
+``make -C model/ring broken`` runs six deliberately broken variants and passes
+only if each fails with its own error.
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +277,27 @@ passes only if each fails with its own error.
        that was reset); oldest-first transmitter; the solver's read; window
        timeout, transmitter timeout, receiver abandon and the wait for a first
        header after a reset as events; one core reset of any chip, held for any
-       time
+       time; catching up, and the switch to an older frame as an event while a
+       header is offered
    * - ``ring_receive.m``
      - chip 1 of three, one rule firing per core cycle; pin registers and
        registered ready on both links; slot table, header registers and bin
        tags per slot; receiver, transmitter, solver reading one header per
        cycle, timeout and own window writer; frames of a header and two bin
        words; chip 0 transmitter and chip 2 receiver as free environments; one
-       core reset of chip 1 and one bad frame
+       core reset of chip 1 and one bad frame; catching up; chip 1's switch,
+       decided in the cycle after a presentation, with the next presentation
+       idle; chip 2's receiver records the header for which it raised ready
+   * - ``ring_step.m``
+     - three chips in time, a step per hop; own frame ready 3 steps after the
+       previous one was taken, ``TIMEOUT`` 8 steps (the least above one window
+       period plus (count - 1)\ :sup:`2` hops) for the window, the wait for a
+       first header and the transmitter; window numbers modulo 16 with the
+       serial comparison and its tie; events due in a step fire before it ends,
+       in any order; catching up and the switch; chips start as the constant
+       ``START`` selects: together, one restarting alone while its upstream
+       neighbour is silent, in turn, half the range apart, or with chip 1
+       starting 33 steps after chips 0 and 2
 
 The checks are:
 
@@ -247,7 +314,13 @@ The checks are:
   cannot have reached, and a transfer that ends on a slot that was not sending;
 * deadlock (stuttering) and the liveness property that every window of every
   chip can still close;
-* without faults, every chip solves both windows.
+* without faults, every chip solves both windows, no chip catches up and no
+  transmitter switches;
+* in ``ring_receive``, a header is taken only under a ready raised for that
+  header;
+* in ``ring_step``, recovery: from the step at which every chip runs, each chip
+  closes at most 4 windows without a set (``BOUND``), and with the chips
+  started together none.
 
 Each model also runs without faults (no reset, no timeout, no bad frame), where
 any lost frame or circular wait shows as a deadlock.
@@ -260,23 +333,44 @@ any lost frame or circular wait shows as a deadlock.
      - rules fired
      - time
    * - ``ring_frames``
-     - 3,156,080
-     - 17,216,429
-     - 88 s
+     - 3,049,451
+     - 17,107,232
+     - 128 s
    * - ``ring_frames_nofault``
      - 1,154
      - 2,770
      - below 1 s
    * - ``ring_receive``
-     - 242,207
-     - 1,290,601
-     - 31 s
+     - 300,404
+     - 1,685,701
+     - 45 s
    * - ``ring_receive_nofault``
-     - 3,241
-     - 6,595
+     - 2,833
+     - 6,907
+     - 1 s
+   * - ``ring_step_together``
+     - 1,586
+     - 3,410
      - below 1 s
+   * - ``ring_step_restart_alone``
+     - 108,290
+     - 211,914
+     - 1 s
+   * - ``ring_step_in_turn``
+     - 423,806
+     - 815,663
+     - 3 s
+   * - ``ring_step_half_range``
+     - 13,586
+     - 32,490
+     - below 1 s
+   * - ``ring_step_phase_lock``
+     - 3,843
+     - 7,720
+     - 1 s
 
-Times are for 4 verifier threads. ``ring_frames`` needs about 250 MB.
+Times are for 4 verifier threads on a machine shared with other runs.
+``ring_frames`` needs about 250 MB.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +385,18 @@ Times are for 4 verifier threads. ``ring_frames`` needs about 250 MB.
    * - ``ring_receive_level_ready`` (ready held high from an acceptance until
        a word is taken)
      - slot written while not free
+   * - ``ring_step_restart_alone_no_catch_up`` (one chip restarting alone,
+       without catching up)
+     - a window closed without its set after the faults ended
+   * - ``ring_step_in_turn_no_catch_up`` (chips started in turn, without
+       catching up)
+     - a window closed without its set after the faults ended
+   * - ``ring_step_phase_lock_no_switch`` (chip 1 starting late, without the
+       switch)
+     - a window closed without its set after the faults ended
 
-Each fails within about 20 steps. The trace length varies from run to run,
+The first three fail within about 20 steps, the ``ring_step`` variants within
+about 100 to 360 rule firings. The trace length varies from run to run,
 because the verifier's threads reach the error along different paths.
 
 Findings
@@ -343,7 +447,7 @@ Slots).
 window 0 frame when it was reset, no header arrived, and it started again at 0,
 so chip 2 received window 0 from chip 1 twice. This follows from the start at
 0 and is harmless under the closed-window rule, so the order check restarts
-with the chip's reset (section Reset and window numbers).
+with the chip's reset (section Window numbers).
 
 **7. Header replaced after acceptance.** With a transmitter that presented a
 different header in the presentation after one was not taken, chip 1 raised
@@ -358,6 +462,52 @@ failure on the receiver side, with ready held high after a withdrawn header.
 A slot of the window being read was then freed after forwarding and cleared
 before the solver reached it. The rule is that the window closes after the last
 header read.
+
+**9. A chip restarted alone.** In ``ring_step_restart_alone_no_catch_up`` chip 1
+restarts while chip 0 is silent, receives no header and numbers from 0. Chip 0
+takes its number from chip 2's frame, so chips 0 and 2 run two to three windows
+ahead of chip 1. Chip 1 holds their frames as frames of windows ahead, they
+free chip 1's as frames of closed windows, and every chip times out every
+window for good. Fixed by catching up (section Window numbers). The ring then
+agrees with at most 4 windows closed without a set per chip.
+
+**10. Chips enabled in turn.** In ``ring_step_in_turn_no_catch_up`` chip 0
+numbers from 0 after its wait for a header, and chips 1 and 2 number one after
+the frames of chip 0 that reach them while chip 0 still waits on that window.
+The chips settle one window apart and time out every window. Fixed by catching
+up, after which at most 2 windows per chip close without a set.
+
+**11. Phase lock after a late start.** In ``ring_step_phase_lock_no_switch``
+chip 2 times out window w - 1 and at once offers its own frame of w to chip 0.
+Chip 0 still has w - 1 open and its slot 2 holds chip 2's frame of w - 1, so
+the header waits. Chip 1's frame of w - 1 then reaches chip 2 and queues behind
+that header, and it is the frame that chip 0 misses. Chip 0 times out w - 1,
+and the same happens in every window. No held frame is newer than the
+receiver's window, so catching up does not act. Fixed by the switch (section
+Forwarding and order): chip 2 withdraws its own frame of w and sends chip 1's
+frame of w - 1 first, and at most 1 window per chip closes without a set. A
+first fix that made a refused header of a newer window count for catching up
+also broke the lock, but it closed windows that the top-level testbench expects
+to wait for their timeout. A switch that presents the new header at the next
+presentation, with no idle one between, fails in ``ring_receive`` within 15
+steps with a header taken under a decision made for another header.
+
+**12. Half the number range.** With a distance of exactly half the range taken
+as older from both sides, two chips half the range apart never catch up
+(``ring_step_half_range`` fails). Fixed by the tie to the lower chip number.
+
+**13. Own frame held after catching up half the range.** With starts more than
+64 steps apart, or at any time, ``ring_step`` still fails. Chip 2 starts alone
+and offers its own frame of window 7 to chip 0, which is not running. Chip 1
+numbers from 0, and its frame of window 0 reaches chip 2 as an older frame, so
+chip 2 switches to it. Chip 2 times out window 7, after which chip 1's frame is
+exactly half the range away and newer by the tie. Chip 2 advances to window 0,
+where its own frame of window 7 is newer in turn, so it advances to window 7
+with that frame still held. Its own slot is then held at its current window
+number with no window open, so no own frame is written and nothing times out.
+The same state is reached without the switch when window numbers wrap at 8.
+It needs chips about half the range apart, which in the block means window
+numbers about 32,768 apart. It is not fixed.
 
 Decisions
 ---------
@@ -375,10 +525,17 @@ them as stated above:
 * the one-cycle ready and the present-again-or-idle rule of the link;
 * the transmitter's timeout also ends a frame whose receiver is in reset, and
   the receiver abandons a frame that stops;
-* a frame more than one window ahead is excluded by the timeout setting, not
-  handled by a rule.
+* a frame more than one window ahead is excluded by the timeout setting on a
+  ring in step, and makes its receiver catch up otherwise;
+* a window closed by catching up counts as timed out, and a window passed with
+  no own frame written is not counted;
+* the own slot counts for catching up like any other slot;
+* the transmit order and the switch use the serial comparison with its tie;
+* a withdrawn frame starts its transmitter timeout again when it is presented
+  again, and when the switch and the discard fall on the same presentation the
+  frame is discarded.
 
-Both models take the window numbered one after the received one, as decided.
+The models take the window numbered one after the received one, as decided.
 They pass as well when it takes the received number itself, since they have no
 notion of time. The choice rests on the first own window after a reset taking
 about one window period to integrate.
@@ -386,13 +543,19 @@ about one window period to integrate.
 What the models leave out
 -------------------------
 
-* Chip counts other than three, and windows beyond two per chip (window numbers
-  do not wrap, so the 16-bit serial comparison is not covered).
+* Chip counts other than three. ``ring_frames`` and ``ring_receive`` have two
+  windows per chip, and ``ring_step`` 16 window numbers, so the 16-bit
+  comparison is covered only as its form at 16.
 * One reset per run, and in ``ring_receive`` only of the modelled chip and at
   most one bad frame.
-* Time. Timeouts are events that may fire whenever their condition holds, so the
-  models cover every timeout setting at once and say nothing about recovery
-  time, such as the chips agreeing within two windows of a release.
+* Time, in ``ring_frames`` and ``ring_receive``. Their timeouts are events that
+  may fire whenever their condition holds. ``ring_step`` has time, but one
+  ``TIMEOUT`` and one window period only, a frame takes one step a hop, and a
+  late start stands in for a core reset or a cleared ``link_enable``
+  (``RESTARTS`` is 0 in every run). Its runs with chips starting at any step
+  within a spread, not part of ``make``, recover within 1 window closed
+  without a set per chip for starts up to 16 steps apart and within 4 up to 64
+  steps, and fail beyond that by Finding 13.
 * Frame length. ``ring_frames`` moves a frame as one message. ``ring_receive``
   uses two bin words, and a bin word read as a header decodes to a fixed source
   for each word.
@@ -452,3 +615,30 @@ Testbench cases
        followed in the next presentation by the same header or by
        ``peer_tx_valid`` low.
      - Finding 7
+   * - ring unit bench, ``+case=reset``
+     - Three engines, length 64 at 48 lags, ``TIMEOUT`` 8,128. The ring solves
+       to window 40, chip 0 is held in core reset, chip 1 is reset, configured
+       and enabled alone and numbers three windows by timeouts, then chip 0
+       returns. Each chip closes at most 2 windows without a set from the last
+       start, then all chips solve the same 11 windows in a row with the trims
+       of the known peaks, and every frame taken on a link ends 256 cycles
+       after its header.
+     - Findings 9 and 11
+   * - ring unit bench, ``+case=link``
+     - The same with chip 0's ``link_enable`` cleared instead of its reset.
+     - Finding 9
+   * - ring unit bench, ``+case=staggered``
+     - Five engines, ``TIMEOUT`` 11,272, correlators and links enabled 22,120
+       cycles apart. The same checks.
+     - Findings 10 and 11
+   * - slot table unit bench
+     - Catching up with and without an open window, no early close of a
+       complete set, the tie at half the range from a lower and a higher chip
+       number, and the switch's request and return to pending.
+     - Findings 9, 11 and 12
+   * - sender unit bench
+     - A refused header with an older frame pending is followed by an idle
+       presentation and a new header; a frame whose header was taken is
+       completed; the discard wins over the switch. Every word follows a taken
+       word by two cycles.
+     - Finding 11

@@ -6,8 +6,12 @@ BUILD ?= $(abspath ../../build/model/ring)
 
 MODEL_CFLAGS = -std=c11 -O2 -mcx16 -pthread
 
-CHECKS = ring_frames ring_frames_nofault ring_receive ring_receive_nofault
-BROKEN = ring_frames_free_before_read ring_receive_early_close ring_receive_level_ready
+CHECKS = ring_frames ring_frames_nofault ring_receive ring_receive_nofault \
+	ring_step_together ring_step_restart_alone ring_step_in_turn ring_step_half_range \
+	ring_step_phase_lock
+BROKEN = ring_frames_free_before_read ring_receive_early_close ring_receive_level_ready \
+	ring_step_restart_alone_no_catch_up ring_step_in_turn_no_catch_up \
+	ring_step_phase_lock_no_switch
 
 .PHONY: all check broken clean
 .SECONDARY:
@@ -21,7 +25,7 @@ broken: $(BROKEN:%=$(BUILD)/%.fails)
 $(BUILD):
 	mkdir -p $@
 
-# model variants, each differing from its source in one constant
+# model variants, each differing from its source in one or two constants
 $(BUILD)/ring_frames.m: ring_frames.m | $(BUILD)
 	cp $< $@
 
@@ -48,6 +52,37 @@ $(BUILD)/ring_receive_level_ready.m: ring_receive.m | $(BUILD)
 	sed 's/^  LEVEL_READY : false;/  LEVEL_READY : true;/' $< > $@
 	grep -q '^  LEVEL_READY : true;' $@
 
+$(BUILD)/ring_step.m: ring_step.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/ring_step_together.m: ring_step.m | $(BUILD)
+	sed 's/^  START : ANY_TIME;/  START : TOGETHER;/' $< > $@
+	grep -q '^  START : TOGETHER;' $@
+
+$(BUILD)/ring_step_restart_alone.m: ring_step.m | $(BUILD)
+	sed 's/^  START : ANY_TIME;/  START : RESTART_ALONE;/' $< > $@
+	grep -q '^  START : RESTART_ALONE;' $@
+
+$(BUILD)/ring_step_in_turn.m: ring_step.m | $(BUILD)
+	sed 's/^  START : ANY_TIME;/  START : IN_TURN;/' $< > $@
+	grep -q '^  START : IN_TURN;' $@
+
+$(BUILD)/ring_step_half_range.m: ring_step.m | $(BUILD)
+	sed 's/^  START : ANY_TIME;/  START : HALF_RANGE;/' $< > $@
+	grep -q '^  START : HALF_RANGE;' $@
+
+$(BUILD)/ring_step_phase_lock.m: ring_step.m | $(BUILD)
+	sed 's/^  START : ANY_TIME;/  START : PHASE_LOCK;/' $< > $@
+	grep -q '^  START : PHASE_LOCK;' $@
+
+$(BUILD)/ring_step_%_no_switch.m: $(BUILD)/ring_step_%.m
+	sed 's/^  NO_SWITCH : false;/  NO_SWITCH : true;/' $< > $@
+	grep -q '^  NO_SWITCH : true;' $@
+
+$(BUILD)/ring_step_%_no_catch_up.m: $(BUILD)/ring_step_%.m
+	sed 's/^  NO_CATCH_UP : false;/  NO_CATCH_UP : true;/' $< > $@
+	grep -q '^  NO_CATCH_UP : true;' $@
+
 # verifier
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering --output $@ $<
@@ -71,6 +106,8 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 $(BUILD)/ring_frames_free_before_read.fails: EXPECTED = slot written before the solver read it
 $(BUILD)/ring_receive_early_close.fails: EXPECTED = solver read a header of another window
 $(BUILD)/ring_receive_level_ready.fails: EXPECTED = slot written while not free
+$(BUILD)/ring_step_%_no_catch_up.fails: EXPECTED = a window closed without its set after the faults ended
+$(BUILD)/ring_step_%_no_switch.fails: EXPECTED = a window closed without its set after the faults ended
 
 $(BUILD)/%.fails: $(BUILD)/%.verifier
 	@rm -f $@

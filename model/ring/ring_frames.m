@@ -1,6 +1,8 @@
 const
   CHIPS : 3;
   WINDOWS : 2;
+  -- window numbers here stay below half the range, so the tie is not reached
+  NUMBERS : 8;
   FAULTS : true;
   FREE_BEFORE_READ : false;
 
@@ -57,6 +59,11 @@ begin
   return (c + 1) % CHIPS;
 end;
 
+function previous_chip(c : chip_t) : chip_t;
+begin
+  return (c + CHIPS - 1) % CHIPS;
+end;
+
 function oldest_pending(c : chip_t) : window_t;
 var oldest : window_t;
 begin
@@ -83,6 +90,50 @@ begin
   end;
 end;
 
+-- serial comparison with the open window
+function distance(c : chip_t; window : window_t) : 0..NUMBERS-1;
+begin
+  return (window + NUMBERS - chip[c].base) % NUMBERS;
+end;
+
+function newer(c : chip_t; source : chip_t; window : window_t) : boolean;
+begin
+  return (distance(c, window) >= 1 & distance(c, window) < NUMBERS / 2)
+    | (distance(c, window) = NUMBERS / 2 & source < c);
+end;
+
+function older(c : chip_t; source : chip_t; window : window_t) : boolean;
+begin
+  return distance(c, window) != 0 & !newer(c, source, window);
+end;
+
+function newer_in_slot(c : chip_t; state : slot_state_t) : boolean;
+begin
+  return chip[c].synced & exists p : chip_t do
+    chip[c].slot[p].state = state & newer(c, p, chip[c].slot[p].window)
+  end;
+end;
+
+-- header waiting on the link because the slot of its source is not free
+function newer_refused(c : chip_t) : boolean;
+begin
+  return chip[c].synced & link[previous_chip(c)].state = OFFER
+    & chip[c].slot[link[previous_chip(c)].source].state != FREE
+    & newer(c, link[previous_chip(c)].source, link[previous_chip(c)].window);
+end;
+
+function behind(c : chip_t) : boolean;
+begin
+  return !chip[c].in_reset & newer_in_slot(c, HELD);
+end;
+
+-- window numbers here stay below half the range, so the transmit order is the
+-- plain order of window numbers
+function switch_due(c : chip_t) : boolean;
+begin
+  return !chip[c].in_reset & link[c].state = OFFER & oldest_pending(c) < link[c].window;
+end;
+
 procedure free_slot(c : chip_t; p : chip_t);
 begin
   undefine chip[c].slot[p];
@@ -92,7 +143,7 @@ end;
 procedure try_release(c : chip_t; p : chip_t);
 begin
   if chip[c].slot[p].state = HELD & chip[c].slot[p].forward = DONE & chip[c].synced then
-    if chip[c].slot[p].window < chip[c].base | (FREE_BEFORE_READ & p != c) then
+    if older(c, p, chip[c].slot[p].window) | (FREE_BEFORE_READ & p != c) then
       free_slot(c, p);
     end;
   end;
@@ -104,6 +155,16 @@ begin
   for p : chip_t do
     try_release(c, p);
   end;
+end;
+
+procedure close_unsolved(c : chip_t);
+begin
+  for p : chip_t do
+    if chip[c].slot[p].state = HELD & chip[c].slot[p].window = chip[c].base then
+      unread[c][p] := false;
+    end;
+  end;
+  close_window(c);
 end;
 
 procedure forwarded(c : chip_t; p : chip_t);
@@ -149,6 +210,7 @@ ruleset c : chip_t do
   rule "own frame ready"
     !chip[c].in_reset & chip[c].synced
     & chip[c].base < WINDOWS & chip[c].slot[c].state = FREE
+    & !behind(c) & !newer_in_slot(c, CLAIMED)
   ==>
     chip[c].slot[c].state := HELD;
     chip[c].slot[c].window := chip[c].base;
@@ -174,12 +236,20 @@ ruleset c : chip_t do
   rule "window timeout"
     FAULTS & !chip[c].in_reset & own_open(c) & !set_complete(c)
   ==>
-    for p : chip_t do
-      if chip[c].slot[p].state = HELD & chip[c].slot[p].window = chip[c].base then
-        unread[c][p] := false;
-      end;
-    end;
-    close_window(c);
+    close_unsolved(c);
+  end;
+
+  -- catching up
+  rule "behind, open window closed"
+    behind(c) & own_open(c) & !set_complete(c)
+  ==>
+    close_unsolved(c);
+  end;
+
+  rule "behind, window passed"
+    behind(c) & !own_open(c)
+  ==>
+    close_unsolved(c);
   end;
 
   rule "no header after reset"
@@ -214,6 +284,14 @@ ruleset c : chip_t do
     end;
   end;
 
+  -- the receiver can take the header before the switch, as on the link
+  rule "transmitter switches to an older frame"
+    switch_due(c)
+  ==>
+    chip[c].slot[link[c].source].forward := PENDING;
+    clear_link(c);
+  end;
+
   rule "transmitter timeout"
     FAULTS & !chip[c].in_reset & (link[c].state = OFFER | link[c].state = TAIL)
   ==>
@@ -232,6 +310,7 @@ ruleset c : chip_t do
       assert !unread[d][s] "slot written before the solver read it";
       assert !unforwarded[d][s] "slot written before it was forwarded";
       chip[d].slot[s].state := CLAIMED;
+      chip[d].slot[s].window := link[c].window;
       link[c].state := BUSY;
     end;
   end;
@@ -244,7 +323,7 @@ ruleset c : chip_t do
         chip[d].synced := true;
         chip[d].base := w + 1;
       end;
-      assert w <= chip[d].base + 1 "frame of a window the receiver cannot have reached";
+      assert !newer(d, s, w) | distance(d, w) = 1 "frame of a window the receiver cannot have reached";
 
       chip[d].slot[s].state := HELD;
       chip[d].slot[s].window := w;
@@ -255,7 +334,7 @@ ruleset c : chip_t do
       else
         chip[d].slot[s].forward := DONE;
       end;
-      if w >= chip[d].base then
+      if !older(d, s, w) then
         unread[d][s] := true;
       end;
 
@@ -347,6 +426,15 @@ rule "every window closed, start again"
   end;
   initialize();
 end;
+
+-- a refused newer header is expected while the set of the open window is complete
+invariant "no catching up without faults"
+  FAULTS | forall c : chip_t do
+    !newer_in_slot(c, HELD) & !newer_in_slot(c, CLAIMED) & (!newer_refused(c) | set_complete(c))
+  end;
+
+invariant "no switch without faults"
+  FAULTS | forall c : chip_t do !switch_due(c) end;
 
 liveness "every chip closes every window"
   all_done();

@@ -2,6 +2,8 @@ const
   CHIPS : 3;
   OWN : 1;
   WINDOWS : 2;
+  -- window numbers here stay below half the range, so the tie is not reached
+  NUMBERS : 8;
   BODY : 2;
   FAULTS : true;
   EARLY_CLOSE : false;
@@ -45,6 +47,22 @@ type
   receive_t : enum { RX_IDLE, RX_FRAME, RX_DRAIN };
   solver_t : enum { SOLVER_IDLE, SOLVER_READ };
 
+  -- chip 2's pin register and the header that its ready was raised for
+  pin_t : record
+    valid : boolean;
+    taken : boolean;
+    kind : kind_t;
+    last : boolean;
+    source : chip_t;
+    window : window_t;
+  end;
+
+  decision_t : record
+    valid : boolean;
+    source : chip_t;
+    window : window_t;
+  end;
+
 var
   -- chip 0 transmitter, abstract
   up_phase : phase_t;
@@ -82,6 +100,11 @@ var
   tx_taken : boolean;
   tx_slot : chip_t;
 
+  -- chip 2 receiver, abstract
+  dn_ready : boolean;
+  dn_pin : pin_t;
+  dn_decision : decision_t;
+
   -- checker state
   dn_window : window_t;
   dn_source : chip_t;
@@ -101,10 +124,56 @@ begin
   end;
 end;
 
+-- serial comparison with the open window
+function distance(window : window_t) : 0..NUMBERS-1;
+begin
+  return (window + NUMBERS - base) % NUMBERS;
+end;
+
+function newer(source : chip_t; window : window_t) : boolean;
+begin
+  return (distance(window) >= 1 & distance(window) < NUMBERS / 2)
+    | (distance(window) = NUMBERS / 2 & source < OWN);
+end;
+
+function older(source : chip_t; window : window_t) : boolean;
+begin
+  return distance(window) != 0 & !newer(source, window);
+end;
+
+-- a claim from a bin word leaves the header undefined, and that frame is always dropped
+function newer_in_slot(state : slot_state_t) : boolean;
+begin
+  return synced & exists s : chip_t do
+    slot[s].state = state & !isundefined(header[s].window) & newer(s, header[s].window)
+  end;
+end;
+
 function slot_free(s : chip_t) : boolean;
 begin
   return slot[s].state = FREE
-    | (slot[s].state = HELD & slot[s].forward = DONE & synced & header[s].window < base);
+    | (slot[s].state = HELD & slot[s].forward = DONE & synced & older(s, header[s].window));
+end;
+
+-- a good header in the pin register that was not taken because its slot is not free;
+-- a bin word seen as a header has no window and is taken as not newer
+function newer_refused() : boolean;
+begin
+  return synced & pin_valid & !pin_taken & rx_state = RX_IDLE
+    & pin_word.kind = HEADER & !pin_word.last & pin_word.source != OWN
+    & pin_word.hop >= 1 & pin_word.hop < CHIPS
+    & !slot_free(pin_word.source) & newer(pin_word.source, pin_word.window);
+end;
+
+function behind() : boolean;
+begin
+  return newer_in_slot(HELD);
+end;
+
+-- chip 1's own frame of the window has left it completely
+function own_sent(window : window_t) : boolean;
+begin
+  return dn_next[OWN] > window & !(dn_in_frame & dn_source = OWN);
 end;
 
 function oldest_pending() : window_t;
@@ -117,6 +186,13 @@ begin
     end;
   end;
   return oldest;
+end;
+
+-- window numbers here stay below half the range, so the transmit order is the
+-- plain order of window numbers
+function switch_due() : boolean;
+begin
+  return tx_phase = LEARN & !tx_taken & tx_word.kind = HEADER & oldest_pending() < tx_word.window;
 end;
 
 function up_oldest() : window_t;
@@ -153,6 +229,11 @@ begin
   undefine tx_word;
   tx_taken := false;
   undefine tx_slot;
+  dn_ready := false;
+  undefine dn_pin;
+  dn_pin.valid := false;
+  undefine dn_decision;
+  dn_decision.valid := false;
   dn_in_frame := false;
   undefine dn_window;
   undefine dn_source;
@@ -192,7 +273,7 @@ end;
 
 function own_possible() : boolean;
 begin
-  return synced & base < WINDOWS & slot_free(OWN);
+  return synced & base < WINDOWS & slot_free(OWN) & !behind() & !newer_in_slot(RECEIVING);
 end;
 
 function timeout_possible() : boolean;
@@ -202,7 +283,7 @@ end;
 
 -- one rule firing is one core clock cycle; every decision is taken from the
 -- registers as they are at the start of the cycle, and written at its end
-ruleset start : 0..3; up_withdraw : boolean; tx_withdraw : boolean; dn_ready : boolean;
+ruleset start : 0..3; up_withdraw : boolean; tx_withdraw : boolean; dn_accept : boolean;
         own_ready : boolean; timeout : boolean; reset : boolean do
 rule "clock"
   !all_done()
@@ -210,7 +291,7 @@ rule "clock"
   & (start = 1 | up_phase = IDLE)
   & (!up_withdraw | (up_phase = LEARN & !up_taken))
   & (!tx_withdraw | (tx_phase = LEARN & !tx_taken & tx_word.kind = HEADER))
-  & (!dn_ready | tx_phase = SHOW)
+  & (!dn_accept | (dn_pin.valid & !(dn_pin.taken & dn_pin.last)))
   & (!own_ready | (!in_reset & own_possible()))
   & (!timeout | (!in_reset & timeout_possible()))
   & (!reset | in_reset | resets_left > 0)
@@ -232,6 +313,7 @@ var
   solver_start : boolean;
   solver_done : boolean;
   window_timeout : boolean;
+  catch_up : boolean;
   resync : boolean;
   rx_claim : boolean;
   rx_write : boolean;
@@ -242,6 +324,7 @@ var
   tx_pick : boolean;
   tx_pick_slot : chip_t;
   tx_done : boolean;
+  tx_switch : boolean;
   own_write : boolean;
   oldest : window_t;
   cur_base : window_t;
@@ -282,7 +365,10 @@ begin
       end;
     case IDLE:
       if start = 0 | start = 2 then
-        if up_next[start] < WINDOWS & up_next[start] = up_oldest() then
+        -- without faults chips 0 and 2 open window w + 1 only after chip 2 has
+        -- received chip 1's frame of w
+        if up_next[start] < WINDOWS & up_next[start] = up_oldest()
+           & (FAULTS | up_next[start] = 0 | own_sent(up_next[start] - 1)) then
           next_up_phase := SHOW;
           next_up_word.kind := HEADER;
           next_up_word.source := start;
@@ -322,6 +408,7 @@ begin
   solver_done := solver_step & solver_index = CHIPS - 1;
   solver_start := !solver_step & set_complete();
   window_timeout := !solver_step & !solver_start & timeout & own_open();
+  catch_up := !solver_step & !solver_start & behind();
   resync := timeout & !synced;
   if solver_step then
     assert slot[solver_index].state = HELD & header[solver_index].window = solver_window
@@ -382,6 +469,7 @@ begin
   -- transmitter towards the next chip
   tx_pick := false;
   tx_done := false;
+  tx_switch := false;
   if tx_phase = IDLE then
     oldest := oldest_pending();
     if oldest < WINDOWS then
@@ -394,6 +482,7 @@ begin
     end;
   elsif tx_phase = LEARN then
     tx_done := (tx_taken & tx_word.last) | (!tx_taken & tx_withdraw);
+    tx_switch := !tx_done & switch_due();
   end;
 
   -- own window from the peak search
@@ -417,7 +506,7 @@ begin
     if EARLY_CLOSE then
       base := base + 1;
     end;
-  elsif window_timeout then
+  elsif window_timeout | catch_up then
     base := base + 1;
   end;
 
@@ -466,6 +555,31 @@ begin
     base := 0;
   end;
 
+  -- apply: chip 2 receiver, ready for one presentation after a word it has seen
+  if dn_transfer & tx_word.kind = HEADER then
+    assert dn_decision.valid & dn_decision.source = tx_word.source
+      & dn_decision.window = tx_word.window
+      "header taken under a decision made for another header";
+  end;
+  dn_ready := dn_accept;
+  if dn_accept & !dn_pin.taken & dn_pin.kind = HEADER then
+    dn_decision.valid := true;
+    dn_decision.source := dn_pin.source;
+    dn_decision.window := dn_pin.window;
+  else
+    undefine dn_decision;
+    dn_decision.valid := false;
+  end;
+  undefine dn_pin;
+  dn_pin.valid := tx_phase = SHOW;
+  if tx_phase = SHOW then
+    dn_pin.taken := dn_transfer;
+    dn_pin.kind := tx_word.kind;
+    dn_pin.last := tx_word.last;
+    dn_pin.source := tx_word.source;
+    dn_pin.window := tx_word.window;
+  end;
+
   -- apply: transmitter
   switch tx_phase
     case SHOW:
@@ -492,6 +606,13 @@ begin
     case LEARN:
       if tx_done then
         slot[tx_slot].forward := DONE;
+        tx_phase := IDLE;
+        undefine tx_word;
+        undefine tx_slot;
+      elsif tx_switch then
+        -- idle at the next presentation, since the receiver may have raised
+        -- ready for the withdrawn header
+        slot[tx_slot].forward := PENDING;
         tx_phase := IDLE;
         undefine tx_word;
         undefine tx_slot;
@@ -558,6 +679,13 @@ invariant "held slot holds one frame"
         bins[s][k].source = s & bins[s][k].window = header[s].window
       end
   end;
+
+-- a refused newer header is expected while the set of the open window is complete
+invariant "no catching up without faults"
+  FAULTS | (!newer_in_slot(HELD) & !newer_in_slot(RECEIVING) & (!newer_refused() | set_complete()));
+
+invariant "no switch without faults"
+  FAULTS | !switch_due();
 
 liveness "every window closes"
   all_done();
