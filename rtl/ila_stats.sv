@@ -93,6 +93,8 @@ module ila_stats #(
   logic [9:0]   send_start;
   logic         send_take;
   logic         send_done;
+  logic         send_withdraw;
+  logic         send_older;
   logic [2:0]   tx_chip;
   logic         tx_read;
   logic [7:0]   tx_addr;
@@ -207,7 +209,9 @@ module ila_stats #(
     .send_start(send_start),
     .send_take(send_take),
     .send_done(send_done),
+    .send_withdraw(send_withdraw),
     .frame_chip(tx_chip),
+    .send_older(send_older),
     .window_read(tx_read),
     .window_addr(tx_addr),
     .window_data(tx_data),
@@ -246,7 +250,9 @@ module ila_stats #(
     .send_start(send_start),
     .send_take(send_take),
     .send_done(send_done),
+    .send_withdraw(send_withdraw),
     .sending_chip(tx_chip),
+    .send_older(send_older),
     .solve_start(solve_start),
     .solve_chip(solve_chip),
     .solve_position(solve_position),

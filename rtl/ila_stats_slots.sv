@@ -33,7 +33,9 @@ module ila_stats_slots (
   output logic [9:0]       send_start,
   input  logic             send_take,
   input  logic             send_done,
+  input  logic             send_withdraw,
   input  logic [2:0]       sending_chip,
+  output logic             send_older,
 
   // solver
   output logic             solve_start,
@@ -64,6 +66,9 @@ module ila_stats_slots (
   logic [7:0]        pending;
   logic [7:0]        sending;
   logic [7:0]        older;
+  logic [7:0]        newer;
+  logic [7:0]        ahead;
+  logic [7:0]        ahead_held;
   logic [7:0]        closed;
   logic [2:0]        hop [8];
   logic [15:0]       window [8];
@@ -79,6 +84,12 @@ module ila_stats_slots (
   logic              window_expired;
   logic              sync_expired;
   logic              take_own;
+  logic              behind;
+  logic              advance;
+  logic              base_moved;
+  logic [15:0]       claim_distance;
+  logic              claim_newer;
+  logic [7:0]        half_newer;
   logic              close_solved;
   logic              close_timed_out;
   logic [7:0]        configured;
@@ -105,6 +116,7 @@ module ila_stats_slots (
   logic [4:0]        pick_age_2 [2];
   logic              pick_valid;
   logic [2:0]        pick_chip;
+  logic [4:0]        pick_age;
   logic              chosen_valid;
 
   // a held slot is free again once forwarded, when its window is older than the open one
@@ -118,9 +130,23 @@ module ila_stats_slots (
 
   assign own_slot_free = slot_free[chip_number];
 
-  // own frame, once the window number is known
+  // Serial order of window numbers. A frame exactly half the range away is newer only from a lower chip number, so
+  // that two groups of chips that far apart still converge.
+  function automatic logic newer_than_base(input logic [15:0] distance, input logic lower_chip);
+    return (!distance[15] && distance != 16'd0) || (distance == 16'h8000 && lower_chip);
+  endfunction
+
+  // own frame, once the window number is known and no slot holds a newer one
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      ahead[s] = (state[s] != FREE) && newer[s];
+      ahead_held[s] = (state[s] == HELD) && newer[s];
+    end
+  end
+
+  // The comparisons trail a change of base by a cycle, so the own frame is not taken in the cycle after one.
   assign take_own = own_ready && !own_taken && slot_free[chip_number] && !opened
-                 && (synced || chip_count_m1 == 3'd0);
+                 && (synced || chip_count_m1 == 3'd0) && ahead == 8'd0 && !base_moved;
 
   ila_count_reached u_window_reached (
     .count(window_timer),
@@ -135,8 +161,13 @@ module ila_stats_slots (
   );
 
   // window close
+  // A chip behind a newer window closes its open window as a timeout, or without one advances the number by one
+  // with no report. The quiet wait after each step lets the comparisons settle, and a complete set is left to the
+  // solver, because the registered complete trails the set by a cycle.
   assign close_solved = solve_done;
-  assign close_timed_out = opened && !solving && !solve_start && !complete && quiet == 2'd0 && window_expired;
+  assign close_timed_out = opened && !solving && !solve_start && !complete && quiet == 2'd0
+                        && (window_expired || (behind && !(&in_set)));
+  assign advance = !opened && behind && quiet == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,6 +190,8 @@ module ila_stats_slots (
       window_number <= '0;
       pending <= '0;
       sending <= '0;
+      behind <= 1'b0;
+      base_moved <= 1'b0;
       for (int s = 0; s < 8; s++) begin
         state[s] <= FREE;
       end
@@ -227,6 +260,10 @@ module ila_stats_slots (
       if (send_done) begin
         sending[sending_chip] <= 1'b0;
       end
+      if (send_withdraw) begin
+        pending[sending_chip] <= 1'b1;
+        sending[sending_chip] <= 1'b0;
+      end
 
       // solver
       if (opened && complete && !solving && !solve_start) begin
@@ -249,10 +286,14 @@ module ila_stats_slots (
       end
 
       // the solver closes the window only after its last header read
-      if (close_solved || close_timed_out) begin
+      if (close_solved || close_timed_out || advance) begin
         opened <= 1'b0;
         base <= base + 16'd1;
       end
+      base_moved <= close_solved || close_timed_out || advance || (store && !synced);
+
+      // catch-up
+      behind <= synced && ahead_held != 8'd0;
     end
   end
 
@@ -297,7 +338,8 @@ module ila_stats_slots (
   assign solve_position = position[solve_chip];
 
   // transmit order, oldest window first
-  assign changed = take_own || claim || store || send_take || close_solved || close_timed_out;
+  assign changed = take_own || claim || store || send_take || send_withdraw || close_solved || close_timed_out
+                || advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,19 +361,34 @@ module ila_stats_slots (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       distance[s] = window[s] - base;
+      half_newer[s] = (distance[s] == 16'h8000) && (3'(s) < chip_number);
     end
   end
 
-  // the comparison with the open window is registered, and a slot whose header is written is not older
+  assign claim_distance = frame_window - base;
+  assign claim_newer = newer_than_base(claim_distance, frame_chip < chip_number);
+
+  // The comparison with the open window is registered, and a slot whose header is written is not older. Whether it
+  // is newer is taken from the header being written, and the frame that sets the number after reset is not newer.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       at_base[s] <= (distance[s] == 16'd0);
-      older[s] <= distance[s][15];
+      older[s] <= distance[s][15] && !half_newer[s];
+      newer[s] <= newer_than_base(distance[s], 3'(s) < chip_number);
       if ((take_own && chip_number == 3'(s)) || (claim && frame_chip == 3'(s))) begin
         older[s] <= 1'b0;
         at_base[s] <= 1'b0;
       end
-      if (!distance[s][15] && distance[s][14:4] != 11'd0) begin
+      if (take_own && chip_number == 3'(s)) begin
+        newer[s] <= 1'b0;
+      end
+      if (claim && frame_chip == 3'(s)) begin
+        newer[s] <= claim_newer;
+      end
+      if (store && !synced && frame_chip == 3'(s)) begin
+        newer[s] <= 1'b0;
+      end
+      if ((!distance[s][15] && distance[s][14:4] != 11'd0) || half_newer[s]) begin
         age[s] <= 5'b01111;
       end else if (distance[s][15] && distance[s][14:4] != 11'h7ff) begin
         age[s] <= 5'b10000;
@@ -367,19 +424,25 @@ module ila_stats_slots (
     if (pick_valid_2[0] && (!pick_valid_2[1] || $signed(pick_age_2[0]) <= $signed(pick_age_2[1]))) begin
       pick_valid = 1'b1;
       pick_chip = pick_chip_2[0];
+      pick_age = pick_age_2[0];
     end else begin
       pick_valid = pick_valid_2[1];
       pick_chip = pick_chip_2[1];
+      pick_age = pick_age_2[1];
     end
   end
 
+  // The frame under way stays eligible for a cycle after its take, and the strict compare keeps it from counting as
+  // an older pending frame.
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_valid <= 1'b0;
       send_chip <= '0;
+      send_older <= 1'b0;
     end else begin
       chosen_valid <= pick_valid;
       send_chip <= pick_chip;
+      send_older <= pick_valid && $signed(pick_age) < $signed(age[sending_chip]);
     end
   end
 

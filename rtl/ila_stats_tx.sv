@@ -14,7 +14,9 @@ module ila_stats_tx (
   input  logic [9:0]  send_start,
   output logic        send_take,
   output logic        send_done,
+  output logic        send_withdraw,
   output logic [2:0]  frame_chip,
+  input  logic        send_older,
 
   // peer window macro of the frame
   output logic        window_read,
@@ -33,7 +35,8 @@ module ila_stats_tx (
   typedef enum logic [1:0] {
     IDLE,
     SEND,
-    FINISH
+    FINISH,
+    WITHDRAW
   } state_t;
 
   state_t state;
@@ -70,6 +73,8 @@ module ila_stats_tx (
   logic [31:0] elapsed;
   logic        expired;
   logic        give_up;
+  logic        withdraw;
+  logic        take_frame;
 
   logic        frame_enable;
   logic        frame_clk;
@@ -81,6 +86,10 @@ module ila_stats_tx (
       ready_pin <= peer_tx_ready;
     end
   end
+
+  // The reads start in the cycle of the take, not on send_take, so that the first bin word is buffered in time for the
+  // presentation two cycles after the header is taken.
+  assign take_frame = (state == IDLE) && send_valid;
 
   // macro reader, up to three words ahead
   assign issue = reading && (read_addr[0] || reserved < DEPTH);
@@ -99,7 +108,7 @@ module ila_stats_tx (
       read_pointer <= '0;
       count <= '0;
     end else begin
-      window_read <= issue && !give_up;
+      window_read <= issue && !give_up && !withdraw;
       data_due <= window_read;
       data_high <= window_addr[0];
       if (issue) begin
@@ -117,7 +126,7 @@ module ila_stats_tx (
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      if (send_take) begin
+      if (take_frame) begin
         reading <= 1'b1;
         read_addr <= '0;
         reserved <= '0;
@@ -125,14 +134,14 @@ module ila_stats_tx (
         write_pointer <= '0;
         read_pointer <= '0;
       end
-      if (give_up) begin
+      if (give_up || withdraw) begin
         reading <= 1'b0;
       end
     end
   end
 
-  // The frame buffer loads only from the offer of a frame to its FINISH cycle: the header in IDLE with
-  // send_valid, the bins under data_due, whose reads are issued in SEND and return by FINISH.
+  // The frame buffer loads only from the offer of a frame to its FINISH or WITHDRAW cycle: the header in IDLE with
+  // send_valid, the bins under data_due, whose reads return by that last cycle.
   assign frame_enable = ((state != IDLE) | send_valid) & ~rst;
 
   ila_clock_gate u_frame_gate (
@@ -163,14 +172,20 @@ module ila_stats_tx (
     .reached(expired)
   );
   assign give_up = (state == SEND) && !peer_tx_valid && expired && (refused || (!valid_shown && holding));
-  assign load = (state == SEND) && !peer_tx_valid && !give_up && (taken || !holding)
+
+  // A refused header gives way to a pending frame of an older window, which the next chip may need to complete that
+  // window. The link stays idle at the next presentation, so the ready raised for the refused header falls on no
+  // word. A discard at the timeout takes precedence, and a header that link_enable holds back is not refused.
+  assign withdraw = (state == SEND) && refused && (next_index == 8'd1) && send_older && !give_up;
+
+  assign load = (state == SEND) && !peer_tx_valid && !give_up && !withdraw && (taken || !holding)
              && !(taken && peer_tx_last) && (next_index <= 8'd128) && word_ready;
   assign pop = load && (next_index != 8'd0);
   assign allowed = link_enable || next_index > 8'd1;
 
   always_comb begin
     present = 1'b0;
-    if (state == SEND && !peer_tx_valid && !give_up) begin
+    if (state == SEND && !peer_tx_valid && !give_up && !withdraw) begin
       if (load) begin
         present = link_enable || next_index != 8'd0;
       end else if (holding && !taken) begin
@@ -184,6 +199,7 @@ module ila_stats_tx (
       state <= IDLE;
       send_take <= 1'b0;
       send_done <= 1'b0;
+      send_withdraw <= 1'b0;
       peer_tx_valid <= 1'b0;
       peer_tx_last <= 1'b0;
       valid_shown <= 1'b0;
@@ -194,6 +210,7 @@ module ila_stats_tx (
     end else begin
       send_take <= 1'b0;
       send_done <= 1'b0;
+      send_withdraw <= 1'b0;
       valid_shown <= peer_tx_valid;
       peer_tx_valid <= present;
       if (taken || state == IDLE) begin
@@ -203,7 +220,7 @@ module ila_stats_tx (
       end
       case (state)
         IDLE: begin
-          if (send_valid) begin
+          if (take_frame) begin
             send_take <= 1'b1;
             frame_chip <= send_chip;
             next_index <= '0;
@@ -227,13 +244,19 @@ module ila_stats_tx (
             holding <= 1'b0;
             state <= FINISH;
           end
+          if (withdraw) begin
+            holding <= 1'b0;
+            state <= WITHDRAW;
+          end
         end
         FINISH: begin
           send_done <= 1'b1;
           peer_tx_last <= 1'b0;
           state <= IDLE;
         end
-        default: begin
+        // like FINISH, so that no read of the withdrawn frame returns after the next take
+        WITHDRAW: begin
+          send_withdraw <= 1'b1;
           state <= IDLE;
         end
       endcase
@@ -241,7 +264,7 @@ module ila_stats_tx (
   end
 
   always_ff @(posedge frame_clk) begin
-    if (state == IDLE && send_valid) begin
+    if (take_frame) begin
       header_word <= {send_chip, send_hop + 3'd1, send_window, send_position, send_start};
     end
   end
