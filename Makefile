@@ -37,7 +37,7 @@ unit-bench-registers:
 
 # the other unit benches one by one, on the sources as they stand, which the planted faults change
 .PHONY: unit-bench-trim-control unit-bench-corr-pass unit-bench-stats unit-bench-bank unit-bench-slots
-.PHONY: unit-bench-indirect unit-bench-corr-start unit-bench-writer unit-bench-sender
+.PHONY: unit-bench-indirect unit-bench-corr-start unit-bench-writer unit-bench-sender unit-bench-ring
 
 unit-bench-trim-control:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit trim-control
@@ -65,6 +65,9 @@ unit-bench-indirect:
 
 unit-bench-corr-start:
 	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit corr-start
+
+unit-bench-ring:
+	$(SIM_PINNED) scripts/run_unit_bench.sh build/unit ring
 
 # the ring models run outside CI
 model:

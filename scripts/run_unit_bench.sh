@@ -3,8 +3,9 @@
 # Benches: correlator16, correlator64 (the correlator at LAGS 16 and 64), writer (the bin writer at LAGS 48),
 # memories (both memory wrappers with their clock gates), registers (the register file), trim-control (the trim
 # control of the trim path), corr-pass (the correlator's pass control), stats (the statistics engine), bank (its
-# bank engine), slots (its slot table), sender (its frame sender), indirect (its indirect reads) and corr-start
-# (the window start rule: the register file with the pass control); all thirteen without names. --writer-rtl runs
+# bank engine), slots (its slot table), sender (its frame sender), indirect (its indirect reads), corr-start
+# (the window start rule: the register file with the pass control) and ring (statistics engines in a ring, run once
+# for each of its cases reset, link and staggered); all fourteen without names. --writer-rtl runs
 # the writer bench against another copy of the bin writer, --memory-rtl the memories bench against copies of the
 # wrappers and the clock gate in DIR, each file missing there taken from the sources, and --sources every bench
 # against a copy of rtl/ and tb/ in DIR (the models stay those of tb/models). BENCH_SEED (1) seeds the traffic of
@@ -31,7 +32,7 @@ build=${1:-build/unit}
 [[ $# -gt 0 ]] && shift
 benches=("$@")
 [[ ${#benches[@]} -eq 0 ]] && benches=(correlator16 correlator64 writer memories registers trim-control corr-pass stats
-                                        bank slots sender indirect corr-start)
+                                        bank slots sender indirect corr-start ring)
 run_timeout=${BENCH_TIMEOUT:-600}
 
 if [[ -z ${SIM4_RUN:-} || -z ${SIM4_ERRORS:-} ]]; then
@@ -59,6 +60,7 @@ status=0
 for bench in "${benches[@]}"; do
   dir=$build/$bench
   mkdir -p "$dir"
+  runs=("")
   case $bench in
     correlator16 | correlator64)
       args=(--top ila_correlator_tb -GLAGS=${bench#correlator} -y "$sources/rtl" -y tb/models "$sources/rtl/ila_pkg.sv"
@@ -128,24 +130,36 @@ for bench in "${benches[@]}"; do
       args=(--top ila_stats_indirect_tb "$sources/rtl/ila_stats_indirect.sv" "$sources/tb/ila_stats_indirect_tb.sv" "+seed=${BENCH_SEED:-1}")
       shown="ERROR|BENCH|seed|checks"
       ;;
+    ring)
+      args=(--top ila_stats_ring_tb -y "$sources/rtl" -y tb/models "$sources/rtl/ila_pkg.sv" "$sources/tb/ila_stats_ring_tb.sv"
+            "+seed=${BENCH_SEED:-1}")
+      runs=(+case=reset +case=link +case=staggered)
+      shown="ERROR|BENCH|seed|checks|chips|recovery|start|alone|link|banks"
+      ;;
     *)
       echo "run_unit_bench: error: no bench $bench" >&2
       exit 2
       ;;
   esac
 
+  # a bench of several cases runs once for each, and passes only with a verdict of its own from every run
   start=$(date +%s%N)
-  # shellcheck disable=SC2086
-  timeout "$run_timeout" $SIM4_RUN "${args[@]}" > "$dir/run.log" 2>&1
-  exit_status=$?
+  : > "$dir/run.log"
+  exit_status=0
+  for run in "${runs[@]}"; do
+    # shellcheck disable=SC2086
+    timeout "$run_timeout" $SIM4_RUN "${args[@]}" $run >> "$dir/run.log" 2>&1
+    run_status=$?
+    [[ $run_status -ne 0 ]] && exit_status=$run_status
+  done
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
-  grep -E "$shown" "$dir/run.log" | head -40
+  grep -E "$shown" "$dir/run.log" | head -$(( 40 * ${#runs[@]} ))
 
   # BENCH FAIL is a failed bench; a run that ends without its verdict cannot be judged
   if grep -q "^BENCH FAIL" "$dir/run.log"; then
     echo "$bench: FAIL in $ms ms"
     [[ $status -eq 0 ]] && status=1
-  elif ! grep -q "^BENCH PASS" "$dir/run.log"; then
+  elif [[ $(grep -c "^BENCH PASS" "$dir/run.log") -ne ${#runs[@]} ]]; then
     echo "$bench: no verdict (exit $exit_status in $ms ms), see $dir/run.log"
     status=2
   elif [[ $exit_status -ne 0 ]] || grep -q -E "$SIM4_ERRORS" "$dir/run.log"; then

@@ -281,3 +281,32 @@ name = "count_reached_strict"
 build = "sed -i 's/(half_greater\\[0\\] | half_equal\\[0\\])/half_greater[0]/' rtl/ila_count_reached.sv"
 command = "make --no-print-directory unit-bench-slots"
 says = "slots: FAIL"
+
+# the sender starts the peer window reads a cycle after it takes the frame, so word 1 follows the taken header by
+# three cycles
+[[fault]]
+name = "sender_reads_after_take"
+build = "sed -i '/macro reader, up to three words ahead/,/frame buffer loads/ s/if (take_frame) begin/if (send_take) begin/' rtl/ila_stats_tx.sv"
+command = "make --no-print-directory unit-bench-sender"
+says = "sender: FAIL"
+
+# a chip that holds a frame of a newer window never catches up
+[[fault]]
+name = "catch_up_never"
+build = "sed -i 's/behind <= synced && ahead_held != 8'\\''d0;/behind <= 1'\\''b0;/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-ring"
+says = "ring: FAIL"
+
+# a refused header never gives way to a frame of an older window
+[[fault]]
+name = "switch_never"
+build = "sed -i 's/send_older <= pick_valid && .*;/send_older <= 1'\\''b0;/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-ring"
+says = "ring: FAIL"
+
+# a frame exactly half the number range away counts as newer from a higher chip number instead of a lower one
+[[fault]]
+name = "tie_to_higher_chip"
+build = "sed -i 's/(distance == 16'\\''h8000 && lower_chip)/(distance == 16'\\''h8000 \\&\\& !lower_chip)/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"

@@ -37,7 +37,9 @@ module ila_stats_slots_tb;
   logic [9:0]  send_start;
   logic        send_take = 1'b0;
   logic        send_done = 1'b0;
+  logic        send_withdraw = 1'b0;
   logic [2:0]  sending_chip = '0;
+  logic        send_older;
   logic        solve_start;
   logic [2:0]  solve_chip = '0;
   logic [23:0] solve_position;
@@ -82,7 +84,9 @@ module ila_stats_slots_tb;
     .send_start(send_start),
     .send_take(send_take),
     .send_done(send_done),
+    .send_withdraw(send_withdraw),
     .sending_chip(sending_chip),
+    .send_older(send_older),
     .solve_start(solve_start),
     .solve_chip(solve_chip),
     .solve_position(solve_position),
@@ -218,6 +222,15 @@ module ila_stats_slots_tb;
   localparam int TIMED_OUT_DELAY = 2;
   localparam int NUMBER_DELAY = 3;
 
+  // catch-up and the transmit order
+  // A frame of a newer window stored while the own window is open and its set incomplete closes that window
+  // CATCH_UP_DELAY cycles after the store, once the table has been quiet for three cycles. Each further step takes
+  // STEP_CYCLES, one more for each frame taken by the transmitter on the way. send_older follows a change of the
+  // slots by OLDER_DELAY cycles.
+  localparam int CATCH_UP_DELAY = 5;
+  localparam int STEP_CYCLES = 4;
+  localparam int OLDER_DELAY = 3;
+
   bit window_open = 1'b0;
   int window_from = 0;
   logic [15:0] open_window = '0;
@@ -228,13 +241,89 @@ module ila_stats_slots_tb;
   int number_from = -1;
   int number_due = -1;
 
+  bit          model_held [8];
+  bit          model_pending [8];
+  bit          model_sending [8];
+  logic [15:0] model_window [8];
+  logic [15:0] model_base = '0;
+  bit          model_solving = 1'b0;
+  int catch_up_due = -1;
+  logic [15:0] catch_up_window;
+  int catch_up_closes = 0;
+  int catch_up_steps = 0;
+  int walk_steps = 0;
+  int walk_until = -1;
+  int last_store_cycle = -1;
+  bit older_expected = 1'b0;
+  logic [28:0] older_inputs = '0;
+  int older_settled = 0;
+  int older_high_checks = 0;
+  int older_low_checks = 0;
+
+  // serial distance of a frame of window v from chip from the open window, the tie at half the range going to the
+  // lower chip number
+  function automatic int serial_distance(input logic [15:0] v, input logic [2:0] chip);
+    logic [15:0] d;
+    d = v - model_base;
+    if (d == 16'h8000) return (int'(chip) < CHIP) ? 32768 : -32768;
+    return int'($signed(d));
+  endfunction
+
+  // the transmit order clamps the distance to 16 windows either side of the open one
+  function automatic int order_of(input int slot);
+    int d;
+    d = serial_distance(model_window[slot], 3'(slot));
+    return (d > 15) ? 15 : (d < -16) ? -16 : d;
+  endfunction
+
+  function automatic bit newer_held();
+    for (int s = 0; s < 8; s++) begin
+      if (model_held[s] && serial_distance(model_window[s], 3'(s)) > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit set_complete();
+    for (int s = 0; s < COUNT; s++) begin
+      if (!model_held[s] || model_window[s] != model_base) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // one step a window number until no held frame is newer. Frames held on both sides of the range can keep a chip
+  // behind for good, so the walk stops after a full turn of the numbers.
+  function automatic void walk();
+    walk_steps = 0;
+    while (newer_held()) begin
+      model_base++;
+      walk_steps++;
+      if (walk_steps == 65536) begin
+        fail("catch-up with no end, frames held on both sides of the window number");
+        break;
+      end
+    end
+    catch_up_steps += walk_steps;
+    if (walk_steps > 0) walk_until = cycle + STEP_CYCLES * (walk_steps + 2);
+  endfunction
+
   always @(posedge clk) begin
+    bit walk_due;
+    logic [7:0] eligible;
+    logic [28:0] inputs;
     if (rst) begin
       window_open = 1'b0;
       timed_out_due = -1;
       numbering = 1'b1;
       number_from = -1;
       number_due = -1;
+      model_base = '0;
+      model_solving = 1'b0;
+      catch_up_due = -1;
+      for (int s = 0; s < 8; s++) begin
+        model_held[s] = 1'b0;
+        model_pending[s] = 1'b0;
+        model_sending[s] = 1'b0;
+      end
     end else begin
       // outputs against the reference
       if (checking) begin
@@ -243,6 +332,10 @@ module ila_stats_slots_tb;
                 $sformatf("window %0d not timed out at count %0d under TIMEOUT %h, solved_timed_out %b window %0d",
                           open_window, cycle - window_from - TIMED_OUT_DELAY, timed_out_limit, solved_timed_out,
                           solved_window));
+        end else if (catch_up_due == cycle) begin
+          check(solved_timed_out === 1'b1 && solved_window === catch_up_window,
+                $sformatf("window %0d not closed %0d cycles after a newer frame was stored, timed out %b window %0d",
+                          catch_up_window, CATCH_UP_DELAY, solved_timed_out, solved_window));
         end else begin
           check(solved_timed_out !== 1'b1,
                 $sformatf("window timed out at count %0d, TIMEOUT %h", cycle - window_from - TIMED_OUT_DELAY,
@@ -256,12 +349,17 @@ module ila_stats_slots_tb;
           check(own_taken !== 1'b1, $sformatf("own frame taken at wait %0d with no window number, TIMEOUT %h",
                                               cycle - number_from, timeout));
         end
+        if (own_taken === 1'b1) begin
+          check(window_number === model_base, $sformatf("own frame numbered %0d, expected %0d", window_number,
+                                                        model_base));
+        end
       end
       if (solved_timed_out === 1'b1) timed_out_count++;
       if (timed_out_due == cycle || solved_timed_out === 1'b1 || solved_valid === 1'b1) begin
         window_open = 1'b0;
         timed_out_due = -1;
       end
+      if (catch_up_due == cycle || solved_timed_out === 1'b1) catch_up_due = -1;
       if (number_due == cycle) number_due = -1;
 
       // window count
@@ -273,6 +371,80 @@ module ila_stats_slots_tb;
       if (window_open && timed_out_due < 0 && 32'(cycle - window_from) >= timeout) begin
         timed_out_due = cycle + TIMED_OUT_DELAY;
         timed_out_limit = timeout;
+      end
+
+      // slots
+      walk_due = 1'b0;
+      if (claim === 1'b1) begin
+        model_window[frame_chip] = frame_window;
+        model_pending[frame_chip] = int'(frame_hop) < COUNT - 1;
+        model_held[frame_chip] = 1'b0;
+        model_sending[frame_chip] = 1'b0;
+      end
+      if (store === 1'b1) begin
+        model_held[frame_chip] = 1'b1;
+        last_store_cycle = cycle;
+        if (numbering) begin
+          model_base = frame_window + 16'd1;
+        end else if (serial_distance(frame_window, frame_chip) > 0 && catch_up_due < 0) begin
+          // with the set complete the solver closes the window first
+          if (window_open && !model_solving && !set_complete()) begin
+            catch_up_due = cycle + CATCH_UP_DELAY;
+            catch_up_window = model_base;
+            catch_up_closes++;
+            catch_up_steps++;
+          end else if (!window_open) begin
+            walk_due = 1'b1;
+          end
+        end
+      end
+      if (own_taken === 1'b1) begin
+        model_held[CHIP] = 1'b1;
+        model_pending[CHIP] = COUNT > 1;
+        model_sending[CHIP] = 1'b0;
+        model_window[CHIP] = model_base;
+      end
+      if (send_take === 1'b1) begin
+        model_pending[sending_chip] = 1'b0;
+        model_sending[sending_chip] = 1'b1;
+      end
+      if (send_done === 1'b1) model_sending[sending_chip] = 1'b0;
+      if (send_withdraw === 1'b1) begin
+        model_pending[sending_chip] = 1'b1;
+        model_sending[sending_chip] = 1'b0;
+      end
+      if (solve_start === 1'b1) model_solving = 1'b1;
+      if (solved_valid === 1'b1 || solved_timed_out === 1'b1) begin
+        model_solving = 1'b0;
+        model_base = solved_window + 16'd1;
+        walk_due = 1'b1;
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (model_held[s] && !model_pending[s] && !model_sending[s]
+            && serial_distance(model_window[s], 3'(s)) < 0) begin
+          model_held[s] = 1'b0;
+        end
+      end
+      if (walk_due) walk();
+
+      // send_older, against the frame under way, once the slots have been unchanged for OLDER_DELAY cycles
+      older_expected = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        if (model_sending[sending_chip] && model_held[s] && model_pending[s]
+            && order_of(s) < order_of(sending_chip)) begin
+          older_expected = 1'b1;
+        end
+      end
+      for (int s = 0; s < 8; s++) eligible[s] = model_held[s] && model_pending[s];
+      inputs = {older_expected, model_sending[sending_chip], sending_chip, model_base, eligible};
+      older_settled = (inputs == older_inputs) ? older_settled + 1 : 0;
+      older_inputs = inputs;
+      if (checking && model_sending[sending_chip] && older_settled >= OLDER_DELAY && cycle > walk_until) begin
+        if (older_expected) older_high_checks++;
+        else older_low_checks++;
+        check(send_older === older_expected,
+              $sformatf("send_older %b while chip %0d window %0d is sent, expected %b", send_older, sending_chip,
+                        model_window[sending_chip], older_expected));
       end
 
       // wait for a window number
@@ -289,16 +461,33 @@ module ila_stats_slots_tb;
   end
 
   // transmitter: takes an offered frame, and it leaves a few cycles later
+  // With tx_hold set the frame stays under way, and tx_withdraw hands it back to the slots as the sender does when
+  // its header was refused and an older frame waits.
   bit tx_busy = 1'b0;
   int tx_countdown = 0;
+  bit tx_hold = 1'b0;
+  bit tx_withdraw = 1'b0;
+  bit tx_expected = 1'b0;
+  header_t tx_frame;
+  int tx_key;
+  int take_order [$];
+  int withdrawn_count = 0;
 
   always @(posedge clk) begin
     send_take <= 1'b0;
     send_done <= 1'b0;
+    send_withdraw <= 1'b0;
     if (rst) begin
       tx_busy = 1'b0;
+      tx_withdraw = 1'b0;
+    end else if (tx_busy && tx_withdraw) begin
+      send_withdraw <= 1'b1;
+      tx_busy = 1'b0;
+      tx_withdraw = 1'b0;
+      withdrawn_count++;
+      if (tx_expected) expected_send[tx_key] = tx_frame;
     end else if (tx_busy) begin
-      tx_countdown--;
+      if (!tx_hold) tx_countdown--;
       if (tx_countdown == 0) begin
         send_done <= 1'b1;
         tx_busy = 1'b0;
@@ -309,6 +498,9 @@ module ila_stats_slots_tb;
       send_take <= 1'b1;
       sending_chip <= send_chip;
       sent_count++;
+      take_order.push_back(k);
+      tx_key = k;
+      tx_expected = 1'b0;
       if (checking) begin
         if (never_send.exists(k)) begin
           fail($sformatf("frame of chip %0d window %0d forwarded with hop %0d, which needs no forwarding",
@@ -318,6 +510,8 @@ module ila_stats_slots_tb;
         end else begin
           header_t e;
           e = expected_send[k];
+          tx_frame = e;
+          tx_expected = 1'b1;
           check(send_hop === e.hop && send_position === e.position && send_start === e.start,
                 $sformatf("frame of chip %0d window %0d sent with hop %0d position %0d start %0d, expected %0d %0d %0d",
                           send_chip, send_window, send_hop, send_position, send_start, e.hop, e.position,
@@ -330,9 +524,11 @@ module ila_stats_slots_tb;
     end
   end
 
-  // solver: reads chips 0 to count - 1, then its own, and answers
+  // solver: reads chips 0 to count - 1, then its own, and answers solve_wait cycles after the last read
   bit solving = 1'b0;
   int solve_step = 0;
+  int solve_wait = 0;
+  int answer_wait = 0;
   logic [23:0] latest;
   logic [23:0] earliest;
   logic [23:0] own;
@@ -363,12 +559,17 @@ module ila_stats_slots_tb;
           expected_rejected = (latest - earliest) > 24'hfffff;
           expected_int = expected_rejected ? 12'd0 : trim[19:8];
           expected_frac = expected_rejected ? 8'd0 : trim[7:0];
-          solve_int <= expected_int;
-          solve_frac <= expected_frac;
-          solve_rejected <= expected_rejected;
-          solve_done <= 1'b1;
-          solving = 1'b0;
+          answer_wait = solve_wait;
         end
+      end else begin
+        answer_wait--;
+      end
+      if (solve_step == COUNT && answer_wait == 0) begin
+        solve_int <= expected_int;
+        solve_frac <= expected_frac;
+        solve_rejected <= expected_rejected;
+        solve_done <= 1'b1;
+        solving = 1'b0;
       end
     end else if (solve_start === 1'b1) begin
       solving = 1'b1;
@@ -451,6 +652,7 @@ module ila_stats_slots_tb;
       header_t forwarded;
       forwarded = h;
       expected_send[key(h.window, h.chip)] = forwarded;
+      never_send.delete(key(h.window, h.chip));
     end else begin
       never_send[key(h.window, h.chip)] = 1'b1;
     end
@@ -465,7 +667,7 @@ module ila_stats_slots_tb;
   // the own window from the bank engine
   int own_taken_cycle = -1;
 
-  task automatic own_frame(input int window);
+  task automatic own_frame(input int window, input int limit = STEP_LIMIT);
     header_t h;
     h = make_header(CHIP, 0, window);
     own_position <= h.position;
@@ -474,7 +676,7 @@ module ila_stats_slots_tb;
     position_of[key(16'(window), 3'(CHIP))] = h.position;
     expected_send[key(16'(window), 3'(CHIP))] = h;
     @(posedge clk);
-    for (int waited = 0; own_taken !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    for (int waited = 0; own_taken !== 1'b1 && waited < limit; waited++) @(posedge clk);
     own_taken_cycle = cycle;
     own_ready <= 1'b0;
     check(own_taken === 1'b1, "own frame not taken");
@@ -494,12 +696,20 @@ module ila_stats_slots_tb;
         receive(make_header(2, 2, w), 10 + below(20));
       end
     join
+    solved(w);
+  endtask
+
+  task automatic wait_sent();
+    while (tx_busy || send_valid === 1'b1) @(posedge clk);
+    cycles(4);
+  endtask
+
+  // the set of window w is solved, and every frame of the window leaves, so closing it frees every slot
+  task automatic solved(input int w);
     for (int waited = 0; solved_valid !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
     check(solved_valid === 1'b1, $sformatf("window %0d not solved", w));
     @(posedge clk);
-    // every frame of the window has left, so closing it frees every slot
-    while (tx_busy || send_valid === 1'b1) @(posedge clk);
-    cycles(4);
+    wait_sent();
     check(slot_free === 8'hff, $sformatf("slot_free %b after window %0d closed and its frames left", slot_free, w));
     check(expected_send.size() == 0, $sformatf("%0d frames of window %0d not sent", expected_send.size(), w));
   endtask
@@ -614,6 +824,153 @@ module ila_stats_slots_tb;
     wait_timed_out(0, int'(second));
   endtask
 
+  // The own frame is taken OWN_DELAY cycles after the last catch-up step, a cycle later for each frame that the
+  // transmitter takes on the way.
+  localparam int OWN_DELAY = 3;
+
+  function automatic void check_own_after(input int steps, input int store_at);
+    int earliest;
+    earliest = store_at + STEP_CYCLES * steps + OWN_DELAY;
+    check(own_taken_cycle >= earliest && own_taken_cycle <= earliest + STEP_CYCLES,
+          $sformatf("own frame taken %0d cycles after the store, expected %0d to %0d for %0d steps",
+                    own_taken_cycle - store_at, earliest - store_at, earliest - store_at + STEP_CYCLES, steps));
+  endfunction
+
+  // A frame of window w + 1 stored while window w is open closes w as timed out, and the own frame takes w + 1
+  task automatic newer_with_window_open(input int w);
+    int closed_before;
+    stage = "newer frame, window open";
+    solved_window_expected = -1;
+    closed_before = timed_out_count;
+    own_frame(w);
+    wait_sent();
+    receive(make_header(0, 1, w + 1), 10 + below(20));
+    cycles(CATCH_UP_DELAY + 2);
+    check(timed_out_count == closed_before + 1,
+          $sformatf("%0d windows timed out after the store, expected 1", timed_out_count - closed_before));
+    solved_window_expected = w + 1;
+    own_frame(w + 1);
+    receive(make_header(2, 2, w + 1), 10 + below(20));
+    solved(w + 1);
+  endtask
+
+  // With no window open, a frame of window w + 3 advances the number three times with no report. The own frame
+  // becomes ready while that frame is being received, and must wait for the catch-up.
+  task automatic newer_without_window(input int w);
+    int closed_before;
+    int store_at;
+    stage = "newer frame, no window open";
+    solved_window_expected = -1;
+    closed_before = timed_out_count;
+    fork
+      receive(make_header(0, 1, w + 3), 40);
+      begin
+        cycles(6);
+        own_frame(w + 3);
+      end
+    join
+    store_at = last_store_cycle;
+    check(timed_out_count == closed_before, "a window was reported during the advance");
+    check_own_after(3, store_at);
+    solved_window_expected = w + 3;
+    receive(make_header(2, 2, w + 3), 10 + below(20));
+    solved(w + 3);
+  endtask
+
+  // A newer frame stored while the solver reads a complete set leaves the solve to finish. Every configured slot is
+  // in the set then, so the frame is driven into the slot of chip 4, which the receiver never claims at a count of 3.
+  task automatic newer_while_solving(input int w);
+    int store_at;
+    stage = "newer frame, set complete";
+    solved_window_expected = w;
+    solve_wait = 40;
+    fork
+      own_frame(w);
+      begin
+        receive(make_header(0, 1, w), 10 + below(20));
+        receive(make_header(2, 2, w), 10 + below(20));
+      end
+    join
+    for (int waited = 0; !solving && waited < STEP_LIMIT; waited++) @(posedge clk);
+    receive(make_header(4, 2, w + 1), 10);
+    cycles(1);
+    store_at = last_store_cycle;
+    for (int waited = 0; solved_valid !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    check(solved_valid === 1'b1 && cycle > store_at + CATCH_UP_DELAY,
+          $sformatf("window %0d solved %0d cycles after the newer frame was stored", w, cycle - store_at));
+    solve_wait = 0;
+    wait_sent();
+    window(w + 1);
+  endtask
+
+  // The own frame of window d is held under way. A frame of d from chip 0 is not older, so send_older stays low;
+  // one of d - 1 from chip 2 raises it, the own frame is withdrawn and goes again after both.
+  task automatic withdrawal(input int d);
+    int store_at;
+    int expected_order [$];
+    stage = "frame withdrawn for an older one";
+    solved_window_expected = d;
+    tx_hold = 1'b1;
+    own_frame(d);
+    for (int waited = 0; !(tx_busy && sending_chip == 3'(CHIP)) && waited < STEP_LIMIT; waited++) @(posedge clk);
+    take_order.delete();
+    receive(make_header(0, 1, d), 10 + below(10));
+    cycles(OLDER_DELAY + 4);
+    check(send_older === 1'b0, "send_older raised by a frame of the window under way");
+    receive(make_header(2, 1, d - 1), 10 + below(10));
+    cycles(1);
+    store_at = last_store_cycle;
+    while (send_older !== 1'b1 && cycle < store_at + 4 * OLDER_DELAY) @(posedge clk);
+    check(send_older === 1'b1 && cycle == store_at + OLDER_DELAY,
+          $sformatf("send_older %b %0d cycles after a frame of window %0d was stored, expected high after %0d",
+                    send_older, cycle - store_at, d - 1, OLDER_DELAY));
+    cycles(4);
+    tx_withdraw = 1'b1;
+    tx_hold = 1'b0;
+    for (int waited = 0; send_withdraw !== 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+    cycles(2);
+    check(own_slot_free === 1'b0, "own slot free after its frame was withdrawn");
+    receive(make_header(2, 2, d), 10 + below(20));
+    solved(d);
+    expected_order = '{key(16'(d - 1), 3'd2), key(16'(d), 3'd0), key(16'(d), 3'(CHIP))};
+    check(take_order == expected_order,
+          $sformatf("frames taken after the withdrawal %p, expected %p", take_order, expected_order));
+  endtask
+
+  // A frame half the range ahead is newer from chip 0 and older from chip 2
+  task automatic half_range(input int b);
+    int c;
+    int store_at;
+    stage = "half the range ahead, lower chip";
+    solved_window_expected = -1;
+    own_frame(b);
+    wait_sent();
+    receive(make_header(0, 1, b + 32768), 10 + below(20));
+    cycles(1);
+    store_at = last_store_cycle;
+    solved_window_expected = b + 32768;
+    own_frame(b + 32768, STEP_CYCLES * 32768 + STEP_LIMIT);
+    check_own_after(32768, store_at);
+    receive(make_header(2, 2, b + 32768), 10 + below(20));
+    solved(b + 32768);
+
+    c = b + 32769;
+    stage = "half the range ahead, higher chip";
+    solved_window_expected = c;
+    own_frame(c);
+    wait_sent();
+    receive(make_header(2, 1, c + 32768), 10 + below(20));
+    for (int waited = 0; !(send_done === 1'b1 && sending_chip == 3'd2) && waited < STEP_LIMIT; waited++) begin
+      check(slot_free[2] === 1'b0, "slot of the frame half the range ahead free before it was forwarded");
+      @(posedge clk);
+    end
+    @(posedge clk);
+    check(slot_free[2] === 1'b1, "slot of the frame half the range ahead not freed once forwarded");
+    receive(make_header(0, 1, c), 10 + below(20));
+    receive(make_header(2, 2, c), 10 + below(20));
+    solved(c);
+  endtask
+
   initial begin
     int w;
     int seed;
@@ -681,6 +1038,14 @@ module ila_stats_slots_tb;
     timeout <= TIMEOUT;
     window(w + 7);
 
+    // catch-up, the transmit order and the withdrawal
+    w = w + 8;
+    newer_with_window_open(w);
+    newer_without_window(w + 2);
+    newer_while_solving(w + 6);
+    withdrawal(w + 8);
+    half_range(w + 9);
+
     // TIMEOUT written during the wait for a window number
     number_timeout("number wait, TIMEOUT lowered below the wait", 'h0100_0000, 'h150, 'h140, 'h150);
     number_timeout("number wait, TIMEOUT lowered to the wait", 'hffff_ffff, 'h200, 'h200, 'h200);
@@ -694,9 +1059,16 @@ module ila_stats_slots_tb;
     $display("gated clock: %0d edges, %0d claims, %0d own takes, %0d claims in the first cycle after a reset",
              header_edges, claim_edges, own_edges, first_claims);
     $display("gated clock: %0d edges in reset, %0d in %0d scan shift cycles", reset_edges, scan_edges, scan_cycles);
-    check(timed_out_count == 10, $sformatf("%0d windows timed out, expected 10", timed_out_count));
+    check(catch_up_closes == 2 && timed_out_count == 10 + catch_up_closes,
+          $sformatf("%0d windows timed out, %0d of them behind a newer frame, expected 12 and 2", timed_out_count,
+                    catch_up_closes));
+    check(withdrawn_count == 1 && older_high_checks > 0 && older_low_checks > 0,
+          $sformatf("%0d frames withdrawn, send_older checked %0d cycles high and %0d low", withdrawn_count,
+                    older_high_checks, older_low_checks));
     $display("checks: %0d, %0d sets solved, %0d windows timed out, %0d frames sent, %0d resets, %0d cycles", checks,
              solved_count, timed_out_count, sent_count, resets, cycle);
+    $display("checks: %0d catch-up steps, %0d of them windows closed; send_older checked %0d cycles high, %0d low",
+             catch_up_steps, catch_up_closes, older_high_checks, older_low_checks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

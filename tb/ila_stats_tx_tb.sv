@@ -8,6 +8,12 @@ module ila_stats_tx_tb;
   localparam int STEP_LIMIT = 5000;
   localparam int DONE_LIMIT = 4;
   localparam int LONG_TIMEOUT = 1000;
+  localparam int FRAME_CYCLES = 256;
+  localparam int WORD_SPACING = 2;
+
+  // a ready_percent of RECEIVER makes the next chip behave as its receiver does: ready for the presentation two
+  // cycles after each word it has seen, so every word after a taken one is taken at its first presentation
+  localparam int RECEIVER = -1;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -24,6 +30,8 @@ module ila_stats_tx_tb;
   logic [9:0]  send_start = '0;
   logic        send_take;
   logic        send_done;
+  logic        send_withdraw;
+  logic        send_older = 1'b0;
   logic [2:0]  frame_chip;
   logic        window_read;
   logic [7:0]  window_addr;
@@ -47,7 +55,9 @@ module ila_stats_tx_tb;
     .send_start(send_start),
     .send_take(send_take),
     .send_done(send_done),
+    .send_withdraw(send_withdraw),
     .frame_chip(frame_chip),
+    .send_older(send_older),
     .window_read(window_read),
     .window_addr(window_addr),
     .window_data(window_data),
@@ -119,6 +129,8 @@ module ila_stats_tx_tb;
     int      withhold_from;
     int      rewrite_wait;
     logic [31:0] rewrite_value;
+    int      refuse_header;
+    int      older_from;
   } plan_t;
 
   function automatic plan_t make_plan(input int limit, input int ready_percent, input int withhold_from);
@@ -131,6 +143,8 @@ module ila_stats_tx_tb;
     p.withhold_from = withhold_from;
     p.rewrite_wait = -1;
     p.rewrite_value = '0;
+    p.refuse_header = 0;
+    p.older_from = -1;
     return p;
   endfunction
 
@@ -153,6 +167,14 @@ module ila_stats_tx_tb;
   int frames_discarded = 0;
   int frames_cut = 0;
   int words_taken = 0;
+  int taken_cycle = 0;
+  int header_cycle = 0;
+  bit next_awaited = 1'b0;
+  bit word_seen = 1'b0;
+  int frames_paced = 0;
+  int frames_withdrawn = 0;
+  int header_refusals = 0;
+  int withdraw_judged = -1;
 
   function automatic logic [63:0] frame_word(input int index);
     if (index == 0) begin
@@ -190,7 +212,9 @@ module ila_stats_tx_tb;
         frame_open = 1'b1;
         frame_complete = 1'b0;
         taken_words = 0;
+        header_refusals = 0;
         reads = 0;
+        if (frame.older_from == 0) send_older <= 1'b1;
         progress_cycle = cycle;
         for (int b = 0; b < BINS; b++) begin
           draw = next_random();
@@ -204,34 +228,72 @@ module ila_stats_tx_tb;
       if (window_read === 1'b1) begin
         check(frame_open && !frame_complete && int'(window_addr) == reads,
               $sformatf("read of address %0d, frame open %b, %0d reads before", window_addr, frame_open, reads));
+        check(withdraw_judged < 0 || cycle <= withdraw_judged,
+              $sformatf("read of address %0d %0d cycles after the header was withdrawn", window_addr,
+                        cycle - withdraw_judged));
         reads++;
       end
 
       // link words
       if (peer_tx_valid === 1'b1) begin
+        check(withdraw_judged < 0 || cycle <= withdraw_judged,
+              $sformatf("word presented %0d cycles after the header was withdrawn", cycle - withdraw_judged));
         if (!frame_open || frame_complete) begin
           fail($sformatf("word %h shown with no frame to send", peer_tx_data));
         end else begin
+          if (frame.ready_percent == RECEIVER && next_awaited) begin
+            check(cycle - taken_cycle == WORD_SPACING,
+                  $sformatf("word %0d presented %0d cycles after word %0d was taken, expected %0d", taken_words,
+                            cycle - taken_cycle, taken_words - 1, WORD_SPACING));
+          end
+          next_awaited = 1'b0;
           check(peer_tx_data === frame_word(taken_words),
                 $sformatf("word %0d of the frame of chip %0d window %0d is %h, expected %h", taken_words,
                           frame.header.chip, frame.header.window, peer_tx_data, frame_word(taken_words)));
           check(peer_tx_last === (taken_words == LAST_WORD),
                 $sformatf("peer_tx_last %b on word %0d", peer_tx_last, taken_words));
+          if (peer_tx_ready !== 1'b1 && taken_words == 0) header_refusals++;
           if (peer_tx_ready === 1'b1) begin
             words_taken++;
             progress_cycle = cycle;
+            taken_cycle = cycle;
+            next_awaited = (taken_words != LAST_WORD);
+            if (taken_words == 0) header_cycle = cycle;
             if (taken_words == LAST_WORD) begin
               frame_complete = 1'b1;
               done_wait = 0;
+              if (frame.ready_percent == RECEIVER) begin
+                frames_paced++;
+                check(cycle - header_cycle == FRAME_CYCLES,
+                      $sformatf("last word taken %0d cycles after the header, expected %0d", cycle - header_cycle,
+                                FRAME_CYCLES));
+              end
             end
             taken_words++;
+            if (frame.older_from > 0 && taken_words == frame.older_from) send_older <= 1'b1;
           end
         end
+      end
+
+      // withdrawal
+      if (send_withdraw === 1'b1) begin
+        send_older <= 1'b0;
+        if (!frame_open) begin
+          fail("send_withdraw with no frame open");
+        end else begin
+          frames_withdrawn++;
+          check(!frame_complete && taken_words == 0 && frame.older_from == 0,
+                $sformatf("frame withdrawn after %0d words taken, send_older from word %0d", taken_words,
+                          frame.older_from));
+        end
+        frame_open = 1'b0;
+        frame_complete = 1'b0;
       end
 
       // done
       if (send_done === 1'b1) begin
         done_cycle = cycle;
+        send_older <= 1'b0;
         if (!frame_open) begin
           fail("send_done with no frame open");
         end else if (frame_complete) begin
@@ -262,16 +324,22 @@ module ila_stats_tx_tb;
     window_data <= (window_read === 1'b1) ? frame_bins[window_addr] : draw[31:0];
 
     ready = below(100) < (frame_open ? frame.ready_percent : 70);
+    if (frame_open && frame.ready_percent == RECEIVER) ready = word_seen;
     if (frame_open && frame.withhold_from >= 0 && taken_words >= frame.withhold_from) ready = 1'b0;
+    if (frame_open && taken_words == 0 && header_refusals < frame.refuse_header) ready = 1'b0;
     peer_tx_ready <= ready;
+    word_seen = !rst && peer_tx_valid === 1'b1 && !(peer_tx_ready === 1'b1 && peer_tx_last === 1'b1);
   end
 
   // reference discard
   // A frame's wait counts from 0 in the cycle of send_take, and again from two cycles after each word taken at the
   // pins. A word refused at the pins is judged in the next cycle. With the wait at least TIMEOUT the frame is
   // discarded, so the word is not presented again and send_done follows two cycles later, and otherwise the word is
-  // presented in the cycle after the judgement.
+  // presented in the cycle after the judgement. A refused header that is not discarded is withdrawn instead when
+  // send_older is high in the cycle of the judgement: nothing is presented in the next cycle, and send_withdraw
+  // follows two cycles later.
   localparam int DISCARD_DELAY = 2;
+  localparam int WITHDRAW_DELAY = 2;
 
   plan_t running;
   bit waiting = 1'b0;
@@ -282,6 +350,9 @@ module ila_stats_tx_tb;
   int discard_wait = 0;
   logic [31:0] discard_limit;
   int rewrite_cycle = -1;
+  bit header_waiting = 1'b0;
+  int withdraw_due = -1;
+  int refused_under_older = 0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -289,6 +360,8 @@ module ila_stats_tx_tb;
       judged = 1'b0;
       present_due = -1;
       discard_due = -1;
+      withdraw_due = -1;
+      withdraw_judged = -1;
     end else begin
       // outputs against the reference
       if (cycle == present_due) begin
@@ -306,6 +379,17 @@ module ila_stats_tx_tb;
         check(send_done !== 1'b1, $sformatf("frame discarded at wait %0d, TIMEOUT %h",
                                             cycle - DISCARD_DELAY - wait_from, timeout));
       end
+      if (cycle == withdraw_due - 1) begin
+        check(peer_tx_valid !== 1'b1, "header presented again after it was refused with send_older high");
+      end
+      if (cycle == withdraw_due) begin
+        check(send_withdraw === 1'b1 && send_done !== 1'b1,
+              $sformatf("header refused with send_older high, send_withdraw %b and send_done %b", send_withdraw,
+                        send_done));
+      end else begin
+        check(send_withdraw !== 1'b1,
+              $sformatf("send_withdraw with %0d words taken and no header refused under send_older", taken_words));
+      end
 
       // judgement of the word refused in the cycle before
       if (judged) begin
@@ -314,7 +398,12 @@ module ila_stats_tx_tb;
           discard_wait = cycle - wait_from;
           discard_limit = timeout;
           waiting = 1'b0;
+        end else if (header_waiting && send_older === 1'b1) begin
+          withdraw_due = cycle + WITHDRAW_DELAY;
+          withdraw_judged = cycle;
+          waiting = 1'b0;
         end else begin
+          if (send_older === 1'b1) refused_under_older++;
           present_due = cycle + 1;
         end
       end
@@ -325,9 +414,12 @@ module ila_stats_tx_tb;
         running = offered;
         timeout <= 32'(running.limit);
         waiting = 1'b1;
+        header_waiting = 1'b1;
         wait_from = cycle;
+        withdraw_judged = -1;
       end
       if (waiting && peer_tx_valid === 1'b1 && peer_tx_ready === 1'b1) begin
+        header_waiting = 1'b0;
         wait_from = cycle + 2;
         if (peer_tx_last === 1'b1) waiting = 1'b0;
       end
@@ -372,7 +464,7 @@ module ila_stats_tx_tb;
 
   always @(posedge clk) begin
     bit busy;
-    busy = (send_take === 1'b1 || busy_before) && send_done !== 1'b1;
+    busy = (send_take === 1'b1 || busy_before) && send_done !== 1'b1 && send_withdraw !== 1'b1;
     edge_scan = test_en;
     edge_reset = rst;
     edge_allowed = !rst && (busy || send_valid === 1'b1);
@@ -463,6 +555,42 @@ module ila_stats_tx_tb;
     cycles(3);
   endtask
 
+  // A header refused once while send_older is high is withdrawn. The older frame is offered either after the
+  // withdrawal or standing through it, so that it is taken in the first cycle the sender is idle, and the withdrawn
+  // frame is offered again after it.
+  task automatic withdraw_case(input string name, input int limit, input bit standing);
+    plan_t p;
+    plan_t older;
+    int withdrawn_before;
+    stage = name;
+    withdrawn_before = frames_withdrawn;
+    p = make_plan(limit, 100, -1);
+    p.refuse_header = 1;
+    p.older_from = 0;
+    older = make_plan(LONG_TIMEOUT, 70, -1);
+    offer(p);
+    if (standing) begin
+      offered = older;
+      {send_chip, send_hop, send_window, send_position, send_start} <= older.header;
+      offering <= 1'b1;
+      @(posedge clk);
+      for (int waited = 0; offering === 1'b1 && waited < STEP_LIMIT; waited++) @(posedge clk);
+      check(offering === 1'b0, "older frame not taken");
+      check(frames_withdrawn == withdrawn_before + 1, "older frame taken with no withdrawal");
+      wait_done();
+      cycles(3);
+    end else begin
+      wait_done();
+      check(frames_withdrawn == withdrawn_before + 1, $sformatf("header with limit %0d not withdrawn", limit));
+      cycles(2);
+      send(older, 3);
+    end
+    p.refuse_header = 0;
+    p.older_from = -1;
+    p.limit = LONG_TIMEOUT;
+    send(p, 3);
+  endtask
+
   task automatic reset_for(input int n);
     rst <= 1'b1;
     cycles(n);
@@ -540,9 +668,62 @@ module ila_stats_tx_tb;
     stage = "frames after discards";
     send(make_plan(LONG_TIMEOUT, 70, -1), 3);
 
-    check(frames_sent == 14 && frames_discarded == 18 && frames_cut == 1,
-          $sformatf("%0d frames sent, %0d discarded and %0d cut, expected 14, 18 and 1", frames_sent,
-                    frames_discarded, frames_cut));
+    stage = "frames to a receiving chip";
+    for (int i = 0; i < 3; i++) send(make_plan(LONG_TIMEOUT, RECEIVER, -1), below(6));
+    for (int i = 0; i < 3; i++) offer(make_plan(LONG_TIMEOUT, RECEIVER, -1));
+    wait_done();
+    cycles(3);
+
+    // withdrawals
+    withdraw_case("header withdrawn, older frame offered after", LONG_TIMEOUT, 1'b0);
+    withdraw_case("header withdrawn, older frame offered through it", LONG_TIMEOUT, 1'b1);
+    withdraw_case("header withdrawn at wait 2 under TIMEOUT 3", 3, 1'b1);
+
+    stage = "older frame waiting during the bins";
+    begin
+      plan_t p;
+      int withdrawn_before;
+      int refused_before;
+      withdrawn_before = frames_withdrawn;
+      refused_before = refused_under_older;
+      p = make_plan(LONG_TIMEOUT, 50, -1);
+      p.older_from = 3;
+      send(p, 3);
+      check(frames_withdrawn == withdrawn_before && refused_under_older > refused_before,
+            $sformatf("%0d withdrawals, %0d bin words refused under send_older", frames_withdrawn - withdrawn_before,
+                      refused_under_older - refused_before));
+    end
+
+    // The first judgement of a header comes at wait 2, so up to a TIMEOUT of 2 the discard comes first
+    stage = "discard before a withdrawal";
+    for (int limit = 0; limit <= 2; limit++) begin
+      plan_t p;
+      int withdrawn_before;
+      int discarded_before;
+      withdrawn_before = frames_withdrawn;
+      discarded_before = frames_discarded;
+      p = make_plan(limit, 100, 0);
+      p.older_from = 0;
+      send(p, 3);
+      check(frames_withdrawn == withdrawn_before && frames_discarded == discarded_before + 1,
+            $sformatf("header refused under TIMEOUT %0d with send_older high: %0d withdrawn, %0d discarded", limit,
+                      frames_withdrawn - withdrawn_before, frames_discarded - discarded_before));
+    end
+
+    stage = "header refused with no older frame";
+    for (int refusals = 1; refusals <= 2; refusals++) begin
+      plan_t p;
+      p = make_plan(LONG_TIMEOUT, 100, -1);
+      p.refuse_header = refusals;
+      send(p, 3);
+      check(header_refusals == refusals, $sformatf("header refused %0d times, expected %0d", header_refusals,
+                                                   refusals));
+    end
+
+    check(frames_sent == 29 && frames_discarded == 21 && frames_cut == 1 && frames_withdrawn == 3,
+          $sformatf("%0d frames sent, %0d discarded, %0d cut and %0d withdrawn, expected 29, 21, 1 and 3",
+                    frames_sent, frames_discarded, frames_cut, frames_withdrawn));
+    check(frames_paced == 6, $sformatf("%0d frames to a receiving chip complete, expected 6", frames_paced));
     check(reset_edges == 0, $sformatf("%0d frame clock edges while rst was high", reset_edges));
     check(scan_edges == scan_cycles && scan_cycles == 8,
           $sformatf("%0d frame clock edges in %0d scan shift cycles", scan_edges, scan_cycles));
@@ -557,6 +738,9 @@ module ila_stats_tx_tb;
     $display("gated clock: %0d edges in reset, %0d in %0d scan shift cycles", reset_edges, scan_edges, scan_cycles);
     $display("checks: %0d, %0d frames sent, %0d discarded, %0d cut by a reset, %0d words taken, %0d cycles", checks,
              frames_sent, frames_discarded, frames_cut, words_taken, cycle);
+    $display("checks: %0d frames to a receiving chip with word spacing and frame length checked", frames_paced);
+    $display("checks: %0d headers withdrawn, %0d bin words refused under send_older", frames_withdrawn,
+             refused_under_older);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
