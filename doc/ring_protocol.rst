@@ -130,7 +130,9 @@ transmitter sends it only after every frame of the current window that the chip
 holds has been forwarded.
 
 A frame whose header has been presented and refused is withdrawn when a frame
-of an older window is pending. The link stays idle at the next presentation,
+of an older window is pending. Windows are compared as the transmit order
+ranks them, which counts up to 16 windows either side of the chip's own window
+number and treats windows further away as equal to the sixteenth. The link stays idle at the next presentation,
 the macro reads stop, the withdrawn frame's forward field returns to pending,
 and the transmitter chooses again by the order above. The withdrawn frame keeps
 its slot and is sent later. A frame whose header has been taken is always
@@ -216,6 +218,9 @@ behind:
   at once as a timed-out window if the set is not complete;
 * with no own frame written, it advances its window number by one, and
   reports nothing.
+
+A step takes four or five cycles, so a chip catches up about 200 windows in a
+thousand cycles.
 
 The own frame is written only while no slot that is receiving or held has a
 newer window, so it takes the number that the ring has reached. A chip that started at 0 therefore joins the ring's count once a
