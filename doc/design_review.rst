@@ -91,6 +91,13 @@ M6 and M7 tracks left by the reserved tracks and the straps, the H-tree's
 distances, and the setup budgets of the sample and peer link inputs, and
 found no fault in them. Their status is that of the sign-off of the compact
 block of ad040f6 (*Sign-off of release 3.0 from a new checkout*).
+Rows 80 to 86 come from the review of the ring's catching up and switch, made
+on the requirements, the specification and *Peer ring protocol* alone, after
+the models passed and before the documents were final. It worked rings of 2, 3
+and 8 chips through restarts, a cleared link_enable, two pending frames on
+both sides of the open window, the switch against the discard and
+link_enable, and window numbers through 0 and half the range. Their status is
+that of the documents and the unit benches of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -943,3 +950,67 @@ block of ad040f6 (*Sign-off of release 3.0 from a new checkout*).
        rows there.
      - ``signoff lock`` (pending rows against the locked list)
      - passed: ``signoff lock`` LOCK PASS with the project's rows
+   * - 80
+     - The recovery bound counts no time for catching up: a chip 20,000
+       windows behind steps for 80,000 to 100,000 cycles, while the frames
+       that made it catch up hold their slots and the other chips time out
+       8 to 10 windows.
+     - medium
+     - The bound adds 5 cycles for each window caught up and says that the
+       others can time out a window for every TIMEOUT cycles of it. A jump
+       to the newer number in one step is not made.
+     - slot table unit bench (32,768 windows caught up in 131,076 cycles)
+     - open: bound restated; no ring-level test of a large gap
+   * - 81
+     - A chip restarted at 0 while the ring is 32,768 or more windows on
+       sends frames that its peers read as newer, so the ring catches up to
+       its count, against the statement that they are frames of a closed
+       window.
+     - medium
+     - Stated in *Peer ring protocol*, section Window numbers.
+     - slot table unit bench (the tie from a lower and a higher chip)
+     - passed (restated)
+   * - 82
+     - The own frame written after catching up comes from a bank integrated
+       before it, so a solved set can mix integration periods across a
+       strobe, and the host can arm it.
+     - medium
+     - Stated in the interface (Trim sets) and the specification for the
+       first two windows after a reset or a catch-up. The banks are not
+       dropped on catching up.
+     - none
+     - open: stated, not changed
+   * - 83
+     - The TIMEOUT example took a window of 1,408 cycles. At length 64 it
+       is 22 x 70 = 1,540, and at eight chips the ring's 1,806.
+     - medium
+     - Restated as 1,806 + 12,642 = 14,448 cycles and the hops' pipeline.
+     - ``+test=ring8`` (TIMEOUT 32,768)
+     - passed (restated)
+   * - 84
+     - A ring left half the range apart (Finding 13) times out every window
+       with no sign but the timeout status.
+     - low
+     - Its duration (about 32,767 windows) and the way out (a reset of
+       every chip) are stated.
+     - none
+     - open: not fixed
+   * - 85
+     - After a reset of every chip, chips whose own frames are ready more
+       than a frame apart number 0 and 1, and the chips at 0 close window 0
+       as timed out.
+     - low
+     - Stated in *Peer ring protocol*, section Window numbers. Window 0
+       timed out before the change too, after TIMEOUT.
+     - ``+test=ring8`` starts with no timeout
+     - passed (restated)
+   * - 86
+     - Counting of passed windows, the saturation of the transmit order,
+       whether a receiving slot makes a chip behind, whether a held-back
+       header can switch, and the timer after a withdrawal were open to two
+       readings.
+     - low
+     - Each stated in *Peer ring protocol* and the interface as the block
+       does it.
+     - sender and slot table unit benches
+     - passed (restated)

@@ -385,9 +385,13 @@ as the own window is complete.
 
 A window whose set is not complete TIMEOUT core cycles after its own frame was
 written into the own slot (for the first window after a reset, when it is
-numbered) is timed out, and so is a window that the ring has passed (section
-Ring rules). It produces no set, sets STATUS.timeout and counts in COUNTERS.
-SOLVED_TRIM and WINDOW[31:16] change only for a solved set, rejected or not.
+numbered) is timed out, and so is an open window that the chip closes on
+catching up (section Ring rules). It produces no set, sets STATUS.timeout and
+counts in COUNTERS. A window number passed with no own frame written is not
+counted. SOLVED_TRIM and WINDOW[31:16] change only for a solved set, rejected
+or not. A set of one of the first two windows that a chip numbers after a
+reset or after catching up can hold that chip's position from a bank
+integrated before them.
 
 
 Register port

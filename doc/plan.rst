@@ -510,8 +510,10 @@ withdraws it, leaves the link idle for one presentation and sends the older
 frame first (section Forwarding and order). Neither rule acts on a ring in
 step. Once every chip runs, each chip closes at most four windows without a
 set, so the ring solves every window again within 4 x (TIMEOUT + one window
-period) of the last start. Chips whose window numbers are about 32,768 apart
-are not covered.
+period) of the last start, plus 5 cycles for each window by which a chip
+catches up. Chips whose window numbers are about 32,768 apart are not covered.
+The own frame written after catching up comes from the oldest full bank, so a
+set of the first two windows after it can hold a position integrated before.
 
 Ring models
 -----------

@@ -130,9 +130,14 @@ transmitter sends it only after every frame of the current window that the chip
 holds has been forwarded.
 
 A frame whose header has been presented and refused is withdrawn when a frame
-of an older window is pending. Windows are compared as the transmit order
-ranks them, which counts up to 16 windows either side of the chip's own window
-number and treats windows further away as equal to the sixteenth. The link stays idle at the next presentation,
+of an older window is pending (held, with its forward field pending). Windows
+are compared as the transmit order ranks them, by their serial distance from
+the chip's own window number, with every window 15 or more ahead ranked equal
+and every window 16 or more behind ranked equal. A header that ``link_enable``
+0 holds back is not refused, so it is not switched. The choice after a
+withdrawal waits for three cycles without a change, like any other, and the
+transmitter's timeout starts again for every frame taken, so a frame that is
+withdrawn more than once can wait longer than ``TIMEOUT`` in all. The link stays idle at the next presentation,
 the macro reads stop, the withdrawn frame's forward field returns to pending,
 and the transmitter chooses again by the order above. The withdrawn frame keeps
 its slot and is sent later. A frame whose header has been taken is always
@@ -211,7 +216,7 @@ half the range goes to the lower chip number so that two groups of chips
 exactly half the range apart still converge.
 
 A chip is behind while it has a window number and holds a frame of a newer
-window. A chip that is behind takes one step at a time until it is no longer
+window (a slot held, so the frame is complete and passed the checks). A chip that is behind takes one step at a time until it is no longer
 behind:
 
 * with its own frame written and its solver not started, it closes its window
@@ -220,12 +225,21 @@ behind:
   reports nothing.
 
 A step takes four or five cycles, so a chip catches up about 200 windows in a
-thousand cycles.
+thousand cycles, and d windows in at most 5d cycles.
 
 The own frame is written only while no slot that is receiving or held has a
-newer window, so it takes the number that the ring has reached. A chip that started at 0 therefore joins the ring's count once a
-frame of the ring reaches it, and until then its peers treat its frames as
-frames of a closed window.
+newer window, so it takes the number that the ring has reached. It comes from the oldest full bank of the correlator, which can have
+been integrated before the chip caught up, as after a reset. A chip that
+started at 0 joins the ring's count once a frame of the ring reaches it, and
+until then its peers treat its frames as frames of a closed window. That holds
+while the ring's number is 1 to 32,767 above the chip's. From 32,768 above,
+the restarted chip's frames are the newer ones, and the ring catches up to
+its count instead.
+
+After a reset of every chip, the chips whose own frames are ready first number
+their windows 0 after ``TIMEOUT``. A chip that receives one of their frames
+before its own wait ends numbers its first window 1, and the chips at 0 then
+catch up, closing window 0 as timed out.
 
 On a ring in step the rule never acts. A chip's frame of window w + 1 can be
 claimed only once the slot of that chip is free, and its frame of w, which
@@ -238,7 +252,11 @@ Once every chip runs with its correlator and links enabled and ``TIMEOUT`` set
 as section Timeout setting asks, each chip closes at most four windows without
 a set, and the ring then solves every window. Each of those windows closes at
 the latest ``TIMEOUT`` cycles after its own frame is written, so the ring
-solves again within 4 x (``TIMEOUT`` + one window period) of the last start.
+solves again within 4 x (``TIMEOUT`` + one window period) of the last start,
+plus 5 cycles for each window by which a chip catches up. While a chip steps,
+the frames that made it catch up hold their slots, so the next frames of those
+chips wait, and the other chips can time out one more window for every
+``TIMEOUT`` cycles of stepping.
 ``ring_step`` proves the bound at three chips for chips started up to eight
 ``TIMEOUT`` periods apart (section Model checking). Chips whose window numbers
 are about half the range apart can stay out of step (Finding 13). The ring
@@ -256,9 +274,12 @@ Timeout setting
 arrival of the last frame of its window at a live ring. That time is at most
 the spread of the chips' own frames (one window period when the correlators are
 started together) plus (count - 1)\ :sup:`2` x 258 cycles, since each of the
-count - 1 links carries count - 1 frames of a window. At eight chips, length 64
-and 48 lags this is 1,408 + 12,642 = 14,050 cycles, far below the reset value
-of 1,048,576. With a shorter setting a chip can receive a frame two windows
+count - 1 links carries count - 1 frames of a window, plus a few cycles of
+pipeline at each hop. The window period is the correlator's (22 x 70 = 1,540
+cycles at length 64 and 48 lags) or, where it is longer, the ring's
+(count - 1) x 258 cycles. At eight chips, length 64 and 48 lags this is 1,806 +
+12,642 = 14,448 cycles and the hops' pipeline, far below the reset value of
+1,048,576. With a shorter setting a chip can receive a frame two windows
 ahead of its own (Finding 4 below), which makes it catch up (section Window
 numbers).
 
@@ -512,7 +533,10 @@ with that frame still held. Its own slot is then held at its current window
 number with no window open, so no own frame is written and nothing times out.
 The same state is reached without the switch when window numbers wrap at 8.
 It needs chips about half the range apart, which in the block means window
-numbers about 32,768 apart. It is not fixed.
+numbers about 32,768 apart. It is not fixed. Such a ring times out every
+window until its numbers have moved on by about 32,767 windows (0.3 s at a
+``TIMEOUT`` of 14,448 and 625 ps), which only STATUS.timeout and the timeout
+counter show. A reset of every chip ends it.
 
 Decisions
 ---------
@@ -535,7 +559,8 @@ them as stated above:
 * a window closed by catching up counts as timed out, and a window passed with
   no own frame written is not counted;
 * the own slot counts for catching up like any other slot;
-* the transmit order and the switch use the serial comparison with its tie;
+* the transmit order and the switch rank windows by their serial distance,
+  with the tie, 15 or more ahead and 16 or more behind ranked equal;
 * a withdrawn frame starts its transmitter timeout again when it is presented
   again, and when the switch and the discard fall on the same presentation the
   frame is discarded.
