@@ -241,6 +241,10 @@ if {[routed_skew_trim "after the rounds"]} {
   port_rounds port_skew $margin $port_report
 }
 
+# The port, slew and skew rounds move arrivals and resize cells after the first flavor rounds, which left an
+# internal end of the pass control into the bin writer at +36.9 ps in one layout, so the rounds run again.
+setup_flavor_rounds
+
 extract_routed 5_4_hold_after
 report_slacks 5_4_hold_after
 routed_skew_report "at the end of the stage"

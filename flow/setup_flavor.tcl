@@ -55,6 +55,10 @@ proc setup_flavor_round {margin hold_margin} {
   expr {[llength $swapped] - $restored}
 }
 
-for {set round 1} {$round <= 3} {incr round} {
-  if {![setup_flavor_round $::env(SETUP_FLAVOR_MARGIN) $::env(HOLD_ECO_MARGIN)]} break
+proc setup_flavor_rounds {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![setup_flavor_round $::env(SETUP_FLAVOR_MARGIN) $::env(HOLD_ECO_MARGIN)]} break
+  }
 }
+
+setup_flavor_rounds
