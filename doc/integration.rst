@@ -23,11 +23,12 @@ v2.3), those of release 2.2 at commit 877d730 (tag v2.2) and those of release 2.
 Release 3.0, compact outline (not released)
 ===========================================
 
-Release 3.0 places release 2.4's netlist in a smaller outline for the chip's derivative. It is not
-released: its first sign-off, of the block of commit ad040f6 in a new clone, failed on two goals of the
-release (workload power 147.73 mW against 146.22 mW, standard-cell area 11,346 um2 against 11,304.5 um2;
-run record *Sign-off of release 3.0 from a new checkout*). Until it is released, the chip integrates
-release 2.4 as the rest of these notes describe. What will change for the chip, as read on that block:
+Release 3.0 places the design in a smaller outline for the chip's derivative and mends two faults of the
+peer ring. It is not released: the sign-off of the block of commit 1ef1e82 in a new clone left two goals
+of the release open (workload power 146.87 mW against 146.22 mW, standard-cell area 11,397 um2 against
+11,304.5 um2; run record *Sign-off of release 3.0 with the ring's catching up and switch*). Until it is
+released, the chip integrates release 2.4 as the rest of these notes describe. What will change for the
+chip, as read on that block:
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,16 @@ release 2.4 as the rest of these notes describe. What will change for the chip, 
 
    * - Item
      - Release 3.0 against release 2.4
+   * - peer ring
+     - a chip that holds a frame of a newer window catches up, closing its open window as timed out
+       (STATUS.timeout, COUNTERS), and a refused header gives way after an idle presentation to a
+       frame of an older window (*Peer ring protocol*, sections Window numbers and Forwarding and
+       order). Every chip of a ring must carry release 3.0's engine for the recovery bound to hold. On
+       a ring in step nothing changes at the ports but the frame timing below
+   * - link frame timing
+     - word 1 follows the taken header by two cycles, so a frame takes 258 cycles a hop, not 261
+   * - netlist
+     - new synthesis of the changed RTL, 64,519 cells (release 2.4: 63,229); no port added
    * - outline
      - die 203.904 x 171.180 um (34,904 um2, 1.191:1) against 209.844 x 187.380 um; core 2.160 um
        inside each edge; the block stays unmirrored (R0) on the same placement grid
@@ -45,15 +56,15 @@ release 2.4 as the rest of these notes describe. What will change for the chip, 
        M5) keeps 0.48 um, each group in its third of the narrower width. Every pin's coordinates
        change, so the chip's routes to the block are made again
    * - LEF
-     - to be written again from the released block; on the block of ad040f6 no wire lies on a reserved
-       M6 or M7 track (scripts/rules_report.py)
+     - written by ``make views`` from the block of 1ef1e82; no wire lies on a reserved M6 or M7 track
+       (scripts/rules_report.py)
    * - power density, IR drop
-     - the same power in 11% less area (about 4.2 against 3.7 uW/um2 on average); static drop 0.56%
-       on VDD and 0.62% on VSS at sign-off, within the block's 1.5% share
+     - about the same power in 11% less area; static drop 0.77% on the worst rail at sign-off, within
+       the block's 1.5% share
    * - timing models
-     - not written for release 3.0 yet, because its ``make signoff`` stops at the failed sign-off
-       before the views; the port ends keep 10 ps or more at sign-off (worst +18.6 ps of setup, +12.3
-       ps of hold)
+     - written by ``make views`` from the block of 1ef1e82, one corner a session, and checked against
+       it by ``make model-check``; they will be written again from the released block. The port ends
+       keep 10 ps or more at sign-off (worst +13.4 ps of setup, +11.0 ps of hold)
    * - scan
      - 16 chains stitched again by location on the new placement; the scan order changes and the
        patterns must be generated again

@@ -12,7 +12,7 @@ The block is hardened flat on ASAP7 under the product's yield rules, with 32 SRA
 part of releases 1.0 to 1.2 only in the ID and the window start. Each release is described in
 doc/release_notes.rst.
 
-![Routed layout of the compact outline of release 3.0 (ad040f6, not yet signed off): bin-table and
+![Routed layout of the compact outline of release 3.0 (1ef1e82, not signed off): bin-table and
 peer-window macros along the north, alignment buffer and history macros along the south, the correlator
 between them, clock wiring on M6 and M7](doc/layout.png)
 
@@ -21,43 +21,43 @@ between them, clock wiring on M6 and M7](doc/layout.png)
 Release 2.4 is the released and signed-off block: the layout of ff7c885, released as 035d541 (section
 Releases). Its record is runs/release-2.4.rst.
 
-Release 3.0 places the same design in a compact outline for the chip's derivative: at most 35,000 um2
-and 1.2:1. It is not signed off yet. `make signoff SIGNOFF_ARGS=--record` in a new clone of ad040f6,
-where the outline (203.904 x 171.180 um, 34,904 um2, 1.191:1) is frozen in the flow's configuration,
-gave SIGNOFF FAIL: 28 checks passed and the goals check failed on the release's two added goals, workload
-power (147.73 mW against 146.22 mW) and standard-cell area (11,346 um2 against 11,304.5 um2). Its port
-window check passed (none of 571 data port ends under 10 ps). No release run was made. The CI entry point
-passed alone from a new clone of 57119c2 with an empty HOME in 12 min 22 s (runs/ci-07-release-3.0.rst). tb/pending lists the two goals and the utilization against the
-requirements' 56% (runs/signoff-14-release-3.0.rst, runs/floorplan-01-compact-outline.rst,
-runs/route-16-compact-routed-stage.rst).
+Release 3.0 places the design in a compact outline for the chip's derivative (at most 35,000 um2 and
+1.2:1) and mends two faults of the peer ring. A chip whose window number differs from its peers' now
+catches up, a transmitter gives a refused header up for a frame of an older window, and a frame takes 258
+cycles a hop (runs/ring-01-window-numbers.rst). It is not signed off. `make signoff
+SIGNOFF_ARGS=--record` in a new clone of 1ef1e82 gave SIGNOFF OPEN: 28 checks passed and the goals check
+stayed open on the release's two added goals, workload power (146.87 mW against 146.22 mW) and
+standard-cell area (11,397 um2 against 11,304.5 um2), which tb/pending lists. Its port window check
+passed (none of 571 data port ends under 10 ps), and the views and their model check were written. No
+release run was made. The CI entry point passed alone from a new clone of 1ef1e82 with an empty HOME
+(runs/ci-08-ring-3.0.rst). Records: runs/signoff-15-ring-3.0.rst, runs/floorplan-01-compact-outline.rst,
+runs/route-16-compact-routed-stage.rst.
 
 The release 2.4 column below comes from its sign-off at ff7c885, the release 3.0 column from the sign-off
-run at ad040f6.
+run at 1ef1e82 and the scripts named, run on that build.
 
-| Target | Limit | Release 2.4 | Release 3.0 (ad040f6) | Source |
+| Target | Limit | Release 2.4 | Release 3.0 (1ef1e82) | Source |
 |---|---|---|---|---|
 | outline | at most 35,000 um2 and 1.2:1 (3.0); 209.844 x 187.380 um (2.4) | 209.844 x 187.380 um | 203.904 x 171.180 um | sign-off `goals` |
 | die area | at most 35,000 um2 (3.0) | 39,321 um2 | 34,904 um2, 1.191:1 | sign-off `goals` |
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +13.5 ps (SS), hold +6.2 ps (FF) | setup +19.5 ps (SS), hold +5.7 ps (FF) | sign-off `slack` |
-| worst internal setup end, SS | at least +40 ps | +44.7 ps flow, +48.9 ps sign-off | +42.0 ps flow, +45.8 ps sign-off | `make timing-classes` |
-| every data port end, setup (SS) and hold (FF) | at least 10 ps | none under; +13.9 ps, +12.3 ps | none under; +18.6 ps, +12.3 ps | `make port-windows` |
-| port registers off the mean | 31.2 ps; 10 ps for the peer link registers | 10.6 ps; peer link -0.3 to +1.7 ps | 9.0 ps (9.3 ps sign-off); peer link not read | scripts/clock_report.tcl |
-| insertion delay, skew (SS) | at most 280 ps and 30 ps (release) | 271.0 ps, 29.0 ps (29.5 ps sign-off) | 258.4 ps, 25.1 ps (260.8 ps, 25.6 ps sign-off) | scripts/clock_report.tcl |
-| workload power | at most 146.22 mW (3.0 goal) | 146.22 mW | 147.73 mW, **misses** | sign-off `power`; estimate |
-| standard-cell area | at most 11,304.5 um2 (3.0 goal) | 11,304.5 um2 | 11,346 um2, **misses** | sign-off `goals` |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +13.5 ps (SS), hold +6.2 ps (FF) | setup +14.1 ps (SS), hold +5.9 ps (FF) | sign-off `slack` |
+| worst internal setup end, SS | at least +40 ps | +44.7 ps flow, +48.9 ps sign-off | +45.8 ps flow, +45.9 ps sign-off | `make timing-classes` |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | none under; +13.9 ps, +12.3 ps | none under; +13.4 ps, +11.0 ps | `make port-windows` |
+| port registers off the mean | 31.2 ps; 10 ps for the peer link registers | 10.6 ps; peer link -0.3 to +1.7 ps | 8.0 ps; peer link not read | scripts/clock_report.tcl |
+| insertion delay, skew (SS) | at most 280 ps and 30 ps (release) | 271.0 ps, 29.0 ps (29.5 ps sign-off) | 268.3 ps, 22.7 ps (flow) | scripts/clock_report.tcl |
+| workload power | at most 146.22 mW (3.0 goal) | 146.22 mW | 146.87 mW, **misses** | sign-off `power`; estimate |
+| standard-cell area | at most 11,304.5 um2 (3.0 goal) | 11,304.5 um2 | 11,397 um2, **misses** | sign-off `goals` |
 | throughput, zero-trim latency | 12.8 GS/s, 9 cycles | 12.8 GS/s, 9 | 12.8 GS/s, 9 | `+test=workload` |
-| SLVT share | at most 35% | 8.73% | 7.23% | scripts/slvt_share.py |
-| static IR drop | 3% per rail, 1.5% the block's share | 0.61% | 0.62% (VSS), 0.56% (VDD) | sign-off `ir`; estimate |
+| ring recovery | at most 4 windows without a set per chip (3.0) | not met (no recovery) | 1 window per chip at most, 4,765 and 9,319 cycles | ring unit bench; `make model` |
+| link frame | 258 cycles a hop | 261 | 258 | sender and ring unit benches |
+| SLVT share | at most 35% | 8.73% | 7.84% | scripts/slvt_share.py |
+| static IR drop | 3% per rail, 1.5% the block's share | 0.61% | 0.77% (worst rail) | sign-off `ir`; estimate |
 | router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| bench, gate-level runs, faults | all pass | 16, 24, 29 of 29 | 16, 24, 29 of 29 | sign-off `bench`, `gatesim`, `faults` |
+| bench, gate-level runs, faults | all pass | 16, 24, 29 of 29 | 16, 24, 33 of 33 | sign-off `bench`, `gatesim`, `faults` |
 | equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl` |
-| utilization after global placement | 56% (requirements' start) | 56.7% with spares | 63.3% (64.0% with spares), **misses** (outline ceiling) | flow/check_floorplan.py; scripts/region_utilization.py |
-| spare cells | at most 2% of the cell area | 2,268 in 84 clusters, 1.89% | 2,160 in 80 clusters, 1.80% | flow/check_floorplan.py |
-| synthesized netlist | release 2.4's | 63,229 cells (synthesis) | the same, byte for byte | synthesis log |
-
-The timing models, hand-off views and scan restitching of release 3.0 were not written: `make signoff`
-stops when `signoff run` fails, before its last steps. Release 2.4's figures for the rows left out here
-are in runs/release-2.4.rst.
+| utilization after global placement | 56% (requirements' start) | 56.7% with spares | 63.7% (64.3% with spares), **misses** (outline ceiling) | flow/check_floorplan.py |
+| spare cells | at most 2% of the cell area | 2,268 in 84 clusters, 1.89% | 2,133 in 79 clusters, 1.76% | flow/check_floorplan.py |
+| synthesized netlist | release 2.4's RTL and the ring's change (3.0) | 63,229 cells (synthesis) | 64,519 cells (synthesis) | synthesis log |
 
 ## Releases
 
@@ -77,16 +77,16 @@ lock check fails unless it is given the lock of its time. The tags may not trave
 
 ## Open items
 
-tb/pending lists three items of release 3.0's compact block (ad040f6); nothing of release 2.4's block
+tb/pending lists three items of release 3.0's compact block (1ef1e82); nothing of release 2.4's block
 fails:
 
-- workload power 147.73 mW against the goal of 146.22 mW, and standard-cell area 11,346 um2 against
-  11,304.5 um2. Global routing's setup repair sized up 3,188 cells (release 2.4: 2,315), because 46 ends
-  stood under its margin on the global routes (release 2.4: 9), most in the statistics engine, which
-  the compact north band holds at 69.6%. One trial that gave drive and flavor back where the slack
-  allowed met the area (11,227.5 um2) but not the power (147.14 mW), and took an internal end to +38.9
-  ps, so it was not committed. Only one attempt was made.
-- utilization 63.3% after global placement against the requirements' starting 56%: the specification's
+- workload power 146.87 mW against the goal of 146.22 mW, and standard-cell area 11,397 um2 against
+  11,304.5 um2 (sign-off keys `ventnor_ila_1600:goals:power_mw` and `:cell_area_um2`). The changed RTL
+  synthesizes to 64,519 cells against 63,229, and global routing's setup repair sizes up cells where the
+  compact north band holds the statistics engine (1,920 on this block, 3,188 on ad040f6's). One trial
+  on ad040f6's block that gave drive and flavor back met the area (11,227.5 um2) but not the power
+  (147.14 mW) and took an internal end to +38.9 ps, so it was not committed. Only one attempt was made.
+- utilization 63.7% after global placement against the requirements' starting 56%: the specification's
   ceiling of 35,000 um2 leaves a core of 33,303 um2, and 56% would need 38,030 um2.
 
 Other weaknesses, on which no check fails:
@@ -107,7 +107,8 @@ Other weaknesses, on which no check fails:
   slot table and sender benches do not build in Verilator.
 - A metal-only change needs its own change file, and release 2.2's spare stages were slower than
   estimated (32 to 39 ps for a NAND2 or NOR2, 72 ps for an AO22, against 20 to 25 ps).
-- Nine mutant survivors are caught only by unit benches and stand as planted faults. A tenth changes no
+- Nine mutant survivors are caught only by unit benches and stand as planted faults, and four planted
+  faults hold the ring's read start, catching up, switch and tie to their unit benches. A tenth changes no
   output (`make proof-solver-reset`), and three are judged unobservable at the ports. The enables of the
   three new gates stuck at 1 change only power and are caught by their unit benches.
 - The top-level bench places a write in a chosen core cycle only by a measured access time, on a 626 ps
@@ -116,9 +117,14 @@ Other weaknesses, on which no check fails:
   unarmed trim set, short core resets, an event at a COUNTERS clear), which unit benches cover.
 - The power figure holds about 8 mW of macro power that does not depend on the clock, and assumes a
   trim of 2 samples. Larger trims read the alignment buffer (up to 17.3 mW more).
-- The ring models cover three chips and two windows only. After a long reset of one chip the chips agree
-  again only after about four windows.
-- A ring that powers up together waits TIMEOUT (0.655 ms) before window 0.
+- The ring models cover three chips; the timed one has 16 window numbers, one TIMEOUT and one window
+  period. Chips whose window numbers are about half the range (32,768) apart can stay out of step
+  (*Peer ring protocol*, Finding 13). A chip catches up one window in four or five cycles, so a large
+  gap costs the other chips more windows than the recovery bound counts (review row 80), and the own
+  frame after catching up can come from a bank integrated before it (review row 82). A switch while
+  link_enable is 0 is not tested.
+- A ring that powers up together waits TIMEOUT (0.655 ms) before window 0, and chips whose own frames
+  are ready more than a frame apart then close window 0 as timed out.
 - A write that the core half performed as the core reset pin fell can be acknowledged up to 3 reg_clk
   cycles later and is lost.
 - Sign-off checks the whole 3% drop, and the block's 1.5% share is read from its figure. The deck check
@@ -137,8 +143,8 @@ Other weaknesses, on which no check fails:
 | `make bench`, `make unit-bench-NAME` | the top-level testbench, or one unit bench on the sources as they stand |
 | `make timing-classes` | setup endpoints by unit and path class at one stage of the flow |
 | `make model` | the Murphi models of the peer ring (outside CI, needs rumur) |
-| `make eco-metal` | the metal-only stage on the routed block. It runs only once a change file names its gates, taps and moves (`METAL_CHANGE`), and CI runs it only then |
-| `make eco` | a later functional change as an ECO, from patches in eco/ |
+| `make eco-metal` | the metal-only stage on the routed block. It runs only once a change file names its gates, taps and moves (`METAL_CHANGE`), and CI runs it only then. It made release 2.2 at 877d730; release 3.0's layout does not use it |
+| `make eco` | a later functional change as an ECO, from patches in eco/. It made release 1.2 at df5792a; release 3.0's layout does not use it |
 
 The project needs the installed sign-off command `signoff`, which judges signoff/ventnor_ila_1600.toml
 against the grade's limits in signoff/ventnor_ila_1600.limits.toml, and `patch`, which .ci/run installs.
