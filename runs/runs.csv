@@ -97,3 +97,4 @@ ci-07,57119c2 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alon
 ring-01,6bb3f61 to a535d54 unit benches,bench,,,,,,,,"ring bench before the change: 6/10/10 and 9/9/10/9/7 windows without a set, 259 cycles header to last word; catching up on held frames alone: 3 and 4 windows; with the refused-header form the top-level frames and ring3 runs failed; catching up and switch: at most 1 window per chip, 4,765 and 9,319 cycles"
 signoff-15,e322611 new clone,signoff,14.3,0,7.5,0,0,11397,,"make signoff with --record: SIGNOFF OPEN, 28 passed, goals open (146.87 mW, 11,397 um2); port windows 0 of 571; internal end +36.9 ps flow (window_scale into the bin writer); 38 min 31 s; superseded"
 signoff-15,1ef1e82 new clone,signoff,14.1,0,5.9,0,0,11397,,"make signoff with --record: SIGNOFF OPEN, 28 passed, goals open (146.87 mW, 11,397 um2); port windows 0 of 571; internal +45.8 ps flow, +45.9 ps sign-off; views and model check written; 38 min 47 s; record not committed"
+ci-08,1ef1e82 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone: passed in 932 s (15 min 32 s); ring bench 3 s; floorplan utilization reported as pending"

@@ -30,7 +30,7 @@ stayed open on the release's two added goals, workload power (146.87 mW against 
 standard-cell area (11,397 um2 against 11,304.5 um2), which tb/pending lists. Its port window check
 passed (none of 571 data port ends under 10 ps), and the views and their model check were written. No
 release run was made. The CI entry point passed alone from a new clone of 1ef1e82 with an empty HOME
-(runs/ci-08-ring-3.0.rst). Records: runs/signoff-15-ring-3.0.rst, runs/floorplan-01-compact-outline.rst,
+in 15 min 32 s (runs/ci-08-ring-3.0.rst). Records: runs/signoff-15-ring-3.0.rst, runs/floorplan-01-compact-outline.rst,
 runs/route-16-compact-routed-stage.rst.
 
 The release 2.4 column below comes from its sign-off at ff7c885, the release 3.0 column from the sign-off
