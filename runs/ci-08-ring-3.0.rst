@@ -1,5 +1,5 @@
 CI entry point of release 3.0 with the ring's change and an empty HOME
-=====================================================================
+======================================================================
 
 ``.ci/run`` ran in a new clone of commit 1ef1e82 (the ring's catching up, switch and read start, the new
 ring bench and the routed stage's second flavor rounds) with HOME set to a new, empty folder and every
