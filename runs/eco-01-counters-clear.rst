@@ -1,5 +1,5 @@
 COUNTERS clear, functional ECO on the routed block of release 1.1
-================================================================
+=================================================================
 
 The RTL patch of release 1.2 (eco/rtl.patch) was synthesized with the release's script and settings and
 taken into the routed, hold-repaired database of release 1.1 by the ECO stage (``make eco``,
