@@ -2582,12 +2582,13 @@ Release 3.0 floorplan
 
 Release 3.0 is release 2.4's design in a smaller outline, for the chip's
 derivative. The die may cover at most 35,000 um2, a rectangle of at most
-1.2:1, against release 2.4's 209.844 x 187.380 um (39,321 um2). Everything at
-the ports stays as in release 2.4, cycle for cycle: the function, the register
-map, ID 0x1A11_0003, the zero-trim latency of 9 cycles, 12.8 GS/s, the pin
-sides and the pin order on each side. The RTL, the synthesis script and their
-netlist are release 2.4's. Area is recovered in the layout alone, from the
-empty area beside the macro rows and in the middle of release 2.4's core.
+1.2:1, against release 2.4's 209.844 x 187.380 um (39,321 um2). At its ports
+release 3.0 is release 2.4 apart from the peer ring's catching up and switch
+and the frame of 258 cycles a hop (*Peer ring protocol*), with the same
+register map, ID 0x1A11_0003, zero-trim latency of 9 cycles, 12.8 GS/s, pin
+sides and pin order on each side. Its RTL is release 2.4's with those changes. Area
+is recovered in the layout alone, from the empty area beside the macro rows
+and in the middle of release 2.4's core.
 
 .. list-table::
    :header-rows: 1
