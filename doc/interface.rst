@@ -669,10 +669,11 @@ Ring rules
   window is numbered one after the window number of the first good frame
   received, or 0 if none is received within TIMEOUT cycles of the first own
   frame being ready. With a chip count of 1 numbering starts from 0 at once.
-* A chip that holds a frame of a window newer than its own closes its open
-  window as timed out and advances its window number until it has caught up
-  (*Peer ring protocol*, section Window numbers). Its next own frame takes
-  that number.
+* A chip that holds a frame of another chip of a window newer than its own
+  closes its open window as timed out and advances its window number until it
+  has caught up (*Peer ring protocol*, section Window numbers). Its next own
+  frame takes that number. A frame 16,384 to 49,152 windows from the chip's
+  number either way counts as newer only from a lower chip number.
 
 A slot is free only once its frame has been forwarded and read by the solver,
 and the receiver holds ``peer_rx_ready`` low while the slot of an arriving

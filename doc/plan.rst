@@ -505,14 +505,16 @@ Chips whose window numbers differ are brought back into step by two rules of
 *Peer ring protocol*. A chip that holds a frame of a newer window than its own
 closes its open window as timed out and advances its number until it has
 caught up, and its own frame takes that number (section Window numbers). A
+frame a quarter of the range or more from a chip's number either way is newer
+only from a lower chip number, and the own slot neither counts for catching up
+nor stays held once forwarded with no window open (section Slots). A
 transmitter whose refused header waits in front of a frame of an older window
 withdraws it, leaves the link idle for one presentation and sends the older
 frame first (section Forwarding and order). Neither rule acts on a ring in
-step. Once every chip runs, each chip closes at most four windows without a
-set, so the ring solves every window again within 4 x (TIMEOUT + one window
-period) of the last start, plus 5 cycles for each window by which a chip
-catches up. Chips whose window numbers are about 32,768 apart are not covered.
-The own frame written after catching up comes from the oldest full bank, so a
+step. Once every chip runs, each chip closes at most six windows without a
+set, at any distance between the chips' window numbers, so the ring solves
+every window again within 6 x (TIMEOUT + one window period) of the last start,
+plus 5 cycles for each window by which a chip catches up. The own frame written after catching up comes from the oldest full bank, so a
 set of the first two windows after it can hold a position integrated before.
 
 Ring models
@@ -534,8 +536,8 @@ also lists each counterexample with its trace and the testbench case made
 from it, and what the models leave out.
 
 The models pass (ring message model: 3,049,451 states in about 130 s; ring
-receive pipeline model: 300,404 states in 45 s; the timed model's five
-configurations below 5 s each; 4 threads). Their counterexamples fixed these
+receive pipeline model: 300,404 states in 45 s; the timed model's seven
+configurations within 20 s each; 4 threads). Their counterexamples fixed these
 rules of the specification:
 
 * The transmitter sends the oldest window first, and its own next frame only
@@ -557,15 +559,18 @@ rules of the specification:
   alone and chips enabled in turn stay apart and time out every window.
 * A transmitter withdraws a refused header when a frame of an older window is
   pending, or a late start can lock two chips into timing out every window.
-* A frame exactly half the number range away is newer only from a lower chip
-  number, or two chips half the range apart never catch up.
+* A frame a quarter of the number range or more away either way is newer only
+  from a lower chip number, or chips about half the range apart chase each
+  other's counts and never settle.
+* The own slot frees once forwarded while no window is open and does not count
+  for catching up, or a chip that has caught up round the range to its own
+  held frame's number writes no own frame again.
 
 The models leave out chip counts other than three, window numbers beyond 16,
 and more than one reset in a run. The untimed models fire a timeout whenever
 its condition holds. The timed model has one TIMEOUT, one window period and a
-step per hop, and proves the recovery bound for chips started up to eight
-TIMEOUT periods apart. The receive model uses frames of a header and two bin
-words.
+step per hop, and proves the recovery bound for chips started at any times.
+The receive model uses frames of a header and two bin words.
 
 
 Register port

@@ -48,6 +48,10 @@ out or closed before the frame arrived. After a core reset every slot is free.
 The own window is written into the own slot only when that slot is free, and it
 takes the solver's current window number. The own slot frees only after the own
 frame of the previous window has been forwarded and that window has closed.
+The own slot is also free when it is held and forwarded while no window is open,
+whatever its window number. Its frame is of a window that the chip numbered
+itself, and after catching up by a large distance that number can be the
+current one or ahead of it.
 
 Receiving
 ---------
@@ -133,7 +137,9 @@ A frame whose header has been presented and refused is withdrawn when a frame
 of an older window is pending (held, with its forward field pending). Windows
 are compared as the transmit order ranks them, by their serial distance from
 the chip's own window number, with every window 15 or more ahead ranked equal
-and every window 16 or more behind ranked equal. A header that ``link_enable``
+and every window 16 or more behind ranked equal. A far window ranks with those
+15 or more ahead when it is newer and with those 16 or more behind when it is
+older (section Window numbers). A header that ``link_enable``
 0 holds back is not refused, so it is not switched. The choice after a
 withdrawal waits for three cycles without a change, like any other, and the
 transmitter's timeout starts again for every frame taken, so a frame that is
@@ -210,14 +216,18 @@ once.
 
 Window numbers are compared serially. For a frame of window v from chip s, at
 a chip whose current window number is b, let d = (v - b) modulo 65,536. The
-frame is newer if d is from 1 to 32,767, or if d is 32,768 and s is below the
-chip's own number. It is older if d is not 0 and it is not newer. The tie at
-half the range goes to the lower chip number so that two groups of chips
-exactly half the range apart still converge.
+frame is far if d is from 16,384 to 49,152. It is newer if d is from 1 to
+16,383, or if it is far and s is below the chip's own number. It is older if d
+is not 0 and it is not newer. Of two chips whose numbers are far apart, the one
+with the higher chip number thus takes the other's frames as newer and the
+other takes its frames as older. A chip that has caught up by less than a
+quarter of the range takes the frames of the count that it left as older, so
+they cannot draw it back.
 
-A chip is behind while it has a window number and holds a frame of a newer
-window (a slot held, so the frame is complete and passed the checks). A chip that is behind takes one step at a time until it is no longer
-behind:
+A chip is behind while it has a window number and holds a frame of another
+chip of a newer window (a slot held, so the frame is complete and passed the
+checks). The own slot does not count. A chip that is behind takes one step at a
+time until it is no longer behind:
 
 * with its own frame written and its solver not started, it closes its window
   at once as a timed-out window if the set is not complete;
@@ -227,14 +237,16 @@ behind:
 A step takes four or five cycles, so a chip catches up about 200 windows in a
 thousand cycles, and d windows in at most 5d cycles.
 
-The own frame is written only while no slot that is receiving or held has a
-newer window, so it takes the number that the ring has reached. It comes from the oldest full bank of the correlator, which can have
+The own frame is written only while no slot of another chip that is receiving
+or held has a newer window, so it takes the number that the ring has reached. It comes from the oldest full bank of the correlator, which can have
 been integrated before the chip caught up, as after a reset. A chip that
 started at 0 joins the ring's count once a frame of the ring reaches it, and
 until then its peers treat its frames as frames of a closed window. That holds
-while the ring's number is 1 to 32,767 above the chip's. From 32,768 above,
-the restarted chip's frames are the newer ones, and the ring catches up to
-its count instead.
+while the ring's number is 1 to 16,383 above the chip's. From 16,384 to 49,152
+above, the chips with higher chip numbers than the restarted chip catch up to
+its count and it catches up to the count of lower ones, so the ring settles on
+the count of its lowest chip number. From 49,153 above, the restarted chip's
+frames are the newer ones, and the ring catches up to its count.
 
 After a reset of every chip, the chips whose own frames are ready first number
 their windows 0 after ``TIMEOUT``. A chip that receives one of their frames
@@ -249,20 +261,19 @@ newer frame's source is held until the window closes. The rule acts after a
 reset, a cleared ``link_enable``, a timeout or a lost frame.
 
 Once every chip runs with its correlator and links enabled and ``TIMEOUT`` set
-as section Timeout setting asks, each chip closes at most four windows without
-a set, and the ring then solves every window. Each of those windows closes at
-the latest ``TIMEOUT`` cycles after its own frame is written, so the ring
-solves again within 4 x (``TIMEOUT`` + one window period) of the last start,
-plus 5 cycles for each window by which a chip catches up. While a chip steps,
-the frames that made it catch up hold their slots, so the next frames of those
-chips wait, and the other chips can time out one more window for every
-``TIMEOUT`` cycles of stepping.
-``ring_step`` proves the bound at three chips for chips started up to eight
-``TIMEOUT`` periods apart (section Model checking). Chips whose window numbers
-are about half the range apart can stay out of step (Finding 13). The ring
-unit bench (section Testbench cases) measured one window closed without a set
-per chip at most, and every chip solving 4,765 cycles after the last start at
-three chips and 9,319 cycles after it at five.
+as section Timeout setting asks, each chip closes at most six windows without
+a set, whatever the distance between the chips' window numbers, and the ring
+then solves every window. Each of those windows closes at the latest
+``TIMEOUT`` cycles after its own frame is written, so the ring solves again
+within 6 x (``TIMEOUT`` + one window period) of the last start, plus 5 cycles
+for each window by which a chip catches up (at most 49,152 at a time). While a chip steps, the frames that made it catch up hold their slots,
+so the next frames of those chips wait, and the other chips can time out one
+more window for every ``TIMEOUT`` cycles of stepping. ``ring_step`` proves six
+windows at three chips for chips started at any times, which reaches every
+distance of its window numbers, and four in its fixed start cases (section
+Model checking). The ring unit bench (section Testbench cases) measured one
+window closed without a set per chip at most, and every chip solving 4,765
+cycles after the last start at three chips and 9,319 cycles after it at five.
 
 While the core domain is in reset, ``peer_rx_ready`` and ``peer_tx_valid`` are
 low.
@@ -287,9 +298,9 @@ Model checking
 --------------
 
 Three models in ``model/ring`` are checked with rumur. ``make -C model/ring``
-builds and runs them in nine configurations, with a limit of 300 seconds a run.
-``make -C model/ring broken`` runs six deliberately broken variants and passes
-only if each fails with its own error.
+builds and runs them in eleven configurations, with a limit of 300 seconds a
+run. ``make -C model/ring broken`` runs ten deliberately broken variants and
+passes only if each fails with its own error.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +330,13 @@ only if each fails with its own error.
        previous one was taken, ``TIMEOUT`` 8 steps (the least above one window
        period plus (count - 1)\ :sup:`2` hops) for the window, the wait for a
        first header and the transmitter; window numbers modulo 16 with the
-       serial comparison and its tie; events due in a step fire before it ends,
-       in any order; catching up and the switch; chips start as the constant
-       ``START`` selects: together, one restarting alone while its upstream
-       neighbour is silent, in turn, half the range apart, or with chip 1
-       starting 33 steps after chips 0 and 2
+       serial comparison, far from 4 to 12; events due in a step fire before
+       it ends, in any order; catching up and the switch; chips start as the
+       constant ``START`` selects: at any steps, together, one restarting
+       alone while its upstream neighbour is silent, the same with the
+       running chip one below half the range from the restarting chip's
+       first number, in turn, half the range apart, or with chip 1 starting
+       33 steps after chips 0 and 2
 
 The checks are:
 
@@ -345,8 +358,14 @@ The checks are:
 * in ``ring_receive``, a header is taken only under a ready raised for that
   header;
 * in ``ring_step``, recovery: from the step at which every chip runs, each chip
-  closes at most 4 windows without a set (``BOUND``), and with the chips
-  started together none.
+  closes at most 4 windows without a set (``BOUND``), 6 with the chips started
+  at any steps, and with the chips started together none.
+
+``ring_frames`` and ``ring_receive`` keep window numbers within two of each
+other, so they compare them as the block does below a quarter of the range.
+They take a window as open while the own slot holds a frame of the current
+number, so the own slot's release with no window open has nothing to act on
+there.
 
 Each model also runs without faults (no reset, no timeout, no bad frame), where
 any lost frame or circular wait shows as a deadlock.
@@ -361,7 +380,7 @@ any lost frame or circular wait shows as a deadlock.
    * - ``ring_frames``
      - 3,049,451
      - 17,107,232
-     - 128 s
+     - 135 s
    * - ``ring_frames_nofault``
      - 1,154
      - 2,770
@@ -379,9 +398,9 @@ any lost frame or circular wait shows as a deadlock.
      - 3,410
      - below 1 s
    * - ``ring_step_restart_alone``
-     - 108,290
-     - 211,914
-     - 1 s
+     - 306,247
+     - 612,863
+     - 2 s
    * - ``ring_step_in_turn``
      - 423,806
      - 815,663
@@ -393,7 +412,15 @@ any lost frame or circular wait shows as a deadlock.
    * - ``ring_step_phase_lock``
      - 3,843
      - 7,720
+     - below 1 s
+   * - ``ring_step_half_range_restart``
+     - 165,215
+     - 326,666
      - 1 s
+   * - ``ring_step_any_time``
+     - 2,281,666
+     - 4,574,237
+     - 16 s
 
 Times are for 4 verifier threads on a machine shared with other runs.
 ``ring_frames`` needs about 250 MB.
@@ -419,6 +446,19 @@ Times are for 4 verifier threads on a machine shared with other runs.
      - a window closed without its set after the faults ended
    * - ``ring_step_phase_lock_no_switch`` (chip 1 starting late, without the
        switch)
+     - a window closed without its set after the faults ended
+   * - ``ring_step_half_range_restart_old`` (chip 1 restarting alone with
+       chip 2 one below half the range, under the rules before Finding 13)
+     - a window closed without its set after the faults ended
+   * - ``ring_step_any_time_old`` (chips started at any steps, under the
+       rules before Finding 13)
+     - a window closed without its set after the faults ended
+   * - ``ring_step_any_time_own_until_older`` (chips started at any steps,
+       with the own slot counting for catching up and freed only once older)
+     - a window closed without its set after the faults ended
+   * - ``ring_step_half_range_restart_tie_only`` (chip 1 restarting alone
+       with chip 2 one below half the range, with only a frame exactly half
+       the range away ranked by chip number)
      - a window closed without its set after the faults ended
 
 The first three fail within about 20 steps, the ``ring_step`` variants within
@@ -520,23 +560,36 @@ steps with a header taken under a decision made for another header.
 
 **12. Half the number range.** With a distance of exactly half the range taken
 as older from both sides, two chips half the range apart never catch up
-(``ring_step_half_range`` fails). Fixed by the tie to the lower chip number.
+(``ring_step_half_range`` fails). Fixed by deciding far frames by chip number
+(Finding 13).
 
-**13. Own frame held after catching up half the range.** With starts more than
-64 steps apart, or at any time, ``ring_step`` still fails. Chip 2 starts alone
-and offers its own frame of window 7 to chip 0, which is not running. Chip 1
-numbers from 0, and its frame of window 0 reaches chip 2 as an older frame, so
-chip 2 switches to it. Chip 2 times out window 7, after which chip 1's frame is
-exactly half the range away and newer by the tie. Chip 2 advances to window 0,
-where its own frame of window 7 is newer in turn, so it advances to window 7
-with that frame still held. Its own slot is then held at its current window
-number with no window open, so no own frame is written and nothing times out.
-The same state is reached without the switch when window numbers wrap at 8.
-It needs chips about half the range apart, which in the block means window
-numbers about 32,768 apart. It is not fixed. Such a ring times out every
-window until its numbers have moved on by about 32,767 windows (0.3 s at a
-``TIMEOUT`` of 14,448 and 625 ps), which only STATUS.timeout and the timeout
-counter show. A reset of every chip ends it.
+**13. Own frame held after catching up half the range.** Under a rule that
+decided only a frame exactly half the range away by chip number, and freed the
+own slot only once older, ``ring_step_half_range_restart_old`` and
+``ring_step_any_time_old`` fail. Chip 2 holds its own frame of window 7,
+offered to chip 0, which is not running. Chip 1 numbers from 0, and its frame
+of window 0 reaches chip 2 as an older frame, so chip 2 switches to it. Chip 2
+times out window 7, after which chip 1's frame is exactly half the range away
+and newer. Chip 2 advances to window 0, where its own frame of window 7 is
+newer in turn, so it advances to window 7 with that frame still held. Its own
+slot is then held at its current window number with no window open. Once the
+frame is forwarded the slot never becomes older, so no own frame is written and
+nothing times out, and chips 0 and 1 time out every window. In the block this
+lasts until the other chips' numbers pass the held one, about 32,767 windows.
+
+Freeing the own slot once forwarded with no window open, and not counting it
+for catching up, removes that state, but chips about half the range apart then
+chase each other (``ring_step_half_range_restart_tie_only``). A chip that has
+caught up by almost half the range receives frames of the count that it left,
+which are now less than half the range ahead of it, and catches up again, and
+every chip times out every window. Fixed by taking every far frame (a quarter
+of the range or more away either way) as newer only from a lower chip number.
+A chip that has caught up by less than a quarter then takes the count that it
+left as older, and chips farther apart settle on the count of the lowest chip
+number among them. ``ring_step_any_time_own_until_older`` shows that the own
+slot's release is still needed with that rule. With both, ``ring_step_any_time``
+passes with at most 6 windows per chip closed without a set, and
+``ring_step_half_range_restart`` with at most 4.
 
 Decisions
 ---------
@@ -558,9 +611,13 @@ them as stated above:
   ring in step, and makes its receiver catch up otherwise;
 * a window closed by catching up counts as timed out, and a window passed with
   no own frame written is not counted;
-* the own slot counts for catching up like any other slot;
+* the own slot does not count for catching up, and it frees once forwarded
+  while no window is open;
+* frames a quarter of the range or more away either way are ranked by chip
+  number, so that of two chips that far apart exactly one catches up;
 * the transmit order and the switch rank windows by their serial distance,
-  with the tie, 15 or more ahead and 16 or more behind ranked equal;
+  with far windows by chip number, 15 or more ahead and 16 or more behind
+  ranked equal;
 * a withdrawn frame starts its transmitter timeout again when it is presented
   again, and when the switch and the discard fall on the same presentation the
   frame is discarded.
@@ -582,10 +639,12 @@ What the models leave out
   may fire whenever their condition holds. ``ring_step`` has time, but one
   ``TIMEOUT`` and one window period only, a frame takes one step a hop, and a
   late start stands in for a core reset or a cleared ``link_enable``
-  (``RESTARTS`` is 0 in every run). Its runs with chips starting at any step
-  within a spread, not part of ``make``, recover within 1 window closed
-  without a set per chip for starts up to 16 steps apart and within 4 up to 64
-  steps, and fail beyond that by Finding 13.
+  (``RESTARTS`` is 0 in every run). Catching up takes no time there, while
+  the block takes 4 or 5 cycles a window. Its runs with chips starting at any
+  step within a spread, not part of ``make``, recover within 1 window closed
+  without a set per chip for starts up to 16 steps apart. For starts up to 64
+  steps apart they recover within 4 with 64 window numbers, where the
+  distances stay below a quarter of the range, and within 6 with 16.
 * Frame length. ``ring_frames`` moves a frame as one message. ``ring_receive``
   uses two bin words, and a bin word read as a header decodes to a fixed source
   for each word.

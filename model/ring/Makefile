@@ -8,10 +8,11 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16 -pthread
 
 CHECKS = ring_frames ring_frames_nofault ring_receive ring_receive_nofault \
 	ring_step_together ring_step_restart_alone ring_step_in_turn ring_step_half_range \
-	ring_step_phase_lock
+	ring_step_phase_lock ring_step_half_range_restart ring_step_any_time
 BROKEN = ring_frames_free_before_read ring_receive_early_close ring_receive_level_ready \
 	ring_step_restart_alone_no_catch_up ring_step_in_turn_no_catch_up \
-	ring_step_phase_lock_no_switch
+	ring_step_phase_lock_no_switch ring_step_half_range_restart_old ring_step_any_time_old \
+	ring_step_any_time_own_until_older ring_step_half_range_restart_tie_only
 
 .PHONY: all check broken clean
 .SECONDARY:
@@ -75,6 +76,27 @@ $(BUILD)/ring_step_phase_lock.m: ring_step.m | $(BUILD)
 	sed 's/^  START : ANY_TIME;/  START : PHASE_LOCK;/' $< > $@
 	grep -q '^  START : PHASE_LOCK;' $@
 
+$(BUILD)/ring_step_half_range_restart.m: ring_step.m | $(BUILD)
+	sed 's/^  START : ANY_TIME;/  START : HALF_RANGE_RESTART;/' $< > $@
+	grep -q '^  START : HALF_RANGE_RESTART;' $@
+
+# any start times: the bound of windows closed without a set is six
+$(BUILD)/ring_step_any_time.m: ring_step.m | $(BUILD)
+	sed 's/^  BOUND : 4;/  BOUND : 6;/' $< > $@
+	grep -q '^  BOUND : 6;' $@
+
+$(BUILD)/ring_step_%_own_until_older.m: $(BUILD)/ring_step_%.m
+	sed 's/^  OWN_UNTIL_OLDER : false;/  OWN_UNTIL_OLDER : true;/' $< > $@
+	grep -q '^  OWN_UNTIL_OLDER : true;' $@
+
+$(BUILD)/ring_step_%_tie_only.m: $(BUILD)/ring_step_%.m
+	sed 's/^  TIE_ONLY : false;/  TIE_ONLY : true;/' $< > $@
+	grep -q '^  TIE_ONLY : true;' $@
+
+$(BUILD)/ring_step_%_old.m: $(BUILD)/ring_step_%_own_until_older.m
+	sed 's/^  TIE_ONLY : false;/  TIE_ONLY : true;/' $< > $@
+	grep -q '^  TIE_ONLY : true;' $@
+
 $(BUILD)/ring_step_%_no_switch.m: $(BUILD)/ring_step_%.m
 	sed 's/^  NO_SWITCH : false;/  NO_SWITCH : true;/' $< > $@
 	grep -q '^  NO_SWITCH : true;' $@
@@ -108,6 +130,9 @@ $(BUILD)/ring_receive_early_close.fails: EXPECTED = solver read a header of anot
 $(BUILD)/ring_receive_level_ready.fails: EXPECTED = slot written while not free
 $(BUILD)/ring_step_%_no_catch_up.fails: EXPECTED = a window closed without its set after the faults ended
 $(BUILD)/ring_step_%_no_switch.fails: EXPECTED = a window closed without its set after the faults ended
+$(BUILD)/ring_step_%_own_until_older.fails: EXPECTED = a window closed without its set after the faults ended
+$(BUILD)/ring_step_%_tie_only.fails: EXPECTED = a window closed without its set after the faults ended
+$(BUILD)/ring_step_%_old.fails: EXPECTED = a window closed without its set after the faults ended
 
 $(BUILD)/%.fails: $(BUILD)/%.verifier
 	@rm -f $@

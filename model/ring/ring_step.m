@@ -13,6 +13,10 @@ const
   LATE : 33;
   NO_CATCH_UP : false;
   NO_SWITCH : false;
+  -- the rules before Finding 13 was fixed: the own slot counting for catching up and freeing only once
+  -- older, and of the frames far from the current window only one exactly half the range away taken by chip number
+  OWN_UNTIL_OLDER : false;
+  TIE_ONLY : false;
 
   -- start states
   ANY_TIME : 0;
@@ -21,6 +25,7 @@ const
   IN_TURN : 3;
   HALF_RANGE : 4;
   PHASE_LOCK : 5;
+  HALF_RANGE_RESTART : 6;
   START : ANY_TIME;
 
 type
@@ -86,12 +91,18 @@ begin
   return (a + NUMBERS - b) % NUMBERS;
 end;
 
--- a frame exactly half the range away is newer only from a lower chip number,
--- so that two chips half the range apart do not both take the other as older
+-- a frame a quarter of the range or more from the current window either way is newer only from a lower chip
+-- number, so that of two chips that far apart exactly one takes the other as newer
+function far(c : chip_t; window : window_t) : boolean;
+begin
+  return TIE_ONLY & distance(window, chip[c].base) = NUMBERS / 2
+    | !TIE_ONLY & distance(window, chip[c].base) >= NUMBERS / 4 & distance(window, chip[c].base) <= NUMBERS - NUMBERS / 4;
+end;
+
 function newer(c : chip_t; source : chip_t; window : window_t) : boolean;
 begin
-  return (distance(window, chip[c].base) >= 1 & distance(window, chip[c].base) < NUMBERS / 2)
-    | (distance(window, chip[c].base) = NUMBERS / 2 & source < c);
+  return (distance(window, chip[c].base) >= 1 & distance(window, chip[c].base) < NUMBERS / 2 & !far(c, window))
+    | (far(c, window) & source < c);
 end;
 
 function older(c : chip_t; source : chip_t; window : window_t) : boolean;
@@ -104,10 +115,11 @@ begin
   return restarts_left = 0 & forall c : chip_t do chip[c].running end;
 end;
 
+-- the own slot holds a frame of a window that the chip numbered itself, so it does not count
 function newer_in_slot(c : chip_t; state : slot_state_t) : boolean;
 begin
   return chip[c].running & chip[c].synced & exists p : chip_t do
-    chip[c].slot[p].state = state & newer(c, p, chip[c].slot[p].window)
+    (p != c | OWN_UNTIL_OLDER) & chip[c].slot[p].state = state & newer(c, p, chip[c].slot[p].window)
   end;
 end;
 
@@ -131,12 +143,12 @@ begin
   end;
 end;
 
--- transmit order, oldest first: older frames, the open window, then newer
--- frames, with the tie at half the range taken as in newer()
+-- transmit order, oldest first: frames far from the current window and older, the other older frames, the
+-- open window, the newer frames, then frames far from it and newer, as in newer()
 function age(c : chip_t; source : chip_t; window : window_t) : 0..NUMBERS;
 begin
-  if distance(window, chip[c].base) = NUMBERS / 2 & source < c then
-    return NUMBERS;
+  if far(c, window) then
+    return (source < c) ? NUMBERS : 0;
   end;
   return (distance(window, chip[c].base) + NUMBERS / 2) % NUMBERS;
 end;
@@ -238,11 +250,12 @@ begin
   chip[c].slot[p].state := FREE;
 end;
 
+-- a forwarded frame frees once its window is older; the own frame also with no window open
 procedure release(c : chip_t);
 begin
   for p : chip_t do
     if chip[c].slot[p].state = HELD & chip[c].slot[p].forward = DONE
-       & older(c, p, chip[c].slot[p].window) then
+       & (older(c, p, chip[c].slot[p].window) | (p = c & !chip[c].opened & !OWN_UNTIL_OLDER)) then
       free_slot(c, p);
     end;
   end;
@@ -353,6 +366,10 @@ startstate "power-up"
     case PHASE_LOCK:
       start(0);
       start(2);
+    case HALF_RANGE_RESTART:
+      -- as RESTART_ALONE, with chip 2 one below half the range from the number at which chip 1 starts
+      start(1);
+      start_at(2, NUMBERS / 2 - 1);
   end;
 end;
 
@@ -362,7 +379,7 @@ ruleset c : chip_t do
   rule "chip starts"
     !chip[c].running & settled()
     & ((START = ANY_TIME & (SPREAD = 0 | since_first < SPREAD))
-       | (START = RESTART_ALONE & c = 0)
+       | ((START = RESTART_ALONE | START = HALF_RANGE_RESTART) & c = 0)
        | (START = IN_TURN & chip[previous_chip(c)].running))
   ==>
     start(c);
