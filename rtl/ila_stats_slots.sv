@@ -89,7 +89,7 @@ module ila_stats_slots (
   logic              base_moved;
   logic [15:0]       claim_distance;
   logic              claim_newer;
-  logic [7:0]        half_newer;
+  logic [7:0]        far_newer;
   logic              close_solved;
   logic              close_timed_out;
   logic [7:0]        configured;
@@ -119,10 +119,13 @@ module ila_stats_slots (
   logic [4:0]        pick_age;
   logic              chosen_valid;
 
-  // a held slot is free again once forwarded, when its window is older than the open one
+  // A held slot is free again once forwarded, when its window is older than the open one. The own slot is also
+  // free then while no window is open and the comparisons have settled, since its frame is of a window that this
+  // chip numbered itself.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      closed[s] = (state[s] == HELD) && !pending[s] && !sending[s] && older[s];
+      closed[s] = (state[s] == HELD) && !pending[s] && !sending[s]
+               && (older[s] || (3'(s) == chip_number && !opened && !base_moved));
       slot_free[s] = (state[s] == FREE) || closed[s];
       configured[s] = (3'(s) <= chip_count_m1);
     end
@@ -130,17 +133,22 @@ module ila_stats_slots (
 
   assign own_slot_free = slot_free[chip_number];
 
-  // Serial order of window numbers. A frame exactly half the range away is newer only from a lower chip number, so
-  // that two groups of chips that far apart still converge.
-  function automatic logic newer_than_base(input logic [15:0] distance, input logic lower_chip);
-    return (!distance[15] && distance != 16'd0) || (distance == 16'h8000 && lower_chip);
+  // Serial order of window numbers. A frame a quarter of the range or more away either way (far) is newer only from
+  // a lower chip number, so that of two chips that far apart exactly one catches up, and chips any distance apart
+  // settle on one count.
+  function automatic logic far_from_base(input logic [15:0] distance);
+    return (distance[15:14] == 2'b01) || (distance[15:14] == 2'b10) || (distance == 16'hc000);
   endfunction
 
-  // own frame, once the window number is known and no slot holds a newer one
+  function automatic logic newer_than_base(input logic [15:0] distance, input logic lower_chip);
+    return far_from_base(distance) ? lower_chip : (distance[15:14] == 2'b00 && distance != 16'd0);
+  endfunction
+
+  // own frame, once the window number is known and no slot of another chip holds a newer one
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      ahead[s] = (state[s] != FREE) && newer[s];
-      ahead_held[s] = (state[s] == HELD) && newer[s];
+      ahead[s] = (state[s] != FREE) && newer[s] && 3'(s) != chip_number;
+      ahead_held[s] = (state[s] == HELD) && newer[s] && 3'(s) != chip_number;
     end
   end
 
@@ -361,7 +369,7 @@ module ila_stats_slots (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       distance[s] = window[s] - base;
-      half_newer[s] = (distance[s] == 16'h8000) && (3'(s) < chip_number);
+      far_newer[s] = far_from_base(distance[s]) && (3'(s) < chip_number);
     end
   end
 
@@ -373,7 +381,7 @@ module ila_stats_slots (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       at_base[s] <= (distance[s] == 16'd0);
-      older[s] <= distance[s][15] && !half_newer[s];
+      older[s] <= (distance[s] != 16'd0) && !newer_than_base(distance[s], 3'(s) < chip_number);
       newer[s] <= newer_than_base(distance[s], 3'(s) < chip_number);
       if ((take_own && chip_number == 3'(s)) || (claim && frame_chip == 3'(s))) begin
         older[s] <= 1'b0;
@@ -388,9 +396,9 @@ module ila_stats_slots (
       if (store && !synced && frame_chip == 3'(s)) begin
         newer[s] <= 1'b0;
       end
-      if ((!distance[s][15] && distance[s][14:4] != 11'd0) || half_newer[s]) begin
+      if ((!distance[s][15] && distance[s][14:4] != 11'd0 && !far_from_base(distance[s])) || far_newer[s]) begin
         age[s] <= 5'b01111;
-      end else if (distance[s][15] && distance[s][14:4] != 11'h7ff) begin
+      end else if ((distance[s][15] && distance[s][14:4] != 11'h7ff) || far_from_base(distance[s])) begin
         age[s] <= 5'b10000;
       end else begin
         age[s] <= distance[s][4:0];
