@@ -967,8 +967,10 @@ that of the documents and the unit benches of release 3.0.
        its count, against the statement that they are frames of a closed
        window.
      - medium
-     - Stated in *Peer ring protocol*, section Window numbers.
-     - slot table unit bench (the tie from a lower and a higher chip)
+     - Stated in *Peer ring protocol*, section Window numbers. From 16,384
+       to 49,152 windows on, the ring settles on the count of the lower chip
+       numbers, and from 49,153 on it catches up to the restarted chip's.
+     - slot table unit bench (far frames from a lower and a higher chip)
      - passed (restated)
    * - 82
      - The own frame written after catching up comes from a bank integrated
@@ -991,10 +993,13 @@ that of the documents and the unit benches of release 3.0.
      - A ring left half the range apart (Finding 13) times out every window
        with no sign but the timeout status.
      - low
-     - Its duration (about 32,767 windows) and the way out (a reset of
-       every chip) are stated.
-     - none
-     - open: not fixed
+     - Fixed: a frame a quarter of the range or more away either way is
+       newer only from a lower chip number, and the own slot frees once
+       forwarded with no window open and does not count for catching up
+       (*Peer ring protocol*, Finding 13).
+     - ``ring_step_any_time`` and ``ring_step_half_range_restart``; slot
+       table unit bench (own frame held while catching up round the range)
+     - passed
    * - 85
      - After a reset of every chip, chips whose own frames are ready more
        than a frame apart number 0 and 1, and the chips at 0 close window 0

@@ -723,8 +723,15 @@ Testbench cases
    * - slot table unit bench
      - Catching up with and without an open window, no early close of a
        complete set, the tie at half the range from a lower and a higher chip
-       number, and the switch's request and return to pending.
-     - Findings 9, 11 and 12
+       number, and the switch's request and return to pending. Far frames at
+       the edges of the far span (16,383, 16,384, 49,152 and 49,153 windows
+       ahead) from a lower and a higher chip number. The own frame held under
+       way while a far frame of the lower chip makes the chip catch up by
+       32,769 windows, and while two far catch-ups carry the number round to
+       the own frame's window or 1,000 windows short of it: the window closes
+       at once, the own slot frees in the cycle after the frame is forwarded,
+       and the next own frame takes the chip's number.
+     - Findings 9, 11, 12 and 13
    * - sender unit bench
      - A refused header with an older frame pending is followed by an idle
        presentation and a new header; a frame whose header was taken is

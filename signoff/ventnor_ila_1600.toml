@@ -304,9 +304,30 @@ build = "sed -i 's/send_older <= pick_valid && .*;/send_older <= 1'\\''b0;/' rtl
 command = "make --no-print-directory unit-bench-ring"
 says = "ring: FAIL"
 
-# a frame exactly half the number range away counts as newer from a higher chip number instead of a lower one
+# a frame a quarter of the range or more away counts as newer from a higher chip number instead of a lower one
 [[fault]]
-name = "tie_to_higher_chip"
-build = "sed -i 's/(distance == 16'\\''h8000 && lower_chip)/(distance == 16'\\''h8000 \\&\\& !lower_chip)/' rtl/ila_stats_slots.sv"
+name = "far_to_higher_chip"
+build = "sed -i 's/return far_from_base(distance) ? lower_chip :/return far_from_base(distance) ? !lower_chip :/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"
+
+# of the far frames only one exactly half the range away is decided by chip number
+[[fault]]
+name = "far_tie_only"
+build = "sed -i 's/return far_from_base(distance) ? lower_chip : .*;/return (!distance[15] \\&\\& distance != 16'\\''d0) || (distance == 16'\\''h8000 \\&\\& lower_chip);/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"
+
+# the own slot frees only once its window is older
+[[fault]]
+name = "own_slot_until_older"
+build = "sed -i 's/&& (older\\[s\\] || (3'\\''(s) == chip_number && !opened && !base_moved));/\\&\\& older[s];/' rtl/ila_stats_slots.sv"
+command = "make --no-print-directory unit-bench-slots"
+says = "slots: FAIL"
+
+# the own slot counts for catching up
+[[fault]]
+name = "own_slot_catches_up"
+build = "sed -i 's/ahead_held\\[s\\] = (state\\[s\\] == HELD) && newer\\[s\\] && 3'\\''(s) != chip_number;/ahead_held[s] = (state[s] == HELD) \\&\\& newer[s];/' rtl/ila_stats_slots.sv"
 command = "make --no-print-directory unit-bench-slots"
 says = "slots: FAIL"

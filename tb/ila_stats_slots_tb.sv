@@ -3,7 +3,7 @@ module ila_stats_slots_tb;
   localparam int HALF_PERIOD = 5;
   localparam int CHIP = 1;
   localparam int COUNT = 3;
-  localparam int CYCLE_LIMIT = 400000;
+  localparam int CYCLE_LIMIT = 2000000;
   localparam int MAX_REPORTS = 20;
   localparam int STEP_LIMIT = 2000;
   localparam logic [31:0] TIMEOUT = 32'd100000;
@@ -260,12 +260,12 @@ module ila_stats_slots_tb;
   int older_high_checks = 0;
   int older_low_checks = 0;
 
-  // serial distance of a frame of window v from chip from the open window, the tie at half the range going to the
-  // lower chip number
+  // serial distance of a frame of window v from chip from the open window. A frame 16384 to 49152 windows ahead is
+  // far, and then newer only from a lower chip number.
   function automatic int serial_distance(input logic [15:0] v, input logic [2:0] chip);
     logic [15:0] d;
     d = v - model_base;
-    if (d == 16'h8000) return (int'(chip) < CHIP) ? 32768 : -32768;
+    if (d >= 16'h4000 && d <= 16'hc000) return (int'(chip) < CHIP) ? 32768 : -32768;
     return int'($signed(d));
   endfunction
 
@@ -278,7 +278,7 @@ module ila_stats_slots_tb;
 
   function automatic bit newer_held();
     for (int s = 0; s < 8; s++) begin
-      if (model_held[s] && serial_distance(model_window[s], 3'(s)) > 0) return 1'b1;
+      if (model_held[s] && s != CHIP && serial_distance(model_window[s], 3'(s)) > 0) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -290,8 +290,8 @@ module ila_stats_slots_tb;
     return 1'b1;
   endfunction
 
-  // one step a window number until no held frame is newer. Frames held on both sides of the range can keep a chip
-  // behind for good, so the walk stops after a full turn of the numbers.
+  // one step a window number until no held frame of another chip is newer. Frames held on both sides of the range
+  // can keep a chip behind for good, so the walk stops after a full turn of the numbers.
   function automatic void walk();
     walk_steps = 0;
     while (newer_held()) begin
@@ -421,7 +421,7 @@ module ila_stats_slots_tb;
       end
       for (int s = 0; s < 8; s++) begin
         if (model_held[s] && !model_pending[s] && !model_sending[s]
-            && serial_distance(model_window[s], 3'(s)) < 0) begin
+            && (serial_distance(model_window[s], 3'(s)) < 0 || (s == CHIP && !window_open))) begin
           model_held[s] = 1'b0;
         end
       end
@@ -971,6 +971,179 @@ module ila_stats_slots_tb;
     solved(c);
   endtask
 
+  // far frames and the own slot
+  // With the own frame under way the transmitter takes nothing else, so a step may take STEP_CYCLES_MAX cycles. The
+  // own frame is taken OWN_FREED_DELAY cycles at most after the transmitter reports it forwarded.
+  localparam int STEP_CYCLES_MAX = 5;
+  localparam int OWN_FREED_DELAY = 3;
+
+  function automatic int wrapped(input int w);
+    return w & 32'hffff;
+  endfunction
+
+  // the hop count of a frame of chip as it reaches this one
+  function automatic int hop_from(input int chip);
+    return (CHIP - chip + COUNT) % COUNT;
+  endfunction
+
+  task automatic wait_own_under_way();
+    for (int waited = 0; !(tx_busy && sending_chip == 3'(CHIP)) && waited < STEP_LIMIT; waited++) @(posedge clk);
+    check(tx_busy && sending_chip == 3'(CHIP), "own frame not taken by the transmitter");
+  endtask
+
+  task automatic hold_own(input int n);
+    repeat (n) begin
+      @(posedge clk);
+      check(own_slot_free === 1'b0, "own slot free while its frame is under way");
+    end
+  endtask
+
+  // the own frame under way leaves, and its slot is free in the next cycle
+  task automatic release_own(output int done_at);
+    tx_hold = 1'b0;
+    for (int waited = 0; !(send_done === 1'b1 && sending_chip == 3'(CHIP)) && waited < STEP_LIMIT; waited++) begin
+      check(own_slot_free === 1'b0, "own slot free before its frame was forwarded");
+      @(posedge clk);
+    end
+    done_at = cycle;
+    @(posedge clk);
+    check(own_slot_free === 1'b1, "own slot not freed once its frame was forwarded");
+  endtask
+
+  // the next own frame is ready before the held one leaves, and is taken only once its slot is free
+  task automatic own_after_release(input int w);
+    int done_at;
+    fork
+      own_frame(w);
+      release_own(done_at);
+    join
+    check(own_taken_cycle > done_at && own_taken_cycle <= done_at + OWN_FREED_DELAY,
+          $sformatf("own frame of window %0d taken %0d cycles after the held one was forwarded, expected 1 to %0d",
+                    wrapped(w), own_taken_cycle - done_at, OWN_FREED_DELAY));
+  endtask
+
+  function automatic void check_closed(input int closed_before, input int w, input int v);
+    check(timed_out_count == closed_before + 1,
+          $sformatf("%0d windows timed out %0d cycles after the frame of window %0d from chip 0, expected window %0d",
+                    timed_out_count - closed_before, CATCH_UP_DELAY + 2, wrapped(v), wrapped(w)));
+  endfunction
+
+  // The own frame of b is held under way when chip 0's frame of b + 32769 arrives. That frame is far and from the
+  // lower chip, so b closes at once and the chip catches up to it, and the own frame of b frees once forwarded.
+  task automatic far_from_lower_chip(input int b);
+    int closed_before;
+    int v;
+    stage = "far frame from the lower chip, own frame held";
+    solved_window_expected = -1;
+    closed_before = timed_out_count;
+    v = wrapped(b + 32769);
+    tx_hold = 1'b1;
+    own_frame(b);
+    wait_own_under_way();
+    receive(make_header(0, 1, v), 10 + below(20));
+    cycles(CATCH_UP_DELAY + 2);
+    check_closed(closed_before, b, v);
+    hold_own(STEP_CYCLES_MAX * 32768);
+    solved_window_expected = v;
+    own_after_release(v);
+    receive(make_header(2, 2, v), 10 + below(20));
+    solved(v);
+  endtask
+
+  // The own frame of b stays under way while two far frames of chip 0 carry the number to b + 32768 and then to
+  // b - short, with chip 2's frame of b + 32768 + BRIDGE in between to free chip 0's slot. Chip 0's frames carry the
+  // last hop here, because forwarding them would need the transmitter that the own frame holds. The own frame never
+  // makes the chip behind, so the number stays short of it, and once forwarded the next own frame takes b - short.
+  localparam int BRIDGE = 16;
+
+  task automatic own_held_far(input string name, input int b, input int short);
+    int closed_before;
+    int target;
+    stage = name;
+    solved_window_expected = -1;
+    closed_before = timed_out_count;
+    target = wrapped(b + 65536 - short);
+    tx_hold = 1'b1;
+    own_frame(b);
+    wait_own_under_way();
+    receive(make_header(0, 2, b + 32768), 10 + below(20));
+    cycles(CATCH_UP_DELAY + 2);
+    check_closed(closed_before, b, b + 32768);
+    hold_own(STEP_CYCLES_MAX * 32768);
+    receive(make_header(2, 2, b + 32768 + BRIDGE), 10 + below(20));
+    hold_own(STEP_CYCLES_MAX * BRIDGE + 8);
+    receive(make_header(0, 2, target), 10 + below(20));
+
+    // long enough for a wrong advance up to the own frame as well
+    hold_own(STEP_CYCLES_MAX * (32768 - BRIDGE) + 8);
+    check(timed_out_count == closed_before + 1, "a window reported while no window was open");
+    solved_window_expected = target;
+    own_after_release(target);
+    receive(make_header(2, 2, target), 10 + below(20));
+    solved(target);
+  endtask
+
+  // a frame d windows ahead of the open window b that is newer closes b and the chip catches up to it
+  task automatic edge_newer(input string name, input int b, input int chip, input int d);
+    int closed_before;
+    int store_at;
+    int v;
+    stage = name;
+    solved_window_expected = -1;
+    closed_before = timed_out_count;
+    own_frame(b);
+    wait_sent();
+    v = wrapped(b + d);
+    receive(make_header(chip, hop_from(chip), v), 10 + below(20));
+    cycles(1);
+    store_at = last_store_cycle;
+    cycles(CATCH_UP_DELAY + 1);
+    check(timed_out_count == closed_before + 1,
+          $sformatf("%0d windows timed out after chip %0d's frame %0d windows ahead, expected 1",
+                    timed_out_count - closed_before, chip, d));
+    solved_window_expected = v;
+    own_frame(v, STEP_CYCLES * d + STEP_LIMIT);
+    check_own_after(d, store_at);
+    receive(make_header(2 - chip, hop_from(2 - chip), v), 10 + below(20));
+    solved(v);
+  endtask
+
+  // A frame d windows ahead of the open window b that is older ranks behind the own frame under way, so send_older
+  // rises. It is held until forwarded, then freed, and b stays open for its set. Hop 1 makes even chip 2's frame
+  // wait for the transmitter.
+  task automatic edge_older(input string name, input int b, input int chip, input int d);
+    int closed_before;
+    int store_at;
+    stage = name;
+    solved_window_expected = b;
+    closed_before = timed_out_count;
+    tx_hold = 1'b1;
+    own_frame(b);
+    wait_own_under_way();
+    receive(make_header(chip, 1, b + d), 10 + below(20));
+    cycles(1);
+    store_at = last_store_cycle;
+    while (send_older !== 1'b1 && cycle < store_at + 4 * OLDER_DELAY) @(posedge clk);
+    check(send_older === 1'b1 && cycle == store_at + OLDER_DELAY,
+          $sformatf("send_older %b %0d cycles after chip %0d's frame %0d windows ahead was stored, expected at %0d",
+                    send_older, cycle - store_at, chip, d, OLDER_DELAY));
+    tx_hold = 1'b0;
+
+    for (int waited = 0; !(send_done === 1'b1 && sending_chip == 3'(chip)) && waited < STEP_LIMIT; waited++) begin
+      check(slot_free[chip] === 1'b0,
+            $sformatf("slot of chip %0d's frame %0d windows ahead free before it was forwarded", chip, d));
+      @(posedge clk);
+    end
+    @(posedge clk);
+    check(slot_free[chip] === 1'b1, $sformatf("slot of chip %0d's frame %0d windows ahead not freed once forwarded",
+                                              chip, d));
+    check(timed_out_count == closed_before,
+          $sformatf("window %0d closed by chip %0d's older frame %0d windows ahead", b, chip, d));
+    receive(make_header(0, 1, b), 10 + below(20));
+    receive(make_header(2, 2, b), 10 + below(20));
+    solved(b);
+  endtask
+
   initial begin
     int w;
     int seed;
@@ -1046,6 +1219,36 @@ module ila_stats_slots_tb;
     withdrawal(w + 8);
     half_range(w + 9);
 
+    // far frames and the own slot
+    reset_for(2, "reset before the far frames");
+    cycles(6);
+    stage = "windows after a reset";
+    w = 2000;
+    resync(w);
+    far_from_lower_chip(w);
+    w = wrapped(w + 32770);
+    own_held_far("own frame held at the window number", w, 0);
+    w = wrapped(w + 1);
+    own_held_far("own frame held ahead of the window number", w, 1000);
+    w = wrapped(w + 65536 - 1000 + 1);
+
+    // edges of the far range
+    edge_newer("a quarter of the range less one ahead, lower chip", w, 0, 16383);
+    w = wrapped(w + 16384);
+    edge_newer("a quarter of the range less one ahead, higher chip", w, 2, 16383);
+    w = wrapped(w + 16384);
+    edge_newer("a quarter of the range ahead, lower chip", w, 0, 16384);
+    w = wrapped(w + 16385);
+    edge_older("a quarter of the range ahead, higher chip", w, 2, 16384);
+    w = wrapped(w + 1);
+    edge_newer("three quarters of the range ahead, lower chip", w, 0, 49152);
+    w = wrapped(w + 49153);
+    edge_older("three quarters of the range ahead, higher chip", w, 2, 49152);
+    w = wrapped(w + 1);
+    edge_older("three quarters of the range and one ahead, lower chip", w, 0, 49153);
+    w = wrapped(w + 1);
+    edge_older("three quarters of the range and one ahead, higher chip", w, 2, 49153);
+
     // TIMEOUT written during the wait for a window number
     number_timeout("number wait, TIMEOUT lowered below the wait", 'h0100_0000, 'h150, 'h140, 'h150);
     number_timeout("number wait, TIMEOUT lowered to the wait", 'hffff_ffff, 'h200, 'h200, 'h200);
@@ -1059,8 +1262,8 @@ module ila_stats_slots_tb;
     $display("gated clock: %0d edges, %0d claims, %0d own takes, %0d claims in the first cycle after a reset",
              header_edges, claim_edges, own_edges, first_claims);
     $display("gated clock: %0d edges in reset, %0d in %0d scan shift cycles", reset_edges, scan_edges, scan_cycles);
-    check(catch_up_closes == 2 && timed_out_count == 10 + catch_up_closes,
-          $sformatf("%0d windows timed out, %0d of them behind a newer frame, expected 12 and 2", timed_out_count,
+    check(catch_up_closes == 9 && timed_out_count == 10 + catch_up_closes,
+          $sformatf("%0d windows timed out, %0d of them behind a newer frame, expected 19 and 9", timed_out_count,
                     catch_up_closes));
     check(withdrawn_count == 1 && older_high_checks > 0 && older_low_checks > 0,
           $sformatf("%0d frames withdrawn, send_older checked %0d cycles high and %0d low", withdrawn_count,

@@ -107,8 +107,9 @@ Other weaknesses, on which no check fails:
   slot table and sender benches do not build in Verilator.
 - A metal-only change needs its own change file, and release 2.2's spare stages were slower than
   estimated (32 to 39 ps for a NAND2 or NOR2, 72 ps for an AO22, against 20 to 25 ps).
-- Nine mutant survivors are caught only by unit benches and stand as planted faults, and four planted
-  faults hold the ring's read start, catching up, switch and tie to their unit benches. A tenth changes no
+- Nine mutant survivors are caught only by unit benches and stand as planted faults, and seven planted
+  faults hold the ring's read start, catching up, switch, far window numbers and own slot to their unit
+  benches. A tenth changes no
   output (`make proof-solver-reset`), and three are judged unobservable at the ports. The enables of the
   three new gates stuck at 1 change only power and are caught by their unit benches.
 - The top-level bench places a write in a chosen core cycle only by a measured access time, on a 626 ps
@@ -118,8 +119,10 @@ Other weaknesses, on which no check fails:
 - The power figure holds about 8 mW of macro power that does not depend on the clock, and assumes a
   trim of 2 samples. Larger trims read the alignment buffer (up to 17.3 mW more).
 - The ring models cover three chips; the timed one has 16 window numbers, one TIMEOUT and one window
-  period. Chips whose window numbers are about half the range (32,768) apart can stay out of step
-  (*Peer ring protocol*, Finding 13). A chip catches up one window in four or five cycles, so a large
+  period, and catching up takes no time in it. The slot table bench's far cases give chip 0's frames the
+  last hop and chip 2's the first, which a ring of three never sends, so that the transmitter held by the
+  own frame need not forward them, and the ring bench has no case with chips a quarter of the range or
+  more apart. A chip catches up one window in four or five cycles, so a large
   gap costs the other chips more windows than the recovery bound counts (review row 80), and the own
   frame after catching up can come from a bank integrated before it (review row 82). A switch while
   link_enable is 0 is not tested.
