@@ -511,10 +511,13 @@ nor stays held once forwarded with no window open (section Slots). A
 transmitter whose refused header waits in front of a frame of an older window
 withdraws it, leaves the link idle for one presentation and sends the older
 frame first (section Forwarding and order). Neither rule acts on a ring in
-step. Once every chip runs, each chip closes at most six windows without a
-set, at any distance between the chips' window numbers, so the ring solves
-every window again within 6 x (TIMEOUT + one window period) of the last start,
-plus 5 cycles for each window by which a chip catches up. The own frame written after catching up comes from the oldest full bank, so a
+step. Once every chip runs, the chips come back into step at any distance
+between their window numbers. Each chip closes at most four windows without a
+set when the chips start within eight TIMEOUT periods of one another and their
+numbers are less than a quarter of the range apart, and at most six otherwise,
+so the ring solves every window again within 4 (or 6) x (TIMEOUT + one window
+period) of the last start, plus 5 cycles for each window by which a chip
+catches up. The own frame written after catching up comes from the oldest full bank, so a
 set of the first two windows after it can hold a position integrated before.
 
 Ring models
@@ -536,7 +539,7 @@ also lists each counterexample with its trace and the testbench case made
 from it, and what the models leave out.
 
 The models pass (ring message model: 3,049,451 states in about 130 s; ring
-receive pipeline model: 300,404 states in 45 s; the timed model's seven
+receive pipeline model: 300,404 states in 45 s; the timed model's eight
 configurations within 20 s each; 4 threads). Their counterexamples fixed these
 rules of the specification:
 
@@ -569,7 +572,7 @@ rules of the specification:
 The models leave out chip counts other than three, window numbers beyond 16,
 and more than one reset in a run. The untimed models fire a timeout whenever
 its condition holds. The timed model has one TIMEOUT, one window period and a
-step per hop, and proves the recovery bound for chips started at any times.
+step per hop, and proves both recovery bounds, the second for chips started at any times.
 The receive model uses frames of a header and two bin words.
 
 

@@ -261,19 +261,22 @@ newer frame's source is held until the window closes. The rule acts after a
 reset, a cleared ``link_enable``, a timeout or a lost frame.
 
 Once every chip runs with its correlator and links enabled and ``TIMEOUT`` set
-as section Timeout setting asks, each chip closes at most six windows without
-a set, whatever the distance between the chips' window numbers, and the ring
-then solves every window. Each of those windows closes at the latest
-``TIMEOUT`` cycles after its own frame is written, so the ring solves again
-within 6 x (``TIMEOUT`` + one window period) of the last start, plus 5 cycles
-for each window by which a chip catches up (at most 49,152 at a time). While a chip steps, the frames that made it catch up hold their slots,
-so the next frames of those chips wait, and the other chips can time out one
-more window for every ``TIMEOUT`` cycles of stepping. ``ring_step`` proves six
-windows at three chips for chips started at any times, which reaches every
-distance of its window numbers, and four in its fixed start cases (section
-Model checking). The ring unit bench (section Testbench cases) measured one
-window closed without a set per chip at most, and every chip solving 4,765
-cycles after the last start at three chips and 9,319 cycles after it at five.
+as section Timeout setting asks, the ring comes back into step at any distance
+between the chips' window numbers. Each chip closes at most four windows
+without a set when the chips start within eight ``TIMEOUT`` periods of one
+another and their numbers are less than a quarter of the range apart, and at
+most six at any start times and distances. The ring then solves every window.
+Each of those windows closes at the latest ``TIMEOUT`` cycles after its own
+frame is written, so the ring solves again within 4 x (``TIMEOUT`` + one window
+period) of the last start, or 6 x in the second case, plus 5 cycles for each
+window by which a chip catches up (at most 49,152 at a time). While a chip
+steps, the frames that made it catch up hold their slots, so the next frames of
+those chips wait, and the other chips can time out one more window for every
+``TIMEOUT`` cycles of stepping. ``ring_step`` proves both bounds at three chips
+(section Model checking). The ring unit bench (section Testbench cases)
+measured one window closed without a set per chip at most, and every chip
+solving 4,765 cycles after the last start at three chips and 9,319 cycles after
+it at five.
 
 While the core domain is in reset, ``peer_rx_ready`` and ``peer_tx_valid`` are
 low.
@@ -298,7 +301,7 @@ Model checking
 --------------
 
 Three models in ``model/ring`` are checked with rumur. ``make -C model/ring``
-builds and runs them in eleven configurations, with a limit of 300 seconds a
+builds and runs them in twelve configurations, with a limit of 300 seconds a
 run. ``make -C model/ring broken`` runs ten deliberately broken variants and
 passes only if each fails with its own error.
 
@@ -329,10 +332,12 @@ passes only if each fails with its own error.
      - three chips in time, a step per hop; own frame ready 3 steps after the
        previous one was taken, ``TIMEOUT`` 8 steps (the least above one window
        period plus (count - 1)\ :sup:`2` hops) for the window, the wait for a
-       first header and the transmitter; window numbers modulo 16 with the
-       serial comparison, far from 4 to 12; events due in a step fire before
+       first header and the transmitter; window numbers modulo 16 (64 in
+       ``ring_step_spread``) with the serial comparison, far from a quarter to
+       three quarters of the range; events due in a step fire before
        it ends, in any order; catching up and the switch; chips start as the
-       constant ``START`` selects: at any steps, together, one restarting
+       constant ``START`` selects: at any steps (within 64 steps of the first
+       in ``ring_step_spread``), together, one restarting
        alone while its upstream neighbour is silent, the same with the
        running chip one below half the range from the restarting chip's
        first number, in turn, half the range apart, or with chip 1 starting
@@ -359,7 +364,8 @@ The checks are:
   header;
 * in ``ring_step``, recovery: from the step at which every chip runs, each chip
   closes at most 4 windows without a set (``BOUND``), 6 with the chips started
-  at any steps, and with the chips started together none.
+  at any steps (``ring_step_any_time``, where 5 fails), and with the chips
+  started together none.
 
 ``ring_frames`` and ``ring_receive`` keep window numbers within two of each
 other, so they compare them as the block does below a quarter of the range.
@@ -421,6 +427,10 @@ any lost frame or circular wait shows as a deadlock.
      - 2,281,666
      - 4,574,237
      - 16 s
+   * - ``ring_step_spread``
+     - 2,738,464
+     - 5,273,029
+     - 17 s
 
 Times are for 4 verifier threads on a machine shared with other runs.
 ``ring_frames`` needs about 250 MB.
@@ -641,10 +651,11 @@ What the models leave out
   late start stands in for a core reset or a cleared ``link_enable``
   (``RESTARTS`` is 0 in every run). Catching up takes no time there, while
   the block takes 4 or 5 cycles a window. Its runs with chips starting at any
-  step within a spread, not part of ``make``, recover within 1 window closed
-  without a set per chip for starts up to 16 steps apart. For starts up to 64
-  steps apart they recover within 4 with 64 window numbers, where the
-  distances stay below a quarter of the range, and within 6 with 16.
+  step within a spread, not part of ``make`` but ``ring_step_spread``, recover
+  within 1 window closed without a set per chip for starts up to 16 steps
+  apart. With 64 window numbers they recover within 4 for starts up to 128
+  steps apart, and need 6 at any start times. With 16 numbers, starts 64 steps
+  apart already reach far distances and need 6.
 * Frame length. ``ring_frames`` moves a frame as one message. ``ring_receive``
   uses two bin words, and a bin word read as a header decodes to a fixed source
   for each word.

@@ -8,7 +8,7 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16 -pthread
 
 CHECKS = ring_frames ring_frames_nofault ring_receive ring_receive_nofault \
 	ring_step_together ring_step_restart_alone ring_step_in_turn ring_step_half_range \
-	ring_step_phase_lock ring_step_half_range_restart ring_step_any_time
+	ring_step_phase_lock ring_step_half_range_restart ring_step_any_time ring_step_spread
 BROKEN = ring_frames_free_before_read ring_receive_early_close ring_receive_level_ready \
 	ring_step_restart_alone_no_catch_up ring_step_in_turn_no_catch_up \
 	ring_step_phase_lock_no_switch ring_step_half_range_restart_old ring_step_any_time_old \
@@ -84,6 +84,12 @@ $(BUILD)/ring_step_half_range_restart.m: ring_step.m | $(BUILD)
 $(BUILD)/ring_step_any_time.m: ring_step.m | $(BUILD)
 	sed 's/^  BOUND : 4;/  BOUND : 6;/' $< > $@
 	grep -q '^  BOUND : 6;' $@
+
+# starts within eight TIMEOUT periods, with 64 window numbers, so that the distances stay below a quarter of the
+# range: the bound is four
+$(BUILD)/ring_step_spread.m: ring_step.m | $(BUILD)
+	sed -e 's/^  NUMBERS : 16;/  NUMBERS : 64;/' -e 's/^  SPREAD : 0;/  SPREAD : 64;/' $< > $@
+	grep -q '^  NUMBERS : 64;' $@ && grep -q '^  SPREAD : 64;' $@ && grep -q '^  BOUND : 4;' $@
 
 $(BUILD)/ring_step_%_own_until_older.m: $(BUILD)/ring_step_%.m
 	sed 's/^  OWN_UNTIL_OLDER : false;/  OWN_UNTIL_OLDER : true;/' $< > $@
