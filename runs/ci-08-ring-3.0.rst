@@ -22,8 +22,7 @@ other environment variable removed but PATH and TERM, alone on the machine. It p
   12 passed, 0 failed
   PASS  placement    2 of 2 items passed, 10 s
   PASS  constrained  19 of 19 items passed, 109 s
-  eqcheck_run: exit 0 after 16 s
 
-The floorplan check reports the utilization as a pending miss, listed in tb/pending, and passes on its
+The equivalence proof of the routed netlist ended last, with exit 0 after 16 s. The floorplan check reports the utilization as a pending miss, listed in tb/pending, and passes on its
 other rules. The entry point does not run the goals, so the two goal misses do not show in it. Later
 commits change only documents, run records and the reasons in tb/pending.
