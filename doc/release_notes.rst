@@ -18,17 +18,19 @@ Release 3.0 (in progress)
 =========================
 
 Release 3.0 is release 2.4's design in a compact outline of at most 35,000 um2 and 1.2:1 for the chip's
-derivative, with two changes of the statistics engine at the peer ring. Chips whose window numbers differ
-come back into step: a chip that holds a frame of a newer window closes its open window as timed out and
-catches up, and a transmitter gives a refused header up, after an idle presentation, for a frame of an
-older window (*Peer ring protocol*, sections Window numbers and Forwarding and order). The first bin word
-of a frame follows the taken header by two cycles, so a frame takes 258 cycles a hop as specified, not
-261 (runs/ring-01-window-numbers.rst). On a ring in step the block is release 2.4 at its ports apart from
-that frame timing. The outline (203.904 x 171.180 um, 34,904 um2) is frozen in the flow's configuration
-(runs/floorplan-01-compact-outline.rst), and the routed stage checks every port that the port step
-changes (runs/route-16-compact-routed-stage.rst). The block of 1ef1e82 passed every sign-off check
-but the release's power and cell-area goals, which stand in tb/pending, so release 3.0 is not released
-(runs/signoff-15-ring-3.0.rst).
+derivative, with changes of the statistics engine at the peer ring. Chips whose window numbers differ
+come back into step at any distance between their numbers: a chip that holds a frame of another chip of a
+newer window closes its open window as timed out and catches up, a frame 16,384 to 49,152 windows away
+counts as newer only from a lower chip number, the own slot frees once forwarded while no window is open,
+and a transmitter gives a refused header up, after an idle presentation, for a frame of an older window
+(*Peer ring protocol*, sections Slots, Window numbers and Forwarding and order;
+runs/ring-01-window-numbers.rst, runs/ring-02-far-window-numbers.rst). The first bin word of a frame
+follows the taken header by two cycles, so a frame takes 258 cycles a hop as specified, not 261. On a
+ring in step the block is release 2.4 at its ports apart from that frame timing. The outline (203.904 x
+171.180 um, 34,904 um2) is frozen in the flow's configuration (runs/floorplan-01-compact-outline.rst),
+and the routed stage checks every port that the port step changes (runs/route-16-compact-routed-stage.rst).
+The block of ee24b50 passed every sign-off check but the release's power and cell-area goals, which stand
+in tb/pending, so release 3.0 is not released (runs/signoff-16-far-window-numbers.rst).
 
 
 Release 2.4
