@@ -203,6 +203,13 @@ module ila_stats_slots_tb;
         check(window_number === 16'd0, $sformatf("window number %h after a reset", window_number));
       end
       since_reset++;
+
+      // The own slot is released a cycle after a window closes at the earliest, because the comparisons trail the
+      // change of number by a cycle.
+      if (solved_valid === 1'b1 || solved_timed_out === 1'b1) begin
+        check(own_slot_free === 1'b0, $sformatf("own slot free in the cycle in which window %0d closed",
+                                                solved_window));
+      end
       if (solved_valid === 1'b1) begin
         solved_count++;
         check(int'(solved_window) == solved_window_expected,
@@ -972,10 +979,11 @@ module ila_stats_slots_tb;
   endtask
 
   // far frames and the own slot
-  // With the own frame under way the transmitter takes nothing else, so a step may take STEP_CYCLES_MAX cycles. The
-  // own frame is taken OWN_FREED_DELAY cycles at most after the transmitter reports it forwarded.
+  // With the own frame under way the transmitter takes nothing else, so a step may take STEP_CYCLES_MAX cycles.
   localparam int STEP_CYCLES_MAX = 5;
-  localparam int OWN_FREED_DELAY = 3;
+
+  // slot table latency from the forward of the held own frame to the take of the next
+  localparam int OWN_TAKE_DELAY = 2;
 
   function automatic int wrapped(input int w);
     return w & 32'hffff;
@@ -1010,16 +1018,16 @@ module ila_stats_slots_tb;
     check(own_slot_free === 1'b1, "own slot not freed once its frame was forwarded");
   endtask
 
-  // the next own frame is ready before the held one leaves, and is taken only once its slot is free
+  // the next own frame is ready before the held one leaves, and is taken OWN_TAKE_DELAY cycles after it leaves
   task automatic own_after_release(input int w);
     int done_at;
     fork
       own_frame(w);
       release_own(done_at);
     join
-    check(own_taken_cycle > done_at && own_taken_cycle <= done_at + OWN_FREED_DELAY,
-          $sformatf("own frame of window %0d taken %0d cycles after the held one was forwarded, expected 1 to %0d",
-                    wrapped(w), own_taken_cycle - done_at, OWN_FREED_DELAY));
+    check(own_taken_cycle == done_at + OWN_TAKE_DELAY,
+          $sformatf("own frame of window %0d taken %0d cycles after the held one was forwarded, expected %0d",
+                    wrapped(w), own_taken_cycle - done_at, OWN_TAKE_DELAY));
   endtask
 
   function automatic void check_closed(input int closed_before, input int w, input int v);
