@@ -98,6 +98,12 @@ and 8 chips through restarts, a cleared link_enable, two pending frames on
 both sides of the open window, the switch against the discard and
 link_enable, and window numbers through 0 and half the range. Their status is
 that of the documents and the unit benches of release 3.0.
+Rows 87 to 93 come from the review of the far window numbers and the own
+slot's release, made on the RTL change, *Peer ring protocol*, the timed model
+and the slot table bench after the block of ee24b50 was laid out. It ran the
+models' twelve checks and ten broken variants and the slot table bench on four
+changed copies of the RTL, and reasoned about rings of more than three chips.
+Its four-chip model runs did not finish within 240 s, which decides nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1018,4 +1024,65 @@ that of the documents and the unit benches of release 3.0.
      - Each stated in *Peer ring protocol* and the interface as the block
        does it.
      - sender and slot table unit benches
+     - passed (restated)
+   * - 87
+     - The windows closed without a set are counted at three chips with
+       catching up in no time, yet the bound of six read as one for the
+       block, against the sentence that stepping costs the others a window
+       for every TIMEOUT cycles.
+     - medium
+     - Restated as the model's count, with the cost of stepping beside it
+       (*Peer ring protocol*, section Window numbers).
+     - ``ring_step_any_time``, ``ring_step_spread``
+     - open: restated; no model of more than three chips or of step time
+   * - 88
+     - A frame of a lower chip left from a count that it has left is newer
+       at a higher chip far from it, which catches up to the old count and
+       back, up to a whole turn of the range.
+     - medium
+     - Stated in *Peer ring protocol*, section Window numbers and Finding
+       13. The lowest chip number moves only to frames less than a quarter
+       ahead, so no state stays out of step.
+     - none
+     - open: stated, not changed
+   * - 89
+     - An own frame held while its chip catches up round to the same number
+       reaches the next chips as a frame of that number, so their set can
+       hold a position integrated before the catching up.
+     - low
+     - Stated in *Peer ring protocol*, Finding 13, beside row 82.
+     - none
+     - open: stated, not changed
+   * - 90
+     - The own slot's release waits for the cycle after a change of the
+       number, which changes nothing but that cycle.
+     - low
+     - Kept, so that the release falls in the cycle in which an own frame
+       that is older frees. The slot table bench checks that the own slot is
+       not free in the cycle in which a window's close is reported.
+     - slot table unit bench (fails with the wait removed)
+     - passed
+   * - 91
+     - Leaving the own slot out of the own frame's hold-back was untested:
+       with it counted, the own frame is written a cycle later.
+     - low
+     - The slot table bench checks the cycle of the next own frame exactly,
+       also with the held own frame's window ahead of the number.
+     - slot table unit bench (fails with the own slot counted)
+     - passed
+   * - 92
+     - The bench's far cases give chip 0's frames the last hop, and the case
+       of a far frame from the lower chip frees the own slot by the older
+       rule, not by the release with no window open.
+     - low
+     - Listed in the README. The two catch-ups round the range exercise the
+       release.
+     - slot table unit bench
+     - open: listed
+   * - 93
+     - The checks gave every model the liveness property that every window
+       can still close; ``ring_step`` has none, only its bound and deadlock.
+     - low
+     - Restated in *Peer ring protocol*, section Model checking.
+     - ``model/ring/ring_step.m``
      - passed (restated)

@@ -262,21 +262,24 @@ reset, a cleared ``link_enable``, a timeout or a lost frame.
 
 Once every chip runs with its correlator and links enabled and ``TIMEOUT`` set
 as section Timeout setting asks, the ring comes back into step at any distance
-between the chips' window numbers. Each chip closes at most four windows
-without a set when the chips start within eight ``TIMEOUT`` periods of one
-another and their numbers are less than a quarter of the range apart, and at
-most six at any start times and distances. The ring then solves every window.
-Each of those windows closes at the latest ``TIMEOUT`` cycles after its own
-frame is written, so the ring solves again within 4 x (``TIMEOUT`` + one window
-period) of the last start, or 6 x in the second case, plus 5 cycles for each
-window by which a chip catches up (at most 49,152 at a time). While a chip
-steps, the frames that made it catch up hold their slots, so the next frames of
-those chips wait, and the other chips can time out one more window for every
-``TIMEOUT`` cycles of stepping. ``ring_step`` proves both bounds at three chips
-(section Model checking). The ring unit bench (section Testbench cases)
-measured one window closed without a set per chip at most, and every chip
-solving 4,765 cycles after the last start at three chips and 9,319 cycles after
-it at five.
+between the chips' window numbers. Counted as ``ring_step`` counts them, where
+catching up takes no time, each chip closes at most four windows without a set
+when the chips start within eight ``TIMEOUT`` periods of one another and their
+numbers are less than a quarter of the range apart, and at most six at any
+start times and distances. The ring then solves every window. Each of those
+windows closes at the latest ``TIMEOUT`` cycles after its own frame is written,
+so the ring solves again within 4 x (``TIMEOUT`` + one window period) of the
+last start, or 6 x in the second case, plus 5 cycles for each window by which a
+chip catches up. While a chip steps, the frames that made it catch up hold
+their slots, so the next frames of those chips wait, and the other chips can
+time out one more window for every ``TIMEOUT`` cycles of stepping. A far
+catch-up steps up to 49,152 windows, and a frame of a lower chip left from a
+count that it has left can make a higher chip catch up once more, by up to a
+whole turn of the range in all (Finding 13). ``ring_step`` proves both counts
+at three chips (section Model checking). The ring unit bench (section
+Testbench cases) measured one window closed without a set per chip at most,
+and every chip solving 4,765 cycles after the last start at three chips and
+9,319 cycles after it at five.
 
 While the core domain is in reset, ``peer_rx_ready`` and ``peer_tx_valid`` are
 low.
@@ -356,8 +359,8 @@ The checks are:
 * a message that a state does not expect is an error: a frame back at its
   source, a hop count out of range, a frame of a window that the receiver
   cannot have reached, and a transfer that ends on a slot that was not sending;
-* deadlock (stuttering) and the liveness property that every window of every
-  chip can still close;
+* deadlock (stuttering), and in ``ring_frames`` and ``ring_receive`` the
+  liveness property that every window of every chip can still close;
 * without faults, every chip solves both windows, no chip catches up and no
   transmitter switches;
 * in ``ring_receive``, a header is taken only under a ready raised for that
@@ -600,6 +603,18 @@ number among them. ``ring_step_any_time_own_until_older`` shows that the own
 slot's release is still needed with that rule. With both, ``ring_step_any_time``
 passes with at most 6 windows per chip closed without a set, and
 ``ring_step_half_range_restart`` with at most 4.
+
+Far frames are ranked by chip number whichever way they lie, so a frame of a
+lower chip left from a count that it has left (its own frame held while it
+caught up, or a frame from before a restart) is newer at a higher chip far
+from it. That chip catches up to the old count and then back to the lower
+chip's new one, up to a whole turn of the range in all, while the other chips
+time out windows. The lowest chip number moves only to frames less than a
+quarter of the range ahead, so such frames run out and the ring settles, and
+no model shows a state that stays out of step. The old own frame can also
+reach the next chips after its chip has caught up round to the same number, so
+a set there can hold a position integrated before that catching up. Neither
+effect is in the models' step time, which has catching up take no time.
 
 Decisions
 ---------

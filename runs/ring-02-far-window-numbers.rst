@@ -80,3 +80,8 @@ Not checked
 * The slot table bench's far cases give chip 0's frames the last hop and chip 2's the first, which a ring
   of three never sends, so that the transmitter held by the own frame need not forward them.
 * The timed model covers three chips and lets catching up take no time.
+* A frame of a lower chip left from a count that it has left can make a higher chip far from it catch up
+  to that count and back, up to a whole turn of the range, and an own frame held round the range can join
+  the next chips' set of the same number. Both were found by reasoning in the review after the layout
+  (*Design review*, rows 88 and 89) and are stated, not changed or tested.
+* Four-chip runs of the timed model did not finish within 240 s.

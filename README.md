@@ -128,7 +128,10 @@ Other weaknesses, on which no check fails:
   own frame need not forward them, and the ring bench has no case with chips a quarter of the range or
   more apart. A chip catches up one window in four or five cycles, so a large
   gap costs the other chips more windows than the recovery bound counts (review row 80), and the own
-  frame after catching up can come from a bank integrated before it (review row 82). A switch while
+  frame after catching up can come from a bank integrated before it (review row 82). A frame of a lower
+  chip left from a count that it has left can make a higher chip far from it catch up by up to a whole
+  turn of the range, and an own frame held round the range can join the next chips' set (review rows 88
+  and 89). A switch while
   link_enable is 0 is not tested.
 - A ring that powers up together waits TIMEOUT (0.655 ms) before window 0, and chips whose own frames
   are ready more than a frame apart then close window 0 as timed out.
