@@ -28,3 +28,10 @@ The slot table bench takes about 0.6 s more than before with its far cases. The 
 routed netlist ended last, with exit 0 after 15 s. The floorplan check reports the utilization as a
 pending miss, listed in tb/pending, and passes on its other rules. The entry point does not run the
 goals, so the two goal misses do not show in it.
+
+Second run: 7a6d3f4
+--------------------
+
+After the slot table bench's take check was made exact and the review rows were written, ``.ci/run`` ran
+again in a new clone of 7a6d3f4 in the same way, alone on the machine. It passed in 928 s (15 min 28 s),
+with the same lines but for the times (slot table bench 1,529 ms, ring bench 3,126 ms, mutants 217 s).

@@ -101,3 +101,4 @@ ci-08,1ef1e82 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alon
 ring-02,c48e8f6 to e8c08b7 models and unit benches,bench,,,,,,,,"timed model: the own slot's release alone left chips half the range apart chasing each other (tie only fails); with far frames by chip number any start times pass at 6 windows per chip, starts within 64 steps at 64 numbers at 4; slot table bench fails on the RTL before (own slot not freed once forwarded) and on three rule faults, passes seeds 1-3; top-level bench logs unchanged"
 signoff-16,ee24b50 new clone,signoff,13.3,0,6.4,0,0,11474,,"make signoff with --record: SIGNOFF OPEN, 28 passed, goals open (148.27 mW, 11,474 um2); port windows 0 of 571; internal +45.2 ps flow, +49.4 ps sign-off; 65,368 synthesized cells; views and model check written; 36 min 56 s beside model runs; record not committed"
 ci-09,99ef014 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, beside a read-only review on three other cores: passed in 933 s (15 min 33 s); slot table bench 0.9 s; floorplan utilization reported as pending"
+ci-09,7a6d3f4 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone, after the exact take check: passed in 928 s (15 min 28 s); floorplan utilization reported as pending"

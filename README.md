@@ -32,8 +32,9 @@ check stayed open on the release's two added goals, workload power (148.27 mW ag
 standard-cell area (11,474 um2 against 11,304.5 um2), which tb/pending lists. Its port window check
 passed (none of 571 data port ends under 10 ps), and the views and their model check were written. No
 release run was made. Records: runs/signoff-16-far-window-numbers.rst, runs/floorplan-01-compact-outline.rst,
-runs/route-16-compact-routed-stage.rst. The CI entry point passed from a new clone of 99ef014 with an empty
-HOME in 15 min 33 s (runs/ci-09-far-window-numbers.rst).
+runs/route-16-compact-routed-stage.rst. The CI entry point passed from a new clone of 7a6d3f4 with an empty
+HOME, alone, in 15 min 28 s (runs/ci-09-far-window-numbers.rst). Later commits change only run records and
+the README.
 
 The release 2.4 column below comes from its sign-off at ff7c885, the release 3.0 column from the sign-off
 run at ee24b50 and the scripts named, run on that build.
