@@ -569,8 +569,8 @@ rules of the specification:
   for catching up, or a chip that has caught up round the range to its own
   held frame's number writes no own frame again.
 
-The models leave out chip counts other than three, window numbers beyond 16,
-and more than one reset in a run. The untimed models fire a timeout whenever
+The models leave out chip counts other than three, window numbers beyond 16
+(64 in one run of the timed model), and more than one reset in a run. The untimed models fire a timeout whenever
 its condition holds. The timed model has one TIMEOUT, one window period and a
 step per hop, and proves both recovery bounds, the second for chips started at any times.
 The receive model uses frames of a header and two bin words.
@@ -2591,10 +2591,11 @@ Release 3.0 floorplan
 Release 3.0 is release 2.4's design in a smaller outline, for the chip's
 derivative. The die may cover at most 35,000 um2, a rectangle of at most
 1.2:1, against release 2.4's 209.844 x 187.380 um (39,321 um2). At its ports
-release 3.0 is release 2.4 apart from the peer ring's catching up and switch
-and the frame of 258 cycles a hop (*Peer ring protocol*), with the same
-register map, ID 0x1A11_0003, zero-trim latency of 9 cycles, 12.8 GS/s, pin
-sides and pin order on each side. Its RTL is release 2.4's with those changes. Area
+release 3.0 is release 2.4 apart from the peer ring's catching up, switch
+and far window numbers, the own slot's release while no window is open, and
+the frame of 258 cycles a hop (*Peer ring protocol*), with the same register
+map, ID 0x1A11_0003, zero-trim latency of 9 cycles, 12.8 GS/s, pin sides and
+pin order on each side. Its RTL is release 2.4's with those changes. Area
 is recovered in the layout alone, from the empty area beside the macro rows
 and in the middle of release 2.4's core.
 
