@@ -131,9 +131,10 @@ export PORT_REGISTER_OFFSET = 7
 # input port registers whose window (setup at SS and hold at FF, before the hold repair) is under this take
 # the flavor that widens it; the hold repair then takes about 1.2 ps of window for each ps of hold it adds
 export PORT_REGISTER_WINDOW = 70
-# Cells with at least VT_RECOVERY_SLACK of setup go from SLVT to LVT after routing and keep at least
-# VT_RECOVERY_KEEP (vt_recovery.tcl). On the first routed layout of release 2.3, 7,528 cells moved and the
-# workload power fell by 1.1 mW on the flow's report, with the worst setup end unchanged.
+# Cells with at least VT_RECOVERY_SLACK of setup go from SLVT to LVT after routing, and then from LVT to
+# RVT, and keep at least VT_RECOVERY_KEEP (vt_recovery.tcl). On the first routed layout of release 2.3,
+# 7,528 cells went to LVT and the workload power fell by 1.1 mW on the flow's report, with the worst setup
+# end unchanged. The RVT step moved 6,593 cells of release 3.0's block and took 0.27 mW more.
 export VT_RECOVERY_SLACK = 70
 export VT_RECOVERY_KEEP = 50
 
