@@ -76,8 +76,10 @@ export SCAN_CHAINS_REG_CLK = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
-  BUFx24_ASAP7_75t_SL
+# The trees below the taps and gates drive clusters of about 20 to 30 registers. With BUFx16f and BUFx24
+# in the list the tree builder chose BUFx24 for 128 leaves of 23 registers on average, and the tree's
+# buffers drew 14.3 mW on the workload; up to BUFx12f they drew 11.4 mW, for 12 ps more insertion.
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_GATE_CELL = ICGx4_ASAP7_75t_SL
