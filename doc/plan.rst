@@ -2877,6 +2877,26 @@ The port step's correlation table was measured on release 2.3's block. Every
 port wire changes with the outline, so ``make port-correlation`` is run on the
 new block before the step's table is trusted, and the table is recorded.
 
-With the RTL, the synthesis script and its settings unchanged, synthesis
-gives release 2.4's netlist byte for byte (63,229 cells by synthesis's
-count), since nothing of the outline reaches it.
+Power and cell area
+-------------------
+
+The peer ring's changes took the netlist from 63,229 to 65,368 cells, 300
+of them in the slot table and the rest the synthesis draw, and the compact
+core took global routing's repair to more SLVT and larger drives. Three
+settings bring the block back under release 2.4's figures:
+
+* Synthesis runs at high effort, and registers that are constant or equal
+  to another from reset on are no longer kept, since they serve no
+  function (247 bits, mostly in the tiles' adder trees and the
+  interpolator). The netlist has 62,768 cells.
+* The tree builder's buffers below the taps and gates stop at BUFx12f. A
+  leaf cluster holds 20 to 30 registers, which BUFx12f drives within the
+  clock slew, and the builder had given 128 of them a BUFx24.
+* After routing, cells that keep 70 ps of setup go from LVT to RVT as well
+  as from SLVT to LVT, under the same rule of 50 ps kept and the hold
+  margin, the clock tree's buffers excepted.
+
+Clock gates inferred by synthesis for the enable words of the free-running
+registers are not used. Their gates hang on the H-tree's first level, where
+25 of them took the latest clock pin about 60 ps later, and the 64 peer link
+output registers among them left port ends short.
