@@ -24,11 +24,10 @@ Release 3.0, compact outline (not released)
 ===========================================
 
 Release 3.0 places the design in a smaller outline for the chip's derivative and mends faults of the
-peer ring. It is not released: the sign-off of the block of commit ee24b50 in a new clone left two goals
-of the release open (workload power 148.27 mW against 146.22 mW, standard-cell area 11,474 um2 against
-11,304.5 um2; run record *Sign-off of release 3.0 with far window numbers and the own slot's release*). Until it is
-released, the chip integrates release 2.4 as the rest of these notes describe. What will change for the
-chip, as read on that block:
+peer ring. The block of commit d3b4a38 is signed off (workload power 145.52 mW, standard-cell area
+11,164 um2; run record *Sign-off of release 3.0 at the power and area goals*), but release 3.0 is not
+released. Until it is, the chip integrates release 2.4 as the rest of these notes describe. What will
+change for the chip, as read on that block:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +45,8 @@ chip, as read on that block:
    * - link frame timing
      - word 1 follows the taken header by two cycles, so a frame takes 258 cycles a hop, not 261
    * - netlist
-     - new synthesis of the changed RTL, 65,368 cells (release 2.4: 63,229); no port added
+     - new synthesis of the changed RTL at high effort, 62,768 cells (release 2.4: 63,229), without
+       the registers that are constant or equal from reset on; no port added
    * - outline
      - die 203.904 x 171.180 um (34,904 um2, 1.191:1) against 209.844 x 187.380 um; core 2.160 um
        inside each edge; the block stays unmirrored (R0) on the same placement grid
@@ -57,15 +57,15 @@ chip, as read on that block:
        M5) keeps 0.48 um, each group in its third of the narrower width. Every pin's coordinates
        change, so the chip's routes to the block are made again
    * - LEF
-     - written by ``make views`` from the block of ee24b50; no wire lies on a reserved M6 or M7 track
+     - written by ``make views`` from the block of d3b4a38; no wire lies on a reserved M6 or M7 track
        (scripts/rules_report.py)
    * - power density, IR drop
-     - about the same power in 11% less area; static drop 0.87% on the worst rail at sign-off, within
+     - 0.7 mW less power in 11% less area; static drop 0.63% on the worst rail at sign-off, within
        the block's 1.5% share
    * - timing models
-     - written by ``make views`` from the block of ee24b50, one corner a session, and checked against
+     - written by ``make views`` from the block of d3b4a38, one corner a session, and checked against
        it by ``make model-check``; they will be written again from the released block. The port ends
-       keep 10 ps or more at sign-off (worst +14.4 ps of setup, +12.4 ps of hold)
+       keep 10 ps or more at sign-off (worst +15.0 ps of setup, +14.3 ps of hold)
    * - scan
      - 16 chains stitched again by location on the new placement; the scan order changes and the
        patterns must be generated again

@@ -29,8 +29,12 @@ follows the taken header by two cycles, so a frame takes 258 cycles a hop as spe
 ring in step the block is release 2.4 at its ports apart from that frame timing. The outline (203.904 x
 171.180 um, 34,904 um2) is frozen in the flow's configuration (runs/floorplan-01-compact-outline.rst),
 and the routed stage checks every port that the port step changes (runs/route-16-compact-routed-stage.rst).
-The block of ee24b50 passed every sign-off check but the release's power and cell-area goals, which stand
-in tb/pending, so release 3.0 is not released (runs/signoff-16-far-window-numbers.rst).
+Synthesis runs at high effort and lets registers that are constant or equal from reset on go, cells with
+ample setup go from LVT to RVT after routing as well as from SLVT to LVT, and the clock tree's buffers
+below the taps and gates stop at BUFx12f (runs/power-05-goals-3.0.rst). The block of d3b4a38 signs off
+with SIGNOFF PASS, at 145.52 mW of workload power and 11,164 um2 of standard cells against the release's
+goals of 146.22 mW and 11,304.5 um2 (runs/signoff-17-power-area-goals.rst). Release 3.0 is not released:
+no release run was made.
 
 
 Release 2.4

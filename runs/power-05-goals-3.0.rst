@@ -70,8 +70,11 @@ Result
 ------
 
 The flow of G (synthesis of A, the flavor step of B, the buffer list of G) was committed in 30a75d0,
-f129ccf and d3b4a38 and laid out once more from synthesis for sign-off (*Sign-off of release 3.0 at the
-power and area goals*).
+f129ccf and d3b4a38 and laid out once more from synthesis for sign-off: 145.52 mW and 11,164 um2,
+SIGNOFF PASS (*Sign-off of release 3.0 at the power and area goals*). A trial on that block's placement
+that let the tree builder use BUFx16f as well read 146.87 mW, with skew 25.1 ps on the flow's
+extraction, and was not kept; one with the tree builder's skew bound at 25 ps in place of 40 built the
+same tree and was stopped.
 
 Not checked: the power of F and H; port windows on sign-off's parasitics for A to H (the flow's own
 reading of the worst port setup end was 9.0 to 18.3 ps); synthesis weighing power on the workload's own

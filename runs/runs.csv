@@ -102,3 +102,13 @@ ring-02,c48e8f6 to e8c08b7 models and unit benches,bench,,,,,,,,"timed model: th
 signoff-16,ee24b50 new clone,signoff,13.3,0,6.4,0,0,11474,,"make signoff with --record: SIGNOFF OPEN, 28 passed, goals open (148.27 mW, 11,474 um2); port windows 0 of 571; internal +45.2 ps flow, +49.4 ps sign-off; 65,368 synthesized cells; views and model check written; 36 min 56 s beside model runs; record not committed"
 ci-09,99ef014 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, beside a read-only review on three other cores: passed in 933 s (15 min 33 s); slot table bench 0.9 s; floorplan utilization reported as pending"
 ci-09,7a6d3f4 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME, alone, after the exact take check: passed in 928 s (15 min 28 s); floorplan utilization reported as pending"
+power-05,ee24b50 + synthesis at high effort without constant and equal registers (A),route,14.7,0,8.1,,,11228,,"148.44 mW on sign-off's power check; 62,768 synthesized cells; global routing sized up 2,578 cells, 1,219 more combinational cells in SLVT; internal +44.1 ps flow"
+power-05,A + routed LVT to RVT step (B),route,14.2,0,6.5,,,11227,,"148.17 mW; 6,593 cells to RVT; internal +45.5 ps flow; recovery after global routing's repair with its 35 ps margin changed no cell"
+power-05,B + synthesis weighing power on drawn activity (C),route,14.3,0,10.1,,,11221,,"148.97 mW; clock tree +0.53 mW and logic +0.32 mW against B; not kept"
+power-05,B + clock gates inferred for 16-bit enable words (D),route,10.2,0,6.9,,,11201,,"145.40 mW; 25 gates on the H-tree's first level; insertion 322.7 ps, skew 40.4 ps; 4 port ends short after the port step; not kept"
+power-05,D without the peer link output registers (E),route,9.0,0,10.0,,,11284,,"147.72 mW; insertion 299.5 ps, skew 27.4 ps; not kept"
+power-05,E with gates under 100 registers on the nearest branch (F),route,18.3,0,10.0,,,11267,,"insertion 270.1 ps, skew 30.5 ps over the 30 ps target; power not read; not kept"
+power-05,B + tree builder's buffers up to BUFx12f (G),route,9.6,0,9.6,,,11164,,"145.52 mW; clock tree 11.45 mW against 14.33; insertion 273.2 ps, skew 27.7 ps; internal +45.4 ps flow; kept"
+power-05,B + tree builder's buffers up to BUFx8 (H),route,13.9,0,10.0,,,11161,,"insertion 269.2 ps, skew 28.3 ps; power not read"
+power-05,d3b4a38 placement + buffers up to BUFx16f,route,12.9,0,10.1,,,11173,,"146.87 mW; skew 25.1 ps flow; not kept"
+signoff-17,d3b4a38 new clone; sign-off run again at 1868225,signoff,14.4,0,7.2,0,0,11164,,"make signoff with --record: SIGNOFF PASS, 29 passed (the first run at d3b4a38 failed goals only on the two pending rows, then removed); 145.52 mW, 11,164 um2; port windows 0 of 571; internal +45.4 ps flow, +45.0 ps sign-off; insertion 273.2 ps, skew 27.7 ps; 62,768 synthesized cells; 32 min 44 s and 31 min 58 s"

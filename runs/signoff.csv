@@ -19,22 +19,22 @@ ventnor_ila,timed_endpoints,59254
 ventnor_ila,wire_length_um,528016
 ventnor_ila_1600,bench_latency_cycles,9
 ventnor_ila_1600,bench_samples_per_cycle,8
-ventnor_ila_1600,cell_area_um2,11304.5
-ventnor_ila_1600,core_area_um2,37623.2
-ventnor_ila_1600,die_area_um2,39320.6
-ventnor_ila_1600,die_aspect_height_width,0.892949
-ventnor_ila_1600,die_aspect_width_height,1.11988
+ventnor_ila_1600,cell_area_um2,11163.7
+ventnor_ila_1600,core_area_um2,33302.6
+ventnor_ila_1600,die_area_um2,34904.3
+ventnor_ila_1600,die_aspect_height_width,0.839513
+ventnor_ila_1600,die_aspect_width_height,1.19117
 ventnor_ila_1600,excepted_endpoints,340
 ventnor_ila_1600,exceptions,14
-ventnor_ila_1600,hold_slack_ns,0.006208
+ventnor_ila_1600,hold_slack_ns,0.007237
 ventnor_ila_1600,max_delays_ns,0.625
 ventnor_ila_1600,period_ns,0.625
-ventnor_ila_1600,power_mw,146.217
-ventnor_ila_1600,setup_slack_ns,0.013476
-ventnor_ila_1600,synth_cells,63197
+ventnor_ila_1600,power_mw,145.518
+ventnor_ila_1600,setup_slack_ns,0.014393
+ventnor_ila_1600,synth_cells,62736
 ventnor_ila_1600,throughput_gsps,12.8
-ventnor_ila_1600,timed_endpoints,59264
-ventnor_ila_1600,wire_length_um,544914
+ventnor_ila_1600,timed_endpoints,58628
+ventnor_ila_1600,wire_length_um,540404
 ventnor_ila_1600_eco1,bench_latency_cycles,9
 ventnor_ila_1600_eco1,bench_samples_per_cycle,8
 ventnor_ila_1600_eco1,cell_area_um2,11253.4
