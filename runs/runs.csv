@@ -112,3 +112,4 @@ power-05,B + tree builder's buffers up to BUFx12f (G),route,9.6,0,9.6,,,11164,,"
 power-05,B + tree builder's buffers up to BUFx8 (H),route,13.9,0,10.0,,,11161,,"insertion 269.2 ps, skew 28.3 ps; power not read"
 power-05,d3b4a38 placement + buffers up to BUFx16f,route,12.9,0,10.1,,,11173,,"146.87 mW; skew 25.1 ps flow; not kept"
 signoff-17,d3b4a38 new clone; sign-off run again at 1868225,signoff,14.4,0,7.2,0,0,11164,,"make signoff with --record: SIGNOFF PASS, 29 passed (the first run at d3b4a38 failed goals only on the two pending rows, then removed); 145.52 mW, 11,164 um2; port windows 0 of 571; internal +45.4 ps flow, +45.0 ps sign-off; insertion 273.2 ps, skew 27.7 ps; 62,768 synthesized cells; 32 min 44 s and 31 min 58 s"
+ci-10,1868225 new clone,.ci/run,,,,,0,,,"CI entry point with an empty HOME: passed in 1,197 s (19 min 57 s), its first 7 minutes beside report runs of the signed-off block on cores 12-14; floorplan utilization reported as pending"

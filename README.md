@@ -12,7 +12,7 @@ The block is hardened flat on ASAP7 under the product's yield rules, with 32 SRA
 part of releases 1.0 to 1.2 only in the ID and the window start. Each release is described in
 doc/release_notes.rst.
 
-![Routed layout of the compact outline of release 3.0 (ee24b50, not signed off): bin-table and
+![Routed layout of the compact outline of release 3.0 (d3b4a38, signed off, not released): bin-table and
 peer-window macros along the north, alignment buffer and history macros along the south, the correlator
 between them, clock wiring on M6 and M7](doc/layout.png)
 
@@ -26,41 +26,44 @@ Release 3.0 places the design in a compact outline for the chip's derivative (at
 catches up, a transmitter gives a refused header up for a frame of an older window, and a frame takes 258
 cycles a hop (runs/ring-01-window-numbers.rst). Chips any distance apart come back into step: a frame a
 quarter of the range or more away counts as newer only from a lower chip number, and the own slot frees
-once forwarded while no window is open (runs/ring-02-far-window-numbers.rst). It is not signed off. `make
-signoff SIGNOFF_ARGS=--record` in a new clone of ee24b50 gave SIGNOFF OPEN: 28 checks passed and the goals
-check stayed open on the release's two added goals, workload power (148.27 mW against 146.22 mW) and
-standard-cell area (11,474 um2 against 11,304.5 um2), which tb/pending lists. Its port window check
-passed (none of 571 data port ends under 10 ps), and the views and their model check were written. No
-release run was made. Records: runs/signoff-16-far-window-numbers.rst, runs/floorplan-01-compact-outline.rst,
-runs/route-16-compact-routed-stage.rst. The CI entry point passed from a new clone of 7a6d3f4 with an empty
-HOME, alone, in 15 min 28 s (runs/ci-09-far-window-numbers.rst). Later commits change only run records and
+once forwarded while no window is open (runs/ring-02-far-window-numbers.rst). Its block meets the
+release's power and cell-area goals after synthesis at high effort without the constant and equal
+registers, an LVT to RVT step after routing, and clock tree buffers up to BUFx12f
+(runs/power-05-goals-3.0.rst). `make signoff SIGNOFF_ARGS=--record` in a new clone laid out d3b4a38's
+block, and run again at 1868225 once tb/pending no longer listed the two goals, gave SIGNOFF PASS with
+29 checks: workload power 145.52 mW against 146.22 mW and standard-cell area 11,164 um2 against
+11,304.5 um2. Its port window check passed (none of 571 data port ends under 10 ps), and the views and
+their model check were written. Release 3.0 is signed off but not released: no release run was made.
+Records: runs/signoff-17-power-area-goals.rst, runs/floorplan-01-compact-outline.rst,
+runs/route-16-compact-routed-stage.rst. The CI entry point passed from a new clone of 1868225 with an
+empty HOME in 19 min 57 s (runs/ci-10-power-area-goals.rst). Later commits change only run records and
 the README.
 
 The release 2.4 column below comes from its sign-off at ff7c885, the release 3.0 column from the sign-off
-run at ee24b50 and the scripts named, run on that build.
+run at 1868225 on the block of d3b4a38 and the scripts named, run on that build.
 
-| Target | Limit | Release 2.4 | Release 3.0 (ee24b50) | Source |
+| Target | Limit | Release 2.4 | Release 3.0 (d3b4a38) | Source |
 |---|---|---|---|---|
 | outline | at most 35,000 um2 and 1.2:1 (3.0); 209.844 x 187.380 um (2.4) | 209.844 x 187.380 um | 203.904 x 171.180 um | sign-off `goals` |
 | die area | at most 35,000 um2 (3.0) | 39,321 um2 | 34,904 um2, 1.191:1 | sign-off `goals` |
-| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +13.5 ps (SS), hold +6.2 ps (FF) | setup +13.3 ps (SS), hold +6.4 ps (FF) | sign-off `slack` |
-| worst internal setup end, SS | at least +40 ps | +44.7 ps flow, +48.9 ps sign-off | +45.2 ps flow, +49.4 ps sign-off | `make timing-classes` |
-| every data port end, setup (SS) and hold (FF) | at least 10 ps | none under; +13.9 ps, +12.3 ps | none under; +14.4 ps, +12.4 ps | `make port-windows` |
-| port registers off the mean | 31.2 ps; 10 ps for the peer link registers | 10.6 ps; peer link -0.3 to +1.7 ps | 6.5 ps; peer link not read | scripts/clock_report.tcl |
-| insertion delay, skew (SS) | at most 280 ps and 30 ps (release) | 271.0 ps, 29.0 ps (29.5 ps sign-off) | 254.9 ps, 24.8 ps (flow) | scripts/clock_report.tcl |
-| workload power | at most 146.22 mW (3.0 goal) | 146.22 mW | 148.27 mW, **misses** | sign-off `power`; estimate |
-| standard-cell area | at most 11,304.5 um2 (3.0 goal) | 11,304.5 um2 | 11,474 um2, **misses** | sign-off `goals` |
+| core clock | 20 ps setup and 8 ps hold uncertainty, 5% OCV | setup +13.5 ps (SS), hold +6.2 ps (FF) | setup +14.4 ps (SS), hold +7.2 ps (FF) | sign-off `slack` |
+| worst internal setup end, SS | at least +40 ps | +44.7 ps flow, +48.9 ps sign-off | +45.4 ps flow, +45.0 ps sign-off | `make timing-classes` |
+| every data port end, setup (SS) and hold (FF) | at least 10 ps | none under; +13.9 ps, +12.3 ps | none under; +15.0 ps, +14.3 ps | `make port-windows` |
+| port registers off the mean | 31.2 ps; 10 ps for the peer link registers | 10.6 ps; peer link -0.3 to +1.7 ps | 5.1 ps; peer link not read | scripts/clock_report.tcl |
+| insertion delay, skew (SS) | at most 280 ps and 30 ps (release) | 271.0 ps, 29.0 ps (29.5 ps sign-off) | 273.2 ps, 27.7 ps (275.1 ps, 26.9 ps sign-off) | scripts/clock_report.tcl |
+| workload power | at most 146.22 mW (3.0 goal) | 146.22 mW | 145.52 mW | sign-off `power`; estimate |
+| standard-cell area | at most 11,304.5 um2 (3.0 goal) | 11,304.5 um2 | 11,164 um2 | sign-off `goals` |
 | throughput, zero-trim latency | 12.8 GS/s, 9 cycles | 12.8 GS/s, 9 | 12.8 GS/s, 9 | `+test=workload` |
 | ring recovery | at most 4 windows without a set per chip (3.0) | not met (no recovery) | bench: 1 window per chip at most, 4,765 and 9,319 cycles; model: 4 for starts within eight TIMEOUT periods below a quarter of the range, 6 at any start times and distances, **misses** there | ring unit bench; `make model` |
 | link frame | 258 cycles a hop | 261 | 258 | sender and ring unit benches |
-| SLVT share | at most 35% | 8.73% | 8.18% | scripts/slvt_share.py |
-| static IR drop | 3% per rail, 1.5% the block's share | 0.61% | 0.87% (worst rail) | sign-off `ir`; estimate |
+| SLVT share | at most 35% | 8.73% | 11.01% | scripts/slvt_share.py |
+| static IR drop | 3% per rail, 1.5% the block's share | 0.61% | 0.63% (worst rail) | sign-off `ir`; estimate |
 | router and deck DRC, LVS | no class beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
 | bench, gate-level runs, faults | all pass | 16, 24, 29 of 29 | 16, 24, 36 of 36 | sign-off `bench`, `gatesim`, `faults` |
 | equivalence | proved | routed netlist equal to the RTL | routed netlist equal to the RTL | sign-off `equiv`, `rtl` |
-| utilization after global placement | 56% (requirements' start) | 56.7% with spares | 63.9% (64.5% with spares), **misses** (outline ceiling) | flow/check_floorplan.py |
-| spare cells | at most 2% of the cell area | 2,268 in 84 clusters, 1.89% | 2,241 in 83 clusters, 1.83% | flow/check_floorplan.py |
-| synthesized netlist | release 2.4's RTL and the ring's changes (3.0) | 63,229 cells (synthesis) | 65,368 cells (synthesis) | synthesis log |
+| utilization after global placement | 56% (requirements' start) | 56.7% with spares | 63.0% (63.6% with spares), **misses** (outline ceiling) | flow/check_floorplan.py |
+| spare cells | at most 2% of the cell area | 2,268 in 84 clusters, 1.89% | 2,106 in 78 clusters, 1.78% | flow/check_floorplan.py |
+| synthesized netlist | release 2.4's RTL and the ring's changes (3.0) | 63,229 cells (synthesis) | 62,768 cells (synthesis) | synthesis log |
 
 ## Releases
 
@@ -80,18 +83,10 @@ lock check fails unless it is given the lock of its time. The tags may not trave
 
 ## Open items
 
-tb/pending lists three items of release 3.0's compact block (ee24b50); nothing of release 2.4's block
+tb/pending lists one item of release 3.0's compact block (d3b4a38); nothing of release 2.4's block
 fails:
 
-- workload power 148.27 mW against the goal of 146.22 mW, and standard-cell area 11,474 um2 against
-  11,304.5 um2 (sign-off keys `ventnor_ila_1600:goals:power_mw` and `:cell_area_um2`). The changed RTL
-  synthesizes to 65,368 cells against 63,229, 300 of the rise in the slot table that the last change
-  touched and the rest the synthesis draw in units that it did not, and global routing's setup repair
-  sizes up cells where the compact north band holds the statistics engine (1,465 on this block, 3,188
-  on ad040f6's). One trial on ad040f6's block that gave drive and flavor back met the area (11,227.5
-  um2) but not the power (147.14 mW) and took an internal end to +38.9 ps, so it was not committed.
-  Only that one attempt was made, and none on this block.
-- utilization 63.9% after global placement against the requirements' starting 56%: the specification's
+- utilization 63.0% after global placement against the requirements' starting 56%: the specification's
   ceiling of 35,000 um2 leaves a core of 33,303 um2, and 56% would need about 38,000 um2.
 
 Other weaknesses, on which no check fails:
@@ -103,7 +98,13 @@ Other weaknesses, on which no check fails:
   0.9 ps on those of b3d65b7 and ff7c885 (the reg_addr hold), under the step's 2 ps guard: a spread seen
   on four blocks. The port ends of ff7c885 keep 12.3 ps at the least.
 - Release 2.4's routed skew kept 1.0 ps to its target (0.5 ps on sign-off's parasitics). The trim is now
-  made again on the routed block where it keeps under 2 ps; the compact block keeps 4.9 and 4.4 ps.
+  made again on the routed block where it keeps under 2 ps. The block of d3b4a38 keeps 2.3 ps on the
+  flow's extraction and 3.1 ps on sign-off's, and the sign-off command's own skew figure, judged against
+  the specification's 60 ps, rose from 22.2 to 32.2 ps with the smaller leaf buffers.
+- The power goal holds with 0.70 mW in hand and the cell area with 141 um2. Most of the recovery is the
+  tree builder's choice of leaf buffers once BUFx16f and BUFx24 are barred, which a new placement can
+  move, and a trial that allowed BUFx16f again read 146.87 mW (runs/power-05-goals-3.0.rst). Clock gates
+  inferred by synthesis were tried and are not used: they took the clock tree later than its targets.
 - The cell count follows the synthesis draw, which any change of the text renews: release 2.2's draw
   added about 2,750 cells in the correlator tiles without a change there, and release 2.4's took 1,913
   away (runs/power-04-cells-and-gate-enables.rst). No setting holds it.
